@@ -1,0 +1,393 @@
+Interface
+=========
+
+The engine ``wce`` has four stream and register interfaces, two clock domains and the scan ports.
+Every stream port is a valid/ready handshake. A beat is transferred at a rising edge of ``core_clk`` at which both valid and ready are high.
+A source keeps valid high and its data stable until the beat is transferred.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 148.5 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``tile_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a tile beat is offered
+   * - ``tile_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the engine takes a tile beat
+   * - ``tile_data``
+     - in
+     - 96
+     - ``core_clk``
+     - two rows of one input-channel tile
+   * - ``tile_last``
+     - in
+     - 1
+     - ``core_clk``
+     - final beat of the last input channel of a tile
+   * - ``load_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a load beat is offered
+   * - ``load_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the engine takes a load beat
+   * - ``load_data``
+     - in
+     - 64
+     - ``core_clk``
+     - load header or payload
+   * - ``load_last``
+     - in
+     - 1
+     - ``core_clk``
+     - final beat of a load burst
+   * - ``res_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a result beat is offered
+   * - ``res_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the sink takes a result beat
+   * - ``res_data``
+     - out
+     - 64
+     - ``core_clk``
+     - two rows of one output tile
+   * - ``res_last``
+     - out
+     - 1
+     - ``core_clk``
+     - final beat of an output tile
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - access request, four-phase
+   * - ``reg_write``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``cfg_clk``
+     - register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - access complete, four-phase
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - read data, valid while ``reg_ack`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode, low in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - scan chain outputs
+
+Every output is driven straight from a flip-flop. Every input but ``res_ready`` is registered before any logic.
+``res_ready`` drives the read enable of the result FIFO directly, because a registered ready would repeat or drop a beat.
+In functional mode ``test_mode`` and ``scan_en`` are held low.
+
+Tile stream
+-----------
+
+A pass processes ``TILES`` tile positions for ``COUT`` output channels with ``CIN`` input channels.
+The line buffer sends, for every tile position in turn and for every output channel ``co`` from 0 to ``COUT``-1, the 6x6 tile of every input channel ``ci`` from 0 to ``CIN``-1.
+Each input-channel tile is three beats. Beat ``j`` (0 to 2) carries rows ``2j`` and ``2j+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``tile_data``
+     - Pixel
+   * - ``[8*(6*q + c) +: 8]``
+     - row ``2j + q``, column ``c`` (``q`` = 0 or 1, ``c`` = 0 to 5), signed 8-bit
+
+``tile_last`` is high on beat 2 of ``ci`` = ``CIN``-1 and low on every other beat.
+The engine counts beats itself. A ``tile_last`` that disagrees with the count sets ``FRAME_ERROR`` in ``STATUS`` and is otherwise ignored.
+
+``tile_ready`` is low while no pass is active, while ``core_rst_n`` or its synchronizer holds the core in reset, and after the last beat of a pass.
+At the first beat of an output channel it is held low until both of these hold:
+
+* at least ``19 - 3*CIN`` cycles have passed since the last beat of the previous output channel was taken (no hold for ``CIN`` of 6 or more);
+* the accumulators and the drain bank can take the new output channel without a stall later in the pipeline.
+
+The second condition holds at once while ``res_ready`` stays high. ``tile_ready`` may also fall for single cycles next to those points, because it is registered and cannot see whether the current beat is taken. A source that keeps ``tile_valid`` high sees no other gap.
+With ``CIN`` of 6 or more, ``res_ready`` high and ``tile_valid`` high, one beat is taken every cycle.
+
+Result stream
+-------------
+
+Each output channel of each tile position gives one output tile of 4x4 signed 8-bit values, in the order in which the tiles were sent.
+Beat 0 carries rows 0 and 1 and beat 1 rows 2 and 3. ``res_last`` is high on beat 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``res_data``
+     - Value
+   * - ``[8*(4*q + c) +: 8]``
+     - row ``2j + q``, column ``c`` of beat ``j``
+
+With ``res_ready`` high the first beat of an output tile is offered exactly 34 cycles after the edge at which its ``tile_last`` beat was taken, and the second in the next cycle.
+When ``res_ready`` is low the result FIFO (two output tiles) fills, then the drain bank holds, then the accumulators, then ``tile_ready`` falls. No tile is lost, repeated or reordered.
+
+In the 5x5 mode of the second revision an output tile is 2x2 and leaves in one beat, with ``res_last`` high. Value ``(r, c)`` is at ``[8*(2*r + c) +: 8]`` and bits 63 to 32 are zero.
+
+Load stream
+-----------
+
+Kernels and scales are written in bursts. The first beat of a burst is a header. The following beats are payload, and the burst ends with the beat on which ``load_last`` is high.
+A header with ``load_last`` high is a burst without payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+     - Meaning
+   * - ``[1:0]``
+     - ``TARGET``
+     - 0 kernels, 1 scales, 2 and 3 reserved
+   * - ``[8]``
+     - ``HALF``
+     - kernel half (kernels only)
+   * - ``[20:16]``
+     - ``SLOT``
+     - scale slot, 0 to 23 (scales only)
+   * - ``[30:24]``
+     - ``FIRST``
+     - first kernel, 0 to 127, or first slot word, 0 to 9
+
+Other header bits are ignored.
+
+Kernel payload is a byte stream. Stream byte ``i`` is byte ``i mod 8`` of payload beat ``i / 8``, at bits ``[8*(i mod 8) +: 8]``.
+Kernel ``FIRST + n`` of the burst occupies stream bytes ``36n`` to ``36n + 35``, and byte ``36n + b`` is transformed weight bin ``b`` (``b = 6*i + j`` for row ``i`` and column ``j`` of the 6x6 transformed kernel), signed 8-bit.
+Bytes of the last beat beyond the last whole kernel are ignored. Kernels beyond 127 are dropped and set ``LOAD_ERROR``.
+
+Scale payload is one 64-bit word a beat, written to slot word ``FIRST``, ``FIRST + 1`` and so on. Words beyond 9 are dropped and set ``LOAD_ERROR``, as is every beat of a burst with a reserved ``TARGET`` or a ``SLOT`` above 23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot word
+     - Bits
+     - Field
+   * - 0 to 8
+     - ``[16*q +: 16]``
+     - signed 16-bit scale of bin ``4*w + q`` for word ``w``
+   * - 9
+     - ``[15:0]``
+     - ``CHANNEL_SCALE``, unsigned 16-bit
+   * - 9
+     - ``[39:16]``
+     - ``BIAS``, signed 24-bit
+   * - 9
+     - ``[44:40]``
+     - ``SHIFT``, 0 to 31
+
+Kernel ``k`` of a pass is ``co * CIN + ci`` in the pass's half. Output channel ``co`` of a pass uses scale slot ``SCALE_BASE + co``.
+
+A burst may be written at any time, including during a pass, into a half or slots that the running pass does not use.
+Payload beats that would write the half, or a slot, in use by the running pass are held off (``load_ready`` low) until that pass ends; the header is taken.
+A pass ends when the last result beat of its last output tile has been taken.
+``load_ready`` is also low while the core is in reset, and may fall for single cycles while a word waits for its memory to be free of reads.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in ``cfg_clk``. The CPU raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
+The engine raises ``reg_ack`` when the access is complete, with ``reg_rdata`` valid for a read. ``reg_ack`` stays high until ``reg_req`` is seen low, and only then is a new request taken.
+The CPU keeps ``reg_req`` and its fields stable until ``reg_ack`` rises, and lowers ``reg_req`` after it.
+An access is acknowledged within four ``cfg_clk`` cycles, except a write to a pass configuration register while a commit is pending, which is acknowledged once the commit has been taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``[31:16]`` 0x5743, ``[7:0]`` revision (1 base, 2 with the 5x5 mode)
+   * - 0x01
+     - ``CTRL``
+     - WO
+     - ``[0]`` ``COMMIT``: a 1 requests that the shadow configuration be taken. Reads 0.
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - see below
+   * - 0x04
+     - ``PASS_SHAPE``
+     - RW
+     - ``[7:0]`` ``CIN`` (1 to 128), ``[12:8]`` ``COUT`` (1 to 24)
+   * - 0x05
+     - ``PASS_TILES``
+     - RW
+     - ``[19:0]`` ``TILES``, tile positions (1 or more)
+   * - 0x06
+     - ``PASS_MODE``
+     - RW
+     - ``[0]`` ``HALF``, ``[12:8]`` ``SCALE_BASE``, ``[16]`` ``RELU``, ``[24]`` ``KERNEL5`` (reads 0 in the base revision)
+   * - 0x07
+     - ``PASS_CLAMP``
+     - RW
+     - ``[7:0]`` ``CLAMP_LO``, ``[15:8]`` ``CLAMP_HI``, signed 8-bit
+   * - 0x08 to 0x0C
+     - ``BIN_SHIFT0`` to ``BIN_SHIFT4``
+     - RW
+     - ``[4*q +: 4]`` of ``BIN_SHIFTn`` is the requantizer shift of bin ``8n + q``; fields of bins 36 to 39 read 0
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``PASS_ACTIVE``
+     - a pass is running
+   * - 1
+     - ``COMMIT_PENDING``
+     - a commit has been requested and its handshake has not returned to idle
+   * - 2
+     - ``CORE_RESET``
+     - the core is in reset, or has not yet left it
+   * - 3
+     - ``FRAME_ERROR``
+     - a ``tile_last`` disagreed with the beat count since the last pass start
+   * - 4
+     - ``LOAD_ERROR``
+     - a load beat was dropped since the last pass start
+   * - 5
+     - ``CONFIG_ERROR``
+     - the last ``COMMIT`` was refused because the shadow configuration was out of range
+   * - 8
+     - ``ACTIVE_HALF``
+     - kernel half of the running or last pass
+
+Other addresses read 0 and ignore writes, and are acknowledged as usual.
+Status bits reach ``cfg_clk`` through two-stage synchronizers, so they lag the core by up to three ``cfg_clk`` cycles.
+
+The pass configuration registers (0x04 to 0x0C) have no reset. They hold their value through ``cfg_rst_n`` and are unknown at power-up until written.
+
+Commit
+------
+
+A ``COMMIT`` write checks the shadow configuration. It is refused, with ``CONFIG_ERROR`` set, unless ``CIN`` is 1 to 128, ``COUT`` is 1 to 24, ``CIN * COUT`` is at most 128, ``SCALE_BASE + COUT`` is at most 24 and ``TILES`` is 1 or more.
+It is ignored while ``COMMIT_PENDING`` or ``CORE_RESET`` is set. Otherwise it raises ``COMMIT_PENDING``.
+
+The core takes a pending commit when no pass is running, and no load burst is open (header taken, final beat not yet taken) into the new pass's half or into one of its scale slots.
+It then copies the shadow configuration and starts the pass at once. ``COMMIT_PENDING`` falls a few ``cfg_clk`` cycles later.
+A commit requested during a pass is therefore taken at that pass's end, or after an open burst into the new pass's half or slots has ended.
+For a pass of up to 12 output channels the scale slots can alternate between 0 to 11 and 12 to 23, so that the next pass's scales load while the current pass runs.
+A pass of more than 12 output channels must be ordered as: pass end, scale load, commit.
+
+Cases on one resource
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Load payload into the half or a slot in use
+     - held off until the pass ends, then written
+   * - Load into the other half or an unused slot during a pass
+     - written in idle memory cycles, the pass is unaffected
+   * - Commit during a pass
+     - pending, taken at the pass end
+   * - Commit while a burst into the new pass's half or slots is open or held
+     - taken after that burst's final beat
+   * - Write to a pass configuration register while a commit is pending
+     - ``reg_ack`` withheld until the commit is taken, then written
+   * - Two bursts and a commit waiting on one pass end
+     - the bursts run in arrival order, the commit follows the last one that touches the new pass's half or slots
+   * - Register access while the core is in reset
+     - completes normally, ``COMMIT`` is ignored, ``CORE_RESET`` reads 1
+   * - Result back-pressure
+     - FIFO, then drain bank, then accumulators, then ``tile_ready`` hold; nothing is lost
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock. In test mode both synchronizers are bypassed.
+
+``core_rst_n`` alone ends any pass, empties every pipeline and the result FIFO, drops any open load burst, and clears the status bits that the core keeps.
+``tile_ready``, ``load_ready`` and ``res_valid`` are low from the assertion until two ``core_clk`` cycles after the release.
+The register side sees ``CORE_RESET``, drops a pending commit and ignores ``COMMIT`` until the core is out of reset. After the release the core takes no commit until it has seen the request low, so a request from before the reset is never taken.
+Kernel and scale memories keep their contents.
+
+``cfg_rst_n`` alone ends the register access in progress, lowers ``reg_ack``, and clears the commit request. The shadow configuration holds.
+A commit that the core was taking as the reset arrived is either taken whole, with the shadow values from before the reset, or not taken. A running pass continues.
+
+The minimum length of either reset is four cycles of ``cfg_clk`` and four of ``core_clk``, 80 ns at the nominal clocks, so that the other domain sees it.
+Both resets may be asserted together, in any order.

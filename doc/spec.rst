@@ -1,0 +1,237 @@
+Marketplace-WCE specification
+=============================
+
+Marketplace-WCE is the quantized Winograd convolution engine of the front-camera SoC.
+It convolves int8 feature maps with pre-transformed kernels, in the base revision as F(4x4,3x3).
+A 6x6 input tile of one input channel is transformed into 36 bins, each bin is multiplied by the matching bin of the transformed kernel, and the products are summed over the input channels.
+After the last input channel the 36 sums are rescaled, inverse transformed and requantized into one 4x4 int8 output tile of one output channel.
+
+The block is one flat level, ``wce``, in IHP SG13G2, with ``core_clk`` at 148.5 MHz (6.734 ns) and ``cfg_clk`` at 50 MHz.
+Ports, registers, formats and the rules for requests that meet on one resource are in the interface document, *Interface*.
+
+Arithmetic
+----------
+
+All values are two's complement. ``sat_n(x)`` clamps ``x`` to the signed ``n``-bit range. ``>>>`` is an arithmetic (flooring) shift.
+``rnd(x, s)`` is ``x`` for ``s`` = 0 and ``(x + 2^(s-1)) >>> s`` otherwise, so halves round up.
+
+Input transform, with ``d`` the 6x6 input tile and ``BT`` the F(4x4,3x3) matrix:
+
+.. code-block:: text
+
+   BT = [ 4  0 -5  0  1  0 ]
+        [ 0 -4 -4  1  1  0 ]
+        [ 0  4 -4 -1  1  0 ]
+        [ 0 -2 -1  2  1  0 ]
+        [ 0  2 -1 -2  1  0 ]
+        [ 0  4  0 -5  0  1 ]
+
+   X = BT * d * transpose(BT)          (each |X| <= 12,800, 15 bits)
+   V[b] = sat_8(rnd(X[i][j], SHIFT_b)) for bin b = 6*i + j, SHIFT_b from BIN_SHIFT
+
+Product and sum over the input channels, with ``U`` the transformed kernel bins of kernel ``co * CIN + ci``:
+
+.. code-block:: text
+
+   M[b] = sum over ci of V_ci[b] * U_ci[b]     (24 bits, exact for CIN <= 128)
+
+Rescale, with ``S[b]`` the signed 16-bit bin scale of the output channel's slot:
+
+.. code-block:: text
+
+   R[b] = sat_16(rnd(M[b] * S[b], 14))
+
+Output transform, with ``R`` as a 6x6 matrix:
+
+.. code-block:: text
+
+   AT = [ 1  1  1  1  1  0 ]
+        [ 0  1 -1  2 -2  0 ]
+        [ 0  1  1  4  4  0 ]
+        [ 0  1 -1  8 -8  1 ]
+
+   Y = AT * R * transpose(AT)          (each |Y| <= 11,829,248, 25 bits)
+
+Channel stage, with ``BIAS``, ``CHANNEL_SCALE`` and ``SHIFT`` from slot word 9, and ``RELU``, ``CLAMP_LO`` and ``CLAMP_HI`` from the pass configuration:
+
+.. code-block:: text
+
+   Z   = sat_25(Y + BIAS)
+   P   = Z * CHANNEL_SCALE             (CHANNEL_SCALE unsigned)
+   Q   = rnd(P, SHIFT)
+   Q   = 0 if RELU and Q < 0
+   out = min(max(Q, CLAMP_LO), CLAMP_HI)
+
+The 5x5 mode of the second revision is specified in `5x5 kernel mode`_.
+
+Operation
+---------
+
+A pass runs one layer for up to 24 output channels with one kernel half.
+The accumulators hold the 36 bins of one output channel, so the line buffer sends each tile once for every output channel of the pass, with its input channels in order.
+One kernel step is one input channel of one tile for one output channel, and takes three cycles with 12 lanes, which is 144 direct-equivalent multiply-accumulates in three cycles, or 48 a cycle.
+
+A pass holds ``CIN * COUT`` kernels in one half of the weight memory, so ``CIN * COUT`` is at most 128, ``COUT`` at most 24 and ``CIN`` at most 128.
+After the last input channel the 36 sums move to the drain bank, which feeds the rescale two bins a cycle for 18 cycles.
+The next accumulation takes ``3 * CIN`` cycles, so from six input channels up the drain bank is free again before it is needed and the array never stalls.
+Below six input channels, and after a gap in the tile stream, the first beat of output channel ``n+1`` is taken no earlier than ``19 - 3*CIN`` cycles after the last beat of channel ``n``.
+Channel ``n+1`` then reaches the drain bank at least 18 cycles after channel ``n``, and no channel waits in the pipeline after its last beat, which the latency limit needs.
+Spacing the first beats alone is not enough: a gap inside channel ``n`` moves its last beat, and with it the drain, without moving the next channel's first beat.
+
+A drain starts only when the result FIFO has room for every output tile in flight, so a stalled result port holds the drain bank, then the accumulators, then ``tile_ready``.
+A pass is configured with its tile count and ends with the last result beat of its last output tile.
+
+Configuration is written into a shadow set in ``cfg_clk`` and committed through a four-phase level handshake, described in `Clocks and resets`_.
+
+Throughput and latency
+----------------------
+
+With ``CIN`` of six or more and ``res_ready`` high the engine takes one tile beat a cycle and issues one kernel step every three cycles.
+``macs_per_cycle`` is 144 times the number of kernel steps, over the cycles from the first step's issue to three cycles after the last step's issue. It is exactly 48 in that case.
+
+The latency from the edge at which a ``tile_last`` beat is taken to the edge at which the first beat of its output tile is offered is 34 cycles with ``res_ready`` high, for every ``CIN``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+   * - last beat in the port register
+     - 0
+   * - row transform of rows 4 and 5, column transform, requantize, ``V`` register
+     - 4
+   * - weight SRAM read (address at 1, capture at 3), array register
+     - 4 to 6
+   * - products, group ``g``
+     - 5 + ``g``
+   * - accumulators final, group ``g``
+     - 6 + ``g``
+   * - drain bank, bin pair ``k`` presented
+     - 7 + ``k``
+   * - rescale of pair ``k`` (two multiplier stages, rounding and saturation)
+     - 10 + ``k``
+   * - last output-transform row and final sums
+     - 29
+   * - bias, channel scale on four shared multipliers, ReLU and clamp
+     - 33
+   * - result FIFO and port register
+     - 34
+
+This leaves six cycles of the 40-cycle limit. A stage added after the accumulators is paid out of those six.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - tile assembly
+     - ``wce_tile_in``
+     - port register, beat, channel and tile counts, ``tile_ready``, framing check
+   * - input transform
+     - ``wce_in_xform``
+     - row transform as beats arrive, column transform, 36 requantizers, ``V`` register
+   * - product array
+     - ``wce_mac_array``, ``wce_mac_lane``
+     - ``LANES`` lanes of int8 products, 24-bit accumulators, weight read issue
+   * - drain bank
+     - ``wce_drain``
+     - 36 x 24-bit bank, two bins a cycle
+   * - rescale
+     - ``wce_rescale``
+     - two lanes of 24 x 16 products, rounding, saturation to 16 bits, scale reads
+   * - output transform
+     - ``wce_out_xform``
+     - ``AT * R * A`` by rows, channel stage on four shared 25 x 16 multipliers, result FIFO
+   * - memory control
+     - ``wce_wmem``, ``wce_smem``, ``wce_load``
+     - read ports and capture registers, load header decode, word assembly, write slots
+   * - control and registers
+     - ``wce_ctrl``, ``wce_regs``, ``wce_cdc``
+     - pass sequencer, register file in ``cfg_clk``, commit and status crossings
+   * - wrappers
+     - ``wce_sram_256x48``, ``wce_sram_256x64``, ``wce_clock_gate``, ``wce_sync``, ``wce_reset_sync``
+     - SRAM, clock gate and synchronizer wrappers
+
+``LANES`` is 12 or 9 and gives one step every ``36 / LANES`` cycles. With 12 lanes lane ``l`` owns bins ``l``, ``12 + l`` and ``24 + l``, and group ``g`` of a step is bins ``12g`` to ``12g + 11``.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+Cycle numbers below are edges of ``core_clk`` counted from the handshake of a step's last beat (edge 0), for a step that is not held.
+
+* Pass control to the datapath: ``pass_start`` is a one-cycle pulse with the active configuration valid from that cycle until the next ``pass_start``. ``pass_active`` is high from ``pass_start`` until the pass ends.
+* Weight reads: the product array registers a read request (``group``, ``address = HALF*128 + k``) at edge ``n``. The SRAMs of that group clock it at ``n+1`` and ``wce_wmem`` holds the 96-bit word (bins ``12g`` to ``12g+5`` of SRAM a in bits 47 to 0, the rest from SRAM b) in its capture register from edge ``n+2``. A read has priority over a load write to the same SRAM in the same cycle.
+* Scale reads: the rescale registers a request (``address``) at edge ``n``. ``wce_smem`` holds the 64-bit word in its capture register from edge ``n+2``.
+* Drain to rescale: the drain bank raises ``drain_request`` with the output channel ``co`` of a complete (or completing) bank. The output transform answers with a one-cycle ``drain_grant`` when the result FIFO has room for every output tile in flight and the bank before it. Pair ``k`` (bins ``2k`` and ``2k+1``) is then presented at edge ``grant + 3 + k`` for ``k`` = 0 to 17, with ``pair_valid`` high.
+* Result count: ``wce_ctrl`` counts output tiles from ``res_valid``, ``res_ready`` and ``res_last`` at the port, and ends the pass at ``TILES * COUT`` output tiles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_wmem_g{0,1,2}_{a,b}``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - word ``HALF*128 + k`` holds bins ``12g`` to ``12g+5`` (a) or ``12g+6`` to ``12g+11`` (b) of kernel ``k``, bin ``12g + 6*s + q`` in bits ``[8*q +: 8]`` for ``s`` = 0 (a) or 1 (b)
+   * - ``u_smem``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - words ``9c`` to ``9c+8`` hold the bin scales of slot ``c``, word ``216+c`` its slot word 9
+
+A group's two SRAMs are read together, so each group is idle two cycles in three and the loader writes in those cycles.
+The scale SRAM is read for 10 words in each drain and written in the other cycles.
+Writes are whole words, so the wrapper sets every bit-mask bit. The wrapper ties the BIST inputs off, ``A_BIST_EN`` low, and ``A_DLY`` high as the datasheet requires.
+
+At the slow corner the SRAMs take 5.26 to 5.40 ns from clock to read data, so every read is captured in flip-flops placed at the macro's pins, with no logic between.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 6.734 ns, 40 ns in shift
+     - 200 ps, 50 ps
+     - everything but the register file
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 20 ns, 40 ns in shift
+     - 600 ps, 600 ps
+     - register file and its side of the crossings
+
+The two clocks are asynchronous.
+A ``COMMIT`` raises a request level in ``cfg_clk``, which a two-stage synchronizer carries to the core.
+The core copies the held shadow set only when the synchronized request is high, its own acknowledge is low, and it has seen the request low since its reset ended, at a pass end or while idle. It then raises its acknowledge.
+The request falls once the acknowledge is seen, and the acknowledge falls once the request is seen low.
+Both levels are low in reset. The core's reset state reaches ``cfg_clk`` through a two-stage synchronizer and clears the request there, so a request from before a core reset is dropped and never taken twice.
+The shadow set is left out of ``cfg_rst_n``, so a commit that the core takes in the two cycles after a register reset still copies a complete set.
+Writes to the shadow set are held off while a commit is pending, so the core never copies a half-written set.
+Status returns through two-stage synchronizers.
+
+Each domain has its own reset, ``core_rst_n`` and ``cfg_rst_n``, active low, asserted asynchronously and released through a two-stage reset synchronizer.
+What each reset alone does, and its minimum length, are in *Interface*, section Resets.
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both high, both clocks at 25 MHz).
+In test mode the reset synchronizers are bypassed from the reset ports and every clock gate is enabled by ``scan_en``.
+All flip-flops are on 16 chains, each in one clock domain, at most 500 flip-flops a chain, so no lockup latch is needed.
+Clock gates are sg13g2_slgcp_1 cells with a test enable, instantiated through ``wce_clock_gate`` where the RTL gates a whole unit (drain bank, accumulators, ``V`` register, tile register) and inferred by synthesis elsewhere.
+
+5x5 kernel mode
+---------------
+
+The second revision adds F(2x2,5x5) on the same tiles, bins, weight and scale formats, chosen per pass by ``KERNEL5``.
+It is built from the same tree with the build variable ``REV`` set to ``k5``. In the base revision ``KERNEL5`` reads 0 and is ignored.
