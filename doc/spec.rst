@@ -233,5 +233,93 @@ Clock gates are sg13g2_slgcp_1 cells with a test enable, instantiated through ``
 5x5 kernel mode
 ---------------
 
-The second revision adds F(2x2,5x5) on the same tiles, bins, weight and scale formats, chosen per pass by ``KERNEL5``.
+The second revision adds F(2x2,5x5), chosen per pass by ``KERNEL5``.
 It is built from the same tree with the build variable ``REV`` set to ``k5``. In the base revision ``KERNEL5`` reads 0 and is ignored.
+
+The 5x5 mode uses the same 6x6 tiles and 36 bins, the same weight, scale and slot formats and the same pass structure as the 3x3 mode.
+The requantizers, the products and 24-bit sums, the rescale and the channel stage are unchanged. Only the two transform matrices differ, and an output tile is 2x2.
+Both modes compute the correlation ``y[r][c] = sum over i, j of d[r+i][c+j] * g[i][j]`` of the tile ``d`` with the kernel ``g``, here for ``r`` and ``c`` of 0 and 1.
+
+The transforms are built on the interpolation points 0, 1, -1, 1/2, -1/2 and infinity, where the 3x3 mode uses 0, 1, -1, 2, -2 and infinity.
+In the usual construction row ``j`` of the input-transform matrix holds the coefficients, lowest power first, of the product of ``(x - a)`` over the finite points ``a`` other than point ``j``, and its last row those of the product over all of them.
+These rows are scaled by 4, -4, 4, -2, 2 and 4, and the columns of the output-transform matrix by 1, 1, 1, 2, 2 and 1, so that both matrices hold small integers:
+
+.. code-block:: text
+
+   BT5 = [ 1  0 -5  0  4  0 ]
+         [ 0  1  1 -4 -4  0 ]
+         [ 0  1 -1 -4  4  0 ]
+         [ 0  1  2 -1 -2  0 ]
+         [ 0  1 -2 -1  2  0 ]
+         [ 0  1  0 -5  0  4 ]
+
+   AT5 = [ 1  1  1  2  2  0 ]
+         [ 0  1 -1  1 -1  1 ]
+
+   X = BT5 * d * transpose(BT5)
+   Y = AT5 * R * transpose(AT5)
+
+``BT5`` is ``BT`` with its columns in reverse order and its rows 0 and 5 exchanged.
+The 5x5 input transform of a tile is therefore the 3x3 input transform of the tile turned by 180 degrees, with transformed rows 0 and 5, and columns 0 and 5, exchanged.
+
+The kernel transform ``U = G5 * g * transpose(G5)`` is computed by software, not by the engine, and ``G5`` absorbs the scale factors of both matrices:
+
+.. code-block:: text
+
+   G5 = [  1     0     0     0     0    ]
+        [ -1/6  -1/6  -1/6  -1/6  -1/6  ]
+        [  1/6  -1/6   1/6  -1/6   1/6  ]
+        [  2/3   1/3   1/6   1/12  1/24 ]
+        [ -2/3   1/3  -1/6   1/12 -1/24 ]
+        [  0     0     0     0     1/4  ]
+
+With the exact ``G5``, ``AT5 * W * transpose(AT5)``, where ``W`` is the bin-by-bin product of ``U`` and ``X``, equals the correlation exactly. The same holds for the 3x3 mode with its own exact ``G``.
+The reference model's tests check both in rational arithmetic.
+
+The value ranges in the 5x5 mode are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Largest magnitude
+     - Bits
+   * - tile ``d``
+     - 128
+     - 8
+   * - ``BT5 * d``, one dimension of the input transform
+     - 1,280
+     - 12
+   * - ``X``
+     - 12,800
+     - 15
+   * - ``V`` and ``U``
+     - 128
+     - 8
+   * - product ``V * U``
+     - 16,384
+     - 16
+   * - ``M``, for ``CIN`` up to 128
+     - 2,097,152
+     - 24
+   * - ``R``
+     - 32,768
+     - 16
+   * - ``AT5 * R``, one dimension of the output transform
+     - 229,376
+     - 19
+   * - ``Y``
+     - 1,605,632
+     - 22
+   * - ``Y + BIAS``
+     - 9,994,240
+     - 25
+   * - ``P``
+     - 654,972,190,720
+     - 41
+   * - output
+     - 128
+     - 8
+
+``Y + BIAS`` stays inside 25 bits, so ``sat_25`` never acts in this mode.
+Each output tile leaves in one result beat, in the format given in *Interface*, section Result stream.

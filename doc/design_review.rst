@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan and the requirements alone.
+Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
+No requirement was eased by any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``res_ready`` registered, a rise shows beat 0 twice and a fall drops beat ``j+1``.
+     - serious
+     - ``res_ready`` drives the result FIFO's read enable directly. Every other input is registered first.
+     - bench: random back-pressure on ``res_ready``, every beat compared
+   * - R2
+     - ``CIN`` 6, ``COUT`` 4, ``res_ready`` low for 40 cycles: the second output tile overwrites the first in the result stage.
+     - serious
+     - Result FIFO of two tiles. A drain starts only when the FIFO has room for every tile in flight, so the drain bank, then the accumulators, then ``tile_ready`` hold.
+     - bench: long ``res_ready`` low spans in mid-tile and mid-pass
+   * - R3
+     - ``CIN`` 3, ``COUT`` 24: ordinary back-pressure queues channel ``n+1`` behind the drain, and its first result beat comes 45 or more cycles after its ``tile_last``.
+     - serious
+     - The first beat of an output channel is held off, see S1 for the final rule.
+     - bench: latency runs at ``CIN`` 1 and 3
+   * - R4
+     - Passes A and B with ``CIN`` 16, ``COUT`` 8 share scale slots. B's burst is held off, B is taken at A's end and runs on A's scales.
+     - serious
+     - ``SCALE_BASE`` in the pass configuration, alternating 0 and 12 for passes of up to 12 channels. A commit waits for open or held bursts into the new pass's half or slots. Larger passes use the order pass end, scale load, commit.
+     - bench: back-to-back passes with loads in flight, ``COUT`` 8 and 16
+   * - R5
+     - With the pass end at the last ``tile_last``, a held scale burst is released while the final drain still reads slot 0.
+     - serious
+     - A pass ends with the last result beat of its last tile, counted from ``TILES``. A burst open then runs to ``load_last`` before a pending commit is taken.
+     - bench: a held scale burst and a commit waiting on one pass end
+   * - R6
+     - Toggle-coded commit: ``cfg_rst_n`` alone clears the request toggle and the core sees a new commit; ``core_rst_n`` alone makes the core copy a half-written set.
+     - serious
+     - Four-phase level handshake, idle at the reset values. The core copies only on request high with its acknowledge low. Shadow writes are held off while a commit is pending.
+     - bench: each reset alone and both together in each cycle of the commit handshake, at minimum length, from a random start
+   * - R7
+     - A one-cycle ``reg_ack``: the CPU lowers ``reg_req`` late, the block repeats the access, a repeated commit cancels itself.
+     - moderate
+     - Four-phase register port. ``reg_ack`` stays high until ``reg_req`` is seen low.
+     - bench: back-to-back register accesses with the request released late
+   * - R8
+     - 18 lanes reuse each tile channel for two output channels, and the second channel's first result beat comes about 54 cycles after ``tile_last``.
+     - moderate
+     - ``LANES`` is 9 or 12.
+     - trial synthesis record
+   * - R9
+     - The kit's Liberty marks both clock-gate cells ``dont_use``, so synthesis infers no clock gates.
+     - moderate
+     - The mark is lifted for sg13g2_slgcp_1 alone, with the reason in the synthesis script. Whole units are gated through ``wce_clock_gate``.
+     - trial synthesis record: clock gates and gated registers
+   * - R10
+     - Counting to the last step's completion gives 144N / (3N + 1), under 48 for every N.
+     - serious
+     - ``macs_per_cycle`` counts from the first step's issue to three cycles after the last step's issue.
+     - bench: workload run, ``FIGURE macs_per_cycle``
+   * - R11
+     - No adder cells in the kit: eight parallel 25 x 16 channel multipliers take about 14,000 cells, one shared multiplier breaks the latency limit.
+     - serious
+     - Four shared 25 x 16 multipliers, four cycles for the channel stage.
+     - trial synthesis record by unit; workload run, ``FIGURE latency_cycles``
+   * - R12
+     - SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner; a 0.3 to 0.5 ns early tap leaves about 400 pins short.
+     - moderate
+     - SRAM clock pins tapped near the root, about 1 ns ahead of the register sinks, with hold delay cells for what remains.
+     - first full pass: routed hold slack on every SRAM input at the slow and fast corners
+   * - R13
+     - 15 um2 a cell understates the standard-cell area: the scan flip-flops alone take 72% of it.
+     - moderate
+     - Outline estimate at 19 um2 a cell, replaced by the first synthesis.
+     - outline derivation in the specification
+   * - R14
+     - The lowest band cannot hold the rescale and output transform (484,000 um2 needed, 294,000 um2 available).
+     - moderate
+     - The band holds only the port registers, tile and load assembly and the result FIFO. The rescale and output transform sit above the scale SRAM.
+     - placement density map of the first placed floorplan
+   * - S1
+     - ``CIN`` 3, a gap of ten cycles after a channel's eighth beat: the next channel's first beat is spaced 18 cycles from this one's first beat, so it reaches the drain bank 9 cycles early and its latency is 45 (51 at ``CIN`` 1).
+     - serious
+     - Channels are spaced by their last beats: the first beat of channel ``n+1`` is taken no earlier than ``19 - 3*CIN`` cycles after the last beat of channel ``n``.
+     - bench: latency runs at ``CIN`` 1 and 3 with random ``tile_valid`` gaps
+   * - S2
+     - A core reset alone while a commit is pending and its burst is open: the request stays high in ``cfg_clk``, and after the release the idle core takes it on half-loaded kernels. A reset that removes the acknowledge before ``cfg_clk`` sees it lets one commit be taken twice.
+     - serious
+     - The core's reset state is synchronized into ``cfg_clk`` and clears the request there. After its reset the core takes no commit until it has seen the request low. The minimum reset length covers both.
+     - bench: core reset alone in each cycle of the commit handshake
+   * - S3
+     - A register reset alone clears the request and the shadow set at once, while the core's synchronizer still shows the request for two cycles. A pass end in that window copies a cleared set.
+     - serious
+     - The shadow set has no reset, and is stable while a commit is pending, so a copy in that window takes the complete set from before the reset.
+     - bench: register reset alone in each cycle around a pass end with a commit pending
