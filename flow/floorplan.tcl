@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+load_design ""
+
+# outline
+# The first synthesis gives 917,800 um2 of cells with scan flops, before repair and the tree. At 51 %
+# of the core outside the seven SRAMs (518,280 um2) that needs 2,317,800 um2 of core. A 3:2 die of
+# 1914 x 1276 um gives 2,318,060 um2 with the core on the site and row grid about 19 um inside it,
+# and the second revision's 7.9 % more cells then fill 55 % of the same outline.
+set die {0 0 1914.0 1276.0}
+set core {19.2 18.9 1894.56 1254.96}
+initialize_floorplan -die_area $die -core_area $core -site CoreSite
+
+# tracks on the cells' own grid, which the core origin keeps
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+
+# macros
+# The weight SRAMs stand in two columns at the west and east core edges, 682 um apart. g0 is flush
+# with the core top and g1 is mirrored, so that their pin edges face one channel of capture and write
+# registers, and g2 faces the product array below. Bottom edges lie on row boundaries.
+set macro_places {
+  *u_wmem_g0_a* R0 19.20 1134.00
+  *u_wmem_g0_b* R0 1298.08 1134.00
+  *u_wmem_g1_a* MX 19.20 933.66
+  *u_wmem_g1_b* MX 1298.08 933.66
+  *u_wmem_g2_a* R0 19.20 793.80
+  *u_wmem_g2_b* R0 1298.08 793.80
+  *u_smem* R0 1110.08 396.90
+}
+set block [ord::get_db_block]
+foreach {pattern orientation x y} $macro_places {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $pattern matches [llength $found] instances"
+  }
+  place_macro -macro_name [lindex $found 0] -location [list $x $y] -orientation $orientation -exact
+  [$block findInst [lindex $found 0]] setPlacementStatus FIRM
+}
+
+# keep-out around each SRAM
+set halo 20.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+swap_scan_flops
+
+# pins
+# the south edge carries the streams in the line buffer's order, west to east, evenly spread
+set file [open $flow_dir/pins_south.txt]
+set south [split [string trim [read $file]] \n]
+close $file
+set first [expr {[lindex $core 0] + 10.0}]
+set step [expr {([lindex $core 2] - 10.0 - $first) / ([llength $south] - 1)}]
+set index 0
+foreach pin $south {
+  set x [expr {round(($first + $index * $step) / 0.48) * 0.48}]
+  place_pin -pin_name $pin -layer Metal2 -location [list $x 0] -force_to_die_boundary
+  incr index
+}
+
+# the west edge below the SRAM columns, south to north: scan pairs, test and register clock pins,
+# then the register port
+set west {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend west scan_en test_mode cfg_rst_n cfg_clk reg_req reg_write
+for {set bit 7} {$bit >= 0} {incr bit -1} {
+  lappend west "reg_addr\[$bit\]"
+}
+for {set bit 31} {$bit >= 0} {incr bit -1} {
+  lappend west "reg_wdata\[$bit\]"
+}
+lappend west reg_ack
+for {set bit 31} {$bit >= 0} {incr bit -1} {
+  lappend west "reg_rdata\[$bit\]"
+}
+set columns_bottom [lindex $core 3]
+foreach inst [$block getInsts] {
+  if {[string match *u_wmem* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set columns_bottom [expr {min($columns_bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
+  }
+}
+set first [expr {[lindex $core 1] + 10.0}]
+set step [expr {($columns_bottom - $halo - $first) / ([llength $west] - 1)}]
+set index 0
+foreach pin $west {
+  set y [expr {round(($first + $index * $step) / 0.42) * 0.42}]
+  place_pin -pin_name $pin -layer Metal3 -location [list 0 $y] -force_to_die_boundary
+  incr index
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "pin [$bterm getName] has no place"
+  }
+}
+
+save_design 1_floorplan

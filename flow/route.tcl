@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] setup.tcl]
+set step $::env(ROUTE_STEP)
+
+if {$step eq "global"} {
+  load_design 4_cts
+  adjust_layers route
+
+  global_route -guide_file $results_dir/route.guide \
+    -congestion_report_file $results_dir/reports/5_1_congestion.rpt
+  repair_antennas -ratio_margin 30
+  global_route -guide_file $results_dir/route.guide
+
+  estimate_parasitics -global_routing
+  repair_timing -setup
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  global_connect
+  check_placement -verbose
+  save_design 5_1_global_route
+
+  estimate_parasitics -global_routing
+  set report $results_dir/reports/5_1_global_route.rpt
+  report_worst_slack -max -digits 3 > $report
+  report_worst_slack -min -digits 3 >> $report
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 3 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3 >> $report
+} else {
+  load_design 5_1_global_route
+  read_guides $results_dir/route.guide
+
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $results_dir/reports/5_2_route_drc.rpt -verbose 1
+  check_antennas -report_file $results_dir/reports/5_2_antennas.rpt
+  save_design 5_2_route
+}
