@@ -62,6 +62,8 @@ Channel stage, with ``BIAS``, ``CHANNEL_SCALE`` and ``SHIFT`` from slot word 9, 
    Q   = 0 if RELU and Q < 0
    out = min(max(Q, CLAMP_LO), CLAMP_HI)
 
+With ``CLAMP_LO`` above ``CLAMP_HI`` every output is ``CLAMP_HI``.
+
 The 5x5 mode of the second revision is specified in `5x5 kernel mode`_.
 
 Operation
@@ -166,7 +168,7 @@ Cycle numbers below are edges of ``core_clk`` counted from the handshake of a st
 * Pass control to the datapath: ``pass_start`` is a one-cycle pulse with the active configuration valid from that cycle until the next ``pass_start``. ``pass_active`` is high from ``pass_start`` until the pass ends.
 * Weight reads: the product array registers a read request (``group``, ``address = HALF*128 + k``) at edge ``n``. The SRAMs of that group clock it at ``n+1`` and ``wce_wmem`` holds the 96-bit word (bins ``12g`` to ``12g+5`` of SRAM a in bits 47 to 0, the rest from SRAM b) in its capture register from edge ``n+2``. A read has priority over a load write to the same SRAM in the same cycle.
 * Scale reads: the rescale registers a request (``address``) at edge ``n``. ``wce_smem`` holds the 64-bit word in its capture register from edge ``n+2``.
-* Drain to rescale: the drain bank raises ``drain_request`` with the output channel ``co`` of a complete (or completing) bank. The output transform answers with a one-cycle ``drain_grant`` when the result FIFO has room for every output tile in flight and the bank before it. Pair ``k`` (bins ``2k`` and ``2k+1``) is then presented at edge ``grant + 3 + k`` for ``k`` = 0 to 17, with ``pair_valid`` high.
+* Drain to rescale: the drain bank raises ``drain_request`` with the output channel ``co`` of a complete (or completing) bank. The rescale answers with a one-cycle ``drain_grant`` when the result FIFO has room for every output tile in flight and the bank before it. Pair ``k`` (bins ``2k`` and ``2k+1``) is then presented at edge ``grant + 3 + k`` for ``k`` = 0 to 17, with ``pair_valid`` high.
 * Result count: ``wce_ctrl`` counts output tiles from ``res_valid``, ``res_ready`` and ``res_last`` at the port, and ends the pass at ``TILES * COUT`` output tiles.
 
 Memories
