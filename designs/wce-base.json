@@ -47,7 +47,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "wce_tb",
+    "files": [
+      "tb/wce_ref_pkg.sv",
+      "tb/wce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/basic/case.hex",
+      "tests/cases/saturate/case.hex",
+      "tests/cases/small_cin/case.hex",
+      "tests/cases/two_pass/case.hex"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1 +verilator+error+limit+1000",
+      "+test=backpressure +seed=2 +verilator+error+limit+1000",
+      "+test=latency +seed=3 +verilator+error+limit+1000",
+      "+test=passes +seed=4 +verilator+error+limit+1000",
+      "+test=regport +seed=5 +verilator+error+limit+1000",
+      "+test=reset +seed=6 +verilator+error+limit+1000",
+      "+test=minreset +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +verilator+error+limit+1000",
+      "+test=sweep +seed=8 +verilator+error+limit+1000",
+      "+test=vectors +case=tests/cases/basic/case.hex +seed=9 +verilator+error+limit+1000",
+      "+test=vectors +case=tests/cases/saturate/case.hex +seed=10 +verilator+error+limit+1000",
+      "+test=vectors +case=tests/cases/small_cin/case.hex +seed=11 +verilator+error+limit+1000",
+      "+test=vectors +case=tests/cases/two_pass/case.hex +seed=12 +verilator+error+limit+1000"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/wce_model.py",
   "macros": [
