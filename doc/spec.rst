@@ -100,8 +100,8 @@ The latency from the edge at which a ``tile_last`` beat is taken to the edge at 
      - Edge
    * - last beat in the port register
      - 0
-   * - row transform of rows 4 and 5, column transform, requantize, ``V`` register
-     - 4
+   * - row transform of rows 4 and 5, column transform, requantize, ``V`` register of group ``g``
+     - 4 + ``g``
    * - weight SRAM read (address at 1, capture at 3), array register
      - 4 to 6
    * - products, group ``g``
@@ -135,7 +135,7 @@ Units
      - port register, beat, channel and tile counts, ``tile_ready``, framing check
    * - input transform
      - ``wce_in_xform``
-     - row transform as beats arrive, column transform, 36 requantizers, ``V`` register
+     - row transform as beats arrive, column transform, ``LANES`` requantizers shared over a step's cycles (one group a cycle, each bin with its own shift), ``V`` register of one group
    * - product array
      - ``wce_mac_array``, ``wce_mac_lane``
      - ``LANES`` lanes of int8 products, 24-bit accumulators, weight read issue

@@ -281,7 +281,7 @@ module wce #(
   logic         step_last;
   logic [6:0]   step_kernel;
   logic [4:0]   step_channel;
-  logic [287:0] v_data;
+  logic [LANES*8-1:0] v_data;
 
   wce_tile_in #(
     .LANES (LANES)
@@ -310,7 +310,9 @@ module wce #(
     .step_channel (step_channel)
   );
 
-  wce_in_xform u_in_xform (
+  wce_in_xform #(
+    .LANES (LANES)
+  ) u_in_xform (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .test_en       (scan_en),

@@ -1,4 +1,7 @@
-module wce_in_xform (
+module wce_in_xform #(
+  parameter int LANES = 12,
+  localparam int GROUPS = 36 / LANES
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_en,
@@ -9,7 +12,7 @@ module wce_in_xform (
   input  logic [1:0]   beat_index,
   input  logic [95:0]  beat_data,
 
-  output logic [287:0] v_data
+  output logic [LANES*8-1:0] v_data
 );
 
   function automatic logic [71:0] row_transform(input logic [47:0] pixels);
@@ -52,19 +55,28 @@ module wce_in_xform (
 
   // step pipeline
 
-  logic step_q1;
-  logic step_q2;
-  logic step_q3;
+  logic       step_q1;
+  logic       quant_valid;
+  logic [1:0] quant_group;
+  logic       round_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_q1 <= 1'b0;
-      step_q2 <= 1'b0;
-      step_q3 <= 1'b0;
+      quant_valid <= 1'b0;
+      quant_group <= 2'd0;
+      round_valid <= 1'b0;
     end else begin
       step_q1 <= beat_valid & (beat_index == 2'd2);
-      step_q2 <= step_q1;
-      step_q3 <= step_q2;
+      if (step_q1) begin
+        quant_valid <= 1'b1;
+        quant_group <= 2'd0;
+      end else if (quant_valid && (quant_group != 2'(GROUPS - 1))) begin
+        quant_group <= quant_group + 2'd1;
+      end else begin
+        quant_valid <= 1'b0;
+      end
+      round_valid <= quant_valid;
     end
   end
 
@@ -85,7 +97,7 @@ module wce_in_xform (
 
   logic [71:0] column [6];
   logic [89:0] column_result [6];
-  logic [14:0] x_q [36];
+  logic [14:0] x_bin [36];
 
   always_comb begin
     for (int j = 0; j < 6; j++) begin
@@ -93,16 +105,35 @@ module wce_in_xform (
         column[j][12*k +: 12] = row_q[k][12*j +: 12];
       end
       column_result[j] = column_transform(column[j]);
+      for (int i = 0; i < 6; i++) begin
+        x_bin[6*i + j] = column_result[j][15*i +: 15];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_q1) begin
-      for (int i = 0; i < 6; i++) begin
-        for (int j = 0; j < 6; j++) begin
-          x_q[6*i + j] <= column_result[j][15*i +: 15];
-        end
+  // X register, one group a cycle toward the requantizers
+  // A step loads whole and its groups then move down one place a cycle, so each lane reads place 0
+  // and needs no group multiplexer. The last group is read in the cycle before the next step loads.
+
+  logic        x_enable;
+  logic        x_clk;
+  logic [14:0] x_q [GROUPS][LANES];
+
+  assign x_enable = step_q1 | (quant_valid & (quant_group != 2'(GROUPS - 1)));
+
+  wce_clock_gate u_x_gate (
+    .clk       (clk),
+    .enable    (x_enable),
+    .test_en   (test_en),
+    .gated_clk (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int g = 0; g < GROUPS - 1; g++) begin
+        x_q[g][l] <= step_q1 ? x_bin[g*LANES + l] : x_q[g+1][l];
       end
+      x_q[GROUPS-1][l] <= x_bin[(GROUPS-1)*LANES + l];
     end
   end
 
@@ -122,13 +153,23 @@ module wce_in_xform (
     end
   endfunction
 
-  logic [8:0] half_q [36];
+  logic [3:0] lane_shift [LANES];
+  logic [8:0] half_q [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_shift[l] = cfg_bin_shift[4*l +: 4];
+      for (int g = 1; g < GROUPS; g++) begin
+        if (quant_group == 2'(g)) begin
+          lane_shift[l] = cfg_bin_shift[4*(g*LANES + l) +: 4];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (step_q2) begin
-      for (int b = 0; b < 36; b++) begin
-        half_q[b] <= shift_saturate(x_q[b], cfg_bin_shift[4*b +: 4]);
-      end
+    for (int l = 0; l < LANES; l++) begin
+      half_q[l] <= shift_saturate(x_q[0][l], lane_shift[l]);
     end
   end
 
@@ -144,27 +185,27 @@ module wce_in_xform (
     end
   endfunction
 
-  // V register
+  // V register, group g from edge 4 + g
 
   logic       v_clk;
-  logic [7:0] v_q [36];
+  logic [7:0] v_q [LANES];
 
   wce_clock_gate u_v_gate (
     .clk       (clk),
-    .enable    (step_q3),
+    .enable    (round_valid),
     .test_en   (test_en),
     .gated_clk (v_clk)
   );
 
   always_ff @(posedge v_clk) begin
-    for (int b = 0; b < 36; b++) begin
-      v_q[b] <= round_saturate(half_q[b]);
+    for (int l = 0; l < LANES; l++) begin
+      v_q[l] <= round_saturate(half_q[l]);
     end
   end
 
   always_comb begin
-    for (int b = 0; b < 36; b++) begin
-      v_data[8*b +: 8] = v_q[b];
+    for (int l = 0; l < LANES; l++) begin
+      v_data[8*l +: 8] = v_q[l];
     end
   end
 

@@ -13,7 +13,7 @@ module wce_mac_array #(
   input  logic                  step_last,
   input  logic [6:0]            step_kernel,
 
-  input  logic [287:0]          v_data,
+  input  logic [LANES*8-1:0]    v_data,
 
   output logic                  wt_rd_en,
   output logic [1:0]            wt_rd_group,
@@ -107,21 +107,6 @@ module wce_mac_array #(
     end
   end
 
-  // V operand of the group in the multipliers
-
-  logic [7:0] v_operand [LANES];
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      v_operand[l] = v_data[8*l +: 8];
-      for (int g = 1; g < GROUPS; g++) begin
-        if (stage_group[3] == 2'(g)) begin
-          v_operand[l] = v_data[8*(g*LANES + l) +: 8];
-        end
-      end
-    end
-  end
-
   // accumulate, or move held sums to the drain bank
   // The last step of a channel loads a free bank group straight from the adders. Sums whose bank
   // group is still busy stay in the accumulators and cross later through the adders with a zero
@@ -192,7 +177,7 @@ module wce_mac_array #(
     ) u_lane (
       .clk          (clk),
       .acc_clk      (acc_clk),
-      .v_operand    (v_operand[l]),
+      .v_operand    (v_data[8*l +: 8]),
       .w_operand    (weight_q[l]),
       .acc_group    (acc_group),
       .acc_clear    (acc_clear),
