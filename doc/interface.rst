@@ -172,11 +172,12 @@ The engine counts beats itself. A ``tile_last`` that disagrees with the count se
 ``tile_ready`` is low while no pass is active, while ``core_rst_n`` or its synchronizer holds the core in reset, and after the last beat of a pass.
 At the first beat of an output channel it is held low until both of these hold:
 
-* at least ``19 - 3*CIN`` cycles have passed since the last beat of the previous output channel was taken (no hold for ``CIN`` of 6 or more);
+* at least ``20 - 4*CIN`` cycles have passed since the last beat of the previous output channel was taken (no hold for ``CIN`` of 5 or more);
 * the accumulators and the drain bank can take the new output channel without a stall later in the pipeline.
 
 The second condition holds at once while ``res_ready`` stays high. ``tile_ready`` may also fall for single cycles next to those points, because it is registered and cannot see whether the current beat is taken. A source that keeps ``tile_valid`` high sees no other gap.
-With ``CIN`` of 6 or more, ``res_ready`` high and ``tile_valid`` high, one beat is taken every cycle.
+With 9 lanes one kernel step is issued every four cycles, so ``tile_ready`` is also low in the cycle after the last beat of every input channel.
+With ``CIN`` of 5 or more, ``res_ready`` high and ``tile_valid`` high, three beats are taken in every four cycles.
 
 Result stream
 -------------
@@ -255,6 +256,7 @@ A burst may be written at any time, including during a pass, into a half or slot
 Payload beats that would write the half, or a slot, in use by the running pass are held off (``load_ready`` low) until that pass ends; the header is taken.
 A pass ends when the last result beat of its last output tile has been taken.
 ``load_ready`` is also low while the core is in reset, and may fall for single cycles while a word waits for its memory to be free of reads.
+It is low in the cycle after every beat that could be a header, so that no payload beat is taken before the burst's target is known. A burst therefore costs one idle cycle after its header, and ``load_ready`` alternates while no burst is open.
 
 Register port
 -------------

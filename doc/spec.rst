@@ -71,12 +71,12 @@ Operation
 
 A pass runs one layer for up to 24 output channels with one kernel half.
 The accumulators hold the 36 bins of one output channel, so the line buffer sends each tile once for every output channel of the pass, with its input channels in order.
-One kernel step is one input channel of one tile for one output channel, and takes three cycles with 12 lanes, which is 144 direct-equivalent multiply-accumulates in three cycles, or 48 a cycle.
+One kernel step is one input channel of one tile for one output channel, 144 direct-equivalent multiply-accumulates. It takes ``36 / LANES`` cycles: four with the 9 lanes that this design is built with, or 36 multiply-accumulates a cycle, and three with 12 lanes, or 48 a cycle.
 
 A pass holds ``CIN * COUT`` kernels in one half of the weight memory, so ``CIN * COUT`` is at most 128, ``COUT`` at most 24 and ``CIN`` at most 128.
 After the last input channel the 36 sums move to the drain bank, which feeds the rescale two bins a cycle for 18 cycles.
-The next accumulation takes ``3 * CIN`` cycles, so from six input channels up the drain bank is free again before it is needed and the array never stalls.
-Below six input channels, and after a gap in the tile stream, the first beat of output channel ``n+1`` is taken no earlier than ``19 - 3*CIN`` cycles after the last beat of channel ``n``.
+The next accumulation takes ``4 * CIN`` cycles (``3 * CIN`` with 12 lanes), so from five input channels up (six with 12 lanes) the drain bank is free again before it is needed and the array never stalls.
+Below that, and after a gap in the tile stream, the first beat of output channel ``n+1`` is taken no earlier than ``20 - 4*CIN`` cycles after the last beat of channel ``n`` (``19 - 3*CIN`` with 12 lanes).
 Channel ``n+1`` then reaches the drain bank at least 18 cycles after channel ``n``, and no channel waits in the pipeline after its last beat, which the latency limit needs.
 Spacing the first beats alone is not enough: a gap inside channel ``n`` moves its last beat, and with it the drain, without moving the next channel's first beat.
 
@@ -88,8 +88,8 @@ Configuration is written into a shadow set in ``cfg_clk`` and committed through 
 Throughput and latency
 ----------------------
 
-With ``CIN`` of six or more and ``res_ready`` high the engine takes one tile beat a cycle and issues one kernel step every three cycles.
-``macs_per_cycle`` is 144 times the number of kernel steps, over the cycles from the first step's issue to three cycles after the last step's issue. It is exactly 48 in that case.
+With ``CIN`` of six or more and ``res_ready`` high the engine issues one kernel step every ``36 / LANES`` cycles. With 9 lanes it takes three tile beats in every four cycles, and ``tile_ready`` is low in the cycle after each step's last beat.
+``macs_per_cycle`` is 144 times the number of kernel steps, over the cycles from the first step's issue to ``36 / LANES`` cycles after the last step's issue. It is exactly 36 in that case (48 with 12 lanes).
 
 The latency from the edge at which a ``tile_last`` beat is taken to the edge at which the first beat of its output tile is offered is 34 cycles with ``res_ready`` high, for every ``CIN``:
 
@@ -158,7 +158,7 @@ Units
      - ``wce_sram_256x48``, ``wce_sram_256x64``, ``wce_clock_gate``, ``wce_sync``, ``wce_reset_sync``
      - SRAM, clock gate and synchronizer wrappers
 
-``LANES`` is 12 or 9 and gives one step every ``36 / LANES`` cycles. With 12 lanes lane ``l`` owns bins ``l``, ``12 + l`` and ``24 + l``, and group ``g`` of a step is bins ``12g`` to ``12g + 11``.
+``LANES`` is 9 or 12 and gives one step every ``36 / LANES`` cycles. The design is built with 9, chosen at the trial synthesis as the count nearer the requirements' cell estimate (see the trial synthesis record in runs/). Lane ``l`` owns bins ``l + LANES * g`` for group ``g`` of a step, so with 9 lanes a step has four groups of nine bins and with 12 lanes three groups of twelve. The weight memories keep their three groups of twelve bins either way, and with 9 lanes the four bin groups take their weights from the three capture registers.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~

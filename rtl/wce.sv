@@ -1,5 +1,5 @@
 module wce #(
-  parameter int LANES = 12
+  parameter int LANES = 9
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -40,6 +40,16 @@ module wce_load (
   logic [63:0] port_data;
   logic        port_taken;
   logic        expect_header;
+  logic        port_header;
+
+  logic [1:0]  stream_target_q;
+  logic        stream_half_q;
+  logic [4:0]  stream_slot_q;
+  logic        stream_open;
+  logic [1:0]  stream_target;
+  logic        stream_half;
+  logic [4:0]  stream_slot;
+  logic        stream_held;
 
   logic [63:0] entry_data [DEPTH];
   logic [DEPTH-1:0] entry_last;
@@ -175,17 +185,43 @@ module wce_load (
     end
   end
 
+  // burst at the port, ahead of the queue
+  assign port_header = port_taken & expect_header;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_target_q <= '0;
+      stream_half_q <= 1'b0;
+      stream_slot_q <= '0;
+    end else if (port_header) begin
+      stream_target_q <= port_data[1:0];
+      stream_half_q <= port_data[8];
+      stream_slot_q <= port_data[20:16];
+    end
+  end
+
+  assign stream_open = port_taken ? ~port_last : ~expect_header;
+  assign stream_target = port_header ? port_data[1:0] : stream_target_q;
+  assign stream_half = port_header ? port_data[8] : stream_half_q;
+  assign stream_slot = port_header ? port_data[20:16] : stream_slot_q;
+  assign stream_held = stream_open & pass_active &
+                       (((stream_target == TARGET_KERNEL) & (stream_half == cfg_half)) |
+                        ((stream_target == TARGET_SCALE) & (stream_slot >= cfg_scale_base) & (6'(stream_slot) < slot_end)));
+
   // a beat taken now lands in the queue one cycle later, so load_ready
   // leaves room for that beat and for the next one
   assign count_next = count + 2'(port_taken) - 2'(pop);
 
+  // the header of a burst is decoded a cycle after it is taken, so load_ready
+  // stays low for the edge after any edge that may take a header, and then
+  // stays low while the burst is held
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       load_ready <= 1'b0;
     end else begin
       count <= count_next;
-      load_ready <= (3'(count_next) + 3'(load_ready)) <= 3'(DEPTH - 1);
+      load_ready <= ((3'(count_next) + 3'(load_ready)) <= 3'(DEPTH - 1)) & ~(load_ready & ~stream_open) & ~stream_held;
     end
   end
 
@@ -234,8 +270,8 @@ module wce_load (
   assign kernel_room = (~word0_ok | ~wm_busy[sram0]) & (~word1_ok | ~wm_busy[sram1]);
   assign kernel_drop = ~word0_ok | (two_words & ~word1_ok);
 
-  // scale words
-  assign scale_room = scale_over | ~sm_wr_valid;
+  // scale words, the buffer takes a new word in the cycle its last one is written
+  assign scale_room = scale_over | ~sm_wr_valid | sm_wr_done;
 
   // beat consumption
   always_comb begin

@@ -8,6 +8,8 @@ module wce_tb;
 
   localparam int LATENCY_LIMIT = 40;
   localparam int LATENCY_NOMINAL = 34;
+  localparam int STEP_CYCLES = 4;
+  localparam real MACS_EXPECTED = 36.0;
   localparam int ACK_LIMIT = 4;
   localparam int STALL_LIMIT = 40000;
   localparam int MAX_ERRORS = 20;
@@ -799,10 +801,10 @@ module wce_tb;
     commit(p);
     stim.tile_stream(p, 0, 0, 0, 0);
     wait_pass_end(p);
-    macs = 144.0 * real'(steps) / real'(last_issue - first_issue + 3);
+    macs = 144.0 * real'(steps) / real'(last_issue - first_issue + STEP_CYCLES);
     $display("FIGURE macs_per_cycle %0.2f", macs);
     $display("FIGURE latency_cycles %0d", latency_max);
-    if (macs < 48.0) fail($sformatf("macs_per_cycle %0.2f below 48 at CIN %0d", macs, cfg.cin));
+    if (macs < MACS_EXPECTED) fail($sformatf("macs_per_cycle %0.2f below %0.0f at CIN %0d", macs, MACS_EXPECTED, cfg.cin));
     if (latency_off_nominal > 0)
       note($sformatf("%0d of %0d output tiles off the nominal latency of %0d cycles",
                      latency_off_nominal, latency_tiles, LATENCY_NOMINAL));
