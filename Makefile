@@ -94,3 +94,24 @@ ci-flow: check-floorplan
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
+
+# the project's test, as CI runs it
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff
+
+.PHONY: test test-model test-function test-equiv test-early
+
+test: test-model test-function ci-flow test-equiv test-early
+
+test-model:
+	python3 -m pytest -q model
+
+test-function:
+	$(SIGNOFF) run signoff/wce.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(THREADS)
+
+# the last netlist of the CI flow, with stitched scan chains, against the RTL
+test-equiv: $(PNR_DIR)/3_2_global.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_2_global.v
+
+test-early: $(PNR_DIR)/3_2_global.odb
+	$(SIGNOFF) run signoff/wce.toml --early $(PNR_DIR)/3_2_global.def --out $(SIGNOFF_OUT)/early -j $(THREADS)

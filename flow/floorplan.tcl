@@ -3,12 +3,12 @@ source $flow_dir/scan.tcl
 load_design ""
 
 # outline
-# The first synthesis gives 917,800 um2 of cells with scan flops, before repair and the tree. At 51 %
-# of the core outside the seven SRAMs (518,280 um2) that needs 2,317,800 um2 of core. A 3:2 die of
-# 1914 x 1276 um gives 2,318,060 um2 with the core on the site and row grid about 19 um inside it,
-# and the second revision's 7.9 % more cells then fill 55 % of the same outline.
-set die {0 0 1914.0 1276.0}
-set core {19.2 18.9 1894.56 1254.96}
+# The trial synthesis at 9 lanes gives 789,200 um2 of cells with scan flops, before repair and the
+# tree. At 51 % of the core outside the seven SRAMs (518,280 um2) that needs 2,065,700 um2 of core.
+# A 3:2 die of 1806 x 1204 um gives 2,057,630 um2 with the core on the site and row grid about 19 um
+# inside it, and the second revision's 7.9 % more cells then fill 55 % of the same outline.
+set die {0 0 1806.0 1204.0}
+set core {19.2 18.9 1786.56 1183.14}
 initialize_floorplan -die_area $die -core_area $core -site CoreSite
 
 # tracks on the cells' own grid, which the core origin keeps
@@ -18,17 +18,18 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 
 # macros
-# The weight SRAMs stand in two columns at the west and east core edges, 682 um apart. g0 is flush
-# with the core top and g1 is mirrored, so that their pin edges face one channel of capture and write
-# registers, and g2 faces the product array below. Bottom edges lie on row boundaries.
+# The weight SRAMs stand in two columns at the west and east core edges, 574 um apart. g0 is just
+# below the core top and g1 is mirrored, so that their pin edges face one channel of capture and
+# write registers, and g2 faces the product array below. The scale SRAM is flush with the east edge
+# above the region of the rescale and output transform. Bottom edges lie on row boundaries.
 set macro_places {
-  *u_wmem_g0_a* R0 19.20 1134.00
-  *u_wmem_g0_b* R0 1298.08 1134.00
-  *u_wmem_g1_a* MX 19.20 933.66
-  *u_wmem_g1_b* MX 1298.08 933.66
-  *u_wmem_g2_a* R0 19.20 793.80
-  *u_wmem_g2_b* R0 1298.08 793.80
-  *u_smem* R0 1110.08 396.90
+  *u_wmem_g0_a* R0 19.20 1062.18
+  *u_wmem_g0_b* R0 1190.08 1062.18
+  *u_wmem_g1_a* MX 19.20 861.84
+  *u_wmem_g1_b* MX 1190.08 861.84
+  *u_wmem_g2_a* R0 19.20 721.98
+  *u_wmem_g2_b* R0 1190.08 721.98
+  *u_smem* R0 1002.08 325.08
 }
 set block [ord::get_db_block]
 foreach {pattern orientation x y} $macro_places {

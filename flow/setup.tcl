@@ -10,10 +10,13 @@ set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set_thread_count $::env(THREADS)
 
 # libraries
-read_lef $cell_dir/lef/sg13g2_tech.lef
-read_lef $cell_dir/lef/sg13g2_stdcell.lef
+# the layout views are the installed flow platform's, which sign-off reads too: its technology LEF
+# names the via rules differently from the kit's own copy
+set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $lef_dir/sg13g2_tech.lef
+read_lef $lef_dir/sg13g2_stdcell.lef
 foreach sram $srams {
-  read_lef $sram_dir/lef/$sram.lef
+  read_lef $lef_dir/$sram.lef
 }
 
 define_corners slow fast
@@ -59,6 +62,7 @@ proc load_design {previous} {
 proc save_design {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def
+  write_verilog $::results_dir/$name.v
 }
 
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
