@@ -80,9 +80,18 @@ module wce_res_fifo (
   end
 
   // port register
+  // res_last is a control output, so it is known from reset on, not only under res_valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_last <= 1'b0;
+    end else if (port_load) begin
+      res_last <= port_next[64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_load) begin
-      {res_last, res_data} <= port_next;
+      res_data <= port_next[63:0];
     end
   end
 
