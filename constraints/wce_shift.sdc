@@ -11,6 +11,9 @@ set_clock_uncertainty -hold 0.6 [get_clocks cfg_clk]
 set_case_analysis 1 [get_ports test_mode]
 # shift holds scan_en high, which selects the scan data pins and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
+# the tester holds both resets inactive while it shifts, and test mode takes them past the
+# synchronizers to every flip-flop, so they are constant in this mode
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
 
 source [file join [file dirname [info script]] wce_common.sdc]
 
