@@ -1,3 +1,19 @@
+# content stamps
+# A stamp is rewritten only when the content of its inputs changes, so a checkout laid anew over a
+# kept build folder redoes no stage whose inputs are the same.
+STAMP_DIR := build/stamps
+stamp = $(STAMP_DIR)/$(1).sha
+
+define content_stamp
+$(call stamp,$(1)): FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -28,7 +44,7 @@ export PNR_DIR NETLIST SDC THREADS UTILIZATION
 SETUP := flow/setup.tcl
 RUN = mkdir -p $(LOG_DIR) && $(3) $(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 30 $(LOG_DIR)/$(2).log; exit 1; }
 
-.PHONY: floorplan pdn global-place place cts global-route route finish images ci-flow check-floorplan check-place clean-pnr
+.PHONY: floorplan pdn global-place place cts global-route route eco finish images ci-flow check-floorplan check-place clean-pnr
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -37,34 +53,46 @@ place: $(PNR_DIR)/3_3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 global-route: $(PNR_DIR)/5_1_global_route.odb
 route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.gds
 
 # stages, each saving a database and a DEF
-$(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(SETUP) flow/floorplan.tcl flow/scan.tcl flow/pins_south.txt $(SDC_FILES)
+$(eval $(call content_stamp,floorplan,$(SETUP) flow/floorplan.tcl flow/scan.tcl flow/pins_south.txt $(SDC_FILES)))
+$(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(call stamp,floorplan)
 	$(call RUN,flow/floorplan.tcl,1_floorplan)
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(SETUP) flow/pdn.tcl
+$(eval $(call content_stamp,pdn,$(SETUP) flow/pdn.tcl))
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(call stamp,pdn)
 	$(call RUN,flow/pdn.tcl,2_pdn)
 
-$(PNR_DIR)/3_2_global.odb: $(PNR_DIR)/2_pdn.odb $(SETUP) flow/place.tcl flow/scan.tcl
+$(eval $(call content_stamp,place,$(SETUP) flow/place.tcl flow/scan.tcl))
+$(PNR_DIR)/3_2_global.odb: $(PNR_DIR)/2_pdn.odb $(call stamp,place)
 	$(call RUN,flow/place.tcl,3_2_global,PLACE_STEP=global)
 
-$(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_global.odb $(SETUP) flow/place.tcl
+$(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_global.odb $(call stamp,place)
 	$(call RUN,flow/place.tcl,3_3_place,PLACE_STEP=detail)
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_3_place.odb $(SETUP) flow/cts.tcl
+$(eval $(call content_stamp,cts,$(SETUP) flow/cts.tcl))
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_3_place.odb $(call stamp,cts)
 	$(call RUN,flow/cts.tcl,4_cts)
 
-$(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/4_cts.odb $(SETUP) flow/route.tcl
+$(eval $(call content_stamp,route,$(SETUP) flow/route.tcl))
+$(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/4_cts.odb $(call stamp,route)
 	$(call RUN,flow/route.tcl,5_1_global_route,ROUTE_STEP=global)
 
-$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_global_route.odb $(SETUP) flow/route.tcl
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_global_route.odb $(call stamp,route)
 	$(call RUN,flow/route.tcl,5_2_route,ROUTE_STEP=detail)
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_2_route.odb $(SETUP) flow/finish.tcl
+$(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl))
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco)
+	$(call RUN,flow/eco.tcl,5_3_eco)
+
+$(eval $(call content_stamp,finish,$(SETUP) flow/finish.tcl))
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb $(call stamp,finish)
 	$(call RUN,flow/finish.tcl,6_final)
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/stream_gds.py
+$(eval $(call content_stamp,gds,flow/stream_gds.py))
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(call stamp,gds)
 	$(KLAYOUT) -zz -rd in_def=$(PNR_DIR)/6_final.def -rd out_gds=$@ -r flow/stream_gds.py > $(LOG_DIR)/6_gds.log 2>&1
 
 # pictures from the DEF of each stage that exists
@@ -115,3 +143,72 @@ test-equiv: $(PNR_DIR)/3_2_global.odb
 
 test-early: $(PNR_DIR)/3_2_global.odb
 	$(SIGNOFF) run signoff/wce.toml --early $(PNR_DIR)/3_2_global.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
+
+# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+export HANDOFF_DIR
+
+.PHONY: handoff
+handoff: $(PNR_DIR)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$corner $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/wce.gds
+	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/wce.v
+	cp $(PNR_DIR)/6_final.spef $(HANDOFF_DIR)/wce.spef
+	cp constraints/wce_func.sdc constraints/wce_shift.sdc constraints/wce_common.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# measures of the final layout: clock trees for each corner and mode, one session each, then size,
+# layers and pins
+CHECK_DIR ?= build/checks-final
+CHECK_INPUT ?= $(PNR_DIR)/6_final.odb
+FORBIDDEN_LAYER ?= TopMetal2
+export CHECK_DIR CHECK_INPUT FORBIDDEN_LAYER
+
+.PHONY: check-final
+check-final:
+	mkdir -p $(CHECK_DIR)
+	printf '%-16s %-5s %-8s %-17s  %-5s  %-13s  %s\n' corner mode clock "insertion ns" skew "SRAM - mean" \
+	  "port registers: stream, count, lowest and highest against the mean" > $(CHECK_DIR)/summary.txt
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode $(PNR) flow/check_final.tcl > $(CHECK_DIR)/$${corner}_$$mode.log 2>&1 \
+	      || { tail -n 5 $(CHECK_DIR)/$${corner}_$$mode.log; status=1; }; \
+	  done; \
+	done; \
+	CORNER= MODE= $(PNR) flow/check_final.tcl > $(CHECK_DIR)/layout.log 2>&1 || { tail -n 5 $(CHECK_DIR)/layout.log; status=1; }; \
+	cat $(CHECK_DIR)/summary.txt; \
+	exit $$status
+
+# feed points for the static IR drop, where the chip's straps cross the block's supply stripes
+FEED_INPUT ?= $(PNR_DIR)/6_final.odb
+FEED_POINTS ?= signoff/wce.power.toml
+export FEED_INPUT FEED_POINTS
+
+.PHONY: feed-points
+feed-points:
+	mkdir -p $(CHECK_DIR)
+	$(PNR) flow/feed_points.tcl > $(CHECK_DIR)/feed_points.log 2>&1 || { tail -n 20 $(CHECK_DIR)/feed_points.log; exit 1; }
+	grep 'feed points' $(CHECK_DIR)/feed_points.log
+	printf 'include = ["signoff/wce.limits.toml", "$(FEED_POINTS)"]\n' > $(CHECK_DIR)/power.toml
+	$(SIGNOFF) validate $(CHECK_DIR)/power.toml
+
+# gate-level checks of the routed netlist: scan shift through every chain, and the outputs after reset
+# SCAN_BREAK=N cuts chain N and RESET_SKIP=core or cfg leaves that reset out, both of which must fail
+GATE_CHECK_DIR ?= build/checks
+SCAN_BREAK ?=
+RESET_SKIP ?=
+
+.PHONY: check-scan check-reset
+
+check-scan: $(PNR_DIR)/6_final.v
+	python3 tools/scan_shift.py $< --simulator "$(SIM)" --out $(GATE_CHECK_DIR)/scan_shift$(if $(SCAN_BREAK),_break) \
+	  $(if $(SCAN_BREAK),--break $(SCAN_BREAK))
+
+check-reset: $(PNR_DIR)/6_final.v
+	python3 tools/reset_check.py $< --simulator "$(SIM)" --out $(GATE_CHECK_DIR)/reset$(if $(RESET_SKIP),_skip) \
+	  $(if $(RESET_SKIP),--skip-reset $(RESET_SKIP))

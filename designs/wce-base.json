@@ -91,7 +91,7 @@
   },
   "goal": {
     "figure": "bench_macs_per_cycle",
-    "claimed": 48
+    "claimed": 36
   },
   "lineage": {
     "kind": "own",

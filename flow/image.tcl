@@ -1,8 +1,9 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the layout views that the database was made with
+set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $lef_dir/sg13g2_tech.lef
+read_lef $lef_dir/sg13g2_stdcell.lef
 foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_lef $kit/sg13g2_sram/lef/$sram.lef
+  read_lef $lef_dir/$sram.lef
 }
 read_def $::env(IMAGE_DEF)
 set image [file rootname $::env(IMAGE_DEF)]

@@ -87,6 +87,9 @@ proc group_paths {} {
   group_path -name sram_write -to $srams
   group_path -name inputs -from [all_inputs]
   group_path -name outputs -to [all_outputs]
+  foreach unit {u_tile_in u_in_xform u_mac_array u_drain u_rescale u_out_xform u_load u_ctrl u_regs} {
+    group_path -name $unit -to [get_cells $unit.*]
+  }
 }
 
 if {$step eq "global"} {
@@ -96,6 +99,12 @@ if {$step eq "global"} {
   # a first pass gives the flops places, by which the chains are stitched
   global_placement -density $density
   stitch_scan_chains
+
+  # a buffer at every switching port, also against long input wires that break antenna rules
+  # test_mode is under case analysis, which buffer_ports leaves out
+  buffer_ports -inputs -outputs
+  insert_buffer -net test_mode -buffer_cell sg13g2_buf_2 -buffer_name test_mode_buffer \
+    -net_name test_mode_buffered
   global_connect
   save_design 3_1_scan
   report_density 3_1_scan
@@ -113,6 +122,7 @@ if {$step eq "global"} {
 
   estimate_parasitics -placement
   repair_design
+  repair_timing -setup
   global_connect
   detailed_placement
   check_placement -verbose

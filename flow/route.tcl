@@ -26,8 +26,16 @@ if {$step eq "global"} {
   report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3 >> $report
 } else {
   load_design 5_1_global_route
-  read_guides $results_dir/route.guide
 
+  # guides anew, since timing repair after the first global route replaced some nets
+  adjust_layers route
+  global_route -guide_file $results_dir/route.guide
+
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $results_dir/reports/5_2_route_drc.rpt -verbose 1
+
+  # diodes for what the routed wires still break, then the router mends around them
+  repair_antennas -ratio_margin 10
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $results_dir/reports/5_2_route_drc.rpt -verbose 1
   check_antennas -report_file $results_dir/reports/5_2_antennas.rpt

@@ -228,7 +228,7 @@ proc stitch_scan_chains {} {
         incr sum_y [lindex $load 4]
       }
       set name scan_enable_${level}_[expr {$i / 8}]
-      set buffer [add_cell $master $name [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      set buffer [add_cell $master ${name}_buffer [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
       set net [new_net $name]
       [$buffer findITerm X] connect $net
       foreach load $group {

@@ -2,15 +2,17 @@ import os
 import pya
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
 cells = os.path.join(kit, "libs.ref", "sg13g2_stdcell")
 srams = os.path.join(kit, "libs.ref", "sg13g2_sram")
 sram_names = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.map_file = os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.map")
-options.lefdef_config.lef_files = [os.path.join(cells, "lef", "sg13g2_tech.lef"),
-                                   os.path.join(cells, "lef", "sg13g2_stdcell.lef")] + \
-    [os.path.join(srams, "lef", name + ".lef") for name in sram_names]
+# the layout views that the database was made with
+options.lefdef_config.lef_files = [os.path.join(platform, "sg13g2_tech.lef"),
+                                   os.path.join(platform, "sg13g2_stdcell.lef")] + \
+    [os.path.join(platform, name + ".lef") for name in sram_names]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

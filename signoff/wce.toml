@@ -4,11 +4,12 @@ design = "designs/wce-$rev.json"
 
 [vars]
 rev = "base"
+layout = "build/pnr"
 
 [files]
 synth = "build/synth/wce.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -35,3 +36,13 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, released through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.commit_req", "u_ctrl.commit_ack", "u_ctrl.core_up", "u_ctrl.pass_active", "u_ctrl.frame_flag", "u_ctrl.load_flag", "u_ctrl.cfg_half"]
+reason = "commit request, acknowledge, core-up level and status bits cross as levels through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shadow_cin", "u_regs.shadow_cout", "u_regs.shadow_tiles", "u_regs.shadow_half", "u_regs.shadow_scale_base", "u_regs.shadow_relu", "u_regs.shadow_clamp_lo", "u_regs.shadow_clamp_hi", "u_regs.bin_shift_last", "u_regs.g_bin_shift[*].word"]
+reason = "the shadow configuration is held still while a commit is pending and is copied only when the synchronized request is high"

@@ -1,0 +1,317 @@
+# one corner and mode a session, since with several corners loaded the fast view gets slow delays
+set flow_dir [file normalize [file dirname [info script]]]
+set check_dir [file normalize $::env(CHECK_DIR)]
+set layout [file normalize $::env(CHECK_INPUT)]
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+read_lef $lef_dir/sg13g2_tech.lef
+read_lef $lef_dir/sg13g2_stdcell.lef
+foreach sram $srams {
+  read_lef $lef_dir/$sram.lef
+}
+if {$corner ne ""} {
+  set sram_corner [string map {m40C m55C} $corner]
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  foreach sram $srams {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  }
+}
+if {[file extension $layout] eq ".def"} {
+  read_def $layout
+} else {
+  read_db $layout
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set faults 0
+set summary [open $check_dir/summary.txt a]
+
+proc note {text} {
+  puts $text
+  puts $::summary $text
+}
+
+proc fail {text} {
+  note "FAIL $text"
+  incr ::faults
+}
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc finish {} {
+  close $::summary
+  if {$::faults > 0} {
+    error "$::faults faults on the final layout"
+  }
+}
+
+# clock trees by corner and mode
+if {$corner ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/../constraints/wce_$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef [file rootname $layout].spef
+
+  # sign-off holds port registers to the larger of 2 % of the period and 300 ps about the mean
+  set streams {
+    core_clk {
+      tile {{tile_valid tile_data[*] tile_last} {tile_ready}}
+      load {{load_valid load_data[*] load_last} {load_ready}}
+      res {{res_ready} {res_valid res_data[*] res_last}}
+    }
+    cfg_clk {
+      reg {{reg_req reg_write reg_addr[*] reg_wdata[*]} {reg_ack reg_rdata[*]}}
+    }
+  }
+  set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
+
+  foreach clock {core_clk cfg_clk} {
+    set period [get_property [get_clocks $clock] period]
+    set tolerance [expr {max(0.02 * $period, 0.3)}]
+
+    # registers and SRAMs, each at the midpoint of its early and late arrival
+    set arrival {}
+    set sram_arrival {}
+    set slew 0.0
+    set sram_slew 0.0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set cell [get_cells -of_objects $pin]
+      set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        lappend sram_arrival $time
+        set sram_slew [expr {max($sram_slew, [get_property $pin slew_max])}]
+      } else {
+        dict set arrival [get_full_name $cell] $time
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    foreach cell $clock_gates {
+      set pin [get_pins -of_objects $cell -filter "name == CLK"]
+      if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {![dict size $arrival]} {
+      fail "$corner $mode: $clock reaches no register"
+      continue
+    }
+    set times [dict values $arrival]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set first [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
+    set row [format "%-16s %-5s %-8s %5.3f %5.3f %5.3f  %5.3f" $corner $mode $clock $first $mean $last [expr {$last - $first}]]
+    if {[llength $sram_arrival]} {
+      append row [format "  %+6.3f %+6.3f" [expr {[tcl::mathfunc::min {*}$sram_arrival] - $mean}] [expr {[tcl::mathfunc::max {*}$sram_arrival] - $mean}]]
+    } else {
+      append row [format "  %13s" -]
+    }
+
+    # port registers, first reached from the inputs and last before the outputs
+    dict for {stream ports} [dict get $streams $clock] {
+      lassign $ports inputs outputs
+      set pins [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+        [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+      set cells [lmap pin $pins {
+        set name [get_full_name $pin]
+        string range $name 0 [string last / $name]-1
+      }]
+      set offsets {}
+      foreach cell [lsort -unique $cells] {
+        if {[dict exists $arrival $cell]} {
+          lappend offsets [expr {[dict get $arrival $cell] - $mean}]
+        }
+      }
+      if {![llength $offsets]} {
+        fail "$corner $mode: $stream reaches no $clock register"
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$offsets]
+      set high [tcl::mathfunc::max {*}$offsets]
+      append row [format "  %s %d %+6.3f %+6.3f" $stream [llength $offsets] $low $high]
+      if {max(-$low, $high) > $tolerance} {
+        fail [format "%s %s: %s registers lie %.3f ns from the %s mean, %.3f ns allowed" $corner $mode $stream [expr {max(-$low, $high)}] $clock $tolerance]
+      }
+    }
+    append row [format "  slew %.0f ps" [expr {1000 * $slew}]]
+    if {[llength $sram_arrival]} {
+      append row [format ", SRAMs %.0f ps" [expr {1000 * $sram_slew}]]
+    }
+    note $row
+  }
+  finish
+  exit
+}
+
+# size and utilization, the standard cells without fill over the core outside the SRAMs
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area)}]
+note [format "die %.1f x %.1f um, core %.1f x %.1f um, %d SRAMs, standard cells %.0f um2, utilization %.1f %%" \
+  [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [llength $macros] [expr {$cell_area / $dbu / $dbu}] $utilization]
+
+# layers: nothing of the block on the chip's own layer and no signal above Metal5
+set forbidden $::env(FORBIDDEN_LAYER)
+set top_signal [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+set found {}
+
+proc via_layers {via} {
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] [[$via getTopLayer] getRoutingLevel]
+}
+
+foreach net [$block getNets] {
+  set signal [expr {[$net getSigType] ni {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [via_layers $via] bottom top level
+        set layers [list $bottom $top]
+      } else {
+        set layers [[$sbox getTechLayer] getName]
+        set level [[$sbox getTechLayer] getRoutingLevel]
+      }
+      if {$forbidden in $layers} {
+        dict incr found "special wire of [$net getName] on $forbidden"
+      }
+      if {$signal && $level > $top_signal} {
+        dict incr found "special wire of [$net getName] on [lindex $layers end]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step == $odb::dbWireDecoder_TECH_VIA} {
+      lassign [via_layers [$decoder getTechVia]] bottom top level
+      set layers [list $bottom $top]
+    } elseif {$step == $odb::dbWireDecoder_VIA} {
+      lassign [via_layers [$decoder getVia]] bottom top level
+      set layers [list $bottom $top]
+    } elseif {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+      set layers [[$decoder getLayer] getName]
+      set level [[$decoder getLayer] getRoutingLevel]
+    } else {
+      continue
+    }
+    if {$forbidden in $layers} {
+      dict incr found "wire of [$net getName] on $forbidden"
+    }
+    if {$signal && $level > $top_signal} {
+      dict incr found "signal wire of [$net getName] on [lindex $layers end]"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq $forbidden} {
+        dict incr found "pin [$bterm getName] on $forbidden"
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $forbidden} {
+    dict incr found "obstruction on $forbidden"
+  }
+}
+foreach fill [$block getFills] {
+  if {[[$fill getTechLayer] getName] eq $forbidden} {
+    dict incr found "metal fill on $forbidden"
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $forbidden} {
+      dict incr found "cell $name draws on $forbidden"
+      break
+    }
+  }
+}
+dict for {text count} $found {
+  fail "$text ($count shapes)"
+}
+note "layers: [dict size $found] kinds of shape on $forbidden or of signal above Metal5"
+
+# pins: the streams on the south edge in the listed order, all other signals on the west edge
+set file [open $flow_dir/pins_south.txt]
+set south [split [string trim [read $file]] \n]
+close $file
+set placed {south 0 west 0}
+set last_x -1
+
+proc pin_box {bterm} {
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq ""} {
+    return ""
+  }
+  lindex [$bpin getBoxes] 0
+}
+
+foreach name $south {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "south pin $name is not a port"
+    continue
+  }
+  set box [pin_box $bterm]
+  if {$box eq "" || [$box yMin] != [$die yMin]} {
+    fail "pin $name is not on the south edge"
+    continue
+  }
+  if {[$box xMin] <= $last_x} {
+    fail "south pin $name is out of order"
+  }
+  set last_x [$box xMin]
+  dict incr placed south
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $south} {
+    continue
+  }
+  set box [pin_box $bterm]
+  if {$box eq "" || [$box xMin] != [$die xMin]} {
+    fail "pin [$bterm getName] is not on the west edge"
+    continue
+  }
+  dict incr placed west
+}
+note "pins: [dict get $placed south] south in order, [dict get $placed west] west"
+finish
