@@ -435,10 +435,13 @@ package wce_ref_pkg;
       return slot_word9(rng.range(128, 2047), longint'(rng.range(-(1 <<< 18), 1 <<< 18)), rng.range(17, 22));
     endfunction
 
-    function void word_burst(int slot, int first, logic [63:0] words [$], int gap_pct, int gap_max);
+    // half_bit below 0 leaves the ignored HALF bit of the header random
+    function void word_burst(int slot, int first, logic [63:0] words [$], int gap_pct, int gap_max,
+                             int half_bit = -1);
       logic [63:0] header;
       header = scale_header(slot, first) | header_noise();
       header[8] = 1'(rng.next());
+      if (half_bit >= 0) header[8] = 1'(half_bit);
       push_load(header, words.size() == 0, pick_gap(gap_pct, gap_max));
       foreach (words[i]) push_load(words[i], i == words.size() - 1, pick_gap(gap_pct, gap_max));
     endfunction

@@ -12,6 +12,7 @@ module wce_tb;
   localparam real MACS_EXPECTED = 36.0;
   localparam int ACK_LIMIT = 4;
   localparam int STALL_LIMIT = 40000;
+  localparam int FREE_LOAD_WAIT = 40;
   localparam int MAX_ERRORS = 20;
 
   logic        core_clk = 1'b0;
@@ -123,6 +124,8 @@ module wce_tb;
   int           word_burst [24][10];
   longint       last_load_cycle = 0;
   int           held_cycles = 0;
+  bit           check_free_loads = 0;
+  int           free_wait = 0;
 
   // result port
   bit           res_prev_valid = 0;
@@ -303,6 +306,19 @@ module wce_tb;
         return passes[i];
     end
     return null;
+  endfunction
+
+  // no pass that is committed and not yet ended uses the half or slot of the open burst
+  function automatic bit payload_free();
+    if (!check_free_loads || !burst_open || burst_target > 1 || (burst_target == 1 && burst_slot > 23)) return 0;
+    foreach (passes[i]) begin
+      if (passes[i].ended || passes[i].aborted) continue;
+      if (burst_target == 0 && passes[i].cfg.half == burst_half) return 0;
+      if (burst_target == 1 && burst_slot >= passes[i].cfg.scale_base &&
+          burst_slot < passes[i].cfg.scale_base + passes[i].cfg.cout)
+        return 0;
+    end
+    return 1;
   endfunction
 
   function automatic bit payload_in_use();
@@ -487,6 +503,14 @@ module wce_tb;
         take_tile();
       end
       if (load_valid && load_ready !== 1'b1 && load_offered && payload_in_use()) held_cycles++;
+
+      // payload into an unused half or slot waits for memory cycles only, never for a pass end
+      if (load_valid && load_ready !== 1'b1 && load_offered && payload_free()) free_wait++;
+      else free_wait = 0;
+      if (free_wait == FREE_LOAD_WAIT)
+        fail($sformatf("%s payload beat %0d into unused %s %0d held off for %0d cycles",
+                       burst_target == 0 ? "kernel" : "scale", burst_beats, burst_target == 0 ? "half" : "slot",
+                       burst_target == 0 ? burst_half : burst_slot, FREE_LOAD_WAIT));
       if (load_valid && load_ready === 1'b1 && load_offered) begin
         last_progress = core_cycle;
         take_load();
@@ -514,6 +538,10 @@ module wce_tb;
     end else begin
       cfg_since_release++;
       if (cfg_since_release > 3 && $isunknown(reg_ack)) fail("reg_ack unknown");
+      // a request is registered at the third edge after the release at the earliest,
+      // so reg_ack, a flip-flop behind it, rises at the fourth
+      if (cfg_since_release <= 4 && cfg_cycle > 1 && reg_ack === 1'b1)
+        fail($sformatf("reg_ack high %0d cfg_clk edges after a register reset", cfg_since_release - 1));
       if (reg_prev_ack && reg_prev_req && reg_ack !== 1'b1)
         fail($sformatf("reg_ack fell while reg_req was high (address %h)", reg_prev_addr));
       if (!reg_prev_ack && reg_ack === 1'b1 && !reg_prev_req) fail("reg_ack rose without a request");
@@ -872,11 +900,13 @@ module wce_tb;
     pass_config cfg_c;
     pass_config cfg_d;
     pass_config cfg_e;
+    pass_config cfg_f;
     pass_record pass_a;
     pass_record pass_b;
     pass_record pass_c;
     pass_record pass_d;
     pass_record pass_e;
+    pass_record pass_f;
     logic [63:0] words [$];
     longint burst_end;
     set_sink_random(85, 3, 60, 10);
@@ -914,7 +944,7 @@ module wce_tb;
     wait_status_clear(32'h2, "commit of pass C");
     for (int w = 0; w < 9; w++) words.push_back(stim.scale_word(0));
     words.push_back(stim.word9(0));
-    stim.word_burst(5, 0, words, 20, 6);
+    stim.word_burst(5, 0, words, 20, 6, 1 - cfg_c.half);
     while (stim.loads.size() > 10) @(posedge core_clk);
     write_config(cfg_d);
     commit(pass_d);
@@ -936,7 +966,32 @@ module wce_tb;
     write_config(cfg_e);
     commit(pass_e);
     stim.tile_stream(pass_e, 5, 3, 0, 0);
+
+    // four scale bursts into the slots of F, held off by E, and the commit of F wait on the end of E,
+    // and F follows the last burst; bursts of 11, 10 and 10 beats start the next headers at
+    // every beat count modulo three
+    cfg_f = stim.random_config(2, 4, 2, 1, 8);
+    wait_pass_started(pass_e);
+    stim.slot_burst(8, 0, 0, 0);
+    for (int slot = 9; slot <= 10; slot++) begin
+      words.delete();
+      for (int w = 1; w < 9; w++) words.push_back(stim.scale_word(0));
+      words.push_back(stim.word9(0));
+      stim.word_burst(slot, 1, words, 0, 0);
+    end
+    stim.slot_burst(11, 0, 0, 0);
+    while (stim.loads.size() > 41) @(posedge core_clk);
+    write_config(cfg_f);
+    commit(pass_f);
+    if (pass_e.ended) note("pass E ended before the commit of pass F");
+    stim.tile_stream(pass_f, 5, 3, 0, 0);
+    wait_loads("scale bursts held by pass E");
+    burst_end = last_load_cycle;
+    wait_pass_started(pass_f);
+    if (pass_f.start_cycle < burst_end)
+      fail("pass F started before the last of four held scale bursts into its slots ended");
     wait_pass_end(pass_e);
+    wait_pass_end(pass_f);
     wait_idle("back-to-back passes");
     note($sformatf("%0d cycles with a load payload held off by a running pass", held_cycles));
     if (held_cycles == 0) fail("no load payload was held off by a running pass");
@@ -1351,6 +1406,7 @@ module wce_tb;
     join_none
 
     #0;
+    check_free_loads = (test_name != "vectors");
     $display("test %s, seed %0d, core_clk %0.3f ns, cfg_clk phase %0.3f ns",
              test_name, seed, core_period, cfg_phase);
     power_up(test_name == "minreset" ? min_reset_ns() : 200.0);
