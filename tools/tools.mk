@@ -16,8 +16,9 @@ SYNTH_SDC ?= constraints/wce_func.sdc
 
 synth: $(SYNTH_DIR)/wce.v
 
-$(SYNTH_DIR)/wce.v: tools/synth.tcl tools/gate_test_enable.py tools/counts.tcl $(RTL_FILES) $(SYNTH_SDC) \
-  constraints/wce_common.sdc
+$(eval $(call content_stamp,synth,tools/synth.tcl tools/gate_test_enable.py tools/counts.tcl $(RTL_FILES) \
+  $(SYNTH_SDC) constraints/wce_common.sdc))
+$(SYNTH_DIR)/wce.v: $(call stamp,synth)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl wce $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) $(RTL_OPTIONS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
