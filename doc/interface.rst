@@ -389,6 +389,7 @@ The register side sees ``CORE_RESET``, drops a pending commit and ignores ``COMM
 Kernel and scale memories keep their contents.
 
 ``cfg_rst_n`` alone ends the register access in progress, lowers ``reg_ack``, and clears the commit request. The shadow configuration holds.
+``reg_ack`` stays low from the assertion, and no request is taken before the third ``cfg_clk`` edge after the release.
 A commit that the core was taking as the reset arrived is either taken whole, with the shadow values from before the reset, or not taken. A running pass continues.
 
 The minimum length of either reset is four cycles of ``cfg_clk`` and four of ``core_clk``, 80 ns at the nominal clocks, so that the other domain sees it.
