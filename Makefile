@@ -135,7 +135,7 @@ test-model:
 	python3 -m pytest -q model
 
 test-function:
-	$(SIGNOFF) run signoff/wce.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(THREADS)
+	$(SIGNOFF) run signoff/wce.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 # the last netlist of the CI flow, with stitched scan chains, against the RTL
 test-equiv: $(PNR_DIR)/3_2_global.odb
@@ -212,3 +212,11 @@ check-scan: $(PNR_DIR)/6_final.v
 check-reset: $(PNR_DIR)/6_final.v
 	python3 tools/reset_check.py $< --simulator "$(SIM)" --out $(GATE_CHECK_DIR)/reset$(if $(RESET_SKIP),_skip) \
 	  $(if $(RESET_SKIP),--skip-reset $(RESET_SKIP))
+
+# sign-off: every stage from the RTL to GDS, the sign-off command, then the project's own checks
+.PHONY: signoff
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run signoff/wce.toml -D layout=$(PNR_DIR) --out $(SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
+	for check in check-scan check-reset check-final; do $(MAKE) $$check || status=1; done; \
+	exit $$status

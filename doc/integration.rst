@@ -51,7 +51,7 @@ Power
 
 The supply pins are the upright TopMetal1 stripes of ``VDD`` and ``VSS``, 2.2 um wide at a pitch of 75.6 um, and the TopMetal1 ring.
 The chip joins them from level TopMetal2 straps. The static IR drop was judged with the block fed where such straps cross the stripes, at the feed points listed in the sign-off configuration.
-These feed points assume the straps of each net at a pitch of 150 um, the lowest 75 um above the bottom edge of the core.
+These feed points assume the straps of each net at a pitch of 150 um, the lowest ``VDD`` strap 75 um and the lowest ``VSS`` strap 150 um above the bottom edge of the core.
 The chip keeps its own TopMetal2 lines 5 um apart where one is wider than 5 um and they run side by side for over 50 um.
 Both SRAM supplies, ``VDD!`` and ``VDDARRAY!``, are on ``VDD``.
 
@@ -71,4 +71,4 @@ The next pass can be committed while a pass runs. It is taken at that pass's end
 Views
 -----
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty timing views for the slow, typical and fast corners, the netlist, the SPEF of each corner and the SDC of each mode into ``build/handoff``.
+``make handoff`` writes the GDS, the LEF abstract, Liberty timing views for the slow, typical and fast corners, the netlist, the SPEF at nominal RC and the SDC of each mode into ``build/handoff``.

@@ -70,6 +70,12 @@ if {$corner ne ""} {
       reg {{reg_req reg_write reg_addr[*] reg_wdata[*]} {reg_ack reg_rdata[*]}}
     }
   }
+  # the scan ports are timed in shift alone, and each clock keeps only its own chains' registers
+  if {$mode eq "shift"} {
+    foreach clock {core_clk cfg_clk} {
+      dict set streams $clock scan {{scan_in[*]} {scan_out[*]}}
+    }
+  }
   set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
 
   foreach clock {core_clk cfg_clk} {

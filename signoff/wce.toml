@@ -1,4 +1,4 @@
-include = "signoff/wce.limits.toml"
+include = ["signoff/wce.limits.toml", "signoff/wce.power.toml"]
 name = "wce-$rev"
 design = "designs/wce-$rev.json"
 
