@@ -193,6 +193,39 @@ Writes are whole words, so the wrapper sets every bit-mask bit. The wrapper ties
 
 At the slow corner the SRAMs take 5.26 to 5.40 ns from clock to read data, so every read is captured in flip-flops placed at the macro's pins, with no logic between.
 
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, 1806 x 1204 um, with its long edge south, facing the line buffer.
+Utilization is the standard-cell area of the placed netlist with scan flip-flops, before repair and the clock tree, over the core area outside the SRAM footprints.
+Only this definition takes the base revision's 51% to about 55% when the cell count grows by 7.9%, as the 5x5 drop does.
+
+The trial synthesis at 9 lanes places 789,200 um2 of cells with scan flip-flops. At 51% of the core outside the seven SRAMs (518,280 um2) that needs 2,065,700 um2 of core.
+The core of 1767.36 x 1164.24 um, on the site and row grid about 19 um inside the die, gives 2,057,630 um2, and the cells fill 51.2% of it outside the SRAMs.
+The outline is fixed for both revisions.
+
+.. code-block:: text
+
+   north +---------------------------------------------------------------+
+         | [ g0a  R0 ]      :  route column, 574 um  :       [ g0b  R0 ] |
+         |   capture and write registers                                 |
+         | [ g1a  MX ]      :                        :       [ g1b  MX ] |
+         | [ g2a  R0 ]      :                        :       [ g2b  R0 ] |
+         |   product array, accumulators, drain bank, input transform    |
+         |   registers                                   [ smem   R0   ] |
+         |   load and tile assembly        rescale, output transform,    |
+         |                                 result FIFO                   |
+   south +--load_*------------tile_*----core_clk----res_*----------------+
+
+The weight SRAMs stand in two columns flush with the west and east core edges, unrotated so that level Metal5 straps cross their upright Metal4 supply pins.
+Rows g0 and g1 face each other across one channel of capture and write registers, and g2 faces the product array below.
+The scale SRAM is flush with the east edge, above the region of the rescale and output transform, which it faces.
+No macro stands in the lowest band, which holds the 235 stream pins, their port registers, the tile and load assembly and the result FIFO.
+Each SRAM has a halo of 20 um.
+
+Pins of the south edge follow the line buffer's order, from west to east: load, tile, core clock and reset, result. The register port, register clock and reset, test and scan pins are on the west edge below the SRAM columns.
+Signals use Metal1 to Metal5. The supply grid is Metal1 rails strapped by upright TopMetal1 stripes, a ring on Metal5 and TopMetal1, and level Metal5 stripes over each SRAM's supply pins. Nothing of the block is on TopMetal2.
+
 Clocks and resets
 -----------------
 
@@ -229,8 +262,9 @@ What each reset alone does, and its minimum length, are in *Interface*, section 
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both high, both clocks at 25 MHz).
 In test mode the reset synchronizers are bypassed from the reset ports and every clock gate is enabled by ``scan_en``.
-All flip-flops are on 16 chains, each in one clock domain, at most 500 flip-flops a chain, so no lockup latch is needed.
+All flip-flops are on 16 chains, each in one clock domain, at most 500 flip-flops a chain, so no lockup latch is needed. Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``cfg_clk``, and the chains are stitched by location after a first global placement.
 Clock gates are sg13g2_slgcp_1 cells with a test enable, instantiated through ``wce_clock_gate`` where the RTL gates a whole unit (drain bank, accumulators, ``V`` register, tile register) and inferred by synthesis elsewhere.
+The core tree starts at the south pin. The SRAM clock pins are tapped beside its root, about 1 ns ahead of the register sinks at the slow corner, because the SRAM inputs need 0.85 to 1.08 ns of hold there. Hold buffers cover what the tap leaves.
 
 5x5 kernel mode
 ---------------
