@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner (setup) and the fast corner (hold), in ns; TNS is the total negative setup slack.
+Rows up to placement use placement parasitics; routed rows use the sign-off command's extraction unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `Trial synthesis and the lane count <01-trial-synthesis.rst>`_
+     - 57b5bf6, f31cb99, 8dfb42d
+     - synthesis
+     - -0.95 (estimate, no repair)
+     -
+     -
+     -
+     -
+     - 54,422, 44,721 and 43,042 cells
+   * - `First placement of the first netlist <02-first-placement.rst>`_
+     - 57b5bf6
+     - global route
+     - +0.618
+     - 0
+     - +0.100 (estimate)
+     - 0
+     -
+     - 1914 x 1276 um, 52.6%
+   * - `Nine-lane flow to GDS and the first sign-off <03-nine-lane-flow.rst>`_
+     - e48d30d
+     - sign-off
+     - +0.270 (func), -0.120 (shift recovery)
+     - -0.842 (shift)
+     - +0.082
+     - 0
+     - 0
+     - 1806 x 1204 um, 51.2%
+   * - `Second sign-off <04-second-signoff.rst>`_
+     - e715049
+     - sign-off
+     - +0.008
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 1806 x 1204 um, 51.4%
+
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off run, which the sign-off command compares with every later run.
