@@ -53,12 +53,12 @@ No requirement was eased by any fix.
      - 18 lanes reuse each tile channel for two output channels, and the second channel's first result beat comes about 54 cycles after ``tile_last``.
      - moderate
      - ``LANES`` is 9 or 12.
-     - trial synthesis record
+     - trial synthesis record (runs, trial synthesis and the lane count): 9 lanes chosen, 18 never built
    * - R9
      - The kit's Liberty marks both clock-gate cells ``dont_use``, so synthesis infers no clock gates.
      - moderate
      - The mark is lifted for sg13g2_slgcp_1 alone, with the reason in the synthesis script. Whole units are gated through ``wce_clock_gate``.
-     - trial synthesis record: clock gates and gated registers
+     - trial synthesis record: 287 clock gates, 5,421 of 6,799 registers gated
    * - R10
      - Counting to the last step's completion gives 144N / (3N + 1), under 48 for every N.
      - serious
@@ -68,22 +68,22 @@ No requirement was eased by any fix.
      - No adder cells in the kit: eight parallel 25 x 16 channel multipliers take about 14,000 cells, one shared multiplier breaks the latency limit.
      - serious
      - Four shared 25 x 16 multipliers, four cycles for the channel stage.
-     - trial synthesis record by unit; workload run, ``FIGURE latency_cycles``
+     - trial synthesis record by unit (output transform 17,800 cells); workload run, ``FIGURE latency_cycles`` of 34
    * - R12
      - SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner; a 0.3 to 0.5 ns early tap leaves about 400 pins short.
      - moderate
      - SRAM clock pins tapped near the root, about 1 ns ahead of the register sinks, with hold delay cells for what remains.
-     - first full pass: routed hold slack on every SRAM input at the slow and fast corners
+     - second sign-off record: hold into every SRAM input +0.831 ns (slow) and +0.262 ns (fast), SRAMs clocked 0.86 to 1.23 ns ahead at the slow corner
    * - R13
      - 15 um2 a cell understates the standard-cell area: the scan flip-flops alone take 72% of it.
      - moderate
      - Outline estimate at 19 um2 a cell, replaced by the first synthesis.
-     - outline derivation in the specification
+     - outline derivation in the specification (Floorplan), from the trial synthesis
    * - R14
      - The lowest band cannot hold the rescale and output transform (484,000 um2 needed, 294,000 um2 available).
      - moderate
      - The band holds only the port registers, tile and load assembly and the result FIFO. The rescale and output transform sit above the scale SRAM.
-     - placement density map of the first placed floorplan
+     - placement density map of the first placed floorplan (first placement record)
    * - S1
      - ``CIN`` 3, a gap of ten cycles after a channel's eighth beat: the next channel's first beat is spaced 18 cycles from this one's first beat, so it reaches the drain bank 9 cycles early and its latency is 45 (51 at ``CIN`` 1).
      - serious
