@@ -8,7 +8,7 @@ It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, with seven SRAMs, nine 
 
 ## Targets and results
 
-Figures are from the second sign-off run (`runs/04-second-signoff.rst`) on the layout built from commit e715049, and from the runs that it names.
+Figures are from the run record *Second sign-off* in `runs/`, on the layout built from commit e715049, and from the runs that it names.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
@@ -19,7 +19,7 @@ Figures are from the second sign-off run (`runs/04-second-signoff.rst`) on the l
 | Port budgets | tile 2.7 ns, load 3.4 ns, result 3.0 ns, register 10 ns | met in every mode and corner; port-register skew 0.10 ns | sign-off, slack and clocks |
 | Tile latency | at most 40 cycles | 34 cycles, also at 1 and 3 input channels with gaps | bench, `latency_cycles` |
 | Throughput | one step every 3 cycles planned (12 lanes); 9 to 18 lanes accepted | 36 multiply-accumulates a cycle with 9 lanes | bench, `macs_per_cycle`; **open** |
-| Size | about 31,500 cells | 43,080 synthesized, 51,997 placed | `runs/01-trial-synthesis.rst` |
+| Size | about 31,500 cells | 43,080 synthesized, 51,997 placed | run record *Trial synthesis and the lane count* |
 | Utilization | 51%, the final drop near 55% | 51.4% | `make check-floorplan` |
 | Outline | 3:2, long edge south | 1806 x 1204 um | sign-off, placement |
 | Pins | stream ports south in the line buffer's order, register port west | 235 south in order, 111 west | `make check-final` |
@@ -41,7 +41,7 @@ Open:
 - The throughput goal of 48 multiply-accumulates a cycle. The trial synthesis gave 44,721 cells at 12 lanes and 43,042 at 9, both far above the requirements' estimate, and the design is built with 9 lanes, the count nearer the estimate, which gives 36. It stands in `signoff/pending`.
 - The cell count, 43,080 against about 31,500. The output transform (17,800 cells, with four 25 x 16 channel multipliers) and the input transform (8,500) make most of the excess. No function was cut.
 - The 5x5 revision is specified and modelled, not built, so its 55% in the same outline is not yet shown.
-- The worst setup path, into an SRAM address at the slow corner, has 8 ps of slack (`runs/04-second-signoff.rst`).
+- The worst setup path, into an SRAM address at the slow corner, has 8 ps of slack (run record *Second sign-off*).
 
 The RTL of the base revision is frozen at commit 1dc4df6. A later change to it is made as an ECO.
 
@@ -58,13 +58,15 @@ The RTL of the base revision is frozen at commit 1dc4df6. A later change to it i
 
 `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
 
-The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the installed OpenROAD flow platform in `$FLOW_HOME`, Verilator, KLayout, OpenROAD, Python 3 with pytest, the `signoff` command, which is the project's sign-off, and the synthesis, placement and routing, simulation and equivalence tools named in `tools/README.rst`, where their versions and steps are listed.
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the installed OpenROAD flow platform in `$FLOW_HOME`, Verilator, KLayout, OpenROAD, Python 3 with pytest, the `signoff` command, which is the project's sign-off, and the synthesis, placement and routing, simulation and equivalence tools named in the tool notes in `tools/`, where their versions and steps are listed.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the arithmetic, latency, units, memories, clocking and floorplan
-- `doc/interface.rst`: ports, registers, formats, resets, and the outcome where requests meet on one resource
-- `doc/integration.rst`: outline, pins, power, scan and hand-off views
-- `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them
-- `runs/`: the table of runs and a record of each run that decided something
-- `tb/README.rst`, `tests/cases/README.rst`: the testbench runs and the model's cases
+In `doc/`:
+
+- *Marketplace-WCE specification*: the arithmetic, latency, units, memories, floorplan and clocking
+- *Interface*: ports, registers, formats, resets, and the outcome where requests meet on one resource
+- *Integration notes*: outline, pins, power, scan and hand-off views
+- *Design review*: faults found in the plan, their fixes and the tests that cover them
+
+Elsewhere: the table of runs and a record of each run that decided something in `runs/`, the testbench's runs in `tb/`, the model's cases in `tests/cases/`, and the gate-level checks in `checks/`.
