@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan and the requirements alone.
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later.
 Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
 No requirement was eased by any fix.
 

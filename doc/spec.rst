@@ -7,6 +7,7 @@ A 6x6 input tile of one input channel is transformed into 36 bins, each bin is m
 After the last input channel the 36 sums are rescaled, inverse transformed and requantized into one 4x4 int8 output tile of one output channel.
 
 The block is one flat level, ``wce``, in IHP SG13G2, with ``core_clk`` at 148.5 MHz (6.734 ns) and ``cfg_clk`` at 50 MHz.
+Its planned size is about 31,500 cells and seven SRAMs, and about 34,000 cells with the 5x5 mode. Cell counts are estimates.
 Ports, registers, formats and the rules for requests that meet on one resource are in the interface document, *Interface*.
 
 Arithmetic
@@ -158,7 +159,7 @@ Units
      - ``wce_sram_256x48``, ``wce_sram_256x64``, ``wce_clock_gate``, ``wce_sync``, ``wce_reset_sync``
      - SRAM, clock gate and synchronizer wrappers
 
-``LANES`` is 9 or 12 and gives one step every ``36 / LANES`` cycles. The design is built with 9, chosen at the trial synthesis as the count nearer the requirements' cell estimate (see the trial synthesis record in runs/). Lane ``l`` owns bins ``l + LANES * g`` for group ``g`` of a step, so with 9 lanes a step has four groups of nine bins and with 12 lanes three groups of twelve. The weight memories keep their three groups of twelve bins either way, and with 9 lanes the four bin groups take their weights from the three capture registers.
+``LANES`` is 9 or 12 and gives one step every ``36 / LANES`` cycles. The design is built with 9, chosen at the trial synthesis as the count nearer the planned size (see the trial synthesis record in runs/). Lane ``l`` owns bins ``l + LANES * g`` for group ``g`` of a step, so with 9 lanes a step has four groups of nine bins and with 12 lanes three groups of twelve. The weight memories keep their three groups of twelve bins either way, and with 9 lanes the four bin groups take their weights from the three capture registers.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~

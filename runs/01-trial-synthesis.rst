@@ -48,7 +48,7 @@ The product array takes one bin group a cycle, so the requantizers were shared o
      - 301 (29)
      - 287 (29)
 
-Both counts lie far above the requirements' estimate of 31,500 cells. The lane count moves the total by 1,700 cells, or 4%.
+Both counts lie far above the planned size of about 31,500 cells. The lane count moves the total by 1,700 cells, or 4%.
 What makes up the excess is the output transform (17,800 cells against the plan's 8,000: four 25 x 16 channel multipliers without adder cells, and 16 row sums of 25 bits) and the input transform (8,500 against 6,500).
 Following the rule for the trial, the lane count nearer 31,500 was taken: ``LANES`` is 9. A kernel step then takes four cycles, and the throughput is 36 multiply-accumulates a cycle, below the requirements' planned 48 but inside the 9 to 18 lanes that they accept.
 No function was cut or padded to move the count.

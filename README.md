@@ -38,7 +38,7 @@ Closed: function (bench, coverage of 100% of lines and 99.4% of branches, 90% of
 
 Open:
 
-- The throughput goal of 48 multiply-accumulates a cycle. The trial synthesis gave 44,721 cells at 12 lanes and 43,042 at 9, both far above the requirements' estimate, and the design is built with 9 lanes, the count nearer the estimate, which gives 36. It stands in `signoff/pending`.
+- The throughput goal of 48 multiply-accumulates a cycle. The trial synthesis gave 44,721 cells at 12 lanes and 43,042 at 9, both far above the planned size of about 31,500 cells, and the design is built with 9 lanes, the count nearer the estimate, which gives 36. It stands in `signoff/pending`.
 - The cell count, 43,080 against about 31,500. The output transform (17,800 cells, with four 25 x 16 channel multipliers) and the input transform (8,500) make most of the excess. No function was cut.
 - The 5x5 revision is specified and modelled, not built, so its 55% in the same outline is not yet shown.
 - The worst setup path, into an SRAM address at the slow corner, has 8 ps of slack (run record *Second sign-off*).
