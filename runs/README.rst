@@ -53,4 +53,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 1806 x 1204 um, 51.4%
 
+   * - `Clean rebuild and sign-off <05-clean-signoff.rst>`_
+     - 86364d3
+     - sign-off, from an empty build folder
+     - +0.008
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 1806 x 1204 um, 51.4%
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run, which the sign-off command compares with every later run.

@@ -32,7 +32,7 @@ Figures are from the run record *Second sign-off* in `runs/`, on the layout buil
 
 ## Status
 
-The base revision is **not signed off**: `signoff run` gives SIGNOFF OPEN, with every check passing but the throughput goal.
+The base revision is **not signed off**: `signoff run` gives SIGNOFF OPEN, with every check passing but the throughput goal. `make signoff` from a fresh clone rebuilt the same layout and gave the same verdict (run record *Clean rebuild and sign-off*).
 
 Closed: function (bench, coverage of 100% of lines and 99.4% of branches, 90% of mutants in both draws, gate simulation), logic (equivalence, RTL match, structure, crossings), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, DRC with the extra rules and LVS, and the project's own checks of scan, reset, clock trees and layers.
 
