@@ -221,3 +221,9 @@ signoff: finish
 	$(SIGNOFF) run signoff/wce.toml -D layout=$(PNR_DIR) --out $(SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
 	for check in check-scan check-reset check-final; do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# the README's picture of the routed layout
+.PHONY: picture
+picture: $(PNR_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/6_final.def $(VIEWER) flow/image.tcl > $(PNR_DIR)/6_final_image.log 2>&1
+	convert $(PNR_DIR)/6_final.png -resize 720x -strip -colors 96 doc/images/wce_layout.png
