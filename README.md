@@ -10,7 +10,7 @@ It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, with seven SRAMs, nine 
 
 Figures are from the run record *Second sign-off* in `runs/`, on the layout built from commit e715049, and from the runs that it names.
 
-| Target | Requirement | Result | Source |
+| Target | Specified | Result | Source |
 |---|---|---|---|
 | Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps | 148.5 MHz, 6.734 ns | +0.008 ns worst, func | sign-off, slack |
 | Register clock, 600 ps | 50 MHz | met | sign-off, slack |
