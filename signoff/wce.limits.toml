@@ -75,10 +75,19 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
+# one kernel step every 36 / lanes cycles, 144 multiply-accumulates a step, with the 9 lanes
+# chosen at the trial synthesis
 [[goal]]
 figure = "bench_macs_per_cycle"
-min = 48.0
+min = 36.0
 
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+# outline fixed at RTL freeze: 1806 x 1204 um, 3:2, from 51% utilization of the 9-lane netlist,
+# and the same for both revisions
+[[goal]]
+figure = "die_area_um2"
+min = 2174000
+max = 2174500
