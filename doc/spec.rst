@@ -167,8 +167,8 @@ Unit boundaries
 Cycle numbers below are edges of ``core_clk`` counted from the handshake of a step's last beat (edge 0), for a step that is not held.
 
 * Pass control to the datapath: ``pass_start`` is a one-cycle pulse with the active configuration valid from that cycle until the next ``pass_start``. ``pass_active`` is high from ``pass_start`` until the pass ends.
-* Weight reads: the product array registers a read request (``group``, ``address = HALF*128 + k``) at edge ``n``. The SRAMs of that group clock it at ``n+1`` and ``wce_wmem`` holds the 96-bit word (bins ``12g`` to ``12g+5`` of SRAM a in bits 47 to 0, the rest from SRAM b) in its capture register from edge ``n+2``. A read has priority over a load write to the same SRAM in the same cycle.
-* Scale reads: the rescale registers a request (``address``) at edge ``n``. ``wce_smem`` holds the 64-bit word in its capture register from edge ``n+2``.
+* Weight reads: the product array presents a read request (``group``, ``address = HALF*128 + k``) for edge ``n``, and ``wce_wmem`` registers it at the pins of that group's SRAMs at edge ``n``. The SRAMs clock it at ``n+1`` and ``wce_wmem`` holds the 96-bit word (bins ``12g`` to ``12g+5`` of SRAM a in bits 47 to 0, the rest from SRAM b) in its capture register from edge ``n+2``. A read has priority over a load write to the same SRAM in the same cycle.
+* Scale reads: the rescale presents a request (``address``) for edge ``n``, which ``wce_smem`` registers at the SRAM pins. ``wce_smem`` holds the 64-bit word in its capture register from edge ``n+2``.
 * Drain to rescale: the drain bank raises ``drain_request`` with the output channel ``co`` of a complete (or completing) bank. The rescale answers with a one-cycle ``drain_grant`` when the result FIFO has room for every output tile in flight and the bank before it. Pair ``k`` (bins ``2k`` and ``2k+1``) is then presented at edge ``grant + 3 + k`` for ``k`` = 0 to 17, with ``pair_valid`` high.
 * Result count: ``wce_ctrl`` counts output tiles from ``res_valid``, ``res_ready`` and ``res_last`` at the port, and ends the pass at ``TILES * COUT`` output tiles.
 
@@ -193,6 +193,8 @@ The scale SRAM is read for 10 words in each drain and written in the other cycle
 Writes are whole words, so the wrapper sets every bit-mask bit. The wrapper ties the BIST inputs off, ``A_BIST_EN`` low, and ``A_DLY`` high as the datasheet requires.
 
 At the slow corner the SRAMs take 5.26 to 5.40 ns from clock to read data, so every read is captured in flip-flops placed at the macro's pins, with no logic between.
+Every address, strobe and write-data input also comes straight from a flip-flop, so the choice between a read and a load write is made one cycle ahead and never sits on the macro's input timing.
+A weight write is issued at the pins from the load unit's word buffer, which is freed in the cycle in which the macro takes the word. The scale SRAM registers its write word at the pins, so a scale burst keeps one word a cycle.
 
 Floorplan
 ---------
@@ -360,3 +362,6 @@ The value ranges in the 5x5 mode are:
 
 ``Y + BIAS`` stays inside 25 bits, so ``sat_25`` never acts in this mode.
 Each output tile leaves in one result beat, in the format given in *Interface*, section Result stream.
+
+The output-transform rows of a 5x5 tile issue once ``R`` row 5 is summed, at edge 29, because column 5 of ``AT5`` is not zero for row 1. The channel stage is done at edge 33 and the beat is offered at edge 34, so the latency of 34 cycles holds in both modes.
+The result FIFO holds four beats, which is two 3x3 tiles or four 5x5 tiles. The rescale counts its room in beats, and a drain grant takes two beats in the 3x3 mode and one in the 5x5 mode, so the count returns to four whenever the FIFO is empty, whatever mix of modes went before.

@@ -398,6 +398,7 @@ module wce #(
     .rst_n          (rst_n),
     .test_en        (scan_en),
     .cfg_scale_base (cfg_scale_base),
+    .cfg_kernel5    (cfg_kernel5),
     .drain_request  (drain_request),
     .drain_channel  (drain_channel),
     .drain_grant    (drain_grant),

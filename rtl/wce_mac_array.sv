@@ -33,6 +33,7 @@ module wce_mac_array #(
   logic [1:0] read_group;
   logic       read_first;
   logic       read_last;
+  logic [7:0] read_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -40,24 +41,33 @@ module wce_mac_array #(
       read_group <= 2'd0;
       read_first <= 1'b0;
       read_last <= 1'b0;
-      wt_rd_en <= 1'b0;
-      wt_rd_group <= 2'd0;
-      wt_rd_addr <= 8'd0;
+      read_addr <= 8'd0;
     end else if (step_valid) begin
       read_valid <= 1'b1;
       read_group <= 2'd0;
       read_first <= step_first;
       read_last <= step_last;
-      wt_rd_en <= 1'b1;
-      wt_rd_group <= 2'd0;
-      wt_rd_addr <= {cfg_half, step_kernel};
+      read_addr <= {cfg_half, step_kernel};
     end else if (read_valid && (read_group != 2'(GROUPS - 1))) begin
       read_group <= read_group + 2'd1;
-      wt_rd_en <= read_group != 2'd2;
-      wt_rd_group <= read_group + 2'd1;
     end else begin
       read_valid <= 1'b0;
-      wt_rd_en <= 1'b0;
+    end
+  end
+
+  // read request for the next edge
+  // the weight memory registers it at the SRAM pins, so the macro sees it
+  // one edge after the group enters the sequencer
+  always_comb begin
+    wt_rd_en = 1'b0;
+    wt_rd_group = read_group + 2'd1;
+    wt_rd_addr = read_addr;
+    if (step_valid) begin
+      wt_rd_en = 1'b1;
+      wt_rd_group = 2'd0;
+      wt_rd_addr = {cfg_half, step_kernel};
+    end else if (read_valid && (read_group != 2'(GROUPS - 1))) begin
+      wt_rd_en = read_group != 2'd2;
     end
   end
 

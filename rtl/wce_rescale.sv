@@ -3,6 +3,7 @@ module wce_rescale (
   input  logic        rst_n,
   input  logic        test_en,
   input  logic [4:0]  cfg_scale_base,
+  input  logic        cfg_kernel5,
   input  logic        drain_request,
   input  logic [4:0]  drain_channel,
   output logic        drain_grant,
@@ -28,11 +29,13 @@ module wce_rescale (
   localparam logic [4:0] LastDrainStep = 5'd17;
 
   logic [2:0]  credit;
+  logic [2:0]  grant_beats;
   logic        drain_busy;
   logic [4:0]  drain_step;
   logic        grant_next;
   logic [4:0]  slot_next;
   logic [4:0]  slot;
+  logic [7:0]  read_addr;
   logic        read_bin;
   logic        read_channel;
   logic [2:0]  bin_tag;
@@ -52,8 +55,10 @@ module wce_rescale (
   // grant
   // a drain is granted only while the result FIFO can take its tile and every
   // tile granted before it, counted in beats. A read frees its beat one edge
-  // late, so a release of back-pressure costs at most one cycle
-  assign grant_next = drain_request & (credit >= 3'd2) & (~drain_busy | drain_step == LastDrainStep);
+  // late, so a release of back-pressure costs at most one cycle. A 5x5 tile
+  // leaves in one beat and takes one credit
+  assign grant_beats = cfg_kernel5 ? 3'd1 : 3'd2;
+  assign grant_next = drain_request & (credit >= grant_beats) & (~drain_busy | drain_step == LastDrainStep);
   assign slot_next = cfg_scale_base + drain_channel;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,7 +67,7 @@ module wce_rescale (
       credit <= 3'd4;
     end else begin
       drain_grant <= grant_next;
-      credit <= credit - (grant_next ? 3'd2 : 3'd0) + ((res_valid & res_ready) ? 3'd1 : 3'd0);
+      credit <= credit - (grant_next ? grant_beats : 3'd0) + ((res_valid & res_ready) ? 3'd1 : 3'd0);
     end
   end
 
@@ -72,13 +77,26 @@ module wce_rescale (
   assign read_bin = drain_busy & drain_step[0] & (drain_step < 5'd16);
   assign read_channel = drain_busy & (drain_step == 5'd16);
 
+  // read request for the next edge, registered at the SRAM pins
+  assign sm_rd_en = grant_next | read_bin | read_channel;
+
+  always_comb begin
+    sm_rd_addr = read_addr;
+    if (grant_next) begin
+      sm_rd_addr = {slot_next, 3'b000} + {3'b000, slot_next};
+    end else if (read_bin) begin
+      sm_rd_addr = read_addr + 8'd1;
+    end else if (read_channel) begin
+      sm_rd_addr = ChannelWordBase + {3'b000, slot};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_busy <= 1'b0;
       drain_step <= '0;
       slot <= '0;
-      sm_rd_en <= 1'b0;
-      sm_rd_addr <= '0;
+      read_addr <= '0;
       bin_tag <= '0;
       channel_tag <= '0;
     end else begin
@@ -91,14 +109,7 @@ module wce_rescale (
         drain_step <= drain_step + 5'd1;
       end
 
-      sm_rd_en <= grant_next | read_bin | read_channel;
-      if (grant_next) begin
-        sm_rd_addr <= {slot_next, 3'b000} + {3'b000, slot_next};
-      end else if (read_bin) begin
-        sm_rd_addr <= sm_rd_addr + 8'd1;
-      end else if (read_channel) begin
-        sm_rd_addr <= ChannelWordBase + {3'b000, slot};
-      end
+      read_addr <= sm_rd_addr;
 
       bin_tag <= {bin_tag[1:0], grant_next | read_bin};
       channel_tag <= {channel_tag[1:0], read_channel};

@@ -15,20 +15,50 @@ module wce_smem (
 
   logic        read_captured;
   logic        capture_clk;
-  logic [7:0]  sram_addr;
+  logic        write_take;
+  logic        pin_enable;
+  logic        pin_read;
+  logic        pin_write;
+  logic [7:0]  pin_addr;
+  logic [63:0] pin_wdata;
   logic [63:0] sram_rdata;
 
-  // a read has priority, a write waits for a cycle without one
-  assign sram_addr = sm_rd_en ? sm_rd_addr : sm_wr_addr;
-  assign sm_wr_done = sm_wr_valid & ~sm_rd_en;
+  // pin registers
+  // every input reaches the macro straight from a flip-flop. A read has
+  // priority, and a write waits for a cycle without one. The write word is
+  // registered here, so the load buffer is free at once and a scale burst
+  // keeps one word a cycle
+  assign write_take = sm_wr_valid & ~sm_rd_en;
+  assign sm_wr_done = write_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_enable <= 1'b0;
+      pin_read <= 1'b0;
+      pin_write <= 1'b0;
+      pin_addr <= '0;
+    end else begin
+      pin_enable <= sm_rd_en | write_take;
+      pin_read <= sm_rd_en;
+      pin_write <= write_take;
+      pin_addr <= sm_rd_en ? sm_rd_addr : sm_wr_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_take) begin
+      pin_wdata <= sm_wr_data;
+    end
+  end
 
   wce_sram_256x64 u_smem (
-    .clk    (clk),
-    .enable (sm_rd_en | sm_wr_valid),
-    .write  (~sm_rd_en),
-    .addr   (sram_addr),
-    .wdata  (sm_wr_data),
-    .rdata  (sram_rdata)
+    .clk          (clk),
+    .enable       (pin_enable),
+    .write_enable (pin_write),
+    .read_enable  (pin_read),
+    .addr         (pin_addr),
+    .wdata        (pin_wdata),
+    .rdata        (sram_rdata)
   );
 
   // capture register, loaded straight from the macro through a clock gate
@@ -36,7 +66,7 @@ module wce_smem (
     if (!rst_n) begin
       read_captured <= 1'b0;
     end else begin
-      read_captured <= sm_rd_en;
+      read_captured <= pin_read;
     end
   end
 

@@ -1,7 +1,8 @@
 module wce_sram_256x64 (
   input  logic        clk,
   input  logic        enable,
-  input  logic        write,
+  input  logic        write_enable,
+  input  logic        read_enable,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
   output logic [63:0] rdata
@@ -10,8 +11,8 @@ module wce_sram_256x64 (
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (enable & write),
-    .A_REN       (enable & ~write),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

@@ -19,76 +19,104 @@ module wce_wmem (
   logic [2:0]  group_read;
   logic [2:0]  group_captured;
   logic [2:0]  capture_clk;
-  logic [5:0]  sram_read;
-  logic [5:0]  sram_enable;
-  logic [7:0]  sram_addr [6];
+  logic [5:0]  read_next;
+  logic [5:0]  write_take;
+  logic [5:0]  pin_enable;
+  logic [5:0]  pin_read;
+  logic [5:0]  pin_write;
+  logic [7:0]  pin_addr [6];
   logic [47:0] sram_rdata [6];
 
-  // a read has priority, a write waits for a cycle without one
-  for (genvar g = 0; g < 3; g++) begin : g_group
-    assign group_read[g] = wt_rd_en && (wt_rd_group == 2'(g));
+  // pin registers
+  // every address and strobe reaches its macro straight from a flip-flop, so the
+  // read and write selection stays off the SRAM's input timing. A read has
+  // priority, and a write waits for a cycle without one
+  for (genvar j = 0; j < 6; j++) begin : g_port
+    assign read_next[j] = wt_rd_en && (wt_rd_group == 2'(j / 2));
+    assign write_take[j] = wm_wr_valid[j] & ~read_next[j] & ~pin_write[j];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_enable[j] <= 1'b0;
+        pin_read[j] <= 1'b0;
+        pin_write[j] <= 1'b0;
+        pin_addr[j] <= '0;
+      end else begin
+        pin_enable[j] <= read_next[j] | write_take[j];
+        pin_read[j] <= read_next[j];
+        pin_write[j] <= write_take[j];
+        pin_addr[j] <= read_next[j] ? wt_rd_addr : wm_wr_addr[8*j +: 8];
+      end
+    end
   end
 
-  for (genvar j = 0; j < 6; j++) begin : g_port
-    assign sram_read[j] = group_read[j / 2];
-    assign sram_enable[j] = sram_read[j] | wm_wr_valid[j];
-    assign sram_addr[j] = sram_read[j] ? wt_rd_addr : wm_wr_addr[8*j +: 8];
-    assign wm_wr_done[j] = wm_wr_valid[j] & ~sram_read[j];
+  // a write buffer is freed in the cycle in which the macro takes its word,
+  // since its data drives the macro's inputs until that edge
+  assign wm_wr_done = pin_write;
+
+  for (genvar g = 0; g < 3; g++) begin : g_group
+    assign group_read[g] = pin_read[2 * g];
   end
 
   // macros
   wce_sram_256x48 u_wmem_g0_a (
-    .clk    (clk),
-    .enable (sram_enable[0]),
-    .write  (~sram_read[0]),
-    .addr   (sram_addr[0]),
-    .wdata  (wm_wr_data[47:0]),
-    .rdata  (sram_rdata[0])
+    .clk          (clk),
+    .enable       (pin_enable[0]),
+    .write_enable (pin_write[0]),
+    .read_enable  (pin_read[0]),
+    .addr         (pin_addr[0]),
+    .wdata        (wm_wr_data[47:0]),
+    .rdata        (sram_rdata[0])
   );
 
   wce_sram_256x48 u_wmem_g0_b (
-    .clk    (clk),
-    .enable (sram_enable[1]),
-    .write  (~sram_read[1]),
-    .addr   (sram_addr[1]),
-    .wdata  (wm_wr_data[95:48]),
-    .rdata  (sram_rdata[1])
+    .clk          (clk),
+    .enable       (pin_enable[1]),
+    .write_enable (pin_write[1]),
+    .read_enable  (pin_read[1]),
+    .addr         (pin_addr[1]),
+    .wdata        (wm_wr_data[95:48]),
+    .rdata        (sram_rdata[1])
   );
 
   wce_sram_256x48 u_wmem_g1_a (
-    .clk    (clk),
-    .enable (sram_enable[2]),
-    .write  (~sram_read[2]),
-    .addr   (sram_addr[2]),
-    .wdata  (wm_wr_data[143:96]),
-    .rdata  (sram_rdata[2])
+    .clk          (clk),
+    .enable       (pin_enable[2]),
+    .write_enable (pin_write[2]),
+    .read_enable  (pin_read[2]),
+    .addr         (pin_addr[2]),
+    .wdata        (wm_wr_data[143:96]),
+    .rdata        (sram_rdata[2])
   );
 
   wce_sram_256x48 u_wmem_g1_b (
-    .clk    (clk),
-    .enable (sram_enable[3]),
-    .write  (~sram_read[3]),
-    .addr   (sram_addr[3]),
-    .wdata  (wm_wr_data[191:144]),
-    .rdata  (sram_rdata[3])
+    .clk          (clk),
+    .enable       (pin_enable[3]),
+    .write_enable (pin_write[3]),
+    .read_enable  (pin_read[3]),
+    .addr         (pin_addr[3]),
+    .wdata        (wm_wr_data[191:144]),
+    .rdata        (sram_rdata[3])
   );
 
   wce_sram_256x48 u_wmem_g2_a (
-    .clk    (clk),
-    .enable (sram_enable[4]),
-    .write  (~sram_read[4]),
-    .addr   (sram_addr[4]),
-    .wdata  (wm_wr_data[239:192]),
-    .rdata  (sram_rdata[4])
+    .clk          (clk),
+    .enable       (pin_enable[4]),
+    .write_enable (pin_write[4]),
+    .read_enable  (pin_read[4]),
+    .addr         (pin_addr[4]),
+    .wdata        (wm_wr_data[239:192]),
+    .rdata        (sram_rdata[4])
   );
 
   wce_sram_256x48 u_wmem_g2_b (
-    .clk    (clk),
-    .enable (sram_enable[5]),
-    .write  (~sram_read[5]),
-    .addr   (sram_addr[5]),
-    .wdata  (wm_wr_data[287:240]),
-    .rdata  (sram_rdata[5])
+    .clk          (clk),
+    .enable       (pin_enable[5]),
+    .write_enable (pin_write[5]),
+    .read_enable  (pin_read[5]),
+    .addr         (pin_addr[5]),
+    .wdata        (wm_wr_data[287:240]),
+    .rdata        (sram_rdata[5])
   );
 
   // capture registers
