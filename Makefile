@@ -1,7 +1,13 @@
+# revision and its folders
+# base is the current program's revision, k5 adds the 5x5 kernel mode
+REV ?= base
+SYNTH_DIR ?= build/synth-$(REV)
+PNR_DIR ?= build/pnr-$(REV)
+
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a checkout laid anew over a
 # kept build folder redoes no stage whose inputs are the same.
-STAMP_DIR := build/stamps
+STAMP_DIR ?= build/stamps/$(REV)
 stamp = $(STAMP_DIR)/$(1).sha
 
 define content_stamp
@@ -23,23 +29,26 @@ SHELL := /bin/bash
 PNR ?= openroad -no_init -exit
 VIEWER ?= openroad -no_init -exit
 KLAYOUT ?= klayout
-THREADS ?= 8
+THREADS ?= 7
 
-REV ?= base
-NETLIST ?= build/synth/wce.v
+NETLIST ?= $(SYNTH_DIR)/wce.v
 SDC ?= constraints/wce_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-PNR_DIR ?= build/pnr
 LOG_DIR := $(PNR_DIR)/logs
 
 # utilization planned for the outline, with scan flops and before repair and the tree
+# Taps, repair and the clock tree add 7 to 10 points to it, so the ceiling of 58 % keeps the
+# routed density under about 68 %.
+UTILIZATION_CEILING ?= 58
 ifeq ($(REV),k5)
 UTILIZATION ?= 55
+UTILIZATION_HELD ?= 0
 else
 UTILIZATION ?= 51
+UTILIZATION_HELD ?= 1
 endif
 
-export PNR_DIR NETLIST SDC THREADS UTILIZATION
+export PNR_DIR NETLIST SDC THREADS UTILIZATION UTILIZATION_CEILING UTILIZATION_HELD
 
 SETUP := flow/setup.tcl
 RUN = mkdir -p $(LOG_DIR) && $(3) $(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 30 $(LOG_DIR)/$(2).log; exit 1; }
@@ -123,48 +132,45 @@ ci-flow: check-floorplan
 clean-pnr:
 	rm -rf $(PNR_DIR)
 
-# the project's test, as CI runs it
+# the project's test, as CI runs it, for both revisions side by side
 SIGNOFF ?= signoff
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT ?= build/signoff/$(REV)
+SIGNOFF_FLAGS := -D rev=$(REV) -D layout=$(PNR_DIR)
+REVS := base k5
 
-.PHONY: test test-model test-function test-equiv test-early
+.PHONY: test test-model test-rev test-function test-equiv test-early
 
-test: test-model test-function ci-flow test-equiv test-early
-	@echo "5 passed, 0 failed"
+test: test-model
+	$(MAKE) -j 2 $(addprefix test-rev-,$(REVS))
+	@echo "$$(( 1 + 4 * $(words $(REVS)) )) passed, 0 failed"
+
+test-rev-%:
+	@mkdir -p build
+	$(MAKE) REV=$* test-rev > build/test-$*.log 2>&1 || { tail -n 40 build/test-$*.log; exit 1; }
+	@tail -n 3 build/test-$*.log
+
+test-rev: test-function ci-flow test-equiv test-early
 
 test-model:
 	python3 -m pytest -q model
 
 test-function:
-	$(SIGNOFF) run signoff/wce.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
+	$(SIGNOFF) run signoff/wce.toml $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 # the last netlist of the CI flow, with stitched scan chains, against the RTL
 test-equiv: $(PNR_DIR)/3_2_global.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_2_global.v
 
 test-early: $(PNR_DIR)/3_2_global.odb
-	$(SIGNOFF) run signoff/wce.toml --early $(PNR_DIR)/3_2_global.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
+	$(SIGNOFF) run signoff/wce.toml $(SIGNOFF_FLAGS) --early $(PNR_DIR)/3_2_global.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
-# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
-HANDOFF_DIR ?= build/handoff
+# hand-off views and reports, and the pin order
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-export HANDOFF_DIR
-
-.PHONY: handoff
-handoff: $(PNR_DIR)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	done
-	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/wce.gds
-	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/wce.v
-	cp $(PNR_DIR)/6_final.spef $(HANDOFF_DIR)/wce.spef
-	cp constraints/wce_func.sdc constraints/wce_shift.sdc constraints/wce_common.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+-include flow/handoff.mk
 
 # measures of the final layout: clock trees for each corner and mode, one session each, then size,
 # layers and pins
-CHECK_DIR ?= build/checks-final
+CHECK_DIR ?= build/checks-final-$(REV)
 CHECK_INPUT ?= $(PNR_DIR)/6_final.odb
 FORBIDDEN_LAYER ?= TopMetal2
 export CHECK_DIR CHECK_INPUT FORBIDDEN_LAYER
@@ -200,7 +206,7 @@ feed-points:
 
 # gate-level checks of the routed netlist: scan shift through every chain, and the outputs after reset
 # SCAN_BREAK=N cuts chain N and RESET_SKIP=core or cfg leaves that reset out, both of which must fail
-GATE_CHECK_DIR ?= build/checks
+GATE_CHECK_DIR ?= build/checks-$(REV)
 SCAN_BREAK ?=
 RESET_SKIP ?=
 
@@ -214,13 +220,28 @@ check-reset: $(PNR_DIR)/6_final.v
 	python3 tools/reset_check.py $< --simulator "$(SIM)" --out $(GATE_CHECK_DIR)/reset$(if $(RESET_SKIP),_skip) \
 	  $(if $(RESET_SKIP),--skip-reset $(RESET_SKIP))
 
-# sign-off: every stage from the RTL to GDS, the sign-off command, then the project's own checks
-.PHONY: signoff
-signoff: finish
+# sign-off: every stage from the RTL to GDS, the sign-off command, then the project's own checks,
+# for each revision, and the check that both layouts have the same outline and pins
+.PHONY: signoff signoff-rev check-pins
+
+signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/wce.toml -D layout=$(PNR_DIR) --out $(SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
+	for rev in $(REVS); do $(MAKE) REV=$$rev signoff-rev || status=1; done; \
+	$(MAKE) check-pins || status=1; \
+	exit $$status
+
+signoff-rev: finish
+	status=0; \
+	$(SIGNOFF) run signoff/wce.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
 	for check in check-scan check-reset check-final; do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# outline and every pin of the two revisions' routed layouts
+PINS_REFERENCE ?= build/pnr-base/6_final.def
+PINS_OTHER ?= build/pnr-k5/6_final.def
+
+check-pins:
+	python3 flow/check_pins.py $(PINS_REFERENCE) $(PINS_OTHER) $(if $(PINS_MOVE),--move $(PINS_MOVE))
 
 # the README's picture of the routed layout
 .PHONY: picture

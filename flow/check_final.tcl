@@ -77,6 +77,7 @@ if {$corner ne ""} {
     }
   }
   set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
+  set clock_slew_limit 0.150
 
   foreach clock {core_clk cfg_clk} {
     set period [get_property [get_clocks $clock] period]
@@ -150,6 +151,13 @@ if {$corner ne ""} {
       append row [format ", SRAMs %.0f ps" [expr {1000 * $sram_slew}]]
     }
     note $row
+
+    # sign-off judges the slew at register clock pins alone, so the SRAM clock pins are held to
+    # the same limit here, at every corner
+    if {$sram_slew > $clock_slew_limit} {
+      fail [format "%s %s: %s slew at an SRAM clock pin %.0f ps, %.0f ps allowed" $corner $mode $clock \
+        [expr {1000 * $sram_slew}] [expr {1000 * $clock_slew_limit}]]
+    }
   }
   finish
   exit

@@ -141,8 +141,18 @@ foreach inst $macros {
 }
 set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area)}]
 puts [format "utilization %.1f %%" $utilization]
-if {$::env(CHECK_UTILIZATION) && abs($utilization - $::env(UTILIZATION)) > 1.5} {
-  fail [format "utilization %.1f %%, %s %% planned" $utilization $::env(UTILIZATION)]
+# The base revision sized the outline and is held to its plan. The second revision only reports
+# its figure against the plan and fails above the ceiling, since a smaller drop is no fault.
+set planned $::env(UTILIZATION)
+set ceiling $::env(UTILIZATION_CEILING)
+puts [format "utilization planned %s %%, ceiling %s %%" $planned $ceiling]
+if {$::env(CHECK_UTILIZATION)} {
+  if {$utilization > $ceiling} {
+    fail [format "utilization %.1f %% above the routable ceiling of %s %%" $utilization $ceiling]
+  }
+  if {$::env(UTILIZATION_HELD) && abs($utilization - $planned) > 1.5} {
+    fail [format "utilization %.1f %%, %s %% planned" $utilization $planned]
+  }
 }
 
 # pins: the streams on the south edge in the listed order, the rest on the west edge below the SRAMs

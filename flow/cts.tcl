@@ -18,23 +18,96 @@ foreach inst [$block getInsts] {
   }
 }
 
+set dbu [$block getDbUnitsPerMicron]
+
+proc add_clock_buffer {name master_name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $output
+}
+
 # register tree
 # the kit's fanout limit of 8 binds clock nets too
 # a bound on the cluster span or the buffer distance made the tree deep, 2.8 ns instead of 1.1 ns
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8
 
-# SRAM tap beside the root, with repeaters up the route column
+# register tree root delay
+# The SRAM branch cannot be much shorter than the 1.4 mm from the root pin to the far SRAMs, so the
+# register tree starts behind four buffers beside the root pin, which puts the SRAM clock pins about
+# 1 ns ahead of the registers at the slow corner, as the SRAM inputs' hold and the read path need.
 set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_tap]
-$tap setLocation [$box xMin] [expr {[$box yMax] + 20000}]
-$tap setPlacementStatus PLACED
-set sram_clock [odb::dbNet_create $block sram_clock]
-$sram_clock setSigType CLOCK
-[$tap findITerm A] connect $root
-[$tap findITerm X] connect $sram_clock
+set root_x [expr {[$box xMin] / $dbu}]
+set root_y [expr {[$box yMax] / $dbu}]
+set tree_roots [lmap iterm [$root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+set delayed $root
+for {set stage 0} {$stage < 4} {incr stage} {
+  set delayed [add_clock_buffer register_clock_delay_$stage sg13g2_buf_8 [expr {$root_x + 10.0 * $stage}] [expr {$root_y + 40.0}] $delayed]
+}
+foreach iterm $tree_roots {
+  $iterm disconnect
+  $iterm connect $delayed
+}
+
+# SRAM branch
+# A tap beside the root feeds one driver in the route column for each weight column and the leaf
+# of the scale SRAM. Every SRAM has a leaf buffer of its own just outside its halo, facing its
+# clock pin, so that each pin sees one short wire.
+set halo 20.0
+set trunk [add_clock_buffer sram_clock_tap sg13g2_buf_16 $root_x [expr {$root_y + 20.0}] $root]
+
+set route_column_left 0.0
+set route_column_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set column_leaves {west {} east {}}
 foreach pin $sram_clocks {
-  $pin connect $sram_clock
+  set inst [$pin getInst]
+  set macro [$inst getBBox]
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set middle [expr {([$macro yMin] + [$macro yMax]) / 2.0 / $dbu}]
+  if {$pin_y < $middle} {
+    set y [expr {[$macro yMin] / $dbu - $halo - 4.0}]
+  } else {
+    set y [expr {[$macro yMax] / $dbu + $halo + 1.0}]
+  }
+  set name [$inst getName]
+  if {[string match *u_smem* $name]} {
+    set column smem
+  } elseif {[$macro xMin] < [[$block getCoreArea] xMin] + $dbu} {
+    set column west
+    set route_column_left [expr {max($route_column_left, [$macro xMax] / $dbu + $halo + 10.0)}]
+  } else {
+    set column east
+    set route_column_right [expr {min($route_column_right, [$macro xMin] / $dbu - $halo - 20.0)}]
+  }
+  dict lappend column_leaves $column [list $pin $x $y]
+}
+
+foreach column {west east smem} {
+  set leaves [dict get $column_leaves $column]
+  if {$column eq "smem"} {
+    set driver $trunk
+  } else {
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]] / [llength $leaves]}]
+    set x [expr {$column eq "west" ? $route_column_left : $route_column_right}]
+    set driver [add_clock_buffer sram_clock_$column sg13g2_buf_16 $x $mean_y $trunk]
+  }
+  foreach leaf $leaves {
+    lassign $leaf pin x y
+    set inst_name [string map {. _ / _} [[$pin getInst] getName]]
+    set output [add_clock_buffer sram_clock_leaf_$inst_name sg13g2_buf_8 $x $y $driver]
+    $pin connect $output
+  }
 }
 global_connect
 estimate_parasitics -placement

@@ -18,32 +18,65 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 
 # macros
-# The weight SRAMs stand in two columns at the west and east core edges, 574 um apart. g0 is just
-# below the core top and g1 is mirrored, so that their pin edges face one channel of capture and
-# write registers, and g2 faces the product array below. The scale SRAM is flush with the east edge
-# above the region of the rescale and output transform. Bottom edges lie on row boundaries.
-set macro_places {
-  *u_wmem_g0_a* R0 19.20 1062.18
-  *u_wmem_g0_b* R0 1190.08 1062.18
-  *u_wmem_g1_a* MX 19.20 861.84
-  *u_wmem_g1_b* MX 1190.08 861.84
-  *u_wmem_g2_a* R0 19.20 721.98
-  *u_wmem_g2_b* R0 1190.08 721.98
-  *u_smem* R0 1002.08 325.08
-}
+# The weight SRAMs stand in two columns flush with the west and east core edges. g0 is flush with
+# the core top and g1 is mirrored below it, so that their pin edges face one channel of capture and
+# write registers, 21 rows high. g2 stands 5 rows below g1 and faces the product array. The scale
+# SRAM is flush with the east edge, 81 rows above the core bottom, over the region of the rescale
+# and output transform. Every place follows from the core edges and each SRAM's own size, and every
+# bottom edge lies on a row boundary.
 set block [ord::get_db_block]
-foreach {pattern orientation x y} $macro_places {
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set channel_rows 21
+set gap_rows 5
+set scale_rows 81
+
+proc find_macro {pattern} {
   set found {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend found [$inst getName]
+      lappend found $inst
     }
   }
   if {[llength $found] != 1} {
     error "macro $pattern matches [llength $found] instances"
   }
-  place_macro -macro_name [lindex $found 0] -location [list $x $y] -orientation $orientation -exact
-  [$block findInst [lindex $found 0]] setPlacementStatus FIRM
+  return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+proc row_below {y} {
+  set bottom [lindex $::core 1]
+  return [expr {$bottom + floor(($y - $bottom) / $::row_height + 1e-6) * $::row_height}]
+}
+
+set core_left [lindex $core 0]
+set core_bottom [lindex $core 1]
+set core_right [lindex $core 2]
+set core_top [lindex $core 3]
+lassign [macro_size [find_macro *u_wmem_g0_a*]] weight_width weight_height
+set g0_y [row_below [expr {$core_top - $weight_height}]]
+set g1_y [row_below [expr {$g0_y - $channel_rows * $row_height - $weight_height}]]
+set g2_y [row_below [expr {$g1_y - $gap_rows * $row_height - $weight_height}]]
+set east_x [expr {$core_right - $weight_width}]
+lassign [macro_size [find_macro *u_smem*]] scale_width scale_height
+set macro_places [list \
+  *u_wmem_g0_a* R0 $core_left $g0_y \
+  *u_wmem_g0_b* R0 $east_x $g0_y \
+  *u_wmem_g1_a* MX $core_left $g1_y \
+  *u_wmem_g1_b* MX $east_x $g1_y \
+  *u_wmem_g2_a* R0 $core_left $g2_y \
+  *u_wmem_g2_b* R0 $east_x $g2_y \
+  *u_smem* R0 [expr {$core_right - $scale_width}] [expr {$core_bottom + $scale_rows * $row_height}]]
+
+foreach {pattern orientation x y} $macro_places {
+  set inst [find_macro $pattern]
+  puts [format "macro %-14s %s at %.2f %.2f" $pattern $orientation $x $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
 }
 
 # keep-out around each SRAM
@@ -83,7 +116,7 @@ lappend west reg_ack
 for {set bit 31} {$bit >= 0} {incr bit -1} {
   lappend west "reg_rdata\[$bit\]"
 }
-set columns_bottom [lindex $core 3]
+set columns_bottom $core_top
 foreach inst [$block getInsts] {
   if {[string match *u_wmem* [$inst getName]] && [[$inst getMaster] isBlock]} {
     set columns_bottom [expr {min($columns_bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]

@@ -4,10 +4,10 @@ design = "designs/wce-$rev.json"
 
 [vars]
 rev = "base"
-layout = "build/pnr"
+layout = "build/pnr-$rev"
 
 [files]
-synth = "build/synth/wce.v"
+synth = "build/synth-$rev/wce.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
@@ -44,5 +44,5 @@ reason = "commit request, acknowledge, core-up level and status bits cross as le
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.shadow_cin", "u_regs.shadow_cout", "u_regs.shadow_tiles", "u_regs.shadow_half", "u_regs.shadow_scale_base", "u_regs.shadow_relu", "u_regs.shadow_clamp_lo", "u_regs.shadow_clamp_hi", "u_regs.bin_shift_last", "u_regs.g_bin_shift[*].word"]
+from = ["u_regs.shadow_*", "u_regs.bin_shift_last", "u_regs.g_bin_shift[*].word"]
 reason = "the shadow configuration is held still while a commit is pending and is copied only when the synchronized request is high"
