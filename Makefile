@@ -66,7 +66,7 @@ eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.gds
 
 # stages, each saving a database and a DEF
-$(eval $(call content_stamp,floorplan,$(SETUP) flow/floorplan.tcl flow/scan.tcl flow/pins_south.txt $(SDC_FILES)))
+$(eval $(call content_stamp,floorplan,$(SETUP) flow/floorplan.tcl flow/scan.tcl flow/pins_south.txt flow/pins_west.txt $(SDC_FILES)))
 $(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(call stamp,floorplan)
 	$(call RUN,flow/floorplan.tcl,1_floorplan)
 
@@ -166,7 +166,7 @@ test-early: $(PNR_DIR)/3_2_global.odb
 
 # hand-off views and reports, and the pin order
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
--include flow/handoff.mk
+include flow/handoff.mk
 
 # measures of the final layout: clock trees for each corner and mode, one session each, then size,
 # layers and pins

@@ -101,21 +101,9 @@ foreach pin $south {
 
 # the west edge below the SRAM columns, south to north: scan pairs, test and register clock pins,
 # then the register port
-set west {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-lappend west scan_en test_mode cfg_rst_n cfg_clk reg_req reg_write
-for {set bit 7} {$bit >= 0} {incr bit -1} {
-  lappend west "reg_addr\[$bit\]"
-}
-for {set bit 31} {$bit >= 0} {incr bit -1} {
-  lappend west "reg_wdata\[$bit\]"
-}
-lappend west reg_ack
-for {set bit 31} {$bit >= 0} {incr bit -1} {
-  lappend west "reg_rdata\[$bit\]"
-}
+set file [open $flow_dir/pins_west.txt]
+set west [split [string trim [read $file]] \n]
+close $file
 set columns_bottom $core_top
 foreach inst [$block getInsts] {
   if {[string match *u_wmem* [$inst getName]] && [[$inst getMaster] isBlock]} {
