@@ -311,12 +311,14 @@ module wce #(
   );
 
   wce_in_xform #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .KERNEL5_EN (KERNEL5_EN)
   ) u_in_xform (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .test_en       (scan_en),
     .cfg_bin_shift (cfg_bin_shift),
+    .cfg_kernel5   (cfg_kernel5),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_data     (beat_data),
@@ -420,11 +422,14 @@ module wce #(
     .channel_shift  (channel_shift)
   );
 
-  wce_out_xform u_out_xform (
+  wce_out_xform #(
+    .KERNEL5_EN (KERNEL5_EN)
+  ) u_out_xform (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .test_en       (scan_en),
     .cfg_relu      (cfg_relu),
+    .cfg_kernel5   (cfg_kernel5),
     .cfg_clamp_lo  (cfg_clamp_lo),
     .cfg_clamp_hi  (cfg_clamp_hi),
     .scaled_valid  (scaled_valid),

@@ -1,5 +1,6 @@
 module wce_in_xform #(
   parameter int LANES = 12,
+  parameter int KERNEL5_EN = 0,
   localparam int GROUPS = 36 / LANES
 ) (
   input  logic         clk,
@@ -7,6 +8,7 @@ module wce_in_xform #(
   input  logic         test_en,
 
   input  logic [143:0] cfg_bin_shift,
+  input  logic         cfg_kernel5,
 
   input  logic         beat_valid,
   input  logic [1:0]   beat_index,
@@ -83,30 +85,81 @@ module wce_in_xform #(
   // row transform, two rows a beat
 
   logic [71:0] row_q [6];
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++) begin
-      if (beat_valid && (beat_index == 2'(j))) begin
-        row_q[2*j] <= row_transform(beat_data[47:0]);
-        row_q[2*j+1] <= row_transform(beat_data[95:48]);
-      end
-    end
-  end
-
-  // column transform
-
   logic [71:0] column [6];
   logic [89:0] column_result [6];
   logic [14:0] x_bin [36];
 
-  always_comb begin
-    for (int j = 0; j < 6; j++) begin
-      for (int k = 0; k < 6; k++) begin
-        column[j][12*k +: 12] = row_q[k][12*j +: 12];
+  if (KERNEL5_EN != 0) begin : g_kernel5
+    // BT5 is BT with its columns reversed and rows 0 and 5 exchanged. A 5x5 tile is therefore
+    // turned by 180 degrees on its way in, and transformed rows and columns 0 and 5 change places.
+
+    logic [95:0] beat_turned;
+    logic [1:0]  beat_place;
+
+    function automatic logic [71:0] exchange_ends(input logic [71:0] row);
+      return {row[11:0], row[59:12], row[71:60]};
+    endfunction
+
+    // beat j carries rows 5 - 2j and 4 - 2j of the turned tile
+    always_comb begin
+      for (int p = 0; p < 12; p++) begin
+        beat_turned[8*p +: 8] = cfg_kernel5 ? beat_data[8*(11 - p) +: 8] : beat_data[8*p +: 8];
       end
-      column_result[j] = column_transform(column[j]);
-      for (int i = 0; i < 6; i++) begin
-        x_bin[6*i + j] = column_result[j][15*i +: 15];
+    end
+
+    assign beat_place = cfg_kernel5 ? 2'd2 - beat_index : beat_index;
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 3; j++) begin
+        if (beat_valid && (beat_place == 2'(j))) begin
+          row_q[2*j] <= cfg_kernel5 ? exchange_ends(row_transform(beat_turned[47:0])) : row_transform(beat_turned[47:0]);
+          row_q[2*j+1] <= cfg_kernel5 ? exchange_ends(row_transform(beat_turned[95:48])) : row_transform(beat_turned[95:48]);
+        end
+      end
+    end
+
+    // column transform
+
+    always_comb begin
+      for (int j = 0; j < 6; j++) begin
+        for (int k = 0; k < 6; k++) begin
+          column[j][12*k +: 12] = row_q[k][12*j +: 12];
+        end
+        column_result[j] = column_transform(column[j]);
+        for (int i = 0; i < 6; i++) begin
+          x_bin[6*i + j] = column_result[j][15*i +: 15];
+        end
+        if (cfg_kernel5) begin
+          x_bin[j] = column_result[j][75 +: 15];
+          x_bin[30 + j] = column_result[j][0 +: 15];
+        end
+      end
+    end
+  end else begin : g_base
+    logic unused_kernel5;
+
+    assign unused_kernel5 = cfg_kernel5;
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 3; j++) begin
+        if (beat_valid && (beat_index == 2'(j))) begin
+          row_q[2*j] <= row_transform(beat_data[47:0]);
+          row_q[2*j+1] <= row_transform(beat_data[95:48]);
+        end
+      end
+    end
+
+    // column transform
+
+    always_comb begin
+      for (int j = 0; j < 6; j++) begin
+        for (int k = 0; k < 6; k++) begin
+          column[j][12*k +: 12] = row_q[k][12*j +: 12];
+        end
+        column_result[j] = column_transform(column[j]);
+        for (int i = 0; i < 6; i++) begin
+          x_bin[6*i + j] = column_result[j][15*i +: 15];
+        end
       end
     end
   end

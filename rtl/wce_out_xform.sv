@@ -1,8 +1,11 @@
-module wce_out_xform (
+module wce_out_xform #(
+  parameter int KERNEL5_EN = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
   input  logic        cfg_relu,
+  input  logic        cfg_kernel5,
   input  logic [7:0]  cfg_clamp_lo,
   input  logic [7:0]  cfg_clamp_hi,
   input  logic        scaled_valid,
@@ -127,10 +130,32 @@ module wce_out_xform (
   end
 
   // row transform, R row times transpose(AT)
-  always_ff @(posedge clk) begin
-    if (scaled_valid) begin
-      for (int c = 0; c < 4; c++) begin
-        row_partial[c] <= 21'((pair_column == 2'd0 ? 25'sd0 : 25'(row_partial[c])) + weigh(AT[c][2*pair_column], pair_value[0]) + weigh(AT[c][2*pair_column+1], pair_value[1]));
+  if (KERNEL5_EN != 0) begin : g_kernel5_partial
+    // partial c of a 5x5 tile uses AT5 row c % 2
+    localparam int AT5_PARTIAL [4][8] = '{
+      '{1,  1,  1, 2,  2, 0, 0, 0},
+      '{0,  1, -1, 1, -1, 1, 0, 0},
+      '{1,  1,  1, 2,  2, 0, 0, 0},
+      '{0,  1, -1, 1, -1, 1, 0, 0}
+    };
+
+    always_ff @(posedge clk) begin
+      if (scaled_valid) begin
+        for (int c = 0; c < 4; c++) begin
+          row_partial[c] <= 21'((pair_column == 2'd0 ? 25'sd0 : 25'(row_partial[c])) + weigh(cfg_kernel5 ? AT5_PARTIAL[c][2*pair_column] : AT[c][2*pair_column], pair_value[0]) + weigh(cfg_kernel5 ? AT5_PARTIAL[c][2*pair_column+1] : AT[c][2*pair_column+1], pair_value[1]));
+        end
+      end
+    end
+  end else begin : g_base_partial
+    logic unused_kernel5;
+
+    assign unused_kernel5 = cfg_kernel5;
+
+    always_ff @(posedge clk) begin
+      if (scaled_valid) begin
+        for (int c = 0; c < 4; c++) begin
+          row_partial[c] <= 21'((pair_column == 2'd0 ? 25'sd0 : 25'(row_partial[c])) + weigh(AT[c][2*pair_column], pair_value[0]) + weigh(AT[c][2*pair_column+1], pair_value[1]));
+        end
       end
     end
   end
@@ -143,37 +168,84 @@ module wce_out_xform (
     .gated_clk (sum_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    for (int r = 0; r < 4; r++) begin
-      for (int c = 0; c < 4; c++) begin
-        row_sum[r][c] <= (row_index == 3'd0 ? 25'sd0 : row_sum[r][c]) + weigh(AT[r][row_index], 25'(row_partial[c]));
+  if (KERNEL5_EN != 0) begin : g_kernel5_sum
+    // A 5x5 tile is kept flat in output row 0, Y5[r][c] in row_sum[0][2*r + c], so that its
+    // four values reach the channel stage in one issue. Sum c of that row weighs the partials
+    // by AT5 row c / 2.
+    localparam int AT5_SUM [4][8] = '{
+      '{1,  1,  1, 2,  2, 0, 0, 0},
+      '{1,  1,  1, 2,  2, 0, 0, 0},
+      '{0,  1, -1, 1, -1, 1, 0, 0},
+      '{0,  1, -1, 1, -1, 1, 0, 0}
+    };
+
+    always_ff @(posedge sum_clk) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          row_sum[r][c] <= (row_index == 3'd0 ? 25'sd0 : row_sum[r][c]) + weigh((cfg_kernel5 && r == 0) ? AT5_SUM[c][row_index] : AT[r][row_index], 25'(row_partial[c]));
+        end
       end
     end
-  end
 
-  // channel stage issue, one output row a cycle
-  // rows 0 to 2 are final once R row 4 is summed, because column 5 of AT is
-  // zero for them, so the issue starts before row 5 arrives
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_valid <= 1'b0;
-      issue_row <= '0;
-      stage_valid <= '0;
-      stage_last <= '0;
-      beat_first <= 1'b0;
-      beat_second <= 1'b0;
-    end else begin
-      if (row_ready && row_index == 3'd4) begin
-        issue_valid <= 1'b1;
+    // channel stage issue
+    // Column 5 of AT5 is not zero for output row 1, so a 5x5 tile issues once R row 5 is
+    // summed. Its single issue falls in the cycle of the last 3x3 row and it leaves as the
+    // second beat of a 3x3 tile would, which keeps the latency of both modes equal.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_valid <= 1'b0;
         issue_row <= '0;
-      end else if (issue_valid) begin
-        issue_valid <= issue_row != 2'd3;
-        issue_row <= issue_row + 2'd1;
+        stage_valid <= '0;
+        stage_last <= '0;
+        beat_first <= 1'b0;
+        beat_second <= 1'b0;
+      end else begin
+        if (row_ready && row_index == (cfg_kernel5 ? 3'd5 : 3'd4)) begin
+          issue_valid <= 1'b1;
+          issue_row <= '0;
+        end else if (issue_valid) begin
+          issue_valid <= !cfg_kernel5 && issue_row != 2'd3;
+          issue_row <= issue_row + 2'd1;
+        end
+        stage_valid <= {stage_valid[1:0], issue_valid};
+        stage_last <= {stage_last[1:0], issue_valid && (cfg_kernel5 || issue_row == 2'd3)};
+        beat_first <= stage_valid[2] & stage_last[2] & ~cfg_kernel5;
+        beat_second <= cfg_kernel5 ? stage_valid[2] & stage_last[2] : beat_first;
       end
-      stage_valid <= {stage_valid[1:0], issue_valid};
-      stage_last <= {stage_last[1:0], issue_valid && issue_row == 2'd3};
-      beat_first <= stage_valid[2] & stage_last[2];
-      beat_second <= beat_first;
+    end
+  end else begin : g_base_sum
+    always_ff @(posedge sum_clk) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          row_sum[r][c] <= (row_index == 3'd0 ? 25'sd0 : row_sum[r][c]) + weigh(AT[r][row_index], 25'(row_partial[c]));
+        end
+      end
+    end
+
+    // channel stage issue, one output row a cycle
+    // rows 0 to 2 are final once R row 4 is summed, because column 5 of AT is
+    // zero for them, so the issue starts before row 5 arrives
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_valid <= 1'b0;
+        issue_row <= '0;
+        stage_valid <= '0;
+        stage_last <= '0;
+        beat_first <= 1'b0;
+        beat_second <= 1'b0;
+      end else begin
+        if (row_ready && row_index == 3'd4) begin
+          issue_valid <= 1'b1;
+          issue_row <= '0;
+        end else if (issue_valid) begin
+          issue_valid <= issue_row != 2'd3;
+          issue_row <= issue_row + 2'd1;
+        end
+        stage_valid <= {stage_valid[1:0], issue_valid};
+        stage_last <= {stage_last[1:0], issue_valid && issue_row == 2'd3};
+        beat_first <= stage_valid[2] & stage_last[2];
+        beat_second <= beat_first;
+      end
     end
   end
 
@@ -225,8 +297,15 @@ module wce_out_xform (
     .gated_clk (result_clk)
   );
 
-  always_ff @(posedge result_clk) begin
-    result <= {tile_row, result[127:32]};
+  // a 5x5 tile goes to the upper beat, with zeros above it
+  if (KERNEL5_EN != 0) begin : g_kernel5_result
+    always_ff @(posedge result_clk) begin
+      result <= cfg_kernel5 ? {32'd0, tile_row, result[95:32]} : {tile_row, result[127:32]};
+    end
+  end else begin : g_base_result
+    always_ff @(posedge result_clk) begin
+      result <= {tile_row, result[127:32]};
+    end
   end
 
   // result FIFO and port
