@@ -18,7 +18,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the sign-off's slow corner has 12 % more wire capacitance than this nominal extraction
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup
 detailed_placement

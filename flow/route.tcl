@@ -10,7 +10,10 @@ if {$step eq "global"} {
   repair_antennas -ratio_margin 30
   global_route -guide_file $results_dir/route.guide
 
+  # nets that the routes take round an SRAM can be far longer than placement foresaw, and the
+  # sign-off's slow corner has 12 % more wire capacitance than these estimates
   estimate_parasitics -global_routing
+  repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup
   repair_timing -hold -hold_margin 0.1
   detailed_placement
