@@ -7,7 +7,7 @@ A 6x6 input tile of one input channel is transformed into 36 bins, each bin is m
 After the last input channel the 36 sums are rescaled, inverse transformed and requantized into one 4x4 int8 output tile of one output channel.
 
 The block is one flat level, ``wce``, in IHP SG13G2, with ``core_clk`` at 148.5 MHz (6.734 ns) and ``cfg_clk`` at 50 MHz.
-Its planned size is about 31,500 cells and seven SRAMs, and about 34,000 cells with the 5x5 mode. Cell counts are estimates.
+Its planned size, corrected to the first synthesis, is about 43,000 cells and seven SRAMs in the base revision and about 46,500 cells with the 5x5 mode. Cell counts are estimates.
 Ports, registers, formats and the rules for requests that meet on one resource are in the interface document, *Interface*.
 
 Arithmetic
@@ -201,7 +201,8 @@ Floorplan
 
 The outline is a 3:2 rectangle, 1806 x 1204 um, with its long edge south, facing the line buffer.
 Utilization is the standard-cell area of the placed netlist with scan flip-flops, before repair and the clock tree, over the core area outside the SRAM footprints.
-Only this definition takes the base revision's 51% to about 55% when the cell count grows by 7.9%, as the 5x5 drop does.
+The 5x5 drop was planned at about 2,500 cells. On the 43,080 cells of the built base that is 5.8%, which takes 51% to about 54%, near the 55% allowed for it.
+The drop as built takes 860 cells, because its input transform reuses the 3x3 adders, so the second revision places at 52.5% (run record of the second revision's flow).
 
 The trial synthesis at 9 lanes places 789,200 um2 of cells with scan flip-flops. At 51% of the core outside the seven SRAMs (518,280 um2) that needs 2,065,700 um2 of core.
 The core of 1767.36 x 1164.24 um, on the site and row grid about 19 um inside the die, gives 2,057,630 um2, and the cells fill 51.2% of it outside the SRAMs.
@@ -267,7 +268,9 @@ The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both h
 In test mode the reset synchronizers are bypassed from the reset ports and every clock gate is enabled by ``scan_en``.
 All flip-flops are on 16 chains, each in one clock domain, at most 500 flip-flops a chain, so no lockup latch is needed. Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``cfg_clk``, and the chains are stitched by location after a first global placement.
 Clock gates are sg13g2_slgcp_1 cells with a test enable, instantiated through ``wce_clock_gate`` where the RTL gates a whole unit (drain bank, accumulators, ``V`` register, tile register) and inferred by synthesis elsewhere.
-The core tree starts at the south pin. The SRAM clock pins are tapped beside its root, about 1 ns ahead of the register sinks at the slow corner, because the SRAM inputs need 0.85 to 1.08 ns of hold there. Hold buffers cover what the tap leaves.
+The core tree starts at the south pin. The SRAM clock pins have a branch of their own: a tap beside the root feeds one driver in the route column for each weight column and the leaf of the scale SRAM, and every SRAM has a leaf buffer beside its clock pin.
+The register tree starts behind four buffers at the root, so the SRAM clock pins lead the register sinks by about 1 ns at the slow corner, because the SRAM inputs need 0.85 to 1.08 ns of hold there and the read path gains the same margin. Hold buffers cover what the lead leaves.
+The slew at every SRAM clock pin is held to 150 ps at every corner, the limit that sign-off applies to register clock pins.
 
 5x5 kernel mode
 ---------------
