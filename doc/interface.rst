@@ -255,7 +255,7 @@ Kernel ``k`` of a pass is ``co * CIN + ci`` in the pass's half. Output channel `
 A burst may be written at any time, including during a pass, into a half or slots that the running pass does not use.
 Payload beats that would write the half, or a slot, in use by the running pass are held off (``load_ready`` low) until that pass ends; the header is taken.
 A pass ends when the last result beat of its last output tile has been taken.
-``load_ready`` is also low while the core is in reset, and may fall for single cycles while a word waits for its memory to be free of reads.
+``load_ready`` is also low while the core is in reset, and may fall while a word waits for its memory to be free of reads: for single cycles in a kernel burst, and for up to three cycles in a scale burst, since each drain reads the scale memory in its last two cycles and the next drain can read it in the cycle after.
 It is low in the cycle after every beat that could be a header, so that no payload beat is taken before the burst's target is known. A burst therefore costs one idle cycle after its header, and ``load_ready`` alternates while no burst is open.
 
 Register port
@@ -386,7 +386,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 ``core_rst_n`` alone ends any pass, empties every pipeline and the result FIFO, drops any open load burst, and clears the status bits that the core keeps.
 ``tile_ready``, ``load_ready`` and ``res_valid`` are low from the assertion until two ``core_clk`` cycles after the release.
 The register side sees ``CORE_RESET``, drops a pending commit and ignores ``COMMIT`` until the core is out of reset. After the release the core takes no commit until it has seen the request low, so a request from before the reset is never taken.
-Kernel and scale memories keep their contents.
+Kernel and scale memories keep their contents, except that the words of a burst whose final beat was taken fewer than five ``core_clk`` cycles before ``core_rst_n`` falls may be partly written, and a word being written in the cycle in which ``core_rst_n`` falls may hold any value.
 
 ``cfg_rst_n`` alone ends the register access in progress, lowers ``reg_ack``, and clears the commit request. The shadow configuration holds.
 ``reg_ack`` stays low from the assertion, and no request is taken before the third ``cfg_clk`` edge after the release.

@@ -192,7 +192,7 @@ A group's two SRAMs are read together, so each group is idle two cycles in three
 The scale SRAM is read for 10 words in each drain and written in the other cycles.
 Writes are whole words, so the wrapper sets every bit-mask bit. The wrapper ties the BIST inputs off, ``A_BIST_EN`` low, and ``A_DLY`` high as the datasheet requires.
 
-At the slow corner the SRAMs take 5.26 to 5.40 ns from clock to read data, so every read is captured in flip-flops placed at the macro's pins, with no logic between.
+At the slow corner the SRAMs take 5.26 to 5.40 ns from clock to read data, so every read is captured in flip-flops with no logic between. Placement adds wire and at most a few buffers between a macro and its capture registers, which the SRAM clock's lead on the registers covers (see `Clocks and resets`_).
 Every address, strobe and write-data input also comes straight from a flip-flop, so the choice between a read and a load write is made one cycle ahead and never sits on the macro's input timing.
 A weight write is issued at the pins from the load unit's word buffer, which is freed in the cycle in which the macro takes the word. The scale SRAM registers its write word at the pins, so a scale burst keeps one word a cycle.
 

@@ -358,18 +358,21 @@ module wce_load (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         wm_wr_valid[j] <= 1'b0;
-        wm_wr_addr[8*j +: 8] <= '0;
-        wm_wr_data[48*j +: 48] <= '0;
       end else begin
         wm_wr_valid[j] <= (wm_wr_valid[j] & ~wm_wr_done[j]) | wm_load[j];
-        if (wm_load[j]) begin
-          if (sram0 == 3'(j)) begin
-            wm_wr_addr[8*j +: 8] <= {burst_half, kernel0[6:0]};
-            wm_wr_data[48*j +: 48] <= word0;
-          end else begin
-            wm_wr_addr[8*j +: 8] <= {burst_half, kernel1[6:0]};
-            wm_wr_data[48*j +: 48] <= word1;
-          end
+      end
+    end
+
+    // the word drives the macro's inputs directly, so it has no reset and a
+    // reset inside the macro's hold window cannot change a write under way
+    always_ff @(posedge clk) begin
+      if (wm_load[j]) begin
+        if (sram0 == 3'(j)) begin
+          wm_wr_addr[8*j +: 8] <= {burst_half, kernel0[6:0]};
+          wm_wr_data[48*j +: 48] <= word0;
+        end else begin
+          wm_wr_addr[8*j +: 8] <= {burst_half, kernel1[6:0]};
+          wm_wr_data[48*j +: 48] <= word1;
         end
       end
     end

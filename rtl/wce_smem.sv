@@ -36,13 +36,17 @@ module wce_smem (
       pin_enable <= 1'b0;
       pin_read <= 1'b0;
       pin_write <= 1'b0;
-      pin_addr <= '0;
     end else begin
       pin_enable <= sm_rd_en | write_take;
       pin_read <= sm_rd_en;
       pin_write <= write_take;
-      pin_addr <= sm_rd_en ? sm_rd_addr : sm_wr_addr;
     end
+  end
+
+  // address and data have no reset, so a reset that lands inside the macro's
+  // hold window after a write edge cannot move or change that write
+  always_ff @(posedge clk) begin
+    pin_addr <= sm_rd_en ? sm_rd_addr : sm_wr_addr;
   end
 
   always_ff @(posedge clk) begin

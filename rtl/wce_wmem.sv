@@ -40,13 +40,17 @@ module wce_wmem (
         pin_enable[j] <= 1'b0;
         pin_read[j] <= 1'b0;
         pin_write[j] <= 1'b0;
-        pin_addr[j] <= '0;
       end else begin
         pin_enable[j] <= read_next[j] | write_take[j];
         pin_read[j] <= read_next[j];
         pin_write[j] <= write_take[j];
-        pin_addr[j] <= read_next[j] ? wt_rd_addr : wm_wr_addr[8*j +: 8];
       end
+    end
+
+    // the address has no reset, so a reset that lands inside the macro's hold
+    // window after a write edge cannot move that write to another word
+    always_ff @(posedge clk) begin
+      pin_addr[j] <= read_next[j] ? wt_rd_addr : wm_wr_addr[8*j +: 8];
     end
   end
 
