@@ -224,11 +224,16 @@ check-reset: $(PNR_DIR)/6_final.v
 # for each revision, and the check that both layouts have the same outline and pins
 .PHONY: signoff signoff-rev check-pins
 
+# make -j 2 signoff runs the two revisions side by side
+
 signoff:
 	status=0; \
-	for rev in $(REVS); do $(MAKE) REV=$$rev signoff-rev || status=1; done; \
+	$(MAKE) -k $(addprefix signoff-rev-,$(REVS)) || status=1; \
 	$(MAKE) check-pins || status=1; \
 	exit $$status
+
+signoff-rev-%:
+	$(MAKE) REV=$* signoff-rev
 
 signoff-rev: finish
 	status=0; \
