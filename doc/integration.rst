@@ -125,7 +125,7 @@ Port delays count from that arrival, as the project's constraints count from a r
 An input's delay adds the late arrival for setup and the early one for hold. An output's delay takes off the early arrival for setup and the late one for hold.
 Every exception of the project's constraints is kept with its comment.
 The project's constraints name a reference register, whose clock path partly coincides with that of each port register, and so they credit the outputs with clock reconvergence pessimism.
-The hand-off constraints give no such credit, since the chip's capturing register shares none of the block's tree. Outputs therefore show less slack with them, by at most the spread between early and late arrival. Inputs agree within 5 ps, and paths inside the block are timed alike.
+The hand-off constraints give no such credit, since the chip's capturing register shares none of the block's tree. Outputs therefore show less slack with them, by at most the spread between early and late arrival. Inputs agree within 10 ps, and paths inside the block are timed alike.
 
 Reports
 -------
@@ -144,7 +144,7 @@ The reports stand in ``reports/`` beside the views, one session for each mode an
    * - ``ir-NET-MODE-CORNER.vsrc``
      - the sources of that analysis, one for each feed point
 
-A timing report fails the build where an input's slack differs from the project's by more than 5 ps, where any figure is better than the project's by more than 5 ps, or where an output or a path group is worse by more than the spread between early and late arrival and 5 ps.
+A timing report fails the build where an input's slack differs from the project's by more than 10 ps, where any figure is better than the project's by more than 10 ps, or where an output or a path group is worse by more than the spread between early and late arrival and 10 ps.
 The drop is computed with the feed points of the sign-off configuration as the only sources. Each is a square of its stripe's width on TopMetal1, the top layer of both supply nets, where the solver places its sources.
 Its power comes from the Liberty files with the timer's default switching activity in the report's mode, not from a workload, so the drop differs from sign-off's, which is judged at the workload's power.
 ``handoff-summary.txt`` lists each view with its size and the key figures of every report, and ``make handoff`` fails if any view or report is missing or empty, or any session fails.

@@ -7,11 +7,40 @@ define_process_corner -ext_model_index 0 X
 # One round repairs on the extracted wires of the routed block and routes the nets of the new
 # cells again. A buffer that splits a net routed round an SRAM is judged on placement estimates
 # until its own wires exist, so the rounds go on until one adds nothing, three at most.
+# The platform's rules hold the nominal model alone. The sign-off times the slow corner with every
+# wire capacitance 1.12 times nominal and the fast corner with 0.88 times, so each corner here reads
+# the extraction scaled the same way through the file's capacitance unit.
+proc read_corner_spef {nominal} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set input [open $nominal]
+    set scaled [file rootname $nominal]_$corner.spef
+    set output [open $scaled w]
+    while {[gets $input line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        if {$line ne "*C_UNIT 1 PF"} {
+          error "unexpected capacitance unit: $line"
+        }
+        puts $output "*C_UNIT $scale PF"
+        break
+      }
+      puts $output $line
+    }
+    if {[eof $input]} {
+      error "no capacitance unit in $nominal"
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+}
+
 proc eco_round {round} {
   global block results_dir rcx_rules
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $results_dir/5_3_eco_$round.spef
-  read_spef $results_dir/5_3_eco_$round.spef
+  read_corner_spef $results_dir/5_3_eco_$round.spef
 
   # cells already placed stay where they are, so that only repair cells move
   set before {}
@@ -22,9 +51,8 @@ proc eco_round {round} {
     }
   }
 
-  # the sign-off's slow corner has 12 % more wire capacitance than this nominal extraction
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin 0.05
   repair_timing -setup -setup_margin 0.1
   detailed_placement

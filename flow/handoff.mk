@@ -49,10 +49,10 @@ $(HANDOFF_DIR)/wce.lef: $(HANDOFF_INPUTS)
 	$(call HANDOFF_RUN,flow/handoff_lef.tcl,lef,CORNER= MODE=)
 	grep -q '^  SIZE 1806 BY 1204 ;' $@ || { echo "$@: outline is not 1806 x 1204 um"; exit 1; }
 	for net in VDD VSS; do \
-	  sed -n "/^  PIN $$net\$$/,/^  END $$net\$$/p" $@ | grep -q 'LAYER TopMetal1 ;' || { echo "$@: no TopMetal1 pin of $$net"; exit 1; }; \
+	  sed -n "/^  PIN $$net\$$/,/^  END $$net\$$/p" $@ | grep 'LAYER TopMetal1 ;' > /dev/null || { echo "$@: no TopMetal1 pin of $$net"; exit 1; }; \
 	done
 	for layer in Metal1 Metal2 Metal3 Metal4 Metal5; do \
-	  sed -n '/^  OBS$$/,/^  END$$/p' $@ | grep -q "LAYER $$layer ;" || { echo "$@: no obstruction on $$layer"; exit 1; }; \
+	  sed -n '/^  OBS$$/,/^  END$$/p' $@ | grep "LAYER $$layer ;" > /dev/null || { echo "$@: no obstruction on $$layer"; exit 1; }; \
 	done
 	if grep -q TopMetal2 $@; then echo "$@: shapes on TopMetal2"; exit 1; fi
 

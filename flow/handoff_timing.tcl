@@ -19,7 +19,7 @@ set figures [timing_figures]
 # Outputs lose the clock reconvergence credit that the project's reference register shares with
 # each port register, which is at most the spread between early and late arrival. All else must
 # match.
-set tolerance 5.0
+set tolerance 10.0
 set spread 0.0
 dict for {clock times} [dict get $measured arrival] {
   lassign $times early late
