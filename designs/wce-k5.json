@@ -61,7 +61,10 @@
       "tests/cases/basic/case.hex",
       "tests/cases/saturate/case.hex",
       "tests/cases/small_cin/case.hex",
-      "tests/cases/two_pass/case.hex"
+      "tests/cases/two_pass/case.hex",
+      "tests/cases/kernel5/case.hex",
+      "tests/cases/saturate5/case.hex",
+      "tests/cases/row5/case.hex"
     ],
     "seconds": 10,
     "plusargs": [
@@ -73,10 +76,10 @@
       "+test=reset +seed=6 +verilator+error+limit+1000",
       "+test=minreset +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +verilator+error+limit+1000",
       "+test=sweep +seed=8 +verilator+error+limit+1000",
-      "+test=vectors +case=tests/cases/basic/case.hex +seed=9 +verilator+error+limit+1000",
-      "+test=vectors +case=tests/cases/saturate/case.hex +seed=10 +verilator+error+limit+1000",
-      "+test=vectors +case=tests/cases/small_cin/case.hex +seed=11 +verilator+error+limit+1000",
-      "+test=vectors +case=tests/cases/two_pass/case.hex +seed=12 +verilator+error+limit+1000"
+      "+test=kernel5 +seed=9 +verilator+error+limit+1000",
+      "+test=precision +seed=10 +verilator+error+limit+1000",
+      "+test=vectors +cases=basic,small_cin,two_pass,saturate +seed=11 +verilator+error+limit+1000",
+      "+test=vectors +cases=kernel5,saturate5,row5 +seed=12 +verilator+error+limit+1000"
     ]
   },
   "spec": "doc/spec.rst",

@@ -357,13 +357,16 @@ The value ranges in the 5x5 mode are:
      - 9,994,240
      - 25
    * - ``P``
-     - 654,972,190,720
+     - 654,972,518,400
      - 41
    * - output
      - 128
      - 8
 
 ``Y + BIAS`` stays inside 25 bits, so ``sat_25`` never acts in this mode.
+The bounds on ``BT5 * d`` and ``X`` need +128 in the tile, so the largest reachable values are 1,278 and 12,768.
+
+A 5x5 kernel step takes as long as a 3x3 one, one step every ``36 / LANES`` cycles, and is 100 direct-equivalent multiply-accumulates (four outputs of 25 taps), so a 5x5 workload with ``CIN`` of five or more gives 25 a cycle with 9 lanes.
 Each output tile leaves in one result beat, in the format given in *Interface*, section Result stream.
 
 The output-transform rows of a 5x5 tile issue once ``R`` row 5 is summed, at edge 29, because column 5 of ``AT5`` is not zero for row 1. The channel stage is done at edge 33 and the beat is offered at edge 34, so the latency of 34 cycles holds in both modes.

@@ -4,8 +4,9 @@ import random
 from pathlib import Path
 
 from wce_model import (
-    AT3, CTRL, Engine, PassConfig, Slot, accumulate, input_transform, kernel_burst, output_transform,
-    register_writes, requantize, rescale, rnd, sat, scale_burst, slot_words, tile_beats,
+    AT3, AT5, BT3, BT5, CTRL, Engine, PassConfig, Slot, accumulate, input_transform, kernel_burst,
+    output_transform, product, register_writes, requantize, rescale, rnd, sat, scale_burst, slot_words,
+    tile_beats,
 )
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -19,10 +20,21 @@ SATURATION_EDGES = {
     "relu", "clamp low", "clamp high", "input shift 15", "channel shift 31", "channel scale 65535",
 }
 
+# largest magnitudes of the 5x5 value table that int8 tiles, 16-bit R and a 24-bit bias reach
+RANGE_ENDS5 = {
+    "row": 1278, "transform": 12768, "product": 16384, "output row": 229376, "output": 1605632,
+    "biased": 9994240, "scaled": 654972518400,
+}
+
+# sat_25 never acts in the 5x5 mode, so its place is taken by the ends of the value table
+KERNEL5_EDGES = (SATURATION_EDGES - {"bias high", "bias low"}) | {
+    f"{stage} {value}" for stage, value in RANGE_ENDS5.items()
+} | {"tile -128", "tile 127", "out -128", "out 127"}
+
 
 class Case:
-    def __init__(self):
-        self.engine = Engine()
+    def __init__(self, revision="base"):
+        self.engine = Engine(revision)
         self.events = []
 
     def load(self, beats):
@@ -105,14 +117,14 @@ def channel_sums(config, kernels, inputs):
         for co, channel in enumerate(position):
             total = [0] * 36
             for ci, tile in enumerate(channel):
-                values = requantize(input_transform(tile), config.bin_shifts)
+                values = requantize(input_transform(tile, config.kernel5), config.bin_shifts)
                 total = accumulate(total, values, kernels[co * config.cin + ci])
             sums[t, co] = total
     return sums
 
 
-def fitted_shifts(inputs):
-    transformed = [input_transform(tile) for position in inputs for channel in position for tile in channel]
+def fitted_shifts(inputs, kernel5=False):
+    transformed = [input_transform(tile, kernel5) for position in inputs for channel in position for tile in channel]
     return [shift_for(percentile([abs(x[b // 6][b % 6]) for x in transformed], 0.9), 127, 15) for b in range(36)]
 
 
@@ -124,8 +136,8 @@ def fitted_scales(rng, totals):
     return scales
 
 
-def fitted_slot(rng, totals, scales, channel_scale=None, shift=None):
-    outputs = [y for total in totals for row in output_transform(rescale(total, scales)) for y in row]
+def fitted_slot(rng, totals, scales, channel_scale=None, shift=None, kernel5=False):
+    outputs = [y for total in totals for row in output_transform(rescale(total, scales), kernel5) for y in row]
     spread = percentile([abs(y) for y in outputs], 0.5)
     bias = rng.randint(-spread // 2, spread // 2)
     if channel_scale is None:
@@ -135,54 +147,85 @@ def fitted_slot(rng, totals, scales, channel_scale=None, shift=None):
     return Slot(tuple(scales), channel_scale, bias, shift)
 
 
-def fitted_pass(rng, config, extreme=0.0):
-    inputs = random_inputs(rng, config, extreme)
+def fitted_plan(rng, config, inputs):
     kernels = random_kernels(rng, config.cin * config.cout)
-    config.bin_shifts = tuple(fitted_shifts(inputs))
+    config.bin_shifts = tuple(fitted_shifts(inputs, config.kernel5))
     sums = channel_sums(config, kernels, inputs)
     slots = []
     for co in range(config.cout):
         totals = [sums[t, co] for t in range(config.tiles)]
-        slots.append(fitted_slot(rng, totals, fitted_scales(rng, totals)))
+        slots.append(fitted_slot(rng, totals, fitted_scales(rng, totals), kernel5=config.kernel5))
     return config, kernels, slots, inputs
+
+
+def fitted_pass(rng, config, extreme=0.0):
+    return fitted_plan(rng, config, random_inputs(rng, config, extreme))
 
 
 # saturation
 
-# the complement of a saturated tile moves bin (1, 1) by 36, so every bin keeps that margin
-def saturated_tile(rng):
+# the complement of a saturated tile moves bin (1, 1) by 36 in both modes, so every bin keeps that margin
+def saturated_tile(rng, kernel5=False):
     while True:
         tile = random_tile(rng, 1.0)
-        if all(abs(x) > 128 + 36 for row in input_transform(tile) for x in row):
+        if all(abs(x) > 128 + 36 for row in input_transform(tile, kernel5) for x in row):
             return tile
 
 
-def corner_signs():
-    return [1 if AT3[3][b // 6] * AT3[3][b % 6] >= 0 else -1 for b in range(36)]
+# output (3, 3) of the 3x3 mode and (0, 0) of the 5x5 mode have the largest coefficients
+def corner_signs(kernel5=False):
+    row = AT5[0] if kernel5 else AT3[3]
+    return [1 if row[b // 6] * row[b % 6] >= 0 else -1 for b in range(36)]
 
 
-def extreme_pass(rng, cin, tile, negated, high):
-    config = PassConfig(cin=cin, cout=1, tiles=1 + negated)
-    values = requantize(input_transform(tile), config.bin_shifts)
-    kernels = [[-128 if value < 0 else rng.randint(100, 127) for value in values] for _ in range(cin)]
+# every pixel of the tile against the sign of its coefficient, for transformed bin (i, j)
+def worst_tile(i, j, kernel5=False):
+    matrix = BT5 if kernel5 else BT3
+    return [[-128 if matrix[i][k] * matrix[j][m] > 0 else 127 for m in range(6)] for k in range(6)]
+
+
+def extreme_kernels(rng, tile, config):
+    values = requantize(input_transform(tile, config.kernel5), config.bin_shifts)
+    return [[-128 if value < 0 else rng.randint(100, 127) for value in values] for _ in range(config.cin)]
+
+
+def extreme_scales(high, kernel5=False):
     sign = 1 if high else -1
-    scales = tuple(32767 if sign * s > 0 else -32768 for s in corner_signs())
+    return tuple(32767 if sign * s > 0 else -32768 for s in corner_signs(kernel5))
 
-    # the channel shift leaves the 25-bit saturation visible below the clamp
-    slot = Slot(scales, 1, 8388607, 18) if high else Slot(scales, 2, -8388608, 19)
+
+def extreme_pass(rng, cin, tile, negated, high, kernel5=False):
+    config = PassConfig(cin=cin, cout=1, tiles=1 + negated, kernel5=kernel5)
+    kernels = extreme_kernels(rng, tile, config)
+    scales = extreme_scales(high, kernel5)
+
+    # the channel shift leaves the 25-bit saturation, or in the 5x5 mode the 25-bit sum, visible below the clamp
+    if kernel5:
+        slot = Slot(scales, 1, 8388607 if high else -8388608, 17)
+    else:
+        slot = Slot(scales, 1, 8388607, 18) if high else Slot(scales, 2, -8388608, 19)
     opposite = [[~x for x in row] for row in tile]
     inputs = [[[tile] * cin]] + ([[[opposite] * cin]] if negated else [])
     return config, kernels, [slot], inputs
 
 
-def rounding_pass(rng):
-    config = PassConfig(cin=2, cout=3, tiles=3, clamp_lo=-100, clamp_hi=100)
+# both signs of the largest 5x5 sum, visible and then with the largest channel scale
+def kernel5_extremes(rng, tile):
+    config = PassConfig(cin=2, cout=3, tiles=1, half=1, scale_base=3, kernel5=True)
+    kernels = [kernel for _ in range(config.cout) for kernel in extreme_kernels(rng, tile, config)]
+    slots = [Slot(extreme_scales(True, True), 1, 8388607, 17), Slot(extreme_scales(False, True), 65535, -8388608, 31),
+             Slot(extreme_scales(True, True), 65535, 8388607, 31)]
+    return config, kernels, slots, [[[tile] * 2] * 3]
+
+
+def rounding_pass(rng, kernel5=False):
+    config = PassConfig(cin=2, cout=3, tiles=3, clamp_lo=-100, clamp_hi=100, kernel5=kernel5)
     inputs = [[[random_tile(rng, amplitude=rng.choice((16, 128))) for _ in range(config.cin)]
                for _ in range(config.cout)] for _ in range(config.tiles)]
     kernels = random_kernels(rng, config.cin * config.cout)
 
     # halves on two narrow bins, the largest shifts on two others
-    shifts = fitted_shifts(inputs)
+    shifts = fitted_shifts(inputs, kernel5)
     shifts[21] = shifts[28] = 1
     shifts[34], shifts[35] = 14, 15
     config.bin_shifts = tuple(shifts)
@@ -195,13 +238,13 @@ def rounding_pass(rng):
         # a bin scale of one half turns every odd sum into a rounding half
         scales = [rng.choice((8192, -8192)) if b % 2 else scale for b, scale in enumerate(fitted_scales(rng, totals))]
         if co == 2:
-            slots.append(fitted_slot(rng, totals, scales, 65535, 31))
+            slots.append(fitted_slot(rng, totals, scales, 65535, 31, kernel5))
             continue
 
         # the bias puts one value of the first tile on a rounding half, positive in channel 0 and negative in 1
-        slot = fitted_slot(rng, totals, scales, channel_scale=1)
+        slot = fitted_slot(rng, totals, scales, channel_scale=1, kernel5=kernel5)
         assert slot.shift > 0
-        y = output_transform(rescale(totals[0], scales))[1][2]
+        y = output_transform(rescale(totals[0], scales), kernel5)[1][1 if kernel5 else 2]
         target = (81 if co == 0 else -81) << (slot.shift - 1)
         slots.append(Slot(slot.scales, 1, target - y, slot.shift))
     return config, kernels, slots, inputs
@@ -209,6 +252,8 @@ def rounding_pass(rng):
 
 def edges(config, kernels, slots, inputs):
     hits = set()
+    input_matrix = BT5 if config.kernel5 else BT3
+    output_matrix = AT5 if config.kernel5 else AT3
 
     def rounding(stage, value, shift, bits):
         rounded = rnd(value, shift)
@@ -217,33 +262,52 @@ def edges(config, kernels, slots, inputs):
         elif shift and value % (1 << shift) == 1 << (shift - 1):
             hits.add(f"{stage} half {'up' if value > 0 else 'negative'}")
 
+    # the largest magnitudes are named in the 5x5 mode only
+    def reach(stage, values):
+        if config.kernel5 and max(abs(value) for value in values) == RANGE_ENDS5[stage]:
+            hits.add(f"{stage} {RANGE_ENDS5[stage]}")
+
     if 15 in config.bin_shifts:
         hits.add("input shift 15")
     for (t, co), total in channel_sums(config, kernels, inputs).items():
-        for channel in inputs[t][co]:
-            transformed = input_transform(channel)
+        for ci, channel in enumerate(inputs[t][co]):
+            hits.update(f"tile {value}" for row in channel for value in row if value in (-128, 127))
+            reach("row", [x for row in product(input_matrix, channel) for x in row])
+            transformed = input_transform(channel, config.kernel5)
+            reach("transform", [x for row in transformed for x in row])
             for b in range(36):
                 rounding("input", transformed[b // 6][b % 6], config.bin_shifts[b], 8)
+            values = requantize(transformed, config.bin_shifts)
+            reach("product", [v * u for v, u in zip(values, kernels[co * config.cin + ci])])
         hits.update(f"sum {value}" for value in total if abs(value) >= 2080768)
         slot = slots[co]
         hits.update(name for name, hit in (("channel shift 31", slot.shift == 31),
                                            ("channel scale 65535", slot.channel_scale == 65535)) if hit)
         for value, scale in zip(total, slot.scales):
             rounding("rescale", value * scale, 14, 16)
-        for row in output_transform(rescale(total, slot.scales)):
-            for y in row:
-                rounding("bias", y + slot.bias, 0, 25)
-                z = sat(y + slot.bias, 25)
-                q = rnd(z * slot.channel_scale, slot.shift)
-                if config.relu and q < 0:
-                    hits.add("relu")
-                    q = 0
-                if q < config.clamp_lo:
-                    hits.add("clamp low")
-                elif q > config.clamp_hi:
-                    hits.add("clamp high")
-                elif q:
-                    rounding("channel", z * slot.channel_scale, slot.shift, 64)
+        rescaled = rescale(total, slot.scales)
+        reach("output row", [x for row in product(output_matrix, [rescaled[6 * i:6 * i + 6] for i in range(6)])
+                             for x in row])
+        outputs = [y for row in output_transform(rescaled, config.kernel5) for y in row]
+        reach("output", outputs)
+        reach("biased", [sat(y + slot.bias, 25) for y in outputs])
+        reach("scaled", [sat(y + slot.bias, 25) * slot.channel_scale for y in outputs])
+        for y in outputs:
+            rounding("bias", y + slot.bias, 0, 25)
+            z = sat(y + slot.bias, 25)
+            q = rnd(z * slot.channel_scale, slot.shift)
+            if config.relu and q < 0:
+                hits.add("relu")
+                q = 0
+            if q < config.clamp_lo:
+                hits.add("clamp low")
+            elif q > config.clamp_hi:
+                hits.add("clamp high")
+            elif q:
+                rounding("channel", z * slot.channel_scale, slot.shift, 64)
+            out = min(max(q, config.clamp_lo), config.clamp_hi)
+            if out in (-128, 127):
+                hits.add(f"out {out}")
     return hits
 
 
@@ -288,7 +352,79 @@ def two_pass(rng):
     return case
 
 
-CASES = {"basic": basic, "saturate": saturate, "small_cin": small_cin, "two_pass": two_pass}
+def kernel5(rng):
+    case = Case("k5")
+    case.add_pass(*fitted_pass(rng, PassConfig(cin=6, cout=2, tiles=2, kernel5=True)))
+    config = PassConfig(cin=3, cout=2, tiles=2, half=1, scale_base=12)
+    case.add_pass(*fitted_pass(rng, config))
+    config = PassConfig(cin=1, cout=4, tiles=3, scale_base=4, kernel5=True)
+    case.add_pass(*fitted_pass(rng, config), split=True, rng=rng)
+    config = PassConfig(cin=3, cout=3, tiles=2, half=1, scale_base=16, relu=True, clamp_lo=-60, clamp_hi=100,
+                        kernel5=True)
+    case.add_pass(*fitted_pass(rng, config, 0.1), header_extra=IGNORED_HEADER_BITS)
+    return case
+
+
+def saturate5_plans(rng):
+    tile = saturated_tile(rng, True)
+    worst = PassConfig(cin=1, cout=1, tiles=2, scale_base=9, kernel5=True)
+    worst_inputs = [[[worst_tile(1, 1, True)]], [[random_tile(rng)]]]
+    relu = PassConfig(cin=3, cout=2, tiles=2, relu=True, clamp_lo=5, clamp_hi=60, half=1, scale_base=2, kernel5=True)
+    return [
+        extreme_pass(rng, 128, tile, negated=True, high=False, kernel5=True),
+        kernel5_extremes(rng, tile),
+        fitted_plan(rng, worst, worst_inputs),
+        rounding_pass(rng, kernel5=True),
+        fitted_pass(rng, relu, 0.3),
+    ]
+
+
+def saturate5(rng):
+    passes = saturate5_plans(rng)
+    hits = set().union(*(edges(*plan) for plan in passes))
+    assert hits >= KERNEL5_EDGES, sorted(KERNEL5_EDGES - hits)
+    case = Case("k5")
+    for plan in passes:
+        case.add_pass(*plan)
+    return case
+
+
+# R is zero outside row 5, and R[5][0] of the first output tile is 1000 alone
+def row5_plan(rng):
+    config = PassConfig(cin=2, cout=2, tiles=2, half=1, scale_base=20, kernel5=True)
+    while True:
+        inputs = random_inputs(rng, config)
+        config.bin_shifts = tuple(fitted_shifts(inputs, True))
+        values = [requantize(input_transform(tile, True), config.bin_shifts)[30] for tile in inputs[0][0]]
+        weights = [(u0, (1000 - u0 * values[0]) // values[1]) for u0 in range(-128, 128)
+                   if values[1] and (1000 - u0 * values[0]) % values[1] == 0]
+        weights = [pair for pair in weights if -128 <= pair[1] <= 127]
+        if weights:
+            break
+    kernels = random_kernels(rng, config.cin * config.cout)
+    kernels[0][30], kernels[1][30] = rng.choice(weights)
+
+    sums = channel_sums(config, kernels, inputs)
+    assert sums[0, 0][30] == 1000
+    first = tuple(16384 if b == 30 else 0 for b in range(36))
+    row = tuple(rng.choice((-1, 1)) * rng.randint(2000, 16000) if b >= 30 else 0 for b in range(36))
+    slots = [Slot(first, 1, 0, 4), fitted_slot(rng, [sums[t, 1] for t in range(2)], row, kernel5=True)]
+    return config, kernels, slots, inputs
+
+
+def row5(rng):
+    case = Case("k5")
+    case.add_pass(*row5_plan(rng))
+    return case
+
+
+CASES = {"basic": basic, "saturate": saturate, "small_cin": small_cin, "two_pass": two_pass,
+         "kernel5": kernel5, "saturate5": saturate5, "row5": row5}
+KERNEL5_CASES = {"kernel5", "saturate5", "row5"}
+
+
+def revision(name):
+    return "k5" if name in KERNEL5_CASES else "base"
 
 
 def generate(name, seed):

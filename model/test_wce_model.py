@@ -467,7 +467,8 @@ def test_committed_case_replays(name):
     assert all(len(line) == 32 for line in lines[1:]) and len(lines) <= 2000
     events = [int(line, 16) for line in lines[1:]]
     assert events[-1] == 0
-    engine = Engine()
+    engine = Engine(make_cases.revision(name))
+    modes = set()
     tiles, expected, passes = [], [], 0
     for event in events[:-1]:
         kind = event >> 120
@@ -489,5 +490,55 @@ def test_committed_case_replays(name):
             inputs = [[channels[(t * config.cout + co) * config.cin:(t * config.cout + co + 1) * config.cin]
                        for co in range(config.cout)] for t in range(config.tiles)]
             assert direct_beats(config, kernels, slots, inputs) == expected
+            modes.add(config.kernel5)
             tiles, expected, passes = [], [], passes + 1
     assert passes >= 1 and not tiles and not expected
+    assert (True in modes) == (name in make_cases.KERNEL5_CASES)
+
+
+# 5x5 cases
+
+def test_kernel5_range_ends():
+    table = {"row": 1280, "transform": 12800, "product": 16384, "output row": 229376, "output": 1605632,
+             "biased": 9994240, "scaled": 654972190720}
+    rows = [(sum(v for v in row if v > 0), -sum(v for v in row if v < 0)) for row in BT5]
+    assert make_cases.RANGE_ENDS5["row"] == max(128 * max(p, n) + 127 * min(p, n) for p, n in rows)
+    assert abs(input_transform(make_cases.worst_tile(1, 1, True), True)[1][1]) == make_cases.RANGE_ENDS5["transform"]
+    width = max(sum(abs(v) for v in row) for row in AT5)
+    assert make_cases.RANGE_ENDS5["output row"] == width * 32768
+    assert make_cases.RANGE_ENDS5["output"] == width * width * 32768
+    assert make_cases.RANGE_ENDS5["biased"] == width * width * 32768 + (1 << 23) < 1 << 24
+    assert make_cases.RANGE_ENDS5["scaled"] == make_cases.RANGE_ENDS5["biased"] * 65535 < 1 << 40
+    # the table gives P a little short of 9,994,240 * 65,535, in the same 41 bits
+    for stage, value in make_cases.RANGE_ENDS5.items():
+        if stage == "scaled":
+            assert 1 << 39 <= table[stage] < value < 1 << 40
+        else:
+            assert 0 <= table[stage] - value <= 32
+
+
+def test_saturate5_reaches_every_range_end():
+    plans = make_cases.saturate5_plans(random.Random("saturate5:1"))
+    hits = set().union(*(make_cases.edges(*plan) for plan in plans))
+    assert hits >= make_cases.KERNEL5_EDGES
+    assert not hits & {"bias high", "bias low"}
+    assert all(plan[0].kernel5 for plan in plans)
+    assert max(plan[0].cin for plan in plans) == 128
+
+
+def test_row5_first_tile():
+    config, kernels, slots, inputs = make_cases.row5_plan(random.Random("row5:1"))
+    assert config.kernel5
+    for co, slot in enumerate(slots):
+        assert all(scale == 0 for scale in slot.scales[:30])
+        total = make_cases.channel_sums(config, kernels, inputs)[0, co]
+        rescaled = rescale(total, slot.scales)
+        assert rescaled[:30] == [0] * 30
+        y = output_transform(rescaled, True)
+        assert y[0] == [0, 0]
+        if co == 0:
+            assert rescaled[30:] == [1000, 0, 0, 0, 0, 0] and y[1] == [1000, 0]
+        else:
+            assert all(rescaled[30:]) and y[1][0] and y[1][1]
+    engine = make_cases.generate("row5", 1).engine
+    assert engine.config.kernel5 and engine.revision == "k5"

@@ -2,6 +2,14 @@
 
 package wce_ref_pkg;
 
+`ifdef WCE_REV_K5
+  localparam bit REV_K5 = 1'b1;
+  localparam int REVISION = 2;
+`else
+  localparam bit REV_K5 = 1'b0;
+  localparam int REVISION = 1;
+`endif
+
   // F(4x4,3x3) matrices, row major
   localparam int BT [36] = '{
     4,  0, -5,  0, 1, 0,
@@ -17,6 +25,21 @@ package wce_ref_pkg;
     0,  1, -1,  2, -2, 0,
     0,  1,  1,  4,  4, 0,
     0,  1, -1,  8, -8, 1
+  };
+
+  // F(2x2,5x5) matrices
+  localparam int BT5 [36] = '{
+    1, 0, -5,  0,  4, 0,
+    0, 1,  1, -4, -4, 0,
+    0, 1, -1, -4,  4, 0,
+    0, 1,  2, -1, -2, 0,
+    0, 1, -2, -1,  2, 0,
+    0, 1,  0, -5,  0, 4
+  };
+
+  localparam int AT5 [12] = '{
+    1, 1,  1, 2,  2, 0,
+    0, 1, -1, 1, -1, 1
   };
 
   // register map
@@ -42,7 +65,7 @@ package wce_ref_pkg;
     case (addr)
       REG_PASS_SHAPE: return 32'h0000_1fff;
       REG_PASS_TILES: return 32'h000f_ffff;
-      REG_PASS_MODE:  return 32'h0001_1f01;
+      REG_PASS_MODE:  return REV_K5 ? 32'h0101_1f01 : 32'h0001_1f01;
       REG_PASS_CLAMP: return 32'h0000_ffff;
       8'h08, 8'h09, 8'h0a, 8'h0b: return 32'hffff_ffff;
       8'h0c:          return 32'h0000_ffff;
@@ -67,32 +90,47 @@ package wce_ref_pkg;
     return (x + (64'sd1 <<< (s - 1))) >>> s;
   endfunction
 
-  function automatic void input_transform(input int d [36], output longint x [36]);
+  function automatic int input_coefficient(bit kernel5, int index);
+    return kernel5 ? BT5[index] : BT[index];
+  endfunction
+
+  function automatic int output_coefficient(bit kernel5, int index);
+    return kernel5 ? AT5[index] : AT[index];
+  endfunction
+
+  // output tile side, 4 or 2
+  function automatic int tile_side(bit kernel5);
+    return kernel5 ? 2 : 4;
+  endfunction
+
+  function automatic void input_transform(input int d [36], output longint x [36], input bit kernel5 = 0);
     longint row [36];
     for (int i = 0; i < 6; i++)
       for (int j = 0; j < 6; j++) begin
         row[6*i + j] = 0;
-        for (int k = 0; k < 6; k++) row[6*i + j] += BT[6*i + k] * d[6*k + j];
+        for (int k = 0; k < 6; k++) row[6*i + j] += input_coefficient(kernel5, 6*i + k) * d[6*k + j];
       end
     for (int i = 0; i < 6; i++)
       for (int j = 0; j < 6; j++) begin
         x[6*i + j] = 0;
-        for (int k = 0; k < 6; k++) x[6*i + j] += row[6*i + k] * BT[6*j + k];
+        for (int k = 0; k < 6; k++) x[6*i + j] += row[6*i + k] * input_coefficient(kernel5, 6*j + k);
       end
   endfunction
 
-  function automatic void output_transform(input longint r [36], output longint y [16]);
+  // y holds the output tile row major, n x n for side n
+  function automatic void output_transform(input longint r [36], output longint y [16], input bit kernel5 = 0);
     longint row [24];
-    for (int i = 0; i < 4; i++)
+    int side;
+    side = tile_side(kernel5);
+    for (int i = 0; i < 16; i++) y[i] = 0;
+    for (int i = 0; i < side; i++)
       for (int j = 0; j < 6; j++) begin
         row[6*i + j] = 0;
-        for (int k = 0; k < 6; k++) row[6*i + j] += AT[6*i + k] * r[6*k + j];
+        for (int k = 0; k < 6; k++) row[6*i + j] += output_coefficient(kernel5, 6*i + k) * r[6*k + j];
       end
-    for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 4; j++) begin
-        y[4*i + j] = 0;
-        for (int k = 0; k < 6; k++) y[4*i + j] += row[6*i + k] * AT[6*j + k];
-      end
+    for (int i = 0; i < side; i++)
+      for (int j = 0; j < side; j++)
+        for (int k = 0; k < 6; k++) y[side*i + j] += row[6*i + k] * output_coefficient(kernel5, 6*j + k);
   endfunction
 
   function automatic longint requantize(longint x, int shift);
@@ -129,11 +167,20 @@ package wce_ref_pkg;
       for (int c = 0; c < 6; c++) d[6*(2*beat + q) + c] = int'($signed(data[8*(6*q + c) +: 8]));
   endfunction
 
-  function automatic logic [63:0] pack_result_beat(int out [16], int beat);
+  // a 5x5 output tile is one beat, value (r, c) at 2r + c, the upper half zero
+  function automatic logic [63:0] pack_result_beat(int out [16], int beat, bit kernel5 = 0);
     logic [63:0] data;
-    for (int q = 0; q < 2; q++)
-      for (int c = 0; c < 4; c++) data[8*(4*q + c) +: 8] = 8'(out[4*(2*beat + q) + c]);
+    data = '0;
+    if (kernel5)
+      for (int v = 0; v < 4; v++) data[8*v +: 8] = 8'(out[v]);
+    else
+      for (int q = 0; q < 2; q++)
+        for (int c = 0; c < 4; c++) data[8*(4*q + c) +: 8] = 8'(out[4*(2*beat + q) + c]);
     return data;
+  endfunction
+
+  function automatic int result_beats(bit kernel5);
+    return kernel5 ? 1 : 2;
   endfunction
 
   function automatic logic [63:0] kernel_header(int half, int first);
@@ -170,6 +217,7 @@ package wce_ref_pkg;
     int half;
     int scale_base;
     bit relu;
+    bit kernel5;
     int clamp_lo;
     int clamp_hi;
     int bin_shift [36];
@@ -187,6 +235,7 @@ package wce_ref_pkg;
           value[0] = 1'(half);
           value[12:8] = 5'(scale_base);
           value[16] = relu;
+          value[24] = kernel5;
         end
         REG_PASS_CLAMP: begin
           value[7:0] = 8'(clamp_lo);
@@ -208,6 +257,7 @@ package wce_ref_pkg;
       half = int'(shadow[6][0]);
       scale_base = int'(shadow[6][12:8]);
       relu = shadow[6][16];
+      kernel5 = REV_K5 && shadow[6][24];
       clamp_lo = int'($signed(shadow[7][7:0]));
       clamp_hi = int'($signed(shadow[7][15:8]));
       for (int b = 0; b < 36; b++) bin_shift[b] = int'(shadow[8 + b/8][4*(b%8) +: 4]);
@@ -219,8 +269,8 @@ package wce_ref_pkg;
     endfunction
 
     function string describe();
-      return $sformatf("CIN %0d COUT %0d TILES %0d HALF %0d SCALE_BASE %0d RELU %0d CLAMP %0d..%0d",
-                       cin, cout, tiles, half, scale_base, relu, clamp_lo, clamp_hi);
+      return $sformatf("%s CIN %0d COUT %0d TILES %0d HALF %0d SCALE_BASE %0d RELU %0d CLAMP %0d..%0d",
+                       kernel5 ? "5x5" : "3x3", cin, cout, tiles, half, scale_base, relu, clamp_lo, clamp_hi);
     endfunction
   endclass
 
@@ -260,7 +310,7 @@ package wce_ref_pkg;
       for (int b = 0; b < 36; b++) m[b] = 0;
       for (int ci = 0; ci < cfg.cin; ci++) begin
         for (int p = 0; p < 36; p++) d[p] = pixels[36*ci + p];
-        input_transform(d, x);
+        input_transform(d, x, cfg.kernel5);
         k = co * cfg.cin + ci;
         for (int b = 0; b < 36; b++)
           m[b] += requantize(x[b], cfg.bin_shift[b]) * longint'(kernel[cfg.half][k][b]);
@@ -268,7 +318,7 @@ package wce_ref_pkg;
 
       for (int b = 0; b < 36; b++)
         r[b] = rescale(m[b], longint'(shortint'(slot_word[slot][b/4] >> (16*(b%4)))));
-      output_transform(r, y);
+      output_transform(r, y, cfg.kernel5);
 
       word9 = slot_word[slot][9];
       for (int i = 0; i < 16; i++)
@@ -342,11 +392,23 @@ package wce_ref_pkg;
     longint start_cycle;
     longint end_cycle;
     int results;
+    longint steps;
+    longint first_issue;
+    longint last_issue;
 
     function new(int id, pass_config cfg);
       this.id = id;
       this.cfg = cfg;
       pixels = new[36 * cfg.cin];
+      first_issue = -1;
+    endfunction
+
+    // direct-equivalent multiply-accumulates a cycle, from the first step's issue to a step after the last
+    function real macs_per_cycle(int step_cycles);
+      int taps;
+      taps = cfg.kernel5 ? 4 * 25 : 16 * 9;
+      if (steps == 0) return 0.0;
+      return real'(taps) * real'(steps) / real'(last_issue - first_issue + step_cycles);
     endfunction
 
     function bit running();
@@ -369,6 +431,7 @@ package wce_ref_pkg;
     random_source rng;
     tile_beat tiles [$];
     load_beat loads [$];
+    int kernel5_pct = 0;
 
     function new(random_source rng);
       this.rng = rng;
@@ -403,22 +466,31 @@ package wce_ref_pkg;
       loads.push_back(beat);
     endfunction
 
-    function void kernel_burst(int half, int first, int count, int gap_pct, int gap_max, bit extreme);
-      byte stream [$];
-      logic [63:0] word;
+    function void kernel_header_beat(int half, int first, bit last, int gap_pct, int gap_max);
       logic [63:0] header;
-      int beats;
       header = kernel_header(half, first) | header_noise();
       header[20:16] = 5'(rng.next());
-      push_load(header, count == 0, pick_gap(gap_pct, gap_max));
-      for (int i = 0; i < 36 * count; i++)
-        stream.push_back(extreme ? byte'(rng.chance(50) ? -128 : 127) : byte'(rng.next()));
-      beats = (36 * count + 7) / 8;
+      push_load(header, last, pick_gap(gap_pct, gap_max));
+    endfunction
+
+    // payload beats of a byte stream, random filler after the last whole kernel
+    function void kernel_payload(byte stream [$], int gap_pct, int gap_max);
+      logic [63:0] word;
+      int beats;
+      beats = (stream.size() + 7) / 8;
       for (int n = 0; n < beats; n++) begin
         for (int b = 0; b < 8; b++)
           word[8*b +: 8] = (8*n + b < stream.size()) ? stream[8*n + b] : 8'(rng.next());
         push_load(word, n == beats - 1, pick_gap(gap_pct, gap_max));
       end
+    endfunction
+
+    function void kernel_burst(int half, int first, int count, int gap_pct, int gap_max, bit extreme);
+      byte stream [$];
+      kernel_header_beat(half, first, count == 0, gap_pct, gap_max);
+      for (int i = 0; i < 36 * count; i++)
+        stream.push_back(extreme ? byte'(rng.chance(50) ? -128 : 127) : byte'(rng.next()));
+      kernel_payload(stream, gap_pct, gap_max);
     endfunction
 
     function logic [63:0] scale_word(bit extreme);
@@ -485,6 +557,7 @@ package wce_ref_pkg;
         cfg.clamp_hi = rng.range(cfg.clamp_lo, 127);
       end
       for (int b = 0; b < 36; b++) cfg.bin_shift[b] = rng.chance(10) ? rng.range(0, 15) : rng.range(3, 8);
+      if (kernel5_pct > 0) cfg.kernel5 = rng.chance(kernel5_pct);
       return cfg;
     endfunction
 
@@ -492,6 +565,7 @@ package wce_ref_pkg;
       case (profile)
         1: return rng.chance(50) ? -128 : 127;
         2: return rng.range(-16, 16);
+        3: return rng.range(-1, 1);
         default: return rng.range(-128, 127);
       endcase
     endfunction

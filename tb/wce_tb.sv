@@ -6,10 +6,10 @@
 module wce_tb;
   import wce_ref_pkg::*;
 
-  localparam int LATENCY_LIMIT = 40;
   localparam int LATENCY_NOMINAL = 34;
   localparam int STEP_CYCLES = 4;
   localparam real MACS_EXPECTED = 36.0;
+  localparam real MACS5_EXPECTED = 25.0;
   localparam int ACK_LIMIT = 4;
   localparam int STALL_LIMIT = 40000;
   localparam int FREE_LOAD_WAIT = 40;
@@ -107,6 +107,7 @@ module wce_tb;
   int           mid_tile_stretch_pct = 0;
   int           ready_low_left = 0;
   bit           mid_tile_hint = 0;
+  int           end_hold_pct = 0;
 
   // load stream decode
   bit           burst_open = 0;
@@ -137,13 +138,9 @@ module wce_tb;
   longint       last_progress = 0;
 
   // figures
-  longint       steps = 0;
-  longint       first_issue = -1;
-  longint       last_issue = 0;
   bit           measure_latency = 0;
   int           latency_max = 0;
   int           latency_tiles = 0;
-  int           latency_off_nominal = 0;
 
   // resets and register port
   int           core_since_release = 0;
@@ -179,7 +176,7 @@ module wce_tb;
   function automatic void fail(string message);
     errors++;
     $error("%s", message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= MAX_ERRORS && !finished) begin
       $display("stopping after %0d errors", errors);
       finish_bench();
     end
@@ -391,6 +388,7 @@ module wce_tb;
     pass_record p;
     int group [36];
     int out [16];
+    int beats;
     string problem;
     result_beat expected;
     beat = stim.tiles.pop_front();
@@ -410,26 +408,32 @@ module wce_tb;
     for (int i = 0; i < 36; i++) p.pixels[36*beat.ci + i] = group[i];
 
     if (beat.beat == 2) begin
-      steps++;
-      if (first_issue < 0) first_issue = core_cycle;
-      last_issue = core_cycle;
+      p.steps++;
+      if (p.first_issue < 0) p.first_issue = core_cycle;
+      p.last_issue = core_cycle;
     end
     if (beat.beat != 2 || beat.ci != p.cfg.cin - 1) return;
 
     problem = image.output_tile(p.cfg, beat.co, p.pixels, out);
     if (problem != "") fail($sformatf("reference for pass %0d: %s", p.id, problem));
-    for (int j = 0; j < 2; j++) begin
+    beats = result_beats(p.cfg.kernel5);
+    for (int j = 0; j < beats; j++) begin
       expected = new();
-      expected.data = pack_result_beat(out, j);
-      expected.last = (j == 1);
+      expected.data = pack_result_beat(out, j, p.cfg.kernel5);
+      expected.last = (j == beats - 1);
       expected.pass_id = p.id;
       expected.tile = beat.tile;
       expected.co = beat.co;
       expected.beat = j;
-      expected.pass_end = (j == 1) && beat.tile == p.cfg.tiles - 1 && beat.co == p.cfg.cout - 1;
+      expected.pass_end = (j == beats - 1) && beat.tile == p.cfg.tiles - 1 && beat.co == p.cfg.cout - 1;
       expected.tile_last_cycle = core_cycle;
       expect_queue.push_back(expected);
     end
+
+    // results of a pass end wait in the engine while the next pass is committed
+    if (beat.tile == p.cfg.tiles - 1 && beat.co == p.cfg.cout - 1 && ready_random && end_hold_pct > 0 &&
+        chance(end_hold_pct))
+      ready_low_left = urange(40, 120);
   endfunction
 
   function automatic void observe_result();
@@ -464,14 +468,15 @@ module wce_tb;
       fail($sformatf("result mismatch, pass %0d tile %0d co %0d beat %0d: got %h last %b, expected %h last %b",
                      expected.pass_id, expected.tile, expected.co, expected.beat,
                      res_data, res_last, expected.data, expected.last));
+    // latency is measured only in runs that keep res_ready high, where it is exact
     if (expected.beat == 0 && expected.pass_id >= 0 && measure_latency) begin
       latency = int'(res_offer_cycle - expected.tile_last_cycle);
       latency_tiles++;
       if (latency > latency_max) latency_max = latency;
-      if (latency != LATENCY_NOMINAL) latency_off_nominal++;
-      if (latency > LATENCY_LIMIT)
-        fail($sformatf("latency %0d cycles for pass %0d tile %0d co %0d, limit %0d",
-                       latency, expected.pass_id, expected.tile, expected.co, LATENCY_LIMIT));
+      if (latency != LATENCY_NOMINAL)
+        fail($sformatf("latency %0d cycles for pass %0d (%s) tile %0d co %0d, expected %0d",
+                       latency, expected.pass_id, passes[expected.pass_id].cfg.describe(), expected.tile,
+                       expected.co, LATENCY_NOMINAL));
     end
     if (expected.pass_end) begin
       passes[expected.pass_id].ended = 1;
@@ -710,6 +715,18 @@ module wce_tb;
     if (!p.started) fail($sformatf("pass %0d did not start", p.id));
   endtask
 
+  task automatic wait_tiles_taken(pass_record p);
+    bit pending;
+    for (int i = 0; i < 200000; i++) begin
+      pending = 0;
+      foreach (stim.tiles[n]) if (stim.tiles[n].pass_id == p.id) pending = 1;
+      if (!pending) return;
+      @(posedge core_clk);
+    end
+    fail($sformatf("tile beats of pass %0d not taken: %s", p.id, pass_progress(p)));
+    finish_bench();
+  endtask
+
   task automatic wait_pass_end(pass_record p);
     for (int i = 0; i < 400000; i++) begin
       if (p.ended || p.aborted) return;
@@ -817,25 +834,44 @@ module wce_tb;
 
   // runs
 
+  // one pass with res_ready and tile_valid high, its loads taken first
+  task automatic run_steady_pass(pass_config cfg, output pass_record p, input int profile = 0);
+    stim.pass_loads(cfg, 0, 0, 0);
+    wait_loads("steady pass loads");
+    write_config(cfg);
+    commit(p);
+    stim.tile_stream(p, 0, 0, profile, 0);
+    wait_pass_end(p);
+  endtask
+
+  // a step every STEP_CYCLES, 144 multiply-accumulates a 3x3 step and 100 a 5x5 step
+  function automatic void check_step_rate(pass_record p, string what);
+    real macs;
+    real expected;
+    macs = p.macs_per_cycle(STEP_CYCLES);
+    expected = p.cfg.kernel5 ? MACS5_EXPECTED : MACS_EXPECTED;
+    if (macs < expected)
+      fail($sformatf("%s: %0.2f multiply-accumulates a cycle, below %0.2f (%s)", what, macs, expected,
+                     p.cfg.describe()));
+  endfunction
+
   task automatic run_workload();
     pass_config cfg;
     pass_record p;
-    real macs;
-    cfg = stim.random_config(8, 8, 5, 0, 0);
-    stim.pass_loads(cfg, 0, 0, 0);
-    wait_loads("workload loads");
     measure_latency = 1;
-    write_config(cfg);
-    commit(p);
-    stim.tile_stream(p, 0, 0, 0, 0);
-    wait_pass_end(p);
-    macs = 144.0 * real'(steps) / real'(last_issue - first_issue + STEP_CYCLES);
-    $display("FIGURE macs_per_cycle %0.2f", macs);
+    cfg = stim.random_config(8, 8, 5, 0, 0);
+    run_steady_pass(cfg, p);
+    $display("FIGURE macs_per_cycle %0.2f", p.macs_per_cycle(STEP_CYCLES));
+    check_step_rate(p, "3x3 workload");
+
+    if (REV_K5) begin
+      cfg = stim.random_config(8, 8, 5, 1, 12);
+      cfg.kernel5 = 1;
+      run_steady_pass(cfg, p);
+      $display("FIGURE kernel5_macs_per_cycle %0.2f", p.macs_per_cycle(STEP_CYCLES));
+      check_step_rate(p, "5x5 workload");
+    end
     $display("FIGURE latency_cycles %0d", latency_max);
-    if (macs < MACS_EXPECTED) fail($sformatf("macs_per_cycle %0.2f below %0.0f at CIN %0d", macs, MACS_EXPECTED, cfg.cin));
-    if (latency_off_nominal > 0)
-      note($sformatf("%0d of %0d output tiles off the nominal latency of %0d cycles",
-                     latency_off_nominal, latency_tiles, LATENCY_NOMINAL));
   endtask
 
   task automatic run_backpressure();
@@ -845,11 +881,15 @@ module wce_tb;
     int cin;
     int cout;
     set_sink_random(65, 8, 160, 25);
+    end_hold_pct = 30;
     for (int n = 0; n < 24; n++) begin
       if (n == 12) set_sink_random(35, 12, 400, 50);
       cin = cins[urange(0, 7)];
       cout = urange(1, (128 / cin < 8) ? 128 / cin : 8);
       cfg = stim.random_config(cin, cout, urange(1, 3), n % 2, (n % 2) * 12);
+
+      // the mode changes at every other pass, so both halves and both slot ranges see both modes
+      cfg.kernel5 = (n % 4 == 1 || n % 4 == 2);
       stim.pass_loads(cfg, 30, 5, chance(15));
       wait_loads("back-pressure loads");
       write_config(cfg);
@@ -863,35 +903,36 @@ module wce_tb;
     pass_config cfg;
     pass_record p;
     measure_latency = 1;
-    cfg = stim.random_config(1, 4, 6, 0, 0);
-    stim.pass_loads(cfg, 0, 0, 0);
-    wait_loads("latency loads");
-    run_pass(cfg, p, 40, 12);
-    wait_pass_end(p);
-    note($sformatf("CIN 1: worst latency %0d cycles", latency_max));
+    for (int kernel5 = 0; kernel5 <= int'(REV_K5); kernel5++) begin
+      stim.kernel5_pct = 100 * kernel5;
+      cfg = stim.random_config(1, 4, 6, 0, 0);
+      stim.pass_loads(cfg, 0, 0, 0);
+      wait_loads("latency loads");
+      run_pass(cfg, p, 40, 12);
+      wait_pass_end(p);
 
-    cfg = stim.random_config(3, 4, 4, 1, 12);
-    stim.pass_loads(cfg, 0, 0, 0);
-    wait_loads("latency loads");
-    write_config(cfg);
-    commit(p);
-    stim.tile_stream(p, 0, 0, 0, 1);
-    wait_pass_end(p);
-    note($sformatf("CIN 3 with a gap before the last beat: worst latency %0d cycles", latency_max));
+      cfg = stim.random_config(3, 4, 4, 1, 12);
+      stim.pass_loads(cfg, 0, 0, 0);
+      wait_loads("latency loads");
+      write_config(cfg);
+      commit(p);
+      stim.tile_stream(p, 0, 0, 0, 1);
+      wait_pass_end(p);
 
-    cfg = stim.random_config(3, 5, 4, 0, 4);
-    stim.pass_loads(cfg, 0, 0, 0);
-    wait_loads("latency loads");
-    run_pass(cfg, p, 40, 12);
-    wait_pass_end(p);
+      cfg = stim.random_config(3, 5, 4, 0, 4);
+      stim.pass_loads(cfg, 0, 0, 0);
+      wait_loads("latency loads");
+      run_pass(cfg, p, 40, 12);
+      wait_pass_end(p);
 
-    cfg = stim.random_config(2, 3, 4, 1, 20);
-    stim.pass_loads(cfg, 0, 0, 0);
-    wait_loads("latency loads");
-    run_pass(cfg, p, 30, 20);
-    wait_pass_end(p);
-    note($sformatf("worst latency %0d cycles over %0d output tiles, %0d off %0d",
-                   latency_max, latency_tiles, latency_off_nominal, LATENCY_NOMINAL));
+      cfg = stim.random_config(2, 3, 4, 1, 20);
+      stim.pass_loads(cfg, 0, 0, 0);
+      wait_loads("latency loads");
+      run_pass(cfg, p, 30, 20);
+      wait_pass_end(p);
+    end
+    note($sformatf("worst latency %0d cycles over %0d output tiles", latency_max, latency_tiles));
+    $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
   task automatic run_passes();
@@ -901,12 +942,18 @@ module wce_tb;
     pass_config cfg_d;
     pass_config cfg_e;
     pass_config cfg_f;
+    pass_config cfg_g;
+    pass_config cfg_h;
+    pass_config cfg_i;
     pass_record pass_a;
     pass_record pass_b;
     pass_record pass_c;
     pass_record pass_d;
     pass_record pass_e;
     pass_record pass_f;
+    pass_record pass_g;
+    pass_record pass_h;
+    pass_record pass_i;
     logic [63:0] words [$];
     longint burst_end;
     set_sink_random(85, 3, 60, 10);
@@ -995,6 +1042,41 @@ module wce_tb;
     wait_idle("back-to-back passes");
     note($sformatf("%0d cycles with a load payload held off by a running pass", held_cycles));
     if (held_cycles == 0) fail("no load payload was held off by a running pass");
+
+    // commits that change KERNEL5 while the old pass drains with its results held, both ways,
+    // and the shadow PASS_MODE rewritten while the old pass runs
+    cfg_g = stim.random_config(3, 6, 3, 0, 0);
+    cfg_g.kernel5 = 1;
+    cfg_h = stim.random_config(4, 4, 3, 1, 12);
+    cfg_i = stim.random_config(2, 5, 2, 0, 6);
+    cfg_i.kernel5 = 1;
+    stim.pass_loads(cfg_g, 10, 3, 0);
+    stim.pass_loads(cfg_h, 10, 3, 0);
+    wait_loads("passes G and H loads");
+    run_pass(cfg_g, pass_g, 10, 3);
+    wait_pass_started(pass_g);
+    write_config(cfg_h);
+    wait_tiles_taken(pass_g);
+    set_sink_random(0, 0, 20, 0);
+    commit(pass_h);
+    stim.tile_stream(pass_h, 10, 3, 0, 0);
+    repeat (60) @(posedge core_clk);
+    if (pass_g.ended) fail("pass G ended with its results held");
+    set_sink_random(85, 3, 60, 10);
+
+    wait_pass_end(pass_g);
+    wait_tiles_taken(pass_h);
+    set_sink_random(0, 0, 20, 0);
+    stim.pass_loads(cfg_i, 10, 3, 0);
+    wait_loads("pass I loads");
+    write_config(cfg_i);
+    commit(pass_i);
+    stim.tile_stream(pass_i, 10, 3, 0, 0);
+    repeat (60) @(posedge core_clk);
+    if (pass_h.ended) fail("pass H ended with its results held");
+    set_sink_random(85, 3, 60, 10);
+    wait_pass_end(pass_i);
+    wait_idle("passes across a change of KERNEL5");
   endtask
 
   task automatic run_regport();
@@ -1008,7 +1090,7 @@ module wce_tb;
     int addr;
 
     // identity, unused addresses, CTRL
-    check_register(REG_ID, 32'h5743_0001, 32'hffff_00ff, "ID");
+    check_register(REG_ID, 32'h5743_0000 | REVISION, 32'hffff_00ff, "ID");
     check_register(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL");
     for (int i = 0; i < 6; i++) begin
       addr = (i == 0) ? 3 : urange(13, 255);
@@ -1024,7 +1106,13 @@ module wce_tb;
       if ((value & register_mask(8'(addr))) !== (shadow[addr] & register_mask(8'(addr))))
         fail($sformatf("register %h reads %h after writing %h", addr, value, shadow[addr]));
     end
-    check_register(REG_PASS_MODE, 32'h0, 32'h0100_0000, "KERNEL5 in the base revision");
+    // KERNEL5 reads back in the k5 revision only
+    for (int kernel5 = 1; kernel5 >= 0; kernel5--) begin
+      value = random32();
+      value[24] = 1'(kernel5);
+      reg_write32(REG_PASS_MODE, value);
+      check_register(REG_PASS_MODE, {7'd0, REV_K5 && kernel5 == 1, 24'd0}, 32'h0100_0000, "KERNEL5");
+    end
     check_register(8'h0c, 32'h0, 32'hffff_0000, "unused fields of BIN_SHIFT4");
 
     // refused commits
@@ -1087,7 +1175,16 @@ module wce_tb;
     commit(held);
     stim.tile_stream(held, 0, 0, 0, 0);
     check_register(REG_STATUS, 32'h3, 32'h3, "pass running with a commit pending");
-    check_register(REG_ID, 32'h5743_0001, 32'hffff_00ff, "ID with a commit pending");
+    check_register(REG_ID, 32'h5743_0000 | REVISION, 32'hffff_00ff, "ID with a commit pending");
+
+    // writes outside the pass configuration are acknowledged at once while the commit is pending
+    reg_write32(REG_ID, random32());
+    reg_write32(REG_CTRL, 32'h0);
+    reg_write32(8'h03, random32());
+    reg_write32(8'h0d, random32());
+    reg_write32(8'(urange(14, 255)), random32());
+    check_register(REG_STATUS, 32'h3, 32'h3, "after writes outside the configuration with a commit pending");
+    check_register(REG_ID, 32'h5743_0000 | REVISION, 32'hffff_00ff, "ID after a write with a commit pending");
     clamp = {16'h0, 8'(urange(0, 127)), 8'(urange(-128, -1))};
     fork
       reg_write32(REG_PASS_CLAMP, clamp);
@@ -1128,6 +1225,8 @@ module wce_tb;
     for (int round = 0; round < 4; round++) begin
       cfg = stim.random_config(4, 6, 4, 0, 0);
       cfg_other = stim.random_config(3, 5, 2, 1, 12);
+      cfg.kernel5 = (round % 2 == 0);
+      cfg_other.kernel5 = (round % 2 == 1);
       stim.pass_loads(cfg, 10, 3, 0);
       stim.pass_loads(cfg_other, 10, 3, 0);
       wait_loads("reset test loads");
@@ -1169,6 +1268,7 @@ module wce_tb;
 
       // register reset in mid-pass, with loads in flight
       cfg = stim.random_config(5, 4, 3, 0, 4);
+      cfg.kernel5 = (round % 2 == 0);
       stim.pass_loads(cfg, 10, 3, 0);
       wait_loads("register reset loads");
       run_pass(cfg, p, 20, 3);
@@ -1194,6 +1294,7 @@ module wce_tb;
       wait_pass_end(p);
       if (p.aborted) fail("pass aborted by a register reset");
       cfg = stim.random_config(cfg_other.cin, cfg_other.cout, 2, 1, 12);
+      cfg.kernel5 = (round % 2 == 1);
       wait_loads("loads across the register reset");
       run_pass(cfg, p, 10, 3);
       wait_pass_end(p);
@@ -1206,6 +1307,7 @@ module wce_tb;
     pass_record p;
     real offset;
     set_sink_random(80, 3, 60, 10);
+    stim.kernel5_pct = 50;
     for (int n = 0; n < 24; n++) begin
       cfg = stim.random_config(urange(1, 4), urange(1, 4), urange(1, 2), n % 2, (n % 2) * 12);
       stim.pass_loads(cfg, 10, 3, 0);
@@ -1267,7 +1369,13 @@ module wce_tb;
     wait_loads("sweep loads");
     write_config(cfg);
 
-    for (int which = 0; which < 2; which++)
+    for (int which = 0; which < 2; which++) begin
+      // the register reset half runs in the 5x5 mode
+      if (which == 1) begin
+        cfg.kernel5 = 1;
+        wait_status_clear(32'h7, "sweep mode change");
+        reg_write32(REG_PASS_MODE, cfg.register_value(REG_PASS_MODE));
+      end
       for (int delay = 0; delay <= sweep_cycles; delay++) begin
         wait_status_clear(32'h7, "sweep start");
         fork
@@ -1301,23 +1409,131 @@ module wce_tb;
         wait_pass_end(p);
         check_no_pass($sformatf("after the pass of sweep step %0d", delay));
       end
+    end
+  endtask
+
+  // 5x5 passes at the ends of the shapes, with res_ready high
+  task automatic run_kernel5();
+    pass_config cfg;
+    pass_config next;
+    pass_record p;
+    pass_record after;
+    int cins [6] = '{1, 2, 3, 5, 6, 128};
+    int cout;
+    measure_latency = 1;
+
+    // every CIN with the largest COUT that it allows
+    foreach (cins[i]) begin
+      cout = (128 / cins[i] < 24) ? 128 / cins[i] : 24;
+      cfg = stim.random_config(cins[i], cout, 2, i % 2, 0);
+      cfg.kernel5 = 1;
+      stim.pass_loads(cfg, 0, 0, i == 5);
+      wait_loads("5x5 shape loads");
+      write_config(cfg);
+      commit(p);
+      stim.tile_stream(p, 0, 0, i % 3, 0);
+      wait_pass_end(p);
+      if (cins[i] >= 5) check_step_rate(p, $sformatf("CIN %0d", cins[i]));
+    end
+
+    // a 5x5 pass of more than three output tiles
+    cfg = stim.random_config(2, 1, 6, 0, 0);
+    cfg.kernel5 = 1;
+    run_steady_pass(cfg, p);
+
+    // 3x3 passes right after 5x5 passes of one, two and three output tiles
+    for (int tiles = 1; tiles <= 3; tiles++) begin
+      cfg = stim.random_config(3, 1, tiles, 0, tiles);
+      cfg.kernel5 = 1;
+      next = stim.random_config(8, 4, 2, 1, 12);
+      stim.pass_loads(cfg, 0, 0, 0);
+      stim.pass_loads(next, 0, 0, 0);
+      wait_loads("loads of a 5x5 and a 3x3 pass");
+      write_config(cfg);
+      commit(p);
+      stim.tile_stream(p, 0, 0, 0, 0);
+      write_config(next);
+      commit(after);
+      stim.tile_stream(after, 0, 0, 0, 0);
+      wait_pass_end(after);
+      check_step_rate(after, $sformatf("3x3 pass after a 5x5 pass of %0d output tiles", tiles));
+    end
+    note($sformatf("worst latency %0d cycles over %0d output tiles", latency_max, latency_tiles));
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // every bin alone through the datapath, with values that stay exact at every stage
+  task automatic run_precision();
+    pass_config cfg;
+    pass_record p;
+    logic [63:0] words [$];
+    byte stream [$];
+    int bin;
+    int shift;
+    set_sink_random(80, 3, 60, 10);
+    for (int kernel5 = 0; kernel5 <= int'(REV_K5); kernel5++)
+      for (int part = 0; part < 2; part++) begin
+        cfg = stim.random_config(2, 18, 2, part, 6 * part);
+        cfg.kernel5 = kernel5;
+        cfg.relu = 0;
+        cfg.clamp_lo = -128;
+        cfg.clamp_hi = 127;
+        for (int b = 0; b < 36; b++) cfg.bin_shift[b] = 0;
+
+        // pixels of -1 to 1 keep every transformed bin within 100, so the requantizers pass it
+        // unchanged, and a weight of +-1 on the bin of the channel keeps its sum within 200
+        stream.delete();
+        for (int co = 0; co < cfg.cout; co++)
+          for (int ci = 0; ci < cfg.cin; ci++)
+            for (int b = 0; b < 36; b++)
+              stream.push_back(b == 18 * part + co ? byte'(chance(50) ? 1 : -1) : byte'(random32()));
+        stim.kernel_header_beat(cfg.half, 0, 0, 10, 3);
+        stim.kernel_payload(stream, 10, 3);
+
+        // a bin scale of one on that bin alone, and a channel stage of 2^k that rounds back by k
+        for (int co = 0; co < cfg.cout; co++) begin
+          bin = 18 * part + co;
+          shift = urange(0, 15);
+          words.delete();
+          for (int w = 0; w < 9; w++) words.push_back(w == bin / 4 ? 64'(16'h4000) << (16 * (bin % 4)) : 64'd0);
+          words.push_back(slot_word9(1 << shift, longint'(urange(-20, 20)), shift));
+          stim.word_burst(cfg.scale_base + co, 0, words, 10, 3);
+        end
+        wait_loads("precision loads");
+        write_config(cfg);
+        commit(p);
+        stim.tile_stream(p, 10, 3, 3, 0);
+        wait_pass_end(p);
+      end
   endtask
 
   logic [127:0] case_events [0:65535];
 
+  // +cases= lists case names of the test cases folder, separated by commas
   task automatic run_vectors();
-    string path;
+    string names;
+    int start;
+    if (!$value$plusargs("cases=%s", names) || names == "") begin
+      fail("+cases= names no case");
+      return;
+    end
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start) run_case({"tests/cases/", names.substr(start, i - 1), "/case.hex"});
+        start = i + 1;
+      end
+  endtask
+
+  task automatic run_case(string path);
     int file;
     int expected_before [$];
     int kind;
     int count;
+    longint taken_before;
     result_beat expected;
     tile_beat beat;
 
-    if (!$value$plusargs("case=%s", path)) begin
-      fail("+case= names no case file");
-      return;
-    end
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("case file %s cannot be read", path));
@@ -1341,14 +1557,16 @@ module wce_tb;
         expected.data = case_events[i][63:0];
         expected.last = case_events[i][64];
         expected.pass_id = -1;
-        expected.tile = count / 2;
-        expected.beat = count % 2;
+        expected.tile = count;
+        expected.co = -1;
+        expected.beat = 0;
         expect_queue.push_back(expected);
         count++;
       end
       expected_before.push_back(count);
     end
     note($sformatf("case %s: %0d events, %0d result beats", path, expected_before.size(), count));
+    taken_before = results_taken;
 
     foreach (expected_before[i]) begin
       kind = int'(case_events[i][127:120]);
@@ -1369,12 +1587,14 @@ module wce_tb;
         end
         4: ;
         5: begin
-          while (results_taken < longint'(expected_before[i]) && expect_queue.size() > 0) @(posedge core_clk);
+          while (results_taken - taken_before < longint'(expected_before[i]) && expect_queue.size() > 0)
+            @(posedge core_clk);
           wait_status_clear(32'h3, "case barrier");
         end
         default: fail($sformatf("case %s: event %0d has the unknown kind %h", path, i, kind));
       endcase
     end
+    wait_idle({"case ", path});
   endtask
 
   // main
@@ -1420,6 +1640,8 @@ module wce_tb;
       "reset": run_reset();
       "minreset": run_minreset();
       "sweep": run_sweep();
+      "kernel5": run_kernel5();
+      "precision": run_precision();
       "vectors": run_vectors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
