@@ -34,7 +34,7 @@ EQUIV_NETLIST ?= $(SYNTH_DIR)/wce.v
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/wce.v
 	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" RTL_FILES="$(RTL_FILES)" RTL_OPTIONS="$(RTL_OPTIONS)" \
-	  EQUIV_HINTS=$(SYNTH_DIR)/hints tools/eqcheck.sh $(EQUIV_NETLIST)
+	  EQUIV_HINTS=$(SYNTH_DIR)/hints tools/eqcheck.sh $(EQUIV_NETLIST) $(REV)-$(notdir $(basename $(EQUIV_NETLIST)))
 
 .PHONY: synth equiv
 
