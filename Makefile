@@ -1,13 +1,14 @@
 # revision and its folders
-# base is the current program's revision, k5 adds the 5x5 kernel mode
+# base is the current program's revision, k5 adds the 5x5 kernel mode. The folders are set with =,
+# not ?=, so that a make for one revision started from another's never takes its exported folders.
 REV ?= base
-SYNTH_DIR ?= build/synth-$(REV)
-PNR_DIR ?= build/pnr-$(REV)
+SYNTH_DIR = build/synth-$(REV)
+PNR_DIR = build/pnr-$(REV)
 
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a checkout laid anew over a
 # kept build folder redoes no stage whose inputs are the same.
-STAMP_DIR ?= build/stamps/$(REV)
+STAMP_DIR = build/stamps/$(REV)
 stamp = $(STAMP_DIR)/$(1).sha
 
 define content_stamp
@@ -31,7 +32,7 @@ VIEWER ?= openroad -no_init -exit
 KLAYOUT ?= klayout
 THREADS ?= 7
 
-NETLIST ?= $(SYNTH_DIR)/wce.v
+NETLIST = $(SYNTH_DIR)/wce.v
 SDC ?= constraints/wce_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 LOG_DIR := $(PNR_DIR)/logs
@@ -41,11 +42,11 @@ LOG_DIR := $(PNR_DIR)/logs
 # routed density under about 68 %.
 UTILIZATION_CEILING ?= 58
 ifeq ($(REV),k5)
-UTILIZATION ?= 55
-UTILIZATION_HELD ?= 0
+UTILIZATION = 55
+UTILIZATION_HELD = 0
 else
-UTILIZATION ?= 51
-UTILIZATION_HELD ?= 1
+UTILIZATION = 51
+UTILIZATION_HELD = 1
 endif
 
 export PNR_DIR NETLIST SDC THREADS UTILIZATION UTILIZATION_CEILING UTILIZATION_HELD
@@ -134,7 +135,7 @@ clean-pnr:
 
 # the project's test, as CI runs it, for both revisions side by side
 SIGNOFF ?= signoff
-SIGNOFF_OUT ?= build/signoff/$(REV)
+SIGNOFF_OUT = build/signoff/$(REV)
 SIGNOFF_FLAGS := -D rev=$(REV) -D layout=$(PNR_DIR)
 REVS := base k5
 
@@ -170,8 +171,8 @@ include flow/handoff.mk
 
 # measures of the final layout: clock trees for each corner and mode, one session each, then size,
 # layers and pins
-CHECK_DIR ?= build/checks-final-$(REV)
-CHECK_INPUT ?= $(PNR_DIR)/6_final.odb
+CHECK_DIR = build/checks-final-$(REV)
+CHECK_INPUT = $(PNR_DIR)/6_final.odb
 FORBIDDEN_LAYER ?= TopMetal2
 export CHECK_DIR CHECK_INPUT FORBIDDEN_LAYER
 
@@ -192,7 +193,7 @@ check-final:
 	exit $$status
 
 # feed points for the static IR drop, where the chip's straps cross the block's supply stripes
-FEED_INPUT ?= $(PNR_DIR)/6_final.odb
+FEED_INPUT = $(PNR_DIR)/6_final.odb
 FEED_POINTS ?= signoff/wce.power.toml
 export FEED_INPUT FEED_POINTS
 
@@ -206,7 +207,7 @@ feed-points:
 
 # gate-level checks of the routed netlist: scan shift through every chain, and the outputs after reset
 # SCAN_BREAK=N cuts chain N and RESET_SKIP=core or cfg leaves that reset out, both of which must fail
-GATE_CHECK_DIR ?= build/checks-$(REV)
+GATE_CHECK_DIR = build/checks-$(REV)
 SCAN_BREAK ?=
 RESET_SKIP ?=
 

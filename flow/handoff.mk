@@ -1,5 +1,5 @@
 # hand-off views of the routed block, with reports beside them
-HANDOFF_DIR ?= build/handoff-$(REV)
+HANDOFF_DIR = build/handoff-$(REV)
 HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 # sessions side by side, at most 8
@@ -84,7 +84,7 @@ $(HANDOFF_DIR)/handoff-summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	  --layout "$(PNR_DIR)/6_final.odb of revision $(REV)"
 
 # the pin order document, from the present layout
-PIN_LAYOUT ?= $(PNR_DIR)/6_final.odb
+PIN_LAYOUT = $(PNR_DIR)/6_final.odb
 PIN_DOC ?= doc/pins.rst
 export PIN_LAYOUT PIN_DOC
 
