@@ -43,24 +43,73 @@ Budgets count from the mean clock arrival at the block's registers. Inputs are d
 Clocks and resets
 -----------------
 
-``core_clk`` (148.5 MHz) and ``cfg_clk`` (50 MHz) are asynchronous. The block's own trees start at their pins. The scale and weight SRAMs are clocked from a tap beside the root of the core tree, ahead of the register sinks.
-``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through synchronizers inside the block. Each must stay low for at least four cycles of both clocks.
+``core_clk`` (148.5 MHz) and ``cfg_clk`` (50 MHz) are asynchronous, and each has its own tree from its pin.
+The register tree of ``core_clk`` starts behind four buffers beside the pin. A separate branch from the same pin clocks the seven SRAMs: a tap beside the pin, one driver for each column of weight SRAMs and a leaf buffer beside each SRAM's clock pin.
+The SRAMs therefore lead the registers, which the SRAM inputs' hold and the read paths need.
+The figures below were measured by ``make check-final`` on the layouts of run record *Sign-off of both revisions*, with the sign-off command's corners and the routed parasitics. Insertion is from the pin to the register clock pins; the port-register window is the spread of the port registers of every stream about the mean arrival of all registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` insertion, min, mean, max (ns)
+     - SRAM clock pins against the register mean (ns)
+     - Port registers against the mean (ns)
+     - ``cfg_clk`` insertion, mean (ns)
+   * - slow, 1.08 V, 125 C
+     - base 1.783, 1.883, 1.987; k5 1.771, 1.862, 1.931
+     - base -1.553 to -1.043; k5 -1.535 to -1.077
+     - base -0.100 to +0.030; k5 -0.091 to +0.050
+     - base 0.823; k5 0.860
+   * - typical, 1.2 V, 25 C
+     - base 1.138, 1.204, 1.272; k5 1.129, 1.190, 1.238
+     - base -0.993 to -0.638; k5 -0.982 to -0.677
+     - base -0.066 to +0.026; k5 -0.061 to +0.034
+     - base 0.524; k5 0.550
+   * - fast, 1.32 V, -40 C
+     - base 0.770, 0.814, 0.863; k5 0.766, 0.808, 0.845
+     - base -0.671 to -0.405; k5 -0.666 to -0.451
+     - base -0.044 to +0.020; k5 -0.042 to +0.023
+     - base 0.350; k5 0.369
+
+The scale SRAM, whose leaf hangs from the tap, leads most; the weight SRAMs at the north edge least.
+The slew at every SRAM clock pin is at most 44 ps at the slow corner, against the 150 ps that sign-off allows at register clock pins. The hand-off timing models carry these latencies, and the chip's tree must allow for them.
+
+``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through two-stage synchronizers inside the block.
+Each must stay low for at least four cycles of both clocks, 80 ns at the nominal clocks.
 ``test_mode`` is static. In scan shift both resets are held high.
 
 Power
 -----
 
-The supply pins are the upright TopMetal1 stripes of ``VDD`` and ``VSS``, 2.2 um wide at a pitch of 75.6 um, and the TopMetal1 ring.
-The chip joins them from level TopMetal2 straps. The static IR drop was judged with the block fed where such straps cross the stripes, at the feed points listed in the sign-off configuration.
-These feed points assume the straps of each net at a pitch of 150 um, the lowest ``VDD`` strap 75 um and the lowest ``VSS`` strap 150 um above the bottom edge of the core.
+The supply pins are the upright TopMetal1 stripes of ``VDD`` and ``VSS``, 2.2 um wide at a pitch of 75.6 um, and the TopMetal1 ring. Both SRAM supplies, ``VDD!`` and ``VDDARRAY!``, are on ``VDD``.
+The chip joins the stripes from level TopMetal2 straps. The static IR drop was judged with the block fed only where such straps cross the stripes, at the feed points listed in the sign-off configuration (``signoff/wce.power.toml``, written by ``make feed-points``).
+These feed points assume the straps of each net at a pitch of 150 um, the lowest ``VDD`` strap 75 um and the lowest ``VSS`` strap 150 um above the bottom edge of the core. A chip whose straps lie otherwise must judge the drop again with its own points.
+At the sign-off workload's power at the typical corner (44.5 mW in the base revision, 45.7 mW in the second), the block's own grid drops 0.112% on ``VDD`` and 0.077% on ``VSS`` in the base revision, and 0.084% and 0.074% in the second (run record *Sign-off of both revisions*).
+That is under a twentieth of the 2.5% that the requirements allow per rail. The chip's own drop up to the feed points adds to it, so the chip's grid and package may take up to 2.38% on each rail.
 The chip keeps its own TopMetal2 lines 5 um apart where one is wider than 5 um and they run side by side for over 50 um.
-Both SRAM supplies, ``VDD!`` and ``VDDARRAY!``, are on ``VDD``.
 
 Scan
 ----
 
-All flip-flops are on 16 chains. Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``cfg_clk``, each with at most 500 flip-flops, so no chain crosses a clock domain and no lockup latch is needed.
+All flip-flops are on 16 chains, stitched by location after a first global placement. Chains 0 to 14 are clocked by ``core_clk`` and hold 443 or 444 flip-flops each; chain 15 is clocked by ``cfg_clk`` and holds 291. No chain crosses a clock domain, so no lockup latch is needed.
+Chain ``N`` runs from ``scan_in[N]`` to ``scan_out[N]`` on the west edge. Both clocks shift at 25 MHz.
 ``scan_en`` high selects the scan inputs and opens every clock gate. ``test_mode`` high takes the resets past their synchronizers.
+``make check-scan`` shifts a pattern through every chain of the routed netlist.
+
+Left to the chip
+----------------
+
+The block draws nothing on TopMetal2, so the straps and their spacing are the chip's.
+Metal density is not checked at block level. The block is filled with plain filler cells, without decoupling cells, and metal fill and its density are left to the chip.
+The block's seven SRAMs are the kit's, unrotated (R0 and MX), with their BIST ports tied off.
+
+Revisions
+---------
+
+The base revision and the second revision (5x5 mode) have the same outline, pins, power grid, macro places and hand-off formats, so either can be placed in the same slot of the chip.
+``make check-pins`` compares the two routed layouts and fails on any difference in outline or in a pin's name, layer or rectangle.
+The ``ID`` register reads revision 1 or 2.
 
 Programming
 -----------

@@ -1,16 +1,32 @@
 name,figure,value
 wce-base,bench_latency_cycles,34
 wce-base,bench_macs_per_cycle,36
-wce-base,cell_area_um2,876727
+wce-base,cell_area_um2,878790
 wce-base,core_area_um2,2.05763e+06
 wce-base,die_area_um2,2.17442e+06
 wce-base,excepted_endpoints,916
 wce-base,exceptions,15
-wce-base,hold_slack_ns,0.108598
+wce-base,hold_slack_ns,0.10489
 wce-base,max_delays_ns,6.7
 wce-base,period_ns,6.734
-wce-base,power_mw,43.4888
-wce-base,setup_slack_ns,0.007837
-wce-base,synth_cells,43080
-wce-base,timed_endpoints,30499
-wce-base,wire_length_um,3.17884e+06
+wce-base,power_mw,44.4873
+wce-base,setup_slack_ns,0.593971
+wce-base,synth_cells,43300
+wce-base,timed_endpoints,30747
+wce-base,wire_length_um,3.23994e+06
+wce-k5,bench_kernel5_macs_per_cycle,25
+wce-k5,bench_latency_cycles,34
+wce-k5,bench_macs_per_cycle,36
+wce-k5,cell_area_um2,887742
+wce-k5,core_area_um2,2.05763e+06
+wce-k5,die_area_um2,2.17442e+06
+wce-k5,excepted_endpoints,920
+wce-k5,exceptions,15
+wce-k5,hold_slack_ns,0.102143
+wce-k5,max_delays_ns,6.7
+wce-k5,period_ns,6.734
+wce-k5,power_mw,45.7435
+wce-k5,setup_slack_ns,0.399286
+wce-k5,synth_cells,43931
+wce-k5,timed_endpoints,30753
+wce-k5,wire_length_um,3.40244e+06
