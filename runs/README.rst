@@ -52,7 +52,6 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um, 51.4%
-
    * - `Clean rebuild and sign-off <05-clean-signoff.rst>`_
      - 86364d3
      - sign-off, from an empty build folder
@@ -62,5 +61,41 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um, 51.4%
+   * - `SRAM inputs from flip-flops and a designed SRAM clock branch <06-sram-inputs-and-clock-branch.rst>`_
+     - c6c91ae, bb2998b, 2c77551
+     - sign-off timing (``--only``)
+     - +0.642
+     - 0
+     - +0.095
+     - 0
+     - 
+     - 1806 x 1204 um, 52.0%
+   * - `First synthesis of the second revision <07-k5-first-synthesis.rst>`_
+     - ee7c0e5
+     - synthesis, placement
+     - +0.20 (estimate, k5)
+     - 
+     - 
+     - 
+     - 
+     - 43,228 and 44,088 cells, 52.0% and 52.5%
+   * - `Both revisions through the flow, and their violations by class <08-both-revisions-burn-down.rst>`_
+     - 27df7f8 to f54c65b
+     - sign-off timing (``--only``), both revisions
+     - +0.594 (base), +0.399 (k5)
+     - 0
+     - +0.105, +0.102
+     - 0
+     - 0 (router)
+     - 52.0%, 52.5%
+   * - `Sign-off of both revisions <09-signoff-both-revisions.rst>`_
+     - d71fba7
+     - sign-off, SIGNOFF PASS for both
+     - +0.594 (base), +0.399 (k5)
+     - 0
+     - +0.105, +0.102
+     - 0
+     - 0
+     - 1806 x 1204 um, 52.0%, 52.5%
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off run, which the sign-off command compares with every later run.
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
