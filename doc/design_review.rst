@@ -113,7 +113,7 @@ No requirement was eased by any fix.
      - The floorplan check held the second revision to 55 +- 1.5% utilization, so an honest drop of fewer than about 1,760 cells would fail it and invite padding.
      - moderate
      - The check reports the second revision's figure against the planned 55% and fails only above a routable ceiling of 58%. The specification takes the drop's growth from the built base.
-     - ``make check-floorplan REV=k5``: 52.5% (run record *First synthesis of the second revision*)
+     - ``make check-floorplan REV=k5``: 52.4% on the final netlist, and a failure when the ceiling is set below it (run record *Both revisions through the flow, and their violations by class*)
    * - M1
      - A core reset that falls just after a write edge cleared the SRAM address and write data inside the macro's hold window (0.85 and 1.08 ns at the slow corner) while the strobes had met theirs, so the write could land on another word, which a core reset must keep.
      - moderate

@@ -2,8 +2,9 @@ Both revisions through the flow, and their violations by class
 ================================================================
 
 The second revision (``REV=k5``) runs through the same scripts as the base: the same floorplan script, outline, macro places and pin positions, scan, clock trees, routing, the routed ECO and GDS.
+The floorplan check fails as it should when the second revision's ceiling is set below its figure (``make check-floorplan REV=k5 UTILIZATION_CEILING=50``: "utilization 52.4 % above the routable ceiling of 50 %").
 ``flow/check_pins.py`` finds the two routed layouts' outlines and all 348 pins (397 shapes) identical, and fails as it should when one pin of the second layout is moved by one track (``make check-pins PINS_MOVE='tile_data[5]'``).
-By the specification's definition (standard cells with scan flip-flops, before repair and the tree, over the core outside the SRAMs) the base revision places at 52.0% and the second at 52.5%, against the planned 51% and "near 55%". The drop is 860 cells, not the 2,500 planned (run record *First synthesis of the second revision*).
+By the specification's definition (standard cells with scan flip-flops, before repair and the tree, over the core outside the SRAMs) the final netlists place at 52.1% (base) and 52.4% (second revision), against the planned 51% and "near 55%". The drop is 631 cells on the final netlists (860 at its first synthesis), not the 2,500 planned (run record *First synthesis of the second revision*).
 
 The runs below were judged by ``signoff run --only`` on each routed layout, with the sign-off command's extraction.
 Each fix went into the next run of both revisions.

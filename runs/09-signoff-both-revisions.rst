@@ -45,8 +45,8 @@ Both gave SIGNOFF PASS, and the run wrote its figures to ``runs/signoff.csv``, a
      - 878,790 um2
      - 887,742 um2
    * - Utilization, specification's definition (placed, before repair and tree)
-     - 52.0%
-     - 52.5%
+     - 52.1%
+     - 52.4%
    * - Static IR drop, VDD and VSS
      - 0.112% and 0.077%
      - 0.084% and 0.074%

@@ -87,7 +87,7 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - +0.105, +0.102
      - 0
      - 0 (router)
-     - 52.0%, 52.5%
+     - 52.1%, 52.4%
    * - `Sign-off of both revisions <09-signoff-both-revisions.rst>`_
      - d71fba7
      - sign-off, SIGNOFF PASS for both
@@ -96,6 +96,6 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - +0.105, +0.102
      - 0
      - 0
-     - 1806 x 1204 um, 52.0%, 52.5%
+     - 1806 x 1204 um, 52.1%, 52.4%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

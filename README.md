@@ -21,7 +21,7 @@ Figures are from the run record *Sign-off of both revisions* in `runs/`, on the 
 | Tile latency | at most 40 cycles | 34 cycles | 34 cycles, 3x3 and 5x5 | bench, `latency_cycles` |
 | Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 on the 5x5 workload) | bench, `macs_per_cycle` |
 | Size | about 43,000 cells, about 46,500 with the 5x5 mode | 43,300 synthesized | 43,931 synthesized | sign-off, size |
-| Utilization | 51%, the drop near 55% | 52.0% | 52.5% | `make check-floorplan` |
+| Utilization | 51%, the drop near 55% | 52.1% | 52.4% | `make check-floorplan` |
 | Outline, same for both | 1806 x 1204 um, 3:2, long edge south | 1806 x 1204 um | same, pins identical | sign-off, goals; `make check-pins` |
 | Pins | stream ports south in the line buffer's order, register port west | 235 south in order, 111 west | same | `make check-final`, *Pins* |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | `make check-final`, sign-off routing |
@@ -39,7 +39,7 @@ Closed: function (bench, 100% of lines and 99.4% of branches, 86.7% of mutants a
 
 Open and noted:
 
-- The drop takes 860 cells against the requirements' estimate of about 2,500, because the 5x5 input transform reuses the 3x3 adders, so the second revision places at 52.5% instead of near 55% (run record *First synthesis of the second revision*). Nothing was padded.
+- The drop took 860 cells at its first synthesis (631 on the final netlists) against the requirements' estimate of about 2,500, because the 5x5 input transform reuses the 3x3 adders, so the second revision places at 52.4% instead of near 55% (run record *First synthesis of the second revision*). Nothing was padded.
 - Four mutants survive in each revision; `tb/README.rst` gives each with the reason no legal test sees it. Sign-off's RTL comparison rests 792 of 22,487 compare points on random cycles.
 - Metal density is not checked at block level; fill is plain filler cells, and metal fill is left to the chip.
 - The IR figures assume the chip's TopMetal2 straps every 150 um per net (*Integration notes*, Power).
