@@ -202,7 +202,7 @@ Floorplan
 The outline is a 3:2 rectangle, 1806 x 1204 um, with its long edge south, facing the line buffer.
 Utilization is the standard-cell area of the placed netlist with scan flip-flops, before repair and the clock tree, over the core area outside the SRAM footprints.
 The 5x5 drop was planned at about 2,500 cells. On the 43,080 cells of the built base that is 5.8%, which takes 51% to about 54%, near the 55% allowed for it.
-The drop as built takes 860 cells, because its input transform reuses the 3x3 adders, so the second revision places at 52.4% (run record *Both revisions through the flow, and their violations by class*).
+The drop as built took 860 cells at its first synthesis, because its input transform reuses the 3x3 adders, so the second revision places at 52.4% (run record *Both revisions through the flow, and their violations by class*).
 
 The trial synthesis at 9 lanes places 789,200 um2 of cells with scan flip-flops. At 51% of the core outside the seven SRAMs (518,280 um2) that needs 2,065,700 um2 of core.
 The core of 1767.36 x 1164.24 um, on the site and row grid about 19 um inside the die, gives 2,057,630 um2, and the cells fill 51.2% of it outside the SRAMs.
