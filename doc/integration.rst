@@ -163,6 +163,7 @@ It has nothing on TopMetal2. ``make handoff`` fails if any of these is missing.
 The platform's extraction rules hold a single, nominal model.
 ``wce_typ_1p20V_25C.spef`` is that extraction. The max RC of ``wce_slow_1p08V_125C.spef`` and the min RC of ``wce_fast_1p32V_m40C.spef`` are the same extraction with every capacitance scaled by 1.12 and 0.88 through the file's ``C_UNIT``, and resistance kept nominal.
 This is the spread of the kit's other rule sets about their own nominal, and sign-off times the block with the same parasitics.
+The router's extraction, from which these files are written, gives the worst path of each revision 0.17 to 0.19 ns less setup slack at the slow corner than the sign-off command's extraction of the same layout (run record *Release 1.0*), so timing on these files is the more pessimistic of the two.
 
 Every view rests on SRAM timing characterized at its own corner, so none is an estimate. The SRAMs' fast Liberty is at -55 C where the cells are at -40 C.
 The timing models leave out exceptions given with ``-to`` or ``-through``, so they time ``scan_out`` as an ordinary output. They carry the latency of the block's clock trees, which the chip's trees must allow for.

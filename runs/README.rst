@@ -97,5 +97,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um, 52.1%, 52.4%
+   * - `Release 1.0 <10-release-1.0.rst>`_
+     - a646416
+     - release, from a clean clone: SIGNOFF PASS for both under ``--release``
+     - +0.594 (base), +0.399 (k5)
+     - 0
+     - +0.105, +0.102
+     - 0
+     - 0
+     - 1806 x 1204 um, 52.1%, 52.4%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

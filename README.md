@@ -9,7 +9,7 @@ It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, with seven SRAMs, nine 
 
 ## Targets and results
 
-Figures are from the run record *Sign-off of both revisions* in `runs/`, on the layouts built from commit d71fba7, and from the records that it names. "base" is the current program's revision and "k5" the revision with the 5x5 mode.
+Figures are from the run records *Sign-off of both revisions* (layouts built from commit d71fba7) and *Release 1.0* (commit a646416, the same layouts), and from the records that they name. "base" is the current program's revision and "k5" the revision with the 5x5 mode.
 
 | Target | Specified | base | k5 | Source |
 |---|---|---|---|---|
@@ -34,6 +34,8 @@ Figures are from the run record *Sign-off of both revisions* in `runs/`, on the 
 ## Status
 
 Both revisions are **signed off**: `signoff run` gave SIGNOFF PASS for `wce-base` and `wce-k5` (run record *Sign-off of both revisions*), and the project's own checks passed on both.
+
+**Release 1.0** is commit a646416. From a clean clone with an empty build folder, `make -j 2 signoff` rebuilt both revisions, gave SIGNOFF PASS for each with the project's own checks and identical pins, and `signoff run --release` then gave SIGNOFF PASS for `wce-base` and `wce-k5`; `make handoff` built every view of both (run record *Release 1.0*). The release rebuilt the layouts of the sign-off record byte for byte, so the figures above are the release's.
 
 Closed: function (bench, 100% of lines and 99.4% of branches, 86.7% of mutants and 90% of control mutants, gate simulation), logic (equivalence, RTL match, structure, crossings), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, DRC with the extra rules and LVS, the goals (throughput, latency, outline), and the project's checks of scan, reset, clock trees, layers and pins.
 
