@@ -60,7 +60,7 @@ The RTL of both revisions is frozen at commit 27df7f8.
 | `make pin-order` | *Pins* (`doc/pins.rst`) from the routed layout and the committed pin lists |
 | `make picture` | the layout picture above, from the routed DEF |
 
-`REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
+`make test` took 14.5 minutes for both revisions from a fresh clone with an empty HOME, on a machine that was also running two sign-off runs. `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the installed OpenROAD flow platform in `$FLOW_HOME`, Verilator, KLayout, OpenROAD, OpenSTA, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
 Synthesis, placement and routing, simulation and the equivalence check run on the tools named in `tools/`, whose notes give their versions and the step that each runs.
