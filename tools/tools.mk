@@ -31,10 +31,11 @@ $(SYNTH_DIR)/wce.v: $(call stamp,synth)
 
 # equivalence of a netlist with the RTL, the synthesized one unless EQUIV_NETLIST names another
 EQUIV_NETLIST ?= $(SYNTH_DIR)/wce.v
+EQUIV_NAME ?= $(REV)-$(notdir $(basename $(EQUIV_NETLIST)))
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/wce.v
 	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" RTL_FILES="$(RTL_FILES)" RTL_OPTIONS="$(RTL_OPTIONS)" \
-	  EQUIV_HINTS=$(SYNTH_DIR)/hints tools/eqcheck.sh $(EQUIV_NETLIST) $(REV)-$(notdir $(basename $(EQUIV_NETLIST)))
+	  EQUIV_HINTS=$(SYNTH_DIR)/hints tools/eqcheck.sh $(EQUIV_NETLIST) $(EQUIV_NAME)
 
 .PHONY: synth equiv
 
