@@ -150,13 +150,16 @@ test-rev-%:
 	$(MAKE) REV=$* test-rev > build/test-$*.log 2>&1 || { tail -n 40 build/test-$*.log; exit 1; }
 	@tail -n 3 build/test-$*.log
 
-test-rev: test-function ci-flow test-equiv test-early
+test-rev: test-function test-eco-function ci-flow test-equiv test-early
 
 test-model:
 	python3 -m pytest -q model
 
 test-function:
 	$(SIGNOFF) run signoff/wce.toml $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
+
+test-eco-function: eco-source
+	$(SIGNOFF) run signoff/wce_eco.toml $(ECO_SIGNOFF_FLAGS) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)/function -j $(THREADS)
 
 # the last netlist of the CI flow, with stitched scan chains, against the RTL
 test-equiv: $(PNR_DIR)/3_2_global.odb
@@ -254,3 +257,5 @@ check-pins:
 picture: $(PNR_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/6_final.def $(VIEWER) flow/image.tcl > $(PNR_DIR)/6_final_image.log 2>&1
 	convert $(PNR_DIR)/6_final.png -resize 720x -strip -colors 96 doc/images/wce_layout.png
+
+include eco/eco.mk
