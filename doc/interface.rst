@@ -2,6 +2,7 @@ Interface
 =========
 
 The engine ``wce`` has four stream and register interfaces, two clock domains and the scan ports.
+This document describes release 1.1. How release 1.0 differs is given at the end, in `Release 1.0`_.
 Every stream port is a valid/ready handshake. A beat is transferred at a rising edge of ``core_clk`` at which both valid and ready are high.
 A source keeps valid high and its data stable until the beat is transferred.
 
@@ -227,7 +228,9 @@ Other header bits are ignored.
 
 Kernel payload is a byte stream. Stream byte ``i`` is byte ``i mod 8`` of payload beat ``i / 8``, at bits ``[8*(i mod 8) +: 8]``.
 Kernel ``FIRST + n`` of the burst occupies stream bytes ``36n`` to ``36n + 35``, and byte ``36n + b`` is transformed weight bin ``b`` (``b = 6*i + j`` for row ``i`` and column ``j`` of the 6x6 transformed kernel), signed 8-bit.
-Bytes of the last beat beyond the last whole kernel are ignored. Kernels beyond 127 are dropped and set ``LOAD_ERROR``.
+A kernel is written only once all 36 of its bytes have been taken, and its six memory words are then written together.
+Bytes after the last whole kernel of a burst are ignored and set no error, so a source may round a burst up to whole beats of its own.
+A whole kernel beyond 127 is dropped and sets ``LOAD_ERROR``.
 
 Scale payload is one 64-bit word a beat, written to slot word ``FIRST``, ``FIRST + 1`` and so on. Words beyond 9 are dropped and set ``LOAD_ERROR``, as is every beat of a burst with a reserved ``TARGET`` or a ``SLOT`` above 23.
 
@@ -255,7 +258,7 @@ Kernel ``k`` of a pass is ``co * CIN + ci`` in the pass's half. Output channel `
 A burst may be written at any time, including during a pass, into a half or slots that the running pass does not use.
 Payload beats that would write the half, or a slot, in use by the running pass are held off (``load_ready`` low) until that pass ends; the header is taken.
 A pass ends when the last result beat of its last output tile has been taken.
-``load_ready`` is also low while the core is in reset, and may fall while a word waits for its memory to be free of reads: for single cycles in a kernel burst, and for up to three cycles in a scale burst, since each drain reads the scale memory in its last two cycles and the next drain can read it in the cycle after.
+``load_ready`` is also low while the core is in reset, and may fall while a word waits for its memory to be free of reads: for up to two cycles at the start of each kernel in a kernel burst, while the previous kernel's words are written, and for up to three cycles in a scale burst, since each drain reads the scale memory in its last two cycles and the next drain can read it in the cycle after.
 It is low in the cycle after every beat that could be a header, so that no payload beat is taken before the burst's target is known. A burst therefore costs one idle cycle after its header, and ``load_ready`` alternates while no burst is open.
 
 Register port
@@ -386,7 +389,9 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 ``core_rst_n`` alone ends any pass, empties every pipeline and the result FIFO, drops any open load burst, and clears the status bits that the core keeps.
 ``tile_ready``, ``load_ready`` and ``res_valid`` are low from the assertion until two ``core_clk`` cycles after the release.
 The register side sees ``CORE_RESET``, drops a pending commit and ignores ``COMMIT`` until the core is out of reset. After the release the core takes no commit until it has seen the request low, so a request from before the reset is never taken.
-Kernel and scale memories keep their contents, except that the words of a burst whose final beat was taken fewer than five ``core_clk`` cycles before ``core_rst_n`` falls may be partly written, and a word being written in the cycle in which ``core_rst_n`` falls may hold any value.
+Kernel and scale memories keep their contents, except for the last words of a burst whose final beat was taken shortly before ``core_rst_n`` falls, and a word being written in the cycle in which ``core_rst_n`` falls, which may hold any value.
+The words of a kernel burst whose final beat was taken fewer than 6 ``core_clk`` cycles before ``core_rst_n`` falls, and of a scale burst whose final beat was taken fewer than 10 cycles before, may be partly written.
+Words of a burst that ended earlier are written.
 
 ``cfg_rst_n`` alone ends the register access in progress, lowers ``reg_ack``, and clears the commit request. The shadow configuration holds.
 ``reg_ack`` stays low from the assertion, and no request is taken before the third ``cfg_clk`` edge after the release.
@@ -394,3 +399,11 @@ A commit that the core was taking as the reset arrived is either taken whole, wi
 
 The minimum length of either reset is four cycles of ``cfg_clk`` and four of ``core_clk``, 80 ns at the nominal clocks, so that the other domain sees it.
 Both resets may be asserted together, in any order.
+
+Release 1.0
+-----------
+
+Release 1.0 differs from this description in two points.
+
+* Kernel words were written as soon as they were assembled. Payload beats past the last whole kernel of a burst therefore wrote the words that they completed into kernel ``FIRST + K`` of the burst's half, for a burst of ``K`` whole kernels, and with ``FIRST + K`` at 128 dropped them and set ``LOAD_ERROR``.
+* Its Resets section gave five cycles as the bound for both memories. A scale burst that overlaps a drain can be written up to 10 cycles after its final beat, so a core reset 5 to 9 cycles after that beat could lose its last words.

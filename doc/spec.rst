@@ -188,13 +188,31 @@ Memories
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - words ``9c`` to ``9c+8`` hold the bin scales of slot ``c``, word ``216+c`` its slot word 9
 
-A group's two SRAMs are read together, so each group is idle two cycles in three and the loader writes in those cycles.
+A group's two SRAMs are read together, one cycle in each four-cycle step, and the loader writes in the other cycles.
 The scale SRAM is read for 10 words in each drain and written in the other cycles.
 Writes are whole words, so the wrapper sets every bit-mask bit. The wrapper ties the BIST inputs off, ``A_BIST_EN`` low, and ``A_DLY`` high as the datasheet requires.
 
 At the slow corner the SRAMs take 5.26 to 5.40 ns from clock to read data, so every read is captured in flip-flops with no logic between. Placement adds wire and at most a few buffers between a macro and its capture registers, which the SRAM clock's lead on the registers covers (see `Clocks and resets`_).
 Every address, strobe and write-data input also comes straight from a flip-flop, so the choice between a read and a load write is made one cycle ahead and never sits on the macro's input timing.
 A weight write is issued at the pins from the load unit's word buffer, which is freed in the cycle in which the macro takes the word. The scale SRAM registers its write word at the pins, so a scale burst keeps one word a cycle.
+
+Load writes
+~~~~~~~~~~~
+
+The load unit has a queue of three beats behind the port register, six weight word buffers (one for each weight SRAM) and one scale word buffer.
+A kernel's six words fill the six buffers in SRAM order and are issued together when its sixth word, which always goes to the last SRAM and never shares a beat with the next kernel, is taken in.
+A partial kernel left at the end of a burst is dropped from the buffers.
+The first beat of the next kernel waits until its buffers have written the previous kernel's words, one or two cycles after the issue.
+
+The bound on writes after a core reset, given in *Interface*, section Resets, follows from the queue and the read patterns.
+The final beat of a burst, taken at edge ``t``, enters the queue at ``t+1``.
+``load_ready`` lets the queue hold three beats at that edge only if nothing left it in the two cycles before, and otherwise two.
+A word issued in cycle ``c`` is at the SRAM pins from edge ``c+1`` and is written at edge ``c+2``, and a reset that falls before that edge clears the strobes at the pins.
+
+* Kernels. A group is read one cycle in four, so an issued weight word waits at most one cycle for its SRAM. A beat waits for buffer room only at the start of a kernel, so when three beats are queued the final beat is the third of a kernel and completes none, and the last whole kernel was issued before ``t``. Otherwise the final beat leaves the queue by ``t+2``. Its kernel's first five words are issued in that cycle and its sixth a cycle later, so the last word is issued by ``t+4`` and written at edge ``t+6``.
+* Scales. A drain reads the scale SRAM at its grant, on every other cycle of its bin reads and at its channel word, and the next grant can read in the cycle after, so free cycles come every other cycle with one run of three reads between drains. Three beats are queued only when the first two cycles of such a run come just before ``t+1`` and the third at ``t+1``. The buffered word and the three beats then need the free cycles ``t+2``, ``t+4``, ``t+6`` and ``t+8``, and the last word is written at edge ``t+10``. With fewer beats queued it is written earlier.
+
+The bounds are therefore 6 cycles for a kernel burst and 10 for a scale burst. The bench's reset sweep found words lost up to 3 and 9 cycles after the final beat.
 
 Floorplan
 ---------
