@@ -46,7 +46,7 @@ Clocks and resets
 ``core_clk`` (148.5 MHz) and ``cfg_clk`` (50 MHz) are asynchronous, and each has its own tree from its pin.
 The register tree of ``core_clk`` starts behind four buffers beside the pin. A separate branch from the same pin clocks the seven SRAMs: a tap beside the pin, one driver for each column of weight SRAMs and a leaf buffer beside each SRAM's clock pin.
 The SRAMs therefore lead the registers, which the SRAM inputs' hold and the read paths need.
-The figures below were measured by ``make check-final`` on the layouts of run record *Sign-off of both revisions*, with the sign-off command's corners and the routed parasitics. Insertion is from the pin to the register clock pins; the port-register window is the spread of the port registers of every stream about the mean arrival of all registers.
+The figures below were measured by ``make check-final`` on the release 1.0 layouts, with each corner's parasitics extracted as for the hand-off views. They agree with the sign-off command's own clock figures within 2 ps for ``core_clk`` and 7 ps for ``cfg_clk``. Insertion is from the pin to the register clock pins; the port-register window is the spread of the port registers of every stream about the mean arrival of all registers.
 
 .. list-table::
    :header-rows: 1
@@ -57,23 +57,25 @@ The figures below were measured by ``make check-final`` on the layouts of run re
      - Port registers against the mean (ns)
      - ``cfg_clk`` insertion, mean (ns)
    * - slow, 1.08 V, 125 C
-     - base 1.783, 1.883, 1.987; k5 1.771, 1.862, 1.931
-     - base -1.553 to -1.043; k5 -1.535 to -1.077
-     - base -0.100 to +0.030; k5 -0.091 to +0.050
-     - base 0.823; k5 0.860
+     - base 1.885, 1.974, 2.088; k5 1.869, 1.955, 2.034
+     - base -1.626 to -1.059; k5 -1.612 to -1.106
+     - base -0.089 to +0.050; k5 -0.074 to +0.059
+     - base 0.851; k5 0.894
    * - typical, 1.2 V, 25 C
-     - base 1.138, 1.204, 1.272; k5 1.129, 1.190, 1.238
-     - base -0.993 to -0.638; k5 -0.982 to -0.677
-     - base -0.066 to +0.026; k5 -0.061 to +0.034
-     - base 0.524; k5 0.550
+     - base 1.191, 1.250, 1.368; k5 1.192, 1.245, 1.301
+     - base -1.030 to -0.647; k5 -1.028 to -0.698
+     - base -0.059 to +0.046; k5 -0.052 to +0.042
+     - base 0.536; k5 0.567
    * - fast, 1.32 V, -40 C
-     - base 0.770, 0.814, 0.863; k5 0.766, 0.808, 0.845
-     - base -0.671 to -0.405; k5 -0.666 to -0.451
-     - base -0.044 to +0.020; k5 -0.042 to +0.023
-     - base 0.350; k5 0.369
+     - base 0.803, 0.842, 0.951; k5 0.810, 0.845, 0.889
+     - base -0.693 to -0.417; k5 -0.699 to -0.470
+     - base -0.038 to +0.039; k5 -0.035 to +0.030
+     - base 0.356; k5 0.379
 
 The scale SRAM, whose leaf hangs from the tap, leads most; the weight SRAMs at the north edge least.
-The slew at every SRAM clock pin is at most 44 ps at the slow corner, against the 150 ps that sign-off allows at register clock pins. The hand-off timing models carry these latencies, and the chip's tree must allow for them.
+At the typical corner, where sign-off holds register clock pins to 150 ps, the worst clock-pin slew of either revision is 70 ps at the registers, 124 ps at the clock gates and 32 ps at the SRAMs, and at the slow corner 109 ps, 184 ps and 47 ps.
+``make check-final`` reports these for every corner and mode, and fails where an SRAM clock pin exceeds 150 ps at any corner.
+The hand-off timing models carry these latencies, and the chip's tree must allow for them.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through two-stage synchronizers inside the block.
 Each must stay low for at least four cycles of both clocks, 80 ns at the nominal clocks.
@@ -150,7 +152,7 @@ Each timing view comes from a session of its own, with one corner loaded.
      - functional, one corner each
    * - Parasitics
      - ``wce_slow_1p08V_125C.spef``, ``wce_typ_1p20V_25C.spef``, ``wce_fast_1p32V_m40C.spef``
-     - one extraction with the platform's rules
+     - one extraction with the platform's rules and the LEF's via resistance
      - max, nominal and min RC
    * - Constraints
      - ``wce_func.sdc``, ``wce_shift.sdc``
@@ -163,7 +165,43 @@ It has nothing on TopMetal2. ``make handoff`` fails if any of these is missing.
 The platform's extraction rules hold a single, nominal model.
 ``wce_typ_1p20V_25C.spef`` is that extraction. The max RC of ``wce_slow_1p08V_125C.spef`` and the min RC of ``wce_fast_1p32V_m40C.spef`` are the same extraction with every capacitance scaled by 1.12 and 0.88 through the file's ``C_UNIT``, and resistance kept nominal.
 This is the spread of the kit's other rule sets about their own nominal, and sign-off times the block with the same parasitics.
-The router's extraction, from which these files are written, gives the worst path of each revision 0.17 to 0.19 ns less setup slack at the slow corner than the sign-off command's extraction of the same layout (run record *Release 1.0*), so timing on these files is the more pessimistic of the two.
+
+Every via layer is extracted with the resistance of the technology LEF (20 ohm a cut from Via1 to Via4), where the platform's RC script leaves a tenth of it in the database for the placement estimates.
+Timed with the Liberty files that sign-off reads, one corner a session, the hand-off extraction and the sign-off command's extraction of the release 1.0 layouts give these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, hand-off
+     - Base, sign-off
+     - Second, hand-off
+     - Second, sign-off
+   * - Worst setup slack, slow corner (ns)
+     - 0.597
+     - 0.595
+     - 0.347
+     - 0.400
+   * - Worst hold slack, fast corner (ns)
+     - 0.105
+     - 0.105
+     - 0.105
+     - 0.102
+   * - Total capacitance, nominal (pF)
+     - 506.9
+     - 491.9
+     - 540.8
+     - 525.4
+   * - Total resistance (kohm)
+     - 9472
+     - 9514
+     - 9679
+     - 9722
+
+The hand-off parasitics give a worst setup slack within 55 ps of sign-off's, never more than 5 ps above it, and a worst hold slack within 5 ps. Total resistance agrees within 0.5%.
+The total capacitance is 3% higher. A fit over every net of the base layout puts about 0.07 fF at each connected cell pin, which sign-off's extraction does not count, so the hand-off parasitics are the more pessimistic, mostly on short nets (run record *Release 1.1*).
+Timing on the hand-off views reads less slack than sign-off for a second reason: the views take the kit's Liberty files, whose input pins have a capacitance range, where sign-off reads the flow platform's copy with a single capacitance a pin.
+The larger late loads cost 0.13 ns of setup slack at the slow corner in the base revision and 0.21 ns in the second, and 20 ps of hold slack at the fast corner.
 
 Every view rests on SRAM timing characterized at its own corner, so none is an estimate. The SRAMs' fast Liberty is at -55 C where the cells are at -40 C.
 The timing models leave out exceptions given with ``-to`` or ``-through``, so they time ``scan_out`` as an ordinary output. They carry the latency of the block's clock trees, which the chip's trees must allow for.

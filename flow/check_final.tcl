@@ -8,6 +8,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
+set_thread_count $::env(THREADS)
+
 read_lef $lef_dir/sg13g2_tech.lef
 read_lef $lef_dir/sg13g2_stdcell.lef
 foreach sram $srams {
@@ -57,7 +59,13 @@ if {$corner ne ""} {
   set ::clock_tree_built 1
   read_sdc $flow_dir/../constraints/wce_$mode.sdc
   set_propagated_clock [all_clocks]
-  read_spef [file rootname $layout].spef
+
+  # the routed block's own extraction at this corner, as the hand-off SPEF is made
+  source $flow_dir/extract.tcl
+  set stem $check_dir/parasitics_$mode
+  write_corner_spefs $stem [list $corner [dict get $extract_scales $corner]]
+  read_corner_spefs $stem [list $corner]
+  file delete ${stem}_$corner.spef
 
   # sign-off holds port registers to the larger of 2 % of the period and 300 ps about the mean
   set streams {
@@ -87,6 +95,8 @@ if {$corner ne ""} {
     set arrival {}
     set sram_arrival {}
     set slew 0.0
+    set gates 0
+    set gate_slew 0.0
     set sram_slew 0.0
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
       set cell [get_cells -of_objects $pin]
@@ -102,7 +112,8 @@ if {$corner ne ""} {
     foreach cell $clock_gates {
       set pin [get_pins -of_objects $cell -filter "name == CLK"]
       if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
-        set slew [expr {max($slew, [get_property $pin slew_max])}]
+        incr gates
+        set gate_slew [expr {max($gate_slew, [get_property $pin slew_max])}]
       }
     }
     if {![dict size $arrival]} {
@@ -118,6 +129,15 @@ if {$corner ne ""} {
       append row [format "  %+6.3f %+6.3f" [expr {[tcl::mathfunc::min {*}$sram_arrival] - $mean}] [expr {[tcl::mathfunc::max {*}$sram_arrival] - $mean}]]
     } else {
       append row [format "  %13s" -]
+    }
+
+    # worst clock-pin slew of the registers, the clock gates and the SRAMs, in ps
+    foreach {count value} [list [dict size $arrival] $slew $gates $gate_slew [llength $sram_arrival] $sram_slew] {
+      if {$count} {
+        append row [format "  %9.0f" [expr {1000 * $value}]]
+      } else {
+        append row [format "  %9s" -]
+      }
     }
 
     # port registers, first reached from the inputs and last before the outputs
@@ -146,14 +166,11 @@ if {$corner ne ""} {
         fail [format "%s %s: %s registers lie %.3f ns from the %s mean, %.3f ns allowed" $corner $mode $stream [expr {max(-$low, $high)}] $clock $tolerance]
       }
     }
-    append row [format "  slew %.0f ps" [expr {1000 * $slew}]]
-    if {[llength $sram_arrival]} {
-      append row [format ", SRAMs %.0f ps" [expr {1000 * $sram_slew}]]
-    }
     note $row
 
-    # sign-off judges the slew at register clock pins alone, so the SRAM clock pins are held to
-    # the same limit here, at every corner
+    # Register clock pins are reported, not judged, because sign-off holds them to the limit at
+    # the typical corner alone. It judges no SRAM clock pin, so these are held to the same limit
+    # here, at every corner.
     if {$sram_slew > $clock_slew_limit} {
       fail [format "%s %s: %s slew at an SRAM clock pin %.0f ps, %.0f ps allowed" $corner $mode $clock \
         [expr {1000 * $sram_slew}] [expr {1000 * $clock_slew_limit}]]

@@ -23,7 +23,7 @@ case_of = MODE=$(firstword $(subst -, ,$(1))) CORNER=$(lastword $(subst -, ,$(1)
 # never starts the flow. The outer make has brought the layout up to date, or was told by -o to
 # leave it, which it does not pass on.
 $(eval $(call content_stamp,handoff-layout,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds))
-$(eval $(call content_stamp,handoff-scripts,flow/handoff.tcl flow/handoff_*.tcl flow/handoff_summary.py $(SDC_FILES)))
+$(eval $(call content_stamp,handoff-scripts,flow/handoff.tcl flow/handoff_*.tcl flow/extract.tcl flow/handoff_summary.py $(SDC_FILES)))
 HANDOFF_INPUTS := $(call stamp,handoff-layout) $(call stamp,handoff-scripts)
 
 .PHONY: handoff handoff-views pin-order

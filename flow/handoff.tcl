@@ -11,11 +11,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
-# RC corner of each timing corner, and the factor on the nominal capacitance
+# RC corner of each timing corner
 set rc_corners {
-  slow_1p08V_125C {max 1.12}
-  typ_1p20V_25C {nom 1}
-  fast_1p32V_m40C {min 0.88}
+  slow_1p08V_125C max
+  typ_1p20V_25C nom
+  fast_1p32V_m40C min
 }
 
 set_thread_count $::env(THREADS)

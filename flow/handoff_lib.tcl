@@ -9,7 +9,7 @@ set model $work_dir/wce_$corner.lib
 write_timing_model -library_name wce_$corner $model
 
 # provenance below the writer's own first line
-set rc [lindex [dict get $rc_corners $corner] 0]
+set rc [dict get $rc_corners $corner]
 set input [open $model]
 set output [open $handoff_dir/wce_$corner.lib w]
 puts $output [gets $input]

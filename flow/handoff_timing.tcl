@@ -53,7 +53,7 @@ proc compare {what value reference low high} {
 
 set report $report_dir/timing-$mode-$corner.rpt
 set channel [open $report w]
-set rc [lindex [dict get $rc_corners $corner] 0]
+set rc [dict get $rc_corners $corner]
 puts $channel "wce, $mode mode, $corner with $rc RC"
 puts $channel "views: wce.v, wce_$corner.spef, wce_$mode.sdc with wce_corner $corner"
 puts $channel "project: the same figures on 6_final.odb with constraints/wce_$mode.sdc and the sign-off helper"

@@ -26,7 +26,7 @@ Figures are from the run records *Sign-off of both revisions* (layouts built fro
 | Pins | stream ports south in the line buffer's order, register port west | 235 south in order, 111 west | same | `make check-final`, *Pins* |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | `make check-final`, sign-off routing |
 | Static IR drop | within 2.5% per rail | 0.112% VDD, 0.077% VSS | 0.084% VDD, 0.074% VSS | sign-off, ir |
-| SRAM clock pins | slew within sign-off's 150 ps for register clock pins | 44 ps at slow, 1.04 to 1.55 ns ahead | 41 ps, 1.08 to 1.54 ns ahead | `make check-final` |
+| SRAM clock pins | slew within sign-off's 150 ps for register clock pins | 47 ps at slow, 1.06 to 1.63 ns ahead | 43 ps, 1.11 to 1.61 ns ahead | `make check-final` |
 | Full scan and clock gating | throughout | 6,937 flip-flops on 16 chains; 5,474 behind 295 clock gates | 6,938; 5,475 behind 295 | `make check-scan`, synthesis counts |
 | DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
 | Power on the workload (typical) | (not specified) | 44.5 mW | 45.7 mW | sign-off, power |
