@@ -172,8 +172,8 @@ test-early: $(PNR_DIR)/3_2_global.odb
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 include flow/handoff.mk
 
-# measures of the final layout: clock trees for each corner and mode, one session each, then size,
-# layers and pins
+# measures of the final layout: clock trees and clock-pin slews (ps) for each corner and mode, one
+# session each, then size, layers and pins
 CHECK_DIR = build/checks-final-$(REV)
 CHECK_INPUT = $(PNR_DIR)/6_final.odb
 FORBIDDEN_LAYER ?= TopMetal2
@@ -182,8 +182,8 @@ export CHECK_DIR CHECK_INPUT FORBIDDEN_LAYER
 .PHONY: check-final
 check-final:
 	mkdir -p $(CHECK_DIR)
-	printf '%-16s %-5s %-8s %-17s  %-5s  %-13s  %s\n' corner mode clock "insertion ns" skew "SRAM - mean" \
-	  "port registers: stream, count, lowest and highest against the mean" > $(CHECK_DIR)/summary.txt
+	printf '%-16s %-5s %-8s %-17s  %-5s  %-13s  %9s  %9s  %9s  %s\n' corner mode clock "insertion ns" skew "SRAM - mean" \
+	  "reg slew" "gate slew" "SRAM slew" "port registers: stream, count, lowest and highest against the mean" > $(CHECK_DIR)/summary.txt
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in func shift; do \
@@ -224,22 +224,40 @@ check-reset: $(PNR_DIR)/6_final.v
 	python3 tools/reset_check.py $< --simulator "$(SIM)" --out $(GATE_CHECK_DIR)/reset$(if $(RESET_SKIP),_skip) \
 	  $(if $(RESET_SKIP),--skip-reset $(RESET_SKIP))
 
-# sign-off: every stage from the RTL to GDS, the sign-off command, then the project's own checks,
-# for each revision, and the check that both layouts have the same outline and pins
-.PHONY: signoff signoff-rev check-pins
+# sign-off of release 1.1: release 1.0 of each revision from the RTL to GDS, the ECO on it, the
+# sign-off command and the project's own checks on the ECO layout, then the check that the two ECO
+# layouts and each with its release 1.0 layout have the same outline and pins
+.PHONY: signoff signoff-rev signoff-1.0 signoff-1.0-rev check-pins check-eco-pins
 
 # make -j 2 signoff runs the two revisions side by side
 
 signoff:
 	status=0; \
 	$(MAKE) -k $(addprefix signoff-rev-,$(REVS)) || status=1; \
-	$(MAKE) check-pins || status=1; \
+	$(MAKE) check-eco-pins || status=1; \
 	exit $$status
 
 signoff-rev-%:
 	$(MAKE) REV=$* signoff-rev
 
-signoff-rev: finish
+signoff-rev: eco-layout
+	status=0; \
+	$(SIGNOFF) run signoff/wce_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	for check in check-scan check-reset check-final; do $(MAKE) $(ECO_CHECK_FLAGS) $$check || status=1; done; \
+	exit $$status
+
+# sign-off of release 1.0, as it was released
+signoff-1.0:
+	status=0; \
+	$(MAKE) -k $(addprefix signoff-1.0-rev-,$(REVS)) || status=1; \
+	$(MAKE) check-pins || status=1; \
+	exit $$status
+
+signoff-1.0-rev-%:
+	$(MAKE) REV=$* signoff-1.0-rev
+
+signoff-1.0-rev: finish
 	status=0; \
 	$(SIGNOFF) run signoff/wce.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
 	for check in check-scan check-reset check-final; do $(MAKE) $$check || status=1; done; \
@@ -251,6 +269,14 @@ PINS_OTHER ?= build/pnr-k5/6_final.def
 
 check-pins:
 	python3 flow/check_pins.py $(PINS_REFERENCE) $(PINS_OTHER) $(if $(PINS_MOVE),--move $(PINS_MOVE))
+
+check-eco-pins:
+	status=0; \
+	$(MAKE) check-pins PINS_REFERENCE=build/eco/pnr-base/6_final.def PINS_OTHER=build/eco/pnr-k5/6_final.def || status=1; \
+	for rev in $(REVS); do \
+	  $(MAKE) check-pins PINS_REFERENCE=build/pnr-$$rev/6_final.def PINS_OTHER=build/eco/pnr-$$rev/6_final.def || status=1; \
+	done; \
+	exit $$status
 
 # the README's picture of the routed layout
 .PHONY: picture
