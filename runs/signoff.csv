@@ -14,6 +14,37 @@ wce-base,setup_slack_ns,0.593971
 wce-base,synth_cells,43300
 wce-base,timed_endpoints,30747
 wce-base,wire_length_um,3.23994e+06
+wce-eco-base,bench_latency_cycles,34
+wce-eco-base,bench_macs_per_cycle,36
+wce-eco-base,cell_area_um2,880737
+wce-eco-base,core_area_um2,2.05763e+06
+wce-eco-base,die_area_um2,2.17442e+06
+wce-eco-base,excepted_endpoints,916
+wce-eco-base,exceptions,15
+wce-eco-base,hold_slack_ns,0.104879
+wce-eco-base,max_delays_ns,6.7
+wce-eco-base,period_ns,6.734
+wce-eco-base,power_mw,43.6805
+wce-eco-base,setup_slack_ns,0.293352
+wce-eco-base,synth_cells,43349
+wce-eco-base,timed_endpoints,30777
+wce-eco-base,wire_length_um,3.26093e+06
+wce-eco-k5,bench_kernel5_macs_per_cycle,25
+wce-eco-k5,bench_latency_cycles,34
+wce-eco-k5,bench_macs_per_cycle,36
+wce-eco-k5,cell_area_um2,889615
+wce-eco-k5,core_area_um2,2.05763e+06
+wce-eco-k5,die_area_um2,2.17442e+06
+wce-eco-k5,excepted_endpoints,920
+wce-eco-k5,exceptions,15
+wce-eco-k5,hold_slack_ns,0.102143
+wce-eco-k5,max_delays_ns,6.7
+wce-eco-k5,period_ns,6.734
+wce-eco-k5,power_mw,44.8022
+wce-eco-k5,setup_slack_ns,0.383096
+wce-eco-k5,synth_cells,44015
+wce-eco-k5,timed_endpoints,30783
+wce-eco-k5,wire_length_um,3.42322e+06
 wce-k5,bench_kernel5_macs_per_cycle,25
 wce-k5,bench_latency_cycles,34
 wce-k5,bench_macs_per_cycle,36
