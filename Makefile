@@ -278,10 +278,10 @@ check-eco-pins:
 	done; \
 	exit $$status
 
-# the README's picture of the routed layout
+# the picture of the release 1.0 layout
 .PHONY: picture
 picture: $(PNR_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/6_final.def $(VIEWER) flow/image.tcl > $(PNR_DIR)/6_final_image.log 2>&1
-	convert $(PNR_DIR)/6_final.png -resize 720x -strip -colors 96 doc/images/wce_layout.png
+	convert $(PNR_DIR)/6_final.png -resize 720x -strip -colors 96 doc/images/wce_layout_1.0.png
 
 include eco/eco.mk

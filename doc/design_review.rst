@@ -138,9 +138,9 @@ No requirement was eased by any fix.
      - ``CIN`` 2, ``COUT`` 8, ``TILES`` 4 running, a ten-word scale burst into unused slot 12 during a drain: the drain reads the scale SRAM every other cycle, so the last word is written up to 10 cycles after the final beat, and a core reset 6 cycles after that beat loses it. The interface allowed five cycles, and the bench forgot every word of the 24 cycles before a reset, so no run could see it.
      - serious
      - No RTL change. The interface states the bounds that the design keeps, 6 cycles after a kernel burst and 10 after a scale burst, derived in the specification from the queue depth and each memory's read pattern. The bench forgets only the words within those bounds.
-     - bench ``reset`` run: a core reset 2 to 14 cycles after the final beat of scale and kernel bursts at 20 and 8 start cycles, each followed by a pass on the burst's words without reloading (losses seen up to 9 and 3 cycles); it fails with the bound of five cycles (sign-off fault ``release_1_0_reset_bound``, run record *Release 1.1*)
+     - bench ``reset`` run: a core reset 2 to 14 cycles after the final beat of scale and kernel bursts at 20 and 8 start cycles, each followed by a pass on the burst's words without reloading (losses seen up to 9 and 3 cycles); it fails with the bound of five cycles (sign-off fault ``release_1_0_reset_bound``, run record *ECO of release 1.1*)
    * - E2
      - A kernel burst with ``HALF`` 1, ``FIRST`` 20 and six payload beats: the sixth beat completes words 6 and 7, which overwrite bins 0 to 11 of kernel 21. With ``FIRST`` 127 the words were dropped and ``LOAD_ERROR`` set, where the interface says the bytes are ignored.
      - serious
      - A kernel's six words are held in the write buffers until the kernel is whole and then written together; a partial kernel at the end of a burst is dropped without ``LOAD_ERROR``. Made as a functional ECO on the routed release 1.0 layouts of both revisions (release 1.1). Kernel loads take 1.32 cycles a beat during a pass instead of 1.00.
-     - bench ``regport`` run: bursts of one to four kernels with one to four beats of padding, the last whole kernel at 126 or 127, ``LOAD_ERROR`` read after each, and a pass on kernel 127 after each; it fails on release 1.0 (sign-off fault ``release_1_0_load_unit``); ECO and sign-off in run record *Release 1.1*
+     - bench ``regport`` run: bursts of one to four kernels with one to four beats of padding, the last whole kernel at 126 or 127, ``LOAD_ERROR`` read after each, and a pass on kernel 127 after each; it fails on release 1.0 (sign-off fault ``release_1_0_load_unit``); ECO and sign-off in run record *ECO of release 1.1*

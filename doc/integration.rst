@@ -199,7 +199,7 @@ Timed with the Liberty files that sign-off reads, one corner a session, the hand
      - 9722
 
 The hand-off parasitics give a worst setup slack within 55 ps of sign-off's, never more than 5 ps above it, and a worst hold slack within 5 ps. Total resistance agrees within 0.5%.
-The total capacitance is 3% higher. A fit over every net of the base layout puts about 0.07 fF at each connected cell pin, which sign-off's extraction does not count, so the hand-off parasitics are the more pessimistic, mostly on short nets (run record *Release 1.1*).
+The total capacitance is 3% higher. A fit over every net of the base layout puts about 0.07 fF at each connected cell pin, which sign-off's extraction does not count, so the hand-off parasitics are the more pessimistic, mostly on short nets (run record *ECO of release 1.1*).
 Timing on the hand-off views reads less slack than sign-off for a second reason: the views take the kit's Liberty files, whose input pins have a capacitance range, where sign-off reads the flow platform's copy with a single capacitance a pin.
 The larger late loads cost 0.13 ns of setup slack at the slow corner in the base revision and 0.21 ns in the second, and 20 ps of hold slack at the fast corner.
 

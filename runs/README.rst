@@ -106,5 +106,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um, 52.1%, 52.4%
+   * - `ECO of release 1.1 <11-release-1.1-eco.rst>`_
+     - a0b8edf
+     - sign-off of the ECO layouts, SIGNOFF PASS for both
+     - +0.293 (base), +0.383 (k5)
+     - 0
+     - +0.105, +0.102
+     - 0
+     - 0
+     - 1806 x 1204 um, 160 and 161 cells added, 27 and 28 removed
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
