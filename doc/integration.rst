@@ -46,7 +46,7 @@ Clocks and resets
 ``core_clk`` (148.5 MHz) and ``cfg_clk`` (50 MHz) are asynchronous, and each has its own tree from its pin.
 The register tree of ``core_clk`` starts behind four buffers beside the pin. A separate branch from the same pin clocks the seven SRAMs: a tap beside the pin, one driver for each column of weight SRAMs and a leaf buffer beside each SRAM's clock pin.
 The SRAMs therefore lead the registers, which the SRAM inputs' hold and the read paths need.
-The figures below were measured by ``make check-final`` on the release 1.0 layouts, with each corner's parasitics extracted as for the hand-off views. They agree with the sign-off command's own clock figures within 2 ps for ``core_clk`` and 7 ps for ``cfg_clk``. Insertion is from the pin to the register clock pins; the port-register window is the spread of the port registers of every stream about the mean arrival of all registers.
+The figures below were measured by ``make check-final`` on the release 1.0 layouts, with each corner's parasitics extracted as for the hand-off views. The ECO of release 1.1 adds six registers to the tree, and its insertion figures lie within 11 ps of these. They agree with the sign-off command's own clock figures within 2 ps for ``core_clk`` and 7 ps for ``cfg_clk``. Insertion is from the pin to the register clock pins; the port-register window is the spread of the port registers of every stream about the mean arrival of all registers.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ The next pass can be committed while a pass runs. It is taken at that pass's end
 Views
 -----
 
-``make handoff`` builds the views of one revision (``REV=base`` or ``REV=k5``) from its routed layout into ``build/handoff-REV``, with the reports beside them.
+``make eco-handoff`` builds the views of release 1.1 for one revision (``REV=base`` or ``REV=k5``) from its ECO layout into ``build/handoff-eco-REV``, with the reports beside them. ``make handoff`` builds those of release 1.0 from the release 1.0 layout into ``build/handoff-REV``.
 ``make pin-order`` writes *Pins* from the routed layout.
 Each timing view comes from a session of its own, with one corner loaded.
 
@@ -201,7 +201,7 @@ Timed with the Liberty files that sign-off reads, one corner a session, the hand
 The hand-off parasitics give a worst setup slack within 55 ps of sign-off's, never more than 5 ps above it, and a worst hold slack within 5 ps. Total resistance agrees within 0.5%.
 The total capacitance is 3% higher. A fit over every net of the base layout puts about 0.07 fF at each connected cell pin, which sign-off's extraction does not count, so the hand-off parasitics are the more pessimistic, mostly on short nets (run record *ECO of release 1.1*).
 Timing on the hand-off views reads less slack than sign-off for a second reason: the views take the kit's Liberty files, whose input pins have a capacitance range, where sign-off reads the flow platform's copy with a single capacitance a pin.
-The larger late loads cost 0.13 ns of setup slack at the slow corner in the base revision and 0.21 ns in the second, and 20 ps of hold slack at the fast corner.
+The larger late loads, with the rest of the extraction difference above, leave the worst setup slack on the hand-off views of release 1.1 0.13 ns (base) and 0.25 ns (second) below sign-off's at the slow corner, and the worst hold slack at the fast corner up to 32 ps below (run record *Release 1.1*).
 
 Every view rests on SRAM timing characterized at its own corner, so none is an estimate. The SRAMs' fast Liberty is at -55 C where the cells are at -40 C.
 The timing models leave out exceptions given with ``-to`` or ``-through``, so they time ``scan_out`` as an ordinary output. They carry the latency of the block's clock trees, which the chip's trees must allow for.

@@ -209,7 +209,7 @@ The final beat of a burst, taken at edge ``t``, enters the queue at ``t+1``.
 ``load_ready`` lets the queue hold three beats at that edge only if nothing left it in the two cycles before, and otherwise two.
 A word issued in cycle ``c`` is at the SRAM pins from edge ``c+1`` and is written at edge ``c+2``, and a reset that falls before that edge clears the strobes at the pins.
 
-* Kernels. A group is read one cycle in four, so an issued weight word waits at most one cycle for its SRAM. A beat waits for buffer room only at the start of a kernel, so when three beats are queued the final beat is the third of a kernel and completes none, and the last whole kernel was issued before ``t``. Otherwise the final beat leaves the queue by ``t+2``. Its kernel's first five words are issued in that cycle and its sixth a cycle later, so the last word is issued by ``t+4`` and written at edge ``t+6``.
+* Kernels. A group is read one cycle in four, so an issued weight word waits at most one cycle for its SRAM. A beat waits for buffer room only at the start of a kernel, so when three beats are queued the final beat is the third of a kernel and completes none, and the last whole kernel was issued before ``t``. A final beat that completes a kernel has at most one beat of the same kernel ahead of it, which does not wait, so it leaves the queue by ``t+2``. Its kernel's first five words are issued in that cycle and its sixth a cycle later, so the last word is issued by ``t+4`` and written at edge ``t+6``. In every other case the last whole kernel is issued earlier.
 * Scales. A drain reads the scale SRAM at its grant, on every other cycle of its bin reads and at its channel word, and the next grant can read in the cycle after, so free cycles come every other cycle with one run of three reads between drains. Three beats are queued only when the first two cycles of such a run come just before ``t+1`` and the third at ``t+1``. The buffered word and the three beats then need the free cycles ``t+2``, ``t+4``, ``t+6`` and ``t+8``, and the last word is written at edge ``t+10``. With fewer beats queued it is written earlier.
 
 The bounds are therefore 6 cycles for a kernel burst and 10 for a scale burst. The bench's reset sweep found words lost up to 3 and 9 cycles after the final beat.

@@ -52,7 +52,7 @@ Closed: function (bench, 100% of lines and 99.4% of branches, 86.7% of mutants a
 Open and noted:
 
 - Kernel loads are slower in release 1.1 (1.32 cycles a beat during a pass), because the next kernel's first words wait for the previous kernel's writes.
-- The hand-off timing views read 0.13 (base) to 0.21 ns (k5) less setup slack than sign-off, because the flow's Liberty files are the kit's, with capacitance ranges on input pins, where sign-off reads the platform's copies. The hand-off extraction agrees with sign-off's within 55 ps of worst setup slack and 5 ps of worst hold slack (*Integration notes*, Views).
+- The hand-off timing views read 0.13 (base) and 0.25 ns (k5) less setup slack than sign-off, because the flow's Liberty files are the kit's, with capacitance ranges on input pins, where sign-off reads the platform's copies. The hand-off extraction agrees with sign-off's within 55 ps of worst setup slack and 5 ps of worst hold slack (*Integration notes*, Views).
 - The drop took 860 cells at its first synthesis (631 on the final netlists) against the requirements' estimate of about 2,500, because the 5x5 input transform reuses the 3x3 adders, so the second revision places at 52.4% instead of near 55% (run record *First synthesis of the second revision*). Nothing was padded.
 - Six mutants survive in each revision; `tb/README.rst` gives each with the reason no legal test sees it. Sign-off's RTL comparison rests 793 (base) and 908 (k5) of about 22,500 compare points on random cycles.
 - Metal density is not checked at block level; fill is plain filler cells, and metal fill is left to the chip.
