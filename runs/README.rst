@@ -115,5 +115,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um, 160 and 161 cells added, 27 and 28 removed
+   * - `Release 1.1 <12-release-1.1.rst>`_
+     - e8ccd88
+     - release, from a clean clone: SIGNOFF PASS for both ECO layouts under ``--release``
+     - +0.293 (base), +0.383 (k5)
+     - 0
+     - +0.105, +0.102
+     - 0
+     - 0
+     - 1806 x 1204 um, the release 1.0 outline and pins
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

@@ -10,14 +10,14 @@ Release 1.1 fixes two faults of the load port by a functional ECO on the routed 
 
 ## Targets and results
 
-Figures are from the run record *ECO of release 1.1* (the ECO layouts of commit a0b8edf, signed off with `--record`), and from the records that it names. "base" is the current program's revision and "k5" the revision with the 5x5 mode.
+Figures are from the run records *ECO of release 1.1* (the ECO layouts of commit a0b8edf, signed off with `--record`) and *Release 1.1* (commit e8ccd88, the same layouts rebuilt from a clean clone), and from the records that they name. "base" is the current program's revision and "k5" the revision with the 5x5 mode.
 
 | Target | Specified | base | k5 | Source |
 |---|---|---|---|---|
 | Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps | 148.5 MHz, 6.734 ns | +0.293 ns worst | +0.383 ns worst | sign-off, slack |
 | Register clock, 600 ps | 50 MHz | met | met | sign-off, slack |
 | Hold at the fast and slow corners, 50 ps | no violation | +0.105 ns | +0.102 ns | sign-off, slack |
-| Scan shift mode, 25 MHz | timed | met, every chain flushed | met | sign-off, slack; `make check-scan` |
+| Scan shift mode, 25 MHz | timed | met, every chain flushed | met, every chain flushed | sign-off, slack; `make check-scan` |
 | Port budgets | tile 2.7 ns, load 3.4 ns, result 3.0 ns, register 10 ns | met; port registers within 0.10 ns of the mean | met; within 0.08 ns | sign-off, slack and clocks |
 | Tile latency | at most 40 cycles | 34 cycles | 34 cycles, 3x3 and 5x5 | bench, `latency_cycles` |
 | Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 on the 5x5 workload) | bench, `macs_per_cycle` |
@@ -27,7 +27,7 @@ Figures are from the run record *ECO of release 1.1* (the ECO layouts of commit 
 | Pins | stream ports south in the line buffer's order, register port west | 235 south in order, 111 west | same | `make check-final`, *Pins* |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | `make check-final`, sign-off routing |
 | Static IR drop | within 2.5% per rail | 0.113% worst rail | 0.082% worst rail | sign-off, ir |
-| SRAM clock pins | slew within sign-off's 150 ps for register clock pins | 48 ps at slow, 1.06 to 1.63 ns ahead | 43 ps, 1.11 to 1.61 ns ahead | `make check-final` |
+| SRAM clock pins | slew within sign-off's 150 ps for register clock pins | 48 ps at slow, 1.06 to 1.63 ns ahead | 44 ps, 1.11 to 1.62 ns ahead | `make check-final` |
 | Full scan and clock gating | throughout | 6,943 flip-flops on 16 chains; 5,474 behind 295 clock gates | 6,944; 5,475 behind 295 | `make check-scan`, synthesis counts |
 | DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
 | ECO size | at most 250 cells added, 30 removed, 600 nets rerouted, no start cell moved or resized | 160, 27, 367, none | 161, 28, 351, none | sign-off, frozen and goals |
@@ -35,8 +35,9 @@ Figures are from the run record *ECO of release 1.1* (the ECO layouts of commit 
 
 ## Status
 
-Release 1.1 of both revisions is **signed off**: `signoff run signoff/wce_eco.toml` gave SIGNOFF PASS for `wce-eco-base` and `wce-eco-k5` on the ECO layouts (run record *ECO of release 1.1*), the project's equivalence check proved both ECO netlists equal to the patched RTL, and the project's checks of scan, reset and clock trees passed on the base ECO layout.
-The release run of 1.1 from a clean clone is under way and is not yet recorded here.
+Release 1.1 of both revisions is **signed off**: `signoff run signoff/wce_eco.toml` gave SIGNOFF PASS for `wce-eco-base` and `wce-eco-k5` on the ECO layouts (run record *ECO of release 1.1*).
+
+**Release 1.1** is commit e8ccd88. From a clean clone with an empty build folder, `make -j 2 signoff` rebuilt release 1.0 of both revisions and the ECO on each, byte for byte as in the ECO's record, gave SIGNOFF PASS for each ECO layout, proved both ECO netlists equal to the patched RTL, passed the project's checks of scan, reset and clock trees, and found the outline and pins of the two ECO layouts, and of each with its release 1.0 layout, identical. `signoff run --release` then gave SIGNOFF PASS for `wce-eco-base` and `wce-eco-k5`, and `make eco-handoff` built every view of both (run record *Release 1.1*).
 
 What changed from release 1.0 (*Interface*, section Release 1.0, and *Design review*, items E1 and E2):
 
