@@ -113,6 +113,10 @@ The base revision and the second revision (5x5 mode) have the same outline, pins
 ``make check-pins`` compares the two routed layouts and fails on any difference in outline or in a pin's name, layer or rectangle.
 The ``ID`` register reads revision 1 or 2.
 
+Release 1.1 of each revision is its release 1.0 layout with a functional ECO, so its outline, pins, power grid, macro places and every release 1.0 cell stay where they were, and a chip floorplanned with release 1.0 takes release 1.1 unchanged.
+``make check-eco-pins`` compares the two release 1.1 layouts, and each with its release 1.0 layout.
+Software sees the change at the load port only (*Interface*, section Release 1.0). The ``ID`` register does not tell the releases apart.
+
 Programming
 -----------
 

@@ -45,7 +45,7 @@ What changed from release 1.0 (*Interface*, section Release 1.0, and *Design rev
 - The interface states the write bounds that the design keeps after a core reset: 6 cycles after a kernel burst, 10 after a scale burst. Release 1.0 stated five, which scale bursts that overlap a drain did not keep.
 - The bench has tests for both, and they fail on release 1.0.
 
-Release 1.1 is an ECO: `rtl/`, `tb/` and the flow scripts are those of release 1.0, and `eco/release-1.1.patch` holds the RTL and bench change, which `make` applies to a copy. The ECO removes 27 (base) and 28 (k5) gates and adds 92 and 90 cells of new logic and six registers in the free space of the routed release 1.0 layout, with every start cell in place.
+Release 1.1 is an ECO: `rtl/`, `tb/` and the scripts of the flow's stages are those of release 1.0, and `eco/release-1.1.patch` holds the RTL and bench change, which `make` applies to a copy. The ECO removes 27 (base) and 28 (k5) gates and adds 92 and 90 cells of new logic and six registers in the free space of the routed release 1.0 layout, with every start cell in place.
 Release 1.0 (commit a646416) is rebuilt by `make finish` and signed off as it was by `make signoff-1.0`; its layouts are the ECO's start.
 
 Closed: function (bench, 100% of lines and 99.4% of branches, 86.7% of mutants and 90% of control mutants, gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, DRC with the extra rules and LVS, the goals (throughput, latency, outline, the ECO's size), both faults of the ECO's configuration, and the project's checks of scan, reset, clock trees, layers and pins.
@@ -53,6 +53,8 @@ Closed: function (bench, 100% of lines and 99.4% of branches, 86.7% of mutants a
 Open and noted:
 
 - Kernel loads are slower in release 1.1 (1.32 cycles a beat during a pass), because the next kernel's first words wait for the previous kernel's writes.
+- The reset sweep's kernel probe sees only the words completed by a burst's final beat, and it saw kernel losses up to 3 cycles after the final beat against the derived bound of 6; the read conflict that the bound allows for was not met in the sweep.
+- The ECO's endpoint comparison rests on random patterns for about 3,400 endpoints of each revision; the equivalence proofs of the whole ECO netlists cover it.
 - The hand-off timing views read 0.13 (base) and 0.25 ns (k5) less setup slack than sign-off, because the flow's Liberty files are the kit's, with capacitance ranges on input pins, where sign-off reads the platform's copies. The hand-off extraction agrees with sign-off's within 55 ps of worst setup slack and 5 ps of worst hold slack (*Integration notes*, Views).
 - The drop took 860 cells at its first synthesis (631 on the final netlists) against the requirements' estimate of about 2,500, because the 5x5 input transform reuses the 3x3 adders, so the second revision places at 52.4% instead of near 55% (run record *First synthesis of the second revision*). Nothing was padded.
 - Six mutants survive in each revision; `tb/README.rst` gives each with the reason no legal test sees it. Sign-off's RTL comparison rests 793 (base) and 908 (k5) of about 22,500 compare points on random cycles.
