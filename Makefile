@@ -285,3 +285,4 @@ picture: $(PNR_DIR)/6_final.odb
 	convert $(PNR_DIR)/6_final.png -resize 720x -strip -colors 96 doc/images/wce_layout_1.0.png
 
 include eco/eco.mk
+include eco/release-1.2.mk

@@ -111,6 +111,18 @@ set release_pins [net_pins]
 global_route -start_incremental
 source $::env(ECO_EDITS)
 
+# a later ECO step adds its own cells and connections through hooks
+set eco_locations {}
+proc eco_hook {name args} {
+  if {[llength [info procs eco_hook_$name]] > 0} {
+    eco_hook_$name {*}$args
+  }
+}
+if {[info exists ::env(ECO_HOOKS)]} {
+  source $::env(ECO_HOOKS)
+}
+eco_hook edits
+
 set removed 0
 dict for {name status} $release_cells {
   if {[$block findInst $name] eq "NULL"} {
@@ -184,11 +196,18 @@ while {[llength $waiting] > 0} {
   set left {}
   foreach inst $waiting {
     set centre [centroid $inst]
+    if {[dict exists $eco_locations [$inst getName]]} {
+      set centre [dict get $eco_locations [$inst getName]]
+    }
     if {$centre eq {}} {
       lappend left $inst
     } else {
       lappend placed [list $inst {*}$centre]
     }
+  }
+  if {[llength $placed] == 0 && [llength [info procs eco_hook_unplaced]] > 0} {
+    eco_hook unplaced $left
+    break
   }
   if {[llength $placed] == 0} {
     error "eco: [llength $left] new cells connect to nothing placed, first [[lindex $left 0] getName]"
@@ -233,7 +252,7 @@ proc distance {first second} {
 
 foreach inst $added {
   set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [sinks [$clock getNet]] <= $fanout_limit} {
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [sinks [$clock getNet]] <= $fanout_limit} {
     continue
   }
   set branch [[[driver [$clock getNet]] findITerm A] getNet]
@@ -294,6 +313,8 @@ proc buffer_long_nets {before} {
         set driver $inst
       } elseif {[dict exists $::release_cells [$inst getName]]} {
         incr old_loads
+      } elseif {[$inst isDoNotTouch]} {
+        continue
       } else {
         lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
       }
@@ -322,6 +343,7 @@ proc buffer_long_nets {before} {
 # repair on estimates for the new nets, then route
 hold_cells $start 1
 detailed_placement
+eco_hook placed
 set long_buffers [buffer_long_nets $release_pins]
 detailed_placement
 repair
@@ -359,6 +381,7 @@ set antennas [check_antennas -report_file $reports/6_eco_antennas.rpt]
 puts "eco antennas: $antennas"
 
 # fill cells alone, as for the release
+eco_hook fill
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import hashlib
 import os
@@ -21,6 +22,11 @@ SCAN_TWINS = {
 CLOCK_PINS = {"CLK", "GATE_N"}
 SIBLING_PINS = ("CLK", "RESET_B")
 KEEP_PREFIXES = ("clkbuf_", "clkload", "clkinv", "scan_")
+KEPT_CELLS = []
+
+
+def kept(name):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in KEPT_CELLS)
 
 
 def fail(message):
@@ -318,6 +324,8 @@ def boundary(netlist, net):
     kind = netlist.kind(name)
     if kind in ("macro", "register"):
         return ("output", name, pin)
+    if kept(name):
+        return ("kept", name, pin)
     if kind == "constant":
         return ("constant", netlist.cells[netlist.instances[name][0]].constant())
     return None
@@ -509,7 +517,10 @@ def main():
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--structural", action="store_true", help="take every structural difference as a change")
     parser.add_argument("--no-reuse", dest="reuse", action="store_false", help="build the new cones whole")
+    parser.add_argument("--keep", action="append", default=[], metavar="PATTERN",
+                        help="cells taken by name, whose outputs bound the cones")
     args = parser.parse_args()
+    KEPT_CELLS.extend(args.keep)
 
     for path in (args.old, args.new, args.routed):
         if not path.is_file():
@@ -645,7 +656,7 @@ def main():
             continue
         plan_net(new_ends[end])
     gates = sorted(step[1] for step in plan.values() if step[0] == "gate")
-    kept = {step[1] for step in plan.values() if step[0] == "reuse"}
+    reused_nets = {step[1] for step in plan.values() if step[0] == "reuse"}
 
     # dead gates in the routed netlist once the changed pins are cut
     cut = [(name, pin) for name, pin in changed if name not in new_registers]
@@ -661,13 +672,13 @@ def main():
     while queue:
         net = queue.pop(0)
         users = [user for user in loads.get(net, []) if user[0] == "port" or routed.kind(user[0]) != "physical"]
-        if users or net in routed.ports or net in removed_nets or net in kept:
+        if users or net in routed.ports or net in removed_nets or net in reused_nets:
             continue
         driver = routed.drivers.get(net)
         if driver is None or driver[0] == "port":
             continue
         name = driver[0]
-        if routed.kind(name) not in ("logic", "constant") or name.startswith(KEEP_PREFIXES):
+        if routed.kind(name) not in ("logic", "constant") or name.startswith(KEEP_PREFIXES) or kept(name):
             continue
         master, pins = routed.instances[name]
         if len(routed.cells[master].outputs()) != 1:
@@ -783,6 +794,9 @@ def main():
                 fail(f"{name} drives the new cone but is not in the routed netlist")
             net_names[net] = f"[eco_pin_net {tcl_word(db_name(name))} {pin}]"
             return net_names[net]
+        if edge[0] == "kept":
+            net_names[net] = make_kept(edge[1], edge[2])
+            return net_names[net]
         if edge[0] == "constant":
             master = "sg13g2_tiehi" if edge[1] == "1" else "sg13g2_tielo"
             pin = cells[master].outputs()[0]
@@ -793,6 +807,22 @@ def main():
             lines.append(f"[eco_pin {tie} {pin}] connect {wire}")
             return wire
         fail(f"net {net} of the new netlist has no driver")
+
+    # kept cells keep their names, and those missing from the routed design are made with a net on
+    # each output, loaded or not
+    made = {}
+
+    def make_kept(name, pin):
+        if name in routed.instances:
+            return f"[eco_pin_net {tcl_word(db_name(name))} {pin}]"
+        if name not in made:
+            made[name] = {}
+            master = new.instances[name][0]
+            lines.append(f"eco_make {master} {tcl_word(db_name(name))}")
+            for output in cells[master].outputs():
+                made[name][output] = created(f"{name}_{output}")
+                lines.append(f"[eco_pin {tcl_word(db_name(name))} {output}] connect {made[name][output]}")
+        return made[name][pin]
 
     lines.append("# new registers")
     siblings = {}
@@ -837,6 +867,13 @@ def main():
         if net is None:
             continue
         lines.append(f"[eco_pin {tcl_word(db_name(name))} {pin}] connect {routed_net(net, name)}")
+    lines.append("")
+
+    lines.append("# kept cells")
+    for name in sorted(new.instances):
+        if kept(name) and name not in routed.instances:
+            for output in cells[new.instances[name][0]].outputs():
+                make_kept(name, output)
     lines.append("")
 
     args.edits.parent.mkdir(parents=True, exist_ok=True)
@@ -884,6 +921,9 @@ def main():
     report.append(f"routed nets taken for new logic: {len(reused)}")
     for net, (target, proof) in sorted(reused.items()):
         report.append(f"  = {target} for {net} ({proof})")
+    report.append(f"kept cells added: {len(made)}")
+    for name in sorted(made):
+        report.append(f"  + {name} {new.instances[name][0]}")
     report.append(f"tie cells added: {len(ties)}")
     for name in ties:
         report.append(f"  + {name}")
