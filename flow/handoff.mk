@@ -5,7 +5,18 @@ HANDOFF_MODES := func shift
 # sessions side by side, at most 8
 HANDOFF_JOBS ?= $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
 FEED_POINTS ?= signoff/wce.power.toml
-export HANDOFF_DIR HANDOFF_CORNERS FEED_POINTS
+
+# Liberty of the standard cells: platform, the copy that sign-off reads, or kit, which releases 1.0
+# and 1.1 were built with
+HANDOFF_LIBERTY ?= platform
+ifeq ($(filter platform kit,$(HANDOFF_LIBERTY)),)
+$(error HANDOFF_LIBERTY is $(HANDOFF_LIBERTY), and must be platform or kit)
+endif
+HANDOFF_CELL_LIBERTY = $(if $(filter kit,$(HANDOFF_LIBERTY)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib,$(FLOW_HOME)/platforms/ihp-sg13g2/lib)
+export HANDOFF_DIR HANDOFF_CORNERS FEED_POINTS HANDOFF_LIBERTY
+
+# report.json of a sign-off run on the same layout, for the summary's comparison
+HANDOFF_SIGNOFF ?=
 
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wce_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/wce_$(mode).sdc)
@@ -25,6 +36,7 @@ case_of = MODE=$(firstword $(subst -, ,$(1))) CORNER=$(lastword $(subst -, ,$(1)
 $(eval $(call content_stamp,handoff-layout,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds))
 $(eval $(call content_stamp,handoff-scripts,flow/handoff.tcl flow/handoff_*.tcl flow/extract.tcl flow/handoff_summary.py $(SDC_FILES)))
 HANDOFF_INPUTS := $(call stamp,handoff-layout) $(call stamp,handoff-scripts)
+$(eval $(call content_stamp,handoff-liberty,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL_LIBERTY)/sg13g2_stdcell_$(corner).lib)))
 
 .PHONY: handoff handoff-views pin-order
 
@@ -61,7 +73,7 @@ $(HANDOFF_SPEF) &: $(HANDOFF_INPUTS)
 	$(call HANDOFF_RUN,flow/handoff_spef.tcl,spef,CORNER= MODE=)
 
 # mean clock arrival and the project constraints' slack, for each mode and corner
-$(HANDOFF_DIR)/work/arrival-%.tcl: $(HANDOFF_SPEF) $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/work/arrival-%.tcl: $(HANDOFF_SPEF) $(HANDOFF_INPUTS) $(call stamp,handoff-liberty)
 	$(call HANDOFF_RUN,flow/handoff_sdc.tcl,arrival-$*,$(call case_of,$*))
 
 # constraints that stand alone, one file per mode
@@ -69,19 +81,20 @@ $(HANDOFF_DIR)/wce_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wor
 	$(call HANDOFF_RUN,flow/handoff_sdc.tcl,sdc-$*,CORNER= MODE=$*)
 	if grep -E 'at_mean_arrival|/opt/signoff|^ *source ' $@; then echo "$@ does not stand alone"; exit 1; fi
 
-$(HANDOFF_DIR)/wce_%.lib: $(HANDOFF_DIR)/wce_func.sdc $(HANDOFF_SPEF)
+$(HANDOFF_DIR)/wce_%.lib: $(HANDOFF_DIR)/wce_func.sdc $(HANDOFF_SPEF) $(call stamp,handoff-liberty)
 	$(call HANDOFF_RUN,flow/handoff_lib.tcl,lib-$*,CORNER=$* MODE=)
 
 # reports, each mode and corner in a session of its own
-$(HANDOFF_DIR)/reports/timing-%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/wce.v
+$(HANDOFF_DIR)/reports/timing-%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/wce.v $(call stamp,handoff-liberty)
 	$(call HANDOFF_RUN,flow/handoff_timing.tcl,timing-$*,$(call case_of,$*))
 
-$(HANDOFF_DIR)/reports/ir-%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(FEED_POINTS)
+$(HANDOFF_DIR)/reports/ir-%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(FEED_POINTS) $(call stamp,handoff-liberty)
 	$(call HANDOFF_RUN,flow/handoff_ir.tcl,ir-$*,$(call case_of,$*))
 
-$(HANDOFF_DIR)/handoff-summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+$(HANDOFF_DIR)/handoff-summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_SIGNOFF)
 	python3 flow/handoff_summary.py $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-	  --layout "$(PNR_DIR)/6_final.odb of revision $(REV)"
+	  --layout "$(PNR_DIR)/6_final.odb of revision $(REV)" --liberty $(HANDOFF_CELL_LIBERTY) \
+	  $(if $(HANDOFF_SIGNOFF),--signoff $(HANDOFF_SIGNOFF))
 
 # the pin order document, from the present layout
 PIN_LAYOUT = $(PNR_DIR)/6_final.odb

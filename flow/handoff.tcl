@@ -8,7 +8,8 @@ file mkdir $work_dir $report_dir
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set lef_dir $platform_dir/lef
 set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # RC corner of each timing corner
@@ -30,9 +31,20 @@ if {$corner ne ""} {
   if {![dict exists $rc_corners $corner]} {
     error "corner $corner is none of [dict keys $rc_corners]"
   }
+  # The cells are timed with the flow platform's Liberty, as sign-off times them, unless
+  # HANDOFF_LIBERTY is kit, which rebuilds the views of releases 1.0 and 1.1 from the kit's files
+  # with their input capacitance ranges. Either way the SRAMs come from the kit, because sign-off
+  # mends the one malformed max_capacitance of the platform's SRAM files, which leaves them the
+  # kit's to the byte.
+  set liberty [expr {[info exists ::env(HANDOFF_LIBERTY)] ? $::env(HANDOFF_LIBERTY) : "platform"}]
+  set liberty_dirs [list platform $platform_dir/lib kit $kit/sg13g2_stdcell/lib]
+  if {![dict exists $liberty_dirs $liberty]} {
+    error "HANDOFF_LIBERTY $liberty is neither platform nor kit"
+  }
+  set cell_liberty [dict get $liberty_dirs $liberty]/sg13g2_stdcell_$corner.lib
   # the SRAMs' fast corner is characterized at -55 C
   set sram_corner [string map {m40C m55C} $corner]
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  read_liberty $cell_liberty
   foreach sram $srams {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
   }
@@ -65,7 +77,7 @@ proc worst_slack {side args} {
   tcl::mathfunc::min {*}$slacks
 }
 
-# worst setup and hold slack of each path group and of each port interface
+# worst setup and hold slack of each path group, of each port interface and of each output
 proc timing_figures {} {
   set figures {}
   foreach group [sta::path_group_names] {
@@ -81,6 +93,11 @@ proc timing_figures {} {
     foreach {check side} {setup max hold min} {
       dict set figures port $name input_$check [worst_slack $side -from [get_ports $inputs]]
       dict set figures port $name output_$check [worst_slack $side -to [get_ports $outputs]]
+    }
+  }
+  foreach port [all_outputs] {
+    foreach {check side} {setup max hold min} {
+      dict set figures output [get_full_name $port] $check [worst_slack $side -to $port]
     }
   }
   return $figures

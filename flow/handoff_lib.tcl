@@ -14,7 +14,7 @@ set input [open $model]
 set output [open $handoff_dir/wce_$corner.lib w]
 puts $output [gets $input]
 puts $output "/* wce at $corner, func mode, from 6_final.odb with $rc RC (wce_$corner.spef) and wce_func.sdc;"
-puts $output "   SRAMs from their Liberty at $sram_corner */"
+puts $output "   standard cells from the $liberty's [file tail $cell_liberty], SRAMs from the kit's Liberty at $sram_corner */"
 fcopy $input $output
 close $input
 close $output

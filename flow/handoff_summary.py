@@ -1,4 +1,5 @@
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -24,6 +25,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--signoff", type=Path)
     options = parser.parse_args()
     folder, corners, modes = options.folder, options.corners, options.modes
 
@@ -45,7 +48,8 @@ def main():
     if missing:
         sys.exit(f"missing or empty in {folder}: {', '.join(missing)}")
 
-    lines = [f"wce hand-off from {options.layout}", "", "views"]
+    lines = [f"wce hand-off from {options.layout}",
+             f"standard cells timed with the Liberty of {options.liberty}, SRAMs with the kit's", "", "views"]
     for name, text in views.items():
         lines.append(f"  {name:26} {size(folder / name):>9}  {text}")
 
@@ -78,6 +82,22 @@ def main():
 
     lines += ["", "timing on the hand-off views, worst slack over the path groups"]
     lines += ["  " + (folder / key).read_text().strip() for key in keys if "/timing-" in key]
+    # worst slack against the sign-off command's, where its report is given
+    if options.signoff:
+        figures = json.loads(options.signoff.read_text())["figures"]
+        lines += ["", f"worst slack against sign-off ({options.signoff}), ns, and the views' difference, ps",
+                  f"  {'':22} {'setup':>7} {'signoff':>8} {'diff':>7}   {'hold':>7} {'signoff':>8} {'diff':>7}"]
+        for mode in modes:
+            for corner in corners:
+                key = (folder / f"work/timing-{mode}-{corner}.key").read_text()
+                views = dict(re.findall(r"(setup|hold) ([-+][\d.]+) ns", key))
+                row = f"  {mode:5} {corner:16}"
+                for check in ("setup", "hold"):
+                    view = float(views[check])
+                    reference = figures[f"{check}_slack_{mode}_{corner}_ns"]
+                    row += f" {view:7.3f} {reference:8.3f} {1000 * (view - reference):+7.1f}  "
+                lines.append(row.rstrip())
+
     lines += ["", "static IR drop at the feed points, power from the default activity"]
     lines += ["  " + (folder / key).read_text().strip() for key in keys if "/ir-" in key]
     lines += ["", "reports", *(f"  {name}" for name in reports)]

@@ -56,6 +56,7 @@ set channel [open $report w]
 set rc [dict get $rc_corners $corner]
 puts $channel "wce, $mode mode, $corner with $rc RC"
 puts $channel "views: wce.v, wce_$corner.spef, wce_$mode.sdc with wce_corner $corner"
+puts $channel "liberty: $cell_liberty and the kit's SRAMs at $sram_corner"
 puts $channel "project: the same figures on 6_final.odb with constraints/wce_$mode.sdc and the sign-off helper"
 puts $channel [format "bounds on the difference: inputs within %.0f ps, outputs and path groups from -%.0f to +%.0f ps" \
   $tolerance [expr {$spread + $tolerance}] $tolerance]
@@ -94,6 +95,25 @@ dict for {name interface} $interfaces {
   }
   puts $channel [string trimright $row]
 }
+puts $channel ""
+
+# each output on its own, for the largest clock credit that the views leave out
+set credit {}
+dict for {port checks} [dict get $figures output] {
+  foreach check {setup hold} {
+    set value [dict get $checks $check]
+    set reference [dict get $project output $port $check]
+    compare [list output $port $check] $value $reference [expr {-$spread - $tolerance}] $tolerance
+    if {$value ne "" && $reference ne ""} {
+      set lost [expr {1000.0 * ($reference - $value)}]
+      if {![dict exists $credit $check] || $lost > [lindex [dict get $credit $check] 0]} {
+        dict set credit $check [list $lost $port]
+      }
+    }
+  }
+}
+puts $channel [format "outputs one by one: largest credit left out %.1f ps of setup (%s) and %.1f ps of hold (%s)" \
+  {*}[dict get $credit setup] {*}[dict get $credit hold]]
 puts $channel ""
 
 set ranges {}

@@ -124,5 +124,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um, the release 1.0 outline and pins
+   * - `Hand-off views on sign-off's Liberty <13-handoff-liberty.rst>`_
+     - 47ebc5c and the change it records
+     - hand-off views of both release 1.1 ECO layouts, against sign-off's slack run
+     - +0.261 (base), +0.307 (k5) on the views; sign-off's +0.293, +0.383
+     -
+     - +0.100, +0.105 on the views; sign-off's +0.105, +0.102
+     -
+     -
+     - 1806 x 1204 um
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
