@@ -139,18 +139,19 @@ SIGNOFF_OUT = build/signoff/$(REV)
 SIGNOFF_FLAGS := -D rev=$(REV) -D layout=$(PNR_DIR)
 REVS := base k5
 
-.PHONY: test test-model test-rev test-function test-equiv test-early
+.PHONY: test test-model test-rev test-function test-r12-function test-equiv test-early
 
 test: test-model
 	$(MAKE) -j 2 $(addprefix test-rev-,$(REVS))
-	@echo "$$(( 1 + 4 * $(words $(REVS)) )) passed, 0 failed"
+	@echo "$$(( 1 + $(words $(TEST_STEPS)) * $(words $(REVS)) )) passed, 0 failed"
 
 test-rev-%:
 	@mkdir -p build
 	$(MAKE) REV=$* test-rev > build/test-$*.log 2>&1 || { tail -n 40 build/test-$*.log; exit 1; }
 	@tail -n 3 build/test-$*.log
 
-test-rev: test-function test-eco-function ci-flow test-equiv test-early
+TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early
+test-rev: $(TEST_STEPS)
 
 test-model:
 	python3 -m pytest -q model
@@ -160,6 +161,10 @@ test-function:
 
 test-eco-function: eco-source
 	$(SIGNOFF) run signoff/wce_eco.toml $(ECO_SIGNOFF_FLAGS) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)/function -j $(THREADS)
+
+test-r12-function:
+	$(MAKE) STEP=b r12-source
+	$(SIGNOFF) run signoff/wce_r12b.toml $(R12_SIGNOFF_FLAGS) --only lock,design,bench --out $(R12_B_SIGNOFF_OUT)/function -j $(THREADS)
 
 # the last netlist of the CI flow, with stitched scan chains, against the RTL
 test-equiv: $(PNR_DIR)/3_2_global.odb
@@ -224,23 +229,41 @@ check-reset: $(PNR_DIR)/6_final.v
 	python3 tools/reset_check.py $< --simulator "$(SIM)" --out $(GATE_CHECK_DIR)/reset$(if $(RESET_SKIP),_skip) \
 	  $(if $(RESET_SKIP),--skip-reset $(RESET_SKIP))
 
-# sign-off of release 1.1: release 1.0 of each revision from the RTL to GDS, the ECO on it, the
-# sign-off command and the project's own checks on the ECO layout, then the check that the two ECO
-# layouts and each with its release 1.0 layout have the same outline and pins
-.PHONY: signoff signoff-rev signoff-1.0 signoff-1.0-rev check-pins check-eco-pins
+# sign-off of release 1.2: releases 1.0 and 1.1 of each revision from the RTL to GDS, both ECO
+# steps of release 1.2 on them, the sign-off command and the project's own checks on the metal-only
+# layout, then the check that the two release 1.2 layouts, and each with its 1.1 and 1.0 layouts,
+# have the same outline and pins
+.PHONY: signoff signoff-rev signoff-1.1 signoff-1.1-rev signoff-1.0 signoff-1.0-rev check-pins check-eco-pins
 
 # make -j 2 signoff runs the two revisions side by side
 
 signoff:
 	status=0; \
 	$(MAKE) -k $(addprefix signoff-rev-,$(REVS)) || status=1; \
-	$(MAKE) check-eco-pins || status=1; \
+	$(MAKE) check-r12-pins || status=1; \
 	exit $$status
 
 signoff-rev-%:
 	$(MAKE) REV=$* signoff-rev
 
-signoff-rev: eco-layout
+signoff-rev: r12-layout-b
+	status=0; \
+	$(SIGNOFF) run signoff/wce_r12b.toml $(R12_SIGNOFF_FLAGS) --out $(R12_B_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
+	$(MAKE) STEP=b r12-equiv || status=1; \
+	for check in check-scan check-reset check-final; do $(MAKE) STEP=b $(call r12_check_flags,b) $$check || status=1; done; \
+	exit $$status
+
+# sign-off of release 1.1, as it was released
+signoff-1.1:
+	status=0; \
+	$(MAKE) -k $(addprefix signoff-1.1-rev-,$(REVS)) || status=1; \
+	$(MAKE) check-eco-pins || status=1; \
+	exit $$status
+
+signoff-1.1-rev-%:
+	$(MAKE) REV=$* signoff-1.1-rev
+
+signoff-1.1-rev: eco-layout
 	status=0; \
 	$(SIGNOFF) run signoff/wce_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
 	$(MAKE) eco-equiv || status=1; \

@@ -115,7 +115,13 @@ The ``ID`` register reads revision 1 or 2.
 
 Release 1.1 of each revision is its release 1.0 layout with a functional ECO, so its outline, pins, power grid, macro places and every release 1.0 cell stay where they were, and a chip floorplanned with release 1.0 takes release 1.1 unchanged.
 ``make check-eco-pins`` compares the two release 1.1 layouts, and each with its release 1.0 layout.
-Software sees the change at the load port only (*Interface*, section Release 1.0). The ``ID`` register does not tell the releases apart.
+Software sees the change at the load port only (*Interface*, section Release 1.0). The ``ID`` register does not tell releases 1.0 and 1.1 apart.
+
+Release 1.2 of each revision is made in two steps on its release 1.1 layout. The base-layer step adds the spare cells (*Specification*, section Spare cells), decap in the fill and the release field of ``ID``, and moves no release 1.1 cell. The metal-only step then fixes F1 (*Interface*, section Commit) from the spare cells and sets the metal release to 1. It changes no cell and nothing below Metal1, so every base layer of release 1.2 is that of the base-layer step.
+``ID`` reads 0x5743_1101 (base) or 0x5743_1102 (second) in release 1.2, and ``[11:8]`` counts later fixes made in metal alone (*Interface*, section Release values of ``ID``).
+``make check-r12-pins`` compares the two release 1.2 layouts, and each with its release 1.1 and 1.0 layouts.
+
+A later fix in metal takes the spare cells. Each group of the plan holds every spare type, every standard cell lies within 150 um of a group, and the groups near the load and control units hold several times the cells of the release 1.1 change. The spare flip-flops are clocked and on the scan chains, so a fix keeps full scan, and each sits on a clock leaf without a gate. ``reports/spare_flops.rpt`` of the base-layer step lists each flip-flop with its clock and leaf.
 
 Programming
 -----------
@@ -204,8 +210,56 @@ Timed with the Liberty files that sign-off reads, one corner a session, the hand
 
 The hand-off parasitics give a worst setup slack within 55 ps of sign-off's, never more than 5 ps above it, and a worst hold slack within 5 ps. Total resistance agrees within 0.5%.
 The total capacitance is 3% higher. A fit over every net of the base layout puts about 0.07 fF at each connected cell pin, which sign-off's extraction does not count, so the hand-off parasitics are the more pessimistic, mostly on short nets (run record *ECO of release 1.1*).
-Timing on the hand-off views reads less slack than sign-off for a second reason: the views take the kit's Liberty files, whose input pins have a capacitance range, where sign-off reads the flow platform's copy with a single capacitance a pin.
-The larger late loads, with the rest of the extraction difference above, leave the worst setup slack on the hand-off views of release 1.1 0.13 ns (base) and 0.25 ns (second) below sign-off's at the slow corner, and the worst hold slack at the fast corner up to 32 ps below (run record *Release 1.1*).
+
+The timing views time the standard cells with the flow platform's Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_CORNER.lib``), which is the copy that sign-off reads, with a single capacitance for each input pin.
+The SRAMs are timed with the kit's Liberty. Sign-off reads the platform's SRAM files with their one malformed ``max_capacitance`` mended, and the result is the kit's file byte for byte.
+The views of releases 1.0 and 1.1 were built with the kit's standard cell Liberty, whose input pins have a capacitance range, and read 0.13 ns (base) and 0.25 ns (second) less setup slack than sign-off at the slow corner.
+``HANDOFF_LIBERTY=kit`` rebuilds those views, identical to what the release 1.1 scripts build but for the provenance comment of the timing models.
+On the release 1.1 ECO layouts, the views and sign-off give these worst slacks (run record *Hand-off views on sign-off's Liberty*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Base setup, views (sign-off), ns
+     - Base hold
+     - Second setup
+     - Second hold
+   * - func, slow
+     - 0.261 (0.293)
+     - 0.355 (0.358)
+     - 0.307 (0.383)
+     - 0.353 (0.354)
+   * - func, typical
+     - 1.905 (1.923)
+     - 0.205 (0.204)
+     - 1.979 (1.992)
+     - 0.204 (0.204)
+   * - func, fast
+     - 2.481 (2.491)
+     - 0.100 (0.105)
+     - 2.536 (2.544)
+     - 0.105 (0.102)
+   * - shift, slow
+     - 3.943 (3.959)
+     - 0.355 (0.358)
+     - 4.098 (4.114)
+     - 0.354 (0.354)
+   * - shift, typical
+     - 5.005 (5.014)
+     - 0.205 (0.204)
+     - 5.098 (5.106)
+     - 0.204 (0.204)
+   * - shift, fast
+     - 5.596 (5.601)
+     - 0.100 (0.105)
+     - 5.653 (5.658)
+     - 0.105 (0.102)
+
+Every figure lies within 18 ps of sign-off's except setup in the functional mode at the slow corner, which the views read 32 ps (base) and 76 ps (second) low.
+That difference is the extraction alone. With sign-off's parasitics in place of the hand-off SPEF, the same views give sign-off's worst setup and hold slack within 1.1 ps at the slow corner.
+Both worst paths end at the load unit's ECO logic (``u_wmem.pin_enable[3]`` and ``u_load.wm_wr_valid[0]``), where small cells drive long nets, so the extra capacitance of about 0.085 fF at each cell pin costs up to 16 ps a stage and 74 ps over the 22 stages of the second revision's path.
+The hand-off parasitics are the more pessimistic, so the chip times these paths on the safe side.
 
 Every view rests on SRAM timing characterized at its own corner, so none is an estimate. The SRAMs' fast Liberty is at -55 C where the cells are at -40 C.
 The timing models leave out exceptions given with ``-to`` or ``-through``, so they time ``scan_out`` as an ordinary output. They carry the latency of the block's clock trees, which the chip's trees must allow for.
@@ -217,7 +271,28 @@ Port delays count from that arrival, as the project's constraints count from a r
 An input's delay adds the late arrival for setup and the early one for hold. An output's delay takes off the early arrival for setup and the late one for hold.
 Every exception of the project's constraints is kept with its comment.
 The project's constraints name a reference register, whose clock path partly coincides with that of each port register, and so they credit the outputs with clock reconvergence pessimism.
-The hand-off constraints give no such credit, since the chip's capturing register shares none of the block's tree. Outputs therefore show less slack with them, by at most the spread between early and late arrival. Inputs agree within 10 ps, and paths inside the block are timed alike.
+The hand-off constraints give no such credit, since the chip's capturing register shares none of the block's tree. A credit for the shared part of the block's tree would let an output pass that the chip, timing its own capture clock, finds late.
+Outputs therefore show less slack with the hand-off constraints, by at most the spread between early and late arrival. Inputs agree within 10 ps, and paths inside the block are timed alike.
+The credit left out is largest at the slow corner, taken over every output, both modes and setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Against the project's constraints, base and second (ps)
+     - Against sign-off, base and second (ps)
+   * - slow, 1.08 V, 125 C
+     - 105, 123
+     - 203, 200
+   * - typical, 1.2 V, 25 C
+     - 80, 70
+     - 128, 127
+   * - fast, 1.32 V, -40 C
+     - 45, 63
+     - 86, 86
+
+The first column is the reconvergence credit of the shared clock path, as the router's timer reads the project's constraints on the same parasitics.
+Sign-off reads more, because its timer takes the reference register's clock arrival on the side of the data, late for setup and early for hold, and so credits the outputs with the whole early-to-late spread of the reference's clock path.
 
 Reports
 -------
@@ -230,7 +305,7 @@ The reports stand in ``reports/`` beside the views, one session for each mode an
    * - Report
      - Contents
    * - ``timing-MODE-CORNER.rpt``
-     - on the netlist, parasitics and hand-off constraints alone: the worst setup and hold slack of each path group and the worst slack of each port interface against its budget, each beside the same figure with the project's constraints on the routed block; the five worst endpoints of each group, the worst path of each group in full, and the timer's check of the constraints
+     - on the netlist, parasitics and hand-off constraints alone: the worst setup and hold slack of each path group and the worst slack of each port interface against its budget, each beside the same figure with the project's constraints on the routed block; the largest clock credit left out at any single output; the five worst endpoints of each group, the worst path of each group in full, and the timer's check of the constraints
    * - ``ir-MODE-CORNER.rpt``
      - the worst static drop on ``VDD`` and on ``VSS`` at a cell's supply pin, with its place and the average drop, and the power that it was computed with
    * - ``ir-NET-MODE-CORNER.vsrc``
@@ -240,3 +315,4 @@ A timing report fails the build where an input's slack differs from the project'
 The drop is computed with the feed points of the sign-off configuration as the only sources. Each is a square of its stripe's width on TopMetal1, the top layer of both supply nets, where the solver places its sources.
 Its power comes from the Liberty files with the timer's default switching activity in the report's mode, not from a workload, so the drop differs from sign-off's, which is judged at the workload's power.
 ``handoff-summary.txt`` lists each view with its size and the key figures of every report, and ``make handoff`` fails if any view or report is missing or empty, or any session fails.
+Where ``HANDOFF_SIGNOFF`` names the ``report.json`` of a sign-off run on the same layout, the summary also sets the worst setup and hold slack of every mode and corner beside sign-off's. ``make eco-handoff`` takes that of ``make signoff`` when it exists.

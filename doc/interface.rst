@@ -2,7 +2,7 @@ Interface
 =========
 
 The engine ``wce`` has four stream and register interfaces, two clock domains and the scan ports.
-This document describes release 1.1. How release 1.0 differs is given at the end, in `Release 1.0`_.
+This document describes release 1.2. How releases 1.1 and 1.0 differ is given at the end, in `Release 1.1`_ and `Release 1.0`_.
 Every stream port is a valid/ready handshake. A beat is transferred at a rising edge of ``core_clk`` at which both valid and ready are high.
 A source keeps valid high and its data stable until the beat is transferred.
 
@@ -279,7 +279,7 @@ An access is acknowledged within four ``cfg_clk`` cycles, except a write to a pa
    * - 0x00
      - ``ID``
      - RO
-     - ``[31:16]`` 0x5743, ``[7:0]`` revision (1 base, 2 with the 5x5 mode)
+     - ``[31:16]`` 0x5743, ``[15:12]`` base-layer release, ``[11:8]`` metal release, ``[7:0]`` revision (1 base, 2 with the 5x5 mode)
    * - 0x01
      - ``CTRL``
      - WO
@@ -350,9 +350,18 @@ Commit
 A ``COMMIT`` write checks the shadow configuration. It is refused, with ``CONFIG_ERROR`` set, unless ``CIN`` is 1 to 128, ``COUT`` is 1 to 24, ``CIN * COUT`` is at most 128, ``SCALE_BASE + COUT`` is at most 24 and ``TILES`` is 1 or more.
 It is ignored while ``COMMIT_PENDING`` or ``CORE_RESET`` is set. Otherwise it raises ``COMMIT_PENDING``.
 
-The core takes a pending commit when no pass is running, and no load burst is open (header taken, final beat not yet taken) into the new pass's half or into one of its scale slots.
+The core takes a pending commit when no pass is running and none of these holds:
+
+* A load burst into the new pass's half or into one of its scale slots is open (header taken, final beat not yet taken) or still has words to write.
+* A header has been taken and its burst's target is not yet decoded.
+* A burst whose payload the ended pass held off is open or still has words to write, and the header after it has not yet been taken.
+
 It then copies the shadow configuration and starts the pass at once. ``COMMIT_PENDING`` falls a few ``cfg_clk`` cycles later.
-A commit requested during a pass is therefore taken at that pass's end, or after an open burst into the new pass's half or slots has ended.
+A commit requested during a pass is therefore taken at that pass's end, or once the bursts above have ended.
+
+The last condition serves a source that queues the loads of the next pass behind a burst that the running pass holds off. The headers behind such a burst cannot reach the engine until its payload has been taken, so the commit waits for the next header and then treats that burst by the first condition, whatever the held burst touches.
+This holds only if the source sends the next header without a gap, with ``load_valid`` high from the cycle after the held burst's final beat until the header is taken. After a gap the commit can be taken before the next header arrives, and a burst sent after the gap is not waited for.
+Only the burst directly behind the held one is covered. A load of the new pass must therefore not be queued two or more bursts behind a held burst.
 For a pass of up to 12 output channels the scale slots can alternate between 0 to 11 and 12 to 23, so that the next pass's scales load while the current pass runs.
 A pass of more than 12 output channels must be ordered as: pass end, scale load, commit.
 
@@ -375,7 +384,7 @@ Cases on one resource
    * - Write to a pass configuration register while a commit is pending
      - ``reg_ack`` withheld until the commit is taken, then written
    * - Two bursts and a commit waiting on one pass end
-     - the bursts run in arrival order, the commit follows the last one that touches the new pass's half or slots
+     - the bursts run in arrival order, the commit follows the first burst, and also the second if that one touches the new pass's half or slots and follows the first without a gap
    * - Register access while the core is in reset
      - completes normally, ``COMMIT`` is ignored, ``CORE_RESET`` reads 1
    * - Result back-pressure
@@ -400,10 +409,39 @@ A commit that the core was taking as the reset arrived is either taken whole, wi
 The minimum length of either reset is four cycles of ``cfg_clk`` and four of ``core_clk``, 80 ns at the nominal clocks, so that the other domain sees it.
 Both resets may be asserted together, in any order.
 
+Release values of ``ID``
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID[15:8]``
+     - Base layers
+   * - 1.0
+     - 0x00
+     - first
+   * - 1.1
+     - 0x00
+     - new, functional ECO of 1.0
+   * - 1.2
+     - 0x11
+     - new (base-layer release 1, with spare cells), metal release 1
+
+The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, and a release with new base layers steps ``[15:12]`` and reads 0x20.
+
+Release 1.1
+-----------
+
+Release 1.1 differs from this description in two points.
+
+* ``ID[15:8]`` reads 0.
+* A commit did not wait for the header behind a burst that the ended pass had held off. With the loads of the next pass queued behind such a burst, the next pass could start on the old contents of its half or slots, and the loads were written after it ended.
+
 Release 1.0
 -----------
 
-Release 1.0 differs from this description in two points.
+Release 1.0 differs from this description in the two points of release 1.1 and in two more.
 
 * Kernel words were written as soon as they were assembled. Payload beats past the last whole kernel of a burst therefore wrote the words that they completed into kernel ``FIRST + K`` of the burst's half, for a burst of ``K`` whole kernels, and with ``FIRST + K`` at 128 dropped them and set ``LOAD_ERROR``.
 * Its Resets section gave five cycles as the bound for both memories. A scale burst that overlaps a drain can be written up to 10 cycles after its final beat, so a core reset 5 to 9 cycles after that beat could lose its last words.

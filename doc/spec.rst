@@ -248,6 +248,85 @@ Each SRAM has a halo of 20 um.
 Pins of the south edge follow the line buffer's order, from west to east: load, tile, core clock and reset, result. The register port, register clock and reset, test and scan pins are on the west edge below the SRAM columns.
 Signals use Metal1 to Metal5. The supply grid is Metal1 rails strapped by upright TopMetal1 stripes, a ring on Metal5 and TopMetal1, and level Metal5 stripes over each SRAM's supply pins. Nothing of the block is on TopMetal2.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the layout carries spare cells, so that a later fix can be made in metal alone. They stand in groups, each with every spare type and its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In a group
+   * - two-input NAND
+     - ``sg13g2_nand2_1``
+     - 2
+   * - two-input NOR
+     - ``sg13g2_nor2_1``
+     - 2
+   * - two-input XOR
+     - ``sg13g2_xor2_1``
+     - 1
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+   * - AND-OR
+     - ``sg13g2_a21o_1``
+     - 1
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - two-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+   * - scan flip-flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - tie cells
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+
+The mix follows the fixes that this design has needed. The release 1.1 change took mostly two-input and AND-OR gates, six flip-flops and buffers for long wires, and the F1 fix of release 1.2 took two NOR and two AND-OR gates and one flip-flop.
+Every logic input is tied low, ``RESET_B`` high, outputs are left open, and every spare is dont_touch.
+
+Every standard cell must lie within a reach of 150 um of a whole group. A square grid of pitch ``150 * sqrt(2)``, rounded down to 210 um, leaves no point farther than that from a node, and the core of 1767 x 1164 um takes 9 x 6 nodes.
+A node on an SRAM moves to the nearest cell within its square, and a node with no cell in its square is dropped, which leaves 49.
+The control, load and register units get a second grid, offset by half a pitch, with a group at the centre of the unit's cells wherever at least 40 of them lie within half a pitch of a node. Each SRAM gets one group beside the middle of its pin edge.
+``eco/spare_plan.py`` draws the plan on the routed release 1.1 layout and measures the reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Groups (grid, control, load, register, SRAM)
+     - Spare cells
+     - Of the synthesized cells
+     - Farthest cell
+     - Near the load and control units
+   * - base
+     - 71 (49, 3, 8, 4, 7)
+     - 994
+     - 2.30%
+     - 147.9 um
+     - 43 groups, 473 gates, 43 flip-flops
+   * - second
+     - 70 (49, 4, 6, 4, 7)
+     - 980
+     - 2.22%
+     - 147.3 um
+     - 38 groups, 418 gates, 38 flip-flops
+
+"Near" counts the groups within the reach of a cell of the load or control unit. A change of release 1.1's size (about 100 gates and 6 flip-flops) fits there several times over.
+
+The spare flip-flops are clocked and stitched into the scan chains, so that a fix in metal keeps full scan. An unclocked spare would leave the fix's register off the chains, and with it the stuck-at faults of the register and of the logic that only it observes, which an automotive part's coverage target cannot spare.
+Each spare flip-flop stands beside the nearest register of the nearest clock leaf that has room below the fanout limit of 8 and that no clock gate drives, if that register lies within 60 um of the group. Otherwise it gets a leaf buffer of its own, of the leaf buffers' type, on the nearest branch with room (17 groups in the base revision, 25 in the second).
+It then joins the chain between the nearest pair of linked registers. A fix uses it for a register of the leaf's clock, and moves ``RESET_B`` to the reset of the register's neighbours.
+The added sinks and leaf buffers are the only change to the tree, and the base-layer step's sign-off configuration lists them under ``[frozen]``.
+
 Clocks and resets
 -----------------
 

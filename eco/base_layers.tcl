@@ -27,7 +27,7 @@ proc spare_group {index x y reason} {
   set location [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
   set prefix spare_$index
   foreach {kind master} {high sg13g2_tiehi low sg13g2_tielo} {
-    set tie [spare_make $master ${prefix}_$kind]
+    set tie [spare_make $master ${prefix}_tie$kind]
     set net [odb::dbNet_create $::block ${prefix}_$kind]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -274,7 +274,7 @@ proc new_leaf {flop location} {
   }
   lassign $best distance branch buffer
   set name [string map {_flop _clock} [$flop getName]]
-  set inst [spare_make [[$buffer getMaster] getName] $name]
+  set inst [spare_make [[$buffer getMaster] getName] [string map {_flop _leaf} [$flop getName]]]
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
@@ -284,11 +284,52 @@ proc new_leaf {flop location} {
       $iterm connect $net
     }
   }
-  dict set ::eco_locations $name $location
+  dict set ::eco_locations [$inst getName] $location
   lappend ::spare_cells $inst
   lappend ::leaf_buffers $inst
   return $net
 }
+
+# scan enable from the nearest branch of its tree with room below the fanout limit, so that no
+# branch needs a new buffer
+proc enable_net {flop fallback} {
+  if {![info exists ::enables]} {
+    set ::enables {}
+    foreach net [$::block getNets] {
+      set points {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCE" && [[[$iterm getInst] getMaster] isSequential]} {
+          lappend points [centre_of [$iterm getInst]]
+        }
+      }
+      if {[llength $points] > 0} {
+        lappend ::enables [list $net $points]
+      }
+    }
+  }
+  lassign [centre_of $flop] x y
+  set best ""
+  foreach entry $::enables {
+    lassign $entry net points
+    if {[sink_count $net] >= 8} {
+      continue
+    }
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return $fallback
+  }
+  return [lindex $best 1]
+}
+
+# A link into a register on the spare's own leaf sees no skew on the shift path, so it is
+# preferred to a nearer one on another leaf, which would need hold buffers.
+set link_penalty 100
 
 proc eco_hook_placed {} {
   set links [chain_links]
@@ -305,6 +346,9 @@ proc eco_hook_placed {} {
         continue
       }
       set length [expr {[gap $from $flop] + [gap $to $flop]}]
+      if {[[$to findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+        set length [expr {$length + [ord::microns_to_dbu $::link_penalty]}]
+      }
       if {$link eq "" || $length < [lindex $link 0]} {
         set link [list $length {*}$candidate]
       }
@@ -313,8 +357,9 @@ proc eco_hook_placed {} {
       error "spares: no scan link for [$flop getName]"
     }
     lassign $link length from to chain
+    set length [expr {[gap $from $flop] + [gap $to $flop]}]
     lappend ::taken_links [$to getName]
-    [$flop findITerm SCE] connect [[$to findITerm SCE] getNet]
+    [$flop findITerm SCE] connect [enable_net $flop [[$to findITerm SCE] getNet]]
     set held [$to isDoNotTouch]
     $to setDoNotTouch 0
     [$to findITerm SCD] disconnect

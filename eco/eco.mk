@@ -56,15 +56,16 @@ $(ECO_PNR_DIR)/6_final.odb: $(ECO_PNR_DIR)/eco_edits.tcl $(call stamp,eco-layout
 $(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.odb $(call stamp,gds)
 	$(KLAYOUT) -zz -rd in_def=$(ECO_PNR_DIR)/6_final.def -rd out_gds=$@ -r flow/stream_gds.py > $(ECO_PNR_DIR)/logs/6_gds.log 2>&1
 
-# the README's picture, of the base revision's ECO layout
+# the picture of the base revision's release 1.1 layout
 eco-picture:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_PNR_DIR)/6_final.def $(VIEWER) flow/image.tcl > $(ECO_PNR_DIR)/logs/6_final_image.log 2>&1
-	convert $(ECO_PNR_DIR)/6_final.png -resize 720x -strip -colors 96 doc/images/wce_layout.png
+	convert $(ECO_PNR_DIR)/6_final.png -resize 720x -strip -colors 96 doc/images/wce_layout_1.1.png
 
 eco-equiv: eco-synth
 	$(MAKE) $(ECO_RTL_FLAGS) EQUIV_NETLIST=$(ECO_PNR_DIR)/6_final.v EQUIV_NAME=eco-$(REV)-6_final equiv
 
 # the views are made from the ECO layout as it stands, so the inner make never starts the flow
 eco-handoff:
-	$(MAKE) $(ECO_CHECK_FLAGS) -j $(HANDOFF_JOBS) handoff-views
+	$(MAKE) $(ECO_CHECK_FLAGS) HANDOFF_SIGNOFF=$(or $(HANDOFF_SIGNOFF),$(wildcard $(ECO_SIGNOFF_OUT)/wce/report.json)) \
+	  -j $(HANDOFF_JOBS) handoff-views
 	cat build/handoff-eco-$(REV)/handoff-summary.txt

@@ -869,12 +869,13 @@ def main():
         lines.append(f"[eco_pin {tcl_word(db_name(name))} {pin}] connect {routed_net(net, name)}")
     lines.append("")
 
-    lines.append("# kept cells")
-    for name in sorted(new.instances):
-        if kept(name) and name not in routed.instances:
+    unloaded = [name for name in sorted(new.instances) if kept(name) and name not in routed.instances and name not in made]
+    if unloaded:
+        lines.append("# kept cells")
+        for name in unloaded:
             for output in cells[new.instances[name][0]].outputs():
                 make_kept(name, output)
-    lines.append("")
+        lines.append("")
 
     args.edits.parent.mkdir(parents=True, exist_ok=True)
     args.edits.write_text("\n".join(lines) + "\n")

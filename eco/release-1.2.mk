@@ -10,8 +10,8 @@ R12_PNR_DIR = $(R12_DIR)/pnr-$(STEP)-$(REV)
 R12_STAMPS = build/stamps/r12-$(STEP)-$(REV)
 R12_SIGNOFF_OUT = build/signoff/r12-$(STEP)-$(REV)
 R12_RTL_FLAGS = SYNTH_DIR=$(R12_SYNTH_DIR) STAMP_DIR=$(R12_STAMPS) RTL_FILES="$(sort $(wildcard $(R12_SRC)/rtl/*.sv))"
-R12_CHECK_FLAGS = PNR_DIR=$(R12_PNR_DIR) CHECK_DIR=build/checks-final-r12-$(STEP)-$(REV) \
-  GATE_CHECK_DIR=build/checks-r12-$(STEP)-$(REV) STAMP_DIR=$(R12_STAMPS) HANDOFF_DIR=build/handoff-r12-$(STEP)-$(REV)
+r12_check_flags = PNR_DIR=$(R12_DIR)/pnr-$(1)-$(REV) CHECK_DIR=build/checks-final-r12-$(1)-$(REV) \
+  GATE_CHECK_DIR=build/checks-r12-$(1)-$(REV) STAMP_DIR=build/stamps/r12-$(1)-$(REV) HANDOFF_DIR=build/handoff-r12-$(1)-$(REV)
 STEP ?= a
 R12_PATCHES = $(if $(filter b,$(STEP)),$(R12_PATCHES_B),$(R12_PATCHES_A))
 
@@ -65,3 +65,78 @@ $(R12_A_PNR)/6_final.odb: $(R12_A_PNR)/eco_edits.tcl $(call stamp,r12-layout-a)
 
 $(R12_A_PNR)/6_final.gds: $(R12_A_PNR)/6_final.odb $(call stamp,gds)
 	$(KLAYOUT) -zz -rd in_def=$(R12_A_PNR)/6_final.def -rd out_gds=$@ -r flow/stream_gds.py > $(R12_A_PNR)/logs/6_gds.log 2>&1
+
+# step B on the routed database of step A
+# The edit script comes from the netlist side of step B and names every net it touches in
+# ::metal_nets. Only those nets are routed again, and the step fails on any other change to cells,
+# fill or wiring.
+.PHONY: r12-layout-b
+R12_B_PNR = $(R12_DIR)/pnr-b-$(REV)
+R12_B_EDITS = $(R12_B_PNR)/eco_edits.tcl
+
+r12-layout-b: r12-layout-a
+	$(MAKE) STEP=b r12-synth
+	$(MAKE) STEP=b $(R12_B_PNR)/6_final.gds
+
+$(eval $(call content_stamp,r12-layout-b,eco/metal_layout.tcl eco/def_changes.py $(SETUP) flow/extract.tcl \
+  $(R12_A_PNR)/6_final.odb $(R12_A_PNR)/6_final.def))
+$(R12_B_PNR)/6_final.odb: $(R12_B_EDITS) $(call stamp,r12-layout-b)
+	mkdir -p $(R12_B_PNR)/logs
+	PNR_DIR=$(R12_B_PNR) ECO_DB=$(R12_A_PNR)/6_final.odb ECO_EDITS=$(R12_B_EDITS) \
+	  $(PNR) eco/metal_layout.tcl > $(R12_B_PNR)/logs/6_metal.log 2>&1 || { tail -n 30 $(R12_B_PNR)/logs/6_metal.log; exit 1; }
+	cat $(R12_B_PNR)/reports/6_metal_summary.txt
+
+$(R12_B_PNR)/6_final.gds: $(R12_B_PNR)/6_final.odb $(call stamp,gds)
+	$(KLAYOUT) -zz -rd in_def=$(R12_B_PNR)/6_final.def -rd out_gds=$@ -r flow/stream_gds.py > $(R12_B_PNR)/logs/6_gds.log 2>&1
+
+# the [frozen] exceptions of step A: the dead gates of the ID read path, and the spare flops and
+# their own leaf buffers, which join the clock tree
+.PHONY: r12-frozen-a
+r12-frozen-a:
+	python3 eco/frozen_except.py $(R12_A_PNR)/reports/eco_netlist.rpt $(REV) signoff/wce_r12a_frozen_$(REV).toml \
+	  --start build/eco/pnr-$(REV)/6_final.def --added 'spare_*_flop0' 'spare_*_leaf0' \
+	  --reason "The ECO removes the REMOVED gates of the ID read path that drive nothing once the read data registers take the release field, and adds a spare flip-flop in each spare group, clocked on a leaf with room or on a leaf buffer of its own where every leaf near the group is full."
+
+# sign-off of step A, whose verdicts stand in its run record
+R12_SIGNOFF_FLAGS := -D rev=$(REV)
+R12_A_SIGNOFF_OUT = build/signoff/r12-a-$(REV)
+R12_B_SIGNOFF_OUT = build/signoff/r12-b-$(REV)
+.PHONY: signoff-r12a signoff-r12a-rev check-r12-pins
+
+signoff-r12a:
+	status=0; \
+	$(MAKE) -k $(addprefix signoff-r12a-rev-,$(REVS)) || status=1; \
+	exit $$status
+
+signoff-r12a-rev-%:
+	$(MAKE) REV=$* signoff-r12a-rev
+
+signoff-r12a-rev: r12-layout-a
+	status=0; \
+	$(SIGNOFF) run signoff/wce_r12a.toml $(R12_SIGNOFF_FLAGS) --out $(R12_A_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
+	$(MAKE) STEP=a r12-equiv || status=1; \
+	for check in check-scan check-reset check-final; do $(MAKE) STEP=a $(call r12_check_flags,a) $$check || status=1; done; \
+	exit $$status
+
+# outline and pins of the two release 1.2 layouts, and of each with its 1.1 and 1.0 layouts
+check-r12-pins:
+	status=0; \
+	$(MAKE) check-pins PINS_REFERENCE=build/r12/pnr-b-base/6_final.def PINS_OTHER=build/r12/pnr-b-k5/6_final.def || status=1; \
+	for rev in $(REVS); do \
+	  for other in build/eco/pnr-$$rev build/pnr-$$rev; do \
+	    $(MAKE) check-pins PINS_REFERENCE=$$other/6_final.def PINS_OTHER=build/r12/pnr-b-$$rev/6_final.def || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# hand-off views of release 1.2, from step B's layout as it stands
+.PHONY: r12-handoff r12-picture
+r12-handoff:
+	$(MAKE) STEP=b $(call r12_check_flags,b) \
+	  HANDOFF_SIGNOFF=$(or $(HANDOFF_SIGNOFF),$(wildcard $(R12_B_SIGNOFF_OUT)/wce/report.json)) -j $(HANDOFF_JOBS) handoff-views
+	cat build/handoff-r12-b-$(REV)/handoff-summary.txt
+
+# the README's picture, of the base revision's release 1.2 layout
+r12-picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R12_DIR)/pnr-b-$(REV)/6_final.def $(VIEWER) flow/image.tcl > $(R12_DIR)/pnr-b-$(REV)/logs/6_final_image.log 2>&1
+	convert $(R12_DIR)/pnr-b-$(REV)/6_final.png -resize 720x -strip -colors 96 doc/images/wce_layout.png

@@ -55,7 +55,7 @@ Open and noted:
 - Kernel loads are slower in release 1.1 (1.32 cycles a beat during a pass), because the next kernel's first words wait for the previous kernel's writes.
 - The reset sweep's kernel probe sees only the words completed by a burst's final beat, and it saw kernel losses up to 3 cycles after the final beat against the derived bound of 6; the read conflict that the bound allows for was not met in the sweep.
 - The ECO's endpoint comparison rests on random patterns for about 3,400 endpoints of each revision; the equivalence proofs of the whole ECO netlists cover it.
-- The hand-off timing views read 0.13 (base) and 0.25 ns (k5) less setup slack than sign-off, because the flow's Liberty files are the kit's, with capacitance ranges on input pins, where sign-off reads the platform's copies. The hand-off extraction agrees with sign-off's within 55 ps of worst setup slack and 5 ps of worst hold slack (*Integration notes*, Views).
+- The hand-off timing views time the cells with the Liberty that sign-off reads, and agree with sign-off within 18 ps in every mode and corner but functional setup at the slow corner, which they read 32 (base) and 76 ps (k5) low, because the hand-off extraction puts about 0.085 fF more at each cell pin. Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 123 ps at the slow corner (*Integration notes*, Views).
 - The drop took 860 cells at its first synthesis (631 on the final netlists) against the requirements' estimate of about 2,500, because the 5x5 input transform reuses the 3x3 adders, so the second revision places at 52.4% instead of near 55% (run record *First synthesis of the second revision*). Nothing was padded.
 - Six mutants survive in each revision; `tb/README.rst` gives each with the reason no legal test sees it. Sign-off's RTL comparison rests 793 (base) and 908 (k5) of about 22,500 compare points on random cycles.
 - Metal density is not checked at block level; fill is plain filler cells, and metal fill is left to the chip.
@@ -71,7 +71,7 @@ Open and noted:
 | `make eco-layout REV=base` | release 1.1: the patched copy in `build/eco/src-REV`, its synthesis, and the ECO on the release 1.0 layout in `build/eco/pnr-REV` |
 | `make -j 2 signoff` | release 1.1 of both revisions from the RTL to GDS, then `signoff run signoff/wce_eco.toml`, the equivalence check of the ECO netlist and the project's own checks (scan shift, reset, clock trees and layers) on each, then the check that both ECO layouts, and each with its release 1.0 layout, have the same outline and pins |
 | `make -j 2 signoff-1.0` | the same for release 1.0, with `signoff/wce.toml` |
-| `make eco-handoff REV=base` | GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode, with timing and IR reports, from the ECO layout, in `build/handoff-eco-REV` (`make handoff` does the same for release 1.0) |
+| `make eco-handoff REV=base` | GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode, with timing and IR reports, from the ECO layout, in `build/handoff-eco-REV` (`make handoff` does the same for release 1.0; `HANDOFF_LIBERTY=kit` rebuilds the views of releases 1.0 and 1.1) |
 | `make pin-order` | *Pins* (`doc/pins.rst`) from the routed layout and the committed pin lists |
 | `make eco-picture` | the layout picture above, from the base revision's ECO layout |
 
