@@ -6,6 +6,8 @@ SYNTH ?= gatesyn
 PNR ?= laypnr -no_init -exit
 SIM ?= poppy
 EQUIV ?= eqcheck
+# maps a small cone onto a given set of cells, for metal-only ECOs on spare cells
+SPARE_MAP ?= $(SYNTH) tools/spare_map.tcl
 
 # synthesis
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
