@@ -144,3 +144,18 @@ No requirement was eased by any fix.
      - serious
      - A kernel's six words are held in the write buffers until the kernel is whole and then written together; a partial kernel at the end of a burst is dropped without ``LOAD_ERROR``. Made as a functional ECO on the routed release 1.0 layouts of both revisions (release 1.1). Kernel loads take 1.32 cycles a beat during a pass instead of 1.00.
      - bench ``regport`` run: bursts of one to four kernels with one to four beats of padding, the last whole kernel at 126 or 127, ``LOAD_ERROR`` read after each, and a pass on kernel 127 after each; it fails on release 1.0 (sign-off fault ``release_1_0_load_unit``); ECO and sign-off in run record *ECO of release 1.1*
+   * - F1
+     - ``HALF`` 0, ``SCALE_BASE`` 0, ``COUT`` 8 running, burst X of scales into slot 3 and burst Y of kernels into half 1 sent back to back, and a commit of ``HALF`` 1, ``SCALE_BASE`` 12, ``COUT`` 8: X's payload is held off, so Y's header never reaches the port before the pass ends, and the commit is taken with half 1 unloaded. Every result of the pass is wrong, and no status bit shows it.
+     - serious
+     - While a burst whose payload the running pass held off is open, and until the next header reaches the port, a pending commit waits, whatever the held burst touches. One flag register in the load unit, on the free-running core clock. The interface states the rule once, with the gap at the source that ends the guarantee. Made in metal alone from the spare cells (release 1.2).
+     - bench ``passes`` run: the case above and the same with X a kernel burst into half 0, each checking the pass's results against Y's kernels and its first tile after Y's final beat; both fail on release 1.1 and on the base-layer step (sign-off fault ``release_1_1_commit_order``); run record *Release 1.2, metal-only step*
+   * - S1
+     - A fix after base-layer tapeout needs cells in reach of the logic that it changes: with no spare cells, F1 or a change of release 1.1's size would need new base layers.
+     - moderate
+     - 71 groups (70 in the second revision) of 14 spare cells with their own tie cells, on a 210 um grid with a second grid in the control, load and register units and one group at each SRAM's pins, so that every cell lies within 150 um of a group. Spare flip-flops are clocked and on the scan chains.
+     - run record *Release 1.2, base-layer step*: farthest cell 147.9 um (147.3 um) from a group, 43 (38) groups near the load and control units
+   * - S2
+     - A metal-only change that the router makes by rerouting neighbours, or by adding buffers or diodes, changes the base layers or more of the metal than the fix.
+     - moderate
+     - The metal-only step connects spare cells only, routes the touched nets with every other net held as fixed wiring, and fails on any change of a cell, of the fill or of another net's wires. Antennas are repaired by layer jumpers, never by diodes.
+     - sign-off ``frozen`` with ``base_layers``, and goals of no cell added, removed, moved or resized, in run record *Release 1.2, metal-only step*

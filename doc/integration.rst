@@ -103,7 +103,7 @@ Left to the chip
 ----------------
 
 The block draws nothing on TopMetal2, so the straps and their spacing are the chip's.
-Metal density is not checked at block level. The block is filled with plain filler cells, without decoupling cells, and metal fill and its density are left to the chip.
+Metal density is not checked at block level, and metal fill and its density are left to the chip. From release 1.2 the fill holds about 1.1 nF of decap between ``VDD`` and ``VSS`` (*Specification*, section Decap); releases 1.0 and 1.1 are filled with plain filler cells.
 The block's seven SRAMs are the kit's, unrotated (R0 and MX), with their BIST ports tied off.
 
 Revisions

@@ -327,6 +327,38 @@ Each spare flip-flop stands beside the nearest register of the nearest clock lea
 It then joins the chain between the nearest pair of linked registers. A fix uses it for a register of the leaf's clock, and moves ``RESET_B`` to the reset of the register's neighbours.
 The added sinks and leaf buffers are the only change to the tree, and the base-layer step's sign-off configuration lists them under ``[frozen]``.
 
+Decap
+~~~~~
+
+From release 1.2 the fill holds decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) wherever they keep the Metal1 rules, and plain filler cells elsewhere.
+The decap cells' Metal1 is their supply fingers alone, which the LEF gives exactly as drawn, with the closest finger 0.13 um inside the cell's edge. A decap placed by sites alone after routing can therefore put a finger closer than the 0.18 um of rule M1.b to a Via1 landing of a signal that lies within 0.05 um of the free sites, which the router never checked against a cell that was not there.
+``eco/decap.tcl`` places a decap only where each of its fingers keeps the technology LEF's Metal1 spacing (0.18 um, up to 0.6 um by width and parallel run) to every Metal1 shape already in the layout, of cells, wires, vias and the grid. It moves nothing and reroutes nothing.
+In the routed release 1.1 layouts the nearest routed Metal1 to a free site is 0.26 um away, so no candidate is refused, and the runs shorter than a decap_4 (four sites) stay plain filler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - decap_8
+     - decap_4
+     - Area
+     - Free sites with decap
+     - Capacitance between ``VDD`` and ``VSS``, typical (slow, fast)
+   * - base
+     - 28,254
+     - 8,536
+     - 420,800 um2
+     - 87.8%
+     - 1.16 nF (1.10, 1.20)
+   * - second
+     - 27,548
+     - 8,633
+     - 412,500 um2
+     - 87.6%
+     - 1.13 nF (1.08, 1.18)
+
+The capacitance comes from ngspice on the kit's netlists of the two cells with the kit's models, 35.5 fF for a decap_8 and 17.9 fF for a decap_4 at the typical corner (33.8 and 17.1 fF slow, 36.9 and 18.6 fF fast), and leaves out the N-well junction and the wiring. The decap leaks 23 uA at the typical corner.
+
 Clocks and resets
 -----------------
 

@@ -126,8 +126,10 @@ proc decap::collect {block} {
     }
   }
 
-  set centres [lsort -integer [array names rails]]
-  set rail_first [lindex $centres 0]
+  if {[array size rails] == 0} {
+    error "decap: no follow-pin rails on [$metal1 getName]"
+  }
+  set rail_first [lindex [lsort -integer [array names rails]] 0]
   set rail_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
 
   # cell pins and obstructions
@@ -438,6 +440,9 @@ proc insert_clean_decap {report_file} {
   puts $report "candidates rejected"
   dict for {reason number} $rejected {
     puts $report [format "  %-32s %10d" $reason $number]
+  }
+  if {[dict size $rejected] == 0} {
+    puts $report "  none"
   }
   puts $report ""
   puts $report [format "%-34s %10.3f um" "metal1 spacing" [ord::dbu_to_microns $decap::spacing]]

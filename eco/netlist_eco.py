@@ -210,6 +210,11 @@ class Netlist:
         self.ports = {}
         self.instances = {}
         self.read(path)
+        self.index()
+
+    def index(self):
+        path = self.path
+        cells = self.cells
         self.drivers = {}
         self.loads = {}
         for name, direction in self.ports.items():
@@ -508,49 +513,7 @@ def sibling_of(register, new, routed):
     return best[1]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("old", type=Path, help="synthesized netlist of the routed release")
-    parser.add_argument("new", type=Path, help="synthesized netlist with the change")
-    parser.add_argument("routed", type=Path, help="netlist written from the routed database")
-    parser.add_argument("--edits", type=Path, required=True, help="Tcl edit script for the router")
-    parser.add_argument("--report", type=Path, required=True)
-    parser.add_argument("--structural", action="store_true", help="take every structural difference as a change")
-    parser.add_argument("--no-reuse", dest="reuse", action="store_false", help="build the new cones whole")
-    parser.add_argument("--keep", action="append", default=[], metavar="PATTERN",
-                        help="cells taken by name, whose outputs bound the cones")
-    args = parser.parse_args()
-    KEPT_CELLS.extend(args.keep)
-
-    for path in (args.old, args.new, args.routed):
-        if not path.is_file():
-            fail(f"missing netlist {path}")
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
-    lefs = sorted(glob.glob(f"{flow_home}/platforms/ihp-sg13g2/lef/*.lef"))
-    liberty = f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-    for path in [*lefs, liberty]:
-        if not os.path.exists(path):
-            fail(f"missing library file {path}")
-    if not lefs:
-        fail("no LEF files")
-    cells = {}
-    read_lef(lefs, cells)
-    read_liberty(liberty, cells)
-    for cell in cells.values():
-        cell.tree = {}
-        if not cell.sequential and not cell.macro:
-            for pin, function in cell.functions.items():
-                if cell.pins.get(pin) == "OUTPUT":
-                    cell.tree[pin] = compile_function(function)
-
-    old = Netlist(args.old, cells)
-    new = Netlist(args.new, cells)
-    routed = Netlist(args.routed, cells)
-    for netlist in (old, new, routed):
-        print(f"{netlist.path}: {len(netlist.instances)} instances, {len(netlist.ports)} ports")
-
-    # changed endpoints
+def changed_endpoints(old, new, routed, structural=False):
     old_ends = old.endpoints()
     new_ends = new.endpoints()
     old_known = signatures(old, old_ends.values())
@@ -567,7 +530,7 @@ def main():
             continue
         if old_known[old_ends[end]] == new_known[new_ends[end]]:
             continue
-        if args.structural:
+        if structural:
             changed.append(end)
             reasons[end] = "structure"
             continue
@@ -588,6 +551,58 @@ def main():
             fail(f"clock pin {end} changed")
         if end[0] not in new_registers and end[0] not in routed.instances:
             fail(f"{end[0]} is not in the routed netlist")
+    return changed, reasons, alike, new_ends, new_known, new_registers
+
+
+def load_cells():
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+    lefs = sorted(glob.glob(f"{flow_home}/platforms/ihp-sg13g2/lef/*.lef"))
+    liberty = f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+    for path in [*lefs, liberty]:
+        if not os.path.exists(path):
+            fail(f"missing library file {path}")
+    if not lefs:
+        fail("no LEF files")
+    cells = {}
+    read_lef(lefs, cells)
+    read_liberty(liberty, cells)
+    for cell in cells.values():
+        cell.tree = {}
+        if not cell.sequential and not cell.macro:
+            for pin, function in cell.functions.items():
+                if cell.pins.get(pin) == "OUTPUT":
+                    cell.tree[pin] = compile_function(function)
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("old", type=Path, help="synthesized netlist of the routed release")
+    parser.add_argument("new", type=Path, help="synthesized netlist with the change")
+    parser.add_argument("routed", type=Path, help="netlist written from the routed database")
+    parser.add_argument("--edits", type=Path, required=True, help="Tcl edit script for the router")
+    parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--structural", action="store_true", help="take every structural difference as a change")
+    parser.add_argument("--no-reuse", dest="reuse", action="store_false", help="build the new cones whole")
+    parser.add_argument("--keep", action="append", default=[], metavar="PATTERN",
+                        help="cells taken by name, whose outputs bound the cones")
+    args = parser.parse_args()
+    KEPT_CELLS.extend(args.keep)
+
+    for path in (args.old, args.new, args.routed):
+        if not path.is_file():
+            fail(f"missing netlist {path}")
+    cells = load_cells()
+
+    old = Netlist(args.old, cells)
+    new = Netlist(args.new, cells)
+    routed = Netlist(args.routed, cells)
+    for netlist in (old, new, routed):
+        print(f"{netlist.path}: {len(netlist.instances)} instances, {len(netlist.ports)} ports")
+
+    # changed endpoints
+    changed, reasons, alike, new_ends, new_known, new_registers = changed_endpoints(old, new, routed, args.structural)
 
     # new cones, cut at registers, ports, macros, constants and at routed nets of the same function
     # A routed net is taken in place of new logic when its cone has the same structure (buffers
@@ -922,9 +937,10 @@ def main():
     report.append(f"routed nets taken for new logic: {len(reused)}")
     for net, (target, proof) in sorted(reused.items()):
         report.append(f"  = {target} for {net} ({proof})")
-    report.append(f"kept cells added: {len(made)}")
-    for name in sorted(made):
-        report.append(f"  + {name} {new.instances[name][0]}")
+    if KEPT_CELLS:
+        report.append(f"kept cells added: {len(made)}")
+        for name in sorted(made):
+            report.append(f"  + {name} {new.instances[name][0]}")
     report.append(f"tie cells added: {len(ties)}")
     for name in ties:
         report.append(f"  + {name}")

@@ -66,16 +66,43 @@ $(R12_A_PNR)/6_final.odb: $(R12_A_PNR)/eco_edits.tcl $(call stamp,r12-layout-a)
 $(R12_A_PNR)/6_final.gds: $(R12_A_PNR)/6_final.odb $(call stamp,gds)
 	$(KLAYOUT) -zz -rd in_def=$(R12_A_PNR)/6_final.def -rd out_gds=$@ -r flow/stream_gds.py > $(R12_A_PNR)/logs/6_gds.log 2>&1
 
+# step B's edits, from step A's spare cells alone
+# The edit script holds connections only, and ends with the nets whose pins it changes
+# (::metal_nets), which the layout step reroutes.
+.PHONY: r12-metal r12-metal-equiv
+R12_B_SYNTH = $(R12_DIR)/synth-b-$(REV)
+R12_METAL = $(R12_DIR)/metal-$(REV)
+R12_B_RTL_FLAGS = SYNTH_DIR=$(R12_B_SYNTH) STAMP_DIR=build/stamps/r12-b-$(REV) \
+  RTL_FILES="$(sort $(wildcard $(R12_DIR)/src-b-$(REV)/rtl/*.sv))"
+
+r12-metal:
+	$(MAKE) STEP=b r12-synth
+	$(MAKE) $(R12_METAL)/metal_edits.tcl
+
+$(eval $(call content_stamp,r12-metal,eco/metal_eco.py eco/netlist_eco.py tools/spare_map.tcl $(R12_A_SYNTH)/wce.v \
+  $(R12_B_SYNTH)/wce.v $(R12_A_PNR)/6_final.v $(R12_A_PNR)/6_final.def))
+$(R12_METAL)/metal_edits.tcl: $(call stamp,r12-metal)
+	mkdir -p $(R12_METAL)
+	python3 eco/metal_eco.py $(R12_A_SYNTH)/wce.v $(R12_B_SYNTH)/wce.v $(R12_A_PNR)/6_final.v \
+	  --def $(R12_A_PNR)/6_final.def --keep $(KEPT_CELLS) --map "$(SPARE_MAP)" --work $(R12_METAL)/cone \
+	  --edits $@ --report $(R12_METAL)/metal_eco.rpt
+
+# the edits on a copy of step A's database in memory, written out and proved against step B's RTL
+r12-metal-equiv: $(R12_METAL)/metal_edits.tcl
+	METAL_DB=$(R12_A_PNR)/6_final.odb METAL_EDITS=$(R12_METAL)/metal_edits.tcl METAL_NETLIST=$(R12_METAL)/metal.v \
+	  $(PNR) eco/metal_apply.tcl > $(R12_METAL)/apply.log 2>&1 || { tail -n 20 $(R12_METAL)/apply.log; exit 1; }
+	$(MAKE) $(R12_B_RTL_FLAGS) EQUIV_NETLIST=$(R12_METAL)/metal.v EQUIV_NAME=r12-metal-$(REV) equiv
+
 # step B on the routed database of step A
 # The edit script comes from the netlist side of step B and names every net it touches in
 # ::metal_nets. Only those nets are routed again, and the step fails on any other change to cells,
 # fill or wiring.
 .PHONY: r12-layout-b
 R12_B_PNR = $(R12_DIR)/pnr-b-$(REV)
-R12_B_EDITS = $(R12_B_PNR)/eco_edits.tcl
+R12_B_EDITS = $(R12_METAL)/metal_edits.tcl
 
 r12-layout-b: r12-layout-a
-	$(MAKE) STEP=b r12-synth
+	$(MAKE) r12-metal
 	$(MAKE) STEP=b $(R12_B_PNR)/6_final.gds
 
 $(eval $(call content_stamp,r12-layout-b,eco/metal_layout.tcl eco/def_changes.py $(SETUP) flow/extract.tcl \
