@@ -167,6 +167,33 @@ proc gap {first second} {
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
+# the flop that drives a scan input, through the hold buffers of the link
+proc chain_driver {net} {
+  for {set step 0} {$step < 12} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential]} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 # chain links: a flop whose output feeds the scan input of the next
 proc chain_links {} {
   set links {}
@@ -176,10 +203,9 @@ proc chain_links {} {
       continue
     }
     set net [$scan getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend links [list [$iterm getInst] $inst $net]
-      }
+    set from [chain_driver $net]
+    if {$from ne ""} {
+      lappend links [list $from $inst $net]
     }
   }
   return $links
@@ -327,6 +353,51 @@ proc enable_net {flop fallback} {
   return [lindex $best 1]
 }
 
+# no chain crosses a clock domain, so a spare joins a chain of its own clock
+set roots {}
+proc leaf_root {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set name [$net getName]
+  if {![dict exists $::roots $name]} {
+    set root [clock_root $net]
+    if {$root eq "gated"} {
+      # a gated leaf reaches its clock port through the gate's clock pin
+      set root [gated_root $net]
+    }
+    dict set ::roots $name $root
+  }
+  return [dict get $::roots $name]
+}
+
+proc gated_root {net} {
+  set seen 0
+  while {[llength [$net getBTerms]] == 0 && [incr seen] < 40} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set clock [$driver findITerm CLK]
+    if {$clock eq "NULL"} {
+      set clock [$driver findITerm A]
+    }
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$clock getNet]
+  }
+  if {[llength [$net getBTerms]] == 0} {
+    return ""
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 # A link into a register on the spare's own leaf sees no skew on the shift path, so it is
 # preferred to a nearer one on another leaf, which would need hold buffers.
 set link_penalty 100
@@ -342,7 +413,11 @@ proc eco_hook_placed {} {
     set link ""
     foreach candidate $links {
       lassign $candidate from to chain
-      if {[lsearch -exact $::taken_links [$to getName]] >= 0} {
+      if {[lsearch -exact $::taken_links [$to getName]] >= 0 || [leaf_root [[$to findITerm CLK] getNet]] ne $root} {
+        continue
+      }
+      # synchronizer stages keep their own neighbours in the chain
+      if {[string match *sync* [$from getName]] || [string match *sync* [$to getName]]} {
         continue
       }
       set length [expr {[gap $from $flop] + [gap $to $flop]}]
