@@ -137,6 +137,22 @@ if {[llength $unlisted] > 0} {
 }
 puts "metal edit: [dict size $touched] nets touched"
 
+# no touched net may drive more loads than the Liberty fanout limit, tie nets aside
+dict for {name net} $touched {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8 && !($driver ne "" && [$driver getName] in {sg13g2_tiehi sg13g2_tielo})} {
+    error "metal: net $name drives $loads loads, over the fanout limit of 8"
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -330,6 +346,24 @@ report_worst_slack -min -digits 3 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 3 >> $report
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# the worst setup and hold path through each touched net that carries a signal
+set paths $reports/6_metal_paths.rpt
+set channel [open $paths w]
+puts $channel [format "%-48s %10s %10s" net "setup slow" "hold fast"]
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [regexp {^spare_\d+_(high|low)$|_u_(high_L_HI|low_L_LO)$} $name]} {
+    continue
+  }
+  set slacks {}
+  foreach {check scene} {max slow min fast} {
+    set found [find_timing_paths -through [get_nets $name] -path_delay $check -scenes $scene]
+    lappend slacks [expr {[llength $found] ? [format %.3f [get_property [lindex $found 0] slack]] : "none"}]
+  }
+  puts $channel [format "%-48s %10s %10s" $name {*}$slacks]
+}
+close $channel
 
 set violations [expr {[file size $reports/6_metal_drc.rpt] > 0 || [file size $reports/6_metal_check.rpt] > 0}]
 set summary [open $reports/6_metal_summary.txt w]
