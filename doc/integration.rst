@@ -95,6 +95,7 @@ Scan
 ----
 
 All flip-flops are on 16 chains, stitched by location after a first global placement. Chains 0 to 14 are clocked by ``core_clk`` and hold 443 or 444 flip-flops each; chain 15 is clocked by ``cfg_clk`` and holds 291. No chain crosses a clock domain, so no lockup latch is needed.
+From release 1.2 the spare flip-flops are on the chains of their clocks too, which then hold 444 to 456 flip-flops (chain 15 holds 297 in the base revision).
 Chain ``N`` runs from ``scan_in[N]`` to ``scan_out[N]`` on the west edge. Both clocks shift at 25 MHz.
 ``scan_en`` high selects the scan inputs and opens every clock gate. ``test_mode`` high takes the resets past their synchronizers.
 ``make check-scan`` shifts a pattern through every chain of the routed netlist.

@@ -345,14 +345,14 @@ In the routed release 1.1 layouts the nearest routed Metal1 to a free site is 0.
      - Free sites with decap
      - Capacitance between ``VDD`` and ``VSS``, typical (slow, fast)
    * - base
-     - 28,254
-     - 8,536
-     - 420,800 um2
+     - 28,259
+     - 8,539
+     - 420,900 um2
      - 87.8%
      - 1.16 nF (1.10, 1.20)
    * - second
-     - 27,548
-     - 8,633
+     - 27,546
+     - 8,632
      - 412,500 um2
      - 87.6%
      - 1.13 nF (1.08, 1.18)

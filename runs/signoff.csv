@@ -61,3 +61,65 @@ wce-k5,setup_slack_ns,0.399286
 wce-k5,synth_cells,43931
 wce-k5,timed_endpoints,30753
 wce-k5,wire_length_um,3.40244e+06
+wce-r12a-base,bench_latency_cycles,34
+wce-r12a-base,bench_macs_per_cycle,36
+wce-r12a-base,cell_area_um2,897148
+wce-r12a-base,core_area_um2,2.05763e+06
+wce-r12a-base,die_area_um2,2.17442e+06
+wce-r12a-base,excepted_endpoints,916
+wce-r12a-base,exceptions,15
+wce-r12a-base,hold_slack_ns,0.056903
+wce-r12a-base,max_delays_ns,6.7
+wce-r12a-base,period_ns,6.734
+wce-r12a-base,power_mw,44.5744
+wce-r12a-base,setup_slack_ns,0.305543
+wce-r12a-base,synth_cells,43164
+wce-r12a-base,timed_endpoints,30919
+wce-r12a-base,wire_length_um,3.28851e+06
+wce-r12a-k5,bench_kernel5_macs_per_cycle,25
+wce-r12a-k5,bench_latency_cycles,34
+wce-r12a-k5,bench_macs_per_cycle,36
+wce-r12a-k5,cell_area_um2,905939
+wce-r12a-k5,core_area_um2,2.05763e+06
+wce-r12a-k5,die_area_um2,2.17442e+06
+wce-r12a-k5,excepted_endpoints,920
+wce-r12a-k5,exceptions,15
+wce-r12a-k5,hold_slack_ns,0.045975
+wce-r12a-k5,max_delays_ns,6.7
+wce-r12a-k5,period_ns,6.734
+wce-r12a-k5,power_mw,45.7931
+wce-r12a-k5,setup_slack_ns,0.367502
+wce-r12a-k5,synth_cells,44146
+wce-r12a-k5,timed_endpoints,30923
+wce-r12a-k5,wire_length_um,3.44615e+06
+wce-r12b-base,bench_latency_cycles,34
+wce-r12b-base,bench_macs_per_cycle,36
+wce-r12b-base,cell_area_um2,897148
+wce-r12b-base,core_area_um2,2.05763e+06
+wce-r12b-base,die_area_um2,2.17442e+06
+wce-r12b-base,excepted_endpoints,916
+wce-r12b-base,exceptions,15
+wce-r12b-base,hold_slack_ns,0.056903
+wce-r12b-base,max_delays_ns,6.7
+wce-r12b-base,period_ns,6.734
+wce-r12b-base,power_mw,44.5747
+wce-r12b-base,setup_slack_ns,0.305706
+wce-r12b-base,synth_cells,43208
+wce-r12b-base,timed_endpoints,30922
+wce-r12b-base,wire_length_um,3.28894e+06
+wce-r12b-k5,bench_kernel5_macs_per_cycle,25
+wce-r12b-k5,bench_latency_cycles,34
+wce-r12b-k5,bench_macs_per_cycle,36
+wce-r12b-k5,cell_area_um2,905939
+wce-r12b-k5,core_area_um2,2.05763e+06
+wce-r12b-k5,die_area_um2,2.17442e+06
+wce-r12b-k5,excepted_endpoints,920
+wce-r12b-k5,exceptions,15
+wce-r12b-k5,hold_slack_ns,0.045975
+wce-r12b-k5,max_delays_ns,6.7
+wce-r12b-k5,period_ns,6.734
+wce-r12b-k5,power_mw,45.7943
+wce-r12b-k5,setup_slack_ns,0.363973
+wce-r12b-k5,synth_cells,44023
+wce-r12b-k5,timed_endpoints,30926
+wce-r12b-k5,wire_length_um,3.44701e+06
