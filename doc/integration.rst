@@ -134,7 +134,7 @@ The next pass can be committed while a pass runs. It is taken at that pass's end
 Views
 -----
 
-``make eco-handoff`` builds the views of release 1.1 for one revision (``REV=base`` or ``REV=k5``) from its ECO layout into ``build/handoff-eco-REV``, with the reports beside them. ``make handoff`` builds those of release 1.0 from the release 1.0 layout into ``build/handoff-REV``.
+``make r12-handoff`` builds the views of release 1.2 for one revision (``REV=base`` or ``REV=k5``) from its metal-only layout into ``build/handoff-r12-b-REV``, with the reports beside them. ``make eco-handoff`` builds those of release 1.1 into ``build/handoff-eco-REV``, and ``make handoff`` those of release 1.0 into ``build/handoff-REV``.
 ``make pin-order`` writes *Pins* from the routed layout.
 Each timing view comes from a session of its own, with one corner loaded.
 
@@ -261,6 +261,7 @@ Every figure lies within 18 ps of sign-off's except setup in the functional mode
 That difference is the extraction alone. With sign-off's parasitics in place of the hand-off SPEF, the same views give sign-off's worst setup and hold slack within 1.1 ps at the slow corner.
 Both worst paths end at the load unit's ECO logic (``u_wmem.pin_enable[3]`` and ``u_load.wm_wr_valid[0]``), where small cells drive long nets, so the extra capacitance of about 0.085 fF at each cell pin costs up to 16 ps a stage and 74 ps over the 22 stages of the second revision's path.
 The hand-off parasitics are the more pessimistic, so the chip times these paths on the safe side.
+On the release 1.2 layouts the views read functional setup at the slow corner 71 ps (base) and 100 ps (second) below sign-off's +0.306 and +0.364 ns, and every other figure within 20.1 ps. With sign-off's parasitics the same views give sign-off's worst setup slack within 0.8 ps (run record *Release 1.2*).
 
 Every view rests on SRAM timing characterized at its own corner, so none is an estimate. The SRAMs' fast Liberty is at -55 C where the cells are at -40 C.
 The timing models leave out exceptions given with ``-to`` or ``-through``, so they time ``scan_out`` as an ordinary output. They carry the latency of the block's clock trees, which the chip's trees must allow for.
@@ -316,4 +317,4 @@ A timing report fails the build where an input's slack differs from the project'
 The drop is computed with the feed points of the sign-off configuration as the only sources. Each is a square of its stripe's width on TopMetal1, the top layer of both supply nets, where the solver places its sources.
 Its power comes from the Liberty files with the timer's default switching activity in the report's mode, not from a workload, so the drop differs from sign-off's, which is judged at the workload's power.
 ``handoff-summary.txt`` lists each view with its size and the key figures of every report, and ``make handoff`` fails if any view or report is missing or empty, or any session fails.
-Where ``HANDOFF_SIGNOFF`` names the ``report.json`` of a sign-off run on the same layout, the summary also sets the worst setup and hold slack of every mode and corner beside sign-off's. ``make eco-handoff`` takes that of ``make signoff`` when it exists.
+Where ``HANDOFF_SIGNOFF`` names the ``report.json`` of a sign-off run on the same layout, the summary also sets the worst setup and hold slack of every mode and corner beside sign-off's. ``make r12-handoff`` and ``make eco-handoff`` take that of their release's sign-off run when it exists.

@@ -290,7 +290,7 @@ From release 1.2 the layout carries spare cells, so that a later fix can be made
      - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - 1 each
 
-The mix follows the fixes that this design has needed. The release 1.1 change took mostly two-input and AND-OR gates, six flip-flops and buffers for long wires, and the F1 fix of release 1.2 took two NOR and two AND-OR gates and one flip-flop.
+The mix follows the fixes that this design has needed. The release 1.1 change took mostly two-input and AND-OR gates, six flip-flops and buffers for long wires, and the F1 fix of release 1.2 took an AND-OR, an OR-AND-invert, one or two NAND gates and one flip-flop.
 Every logic input is tied low, ``RESET_B`` high, outputs are left open, and every spare is dont_touch.
 
 Every standard cell must lie within a reach of 150 um of a whole group. A square grid of pitch ``150 * sqrt(2)``, rounded down to 210 um, leaves no point farther than that from a node, and the core of 1767 x 1164 um takes 9 x 6 nodes.

@@ -2,7 +2,7 @@ Release 1.2, metal-only step
 ============================
 
 The metal-only step fixes F1 (*Design review*) and sets the metal release of ``ID`` to 1, on the routed database of the base-layer step and from its spare cells alone. Release 1.2 is this step's layout of each revision.
-Its RTL and bench change is ``eco/release-1.2b.patch``. ``make r12-layout-b REV=REV`` synthesizes the patched copy, maps the change onto the spares (``eco/metal_eco.py``, ``make r12-metal``) and routes it (``eco/metal_layout.tcl``). The figures are from the layouts of commit 3b9f5e0.
+Its RTL and bench change is ``eco/release-1.2b.patch``. ``make r12-layout-b REV=REV`` synthesizes the patched copy, maps the change onto the spares (``eco/metal_eco.py``, ``make r12-metal``) and routes it (``eco/metal_layout.tcl``). The figures are from the layouts of commit 7ba461b, which release 1.2 (commit 5d5daf9) rebuilt byte for byte (DEF).
 
 Tests on release 1.1
 --------------------
@@ -104,14 +104,16 @@ No net broke the antenna rule, so the script's fallback, a reroute with layer ju
    antenna violations   0               0
    run time             18 s            20 s
 
-The worst slack through each touched net, from the step's own extraction:
+The worst slack through each touched net, from the step's own extraction (``reports/6_metal_paths.rpt``, layouts of commit 7ba461b):
 
 .. code-block:: text
 
-   base  flag data (eco_metal_1, u_load._0124_)   setup 0.978 ns slow   hold 0.314 ns fast
+   base  flag data (eco_metal_1, u_load._0124_)   setup 0.979 ns slow   hold 0.314 ns fast
          flag output on its scan net               setup 4.024 ns        hold 0.138 ns
-            k5    flag data (eco_metal_1)                   setup 1.319 ns        hold 0.424 ns
-         flag output on its scan net               setup 4.239 ns        hold 0.097 ns
+         reset branch net5525                      recovery 2.045 ns     removal 1.346 ns
+   k5    flag data (eco_metal_1)                   setup 1.319 ns        hold 0.423 ns
+         flag output on its scan net               setup 4.240 ns        hold 0.097 ns
+         reset branch net8627                      recovery 1.841 ns     removal 1.301 ns
 
 The worst paths of the block are those of the base-layer step, untouched: setup 0.134 ns (base) and 0.132 ns (k5) at the slow corner, hold 0.050 and 0.044 ns at the fast corner on the flow's extraction.
 
@@ -123,3 +125,5 @@ Its goals were set from the plan before the first run: no cell added, removed, m
 
 The first runs of both revisions, on the layouts of commit 3b9f5e0, passed every check but electrical (the reset branch at nine loads, above) and, in the base revision, the routing check, which the machine's memory stopped with four runs side by side. Frozen with ``base_layers``, the goals and the fault ``release_1_1_commit_order`` passed in both, and ``--record`` wrote their figures. The layouts of commit 7ba461b take the branch with room; a run of electrical, frozen, goals, slack and antenna on the base revision's then passed every item (the goals of the bench's figures aside, which that partial run does not measure), with 0 cells added, removed, moved or resized and 15 nets rerouted.
 
+
+The release's clean build of these layouts gave SIGNOFF PASS for both revisions, 32 checks each with the frozen base layers, the goals and the F1 fault among them (run record *Release 1.2*).

@@ -133,5 +133,32 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      -
      -
      - 1806 x 1204 um
+   * - `Release 1.2, base-layer step <14-release-1.2-base-layers.rst>`_
+     - 3b9f5e0
+     - sign-off of the base-layer layouts, SIGNOFF PASS for both
+     - +0.306 (base), +0.368 (k5)
+     - 0
+     - +0.057, +0.046
+     - 0
+     - 0
+     - 1806 x 1204 um, 1,370 and 1,324 cells added (994 and 980 spares), 40 and 43 removed
+   * - `Release 1.2, metal-only step <15-release-1.2-metal.rst>`_
+     - 3b9f5e0, 7ba461b
+     - sign-off of the metal-only layouts: 30 passed, electrical failed (reset branch at nine loads), mended in 7ba461b
+     - +0.306 (base), +0.364 (k5)
+     - 0
+     - +0.057, +0.046
+     - 0
+     - 0
+     - 0 cells added, removed, moved or resized; 15 and 16 nets rerouted
+   * - `Release 1.2 <16-release-1.2.rst>`_
+     - 5d5daf9
+     - release, from a clean clone: SIGNOFF PASS for both metal-only layouts, and under ``--release``
+     - +0.306 (base), +0.364 (k5)
+     - 0
+     - +0.057, +0.046
+     - 0
+     - 0
+     - 1806 x 1204 um, the release 1.1 and 1.0 outline and pins
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
