@@ -4,78 +4,90 @@ Marketplace-WCE is the quantized Winograd convolution engine of the front-camera
 It convolves int8 feature maps with pre-transformed kernels: 6x6 tiles from the line buffer become 36 transform bins, which are multiplied by the kernel bins, summed over the input channels, rescaled, inverse transformed and requantized into int8 output tiles.
 The base revision runs 3x3 kernels as F(4x4,3x3). The second revision (`REV=k5`) adds a 5x5 mode, F(2x2,5x5), chosen per pass, in the same outline with the same pins.
 It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, with seven SRAMs, nine product lanes and about 43,000 synthesized cells.
-Release 1.1 fixes two faults of the load port by a functional ECO on the routed layouts of release 1.0.
+Release 1.2 adds spare cells, decap and a release field to the routed layouts of release 1.1, and then fixes fault F1 of the commit rule in metal alone, from those spares.
 
-![Routed layout of wce, base revision, release 1.1](doc/images/wce_layout.png)
+![Routed layout of wce, base revision, release 1.2](doc/images/wce_layout.png)
 
 ## Targets and results
 
-Figures are from the run records *ECO of release 1.1* (the ECO layouts of commit a0b8edf, signed off with `--record`) and *Release 1.1* (commit e8ccd88, the same layouts rebuilt from a clean clone), and from the records that they name. "base" is the current program's revision and "k5" the revision with the 5x5 mode.
+Figures are from the run record *Release 1.2* (commit 5d5daf9, built from a clean clone), whose layouts equal byte for byte (DEF) those of the run records *Release 1.2, base-layer step* and *Release 1.2, metal-only step*, and from the records that they name. "base" is the current program's revision and "k5" the revision with the 5x5 mode.
 
 | Target | Specified | base | k5 | Source |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps | 148.5 MHz, 6.734 ns | +0.293 ns worst | +0.383 ns worst | sign-off, slack |
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps | 148.5 MHz, 6.734 ns | +0.306 ns worst | +0.364 ns worst | sign-off, slack |
 | Register clock, 600 ps | 50 MHz | met | met | sign-off, slack |
-| Hold at the fast and slow corners, 50 ps | no violation | +0.105 ns | +0.102 ns | sign-off, slack |
+| Hold at the fast and slow corners, 50 ps | no violation | +0.057 ns | +0.046 ns | sign-off, slack |
 | Scan shift mode, 25 MHz | timed | met, every chain flushed | met, every chain flushed | sign-off, slack; `make check-scan` |
-| Port budgets | tile 2.7 ns, load 3.4 ns, result 3.0 ns, register 10 ns | met; port registers within 0.10 ns of the mean | met; within 0.08 ns | sign-off, slack and clocks |
+| Port budgets | tile 2.7 ns, load 3.4 ns, result 3.0 ns, register 10 ns | met | met | sign-off, slack and clocks |
 | Tile latency | at most 40 cycles | 34 cycles | 34 cycles, 3x3 and 5x5 | bench, `latency_cycles` |
 | Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 on the 5x5 workload) | bench, `macs_per_cycle` |
-| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 43,349 synthesized | 44,015 synthesized | sign-off, size |
-| Utilization | 51%, the drop near 55% | 52.1% (release 1.0 placement) | 52.4% | `make check-floorplan` |
-| Outline, same for both | 1806 x 1204 um, 3:2, long edge south | 1806 x 1204 um | same, pins identical | sign-off, frozen and goals; `make check-eco-pins` |
+| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 43,208 synthesized | 44,023 synthesized | sign-off, size |
+| Outline, same for both | 1806 x 1204 um, 3:2, long edge south | 1806 x 1204 um | same, pins identical | sign-off, frozen; `make check-r12-pins` |
+| Outline, pins and start cells against releases 1.1 and 1.0 | unchanged | unchanged, no release 1.1 cell moved | unchanged | sign-off, frozen; `make check-r12-pins` |
+| Base layers of the metal-only step | those of the base-layer step | identical, 0 cells added, removed, moved or resized, 15 nets rerouted | identical, 0 cells, 16 nets | sign-off, frozen (`base_layers`) and goals |
 | Pins | stream ports south in the line buffer's order, register port west | 235 south in order, 111 west | same | `make check-final`, *Pins* |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | `make check-final`, sign-off routing |
-| Static IR drop | within 2.5% per rail | 0.113% worst rail | 0.082% worst rail | sign-off, ir |
-| SRAM clock pins | slew within sign-off's 150 ps for register clock pins | 48 ps at slow, 1.06 to 1.63 ns ahead | 44 ps, 1.11 to 1.62 ns ahead | `make check-final` |
-| Full scan and clock gating | throughout | 6,943 flip-flops on 16 chains; 5,474 behind 295 clock gates | 6,944; 5,475 behind 295 | `make check-scan`, synthesis counts |
+| Static IR drop | within 2.5% per rail | 0.108% worst rail | 0.110% worst rail | sign-off, ir |
+| Full scan | throughout | 7,014 flip-flops on 16 chains: 6,944 in use, 70 spare | 7,014: 6,945 in use, 69 spare | `make check-scan` |
 | DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
-| ECO size | at most 250 cells added, 30 removed, 600 nets rerouted, no start cell moved or resized | 160, 27, 367, none | 161, 28, 351, none | sign-off, frozen and goals |
-| Power on the workload (typical) | (not specified) | 43.7 mW | 44.8 mW | sign-off, power |
+| F1 tests | fail on 1.1, pass on 1.2 | fail on 1.1 and on the base-layer step, pass | same | bench `passes`; sign-off fault `release_1_1_commit_order` |
+| Spare cells | about 2% of the cells, every cell within about 150 um of a whole group | 994 (2.30%), farthest cell 147.9 um | 980 (2.22%), 147.3 um | `eco/spare_plan.py`, run record *Release 1.2, base-layer step* |
+| Hand-off views against sign-off | within 20 ps, or explained | within 19 ps, but functional setup at slow 71 ps low (extraction, explained by a run) | within 20.1 ps, but functional setup at slow 100 ps low (extraction, explained by a run) | `make r12-handoff`, run record *Release 1.2* |
+| Power on the workload (typical) | (not specified) | 44.6 mW | 45.8 mW | sign-off, power |
 
 ## Status
 
-Release 1.1 of both revisions is **signed off**: `signoff run signoff/wce_eco.toml` gave SIGNOFF PASS for `wce-eco-base` and `wce-eco-k5` on the ECO layouts (run record *ECO of release 1.1*).
+Release 1.2 of both revisions is **signed off**. From a clean clone of commit 5d5daf9, `make -j 2 signoff` rebuilt releases 1.0 and 1.1 and both steps of release 1.2 of each revision, byte for byte (DEF) as in the steps' run records, gave SIGNOFF PASS for both metal-only layouts, proved both netlists equal to the patched RTL, passed the project's checks of scan, reset and clock trees, and found the outline and pins of the two release 1.2 layouts, and of each with its 1.1 and 1.0 layouts, identical. `signoff run signoff/wce_r12b.toml --release` then gave SIGNOFF PASS for `wce-r12b-base` and `wce-r12b-k5`, and `make r12-handoff` built every view of both (run record *Release 1.2*).
+The base-layer step's own sign-off, `signoff run signoff/wce_r12a.toml` as `make signoff-r12a` runs it, gave SIGNOFF PASS for `wce-r12a-base` and `wce-r12a-k5` on the layouts of commit 3b9f5e0, which the release rebuilt byte for byte (run record *Release 1.2, base-layer step*).
 
-**Release 1.1** is commit e8ccd88. From a clean clone with an empty build folder, `make -j 2 signoff` rebuilt release 1.0 of both revisions and the ECO on each, byte for byte as in the ECO's record, gave SIGNOFF PASS for each ECO layout, proved both ECO netlists equal to the patched RTL, passed the project's checks of scan, reset and clock trees, and found the outline and pins of the two ECO layouts, and of each with its release 1.0 layout, identical. `signoff run --release` then gave SIGNOFF PASS for `wce-eco-base` and `wce-eco-k5`, and `make eco-handoff` built every view of both (run record *Release 1.1*).
+**Release 1.2** is commit 5d5daf9. What changed from release 1.1 (*Interface*, sections Commit and Release 1.1; *Specification*, sections Spare cells and Decap; *Design review*, items F1, S1 and S2):
 
-What changed from release 1.0 (*Interface*, section Release 1.0, and *Design review*, items E1 and E2):
+- F1 is fixed. While a burst whose payload the running pass held off is open, a pending commit waits until the next header reaches the port, whatever the held burst touches, so a pass whose kernels are queued behind it no longer starts on stale kernels. The interface states the rule once, with the gap at the source that ends the guarantee. The fix is one flag register and three (base) or four (k5) gates, made in metal alone from the spare cells.
+- `ID[15:8]` reads 0x11: base-layer release 1, metal release 1. Releases 1.0 and 1.1 read 0. The metal release is joined to tie cells in metal, so a later metal fix can step it.
+- 71 (base) and 70 (k5) groups of 14 spare cells stand on a grid over the core, denser in the control, load and register units and beside the SRAM pins. Their flip-flops are clocked and on the scan chains.
+- The fill holds about 1.1 nF of decap between `VDD` and `VSS`, in 88% of the free sites.
+- The hand-off views are timed with the Liberty that sign-off reads.
+- The bench reads the whole `ID` register, checks every word of each kernel in the reset sweep, and has the two F1 cases in its `passes` run.
 
-- A kernel's six words are written only once the kernel is whole, and a partial kernel at the end of a burst is dropped without `LOAD_ERROR`. Before, payload beats past the last whole kernel overwrote the next kernel. Kernel loads now take 1.32 cycles a beat during a pass instead of 1.00.
-- The interface states the write bounds that the design keeps after a core reset: 6 cycles after a kernel burst, 10 after a scale burst. Release 1.0 stated five, which scale bursts that overlap a drain did not keep.
-- The bench has tests for both, and they fail on release 1.0.
+Release 1.2 is made in two ECO steps, so `rtl/`, `tb/` and the flow's stage scripts stay those of release 1.0. `eco/release-1.1.patch`, `eco/release-1.2a.patch` (base-layer step) and `eco/release-1.2b.patch` (metal-only step) hold the RTL and bench changes, which `make` applies to copies.
+Release 1.1 (commit e8ccd88) is rebuilt by `make eco-layout` and signed off as it was by `make signoff-1.1`, and release 1.0 (commit a646416) by `make finish` and `make signoff-1.0`. Both are rebuilt byte for byte as the steps' start.
 
-Release 1.1 is an ECO: `rtl/`, `tb/` and the scripts of the flow's stages are those of release 1.0, and `eco/release-1.1.patch` holds the RTL and bench change, which `make` applies to a copy. The ECO removes 27 (base) and 28 (k5) gates and adds 92 and 90 cells of new logic and six registers in the free space of the routed release 1.0 layout, with every start cell in place.
-Release 1.0 (commit a646416) is rebuilt by `make finish` and signed off as it was by `make signoff-1.0`; its layouts are the ECO's start.
-
-Closed: function (bench, 100% of lines and 99.4% of branches, 86.7% of mutants and 90% of control mutants, gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, DRC with the extra rules and LVS, the goals (throughput, latency, outline, the ECO's size), both faults of the ECO's configuration, and the project's checks of scan, reset, clock trees, layers and pins.
+Closed: function (bench, 100% of lines and 99.4% (base) and 99.5% (k5) of branches, 86.7% of mutants and 90% of control mutants, gate simulation), logic (equivalence, RTL match, structure, crossings, frozen with base layers), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, DRC with the extra rules and LVS, the goals (throughput, latency, outline, both steps' sizes), the F1 fault, and the project's checks of scan, reset, clock trees, layers and pins.
 
 Open and noted:
 
-- Kernel loads are slower in release 1.1 (1.32 cycles a beat during a pass), because the next kernel's first words wait for the previous kernel's writes.
-- The reset sweep's kernel probe sees only the words completed by a burst's final beat, and it saw kernel losses up to 3 cycles after the final beat against the derived bound of 6; the read conflict that the bound allows for was not met in the sweep.
-- The ECO's endpoint comparison rests on random patterns for about 3,400 endpoints of each revision; the equivalence proofs of the whole ECO netlists cover it.
-- The hand-off timing views time the cells with the Liberty that sign-off reads, and agree with sign-off within 18 ps in every mode and corner but functional setup at the slow corner, which they read 32 (base) and 76 ps (k5) low, because the hand-off extraction puts about 0.085 fF more at each cell pin. Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 123 ps at the slow corner (*Integration notes*, Views).
-- The drop took 860 cells at its first synthesis (631 on the final netlists) against the requirements' estimate of about 2,500, because the 5x5 input transform reuses the 3x3 adders, so the second revision places at 52.4% instead of near 55% (run record *First synthesis of the second revision*). Nothing was padded.
-- Six mutants survive in each revision; `tb/README.rst` gives each with the reason no legal test sees it. Sign-off's RTL comparison rests 793 (base) and 908 (k5) of about 22,500 compare points on random cycles.
-- Metal density is not checked at block level; fill is plain filler cells, and metal fill is left to the chip.
+- The hand-off views read functional setup at the slow corner 71 ps (base) and 100 ps (k5) below sign-off, because the hand-off extraction puts about 0.085 fF more at each cell pin (a run with sign-off's parasitics removes the difference). Every other figure agrees within 20 ps. Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 123 ps at the slow corner (*Integration notes*, Views).
+- The F1 rule covers only the burst directly behind a held one. A commit now also waits for a held burst that does not touch the new pass, which delayed one pass start of the bench's `passes` run by 186 cycles, and a source that stalls inside a held burst holds every commit back.
+- Hold at the fast corner fell by about 50 ps from release 1.1 (+0.057 and +0.046 ns), on the new scan links of the spare flip-flops, which the ECO repairs to zero margin.
+- The unloaded tie cell of each release bit has no wire, so the metal change of bit 0 in the base revision found its pin shut in by neighbouring wires and moved one of them. A stub on each unloaded tie pin would leave later metal changes of the field to the touched nets alone.
+- Kernel loads are slower since release 1.1 (1.32 cycles a beat during a pass), because the next kernel's first words wait for the previous kernel's writes.
+- The reset sweep saw kernel losses up to 3 cycles after the final beat against the derived bound of 6; the read conflict that the bound allows for was not met in the sweep.
+- The ECO's endpoint comparison rests on random patterns for about 3,400 endpoints of each revision, and the new flag's data cone on sampled rows; the equivalence proofs of the whole netlists cover both.
+- The bench's runs do not repeat between the two simulators for one seed, although `tb/README.rst` says that they do.
+- M1.b was not seen with decap on this design's layouts, where no routed Metal1 comes within 0.26 um of a free site; the cause was shown on added Via1 landings (*Specification*, Decap).
+- The drop took 860 cells at its first synthesis against the requirements' estimate of about 2,500, because the 5x5 input transform reuses the 3x3 adders, so the second revision places at 52.4% instead of near 55% (run record *First synthesis of the second revision*). Nothing was padded.
+- Six mutants survive in each revision; `tb/README.rst` gives each with the reason no legal test sees it.
+- Metal density is not checked at block level, and metal fill is left to the chip.
 - The IR figures assume the chip's TopMetal2 straps every 150 um per net (*Integration notes*, Power).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): the model tests, then for both revisions side by side the function checks of sign-off (lock, design, bench, coverage, mutants), synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off check |
+| `make test` | the project's test, as CI runs it (`.ci/run`): the model tests, then for both revisions side by side the function checks of sign-off (lock, design, bench, coverage, mutants), lock, design and bench on the patched copies of releases 1.1 and 1.2, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off check |
 | `make synth REV=base` | synthesis of one revision, with the cell count by unit in `build/synth-REV/counts.txt` |
 | `make finish REV=base` | release 1.0: floorplan, placement, clock tree, routing, the routed timing ECO, fill and GDS in `build/pnr-REV` |
 | `make eco-layout REV=base` | release 1.1: the patched copy in `build/eco/src-REV`, its synthesis, and the ECO on the release 1.0 layout in `build/eco/pnr-REV` |
-| `make -j 2 signoff` | release 1.1 of both revisions from the RTL to GDS, then `signoff run signoff/wce_eco.toml`, the equivalence check of the ECO netlist and the project's own checks (scan shift, reset, clock trees and layers) on each, then the check that both ECO layouts, and each with its release 1.0 layout, have the same outline and pins |
-| `make -j 2 signoff-1.0` | the same for release 1.0, with `signoff/wce.toml` |
-| `make eco-handoff REV=base` | GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode, with timing and IR reports, from the ECO layout, in `build/handoff-eco-REV` (`make handoff` does the same for release 1.0; `HANDOFF_LIBERTY=kit` rebuilds the views of releases 1.0 and 1.1) |
+| `make r12-layout-a REV=base` | the base-layer step of release 1.2 on the release 1.1 layout, in `build/r12/pnr-a-REV` |
+| `make r12-layout-b REV=base` | the metal-only step on the base-layer layout, in `build/r12/pnr-b-REV` (release 1.2) |
+| `make -j 2 signoff` | release 1.2 of both revisions from the RTL to GDS, then `signoff run signoff/wce_r12b.toml`, the equivalence check and the project's own checks (scan shift, reset, clock trees and layers) on each, then `make check-r12-pins` |
+| `make -j 2 signoff-r12a` | the same for the base-layer step, with `signoff/wce_r12a.toml` |
+| `make -j 2 signoff-1.1`, `make -j 2 signoff-1.0` | the same for releases 1.1 and 1.0 |
+| `make r12-handoff REV=base` | GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode, with timing and IR reports, from the release 1.2 layout, in `build/handoff-r12-b-REV` (`make eco-handoff` and `make handoff` for releases 1.1 and 1.0; `HANDOFF_LIBERTY=kit` rebuilds their views as released) |
 | `make pin-order` | *Pins* (`doc/pins.rst`) from the routed layout and the committed pin lists |
-| `make eco-picture` | the layout picture above, from the base revision's ECO layout |
+| `make r12-picture` | the layout picture above, from the base revision's release 1.2 layout |
 
-`make test` also runs lock, design and bench on the patched copy of each revision. It took 9 minutes for both revisions from a fresh clone with an empty HOME (commit a0b8edf). `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
+`make test` took 7 minutes for both revisions from a fresh clone with an empty HOME (commit 2cc7333). `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the installed OpenROAD flow platform in `$FLOW_HOME`, Verilator, KLayout, OpenROAD, OpenSTA, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
 Synthesis, placement and routing, simulation and the equivalence check run on the tools named in `tools/`, whose notes give their versions and the step that each runs.
@@ -84,9 +96,9 @@ Synthesis, placement and routing, simulation and the equivalence check run on th
 
 In `doc/`:
 
-- *Marketplace-WCE specification*: the arithmetic, latency, units, memories, floorplan, clocking and the 5x5 mode
-- *Interface*: ports, registers, formats, resets, and the outcome where requests meet on one resource
-- *Integration notes*: outline, pins, power, clocks, scan, the hand-off views and what is left to the chip
+- *Marketplace-WCE specification*: the arithmetic, latency, units, memories, floorplan with the spare cells and decap, clocking and the 5x5 mode
+- *Interface*: ports, registers, formats, resets, the outcome where requests meet on one resource, and how earlier releases differ
+- *Integration notes*: outline, pins, power, clocks, scan, revisions and releases, the hand-off views and what is left to the chip
 - *Pins*: every pin by edge, order, layer and position (generated)
 - *Design review*: faults found in the plan and in later changes, their fixes and the tests that cover them
 
