@@ -114,8 +114,15 @@ The difference is the extraction alone. The views were timed once more in the sa
 With sign-off's parasitics the views give sign-off's worst setup slack within 0.8 ps. The hand-off extraction puts about 0.085 fF more at each cell pin (run record *Hand-off views on sign-off's Liberty*), and the worst paths of release 1.2 run through the long nets of the load unit's release 1.1 logic and of the new scan links, where it costs up to 100 ps at the slow corner. The hand-off parasitics are the more pessimistic, so the chip times these paths on the safe side.
 Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register (*Integration notes*, Views).
 
-Not run here
-------------
+Base-layer step
+---------------
 
-The base-layer step's own sign-off was not repeated in the clean clone. Its layouts here equal those that ``signoff/wce_r12a.toml`` passed in the run record *Release 1.2, base-layer step*, byte for byte (DEF).
+``make -j 2 signoff-r12a`` then ran the base-layer step's sign-off and the project's checks in the same clone, on its layouts, which equal those of the run record *Release 1.2, base-layer step* byte for byte (DEF). It passed in 40 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS wce-r12a-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS wce-r12a-k5: 31 passed; not applicable: rebuilt, levels, faults
+   make r12-equiv STEP=a, check-scan, check-reset, check-final: passed for both
+
 The GDS files differ from the main build's in their time stamps only, as the DEF files are the same.
