@@ -56,7 +56,7 @@ Closed: function (bench, 100% of lines and 99.4% (base) and 99.5% (k5) of branch
 
 Open and noted:
 
-- The hand-off views read functional setup at the slow corner 71 ps (base) and 100 ps (k5) below sign-off, because the hand-off extraction puts about 0.085 fF more at each cell pin (a run with sign-off's parasitics removes the difference). Every other figure agrees within 20 ps. Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 123 ps at the slow corner (*Integration notes*, Views).
+- The hand-off views read functional setup at the slow corner 71 ps (base) and 100 ps (k5) below sign-off, because the hand-off extraction puts about 0.085 fF more at each cell pin (a run with sign-off's parasitics removes the difference). Every other figure agrees within 20.1 ps. Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 123 ps at the slow corner (*Integration notes*, Views).
 - The F1 rule covers only the burst directly behind a held one. A commit now also waits for a held burst that does not touch the new pass, which delayed one pass start of the bench's `passes` run by 186 cycles, and a source that stalls inside a held burst holds every commit back.
 - Hold at the fast corner fell by about 50 ps from release 1.1 (+0.057 and +0.046 ns), on the new scan links of the spare flip-flops, which the ECO repairs to zero margin.
 - The unloaded tie cell of each release bit has no wire, so the metal change of bit 0 in the base revision found its pin shut in by neighbouring wires and moved one of them. A stub on each unloaded tie pin would leave later metal changes of the field to the touched nets alone.
