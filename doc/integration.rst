@@ -136,7 +136,8 @@ Views
 
 ``make r12-handoff`` builds the views of release 1.2 for one revision (``REV=base`` or ``REV=k5``) from its metal-only layout into ``build/handoff-r12-b-REV``, with the reports beside them. ``make eco-handoff`` builds those of release 1.1 into ``build/handoff-eco-REV``, and ``make handoff`` those of release 1.0 into ``build/handoff-REV``.
 ``make pin-order`` writes *Pins* from the routed layout.
-Each timing view comes from a session of its own, with one corner loaded.
+Each timing view comes from a session of its own, with one corner loaded, so that the fast model carries the fast corner's clock to output.
+The models hold nominal delays, without the block's derates, and count no driving cell into their arcs: a fast model written from the functional constraints without their ``set_driving_cell`` was byte-identical to the view (run record *Hand-off timing models and the bench across simulators*). The chip's own derates and drive apply to them.
 
 .. list-table::
    :header-rows: 1

@@ -60,7 +60,7 @@ index f7a23f8..6daabe7 100644
 +The release field is the localparam ``ID_RELEASE`` of the bench, 0x11 (base-layer revision 1 in bits 15 to 12, metal revision 1 in bits 11 to 8).
  Release 1.1 reads 0 in bits 15 to 8, so its engine fails the ``regport`` run.
  
- Kernels and scales are loaded over the load port and passes are configured and committed over the register port with the four-phase handshake. Every source keeps ``valid`` and its data stable until the beat is taken, and drives random data while ``valid`` is low. Random values come from a generator of the bench's own, seeded from ``+seed=``, so a run repeats in every simulator.
+ Kernels and scales are loaded over the load port and passes are configured and committed over the register port with the four-phase handshake. Every source keeps ``valid`` and its data stable until the beat is taken, and drives random data while ``valid`` is low. Random values come from a generator of the bench's own, seeded from ``+seed=``, so a run repeats in one simulator. It does not repeat between simulators: the tile and load sources and the result sink draw from the one generator at the same falling edge, in an order that SystemVerilog leaves to the simulator. The sources' idle data then differ from the first cycle, which the engine does not read, and once the sink draws as well, ``res_ready`` and all that follows differ for one seed (in the ``passes`` run of seed 4, from the first cycle after the result sink turns random).
 @@ -50,8 +50,8 @@ Where a test names the 5x5 mode, its passes set ``KERNEL5``. In the base revisio
       - ``CIN`` 1, 2 and 3 with random tile gaps, and ``CIN`` 3 with eight beats, a gap of ten cycles and the ninth beat, ``res_ready`` high, in the 3x3 mode and, in the 5x5 revision, again in the 5x5 mode
       - prints ``FIGURE latency_cycles``

@@ -63,7 +63,7 @@ Open and noted:
 - Kernel loads are slower since release 1.1 (1.32 cycles a beat during a pass), because the next kernel's first words wait for the previous kernel's writes.
 - The reset sweep saw kernel losses up to 3 cycles after the final beat against the derived bound of 6; the read conflict that the bound allows for was not met in the sweep.
 - The ECO's endpoint comparison rests on random patterns for about 3,400 endpoints of each revision, and the new flag's data cone on sampled rows; the equivalence proofs of the whole netlists cover both.
-- The bench's runs do not repeat between the two simulators for one seed, although `tb/README.rst` says that they do.
+- The bench's runs do not repeat between the simulator and Verilator for one seed, because the tile and load sources and the result sink draw from one generator at the same clock edge, in an order that the language leaves to the simulator; each simulator repeats its own runs (run record *Hand-off timing models and the bench across simulators*). `tb/README.rst` said otherwise until after release 1.2. A generator for each source would change every run's stimulus, and was not made.
 - M1.b was not seen with decap on this design's layouts, where no routed Metal1 comes within 0.26 um of a free site; the cause was shown on added Via1 landings (*Specification*, Decap).
 - The drop took 860 cells at its first synthesis against the requirements' estimate of about 2,500, because the 5x5 input transform reuses the 3x3 adders, so the second revision places at 52.4% instead of near 55% (run record *First synthesis of the second revision*). Nothing was padded.
 - Six mutants survive in each revision; `tb/README.rst` gives each with the reason no legal test sees it.
