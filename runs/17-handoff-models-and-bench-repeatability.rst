@@ -31,3 +31,20 @@ The run ``passes`` with seed 4 on the release 1.2 base revision's RTL passed in 
 A copy of the bench that printed the handshake signals at every rising edge of both clocks showed the two simulators equal up to 414 ns, and first apart at 421 ns, in ``res_ready``. The bench turns the result sink random at 398 ns (``set_sink_random``). From then on, three processes at the falling edge of ``core_clk`` draw from the bench's one generator in the same time step: the tile source and the load source for their idle data, and the result sink for ``res_ready``. SystemVerilog leaves the order of those processes to the simulator, so the same numbers can go to different processes. A copy that printed every draw with the process that made it showed both simulators drawing the same values in the same order, but handing them out in opposite orders from the first falling edge on: the simulator runs the tile source, the load source and the result sink in that order, Verilator in the reverse order. While only the two sources draw, that changes nothing that the engine reads, since their idle data stand beside a low ``valid``. At the falling edge of 404 ns the sink draws for the first time, first in one simulator and last in the other, gets other numbers, and the runs part.
 
 Both runs are legal stimulus and both pass; the claim in ``tb/README.rst`` that a run repeats in every simulator was wrong and now says that it repeats in one simulator. The bench is not changed: a generator for each source would change every run's stimulus, and with it the coverage and mutant figures of the release.
+
+The release after the corrected notes
+-------------------------------------
+
+The corrected sentence stands as context in both release 1.2 patches, which changes them without changing a line of RTL or bench code in the patched copies (compared file by file). ``make -j 2 signoff`` at commit 9e395ba, in the release's clean clone with its build folder kept, copied the patched sources anew, rebuilt no netlist or layout, and passed in 52 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1567 s
+   PASS  faults       1 of 1 items passed, 196 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wce-r12b-base: 32 passed; not applicable: rebuilt, levels
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wce-r12b-k5: 32 passed; not applicable: rebuilt, levels
+   make r12-equiv       Verdict: EQUIVALENT (exit 0) for base and for k5
+   make check-scan      scan: 7014 flops on 16 chains (both)
+   make check-r12-pins  outline and pins identical (five comparisons)

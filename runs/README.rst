@@ -161,8 +161,8 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 1806 x 1204 um, the release 1.1 and 1.0 outline and pins
    * - `Hand-off timing models and the bench across simulators <17-handoff-models-and-bench-repeatability.rst>`_
-     - 5d5daf9
-     - probes of the release 1.2 build: the timing models, and one bench run in two simulators
+     - 5d5daf9, 9e395ba
+     - probes of the release 1.2 build (the timing models, one bench run in two simulators), and the release's sign-off repeated after the corrected notes: SIGNOFF PASS for both
      -
      -
      -

@@ -38,6 +38,7 @@ Figures are from the run record *Release 1.2* (commit 5d5daf9, built from a clea
 ## Status
 
 Release 1.2 of both revisions is **signed off**. From a clean clone of commit 5d5daf9, `make -j 2 signoff` rebuilt releases 1.0 and 1.1 and both steps of release 1.2 of each revision, byte for byte (DEF) as in the steps' run records, gave SIGNOFF PASS for both metal-only layouts, proved both netlists equal to the patched RTL, passed the project's checks of scan, reset and clock trees, and found the outline and pins of the two release 1.2 layouts, and of each with its 1.1 and 1.0 layouts, identical. `signoff run signoff/wce_r12b.toml --release` then gave SIGNOFF PASS for `wce-r12b-base` and `wce-r12b-k5`, and `make r12-handoff` built every view of both (run record *Release 1.2*).
+Commit 9e395ba corrected a sentence of the bench notes, which the release 1.2 patches carry as context; `make -j 2 signoff` at that commit, in the same clone, rebuilt no netlist or layout and gave the same verdicts and figures (run record *Hand-off timing models and the bench across simulators*).
 In the same clone, `make -j 2 signoff-r12a` gave SIGNOFF PASS for the base-layer step, `wce-r12a-base` and `wce-r12a-k5`, and its project checks passed (run records *Release 1.2* and *Release 1.2, base-layer step*).
 
 **Release 1.2** is commit 5d5daf9. What changed from release 1.1 (*Interface*, sections Commit and Release 1.1; *Specification*, sections Spare cells and Decap; *Design review*, items F1, S1 and S2):
