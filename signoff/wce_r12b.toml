@@ -43,3 +43,15 @@ max = 40
 name = "release_1_1_commit_order"
 build = "for copy in build/r12/src-b-*/rtl; do cp build/r12/src-a-${copy#build/r12/src-b-}/wce_load.sv $copy/; done"
 fails = "bench"
+
+# the release 1.1 guards in the release 1.2 copy: the load unit without the whole-kernel release
+# (the release 1.1 patch's RTL hunks taken back, the F1 fix kept), and the reset bounds of release 1.0
+[[fault]]
+name = "release_1_0_load_unit"
+build = '''for copy in build/r12/src-b-*; do awk '/^diff --git a\/tb\//{exit} {print}' eco/release-1.1.patch | patch -R -p1 -s --no-backup-if-mismatch -d $copy || exit 1; done'''
+fails = "bench"
+
+[[fault]]
+name = "release_1_0_reset_bound"
+build = "sed -i -e 's/KERNEL_BOUND = 6;/KERNEL_BOUND = 5;/' -e 's/SCALE_BOUND = 10;/SCALE_BOUND = 5;/' build/r12/src-b-*/tb/wce_tb.sv"
+fails = "bench"
