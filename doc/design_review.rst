@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts.
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G).
 Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
 No requirement was eased by any fix.
 
@@ -149,13 +149,18 @@ No requirement was eased by any fix.
      - serious
      - While a burst whose payload the running pass held off is open, and until the next header reaches the port, a pending commit waits, whatever the held burst touches. One flag register in the load unit, on the free-running core clock. The interface states the rule once, with the gap at the source that ends the guarantee. Made in metal alone from the spare cells (release 1.2).
      - bench ``passes`` run: the case above and the same with X a kernel burst into half 0, each checking the pass's results against Y's kernels and its first tile after Y's final beat; both fail on release 1.1 and on the base-layer step (sign-off fault ``release_1_1_commit_order``); run record *Release 1.2, metal-only step*
-   * - S1
+   * - P1
      - A fix after base-layer tapeout needs cells in reach of the logic that it changes: with no spare cells, F1 or a change of release 1.1's size would need new base layers.
      - moderate
      - 71 groups (70 in the second revision) of 14 spare cells with their own tie cells, on a 210 um grid with a second grid in the control, load and register units and one group at each SRAM's pins, so that every cell lies within 150 um of a group. Spare flip-flops are clocked and on the scan chains.
      - run record *Release 1.2, base-layer step*: farthest cell 147.9 um (147.3 um) from a group, 43 (38) groups near the load and control units
-   * - S2
+   * - P2
      - A metal-only change that the router makes by rerouting neighbours, or by adding buffers or diodes, changes the base layers or more of the metal than the fix.
      - moderate
      - The metal-only step connects spare cells only, routes the touched nets with every other net held as fixed wiring, and fails on any change of a cell, of the fill or of another net's wires. Antennas are repaired by layer jumpers, never by diodes.
      - sign-off ``frozen`` with ``base_layers``, and goals of no cell added, removed, moved or resized, in run record *Release 1.2, metal-only step*
+   * - G1
+     - ``HALF`` 0 and slots 0 to 7 running, a commit of ``HALF`` 1 and slots 12 to 19, and bursts X1 (scales into slot 3, held off), X2 (scales into slot 4) and Y (kernels into half 1) sent without gaps: the commit is taken once X2 is decoded, before Y's header, and the new pass runs on the old kernels of half 1, where the bench notes promised that it follows Y. With X held and then the new pass's kernels and two of its scale bursts without gaps, the engine waits for the last of them, where the interface forbade that order. The rule was written three ways, and none matched the engine.
+     - moderate
+     - No RTL change. The interface states the rule once, in section Commit, as the engine keeps it: the wait carries along a chain of bursts sent without gaps behind the held one while each burst touches the new pass's half or slots, and ends at the first burst that touches neither or at a gap at the source. The table of cases gives the outcome only, and the bench notes agree (release 1.2.1).
+     - bench ``passes`` run: the chain case (the new pass starts after the last of its three bursts and gives their results), which fails on release 1.1 and on the base-layer step (sign-off fault ``release_1_1_commit_order``), and the X1, X2, Y case, in which the new pass starts before Y's header and Y's payload is held off until the new pass ends; run record *Release 1.2.1*

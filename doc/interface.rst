@@ -359,9 +359,10 @@ The core takes a pending commit when no pass is running and none of these holds:
 It then copies the shadow configuration and starts the pass at once. ``COMMIT_PENDING`` falls a few ``cfg_clk`` cycles later.
 A commit requested during a pass is therefore taken at that pass's end, or once the bursts above have ended.
 
-The last condition serves a source that queues the loads of the next pass behind a burst that the running pass holds off. The headers behind such a burst cannot reach the engine until its payload has been taken, so the commit waits for the next header and then treats that burst by the first condition, whatever the held burst touches.
-This holds only if the source sends the next header without a gap, with ``load_valid`` high from the cycle after the held burst's final beat until the header is taken. After a gap the commit can be taken before the next header arrives, and a burst sent after the gap is not waited for.
-Only the burst directly behind the held one is covered. A load of the new pass must therefore not be queued two or more bursts behind a held burst.
+Loads queued behind a burst that the running pass holds off reach the engine only after that pass has ended, so a source that sends the next pass's loads there must send them without gaps, with ``load_valid`` high from the cycle after each burst's final beat until the next header is taken.
+The wait for the commit then carries along this chain of bursts while each burst touches the new pass's half or slots, and it ends at the first burst that touches neither, once that burst's header is decoded, or at a gap at the source.
+A burst of the new pass that comes after that point is held off until the new pass ends, as any load into a half or slot in use is, and the new pass runs on the half and slots as they were.
+A source that needs every load of the new pass in place must therefore send them ahead of any burst that touches neither, or write the commit only after they have been taken.
 For a pass of up to 12 output channels the scale slots can alternate between 0 to 11 and 12 to 23, so that the next pass's scales load while the current pass runs.
 A pass of more than 12 output channels must be ordered as: pass end, scale load, commit.
 
@@ -383,8 +384,8 @@ Cases on one resource
      - taken after that burst's final beat
    * - Write to a pass configuration register while a commit is pending
      - ``reg_ack`` withheld until the commit is taken, then written
-   * - Two bursts and a commit waiting on one pass end
-     - the bursts run in arrival order, the commit follows the first burst, and also the second if that one touches the new pass's half or slots and follows the first without a gap
+   * - Bursts sent without gaps behind a held burst, and a commit waiting on one pass end
+     - the bursts run in arrival order, and the new pass starts after the last burst into its half or slots that comes before the first burst touching neither; a later burst into its half or slots is written after the new pass ends
    * - Register access while the core is in reset
      - completes normally, ``COMMIT`` is ignored, ``CORE_RESET`` reads 1
    * - Result back-pressure
