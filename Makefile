@@ -203,7 +203,8 @@ check-final:
 # feed points for the static IR drop, where the chip's straps cross the block's supply stripes
 FEED_INPUT = $(PNR_DIR)/6_final.odb
 FEED_POINTS ?= signoff/wce.power.toml
-export FEED_INPUT FEED_POINTS
+FEED_PITCH ?= 150
+export FEED_INPUT FEED_POINTS FEED_PITCH
 
 .PHONY: feed-points
 feed-points:
@@ -212,6 +213,34 @@ feed-points:
 	grep 'feed points' $(CHECK_DIR)/feed_points.log
 	printf 'include = ["signoff/wce.limits.toml", "$(FEED_POINTS)"]\n' > $(CHECK_DIR)/power.toml
 	$(SIGNOFF) validate $(CHECK_DIR)/power.toml
+
+# static IR drop of a release 1.2 layout with the chip's straps at another pitch (um), for example
+# make ir-pitch PITCH=300 REV=k5
+# The feed points and the configuration, which is that of release 1.2 with only its power sources
+# replaced, are written into build/ and never committed.
+PITCH ?= 150
+IR_PITCH_DIR = build/ir-pitch/$(PITCH)-$(REV)
+
+.PHONY: ir-pitch
+ir-pitch:
+	mkdir -p $(IR_PITCH_DIR)
+	$(MAKE) feed-points FEED_PITCH=$(PITCH) FEED_INPUT=$(R12_DIR)/pnr-b-$(REV)/6_final.odb \
+	  FEED_POINTS=$(IR_PITCH_DIR)/feed_points.toml CHECK_DIR=$(IR_PITCH_DIR)
+	sed 's#"signoff/wce.power.toml"#"$(IR_PITCH_DIR)/feed_points.toml"#' signoff/wce_r12b.toml > $(IR_PITCH_DIR)/wce_r12b.toml
+	grep -q '"$(IR_PITCH_DIR)/feed_points.toml"' $(IR_PITCH_DIR)/wce_r12b.toml
+	$(SIGNOFF) run $(IR_PITCH_DIR)/wce_r12b.toml -D rev=$(REV) --only ir --out build/signoff/ir-$(PITCH)-$(REV) -j $(THREADS)
+
+# power of the release 1.2 sign-off workload by group, from sign-off's table of each instance
+POWER_INSTANCES ?= build/signoff/r12-b-$(REV)/wce/power/instances.tsv
+POWER_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+POWER_LIBS = $(POWER_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(POWER_LIB_DIR)/$(sram)_typ_1p20V_25C.lib)
+
+.PHONY: power-groups
+power-groups:
+	mkdir -p build/power-groups
+	python3 flow/power_groups.py --netlist $(R12_DIR)/pnr-b-$(REV)/6_final.v --power $(POWER_INSTANCES) \
+	  --design $(R12_DIR)/src-b-$(REV)/designs/wce-$(REV).json --liberty $(POWER_LIBS) --out build/power-groups/$(REV).tsv
 
 # gate-level checks of the routed netlist: scan shift through every chain, and the outputs after reset
 # SCAN_BREAK=N cuts chain N and RESET_SKIP=core or cfg leaves that reset out, both of which must fail

@@ -41,7 +41,7 @@ Release 1.2 of both revisions is **signed off**. From a clean clone of commit 5d
 Commit 9e395ba corrected a sentence of the bench notes, which the release 1.2 patches carry as context; `make -j 2 signoff` at that commit, in the same clone, rebuilt no netlist or layout and gave the same verdicts and figures (run record *Hand-off timing models and the bench across simulators*).
 In the same clone, `make -j 2 signoff-r12a` gave SIGNOFF PASS for the base-layer step, `wce-r12a-base` and `wce-r12a-k5`, and its project checks passed (run records *Release 1.2* and *Release 1.2, base-layer step*).
 
-**Release 1.2** is commit 5d5daf9. What changed from release 1.1 (*Interface*, sections Commit and Release 1.1; *Specification*, sections Spare cells and Decap; *Design review*, items F1, S1 and S2):
+**Release 1.2** is commit 5d5daf9. What changed from release 1.1 (*Interface*, sections Commit and Release 1.1; *Specification*, sections Spare cells and Decap; *Design review*, items F1, P1 and P2):
 
 - F1 is fixed. While a burst whose payload the running pass held off is open, a pending commit waits until the next header reaches the port, whatever the held burst touches, so a pass whose kernels are queued behind it no longer starts on stale kernels. The interface states the rule once, with the gap at the source that ends the guarantee. The fix is one flag register and three (base) or four (k5) gates, made in metal alone from the spare cells.
 - `ID[15:8]` reads 0x11: base-layer release 1, metal release 1. Releases 1.0 and 1.1 read 0. The metal release is joined to tie cells in metal, so a later metal fix can step it.
@@ -87,6 +87,8 @@ Open and noted:
 | `make r12-handoff REV=base` | GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode, with timing and IR reports, from the release 1.2 layout, in `build/handoff-r12-b-REV` (`make eco-handoff` and `make handoff` for releases 1.1 and 1.0; `HANDOFF_LIBERTY=kit` rebuilds their views as released) |
 | `make pin-order` | *Pins* (`doc/pins.rst`) from the routed layout and the committed pin lists |
 | `make r12-picture` | the layout picture above, from the base revision's release 1.2 layout |
+| `make ir-pitch PITCH=300 REV=base` | sign-off's IR check alone on the release 1.2 layout, with the chip's straps every `PITCH` um per net, the feed points and configuration in `build/ir-pitch/PITCH-REV` and the run in `build/signoff/ir-PITCH-REV` |
+| `make power-groups REV=base` | the sign-off workload's power by group (clock network, registers, logic, SRAMs, leakage) and the share of register clock pins behind a clock gate, from the release 1.2 sign-off run's instance table, in `build/power-groups/REV.tsv` |
 
 `make test` took 7 minutes for both revisions from a fresh clone with an empty HOME (commit 2cc7333). `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
 
