@@ -200,6 +200,36 @@ check-final:
 	cat $(CHECK_DIR)/summary.txt; \
 	exit $$status
 
+# current density of the supply grid, from the solver's currents of a sign-off run's IR check and the
+# routed layout, against the technology LEF's DC limits
+CURRENT_DIR ?= $(R12_B_SIGNOFF_OUT)/wce/ir
+CURRENT_DEF ?= $(PNR_DIR)/6_final.def
+CURRENT_REPORT ?= $(CHECK_DIR)/current.txt
+LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+CURRENT_LEFS = $(addprefix $(LEF_DIR)/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+  RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+
+.PHONY: check-current
+check-current:
+	mkdir -p $(dir $(CURRENT_REPORT))
+	python3 flow/check_current.py $(CURRENT_DIR) --def $(CURRENT_DEF) $(addprefix --lef ,$(CURRENT_LEFS)) | tee $(CURRENT_REPORT)
+
+# the same check at the timer's default switching activity, on the hand-off's parasitics and feed
+# points (make r12-handoff first)
+OPENROAD ?= openroad
+CURRENT_DEFAULT_DIR = build/current-default-$(REV)
+
+.PHONY: current-default
+current-default:
+	mkdir -p $(CURRENT_DEFAULT_DIR)
+	HANDOFF_DIR=build/handoff-r12-b-$(REV) CURRENT_DEFAULT_DIR=$(CURRENT_DEFAULT_DIR) \
+	  CURRENT_DEFAULT_DEF=$(R12_DIR)/pnr-b-$(REV)/6_final.def \
+	  $(OPENROAD) -no_init -exit -threads 1 flow/current_default.tcl > $(CURRENT_DEFAULT_DIR)/solve.log 2>&1 \
+	  || { tail -n 20 $(CURRENT_DEFAULT_DIR)/solve.log; exit 1; }
+	grep 'at the default activity' $(CURRENT_DEFAULT_DIR)/solve.log
+	$(MAKE) check-current CURRENT_DIR=$(CURRENT_DEFAULT_DIR) CURRENT_DEF=$(R12_DIR)/pnr-b-$(REV)/6_final.def \
+	  CURRENT_REPORT=$(CURRENT_DEFAULT_DIR)/current.txt
+
 # feed points for the static IR drop, where the chip's straps cross the block's supply stripes
 FEED_INPUT = $(PNR_DIR)/6_final.odb
 FEED_POINTS ?= signoff/wce.power.toml
@@ -279,7 +309,7 @@ signoff-rev: r12-layout-b
 	status=0; \
 	$(SIGNOFF) run signoff/wce_r12b.toml $(R12_SIGNOFF_FLAGS) --out $(R12_B_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
 	$(MAKE) STEP=b r12-equiv || status=1; \
-	for check in check-scan check-reset check-final; do $(MAKE) STEP=b $(call r12_check_flags,b) $$check || status=1; done; \
+	for check in check-scan check-reset check-final check-current; do $(MAKE) STEP=b $(call r12_check_flags,b) $$check || status=1; done; \
 	exit $$status
 
 # sign-off of release 1.1, as it was released
