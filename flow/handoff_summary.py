@@ -82,6 +82,18 @@ def main():
 
     lines += ["", "timing on the hand-off views, worst slack over the path groups"]
     lines += ["  " + (folder / key).read_text().strip() for key in keys if "/timing-" in key]
+
+    # The views' own worst slack stands in for sign-off's, whose extraction leaves out capacitance
+    # that the hand-off parasitics hold, so it must not be negative in any mode or corner.
+    negative = []
+    for key in keys:
+        if "/timing-" not in key:
+            continue
+        found = dict(re.findall(r"(setup|hold) ([-+][\d.]+) ns", (folder / key).read_text()))
+        if set(found) != {"setup", "hold"}:
+            sys.exit(f"{folder / key}: no worst setup and hold slack")
+        negative += [f"{key[len('work/timing-'):-len('.key')]} {check} {value} ns" for check, value in found.items()
+                     if float(value) < 0]
     # worst slack against the sign-off command's, where its report is given
     if options.signoff:
         figures = json.loads(options.signoff.read_text())["figures"]
@@ -101,7 +113,10 @@ def main():
     lines += ["", "static IR drop at the feed points, power from the default activity"]
     lines += ["  " + (folder / key).read_text().strip() for key in keys if "/ir-" in key]
     lines += ["", "reports", *(f"  {name}" for name in reports)]
+    lines += ["", "worst slack on the hand-off views: " + ("negative in " + ", ".join(negative) if negative else "not negative in any mode or corner")]
     (folder / "handoff-summary.txt").write_text("\n".join(lines) + "\n")
+    if negative:
+        sys.exit("negative slack on the hand-off views: " + ", ".join(negative))
 
 
 if __name__ == "__main__":

@@ -169,5 +169,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      -
      -
      -
+   * - `Hand-off parasitics against sign-off's <18-handoff-parasitics.rst>`_
+     - e6ab621
+     - probes of both extractions on the release 1.2 layouts: sign-off's leaves out via enclosures and the coupling to the cells' own Metal1, so its setup slack reads about 36 ps (base) and 48 ps (k5) high; the views' timing is the stated figure
+     - +0.235 (base, hand-off parasitics), +0.264 (k5)
+     -
+     - +0.057, +0.048 (hand-off)
+     -
+     -
+     -
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
