@@ -46,7 +46,8 @@ Clocks and resets
 ``core_clk`` (148.5 MHz) and ``cfg_clk`` (50 MHz) are asynchronous, and each has its own tree from its pin.
 The register tree of ``core_clk`` starts behind four buffers beside the pin. A separate branch from the same pin clocks the seven SRAMs: a tap beside the pin, one driver for each column of weight SRAMs and a leaf buffer beside each SRAM's clock pin.
 The SRAMs therefore lead the registers, which the SRAM inputs' hold and the read paths need.
-The figures below were measured by ``make check-final`` on the release 1.0 layouts, with each corner's parasitics extracted as for the hand-off views. The ECO of release 1.1 adds six registers to the tree, and its insertion figures lie within 11 ps of these. They agree with the sign-off command's own clock figures within 2 ps for ``core_clk`` and 7 ps for ``cfg_clk``. Insertion is from the pin to the register clock pins; the port-register window is the spread of the port registers of every stream about the mean arrival of all registers.
+The figures below were measured by ``make check-final`` on the release 1.2 layouts, with each corner's parasitics extracted by the flow's extraction (run record *Release 1.2.1*). Insertion is from the pin to the register clock pins; the port-register window is the spread of the port registers of every stream about the mean arrival of all registers.
+The earliest registers of ``core_clk`` are spare flip-flops of release 1.2. Nine of them in the base revision and ten in the second have a leaf buffer of their own on the SRAM branch, which was the nearest branch with room, so they lead the register tree as the SRAMs do (``spare_41_flop0`` and ``spare_63_flop0`` lead most). A later metal fix that takes one of these flip-flops must be timed with that lead.
 
 .. list-table::
    :header-rows: 1
@@ -57,23 +58,24 @@ The figures below were measured by ``make check-final`` on the release 1.0 layou
      - Port registers against the mean (ns)
      - ``cfg_clk`` insertion, mean (ns)
    * - slow, 1.08 V, 125 C
-     - base 1.885, 1.974, 2.088; k5 1.869, 1.955, 2.034
-     - base -1.626 to -1.059; k5 -1.612 to -1.106
-     - base -0.089 to +0.050; k5 -0.074 to +0.059
-     - base 0.851; k5 0.894
+     - base 0.826, 1.984, 2.157; k5 0.367, 1.999, 2.148
+     - base -1.635 to -0.882; k5 -1.631 to -0.972
+     - base -0.084 to +0.048; k5 -0.103 to +0.113
+     - base 0.861; k5 0.903
    * - typical, 1.2 V, 25 C
-     - base 1.191, 1.250, 1.368; k5 1.192, 1.245, 1.301
-     - base -1.030 to -0.647; k5 -1.028 to -0.698
-     - base -0.059 to +0.046; k5 -0.052 to +0.042
-     - base 0.536; k5 0.567
+     - base 0.550, 1.257, 1.379; k5 0.234, 1.274, 1.361
+     - base -1.036 to -0.523; k5 -1.040 to -0.596
+     - base -0.056 to +0.045; k5 -0.072 to +0.077
+     - base 0.542; k5 0.572
    * - fast, 1.32 V, -40 C
-     - base 0.803, 0.842, 0.951; k5 0.810, 0.845, 0.889
-     - base -0.693 to -0.417; k5 -0.699 to -0.470
-     - base -0.038 to +0.039; k5 -0.035 to +0.030
-     - base 0.356; k5 0.379
+     - base 0.393, 0.846, 0.959; k5 0.159, 0.866, 0.938
+     - base -0.697 to -0.321; k5 -0.707 to -0.385
+     - base -0.037 to +0.038; k5 -0.050 to +0.056
+     - base 0.359; k5 0.382
 
 The scale SRAM, whose leaf hangs from the tap, leads most; the weight SRAMs at the north edge least.
-At the typical corner, where sign-off holds register clock pins to 150 ps, the worst clock-pin slew of either revision is 70 ps at the registers, 124 ps at the clock gates and 32 ps at the SRAMs, and at the slow corner 109 ps, 184 ps and 47 ps.
+At the typical corner, where sign-off holds register clock pins to 150 ps, the worst clock-pin slew is 80 ps (base) and 144 ps (second) at the registers, 125 and 141 ps at the clock gates and 32 ps at the SRAMs, and at the slow corner 123 and 175 ps, 185 and 171 ps, and 48 ps.
+The second revision's worst register slew is at a spare flip-flop's clock pin (sign-off's own clock check reads 141.8 ps at ``spare_37_flop0``).
 ``make check-final`` reports these for every corner and mode, and fails where an SRAM clock pin exceeds 150 ps at any corner.
 The hand-off timing models carry these latencies, and the chip's tree must allow for them.
 
@@ -86,16 +88,100 @@ Power
 
 The supply pins are the upright TopMetal1 stripes of ``VDD`` and ``VSS``, 2.2 um wide at a pitch of 75.6 um, and the TopMetal1 ring. Both SRAM supplies, ``VDD!`` and ``VDDARRAY!``, are on ``VDD``.
 The chip joins the stripes from level TopMetal2 straps. The static IR drop was judged with the block fed only where such straps cross the stripes, at the feed points listed in the sign-off configuration (``signoff/wce.power.toml``, written by ``make feed-points``).
-These feed points assume the straps of each net at a pitch of 150 um, the lowest ``VDD`` strap 75 um and the lowest ``VSS`` strap 150 um above the bottom edge of the core. A chip whose straps lie otherwise must judge the drop again with its own points.
-At the sign-off workload's power at the typical corner (44.5 mW in the base revision, 45.7 mW in the second), the block's own grid drops 0.112% on ``VDD`` and 0.077% on ``VSS`` in the base revision, and 0.084% and 0.074% in the second (run record *Sign-off of both revisions*).
-That is under a twentieth of the 2.5% that the requirements allow per rail. The chip's own drop up to the feed points adds to it, so the chip's grid and package may take up to 2.38% on each rail.
+These feed points assume the straps of each net at a pitch of 150 um, the lowest ``VDD`` strap 75 um and the lowest ``VSS`` strap 150 um above the bottom edge of the core.
+At the sign-off workload's power at the typical corner (44.6 mW in the base revision, 45.8 mW in the second), the block's own grid drops 0.108% on ``VDD`` and 0.077% on ``VSS`` in the base revision, and 0.110% and 0.089% in the second (run record *Release 1.2.1*).
+That is under a twentieth of the 2.5% that the requirements allow per rail. The chip's own drop up to the feed points adds to it, so the chip's grid and package may take up to 2.39% on each rail.
+
+``make ir-pitch PITCH=300`` runs sign-off's IR check alone with the straps of each net at another pitch, the lowest ``VDD`` strap half a pitch and the lowest ``VSS`` strap a whole pitch above the bottom edge of the core.
+At 600 um the core holds two ``VDD`` straps and a single ``VSS`` strap, across its middle.
+A chip whose straps lie otherwise must judge the drop again with its own points.
+
+.. list-table:: Static drop of release 1.2 at the sign-off workload's power, typical corner
+   :header-rows: 1
+
+   * - Strap pitch, each net
+     - Feed points, ``VDD`` and ``VSS``
+     - Base, ``VDD``
+     - Base, ``VSS``
+     - Second, ``VDD``
+     - Second, ``VSS``
+   * - 150 um
+     - 184, 168
+     - 1.30 mV (0.108%)
+     - 0.92 mV (0.077%)
+     - 1.32 mV (0.110%)
+     - 1.07 mV (0.089%)
+   * - 300 um
+     - 92, 72
+     - 1.46 mV (0.121%)
+     - 1.47 mV (0.122%)
+     - 1.51 mV (0.126%)
+     - 1.48 mV (0.123%)
+   * - 600 um
+     - 46, 24
+     - 1.88 mV (0.157%)
+     - 3.99 mV (0.333%)
+     - 1.96 mV (0.163%)
+     - 3.92 mV (0.326%)
+
+Every pitch stays far inside the 2.5% per rail. At 600 um the single ``VSS`` strap still leaves 2.16% to the chip's grid and package.
+
+The sign-off workload's power at the typical corner splits as below (``make power-groups``, from sign-off's power of each instance). A cell's switching power is that of the net it drives. The clock network is every buffer between a clock pin and the clock port or a clock gate, and the clock gates.
+
+.. list-table:: Power of release 1.2 on the sign-off workload, typical corner
+   :header-rows: 1
+
+   * - Group
+     - Base (mW)
+     - Base (%)
+     - Second (mW)
+     - Second (%)
+   * - Clock network (base 1,406 buffers, second 1,439, and 295 clock gates)
+     - 10.00
+     - 22.4
+     - 9.94
+     - 21.7
+   * - Registers (7,014 flip-flops)
+     - 23.49
+     - 52.7
+     - 23.80
+     - 52.0
+   * - Combinational logic
+     - 9.33
+     - 20.9
+     - 10.18
+     - 22.2
+   * - SRAMs (7)
+     - 1.71
+     - 3.8
+     - 1.83
+     - 4.0
+   * - Leakage, all cells but the decap
+     - 0.01
+     - 0.03
+     - 0.01
+     - 0.03
+   * - Leakage, decap cells
+     - 0.03
+     - 0.06
+     - 0.03
+     - 0.05
+   * - Total
+     - 44.57
+     - 100
+     - 45.79
+     - 100
+
+78.0% (base) and 78.1% (second) of the register clock pins are behind a clock gate. The spare flip-flops are not gated.
+The 1,469 registers in use that are clocked straight from the tree (base), mostly the product and channel registers of the lanes, rescale and output transform and the load port, draw 10.1 mW, about three times as much each as a gated register, so gating them is where a later power recovery would start.
+
 The chip keeps its own TopMetal2 lines 5 um apart where one is wider than 5 um and they run side by side for over 50 um.
 
 Scan
 ----
 
-All flip-flops are on 16 chains, stitched by location after a first global placement. Chains 0 to 14 are clocked by ``core_clk`` and hold 443 or 444 flip-flops each; chain 15 is clocked by ``cfg_clk`` and holds 291. No chain crosses a clock domain, so no lockup latch is needed.
-From release 1.2 the spare flip-flops are on the chains of their clocks too, which then hold 444 to 456 flip-flops (chain 15 holds 297 in the base revision).
+All flip-flops are on 16 chains, stitched by location after a first global placement, and from release 1.2 the spare flip-flops are on the chains of their clocks too.
+In release 1.2 chains 0 to 14 are clocked by ``core_clk`` and hold 444 to 456 flip-flops each in the base revision and 443 to 458 in the second, and chain 15 is clocked by ``cfg_clk`` and holds 297 (base) or 299 (second). No chain crosses a clock domain, so no lockup latch is needed. In releases 1.0 and 1.1 the chains held 443 or 444 and 291 flip-flops.
 Chain ``N`` runs from ``scan_in[N]`` to ``scan_out[N]`` on the west edge. Both clocks shift at 25 MHz.
 ``scan_en`` high selects the scan inputs and opens every clock gate. ``test_mode`` high takes the resets past their synchronizers.
 ``make check-scan`` shifts a pattern through every chain of the routed netlist.
@@ -175,49 +261,18 @@ The abstract has the outline, the signal pins on Metal2 and Metal3, the supply p
 It has nothing on TopMetal2. ``make handoff`` fails if any of these is missing.
 
 The platform's extraction rules hold a single, nominal model.
-``wce_typ_1p20V_25C.spef`` is that extraction. The max RC of ``wce_slow_1p08V_125C.spef`` and the min RC of ``wce_fast_1p32V_m40C.spef`` are the same extraction with every capacitance scaled by 1.12 and 0.88 through the file's ``C_UNIT``, and resistance kept nominal.
-This is the spread of the kit's other rule sets about their own nominal, and sign-off times the block with the same parasitics.
-
+``wce_typ_1p20V_25C.spef`` is that extraction, made by the router's extraction, as in the flow. The max RC of ``wce_slow_1p08V_125C.spef`` and the min RC of ``wce_fast_1p32V_m40C.spef`` are the same extraction with every capacitance scaled by 1.12 and 0.88 through the file's ``C_UNIT``, and resistance kept nominal.
+This is the spread of the kit's other rule sets about their own nominal, and sign-off scales its own extraction the same way.
 Every via layer is extracted with the resistance of the technology LEF (20 ohm a cut from Via1 to Via4), where the platform's RC script leaves a tenth of it in the database for the placement estimates.
-Timed with the Liberty files that sign-off reads, one corner a session, the hand-off extraction and the sign-off command's extraction of the release 1.0 layouts give these figures:
 
-.. list-table::
-   :header-rows: 1
+The views time the standard cells with the flow platform's Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_CORNER.lib``), which is the copy that sign-off reads, and the SRAMs with the kit's Liberty, which equals sign-off's mended copy.
+On the same layouts and with the same rules, the hand-off parasitics hold more capacitance than sign-off's extraction (521.0 against 502.5 pF nominal in the base revision, 553.8 against 534.8 pF in the second).
+Neither extraction counts a cell pin's own metal into the wire, which Liberty holds once. Sign-off's extraction reads the routed wires alone and gives no capacitance to the via enclosures beyond the wire (5.1 pF in the base revision) or to the coupling of routed wires to the cells' own Metal1 below them (5.3 pF). Both are metal that Liberty does not hold, so sign-off's reading of them is optimistic.
+The rest of the difference (8.1 pF), a stronger coupling to the supply grid and the line ends of wires, is read differently by the two extractions and was not assigned to either (run record *Hand-off parasitics against sign-off's*).
+The released layouts were repaired against the router's extraction, the fuller reading, so they meet timing on the hand-off parasitics too.
 
-   * - Figure
-     - Base, hand-off
-     - Base, sign-off
-     - Second, hand-off
-     - Second, sign-off
-   * - Worst setup slack, slow corner (ns)
-     - 0.597
-     - 0.595
-     - 0.347
-     - 0.400
-   * - Worst hold slack, fast corner (ns)
-     - 0.105
-     - 0.105
-     - 0.105
-     - 0.102
-   * - Total capacitance, nominal (pF)
-     - 506.9
-     - 491.9
-     - 540.8
-     - 525.4
-   * - Total resistance (kohm)
-     - 9472
-     - 9514
-     - 9679
-     - 9722
-
-The hand-off parasitics give a worst setup slack within 55 ps of sign-off's, never more than 5 ps above it, and a worst hold slack within 5 ps. Total resistance agrees within 0.5%.
-The total capacitance is 3% higher. A fit over every net of the base layout puts about 0.07 fF at each connected cell pin, which sign-off's extraction does not count, so the hand-off parasitics are the more pessimistic, mostly on short nets (run record *ECO of release 1.1*).
-
-The timing views time the standard cells with the flow platform's Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_CORNER.lib``), which is the copy that sign-off reads, with a single capacitance for each input pin.
-The SRAMs are timed with the kit's Liberty. Sign-off reads the platform's SRAM files with their one malformed ``max_capacitance`` mended, and the result is the kit's file byte for byte.
-The views of releases 1.0 and 1.1 were built with the kit's standard cell Liberty, whose input pins have a capacitance range, and read 0.13 ns (base) and 0.25 ns (second) less setup slack than sign-off at the slow corner.
-``HANDOFF_LIBERTY=kit`` rebuilds those views, identical to what the release 1.1 scripts build but for the provenance comment of the timing models.
-On the release 1.1 ECO layouts, the views and sign-off give these worst slacks (run record *Hand-off views on sign-off's Liberty*):
+The hand-off views' worst slack is therefore the stated figure for the chip, and sign-off's worst setup slack at the slow corner is high by about 36 ps (base) and 48 ps (second), what the two missing parts cost in the hand-off parasitics, and at most by the whole difference below.
+On the release 1.2 layouts the views and sign-off give these worst slacks (run record *Release 1.2.1*):
 
 .. list-table::
    :header-rows: 1
@@ -228,41 +283,41 @@ On the release 1.1 ECO layouts, the views and sign-off give these worst slacks (
      - Second setup
      - Second hold
    * - func, slow
-     - 0.261 (0.293)
-     - 0.355 (0.358)
-     - 0.307 (0.383)
-     - 0.353 (0.354)
+     - 0.235 (0.306)
+     - 0.215 (0.216)
+     - 0.264 (0.364)
+     - 0.256 (0.256)
    * - func, typical
-     - 1.905 (1.923)
-     - 0.205 (0.204)
-     - 1.979 (1.992)
-     - 0.204 (0.204)
+     - 1.903 (1.922)
+     - 0.112 (0.113)
+     - 1.950 (1.966)
+     - 0.149 (0.149)
    * - func, fast
-     - 2.481 (2.491)
-     - 0.100 (0.105)
-     - 2.536 (2.544)
-     - 0.105 (0.102)
+     - 2.479 (2.490)
+     - 0.057 (0.057)
+     - 2.513 (2.523)
+     - 0.048 (0.046)
    * - shift, slow
-     - 3.943 (3.959)
-     - 0.355 (0.358)
-     - 4.098 (4.114)
-     - 0.354 (0.354)
+     - 3.931 (3.949)
+     - 0.215 (0.216)
+     - 4.025 (4.045)
+     - 0.256 (0.256)
    * - shift, typical
-     - 5.005 (5.014)
-     - 0.205 (0.204)
-     - 5.098 (5.106)
-     - 0.204 (0.204)
+     - 4.998 (5.008)
+     - 0.112 (0.113)
+     - 5.050 (5.061)
+     - 0.149 (0.149)
    * - shift, fast
-     - 5.596 (5.601)
-     - 0.100 (0.105)
-     - 5.653 (5.658)
-     - 0.105 (0.102)
+     - 5.592 (5.598)
+     - 0.057 (0.057)
+     - 5.625 (5.631)
+     - 0.048 (0.046)
 
-Every figure lies within 18 ps of sign-off's except setup in the functional mode at the slow corner, which the views read 32 ps (base) and 76 ps (second) low.
-That difference is the extraction alone. With sign-off's parasitics in place of the hand-off SPEF, the same views give sign-off's worst setup and hold slack within 1.1 ps at the slow corner.
-Both worst paths end at the load unit's ECO logic (``u_wmem.pin_enable[3]`` and ``u_load.wm_wr_valid[0]``), where small cells drive long nets, so the extra capacitance of about 0.085 fF at each cell pin costs up to 16 ps a stage and 74 ps over the 22 stages of the second revision's path.
-The hand-off parasitics are the more pessimistic, so the chip times these paths on the safe side.
-On the release 1.2 layouts the views read functional setup at the slow corner 71 ps (base) and 100 ps (second) below sign-off's +0.306 and +0.364 ns, and every other figure within 20.1 ps. With sign-off's parasitics the same views give sign-off's worst setup slack within 0.8 ps (run record *Release 1.2*).
+Every hold figure agrees within 2 ps. Setup in the functional mode at the slow corner reads 71 ps (base) and 100 ps (second) below sign-off, and every other setup figure within 21 ps.
+With sign-off's parasitics in place of the hand-off SPEF the same views give sign-off's worst setup slack within 0.8 ps, so the difference is the extraction alone.
+Without the via enclosures and the coupling to the cells' Metal1, the hand-off parasitics read 0.271 ns (base) and 0.312 ns (second) at the slow corner.
+``make r12-handoff`` fails if any view's worst setup or hold slack is negative in any mode or corner.
+The views of releases 1.0 and 1.1 were built with the kit's standard cell Liberty, whose input pins have a capacitance range, and ``HANDOFF_LIBERTY=kit`` rebuilds them (run record *Hand-off views on sign-off's Liberty*).
 
 Every view rests on SRAM timing characterized at its own corner, so none is an estimate. The SRAMs' fast Liberty is at -55 C where the cells are at -40 C.
 The timing models leave out exceptions given with ``-to`` or ``-through``, so they time ``scan_out`` as an ordinary output. They carry the latency of the block's clock trees, which the chip's trees must allow for.
@@ -282,19 +337,19 @@ The credit left out is largest at the slow corner, taken over every output, both
    :header-rows: 1
 
    * - Corner
-     - Against the project's constraints, base and second (ps)
-     - Against sign-off, base and second (ps)
+     - Against the project's constraints, release 1.2, base and second (ps)
+     - Against sign-off, release 1.1, base and second (ps)
    * - slow, 1.08 V, 125 C
-     - 105, 123
+     - 123, 127
      - 203, 200
    * - typical, 1.2 V, 25 C
-     - 80, 70
+     - 67, 90
      - 128, 127
    * - fast, 1.32 V, -40 C
-     - 45, 63
+     - 46, 54
      - 86, 86
 
-The first column is the reconvergence credit of the shared clock path, as the router's timer reads the project's constraints on the same parasitics.
+The first column is the reconvergence credit of the shared clock path, as the router's timer reads the project's constraints on the same parasitics (``handoff-summary.txt`` of release 1.2). The second was measured on the release 1.1 layouts (run record *Hand-off views on sign-off's Liberty*) and not again.
 Sign-off reads more, because its timer takes the reference register's clock arrival on the side of the data, late for setup and early for hold, and so credits the outputs with the whole early-to-late spread of the reference's clock path.
 
 Reports
