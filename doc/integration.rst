@@ -93,7 +93,7 @@ At the sign-off workload's power at the typical corner (44.6 mW in the base revi
 That is under a twentieth of the 2.5% that the requirements allow per rail. The chip's own drop up to the feed points adds to it, so the chip's grid and package may take up to 2.39% on each rail.
 
 ``make ir-pitch PITCH=300`` runs sign-off's IR check alone with the straps of each net at another pitch, the lowest ``VDD`` strap half a pitch and the lowest ``VSS`` strap a whole pitch above the bottom edge of the core.
-At 600 um the core holds two ``VDD`` straps and a single ``VSS`` strap, across its middle.
+At 600 um the core holds two ``VDD`` straps and a single ``VSS`` strap, across its middle. The figures are from the run record *Release 1.2.1*.
 A chip whose straps lie otherwise must judge the drop again with its own points.
 
 .. list-table:: Static drop of release 1.2 at the sign-off workload's power, typical corner
@@ -174,6 +174,59 @@ The sign-off workload's power at the typical corner splits as below (``make powe
 
 78.0% (base) and 78.1% (second) of the register clock pins are behind a clock gate. The spare flip-flops are not gated.
 The 1,469 registers in use that are clocked straight from the tree (base), mostly the product and channel registers of the lanes, rescale and output transform and the load port, draw 10.1 mW, about three times as much each as a gated register, so gating them is where a later power recovery would start.
+
+``make check-current`` places every resistor of the solver's current file from sign-off's IR check on the routed layout, as a stretch of wire, block pin or a cell's or SRAM's supply pin (at the narrowest width along it) or as a via array (its current spread over its cuts), and compares it with the technology LEF's ``DCCURRENTDENSITY AVERAGE``: mA per um of width on metal and mA per cut on vias, as the kit's process specification states them.
+``make signoff`` runs it on the sign-off workload. ``make current-default`` solves the grid in OpenROAD at the timer's default switching activity at the typical corner in the functional mode (147.7 mW in the base revision, 131.9 mW in the second), with sign-off's cell-level model and the feed points above, and runs the same check.
+Each figure below is the worse of ``VDD`` and ``VSS``, with the margin as the limit over the worst density (run record *Release 1.2.1*):
+
+.. list-table:: Worst current density of the supply grid, release 1.2
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+     - Base, workload
+     - Base, default activity
+     - Second, workload
+     - Second, default activity
+   * - Metal1
+     - 1 mA/um
+     - 0.203 mA/um, 4.9x
+     - 0.479 mA/um, 2.1x
+     - 0.247 mA/um, 4.1x
+     - 0.436 mA/um, 2.3x
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.0095 mA, 42x
+     - 0.0355 mA, 11.3x
+     - 0.0100 mA, 40x
+     - 0.0352 mA, 11.4x
+   * - Metal4 (SRAM supply pins)
+     - 2 mA/um
+     - 0.0042 mA/um, 482x
+     - 0.0261 mA/um, 77x
+     - 0.0036 mA/um, 554x
+     - 0.0175 mA/um, 114x
+   * - Metal5
+     - 2 mA/um
+     - 0.0065 mA/um, 310x
+     - 0.0376 mA/um, 53x
+     - 0.0066 mA/um, 302x
+     - 0.0285 mA/um, 70x
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.0237 mA, 59x
+     - 0.0887 mA, 15.8x
+     - 0.0249 mA, 56x
+     - 0.0880 mA, 15.9x
+   * - TopMetal1
+     - 15 mA/um
+     - 0.163 mA/um, 92x
+     - 0.652 mA/um, 23x
+     - 0.175 mA/um, 86x
+     - 0.473 mA/um, 32x
+
+The worst Metal1 figure is always at a cell's supply pin finger, 0.25 or 0.26 um wide, where the rail feeds the cell. On the rails alone the workload reads at most 0.156 mA/um.
+The LEF format gives a cut layer's limit per um2 of cut. Read that way, the 0.4 of Via1 would allow 0.0144 mA a cut, which the workload stays under (at 66 to 69%) and the default activity exceeds 2.4 to 2.8 times; the kit's process specification states the via limits per via, and the check follows it.
 
 The chip keeps its own TopMetal2 lines 5 um apart where one is wider than 5 um and they run side by side for over 50 um.
 

@@ -178,5 +178,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      -
      -
      -
+   * - `Release 1.2.1 <19-release-1.2.1.rst>`_
+     - c4b15af
+     - clean clone: every release rebuilt byte for byte (DEF) as release 1.2's, SIGNOFF PASS for both revisions with the restored guards, under ``--release`` too, current density within the limits, hand-off views of both
+     - +0.306, +0.364 (sign-off); +0.235, +0.264 (hand-off parasitics)
+     - 0
+     - +0.057, +0.046
+     - 0
+     - 0
+     - 1806 x 1204 um, the release 1.2 layouts
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
