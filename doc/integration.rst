@@ -173,7 +173,7 @@ The sign-off workload's power at the typical corner splits as below (``make powe
      - 100
 
 78.0% (base) and 78.1% (second) of the register clock pins are behind a clock gate. The spare flip-flops are not gated.
-The 1,469 registers in use that are clocked straight from the tree (base), mostly the product and channel registers of the lanes, rescale and output transform and the load port, draw 10.1 mW, about three times as much each as a gated register, so gating them is where a later power recovery would start.
+The 1,470 registers in use that are clocked straight from the tree (1,470 in the second revision too), mostly the product and channel registers of the lanes, rescale and output transform and the load port, draw 10.1 mW in both revisions. That is 6.9 uW each against 2.4 uW for a gated register, so gating them is where a later power recovery would start (``make power-groups``, run record *Figures behind the open items*).
 
 ``make check-current`` places every resistor of the solver's current file from sign-off's IR check on the routed layout, as a stretch of wire, block pin or a cell's or SRAM's supply pin (at the narrowest width along it) or as a via array (its current spread over its cuts), and compares it with the technology LEF's ``DCCURRENTDENSITY AVERAGE``: mA per um of width on metal and mA per cut on vias, as the kit's process specification states them.
 ``make signoff`` runs it on the sign-off workload. ``make current-default`` solves the grid in OpenROAD at the timer's default switching activity at the typical corner in the functional mode (147.7 mW in the base revision, 131.9 mW in the second), with sign-off's cell-level model and the feed points above, and runs the same check.
@@ -426,4 +426,5 @@ A timing report fails the build where an input's slack differs from the project'
 The drop is computed with the feed points of the sign-off configuration as the only sources. Each is a square of its stripe's width on TopMetal1, the top layer of both supply nets, where the solver places its sources.
 Its power comes from the Liberty files with the timer's default switching activity in the report's mode, not from a workload, so the drop differs from sign-off's, which is judged at the workload's power.
 ``handoff-summary.txt`` lists each view with its size and the key figures of every report, and ``make handoff`` fails if any view or report is missing or empty, or any session fails.
-Where ``HANDOFF_SIGNOFF`` names the ``report.json`` of a sign-off run on the same layout, the summary also sets the worst setup and hold slack of every mode and corner beside sign-off's. ``make r12-handoff`` and ``make eco-handoff`` take that of their release's sign-off run when it exists.
+Each mode and corner gets a verdict of its own, which fails where its worst setup or hold slack is negative, and any such failure fails the build.
+Where ``HANDOFF_SIGNOFF`` names the ``report.json`` of a sign-off run on the same layout, the summary also sets the worst setup and hold slack of every mode and corner beside sign-off's and marks each difference beyond 20 ps, the correlation target. A difference beyond it fails nothing, because its cause lies in sign-off's extraction, which stands as an open item in ``signoff/pending`` (run record *Hand-off parasitics against sign-off's*). ``make r12-handoff`` and ``make eco-handoff`` take that of their release's sign-off run when it exists.

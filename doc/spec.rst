@@ -323,7 +323,7 @@ The control, load and register units get a second grid, offset by half a pitch, 
 "Near" counts the groups within the reach of a cell of the load or control unit. A change of release 1.1's size (about 100 gates and 6 flip-flops) fits there several times over.
 
 The spare flip-flops are clocked and stitched into the scan chains, so that a fix in metal keeps full scan. An unclocked spare would leave the fix's register off the chains, and with it the stuck-at faults of the register and of the logic that only it observes, which an automotive part's coverage target cannot spare.
-Each spare flip-flop stands beside the nearest register of the nearest clock leaf that has room below the fanout limit of 8 and that no clock gate drives, if that register lies within 60 um of the group. Otherwise it gets a leaf buffer of its own, of the leaf buffers' type, on the nearest branch with room (17 groups in the base revision, 25 in the second). For 9 of these groups in the base revision and 10 in the second the nearest branch with room is the SRAM branch, so their flip-flops lead the register tree as the SRAMs do, by up to 1.6 ns at the slow corner (*Integration notes*, section Clocks and resets). A fix that uses one of them must be timed with that lead.
+Each spare flip-flop stands beside the nearest register of the nearest clock leaf that has room below the fanout limit of 8 and that no clock gate drives, if that register lies within 60 um of the group. Otherwise it gets a leaf buffer of its own, of the leaf buffers' type, on the nearest branch with room (17 groups in the base revision, 25 in the second). For 9 of these groups in the base revision and 10 in the second the nearest branch with room is the SRAM branch, so their flip-flops lead the register tree as the SRAMs do, by up to 1.16 ns (base) and 1.63 ns (second revision) against the mean register arrival at the slow corner (*Integration notes*, section Clocks and resets, and run record *Figures behind the open items*). A fix that uses one of them must be timed with that lead.
 It then joins the chain between the nearest pair of linked registers. A fix uses it for a register of the leaf's clock, and moves ``RESET_B`` to the reset of the register's neighbours.
 The added sinks and leaf buffers are the only change to the tree, and the base-layer step's sign-off configuration lists them under ``[frozen]``.
 

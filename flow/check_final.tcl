@@ -47,6 +47,30 @@ proc um {value} {
   expr {double($value) / $::dbu}
 }
 
+# whether a cell's clock comes through the SRAM branch, followed back through single-input cells
+proc on_sram_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[$cell getName] eq "sram_clock_tap"} {
+      return 1
+    }
+    set inputs [lmap iterm [$cell getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set iterm
+    }]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
 proc finish {} {
   close $::summary
   if {$::faults > 0} {
@@ -85,6 +109,9 @@ if {$corner ne ""} {
     }
   }
   set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
+  if {[$block findInst sram_clock_tap] eq "NULL"} {
+    fail "$corner $mode: no sram_clock_tap, so no spare flip-flop can be traced to the SRAM branch"
+  }
   set clock_slew_limit 0.150
 
   foreach clock {core_clk cfg_clk} {
@@ -167,6 +194,19 @@ if {$corner ne ""} {
       }
     }
     note $row
+
+    # spare flip-flops clocked from the SRAM branch, and how far they lead the register mean
+    set leads {}
+    dict for {name time} $arrival {
+      if {[string match spare_*_flop* $name] && [on_sram_branch [$block findInst $name]]} {
+        lappend leads [list [expr {$mean - $time}] $name]
+      }
+    }
+    if {[llength $leads]} {
+      set leads [lsort -real -index 0 $leads]
+      note [format "%-16s %-5s %-8s %d spare flip-flops on the SRAM branch lead the register mean by %.3f to %.3f ns, the most %s" \
+        $corner $mode $clock [llength $leads] [lindex $leads 0 0] [lindex $leads end 0] [lindex $leads end 1]]
+    }
 
     # Register clock pins are reported, not judged, because sign-off holds them to the limit at
     # the typical corner alone. It judges no SRAM clock pin, so these are held to the same limit

@@ -34,7 +34,9 @@ case_of = MODE=$(firstword $(subst -, ,$(1))) CORNER=$(lastword $(subst -, ,$(1)
 # never starts the flow. The outer make has brought the layout up to date, or was told by -o to
 # leave it, which it does not pass on.
 $(eval $(call content_stamp,handoff-layout,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds))
-$(eval $(call content_stamp,handoff-scripts,flow/handoff.tcl flow/handoff_*.tcl flow/extract.tcl flow/handoff_summary.py $(SDC_FILES)))
+$(eval $(call content_stamp,handoff-scripts,flow/handoff.tcl flow/handoff_*.tcl flow/extract.tcl $(SDC_FILES)))
+# a change to the summary redoes the summary alone
+$(eval $(call content_stamp,handoff-summary,flow/handoff_summary.py))
 HANDOFF_INPUTS := $(call stamp,handoff-layout) $(call stamp,handoff-scripts)
 $(eval $(call content_stamp,handoff-liberty,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL_LIBERTY)/sg13g2_stdcell_$(corner).lib)))
 
@@ -91,7 +93,7 @@ $(HANDOFF_DIR)/reports/timing-%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DI
 $(HANDOFF_DIR)/reports/ir-%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(FEED_POINTS) $(call stamp,handoff-liberty)
 	$(call HANDOFF_RUN,flow/handoff_ir.tcl,ir-$*,$(call case_of,$*))
 
-$(HANDOFF_DIR)/handoff-summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_SIGNOFF)
+$(HANDOFF_DIR)/handoff-summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_SIGNOFF) $(call stamp,handoff-summary)
 	python3 flow/handoff_summary.py $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --layout "$(PNR_DIR)/6_final.odb of revision $(REV)" --liberty $(HANDOFF_CELL_LIBERTY) \
 	  $(if $(HANDOFF_SIGNOFF),--signoff $(HANDOFF_SIGNOFF))

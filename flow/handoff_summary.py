@@ -5,6 +5,9 @@ import sys
 from pathlib import Path
 
 
+CORRELATION_PS = 20.0
+
+
 def size(path):
     value = path.stat().st_size
     for unit in ("B", "KB", "MB", "GB"):
@@ -84,36 +87,54 @@ def main():
     lines += ["  " + (folder / key).read_text().strip() for key in keys if "/timing-" in key]
 
     # The views' own worst slack stands in for sign-off's, whose extraction leaves out capacitance
-    # that the hand-off parasitics hold, so it must not be negative in any mode or corner.
-    negative = []
-    for key in keys:
-        if "/timing-" not in key:
-            continue
-        found = dict(re.findall(r"(setup|hold) ([-+][\d.]+) ns", (folder / key).read_text()))
-        if set(found) != {"setup", "hold"}:
-            sys.exit(f"{folder / key}: no worst setup and hold slack")
-        negative += [f"{key[len('work/timing-'):-len('.key')]} {check} {value} ns" for check, value in found.items()
-                     if float(value) < 0]
-    # worst slack against the sign-off command's, where its report is given
-    if options.signoff:
-        figures = json.loads(options.signoff.read_text())["figures"]
-        lines += ["", f"worst slack against sign-off ({options.signoff}), ns, and the views' difference, ps",
-                  f"  {'':22} {'setup':>7} {'signoff':>8} {'diff':>7}   {'hold':>7} {'signoff':>8} {'diff':>7}"]
-        for mode in modes:
-            for corner in corners:
-                key = (folder / f"work/timing-{mode}-{corner}.key").read_text()
-                views = dict(re.findall(r"(setup|hold) ([-+][\d.]+) ns", key))
-                row = f"  {mode:5} {corner:16}"
-                for check in ("setup", "hold"):
-                    view = float(views[check])
-                    reference = figures[f"{check}_slack_{mode}_{corner}_ns"]
-                    row += f" {view:7.3f} {reference:8.3f} {1000 * (view - reference):+7.1f}  "
-                lines.append(row.rstrip())
+    # that the hand-off parasitics hold, so it must not be negative in any mode or corner. A
+    # difference from sign-off beyond the correlation target is marked but fails nothing, because its
+    # cause lies in sign-off's extraction and stands in signoff/pending.
+    slack = {}
+    for mode in modes:
+        for corner in corners:
+            key = folder / f"work/timing-{mode}-{corner}.key"
+            found = dict(re.findall(r"(setup|hold) ([-+][\d.]+) ns", key.read_text()))
+            if set(found) != {"setup", "hold"}:
+                sys.exit(f"{key}: no worst setup and hold slack")
+            slack[mode, corner] = {check: float(value) for check, value in found.items()}
+    negative = [f"{mode}-{corner} {check} {value:+.3f} ns" for (mode, corner), checks in slack.items()
+                for check, value in checks.items() if value < 0]
+
+    figures = json.loads(options.signoff.read_text())["figures"] if options.signoff else None
+    beyond = []
+    if figures is None:
+        lines += ["", "worst slack on the hand-off views, ns, and each view's verdict (no sign-off report given)",
+                  f"  {'':22} {'setup':>7}   {'hold':>7}  verdict"]
+    else:
+        lines += ["", f"worst slack against sign-off ({options.signoff}), ns, the views' difference, ps, and each view's verdict",
+                  f"  {'':22} {'setup':>7} {'signoff':>8} {'diff':>7}    {'hold':>7} {'signoff':>8} {'diff':>7}    verdict"]
+    for (mode, corner), checks in slack.items():
+        row = f"  {mode:5} {corner:16}"
+        for check in ("setup", "hold"):
+            view = checks[check]
+            if figures is None:
+                row += f" {view:7.3f}  "
+                continue
+            name = f"{check}_slack_{mode}_{corner}_ns"
+            if name not in figures:
+                sys.exit(f"{options.signoff}: no figure {name}")
+            difference = round(1000 * (view - figures[name]), 1)
+            mark = "*" if abs(difference) > CORRELATION_PS else " "
+            if mark == "*":
+                beyond.append(f"{mode}-{corner} {check} {difference:+.1f} ps")
+            row += f" {view:7.3f} {figures[name]:8.3f} {difference:+7.1f} {mark}  "
+        verdict = "fail" if min(checks.values()) < 0 else "pass"
+        lines.append(f"{row}{verdict}")
+    if figures is not None:
+        lines.append(f"  * beyond the {CORRELATION_PS:.0f} ps correlation target")
 
     lines += ["", "static IR drop at the feed points, power from the default activity"]
     lines += ["  " + (folder / key).read_text().strip() for key in keys if "/ir-" in key]
     lines += ["", "reports", *(f"  {name}" for name in reports)]
     lines += ["", "worst slack on the hand-off views: " + ("negative in " + ", ".join(negative) if negative else "not negative in any mode or corner")]
+    if figures is not None:
+        lines.append(f"difference from sign-off beyond {CORRELATION_PS:.0f} ps: " + (", ".join(beyond) if beyond else "none"))
     (folder / "handoff-summary.txt").write_text("\n".join(lines) + "\n")
     if negative:
         sys.exit("negative slack on the hand-off views: " + ", ".join(negative))

@@ -71,9 +71,14 @@ class LibertyCell:
         self.pins = {}
         self.buses = {}
         self.clock_pins = set()
+        self.scan_inputs = set()
         for kind, arguments, pin_attributes, pin_groups in groups:
             if kind == "pin":
                 self.add_pin(arguments[0], pin_attributes, None)
+            elif kind == "test_cell":
+                for inner_kind, inner_arguments, inner_attributes, _ in pin_groups:
+                    if inner_kind == "pin" and inner_attributes.get("signal_type") == "test_scan_in":
+                        self.scan_inputs.add(inner_arguments[0])
             elif kind == "bus":
                 direction = pin_attributes.get("direction")
                 self.buses[arguments[0]] = direction
@@ -296,6 +301,7 @@ def main():
         # buffers on the tied-off BIST clocks of the SRAMs stay with the logic.
         clock_tree = set()
         register_roots = Counter()
+        register_of = {}
         for name, (cell, pins) in instances.items():
             library_cell = cells[cell]
             for pin, net in pins.items():
@@ -311,8 +317,40 @@ def main():
                     if root[0] == "clock gate":
                         gate_root, _ = trace_clock(instances[root[1]][1]["CLK"], drivers, instances, kinds)
                         register_roots[("gated", gate_root[1])] += 1
+                        register_of[name] = "gated"
                     else:
                         register_roots[("port", root[1])] += 1
+                        register_of[name] = "port"
+
+        # A register is in use where an output reaches a block port or a pin other than a scan input,
+        # through buffers and inverters, which also carry the hold buffers of the scan links. The
+        # spare flip-flops only pass the chain on, so they are left out.
+        def output_nets(name):
+            cell, pins = instances[name]
+            return [net for pin, net in pins.items() if cells[cell].direction(pin) == "output"]
+
+        def in_use(name):
+            pending = output_nets(name)
+            seen = set()
+            while pending:
+                net = pending.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                if ports.get(net) == "output":
+                    return True
+                for load, load_pin in loads[net]:
+                    if kinds[load] in ("buffer", "inverter"):
+                        pending += output_nets(load)
+                    elif load_pin not in cells[instances[load][0]].scan_inputs:
+                        return True
+            return False
+
+        if not any(cells[instances[name][0]].scan_inputs for name in register_of):
+            raise Unclassified("no register of the netlist has a scan input in Liberty, so spares can't be told apart")
+        registers_by_root = defaultdict(list)
+        for name, root in register_of.items():
+            registers_by_root[(root, in_use(name))].append(name)
 
         # clock buffers that also drive pins other than clock pins
         shared = []
@@ -379,6 +417,13 @@ def main():
     lines.append(f"behind a clock gate\t{gated}\t{100 * gated / registers:.1f} %")
     for (kind, port), count in sorted(register_roots.items()):
         lines.append(f"  {port}, {'through a clock gate' if kind == 'gated' else 'from the port'}\t{count}")
+    lines.append("registers by clock, in use or spare: count, dynamic power (mW), each (uW)")
+    for root, text in (("gated", "behind a clock gate"), ("port", "straight from the tree")):
+        for used in (True, False):
+            names = registers_by_root[(root, used)]
+            watts = sum(power[name][1] + power[name][2] for name in names)
+            each = f"{1e6 * watts / len(names):.2f}" if names else "-"
+            lines.append(f"  {'in use' if used else 'spare'}, {text}\t{len(names)}\t{watts * 1e3:.3f}\t{each}")
     lines.append(f"clock buffers and inverters\t{len(clock_tree)}\tclock gates\t{counts['clock network'] - len(clock_tree)}")
     masters = Counter(instances[name][0] for name in clock_tree)
     lines.append("  " + ", ".join(f"{cell} {count}" for cell, count in sorted(masters.items())))

@@ -61,6 +61,57 @@ A single net with nothing around it gives the same picture: the bare wire reads 
 The excess follows the pins only because a via, and a stretch of wire over a cell, comes with each pin.
 The via enclosures and the coupling to the cells' Metal1 are metal that Liberty does not hold, so sign-off's extraction is the optimistic one for them. The rest, a stronger coupling to the supply grid and the line ends, is read differently by the two tools and was not assigned to either.
 
+By hand from the rules
+----------------------
+
+Both extractions read the platform's rules (*Extraction Rules for OpenRCX*). Each ``DIST`` row of a table gives, for a wire of the table's width and a neighbour at the row's spacing, the coupling and then the capacitance to the layer below (or the substrate) per um of one side. At the widest spacing the three tables needed here read:
+
+.. list-table:: Capacitance to the layer below, per um of one side (pF/um)
+   :header-rows: 1
+
+   * - Table, row
+     - Value
+   * - ``Metal 1 OVER 0``, width 0.16 um, spacing 2.16 um
+     - 4.285e-5
+   * - ``Metal 2 OVER 0``, width 0.2 um, spacing 2.52 um
+     - 4.077e-5
+   * - ``Metal 2 OVER 1``, width 0.2 um, spacing 2.52 um
+     - 5.877e-5
+
+An isolated patch of metal is taken as its perimeter times the per-side figure, which holds the small area share of a minimum-width wire. A wire of length L over Metal1 adds 2 L (5.877e-5 - 4.077e-5) pF/um, 0.0360 fF/um, to the same wire over the substrate.
+
+* Via1 over empty ground, ``Via1_YY`` of the technology LEF at the end of a vertical Metal2 wire with no Metal1 wire. Its Metal1 enclosure, 0.21 x 0.29 um, lies wholly beyond the wire, so 1.00 um of perimeter gives 0.0428 fF. Its Metal2 enclosure, 0.20 x 0.29 um, reaches 0.045 um past the wire's end extension of 0.1 um, which lengthens the wire by 0.045 um and adds 2 x 0.045 x 4.077e-5 pF, 0.0037 fF. The via adds 0.0465 fF.
+* A Metal2 wire of 4.2 um (4 um between its pins and the two end extensions) over a Metal1 obstruction wider than the wire adds 4.2 x 0.0360 = 0.151 fF.
+
+Both structures were extracted at commit 6cc8bab, with the rules and via resistances of sign-off's extraction, from a DEF of their own on the platform's technology and cell LEF and a probe cell whose only shape is a 1.0 um wide Metal1 obstruction. Each net is a Metal2 wire between two block pins drawn inside its ends, at least 10 um from any other shape, with no rows and no supply nets.
+
+.. list-table:: Capacitance added to a bare Metal2 wire (fF)
+   :header-rows: 1
+
+   * - Structure
+     - By hand
+     - OpenROAD
+     - Router
+   * - Bare wire, 4.2 um (its whole capacitance)
+     - 0.3425
+     - 0.3425
+     - 0.3556
+   * - Via1 over empty ground
+     - 0.0465
+     - 0
+     - 0.0417 (0.0454 in the probe above)
+   * - Wire of 4.2 um over the probe cell's obstruction
+     - 0.151
+     - 0
+     - 0.158
+   * - Wire of 4.35 um over the 0.21 um obstruction strip of ``sg13g2_einvn_8``
+     - 0.157
+     - 0
+     - 0.163
+
+The router gave the same figure for obstructions from 0.2 to 2.0 um wide, and nothing for one 2.4 um wide or wider, which no cell of the kit draws on Metal1.
+Both hand figures lie within 12% of the router's and far from OpenROAD's nothing, so they support the router's extraction for these two parts.
+
 Timing
 ------
 
@@ -95,6 +146,7 @@ Outcome
 -------
 
 The hand-off extraction is not wrong where the two differ, so it is kept, and the views are not made to agree with sign-off.
-Sign-off's extraction can't be changed from the project, so the item stands in ``signoff/pending`` as a row of the project's own whose reason starts with ``tool:``. The views' worst slack on the router's extraction is the stated figure for the chip (+0.235 ns base, +0.264 ns k5, functional setup at the slow corner), and ``flow/handoff_summary.py`` now fails ``make r12-handoff`` if any view's worst setup or hold slack is negative in any mode or corner. It was seen to fail on a copy of the base views whose functional setup at the slow corner was set to -0.004 ns (``negative slack on the hand-off views: func-slow_1p08V_125C setup -0.004 ns``).
+Sign-off's extraction can't be changed from the project, so the item stands in ``signoff/pending`` as a row of the project's own whose reason starts with ``tool:``, under the key ``handoff-timing`` of the check that stands in. The views' worst slack on the router's extraction is the stated figure for the chip (+0.235 ns base, +0.264 ns k5, functional setup at the slow corner), and ``flow/handoff_summary.py`` now fails ``make r12-handoff`` if any view's worst setup or hold slack is negative in any mode or corner. It was seen to fail on a copy of the base views whose functional setup at the slow corner was set to -0.004 ns (``negative slack on the hand-off views: func-slow_1p08V_125C setup -0.004 ns``).
+The summary gives each mode and corner its own verdict on that rule and marks every difference from sign-off beyond the 20 ps correlation target, which fails nothing: 70.6 ps (base) and 99.9 ps (k5) in functional setup at the slow corner, and 20.1 ps (k5) in shift setup there.
 The flow's own extraction is the router's, so the released layouts of releases 1.0 to 1.2 were repaired against the fuller reading and meet timing on it.
 Not tried: the router's ``-context_depth`` and ``-cc_model`` settings, and an extraction of the cells' inner metal from the kit's GDS.

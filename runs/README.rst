@@ -187,5 +187,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um, the release 1.2 layouts
+   * - `Figures behind the open items <20-figures-behind-open-items.rst>`_
+     - 6cc8bab, with the reporting scripts of the next commit
+     - release 1.2 layouts measured again: pass start behind a held burst, power of the registers clocked straight from the tree, spare flip-flops on the SRAM branch
+     -
+     -
+     -
+     -
+     -
+     - 1806 x 1204 um, the release 1.2 layouts
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

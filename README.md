@@ -41,7 +41,7 @@ Figures are from the run record *Release 1.2.1* (commit c4b15af, built from a cl
 
 Release 1.2.1 of both revisions is **signed off**, with one item open in a row of the project's own in `signoff/pending`, whose reason starts with `tool:`. From a clean clone of commit c4b15af, `make -j 2 signoff` rebuilt releases 1.0 and 1.1 and both steps of release 1.2 of each revision, every layout byte for byte (DEF) as release 1.2's, gave SIGNOFF PASS for both metal-only layouts with the two restored release 1.1 guards among the faults, proved both netlists equal to the patched RTL, passed the project's checks of scan, reset, clock trees, layers and current density, and found the outline and pins of the two release 1.2 layouts, and of each with its 1.1 and 1.0 layouts, identical. `signoff run signoff/wce_r12b.toml --release` then gave SIGNOFF PASS for `wce-r12b-base` and `wce-r12b-k5`, and `make r12-handoff`, `make current-default` and `make power-groups` passed for both (run record *Release 1.2.1*).
 
-The open item: sign-off's extraction reads the routed wires alone, and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold. Its worst setup slack at the slow corner therefore reads about 36 ps (base) and 48 ps (k5) high, and up to 71 and 100 ps with the whole difference of the two extractions (run record *Hand-off parasitics against sign-off's*). The hand-off views' timing on the router's extraction, which the flow repaired against, is the stated figure, +0.235 ns (base) and +0.264 ns (k5), and `make r12-handoff` fails if any view's worst slack is negative. So the views do not agree with sign-off within 20 ps in the functional mode at the slow corner, which release 1.2.1 set out to reach.
+The open item: sign-off's extraction reads the routed wires alone, and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold. Its worst setup slack at the slow corner therefore reads about 36 ps (base) and 48 ps (k5) high, and up to 71 and 100 ps with the whole difference of the two extractions (run record *Hand-off parasitics against sign-off's*). The hand-off views' timing on the router's extraction, which the flow repaired against, is the stated figure, +0.235 ns (base) and +0.264 ns (k5), and `make r12-handoff` fails if any view's worst slack is negative. So the views do not agree with sign-off within 20 ps in the functional mode at the slow corner, and miss it by 0.1 ps in k5's shift mode there, which release 1.2.1 set out to reach.
 
 **Release 1.2.1** is commit c4b15af. No layer of any layout changed, and `ID` still reads 0x11. What changed from release 1.2 (*Interface*, section Commit; *Design review*, item G1; *Integration notes*, sections Power and Views):
 
@@ -61,8 +61,8 @@ Open and noted:
 
 - Sign-off's extraction leaves out capacitance (above): the views read functional setup at the slow corner 71 ps (base) and 100 ps (k5) below sign-off, every other figure within 20.1 ps. How the rest of the difference (8.1 pF, coupling to the grid and line ends) divides between the two extractions, and how much of a Liberty pin capacitance is the pin's own metal, were not settled.
 - Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 127 ps at the slow corner (*Integration notes*, Views).
-- The commit rule holds only for a source that sends its bursts without gaps behind a held burst. A commit also waits for a held burst that does not touch the new pass, which delayed one pass start of the bench's `passes` run by 186 cycles, and a source that stalls inside a held burst holds every commit back. In the limit case the margin is small: the new pass starts 5 cycles before the header of the burst that it no longer waits for.
-- 9 (base) and 10 (k5) spare flip-flops hang on leaf buffers of the SRAM clock branch and lead the register tree by up to 1.6 ns at the slow corner; a metal fix that takes one must be timed with that lead. In k5 a spare flip-flop's clock pin has the worst register slew, 141.8 ps at the typical corner against sign-off's 150 ps.
+- The commit rule holds only for a source that sends its bursts without gaps behind a held burst. A commit also waits for a held burst that does not touch the new pass, until that burst's final beat and the next header. In the limit case of the bench's `passes` run (seed 4) the new pass started 20 cycles after the running pass ended and 8 cycles after the held burst's final beat (run record *Release 1.2.1*). A source that stalls inside a held burst holds every commit back. In the limit case the margin is small: the new pass starts 5 cycles before the header of the burst that it no longer waits for.
+- 9 (base) and 10 (k5) spare flip-flops hang on leaf buffers of the SRAM clock branch and lead the mean register clock arrival by up to 1.16 ns (base) and 1.63 ns (k5) at the slow corner (`make check-final`, run record *Figures behind the open items*). A metal fix that takes one must be timed with that lead. In k5 a spare flip-flop's clock pin has the worst register slew, 141.8 ps at the typical corner against sign-off's 150 ps.
 - The current density is judged on sign-off's workload (worst Metal1 at 25% of its limit in k5) and, as a figure only, at the timer's default activity (Metal1 at up to 48%). At that activity the router's timer reads 123.4 mW (base) and OpenSTA 147.7 mW; the check takes the higher, and the cause was not found. Via limits are read per cut, as the kit's process specification gives them; read per um2 of cut, as the LEF format defines the unit, Via1 would be over its limit at the default activity.
 - Hold at the fast corner fell by about 50 ps from release 1.1 (+0.057 and +0.046 ns), on the new scan links of the spare flip-flops, which the ECO repairs to zero margin.
 - The unloaded tie cell of each release bit has no wire, so the metal change of bit 0 in the base revision found its pin shut in by neighbouring wires and moved one of them. A stub on each unloaded tie pin would leave later metal changes of the field to the touched nets alone.
