@@ -67,13 +67,18 @@ eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.gds
 
 # stages, each saving a database and a DEF
-$(eval $(call content_stamp,floorplan,$(SETUP) flow/floorplan.tcl flow/scan.tcl flow/pins_south.txt flow/pins_west.txt $(SDC_FILES)))
+# A derivative in another outline brings its own floorplan and grid, and the settings file that
+# holds its outline.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PDN_SCRIPT ?= flow/pdn.tcl
+FLOORPLAN_SETTINGS ?=
+$(eval $(call content_stamp,floorplan,$(SETUP) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_SETTINGS) flow/scan.tcl flow/pins_south.txt flow/pins_west.txt $(SDC_FILES)))
 $(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(call stamp,floorplan)
-	$(call RUN,flow/floorplan.tcl,1_floorplan)
+	$(call RUN,$(FLOORPLAN_SCRIPT),1_floorplan)
 
-$(eval $(call content_stamp,pdn,$(SETUP) flow/pdn.tcl))
+$(eval $(call content_stamp,pdn,$(SETUP) $(PDN_SCRIPT)))
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(call stamp,pdn)
-	$(call RUN,flow/pdn.tcl,2_pdn)
+	$(call RUN,$(PDN_SCRIPT),2_pdn)
 
 $(eval $(call content_stamp,place,$(SETUP) flow/place.tcl flow/scan.tcl))
 $(PNR_DIR)/3_2_global.odb: $(PNR_DIR)/2_pdn.odb $(call stamp,place)
@@ -368,3 +373,4 @@ picture: $(PNR_DIR)/6_final.odb
 
 include eco/eco.mk
 include eco/release-1.2.mk
+include compact/compact.mk

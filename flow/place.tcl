@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 set step $::env(PLACE_STEP)
 set density 0.62
+if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+  set density $::env(PLACE_DENSITY)
+}
 
 proc report_placement {name} {
   set report $::results_dir/reports/$name.rpt

@@ -1,0 +1,73 @@
+# release 2.0, a compact derivative of release 1.2 in a smaller outline
+# The RTL is release 1.2's with its own release field, and the layout is made afresh from it by the
+# flow's stages, with the derivative's own floorplan and grid.
+COMPACT_DIR = build/compact
+COMPACT_PATCHES = $(R12_PATCHES_B) compact/release-2.0.patch
+COMPACT_SRC = $(COMPACT_DIR)/src-$(REV)
+COMPACT_SYNTH_DIR = $(COMPACT_DIR)/synth-$(REV)
+COMPACT_STAMPS = build/stamps/compact-$(REV)
+COMPACT_RTL_FLAGS = SYNTH_DIR=$(COMPACT_SYNTH_DIR) STAMP_DIR=$(COMPACT_STAMPS) \
+  RTL_FILES="$(sort $(wildcard $(COMPACT_SRC)/rtl/*.sv))"
+
+# outline and floorplan
+# A trial names its own folder, so that the outlines tried stay side by side.
+COMPACT_DIE ?= 1688 1125
+COMPACT_CHANNEL_ROWS ?= 21
+COMPACT_GAP_ROWS ?= 0
+COMPACT_SCALE_ROWS ?= 74
+COMPACT_HALO ?= 10
+COMPACT_PIN_HALO ?= 20
+COMPACT_DENSITY ?= 0.73
+COMPACT_UTILIZATION ?= 63
+TRIAL ?=
+
+# the outline trials of the specification's Compact derivative section, each as
+# name:width:height:density, the density the cells' share of the free rows after timing-driven
+# repair plus 0.01
+COMPACT_TRIALS = a:1688:1125:0.73 b:1656:1104:0.77 c:1620:1080:0.83
+COMPACT_PNR = $(COMPACT_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
+COMPACT_SETTINGS = COMPACT_DIE="$(COMPACT_DIE)" COMPACT_CHANNEL_ROWS=$(COMPACT_CHANNEL_ROWS) \
+  COMPACT_GAP_ROWS=$(COMPACT_GAP_ROWS) COMPACT_SCALE_ROWS=$(COMPACT_SCALE_ROWS) COMPACT_HALO=$(COMPACT_HALO) \
+  COMPACT_PIN_HALO=$(COMPACT_PIN_HALO) PLACE_DENSITY=$(COMPACT_DENSITY)
+COMPACT_FLOW_FLAGS = PNR_DIR=$(COMPACT_PNR) SYNTH_DIR=$(COMPACT_SYNTH_DIR) \
+  STAMP_DIR=build/stamps/compact-$(if $(TRIAL),trial-$(TRIAL)-)$(REV) \
+  FLOORPLAN_SCRIPT=compact/floorplan.tcl PDN_SCRIPT=compact/pdn.tcl FLOORPLAN_SETTINGS="$(COMPACT_PNR)/settings.txt compact/compact.mk" \
+  UTILIZATION=$(COMPACT_UTILIZATION) UTILIZATION_HELD=0 UTILIZATION_CEILING=$(COMPACT_UTILIZATION) $(COMPACT_SETTINGS)
+
+.PHONY: compact-source compact-synth compact-settings compact-global-route compact-route compact-finish
+
+# patched copy, its design files naming the copy's sources
+compact-source: $(COMPACT_SRC)/patched
+
+$(eval $(call content_stamp,compact-source,$(COMPACT_PATCHES) $(wildcard rtl/*.sv tb/*.sv) designs/wce-$(REV).json))
+$(COMPACT_SRC)/patched: $(call stamp,compact-source)
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	cp -r rtl tb designs $(COMPACT_SRC)/
+	for patch in $(COMPACT_PATCHES); do patch -d $(COMPACT_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -e 's#"rtl/#"$(COMPACT_SRC)/rtl/#' -e 's#"tb/#"$(COMPACT_SRC)/tb/#' $(COMPACT_SRC)/designs/*.json
+	touch $@
+
+compact-synth: compact-source
+	$(MAKE) $(COMPACT_RTL_FLAGS) synth
+
+# the settings go into a file that the floorplan's stamp reads, so that a change redoes the layout
+compact-settings:
+	mkdir -p $(COMPACT_PNR)
+	printf '%s\n' $(COMPACT_SETTINGS) > $(COMPACT_PNR)/settings.txt.new
+	if cmp -s $(COMPACT_PNR)/settings.txt.new $(COMPACT_PNR)/settings.txt; then rm $(COMPACT_PNR)/settings.txt.new; \
+	  else mv $(COMPACT_PNR)/settings.txt.new $(COMPACT_PNR)/settings.txt; fi
+
+compact-global-route compact-route compact-finish: compact-%: compact-synth compact-settings
+	$(MAKE) $(COMPACT_FLOW_FLAGS) $*
+
+compact-check-floorplan: compact-synth compact-settings
+	$(MAKE) $(COMPACT_FLOW_FLAGS) check-floorplan
+
+# every trial of both revisions through global routing, one after the other
+.PHONY: compact-trials
+compact-trials:
+	for trial in $(COMPACT_TRIALS); do \
+	  IFS=: read name width height density <<< "$$trial"; \
+	  $(MAKE) TRIAL=$$name COMPACT_DIE="$$width $$height" COMPACT_DENSITY=$$density compact-global-route || exit 1; \
+	done
