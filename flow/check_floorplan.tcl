@@ -100,16 +100,34 @@ foreach inst $macros {
   }
 }
 
-# keep-out around the macros: no row within it, and once legalized no cell
-set halo [expr {round(20.0 * $dbu)}]
+# keep-out around the macros: no row within it, and once legalized no cell, and no cell either
+# within the deeper keep-out in front of a pin edge where the floorplan has one
+set halo_um 20.0
+if {[info exists ::env(CHECK_HALO)]} {
+  set halo_um $::env(CHECK_HALO)
+}
+set pin_halo_um $halo_um
+if {[info exists ::env(CHECK_PIN_HALO)]} {
+  set pin_halo_um $::env(CHECK_PIN_HALO)
+}
+set halo [expr {round($halo_um * $dbu)}]
+set pin_halo [expr {round($pin_halo_um * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach macro $macros {
     set keep [$macro getBBox]
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      fail "row [$row getName] lies within 20 um of [$macro getName]"
+      fail "row [$row getName] lies within $halo_um um of [$macro getName]"
     }
   }
+}
+
+proc pin_edge_keep {macro} {
+  set keep [$macro getBBox]
+  if {[$macro getOrient] eq "MX"} {
+    return [list [$keep xMin] [$keep yMax] [$keep xMax] [expr {[$keep yMax] + $::pin_halo}]]
+  }
+  return [list [$keep xMin] [expr {[$keep yMin] - $::pin_halo}] [$keep xMax] [$keep yMin]]
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -129,7 +147,11 @@ foreach inst [$block getInsts] {
   foreach macro $macros {
     set keep [$macro getBBox]
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      fail "[$inst getName] lies within 20 um of [$macro getName]"
+      fail "[$inst getName] lies within $halo_um um of [$macro getName]"
+    }
+    lassign [pin_edge_keep $macro] x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      fail "[$inst getName] lies within $pin_halo_um um of the pin edge of [$macro getName]"
     }
   }
 }
