@@ -11,26 +11,27 @@ COMPACT_RTL_FLAGS = SYNTH_DIR=$(COMPACT_SYNTH_DIR) STAMP_DIR=$(COMPACT_STAMPS) \
 
 # outline and floorplan
 # A trial names its own folder, so that the outlines tried stay side by side.
-COMPACT_DIE ?= 1688 1125
+COMPACT_DIE ?= 1620 1080
 COMPACT_CHANNEL_ROWS ?= 21
 COMPACT_GAP_ROWS ?= 0
 COMPACT_SCALE_ROWS ?= 74
 COMPACT_HALO ?= 10
 COMPACT_PIN_HALO ?= 20
-COMPACT_DENSITY ?= 0.73
-COMPACT_UTILIZATION ?= 63
+COMPACT_DENSITY ?= 0.84
+COMPACT_UTILIZATION ?= 73.5
 TRIAL ?=
 
 # the outline trials of the specification's Compact derivative section, each as
-# name:width:height:density, the density the cells' share of the free rows after timing-driven
-# repair plus 0.01
-COMPACT_TRIALS = a:1688:1125:0.73 b:1656:1104:0.77 c:1620:1080:0.83
+# name:width:height:density:ceiling, the density the cells' share of the free rows after timing-driven
+# repair plus 0.01, and the ceiling the second revision's utilization rounded up to half a point
+COMPACT_TRIALS = a:1687.5:1125:0.735:64 b:1656:1104:0.78:67.5 c:1620:1080:0.84:72.5
 COMPACT_PNR = $(COMPACT_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
 COMPACT_SETTINGS = COMPACT_DIE="$(COMPACT_DIE)" COMPACT_CHANNEL_ROWS=$(COMPACT_CHANNEL_ROWS) \
   COMPACT_GAP_ROWS=$(COMPACT_GAP_ROWS) COMPACT_SCALE_ROWS=$(COMPACT_SCALE_ROWS) COMPACT_HALO=$(COMPACT_HALO) \
   COMPACT_PIN_HALO=$(COMPACT_PIN_HALO) PLACE_DENSITY=$(COMPACT_DENSITY)
-COMPACT_FLOW_FLAGS = PNR_DIR=$(COMPACT_PNR) SYNTH_DIR=$(COMPACT_SYNTH_DIR) \
-  STAMP_DIR=build/stamps/compact-$(if $(TRIAL),trial-$(TRIAL)-)$(REV) \
+COMPACT_PNR_STAMPS = build/stamps/compact-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
+COMPACT_FLOW_FLAGS = PNR_DIR=$(COMPACT_PNR) SYNTH_DIR=$(COMPACT_SYNTH_DIR) STAMP_DIR=$(COMPACT_PNR_STAMPS) \
+  RTL_FILES="$(sort $(wildcard $(COMPACT_SRC)/rtl/*.sv))" \
   FLOORPLAN_SCRIPT=compact/floorplan.tcl PDN_SCRIPT=compact/pdn.tcl FLOORPLAN_SETTINGS="$(COMPACT_PNR)/settings.txt compact/compact.mk" \
   UTILIZATION=$(COMPACT_UTILIZATION) UTILIZATION_HELD=0 UTILIZATION_CEILING=$(COMPACT_UTILIZATION) \
   CHECK_HALO=$(COMPACT_HALO) CHECK_PIN_HALO=$(COMPACT_PIN_HALO) $(COMPACT_SETTINGS)
@@ -59,16 +60,20 @@ compact-settings:
 	if cmp -s $(COMPACT_PNR)/settings.txt.new $(COMPACT_PNR)/settings.txt; then rm $(COMPACT_PNR)/settings.txt.new; \
 	  else mv $(COMPACT_PNR)/settings.txt.new $(COMPACT_PNR)/settings.txt; fi
 
-compact-global-route compact-route compact-finish: compact-%: compact-synth compact-settings
+# A trial starts from the synthesis stamp of the derivative, whose content is the same, so that
+# the layout's make finds the netlist up to date and never synthesizes again.
+compact-global-route compact-route compact-finish compact-check-floorplan compact-check-place: compact-%: compact-synth compact-settings
+	mkdir -p $(COMPACT_PNR_STAMPS)
+	if [ $(COMPACT_PNR_STAMPS) != $(COMPACT_STAMPS) ]; then cp -p $(COMPACT_STAMPS)/synth.sha $(COMPACT_PNR_STAMPS)/synth.sha; fi
 	$(MAKE) $(COMPACT_FLOW_FLAGS) $*
 
-compact-check-floorplan: compact-synth compact-settings
-	$(MAKE) $(COMPACT_FLOW_FLAGS) check-floorplan
-
-# every trial of both revisions through global routing, one after the other
+# every trial of both revisions through global routing, with the floorplan check
 .PHONY: compact-trials
 compact-trials:
-	for trial in $(COMPACT_TRIALS); do \
-	  IFS=: read name width height density <<< "$$trial"; \
-	  $(MAKE) TRIAL=$$name COMPACT_DIE="$$width $$height" COMPACT_DENSITY=$$density compact-global-route || exit 1; \
+	for rev in $(REVS); do \
+	  for trial in $(COMPACT_TRIALS); do \
+	    IFS=: read name width height density ceiling <<< "$$trial"; \
+	    flags="REV=$$rev TRIAL=$$name COMPACT_DIE=\"$$width $$height\" COMPACT_DENSITY=$$density COMPACT_UTILIZATION=$$ceiling"; \
+	    eval $(MAKE) $$flags compact-global-route && eval $(MAKE) $$flags compact-check-floorplan || exit 1; \
+	  done; \
 	done

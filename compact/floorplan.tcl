@@ -79,8 +79,9 @@ foreach {pattern orientation x y} $macro_places {
 }
 
 # keep-outs
-# Every SRAM edge keeps a narrow halo, and the pin edge a deep one, where about 120 signal pins of
-# each macro come out on Metal2 to Metal4 and need room to spread.
+# Every SRAM edge keeps a narrow halo, and the pin edge a deep one, where the 266 pins of a weight
+# SRAM come out on Metal2 and need room to spread. The deep one ends on a row boundary, so that no
+# row is left partly blocked.
 set halo $::env(COMPACT_HALO)
 set pin_halo $::env(COMPACT_PIN_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -94,10 +95,11 @@ foreach inst [$block getInsts] {
   set x0 [expr {max([$box xMin] - round($halo * $dbu), round($core_left * $dbu))}]
   set x1 [expr {min([$box xMax] + round($halo * $dbu), round($core_right * $dbu))}]
   if {[$inst getOrient] eq "MX"} {
+    set top [expr {[ord::dbu_to_microns [$box yMax]] + $pin_halo}]
     set y0 [$box yMax]
-    set y1 [expr {[$box yMax] + round($pin_halo * $dbu)}]
+    set y1 [ord::microns_to_dbu [expr {$core_bottom + ceil(($top - $core_bottom) / $row_height - 1e-6) * $row_height}]]
   } else {
-    set y0 [expr {[$box yMin] - round($pin_halo * $dbu)}]
+    set y0 [ord::microns_to_dbu [row_below [expr {[ord::dbu_to_microns [$box yMin]] - $pin_halo}]]]
     set y1 [$box yMin]
   }
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1

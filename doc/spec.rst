@@ -367,12 +367,12 @@ Its RTL is that of release 1.2, with ``ID[15:8]`` reading 0x20 (*Interface*, Rel
 
 The outline follows from four figures:
 
-* Cells. The placed netlist with scan flip-flops, before repair and the tree, holds 788,900 um2 of cells in the base revision and 794,400 um2 in the second. The spare groups add about 71 x 14 cells and 13,000 um2, and timing-driven placement adds about 3%.
+* Cells. The placed netlist with scan flip-flops and port buffers, before repair and the tree, holds 800,800 um2 of cells in the base revision and 807,100 um2 in the second (``make compact-check-floorplan``, run record *Compact outline trials*). The spare groups add about 71 x 14 cells and 12,900 um2, and timing-driven placement adds about 3%.
 * SRAMs. The six weight SRAMs take 596.48 x 118.78 um each and the scale SRAM 784.48 x 118.78 um, 518,280 um2 in all.
-* Keep-outs. Each SRAM keeps 10 um free of cells on every side, and 20 um below its pin edge, where about 120 signal pins of a weight SRAM come out on Metal2 to Metal4 within 600 um. Release 1.2 kept 20 um on every side, which costs about 40,000 um2 more and gains nothing at the edges without pins.
+* Keep-outs. Each SRAM keeps 10 um free of cells on every side, and at least 20 um in front of its pin edge, out to the next row boundary, where the 266 pins of a weight SRAM (157 in use and 109 BIST inputs tied off, each with its own wire) come out on Metal2 within 590 um. Release 1.2 kept 20 um on every side, which would cost about 26,000 um2 more of whole rows and gains nothing at the edges without pins. The keep-outs take about 123,000 um2 of the core outside the SRAMs in each outline.
 * Routing. Release 1.0 routed 3.24 m of wire in the base revision. Metal2 to Metal5 give 8.9 um of track for each um2 of core outside the SRAMs, 5.7 um after the router's adjustments, and only Metal5 crosses the SRAMs. At the outlines below the routing demand is under 40% of that supply, so the outline is set by the cells' share of the free core and by the local demand at the channel mouths and in the south band, which only a trial shows.
 
-The core keeps release 1.2's offsets from the die (19.2 um at the sides, 18.9 um at the bottom and top), which hold the supply ring, and ends on the last whole site and row. Utilization is defined as for release 1.2, the cells of the placed netlist with scan flip-flops over the core less the SRAM footprints.
+The core keeps release 1.2's offsets from the die (19.2 um at the sides, 18.9 um at the bottom and top), which hold the supply ring, and ends on the last whole site and row. Utilization is defined as for release 1.2, the cells of the placed netlist with scan flip-flops over the core less the SRAM footprints, and is given here without the spare cells, which add about one point.
 
 .. list-table::
    :header-rows: 1
@@ -384,30 +384,33 @@ The core keeps release 1.2's offsets from the die (19.2 um at the sides, 18.9 um
      - Utilization, base and second
      - Centre column
      - South pin pitch
-   * - 1688 x 1125 um
-     - 1,899,000 um2
+   * - 1687.5 x 1125 um
+     - 1,898,438 um2
      - 12.7%
-     - 1649.28 x 1084.86 um
-     - 62.1%, 62.5%
-     - 456.3 um
+     - 1648.80 x 1084.86 um
+     - 63.0%, 63.5%
+     - 455.8 um
      - 6.96 um
    * - 1656 x 1104 um
      - 1,828,224 um2
      - 15.9%
      - 1617.60 x 1065.96 um
-     - 65.4%, 65.9%
+     - 66.4%, 66.9%
      - 424.6 um
      - 6.83 um
    * - 1620 x 1080 um
      - 1,749,600 um2
      - 19.5%
      - 1581.60 x 1039.50 um
-     - 70.1%, 70.6%
+     - 71.1%, 71.7%
      - 388.6 um
      - 6.67 um
 
-The first is the ceiling. Each step below it takes about 2.5% off the width and the height, and the choice among them is made by trial placements and global routes, judged on the congestion map, the timing at global route and the layout picture (run record *Compact outline trials*).
-The placement density is set to the share of the free rows that the cells take after timing-driven repair, plus 0.01, so that the placer spreads the cells evenly instead of packing some regions and leaving others empty.
+The first is the ceiling, exactly 3:2. Each step below it takes about 2% off the width and the height, and the choice among them was made by trial placements and global routes of both revisions, judged on the congestion map, the timing at global route and the layout picture (run record *Compact outline trials*).
+The placement density is set to the share of the free rows that the second revision's cells take after timing-driven repair, plus 0.01, so that the placer spreads the cells evenly instead of packing some regions and leaving others empty.
+
+All three outlines routed without a violation and met timing at global route, and the smallest had the least congestion, so release 2.0 takes 1620 x 1080 um, 19.5% less than release 1.2.
+What stops it there is the share of the rows that the routed cells fill. The routed cells, 866,400 um2 in the base revision and 878,200 um2 in the second, with the spare cells fill about 88% of the 1,002,600 um2 of rows outside the keep-outs. The next step, 1584 x 1056 um, leaves about 930,000 um2 of such rows, which the cells would fill to about 95%, leaving no room for the hold repair and the spare cells' legalization. Its 1545.6 um core would also be narrower than twice the scale SRAM, which could then no longer stand in the east half, beside the result pins.
 
 The macros keep the data flow of release 1.2, and only their spacing changes:
 
@@ -425,12 +428,12 @@ The macros keep the data flow of release 1.2, and only their spacing changes:
    south +--load_*--------tile_*----core_clk----res_*----------+
 
 * The weight SRAMs stand in two columns flush with the west and east core edges, unrotated, as in release 1.2. Two of them side by side take 1192.96 um, which leaves the centre column of the table for the product array's data path and the wires between the channel and the array.
-* g0 is flush with the core top and g1 is mirrored 21 rows below it, so that their pin edges face one channel of capture and write registers, 39.4 um of rows between the two pin-edge keep-outs, as in release 1.2.
+* g0 stands on the highest row boundary below the core top, 2.18 um below it, and g1 is mirrored 21 rows below g0, so that their pin edges face one channel of capture and write registers with 10 whole rows (37.8 um) between the two pin-edge keep-outs.
 * g2 stands right below g1, back to back, where release 1.2 left 5 rows. Neither edge there has pins, and the 18.9 um of rows between them held no cell behind the 20 um keep-outs, so the 2.2 um left by the row grid is all that stays between them.
 * The scale SRAM is flush with the east edge, its bottom 74 rows (279.7 um) above the core bottom. Its pins face the rescale, which reads it two bins a cycle, and below them 260 um of rows hold the rescale and the output transform beside the result FIFO, whose pins are at the east end of the south edge. The band without macros, about 100 um above the south edge, holds the port registers, the tile and load assembly and the FIFO.
 * Every SRAM bottom edge lies on a row boundary, and every place is computed from the core edges and the macros' own sizes (``compact/floorplan.tcl``).
 
-The pins keep release 1.2's edges, order and layers. The 235 south pins are spread evenly from 10 um inside the core's west edge to 10 um inside its east edge, on Metal2, at the pitch of the table. Between two pins there are 13 or more Metal2 tracks and 13 or more Metal4 tracks, about 16 after the router's adjustments, against one wire for each pin, so the edge's vertical supply is not what limits it. What limits the south band is the horizontal spread from the pins to the assembly logic, on Metal3 and Metal5, about 3.2 tracks for each um of band height after the adjustments. The 111 west pins stand on Metal3 between 10 um above the core bottom and the pin-edge keep-out of g2, at about 5.6 um.
+The pins keep release 1.2's edges, order and layers. The 235 south pins are spread evenly from 10 um inside the core's west edge to 10 um inside its east edge, on Metal2, at the pitch of the table, each on the 0.48 um track grid. Between two pins there are 12 or more free Metal2 tracks and as many on Metal4, about 16 after the router's adjustments, against one wire for each pin, so the edge's vertical supply is not what limits it. What limits the south band is the horizontal spread from the pins to the assembly logic, on Metal3 and Metal5, about 3.2 tracks for each um of band height after the adjustments. The 111 west pins stand on Metal3 between 10 um above the core bottom and the pin-edge keep-out of g2, at 5.16 um in the chosen outline.
 
 The supply grid is that of release 1.2 again: Metal1 rails, upright TopMetal1 stripes of 2.2 um with each net every 75.6 um, the ring on Metal5 and TopMetal1, and level Metal5 stripes at 25 um over each SRAM's upright Metal4 supply pins. The stripe pattern is centred on the core, and its pitch keeps a rail's run to its stripe as in release 1.2, where the drop was 0.11% of the supply. The chip's TopMetal2 straps, level and every 150 um for each net, feed the TopMetal1 stripes where they cross, and nothing of the block is on TopMetal2.
 

@@ -19,7 +19,7 @@ proc um {value} {
 
 # outline, 3:2 with the long edge south
 set ratio [expr {double([$die dx]) / [$die dy]}]
-if {abs($ratio - 1.5) > 0.001} {
+if {2 * [$die dx] != 3 * [$die dy]} {
   fail "die is [um [$die dx]] x [um [$die dy]] um, ratio $ratio"
 }
 
@@ -129,6 +129,22 @@ proc pin_edge_keep {macro} {
   }
   return [list [$keep xMin] [expr {[$keep yMin] - $::pin_halo}] [$keep xMax] [$keep yMin]]
 }
+# the deeper keep-out is a placement blockage over the whole pin edge
+if {$pin_halo > $halo} {
+  foreach macro $macros {
+    lassign [pin_edge_keep $macro] x0 y0 x1 y1
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      fail "no placement blockage keeps $pin_halo_um um in front of the pin edge of [$macro getName]"
+    }
+  }
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -162,7 +178,7 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area)}]
-puts [format "utilization %.1f %%" $utilization]
+puts [format "utilization %.1f %%, cells %.0f um2 over %.0f um2 of core outside the SRAMs" $utilization [expr {$cell_area / $dbu / $dbu}] [expr {(double([$core dx]) * [$core dy] - $macro_area) / $dbu / $dbu}]]
 # The base revision sized the outline and is held to its plan. The second revision only reports
 # its figure against the plan and fails above the ceiling, since a smaller drop is no fault.
 set planned $::env(UTILIZATION)
