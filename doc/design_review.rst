@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G).
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C).
 Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
 No requirement was eased by any fix.
 
@@ -164,3 +164,48 @@ No requirement was eased by any fix.
      - moderate
      - No RTL change. The interface states the rule once, in section Commit, as the engine keeps it: the wait carries along a chain of bursts sent without gaps behind the held one while each burst touches the new pass's half or slots, and ends at the first burst that touches neither or at a gap at the source. The table of cases gives the outcome only, and the bench notes agree (release 1.2.1).
      - bench ``passes`` run: the chain case (the new pass starts after the last of its three bursts and gives their results), which fails on release 1.1 and on the base-layer step (sign-off fault ``release_1_1_commit_order``), and the X1, X2, Y case, in which the new pass starts before Y's header and Y's payload is held off until the new pass ends; run record *Release 1.2.1*
+   * - C1
+     - The derivative's layout rules passed no RTL file list to the layout's make, so it synthesized release 1.0's RTL into the derivative's netlist folder before the floorplan: the layout lacked the changes of releases 1.1 and 1.2, and ``ID[15:8]`` read 0.
+     - serious
+     - The layout's make gets the patched copy's RTL files, and each trial starts from the derivative's synthesis stamp, so it never synthesizes again. The three layouts made before the review were discarded.
+     - netlists checked for the release field's cells after the fix; run record *Compact outline trials*
+   * - C2
+     - The floorplan check failed every row within 20 um of an SRAM, which the derivative's 10 um keep-out leaves, and never checked the deeper keep-out at the pin edges.
+     - moderate
+     - The check takes both depths from the floorplan, needs a placement blockage over each pin edge and fails a legalized cell within either.
+     - ``make compact-check-floorplan`` on all trials; seen to fail on a cell moved into a pin-edge keep-out and on a floorplan without the blockages (run record *Compact outline trials*)
+   * - C3
+     - One utilization ceiling of 63% for every trial failed the smaller outlines by the specification's own table, whose cell area was that of an earlier netlist.
+     - moderate
+     - The cell area is measured on the derivative's netlist, each trial has its own ceiling and density, and the table gives the measured figures.
+     - ``make compact-trials``; seen to fail with a ceiling one point below the figure
+   * - C4
+     - The derivative's flow placed no spare cells and no decap, which the area derivation counted and release 1.2 carries.
+     - moderate
+     - Spare groups by release 1.2's plan from placement, spare flip-flops on the register tree, decap in the fill, in the derivative's own flow.
+     - the derivative's closure and sign-off
+   * - C5
+     - The pin-edge keep-outs ended 20 um from the macro, off the row grid, which left seven rows partly blocked (9,900 um2 that the placer counted free) and 37.8 um of whole rows in the channel where 39.4 um was stated.
+     - minor
+     - The keep-out's far edge goes out to the next row boundary, and the specification states the whole rows.
+     - floorplan DEF of every trial: every blockage edge on the row grid
+   * - C6
+     - The ceiling trial of 1688 x 1125 um was 1.50044:1, which the check's tolerance of 0.001 let through.
+     - minor
+     - The ceiling trial is 1687.5 x 1125 um, and the check holds the die to exactly 3:2.
+     - floorplan check: fails on 1688 x 1125, passes on the trials
+   * - C7
+     - The trial rule laid out the base revision only, whose utilization is the lower.
+     - minor
+     - The rule runs every trial for both revisions.
+     - ``make compact-trials``: six trial layouts
+   * - C8
+     - The only feed-point file was that of the 1806 x 1204 um layout, whose points miss every compact stripe and partly lie off the die.
+     - minor
+     - The derivative gets its own feed points from its layout, in its own sign-off configuration.
+     - the derivative's IR check
+   * - C9
+     - The specification stated about 120 signal pins for a weight SRAM (the LEF has 266 on Metal2), a saving of 40,000 um2 by the narrow keep-out (26,000 um2 of whole rows), 13 free tracks between south pins (12 at some gaps of the smallest outline), one west pin pitch for all outlines, and g0 flush with the core top (2.18 um below it).
+     - minor
+     - The figures are corrected from the LEF and the floorplan logs.
+     - specification, Compact derivative

@@ -196,5 +196,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      -
      -
      - 1806 x 1204 um, the release 1.2 layouts
+   * - `Compact outline trials <21-compact-outline-trials.rst>`_
+     - 50df250
+     - three 3:2 outlines of the compact derivative, both revisions, through detailed routing and fill: 1620 x 1080 um chosen
+     - +0.235 to +0.630 (global route, the flow's estimate)
+     - 0
+     - +0.100 (global route)
+     - 0
+     - 0
+     - 1687.5 x 1125, 1656 x 1104, 1620 x 1080 um; 63.0 to 71.7%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
