@@ -44,7 +44,7 @@ Decision
 All three outlines routed clean and met timing at global routing with margin, and the smallest had the least congestion, so the derivative takes 1620 x 1080 um (1,749,600 um2, 19.5% less than release 1.2) for both revisions.
 What stops it there is the share of the rows that the routed cells fill, about 88% of the rows outside the keep-outs with the spare cells, and the scale SRAM, which is more than half the width of the next step's core (specification, Compact derivative).
 
-The hot spot east of the scale SRAM is the one that the floorplan can still remove: the macro stands flush with the core edge, so the wires that pass it on the east side have only the 19 um under the ring. It is taken up in the derivative's closure.
+The hot spot east of the scale SRAM comes from the macro standing flush with the core edge, so that the wires that pass it on the east side have only the 19 um under the ring. Moving it west by its 10 um keep-out would put its west edge 3.7 um across the core's centre line at 1620 x 1080 um, against the floorplan's rule that keeps it in the east half beside the result pins, and the strip routed clean in every trial, so the macro stays flush.
 
 Not checked
 -----------
