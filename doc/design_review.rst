@@ -164,6 +164,21 @@ No requirement was eased by any fix.
      - moderate
      - No RTL change. The interface states the rule once, in section Commit, as the engine keeps it: the wait carries along a chain of bursts sent without gaps behind the held one while each burst touches the new pass's half or slots, and ends at the first burst that touches neither or at a gap at the source. The table of cases gives the outcome only, and the bench notes agree (release 1.2.1).
      - bench ``passes`` run: the chain case (the new pass starts after the last of its three bursts and gives their results), which fails on release 1.1 and on the base-layer step (sign-off fault ``release_1_1_commit_order``), and the X1, X2, Y case, in which the new pass starts before Y's header and Y's payload is held off until the new pass ends; run record *Release 1.2.1*
+   * - H1
+     - The limit case of G1 with X2 a header-only or one-word scale burst: Y's header is taken in the cycle in which X2 is decoded, so the commit waits for all of Y and the new pass runs on Y's kernels, where the interface said that X2 ends the wait and the pass runs on half 1 as it was.
+     - serious
+     - No RTL change. The interface states the limit that the engine keeps: a burst that touches neither ends the wait only with two or more payload beats, and a shorter one is carried along (release 1.2.2).
+     - bench ``passes`` run: the limit case with X2 of 0, 1 and 2 payload beats, each checking the outcome that the interface gives; seen to fail with the limit set to 1 or 3, and all three fail on the base-layer step's load unit; run record *Release 1.2.2*
+   * - H2
+     - X held off, the new pass committed, and a gap of one or two cycles at the source before Y, the new pass's kernels: ``load_ready`` falls and rises again on its own, so Y's header is taken as with no gap, the commit waits for Y and the pass runs on Y's kernels, where the interface said that a gap ends the wait. The review expected a longer gap after a held kernel burst; the bench found three cycles after both kinds.
+     - serious
+     - No RTL change. The interface gives the shortest gap that ends the wait, three cycles of ``load_valid`` low after the final beat, after a kernel burst and after a scale burst (release 1.2.2).
+     - bench ``passes`` run: gaps of 1, 2 and 3 cycles after a held scale burst and after a held kernel burst, each followed by Y and checking the outcome that the interface gives; seen to fail with either limit set to 2 or 4; run record *Release 1.2.2*
+   * - H3
+     - The extraction's open item stood under a sign-off-style key that no check has, and its evidence rested on comparing the two extractions, with no calculation from the rules.
+     - moderate
+     - A project row keyed by the check that stands in (``handoff-timing``) with the correlation miss and its figures, each view's verdict printed beside its difference from sign-off, and a hand calculation of a via enclosure and of a wire over a cell's Metal1 from the rules file, which supports the router's extraction.
+     - ``make r12-handoff`` (fails on a negative view slack, seen); run record *Hand-off parasitics against sign-off's*
    * - C1
      - The derivative's layout rules passed no RTL file list to the layout's make, so it synthesized release 1.0's RTL into the derivative's netlist folder before the floorplan: the layout lacked the changes of releases 1.1 and 1.2, and ``ID[15:8]`` read 0.
      - serious

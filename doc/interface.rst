@@ -2,7 +2,7 @@ Interface
 =========
 
 The engine ``wce`` has four stream and register interfaces, two clock domains and the scan ports.
-This document describes release 1.2. How releases 1.1 and 1.0 differ is given at the end, in `Release 1.1`_ and `Release 1.0`_.
+This document describes release 1.2 and its compact derivative, release 2.0, which differ only in ``ID``. How releases 1.1 and 1.0 differ is given at the end, in `Release 1.1`_ and `Release 1.0`_.
 Every stream port is a valid/ready handshake. A beat is transferred at a rising edge of ``core_clk`` at which both valid and ready are high.
 A source keeps valid high and its data stable until the beat is transferred.
 
@@ -360,7 +360,9 @@ It then copies the shadow configuration and starts the pass at once. ``COMMIT_PE
 A commit requested during a pass is therefore taken at that pass's end, or once the bursts above have ended.
 
 Loads queued behind a burst that the running pass holds off reach the engine only after that pass has ended, so a source that sends the next pass's loads there must send them without gaps, with ``load_valid`` high from the cycle after each burst's final beat until the next header is taken.
-The wait for the commit then carries along this chain of bursts while each burst touches the new pass's half or slots, and it ends at the first burst that touches neither, once that burst's header is decoded, or at a gap at the source.
+The wait for the commit then carries along this chain of bursts while each burst touches the new pass's half or slots.
+It ends at the first burst that touches neither and has at least two payload beats, once that burst's header is decoded, or at a gap at the source in which ``load_valid`` stays low for at least three cycles after a burst's final beat, after a kernel burst and after a scale burst alike.
+A burst that touches neither but has fewer than two payload beats, and a gap of one or two cycles, are carried along as a burst that touches is, so the wait then takes in the bursts behind them too.
 A burst of the new pass that comes after that point is held off until the new pass ends, as any load into a half or slot in use is, and the new pass runs on the half and slots as they were.
 A source that needs every load of the new pass in place must therefore send them ahead of any burst that touches neither, or write the commit only after they have been taken.
 For a pass of up to 12 output channels the scale slots can alternate between 0 to 11 and 12 to 23, so that the next pass's scales load while the current pass runs.
@@ -385,7 +387,7 @@ Cases on one resource
    * - Write to a pass configuration register while a commit is pending
      - ``reg_ack`` withheld until the commit is taken, then written
    * - Bursts sent without gaps behind a held burst, and a commit waiting on one pass end
-     - the bursts run in arrival order, and the new pass starts after the last burst into its half or slots that comes before the first burst touching neither; a later burst into its half or slots is written after the new pass ends
+     - the bursts run in arrival order, and the new pass starts after the last burst into its half or slots that comes before the first burst touching neither with two or more payload beats, or before a gap of three cycles or more; a later burst into its half or slots is written after the new pass ends
    * - Register access while the core is in reset
      - completes normally, ``COMMIT`` is ignored, ``CORE_RESET`` reads 1
    * - Result back-pressure
@@ -428,8 +430,12 @@ Release values of ``ID``
    * - 1.2
      - 0x11
      - new (base-layer release 1, with spare cells), metal release 1
+   * - 2.0, compact derivative
+     - 0x20
+     - new, in a smaller outline (base-layer release 2), metal release 0
 
-The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, and a release with new base layers steps ``[15:12]`` and reads 0x20.
+The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, and one on those of 2.0 reads 0x21. A release with new base layers steps ``[15:12]``.
+Release 2.0 has the function, ports and register map of release 1.2, and is told apart from it by ``ID`` alone.
 
 Release 1.1
 -----------

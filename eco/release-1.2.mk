@@ -1,10 +1,11 @@
 # release 1.2, two ECO steps on the routed release 1.1 database of each revision
 # Step A adds the spare cells, decap and the metal release field in new base layers. Step B then
-# fixes F1 in metal alone, from the spares of step A. eco/release-1.2.1.patch adds bench cases to
-# step B's copy and must touch tb/ alone, since synthesis reads that copy.
+# fixes F1 in metal alone, from the spares of step A. eco/release-1.2.1.patch and then
+# eco/release-1.2.2.patch add bench cases to step B's copy and must touch tb/ alone, since synthesis
+# reads that copy.
 R12_DIR = build/r12
 R12_PATCHES_A = $(ECO_PATCH) eco/release-1.2a.patch
-R12_PATCHES_B = $(R12_PATCHES_A) eco/release-1.2b.patch eco/release-1.2.1.patch
+R12_PATCHES_B = $(R12_PATCHES_A) eco/release-1.2b.patch eco/release-1.2.1.patch eco/release-1.2.2.patch
 R12_SRC = $(R12_DIR)/src-$(STEP)-$(REV)
 R12_SYNTH_DIR = $(R12_DIR)/synth-$(STEP)-$(REV)
 R12_PNR_DIR = $(R12_DIR)/pnr-$(STEP)-$(REV)
