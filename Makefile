@@ -235,6 +235,27 @@ current-default:
 	$(MAKE) check-current CURRENT_DIR=$(CURRENT_DEFAULT_DIR) CURRENT_DEF=$(R12_DIR)/pnr-b-$(REV)/6_final.def \
 	  CURRENT_REPORT=$(CURRENT_DEFAULT_DIR)/current.txt
 
+# the same check on the sign-off workload's activity at the fast corner, where the grid carries the
+# most current, on the hand-off's parasitics and feed points (make signoff and make r12-handoff first)
+# The wire capacitance varies apart from the cells, so the fast cells drive the max RC extraction
+# of the slow corner, which gave 4% more power than the min RC and up to 15% more current at the
+# worst Metal1 pin.
+CURRENT_CORNER ?= fast_1p32V_m40C
+CURRENT_CORNER_DIR = build/current-$(CURRENT_CORNER)-$(REV)
+CURRENT_SPEF ?= build/handoff-r12-b-$(REV)/wce_slow_1p08V_125C.spef
+
+.PHONY: current-fast
+current-fast:
+	mkdir -p $(CURRENT_CORNER_DIR)
+	HANDOFF_DIR=build/handoff-r12-b-$(REV) CURRENT_OUT=$(CURRENT_CORNER_DIR) CURRENT_CORNER=$(CURRENT_CORNER) \
+	  CURRENT_DEF=$(R12_DIR)/pnr-b-$(REV)/6_final.def CURRENT_SPEF=$(CURRENT_SPEF) \
+	  CURRENT_SIGNOFF=$(R12_B_SIGNOFF_OUT)/wce \
+	  $(OPENROAD) -no_init -exit -threads 1 flow/current_fast.tcl > $(CURRENT_CORNER_DIR)/solve.log 2>&1 \
+	  || { tail -n 20 $(CURRENT_CORNER_DIR)/solve.log; exit 1; }
+	grep -e 'activity of the workload' -e 'on the workload at' $(CURRENT_CORNER_DIR)/solve.log
+	$(MAKE) check-current CURRENT_DIR=$(CURRENT_CORNER_DIR) CURRENT_DEF=$(R12_DIR)/pnr-b-$(REV)/6_final.def \
+	  CURRENT_REPORT=$(CURRENT_CORNER_DIR)/current.txt
+
 # feed points for the static IR drop, where the chip's straps cross the block's supply stripes
 FEED_INPUT = $(PNR_DIR)/6_final.odb
 FEED_POINTS ?= signoff/wce.power.toml

@@ -175,58 +175,135 @@ The sign-off workload's power at the typical corner splits as below (``make powe
 78.0% (base) and 78.1% (second) of the register clock pins are behind a clock gate. The spare flip-flops are not gated.
 The 1,470 registers in use that are clocked straight from the tree (1,470 in the second revision too), mostly the product and channel registers of the lanes, rescale and output transform and the load port, draw 10.1 mW in both revisions. That is 6.9 uW each against 2.4 uW for a gated register, so gating them is where a later power recovery would start (``make power-groups``, run record *Figures behind the open items*).
 
-``make check-current`` places every resistor of the solver's current file from sign-off's IR check on the routed layout, as a stretch of wire, block pin or a cell's or SRAM's supply pin (at the narrowest width along it) or as a via array (its current spread over its cuts), and compares it with the technology LEF's ``DCCURRENTDENSITY AVERAGE``: mA per um of width on metal and mA per cut on vias, as the kit's process specification states them.
-``make signoff`` runs it on the sign-off workload. ``make current-default`` solves the grid in OpenROAD at the timer's default switching activity at the typical corner in the functional mode (147.7 mW in the base revision, 131.9 mW in the second), with sign-off's cell-level model and the feed points above, and runs the same check.
-Each figure below is the worse of ``VDD`` and ``VSS``, with the margin as the limit over the worst density (run record *Release 1.2.1*):
+``make check-current`` places every resistor of the solver's current file on the routed layout and compares it with the technology LEF's ``DCCURRENTDENSITY AVERAGE``, in mA per um of width on metal and mA per cut on vias, as the kit's process specification states them.
+A stretch of wire, block pin or a cell's or SRAM's supply pin is judged at its narrowest width along it, and a resistor of no length at the narrowest shape that holds its point.
+A via resistor is judged on the via array whose two metals hold its nodes, with its current spread over the cuts.
+The solver also joins 1,000 to 1,300 Via1 and TopVia1 resistors of each net to a node up to 3.8 um beyond the via's metal, so that no array holds both nodes. Each of these is taken on the nearest via that it crosses and listed in the report as a fallback.
+A resistor that lies on no shape of its net, a layer without a limit or a line that cannot be read fails the check.
 
-.. list-table:: Worst current density of the supply grid, release 1.2
+The kit's limits hold for 11 years of operation at 105 °C with under 0.01% of lines failing (*SG13G2 Process Specification*, section Maximum Current Densities, and Attachment A, item A.v).
+They are applied as they stand at every corner, so a chip whose die runs above 105 °C for long must derate them itself, which the kit gives no rule for.
+For narrow lines the specification gives a current for each line as well (0.36 mA on Metal1 from 0.16 to 0.36 um wide, 0.6 mA on Metal2 to Metal5 from 0.2 to 0.3 um). The check takes the LEF's figure per um of width at every width, which is the lower one on such lines (0.26 mA on a 0.26 um pin finger).
+
+The grid is solved three ways, each in the functional mode with sign-off's cell-level model and fed at the feed points above:
+
+.. list-table:: Solutions of the supply grid for the current-density check
+   :header-rows: 1
+
+   * - Command
+     - Corner
+     - Activity
+     - Parasitics
+     - Power, base
+     - Power, second
+   * - ``make check-current``, in ``make signoff``
+     - typical, 1.20 V, 25 °C
+     - sign-off workload
+     - sign-off's
+     - 44.57 mW
+     - 45.79 mW
+   * - ``make current-fast``
+     - fast, 1.32 V, -40 °C (SRAMs -55 °C)
+     - sign-off workload
+     - hand-off's, max RC of the slow corner
+     - 56.88 mW
+     - 58.46 mW
+   * - ``make current-default``
+     - typical, 1.20 V, 25 °C
+     - the timer's default
+     - hand-off's, typical
+     - 147.66 mW
+     - 131.91 mW
+
+``make current-fast`` solves the grid in OpenROAD with the fast Liberty of the cells and SRAMs and the activity of every pin from the sign-off run's workload simulation, and then runs the same check. It fails if any connected pin is left without the workload's activity.
+The wire capacitance varies apart from the cells, so the fast cells drive the max RC extraction, which is the nominal one with every capacitance 1.12 times. On the fast corner's own min RC extraction the power is 54.76 mW (base) and 56.19 mW (second), and the worst Metal1 density 0.2276 and 0.2686 mA/um (4.4x and 3.7x), 11 to 13% lower.
+The SRAMs' read data is timed from ``A_CLK`` by a ``rising_edge`` arc, past which the timer carries no activity, so the run reads a copy of each SRAM's Liberty file with that one arc made combinational. Without it 748 pins of the base revision, the read data and the pins that it feeds up to a register, were left without activity.
+At the typical corner on sign-off's parasitics (``CURRENT_CORNER=typ_1p20V_25C`` and ``CURRENT_SPEF`` set to sign-off's file) the same run gives sign-off's 44.57 mW, and its worst densities agree with sign-off's within 2%, Metal1 to the last digit. The hand-off's typical parasitics give 44.85 mW.
+The fast corner on the max RC extraction draws 28% more power than the typical corner but only 16% more current, since the supply is 10% higher. The worst densities rise by 13 to 28%.
+
+Each figure below is the worse of ``VDD`` and ``VSS``, with the margin as the limit over the worst density (run record *Current density at the fast corner*):
+
+.. list-table:: Worst current density of the supply grid, release 1.2, base revision
    :header-rows: 1
 
    * - Layer
      - Limit
-     - Base, workload
-     - Base, default activity
-     - Second, workload
-     - Second, default activity
+     - Workload, typical
+     - Workload, fast
+     - Default activity, typical
    * - Metal1
      - 1 mA/um
-     - 0.203 mA/um, 4.9x
-     - 0.479 mA/um, 2.1x
-     - 0.247 mA/um, 4.1x
-     - 0.436 mA/um, 2.3x
+     - 0.2033 mA/um, 4.9x
+     - 0.2610 mA/um, 3.8x
+     - 0.4788 mA/um, 2.1x
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.0095 mA, 42x
+     - 0.0095 mA, 42.2x
+     - 0.0110 mA, 36.4x
      - 0.0355 mA, 11.3x
-     - 0.0100 mA, 40x
+   * - Metal4 (SRAM supply pins)
+     - 2 mA/um
+     - 0.0042 mA/um, 481.6x
+     - 0.0050 mA/um, 396.9x
+     - 0.0261 mA/um, 76.6x
+   * - Metal5
+     - 2 mA/um
+     - 0.0065 mA/um, 309.9x
+     - 0.0073 mA/um, 273.7x
+     - 0.0376 mA/um, 53.2x
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.0237 mA, 59.1x
+     - 0.0275 mA, 50.9x
+     - 0.0887 mA, 15.8x
+   * - TopMetal1
+     - 15 mA/um
+     - 0.1631 mA/um, 91.9x
+     - 0.1890 mA/um, 79.3x
+     - 0.6518 mA/um, 23.0x
+
+.. list-table:: Worst current density of the supply grid, release 1.2, second revision
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+     - Workload, typical
+     - Workload, fast
+     - Default activity, typical
+   * - Metal1
+     - 1 mA/um
+     - 0.2465 mA/um, 4.1x
+     - 0.3022 mA/um, 3.3x
+     - 0.4358 mA/um, 2.3x
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.0100 mA, 40.1x
+     - 0.0121 mA, 33.0x
      - 0.0352 mA, 11.4x
    * - Metal4 (SRAM supply pins)
      - 2 mA/um
-     - 0.0042 mA/um, 482x
-     - 0.0261 mA/um, 77x
-     - 0.0036 mA/um, 554x
-     - 0.0175 mA/um, 114x
+     - 0.0036 mA/um, 553.7x
+     - 0.0045 mA/um, 449.2x
+     - 0.0175 mA/um, 114.1x
    * - Metal5
      - 2 mA/um
-     - 0.0065 mA/um, 310x
-     - 0.0376 mA/um, 53x
-     - 0.0066 mA/um, 302x
-     - 0.0285 mA/um, 70x
+     - 0.0066 mA/um, 302.0x
+     - 0.0075 mA/um, 266.1x
+     - 0.0285 mA/um, 70.1x
    * - TopVia1
      - 1.4 mA a cut
-     - 0.0237 mA, 59x
-     - 0.0887 mA, 15.8x
-     - 0.0249 mA, 56x
+     - 0.0249 mA, 56.1x
+     - 0.0303 mA, 46.2x
      - 0.0880 mA, 15.9x
    * - TopMetal1
      - 15 mA/um
-     - 0.163 mA/um, 92x
-     - 0.652 mA/um, 23x
-     - 0.175 mA/um, 86x
-     - 0.473 mA/um, 32x
+     - 0.1752 mA/um, 85.6x
+     - 0.2035 mA/um, 73.7x
+     - 0.4732 mA/um, 31.7x
 
-The worst Metal1 figure is always at a cell's supply pin finger, 0.25 or 0.26 um wide, where the rail feeds the cell. On the rails alone the workload reads at most 0.156 mA/um.
-The LEF format gives a cut layer's limit per um2 of cut. Read that way, the 0.4 of Via1 would allow 0.0144 mA a cut, which the workload stays under (at 66 to 69%) and the default activity exceeds 2.4 to 2.8 times; the kit's process specification states the via limits per via, and the check follows it.
+The worst Metal1 figure is always at a cell's supply pin finger, 0.25 or 0.26 um wide, where the rail feeds the cell. On the rails alone the workload reads at most 0.156 mA/um at the typical corner (run record *Release 1.2.1*).
+None of these solutions holds a resistor of no length on one layer, so judging such a point at its narrowest shape changes no figure.
+The LEF format gives a cut layer's limit per um2 of cut. Read that way, the 0.4 of Via1 would allow 0.0144 mA for each 0.19 um cut, which the workload stays under (66 to 69% at the typical corner, 76 to 84% at the fast one) and the default activity exceeds 2.4 to 2.5 times. The kit's process specification states the via limits per via, and the check follows it.
 
 The chip keeps its own TopMetal2 lines 5 um apart where one is wider than 5 um and they run side by side for over 50 um.
 

@@ -259,6 +259,8 @@ def narrowest(items, x0, y0, x1, y1):
     # Each piece of the segment takes the widest shape over it, by that shape's narrow side, and the
     # segment takes its narrowest piece. Overlapping shapes only widen the metal, so this never
     # understates the density.
+    # A resistor of no length has no piece to measure. Its current may leave through any shape that
+    # holds its point, so it is judged at the narrowest of them.
     pieces = []
     for box, label in items:
         part = clip(box, x0, y0, x1, y1)
@@ -267,7 +269,7 @@ def narrowest(items, x0, y0, x1, y1):
     if not pieces:
         return None
     if (x0, y0) == (x1, y1):
-        return max((piece[2], piece[3]) for piece in pieces)
+        return min((piece[2], piece[3]) for piece in pieces)
     bounds = sorted({0.0, 1.0} | {piece[0] for piece in pieces} | {piece[1] for piece in pieces})
     best = None
     for low, high in zip(bounds, bounds[1:]):
@@ -456,6 +458,8 @@ def check_net(net, current_file, shapes, order, limits, dbu):
     counts = defaultdict(int)
     over = defaultdict(int)
     problems = []
+    fallbacks = []
+    points = 0
     with open(current_file, newline="") as stream:
         rows = csv.reader(stream)
         header = next(rows, None)
@@ -480,6 +484,8 @@ def check_net(net, current_file, shapes, order, limits, dbu):
                                     f"to ({x1 / dbu:.3f}, {y1 / dbu:.3f})")
                     continue
                 counts[layer0] += 1
+                if (x0, y0) == (x1, y1):
+                    points += 1
                 density = current / (best[0] / dbu)
                 if density > limits.get(layer0, math.inf):
                     over[layer0] += 1
@@ -508,7 +514,11 @@ def check_net(net, current_file, shapes, order, limits, dbu):
                 problems.append(f"{where}: no {cut} via of {net} between ({x0 / dbu:.3f}, {y0 / dbu:.3f}) on {layer0} "
                                 f"and ({x1 / dbu:.3f}, {y1 / dbu:.3f}) on {layer1}")
                 continue
-            _, x, y, via = min(holding or crossing, key=lambda item: item[:3])
+            nearest, x, y, via = min(holding or crossing, key=lambda item: item[:3])
+            if not holding:
+                fallbacks.append(f"{where}: {cut} from ({x0 / dbu:.3f}, {y0 / dbu:.3f}) on {layer0} to "
+                                 f"({x1 / dbu:.3f}, {y1 / dbu:.3f}) on {layer1}, held by no via, taken on "
+                                 f"{via['name']} at ({x / dbu:.3f}, {y / dbu:.3f}), {nearest / dbu:.3f} um away")
             via_currents[x, y, cut, via["name"], via["cuts"]].append(current)
             counts[cut] += 1
 
@@ -526,7 +536,7 @@ def check_net(net, current_file, shapes, order, limits, dbu):
         if cut not in worst or per_cut > worst[cut][0]:
             pairs = f"{len(currents)} node pair" + ("s" if len(currents) > 1 else "")
             worst[cut] = (per_cut, current, cuts, f"{name}, {pairs}", (x / dbu, y / dbu))
-    return worst, counts, over, problems
+    return worst, counts, over, problems, fallbacks, points
 
 
 def main():
@@ -540,6 +550,7 @@ def main():
 
     faults = []
     notes = []
+    listed = []
     try:
         for path in [options.def_file, *options.lef] + [options.folder / f"{net}.current.csv" for net in options.nets]:
             if not Path(path).is_file():
@@ -561,13 +572,20 @@ def main():
             shapes, shape_counts = net_shapes(net, sections, dbu, order, lef_vias, def_via_table, macros,
                                               options.def_file)
             current_file = options.folder / f"{net}.current.csv"
-            worst, counts, over, problems = check_net(net, current_file, shapes, order, limits, dbu)
+            worst, counts, over, problems, fallbacks, points = check_net(net, current_file, shapes, order, limits,
+                                                                         dbu)
             notes.append(f"{net}: {sum(counts.values())} resistors placed on "
                          + ", ".join(f"{count} {kind}" for kind, count in sorted(shape_counts.items())))
+            notes.append(f"{net}: {points} resistors of no length on one layer, each at the narrowest shape at its "
+                         "point")
+            notes.append(f"{net}: {len(fallbacks)} via resistors held by no via, each taken on the nearest via "
+                         "that it crosses" + (", listed above" if fallbacks else ""))
+            listed += fallbacks
             for problem in problems[:20]:
                 print(f"FAIL {problem}")
             if problems:
-                faults.append(f"{net}: {len(problems)} resistors on no shape of the layout")
+                faults.append(f"{net}: {len(problems)} resistors on no shape of the layout, the first "
+                              f"{min(len(problems), 20)} listed above")
             if not counts:
                 faults.append(f"{net}: no resistor in the current file")
             for layer in sorted(worst, key=lambda name: order[name][1]):
@@ -591,6 +609,8 @@ def main():
     except (CheckError, OSError) as error:
         faults.append(str(error))
 
+    for fallback in listed:
+        print(f"fallback {fallback}")
     for note in notes:
         print(note)
     for fault in faults:

@@ -205,5 +205,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1687.5 x 1125, 1656 x 1104, 1620 x 1080 um; 63.0 to 71.7%
+   * - `Current density at the fast corner <22-current-density-fast-corner.rst>`_
+     - 808874c
+     - the current-density check corrected (zero-length resistors at the narrowest shape, every fallback counted), and the release 1.2 grid solved at the fast corner on the workload: 56.9 and 58.5 mW, worst Metal1 3.8x and 3.3x under its limit
+     -
+     -
+     -
+     -
+     -
+     - 1806 x 1204 um, the release 1.2 layouts
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

@@ -34,7 +34,7 @@ Figures are from the run record *Release 1.2.1* (commit c4b15af, built from a cl
 | Release 1.1 guards (E1, E2) | caught by the release 1.2 bench | caught (reset and regport runs) | caught | sign-off faults `release_1_0_reset_bound`, `release_1_0_load_unit` |
 | Spare cells | about 2% of the cells, every cell within about 150 um of a whole group | 994 (2.30%), farthest cell 147.9 um | 980 (2.22%), 147.3 um | `eco/spare_plan.py`, run record *Release 1.2, base-layer step* |
 | Hand-off views against sign-off | within 20 ps at each corner and mode | not met: hold within 1.2 ps, setup 71 ps low in func at slow, the rest within 19 ps | not met: hold within 2.0 ps, setup 100 ps low in func at slow, the rest within 20.1 ps | `make r12-handoff`; sign-off's extraction leaves out capacitance (tool row, see Status) |
-| Supply grid current density | under the technology LEF's DC limits | worst Metal1 0.203 mA/um of 1 (4.9x), vias 42x | 0.247 mA/um (4.1x), vias 40x | `make check-current` in `make signoff` |
+| Supply grid current density | under the technology LEF's DC limits (105 C) | worst Metal1 0.203 mA/um of 1 (4.9x), vias 42x; at the fast corner 0.261 mA/um (3.8x), vias 36x | 0.247 mA/um (4.1x), vias 40x; fast 0.302 mA/um (3.3x), vias 33x | `make check-current` in `make signoff`; `make current-fast`, run record *Current density at the fast corner* |
 | Power on the workload (typical) | (not specified) | 44.6 mW | 45.8 mW | sign-off, power |
 
 ## Status
@@ -63,7 +63,7 @@ Open and noted:
 - Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 127 ps at the slow corner (*Integration notes*, Views).
 - The commit rule holds only for a source that sends its bursts without gaps behind a held burst. A commit also waits for a held burst that does not touch the new pass, until that burst's final beat and the next header. In the limit case of the bench's `passes` run (seed 4) the new pass started 20 cycles after the running pass ended and 8 cycles after the held burst's final beat (run record *Release 1.2.1*). A source that stalls inside a held burst holds every commit back. In the limit case the margin is small: the new pass starts 5 cycles before the header of the burst that it no longer waits for.
 - 9 (base) and 10 (k5) spare flip-flops hang on leaf buffers of the SRAM clock branch and lead the mean register clock arrival by up to 1.16 ns (base) and 1.63 ns (k5) at the slow corner (`make check-final`, run record *Figures behind the open items*). A metal fix that takes one must be timed with that lead. In k5 a spare flip-flop's clock pin has the worst register slew, 141.8 ps at the typical corner against sign-off's 150 ps.
-- The current density is judged on sign-off's workload (worst Metal1 at 25% of its limit in k5) and, as a figure only, at the timer's default activity (Metal1 at up to 48%). At that activity the router's timer reads 123.4 mW (base) and OpenSTA 147.7 mW; the check takes the higher, and the cause was not found. Via limits are read per cut, as the kit's process specification gives them; read per um2 of cut, as the LEF format defines the unit, Via1 would be over its limit at the default activity.
+- The current density is judged on sign-off's workload (worst Metal1 at 25% of its limit in k5), on the same workload at the fast corner with the max RC extraction (30%, 58.5 mW), and, as a figure only, at the timer's default activity (Metal1 at up to 48%). At the default activity the router's timer reads 123.4 mW (base) and OpenSTA 147.7 mW; the check takes the higher, and the cause was not found. Via limits are read per cut, as the kit's process specification gives them; read per um2 of cut, as the LEF format defines the unit, Via1 would be over its limit at the default activity. The kit's limits hold at 105 C and are not derated for a hotter die.
 - Hold at the fast corner fell by about 50 ps from release 1.1 (+0.057 and +0.046 ns), on the new scan links of the spare flip-flops, which the ECO repairs to zero margin.
 - The unloaded tie cell of each release bit has no wire, so the metal change of bit 0 in the base revision found its pin shut in by neighbouring wires and moved one of them. A stub on each unloaded tie pin would leave later metal changes of the field to the touched nets alone.
 - Kernel loads are slower since release 1.1 (1.32 cycles a beat during a pass), because the next kernel's first words wait for the previous kernel's writes.
@@ -94,6 +94,7 @@ Open and noted:
 | `make r12-picture` | the layout picture above, from the base revision's release 1.2 layout |
 | `make check-current REV=base` | current density of every segment and via of `VDD` and `VSS` against the technology LEF's DC limits, from the currents of the release 1.2 sign-off run's IR check (`make signoff` runs it) |
 | `make current-default REV=base` | the same at the timer's default switching activity, solved in OpenROAD on the hand-off's parasitics and feed points (after `make r12-handoff`), in `build/current-default-REV` |
+| `make current-fast REV=base` | the same on the sign-off workload's activity at the fast corner (1.32 V), solved in OpenROAD on the hand-off's max RC parasitics and feed points (after `make signoff` and `make r12-handoff`), in `build/current-fast_1p32V_m40C-REV` |
 | `make ir-pitch PITCH=300 REV=base` | sign-off's IR check alone on the release 1.2 layout, with the chip's straps every `PITCH` um per net, the feed points and configuration in `build/ir-pitch/PITCH-REV` and the run in `build/signoff/ir-PITCH-REV` |
 | `make power-groups REV=base` | the sign-off workload's power by group (clock network, registers, logic, SRAMs, leakage) and the share of register clock pins behind a clock gate, from the release 1.2 sign-off run's instance table, in `build/power-groups/REV.tsv` |
 
