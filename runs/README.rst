@@ -214,5 +214,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      -
      -
      - 1806 x 1204 um, the release 1.2 layouts
+   * - `Release 1.2.2 <23-release-1.2.2.rst>`_
+     - b56215e
+     - the commit rule's two limits stated and tested in a bench patch of their own; SIGNOFF PASS for both metal-only layouts under ``--release`` with that bench
+     - +0.306, +0.364 (sign-off); +0.235, +0.264 (hand-off parasitics)
+     - 0
+     - +0.057, +0.046
+     - 0
+     - 0
+     - 1806 x 1204 um, the release 1.2 layouts
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
