@@ -155,7 +155,7 @@ test-rev-%:
 	$(MAKE) REV=$* test-rev > build/test-$*.log 2>&1 || { tail -n 40 build/test-$*.log; exit 1; }
 	@tail -n 3 build/test-$*.log
 
-TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early
+TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early test-compact
 test-rev: $(TEST_STEPS)
 
 test-model:
@@ -314,10 +314,11 @@ check-reset: $(PNR_DIR)/6_final.v
 	python3 tools/reset_check.py $< --simulator "$(SIM)" --out $(GATE_CHECK_DIR)/reset$(if $(RESET_SKIP),_skip) \
 	  $(if $(RESET_SKIP),--skip-reset $(RESET_SKIP))
 
-# sign-off of release 1.2: releases 1.0 and 1.1 of each revision from the RTL to GDS, both ECO
-# steps of release 1.2 on them, the sign-off command and the project's own checks on the metal-only
-# layout, then the check that the two release 1.2 layouts, and each with its 1.1 and 1.0 layouts,
-# have the same outline and pins
+# sign-off of release 1.2 and of the compact derivative: releases 1.0 and 1.1 of each revision from
+# the RTL to GDS, both ECO steps of release 1.2 on them, the sign-off command and the project's own
+# checks on the metal-only layout, then the check that the two release 1.2 layouts, and each with its
+# 1.1 and 1.0 layouts, have the same outline and pins; then the derivative from the RTL to GDS, its
+# sign-off and checks, and the same pins in both revisions
 .PHONY: signoff signoff-rev signoff-1.1 signoff-1.1-rev signoff-1.0 signoff-1.0-rev check-pins check-eco-pins
 
 # make -j 2 signoff runs the two revisions side by side
@@ -326,6 +327,8 @@ signoff:
 	status=0; \
 	$(MAKE) -k $(addprefix signoff-rev-,$(REVS)) || status=1; \
 	$(MAKE) check-r12-pins || status=1; \
+	$(MAKE) -k $(addprefix signoff-compact-rev-,$(REVS)) || status=1; \
+	$(MAKE) check-compact-pins || status=1; \
 	exit $$status
 
 signoff-rev-%:

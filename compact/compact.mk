@@ -62,7 +62,7 @@ compact-settings:
 
 # A trial starts from the synthesis stamp of the derivative, whose content is the same, so that
 # the layout's make finds the netlist up to date and never synthesizes again.
-compact-global-route compact-route compact-finish compact-check-floorplan compact-check-place: compact-%: compact-synth compact-settings
+compact-global-route compact-route compact-finish compact-check-floorplan compact-check-place compact-ci-flow: compact-%: compact-synth compact-settings
 	mkdir -p $(COMPACT_PNR_STAMPS)
 	if [ $(COMPACT_PNR_STAMPS) != $(COMPACT_STAMPS) ]; then cp -p $(COMPACT_STAMPS)/synth.sha $(COMPACT_PNR_STAMPS)/synth.sha; fi
 	$(MAKE) $(COMPACT_FLOW_FLAGS) $*
@@ -77,3 +77,85 @@ compact-trials:
 	    eval $(MAKE) $$flags compact-global-route && eval $(MAKE) $$flags compact-check-floorplan || exit 1; \
 	  done; \
 	done
+
+# feed points of the derivative's grid, from the base revision's layout, whose grid the second
+# revision shares
+.PHONY: compact-feed-points
+compact-feed-points:
+	$(MAKE) feed-points FEED_INPUT=$(COMPACT_DIR)/pnr-base/6_final.odb FEED_POINTS=signoff/wce_compact.power.toml \
+	  CHECK_DIR=build/checks-final-compact-base
+
+# what CI runs of the derivative: through global placement with the floorplan and scan check, the
+# placed netlist against the patched RTL, and sign-off's early check
+.PHONY: test-compact
+test-compact:
+	$(MAKE) compact-ci-flow
+	$(MAKE) $(COMPACT_RTL_FLAGS) EQUIV_NETLIST=$(COMPACT_PNR)/3_2_global.v EQUIV_NAME=compact-$(REV)-3_2_global equiv
+	$(SIGNOFF) run signoff/wce_compact.toml -D rev=$(REV) --early $(COMPACT_PNR)/3_2_global.def \
+	  --out build/signoff/compact-$(REV)/early -j $(THREADS)
+
+# sign-off of the derivative: the sign-off command and the project's own checks on its final layout
+COMPACT_SIGNOFF_OUT = build/signoff/compact-$(REV)
+COMPACT_CHECK_FLAGS = PNR_DIR=$(COMPACT_PNR) CHECK_DIR=build/checks-final-compact-$(REV) \
+  GATE_CHECK_DIR=build/checks-compact-$(REV) STAMP_DIR=$(COMPACT_STAMPS) HANDOFF_DIR=build/handoff-compact-$(REV)
+.PHONY: signoff-compact signoff-compact-rev compact-equiv check-compact-pins
+
+signoff-compact:
+	status=0; \
+	$(MAKE) -k $(addprefix signoff-compact-rev-,$(REVS)) || status=1; \
+	$(MAKE) check-compact-pins || status=1; \
+	exit $$status
+
+signoff-compact-rev-%:
+	$(MAKE) REV=$* signoff-compact-rev
+
+signoff-compact-rev: compact-finish
+	status=0; \
+	$(SIGNOFF) run signoff/wce_compact.toml -D rev=$(REV) --out $(COMPACT_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
+	$(MAKE) compact-equiv || status=1; \
+	for check in check-scan check-reset check-final; do $(MAKE) $(COMPACT_CHECK_FLAGS) $$check || status=1; done; \
+	$(MAKE) $(COMPACT_CHECK_FLAGS) CURRENT_DIR=$(COMPACT_SIGNOFF_OUT)/wce/ir check-current || status=1; \
+	exit $$status
+
+compact-equiv: compact-synth
+	$(MAKE) $(COMPACT_RTL_FLAGS) EQUIV_NETLIST=$(COMPACT_PNR)/6_final.v EQUIV_NAME=compact-$(REV)-6_final equiv
+
+# the two revisions' compact layouts have the same outline and pins
+check-compact-pins:
+	$(MAKE) check-pins PINS_REFERENCE=$(COMPACT_DIR)/pnr-base/6_final.def PINS_OTHER=$(COMPACT_DIR)/pnr-k5/6_final.def
+
+# hand-off views of the derivative, from its final layout as it stands
+.PHONY: compact-handoff compact-ir-pitch compact-power-groups compact-current-default
+compact-handoff:
+	$(MAKE) $(COMPACT_CHECK_FLAGS) FEED_POINTS=signoff/wce_compact.power.toml \
+	  HANDOFF_SIGNOFF=$(or $(HANDOFF_SIGNOFF),$(wildcard $(COMPACT_SIGNOFF_OUT)/wce/report.json)) -j $(HANDOFF_JOBS) handoff-views
+	cat build/handoff-compact-$(REV)/handoff-summary.txt
+
+# static IR drop of the derivative with the chip's straps at another pitch (um)
+COMPACT_IR_PITCH_DIR = build/ir-pitch/compact-$(PITCH)-$(REV)
+compact-ir-pitch:
+	mkdir -p $(COMPACT_IR_PITCH_DIR)
+	$(MAKE) feed-points FEED_PITCH=$(PITCH) FEED_INPUT=$(COMPACT_PNR)/6_final.odb \
+	  FEED_POINTS=$(COMPACT_IR_PITCH_DIR)/feed_points.toml CHECK_DIR=$(COMPACT_IR_PITCH_DIR)
+	sed 's#"signoff/wce_compact.power.toml"#"$(COMPACT_IR_PITCH_DIR)/feed_points.toml"#' signoff/wce_compact.toml \
+	  > $(COMPACT_IR_PITCH_DIR)/wce_compact.toml
+	grep -q '"$(COMPACT_IR_PITCH_DIR)/feed_points.toml"' $(COMPACT_IR_PITCH_DIR)/wce_compact.toml
+	$(SIGNOFF) run $(COMPACT_IR_PITCH_DIR)/wce_compact.toml -D rev=$(REV) --only ir \
+	  --out build/signoff/ir-compact-$(PITCH)-$(REV) -j $(THREADS)
+
+# power of the derivative's sign-off workload by group
+compact-power-groups:
+	mkdir -p build/power-groups
+	python3 flow/power_groups.py --netlist $(COMPACT_PNR)/6_final.v --power $(COMPACT_SIGNOFF_OUT)/wce/power/instances.tsv \
+	  --design $(COMPACT_SRC)/designs/wce-$(REV).json --liberty $(POWER_LIBS) --out build/power-groups/compact-$(REV).tsv
+
+# current density at the timer's default activity, on the derivative's hand-off parasitics
+compact-current-default:
+	mkdir -p build/current-default-compact-$(REV)
+	HANDOFF_DIR=build/handoff-compact-$(REV) CURRENT_DEFAULT_DIR=build/current-default-compact-$(REV) \
+	  CURRENT_DEFAULT_DEF=$(COMPACT_PNR)/6_final.def \
+	  $(OPENROAD) -no_init -exit -threads 1 flow/current_default.tcl > build/current-default-compact-$(REV)/solve.log 2>&1 \
+	  || { tail -n 20 build/current-default-compact-$(REV)/solve.log; exit 1; }
+	grep 'at the default activity' build/current-default-compact-$(REV)/solve.log
+	$(MAKE) check-current CURRENT_DIR=build/current-default-compact-$(REV) CURRENT_DEF=$(COMPACT_PNR)/6_final.def \
+	  CURRENT_REPORT=build/current-default-compact-$(REV)/current.txt
