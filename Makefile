@@ -80,7 +80,16 @@ $(eval $(call content_stamp,pdn,$(SETUP) $(PDN_SCRIPT)))
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(call stamp,pdn)
 	$(call RUN,$(PDN_SCRIPT),2_pdn)
 
-$(eval $(call content_stamp,place,$(SETUP) flow/place.tcl flow/scan.tcl))
+# hooks of a derivative
+# A stage sources its hook, when one is named, and the stage's stamp reads the hook and the files
+# that the hook reads in turn.
+PLACE_HOOK ?=
+ROUTE_HOOK ?=
+FINISH_HOOK ?=
+PLACE_HOOK_FILES ?=
+ROUTE_HOOK_FILES ?=
+FINISH_HOOK_FILES ?=
+$(eval $(call content_stamp,place,$(SETUP) flow/place.tcl flow/scan.tcl $(PLACE_HOOK) $(PLACE_HOOK_FILES)))
 $(PNR_DIR)/3_2_global.odb: $(PNR_DIR)/2_pdn.odb $(call stamp,place)
 	$(call RUN,flow/place.tcl,3_2_global,PLACE_STEP=global)
 
@@ -91,7 +100,7 @@ $(eval $(call content_stamp,cts,$(SETUP) flow/cts.tcl))
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_3_place.odb $(call stamp,cts)
 	$(call RUN,flow/cts.tcl,4_cts)
 
-$(eval $(call content_stamp,route,$(SETUP) flow/route.tcl))
+$(eval $(call content_stamp,route,$(SETUP) flow/route.tcl $(ROUTE_HOOK) $(ROUTE_HOOK_FILES)))
 $(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/4_cts.odb $(call stamp,route)
 	$(call RUN,flow/route.tcl,5_1_global_route,ROUTE_STEP=global)
 
@@ -102,7 +111,7 @@ $(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco)
 	$(call RUN,flow/eco.tcl,5_3_eco)
 
-$(eval $(call content_stamp,finish,$(SETUP) flow/finish.tcl))
+$(eval $(call content_stamp,finish,$(SETUP) flow/finish.tcl $(FINISH_HOOK) $(FINISH_HOOK_FILES)))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb $(call stamp,finish)
 	$(call RUN,flow/finish.tcl,6_final)
 

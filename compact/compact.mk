@@ -29,12 +29,17 @@ COMPACT_PNR = $(COMPACT_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
 COMPACT_SETTINGS = COMPACT_DIE="$(COMPACT_DIE)" COMPACT_CHANNEL_ROWS=$(COMPACT_CHANNEL_ROWS) \
   COMPACT_GAP_ROWS=$(COMPACT_GAP_ROWS) COMPACT_SCALE_ROWS=$(COMPACT_SCALE_ROWS) COMPACT_HALO=$(COMPACT_HALO) \
   COMPACT_PIN_HALO=$(COMPACT_PIN_HALO) PLACE_DENSITY=$(COMPACT_DENSITY)
+# spare groups from the first global placement, stubs of the release field before routing, and
+# decap in the fill; the outline trials were laid out without them
+COMPACT_HOOKS = PLACE_HOOK=compact/place_hook.tcl PLACE_HOOK_FILES="compact/spare_plan.py eco/spare_plan.py" \
+  ROUTE_HOOK=compact/route_hook.tcl \
+  FINISH_HOOK=compact/finish_hook.tcl FINISH_HOOK_FILES="eco/decap.tcl compact/spare_plan.py eco/spare_plan.py"
 COMPACT_PNR_STAMPS = build/stamps/compact-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
 COMPACT_FLOW_FLAGS = PNR_DIR=$(COMPACT_PNR) SYNTH_DIR=$(COMPACT_SYNTH_DIR) STAMP_DIR=$(COMPACT_PNR_STAMPS) \
   RTL_FILES="$(sort $(wildcard $(COMPACT_SRC)/rtl/*.sv))" \
   FLOORPLAN_SCRIPT=compact/floorplan.tcl PDN_SCRIPT=compact/pdn.tcl FLOORPLAN_SETTINGS="$(COMPACT_PNR)/settings.txt compact/compact.mk" \
   UTILIZATION=$(COMPACT_UTILIZATION) UTILIZATION_HELD=0 UTILIZATION_CEILING=$(COMPACT_UTILIZATION) \
-  CHECK_HALO=$(COMPACT_HALO) CHECK_PIN_HALO=$(COMPACT_PIN_HALO) $(COMPACT_SETTINGS)
+  CHECK_HALO=$(COMPACT_HALO) CHECK_PIN_HALO=$(COMPACT_PIN_HALO) $(COMPACT_SETTINGS) $(if $(TRIAL),,$(COMPACT_HOOKS))
 
 .PHONY: compact-source compact-synth compact-settings compact-global-route compact-route compact-finish
 
@@ -159,3 +164,10 @@ compact-current-default:
 	grep 'at the default activity' build/current-default-compact-$(REV)/solve.log
 	$(MAKE) check-current CURRENT_DIR=build/current-default-compact-$(REV) CURRENT_DEF=$(COMPACT_PNR)/6_final.def \
 	  CURRENT_REPORT=build/current-default-compact-$(REV)/current.txt
+
+# the README's picture of the derivative, base revision
+.PHONY: compact-picture
+compact-picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(COMPACT_DIR)/pnr-base/6_final.def $(VIEWER) flow/image.tcl \
+	  > $(COMPACT_DIR)/pnr-base/logs/6_final_image.log 2>&1
+	convert $(COMPACT_DIR)/pnr-base/6_final.png -resize 672x -strip -colors 96 doc/images/wce_layout_2.0.png

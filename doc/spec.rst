@@ -437,6 +437,41 @@ The pins keep release 1.2's edges, order and layers. The 235 south pins are spre
 
 The supply grid is that of release 1.2 again: Metal1 rails, upright TopMetal1 stripes of 2.2 um with each net every 75.6 um, the ring on Metal5 and TopMetal1, and level Metal5 stripes at 25 um over each SRAM's upright Metal4 supply pins. The stripe pattern is centred on the core, and its pitch keeps a rail's run to its stripe as in release 1.2, where the drop was 0.11% of the supply. The chip's TopMetal2 straps, level and every 150 um for each net, feed the TopMetal1 stripes where they cross, and nothing of the block is on TopMetal2.
 
+What release 1.2 added by a base-layer ECO is designed into the derivative's own flow, by three hooks of the flow's stages that do nothing in releases 1.0 to 1.2.
+
+* Spare cells. After the first global placement ``compact/place_hook.tcl`` draws release 1.2's spare plan again on the placed cells (``compact/spare_plan.py``): the same group of 14 cells and its own tie cells, the 210 um grid, the second grid in the control, load and register units, and a group at each SRAM's pins past its pin keep-out. Timing-driven placement and repair move cells far after the plan is drawn (one in a hundred by more than 197 um at this density), so the plan also reaches every point of the free rows, sampled every 4 um and held to 148 um, and adds a group wherever one is out of reach. Each group is placed on two abutting rows at its node and made firm, so that no later stage moves it or splits it.
+* Spare flip-flops. Each group's flip-flop is joined to ``core_clk`` when it is made, before the chains are stitched, so that the flow's stitching puts it on a chain by place and the tree builder takes it as a sink of the register tree, never of the SRAM branch, whose clock pins leave ``core_clk`` before the tree is built. The flip-flops are not dont_touch, because a dont_touch sink stops the tree builder. The finish stage fails if one is off the register tree, on the SRAM branch or on a leaf of more than 8 sinks.
+* Decap. The finish stage fills with ``eco/decap.tcl`` before the filler cells, on the routed layout, where every Metal1 finger keeps the technology LEF's spacing to every Metal1 shape. Decap placed before detailed routing would take the free sites in which the routed ECO rounds place their repair buffers.
+* Release field. Each bit of the metal release has a tie-high and a tie-low cell, of which one drives the read path. ``compact/route_hook.tcl`` gives the other a stub before global routing: a net from its output to an antenna diode (``sg13g2_antennanp``) beside the read-path pin that its partner drives. A later metal change of the bit moves that pin from one tie net to the other, a jog of a few microns at the stub's end, and touches only the bit's own two nets. The diode gives the router a second pin and the stub a diffusion, so the stub is neither left unrouted nor a floating antenna. The tie cells, the diodes and the tie nets are dont_touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Groups (grid, control, load, register, SRAM, reach)
+     - Spare cells
+     - Farthest cell from a whole group
+     - Near the load and control units
+     - Decap
+     - Stubs, wire and end to pin
+   * - base
+     - 61 (35, 2, 7, 3, 7, 7)
+     - 854, 1.98% of the synthesized cells
+     - 148.1 um
+     - 37 groups, 407 gates, 37 flip-flops
+     - 7,920 cells, 82,100 um2, 73.4% of the free sites
+     - 5.9 to 31.7 um, 2.7 to 9.2 um
+   * - second
+     - 61 (35, 2, 7, 3, 7, 7)
+     - 854, 1.94%
+     - 147.6 um
+     - 38 groups, 418 gates, 38 flip-flops
+     - 7,385 cells, 76,100 um2, 71.8%
+     - 2.0 to 37.5 um, 2.7 to 15.0 um
+
+The figures are those of the final layouts (run record *Compact derivative closure*). The tree builder clusters a spare flip-flop with the registers around it, and the leaf buffer of an isolated one can stand far from it, up to 246 um in the base revision, so a fix that uses such a flip-flop must be timed with its own leaf.
+The decap holds 0.22 nF (base) and 0.20 nF (second) between the supplies at the typical corner, by the values of the two cells in section Decap, where release 1.2 held 1.16 nF in the larger outline's fill.
+
 Clocks and resets
 -----------------
 

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_design 5_3_eco
 
+# a derivative's own fill and checks on the routed layout, ahead of the filler cells
+if {[info exists ::env(FINISH_HOOK)] && $::env(FINISH_HOOK) ne ""} {
+  source $::env(FINISH_HOOK)
+}
+
 # fill cells alone, because the kit's decap cells break rule M1.b beside routed Metal1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -101,6 +101,11 @@ if {$step eq "global"} {
 
   # a first pass gives the flops places, by which the chains are stitched
   global_placement -density $density
+
+  # cells that a derivative adds at this point are stitched, buffered and placed with the rest
+  if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} {
+    source $::env(PLACE_HOOK)
+  }
   stitch_scan_chains
 
   # a buffer at every switching port, also against long input wires that break antenna rules

@@ -5,6 +5,11 @@ if {$step eq "global"} {
   load_design 4_cts
   adjust_layers route
 
+  # a derivative's last cells before routing
+  if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+    source $::env(ROUTE_HOOK)
+  }
+
   global_route -guide_file $results_dir/route.guide \
     -congestion_report_file $results_dir/reports/5_1_congestion.rpt
   repair_antennas -ratio_margin 30
