@@ -14,6 +14,37 @@ wce-base,setup_slack_ns,0.593971
 wce-base,synth_cells,43300
 wce-base,timed_endpoints,30747
 wce-base,wire_length_um,3.23994e+06
+wce-compact-base,bench_latency_cycles,34
+wce-compact-base,bench_macs_per_cycle,36
+wce-compact-base,cell_area_um2,890765
+wce-compact-base,core_area_um2,1.64407e+06
+wce-compact-base,die_area_um2,1.7496e+06
+wce-compact-base,excepted_endpoints,916
+wce-compact-base,exceptions,15
+wce-compact-base,hold_slack_ns,0.086603
+wce-compact-base,max_delays_ns,6.7
+wce-compact-base,period_ns,6.734
+wce-compact-base,power_mw,43.8231
+wce-compact-base,setup_slack_ns,0.439142
+wce-compact-base,synth_cells,43202
+wce-compact-base,timed_endpoints,30904
+wce-compact-base,wire_length_um,2.79648e+06
+wce-compact-k5,bench_kernel5_macs_per_cycle,25
+wce-compact-k5,bench_latency_cycles,34
+wce-compact-k5,bench_macs_per_cycle,36
+wce-compact-k5,cell_area_um2,896573
+wce-compact-k5,core_area_um2,1.64407e+06
+wce-compact-k5,die_area_um2,1.7496e+06
+wce-compact-k5,excepted_endpoints,920
+wce-compact-k5,exceptions,15
+wce-compact-k5,hold_slack_ns,0.113241
+wce-compact-k5,max_delays_ns,6.7
+wce-compact-k5,period_ns,6.734
+wce-compact-k5,power_mw,45.097
+wce-compact-k5,setup_slack_ns,0.135834
+wce-compact-k5,synth_cells,43947
+wce-compact-k5,timed_endpoints,30910
+wce-compact-k5,wire_length_um,3.00943e+06
 wce-eco-base,bench_latency_cycles,34
 wce-eco-base,bench_macs_per_cycle,36
 wce-eco-base,cell_area_um2,880737
