@@ -132,7 +132,8 @@ check-compact-pins:
 # hand-off views of the derivative, from its final layout as it stands
 .PHONY: compact-handoff compact-ir-pitch compact-power-groups compact-current-default
 compact-handoff:
-	$(MAKE) $(COMPACT_CHECK_FLAGS) FEED_POINTS=signoff/wce_compact.power.toml \
+	$(MAKE) $(COMPACT_CHECK_FLAGS) FEED_POINTS=signoff/wce_compact.power.toml HANDOFF_WIDTH=$(word 1,$(COMPACT_DIE)) \
+	  HANDOFF_HEIGHT=$(word 2,$(COMPACT_DIE)) \
 	  HANDOFF_SIGNOFF=$(or $(HANDOFF_SIGNOFF),$(wildcard $(COMPACT_SIGNOFF_OUT)/wce/report.json)) -j $(HANDOFF_JOBS) handoff-views
 	cat build/handoff-compact-$(REV)/handoff-summary.txt
 
@@ -171,3 +172,23 @@ compact-picture:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(COMPACT_DIR)/pnr-base/6_final.def $(VIEWER) flow/image.tcl \
 	  > $(COMPACT_DIR)/pnr-base/logs/6_final_image.log 2>&1
 	convert $(COMPACT_DIR)/pnr-base/6_final.png -resize 672x -strip -colors 96 doc/images/wce_layout_2.0.png
+
+# current density on the workload at the fast corner, on the derivative's hand-off parasitics
+COMPACT_CURRENT_DIR = build/current-$(CURRENT_CORNER)-compact-$(REV)
+.PHONY: compact-current-fast
+compact-current-fast:
+	mkdir -p $(COMPACT_CURRENT_DIR)
+	HANDOFF_DIR=build/handoff-compact-$(REV) CURRENT_OUT=$(COMPACT_CURRENT_DIR) CURRENT_CORNER=$(CURRENT_CORNER) \
+	  CURRENT_DEF=$(COMPACT_PNR)/6_final.def CURRENT_SPEF=$(subst handoff-r12-b-,handoff-compact-,$(CURRENT_SPEF)) \
+	  CURRENT_SIGNOFF=$(COMPACT_SIGNOFF_OUT)/wce \
+	  $(OPENROAD) -no_init -exit -threads 1 flow/current_fast.tcl > $(COMPACT_CURRENT_DIR)/solve.log 2>&1 \
+	  || { tail -n 20 $(COMPACT_CURRENT_DIR)/solve.log; exit 1; }
+	grep -e 'activity of the workload' -e 'on the workload at' $(COMPACT_CURRENT_DIR)/solve.log
+	$(MAKE) check-current CURRENT_DIR=$(COMPACT_CURRENT_DIR) CURRENT_DEF=$(COMPACT_PNR)/6_final.def \
+	  CURRENT_REPORT=$(COMPACT_CURRENT_DIR)/current.txt
+
+# the derivative's pins, from the base revision's final layout
+.PHONY: compact-pin-order
+compact-pin-order:
+	$(MAKE) pin-order PNR_DIR=$(COMPACT_DIR)/pnr-base HANDOFF_DIR=build/handoff-compact-base \
+	  PIN_DOC=doc/pins_compact.rst PIN_TITLE="Pins of the compact derivative"

@@ -8,6 +8,8 @@ from collections import defaultdict
 from pathlib import Path
 
 BIN = 10000
+# um from each node of a via resistor to the via array taken for it, where the resistor crosses none
+VIA_REACH = 5.0
 
 # a macro's point within its placed outline, for each DEF orientation
 ORIENTATIONS = {
@@ -511,6 +513,16 @@ def check_net(net, current_file, shapes, order, limits, dbu):
                     distance = math.dist((x, y), ((x0 + x1) / 2, (y0 + y1) / 2))
                     crossing.append((distance, x, y, via))
             if not holding and not crossing:
+                # The solver can put a node of a stripe crossing a few um off the via array there, so
+                # the resistor passes beside it. The via within VIA_REACH of both nodes is taken,
+                # which can only be the one of that crossing, since straps of a net are 25 um apart.
+                for box, (x, y, via) in shapes.near(("via", cut), x0 - VIA_REACH * dbu, y0 - VIA_REACH * dbu,
+                                                    x1 + VIA_REACH * dbu, y1 + VIA_REACH * dbu):
+                    gaps = [math.dist((px, py), (min(max(px, box[0]), box[2]), min(max(py, box[1]), box[3])))
+                            for px, py in ((x0, y0), (x1, y1))]
+                    if max(gaps) <= VIA_REACH * dbu:
+                        crossing.append((math.dist((x, y), ((x0 + x1) / 2, (y0 + y1) / 2)), x, y, via))
+            if not holding and not crossing:
                 problems.append(f"{where}: no {cut} via of {net} between ({x0 / dbu:.3f}, {y0 / dbu:.3f}) on {layer0} "
                                 f"and ({x1 / dbu:.3f}, {y1 / dbu:.3f}) on {layer1}")
                 continue
@@ -579,7 +591,7 @@ def main():
             notes.append(f"{net}: {points} resistors of no length on one layer, each at the narrowest shape at its "
                          "point")
             notes.append(f"{net}: {len(fallbacks)} via resistors held by no via, each taken on the nearest via "
-                         "that it crosses" + (", listed above" if fallbacks else ""))
+                         "that it crosses or, failing that, within 5 um of both nodes" + (", listed above" if fallbacks else ""))
             listed += fallbacks
             for problem in problems[:20]:
                 print(f"FAIL {problem}")

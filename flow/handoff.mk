@@ -15,6 +15,10 @@ endif
 HANDOFF_CELL_LIBERTY = $(if $(filter kit,$(HANDOFF_LIBERTY)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib,$(FLOW_HOME)/platforms/ihp-sg13g2/lib)
 export HANDOFF_DIR HANDOFF_CORNERS FEED_POINTS HANDOFF_LIBERTY
 
+# outline that the abstract must carry
+HANDOFF_WIDTH ?= 1806
+HANDOFF_HEIGHT ?= 1204
+
 # report.json of a sign-off run on the same layout, for the summary's comparison
 HANDOFF_SIGNOFF ?=
 
@@ -61,7 +65,7 @@ $(HANDOFF_DIR)/wce.v: $(call stamp,handoff-layout)
 # and nothing on TopMetal2
 $(HANDOFF_DIR)/wce.lef: $(HANDOFF_INPUTS)
 	$(call HANDOFF_RUN,flow/handoff_lef.tcl,lef,CORNER= MODE=)
-	grep -q '^  SIZE 1806 BY 1204 ;' $@ || { echo "$@: outline is not 1806 x 1204 um"; exit 1; }
+	grep -q '^  SIZE $(HANDOFF_WIDTH) BY $(HANDOFF_HEIGHT) ;' $@ || { echo "$@: outline is not $(HANDOFF_WIDTH) x $(HANDOFF_HEIGHT) um"; exit 1; }
 	for net in VDD VSS; do \
 	  sed -n "/^  PIN $$net\$$/,/^  END $$net\$$/p" $@ | grep 'LAYER TopMetal1 ;' > /dev/null || { echo "$@: no TopMetal1 pin of $$net"; exit 1; }; \
 	done
@@ -101,7 +105,8 @@ $(HANDOFF_DIR)/handoff-summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOF
 # the pin order document, from the present layout
 PIN_LAYOUT = $(PNR_DIR)/6_final.odb
 PIN_DOC ?= doc/pins.rst
-export PIN_LAYOUT PIN_DOC
+PIN_TITLE ?=
+export PIN_LAYOUT PIN_DOC PIN_TITLE
 
 pin-order:
 	$(call HANDOFF_RUN,flow/pin_order.tcl,pin_order)

@@ -126,7 +126,10 @@ class LibertyCell:
                 return "inverter"
         if outputs and all(function for _, function in outputs):
             return "logic"
-        raise Unclassified(f"cell {self.name} is neither decap, fill, tap, SRAM, clock gate, register nor logic")
+        # an antenna diode, which has one input and nothing else
+        if inputs and not outputs:
+            return "diode"
+        raise Unclassified(f"cell {self.name} is neither decap, fill, tap, diode, SRAM, clock gate, register nor logic")
 
 
 def read_liberty(paths):
@@ -376,12 +379,12 @@ def main():
                 group = "SRAMs"
             elif kind in ("buffer", "inverter", "logic"):
                 group = "combinational"
-            elif kind in ("decap", "fill", "tap"):
+            elif kind in ("decap", "fill", "tap", "diode"):
                 group = kind
             else:
                 raise Unclassified(f"{name} ({cell}) fits no group")
             _, internal, switching, leak = power[name]
-            if group in ("decap", "fill", "tap") and internal + switching != 0.0:
+            if group in ("decap", "fill", "tap", "diode") and internal + switching != 0.0:
                 raise Unclassified(f"{name} ({cell}) draws dynamic power")
             dynamic[group] += internal + switching
             leakage[group] += leak
@@ -392,11 +395,12 @@ def main():
 
     total = sum(item[1] + item[2] + item[3] for item in power.values())
     rows = [(group, dynamic[group], counts[group]) for group in GROUPS]
-    physical = sum(leakage[group] for group in ("decap", "fill", "tap"))
+    physical = sum(leakage[group] for group in ("decap", "fill", "tap", "diode"))
     rows.append(("leakage, logic and SRAMs", sum(leakage.values()) - physical, None))
     rows.append(("leakage, decap cells", leakage["decap"], counts["decap"]))
-    if leakage["fill"] or leakage["tap"]:
-        rows.append(("leakage, fill and tap cells", leakage["fill"] + leakage["tap"], counts["fill"] + counts["tap"]))
+    if leakage["fill"] or leakage["tap"] or leakage["diode"]:
+        rows.append(("leakage, fill, tap and diode cells", leakage["fill"] + leakage["tap"] + leakage["diode"],
+                     counts["fill"] + counts["tap"] + counts["diode"]))
     check = sum(row[1] for row in rows)
     if abs(check - total) > 1e-9 * total:
         print(f"power_groups: the groups give {check * 1e3:.6f} mW, the instances {total * 1e3:.6f} mW", file=sys.stderr)
@@ -408,7 +412,7 @@ def main():
     lines.append(f"total\t{total * 1e3:.6f}\t100.0000\t{len(instances)}")
     lines.append("")
     lines.append("leakage by group (mW)")
-    for group in GROUPS + ["decap", "fill", "tap"]:
+    for group in GROUPS + ["decap", "fill", "tap", "diode"]:
         lines.append(f"{group}\t{leakage[group] * 1e3:.4f}")
     lines.append("")
     registers = sum(register_roots.values())
