@@ -223,5 +223,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um, the release 1.2 layouts
+   * - `Compact derivative closure <24-compact-closure.rst>`_
+     - c3b4d09, 13d2474, e324895
+     - release 2.0 of both revisions in 1620 x 1080 um with spare cells, decap and stubs designed in: SIGNOFF PASS for both, the project's checks and hand-off views
+     - +0.439 (base), +0.136 (k5) (sign-off); +0.396, +0.022 (hand-off parasitics)
+     - 0
+     - +0.087, +0.113
+     - 0
+     - 0
+     - 1620 x 1080 um, 72.1%, 72.7%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
