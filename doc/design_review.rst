@@ -197,8 +197,8 @@ No requirement was eased by any fix.
    * - C4
      - The derivative's flow placed no spare cells and no decap, which the area derivation counted and release 1.2 carries.
      - moderate
-     - Spare groups by release 1.2's plan from placement, spare flip-flops on the register tree, decap in the fill, in the derivative's own flow.
-     - the derivative's closure and sign-off
+     - Spare groups by release 1.2's plan from placement, spare flip-flops on the register tree, decap in the fill and stubs on the release field, by hooks of the derivative's flow.
+     - finish stage's checks of the groups, the spare flip-flops' clocks and the stubs; 61 groups and every cell within 148.1 um of one in the base revision (run record *Compact derivative closure*)
    * - C5
      - The pin-edge keep-outs ended 20 um from the macro, off the row grid, which left seven rows partly blocked (9,900 um2 that the placer counted free) and 37.8 um of whole rows in the channel where 39.4 um was stated.
      - minor
@@ -217,8 +217,8 @@ No requirement was eased by any fix.
    * - C8
      - The only feed-point file was that of the 1806 x 1204 um layout, whose points miss every compact stripe and partly lie off the die.
      - minor
-     - The derivative gets its own feed points from its layout, in its own sign-off configuration.
-     - the derivative's IR check
+     - The derivative gets its own feed points from its layout (``make compact-feed-points``), in its own sign-off configuration.
+     - sign-off ir on the derivative: 0.156% (base) and 0.150% (second), run record *Compact derivative closure*
    * - C9
      - The specification stated about 120 signal pins for a weight SRAM (the LEF has 266 on Metal2), a saving of 40,000 um2 by the narrow keep-out (26,000 um2 of whole rows), 13 free tracks between south pins (12 at some gaps of the smallest outline), one west pin pitch for all outlines, and g0 flush with the core top (2.18 um below it).
      - minor

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block ``wce`` is delivered flat, as one hard macro of 1806 x 1204 um, in IHP SG13G2.
+The block ``wce`` is delivered flat, as one hard macro of 1806 x 1204 um (releases 1.0 to 1.2.2) or of 1620 x 1080 um (release 2.0, the compact derivative, in `Compact derivative`_), in IHP SG13G2.
 It uses Metal1 to Metal5 for signals and TopMetal1 for its supply, and draws nothing on TopMetal2.
 
 Outline and pins
@@ -339,6 +339,128 @@ Release 1.2 of each revision is made in two steps on its release 1.1 layout. The
 ``make check-r12-pins`` compares the two release 1.2 layouts, and each with its release 1.1 and 1.0 layouts.
 
 A later fix in metal takes the spare cells. Each group of the plan holds every spare type, every standard cell lies within 150 um of a group, and the groups near the load and control units hold several times the cells of the release 1.1 change. The spare flip-flops are clocked and on the scan chains, so a fix keeps full scan, and each sits on a clock leaf without a gate. ``reports/spare_flops.rpt`` of the base-layer step lists each flip-flop with its clock and leaf.
+
+Compact derivative
+------------------
+
+Release 2.0 is the same engine in a smaller outline, for a chip whose slot for it is smaller: 1620 x 1080 um, 19.5% less than the 1806 x 1204 um of releases 1.0 to 1.2, 3:2 with the long edge south (*Specification*, Compact derivative). Its function, register map, ports and pin order are those of release 1.2, and ``ID[15:8]`` reads 0x20.
+Its layout was made afresh, so no cell, wire or pin position of release 1.2 carries over, and a chip must floorplan it as a block of its own. Both revisions of the derivative have the same outline and pins (``make check-compact-pins``).
+The figures below are from the run record *Compact derivative closure*.
+
+Pins keep their edges, layers and order. The 235 south pins stand from 29.28 um to 1590.72 um at about 6.67 um, and the 111 west pins from 28.98 um to 595.98 um above the bottom edge at about 5.16 um. *Pins of the compact derivative* lists every pin with its position.
+
+The supply pins are the upright TopMetal1 stripes, 2.2 um wide, each net every 75.6 um, 42 stripes centred on the core, with the ring on Metal5 and TopMetal1. The feed points of the sign-off configuration (``signoff/wce_compact.power.toml``) take the chip's TopMetal2 straps every 150 um per net, placed as for release 1.2.
+
+.. list-table:: Clocks of the derivative, ``make check-final``, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` insertion, min, mean, max (ns)
+     - SRAM clock pins against the register mean (ns)
+     - Port registers against the mean (ns)
+     - ``cfg_clk`` insertion, mean (ns)
+   * - slow
+     - base 1.914, 2.041, 2.172; k5 1.856, 1.950, 2.108
+     - base -1.732 to -1.189; k5 -1.638 to -1.003
+     - base -0.091 to -0.008; k5 -0.094 to +0.012
+     - base 0.924; k5 0.796
+   * - typical
+     - base 1.242, 1.317, 1.404; k5 1.183, 1.253, 1.374
+     - base -1.121 to -0.755; k5 -1.056 to -0.612
+     - base -0.049 to -0.004; k5 -0.070 to +0.010
+     - base 0.586; k5 0.505
+   * - fast
+     - base 0.862, 0.905, 0.988; k5 0.806, 0.862, 0.972
+     - base -0.773 to -0.514; k5 -0.728 to -0.400
+     - base -0.026 to +0.004; k5 -0.053 to +0.010
+     - base 0.389; k5 0.335
+
+Every spare flip-flop is on the register tree, none on the SRAM branch. The worst register clock-pin slew at the typical corner is 72 ps in both revisions, against sign-off's 150 ps.
+
+The workload draws 43.8 mW (base) and 45.1 mW (second) at the typical corner. By group (``make compact-power-groups``), the clock network takes 9.33 mW (21.3%), the registers 23.16 mW (52.8%), the logic 9.59 mW (21.9%) and the SRAMs 1.73 mW (3.9%) in the base revision, and 21.4%, 52.5%, 22.0% and 4.1% of 45.1 mW in the second. 78.1% of the register clock pins are behind a clock gate in both. The 1,470 registers in use that are clocked straight from the tree draw 10.1 mW in both revisions (the base revision's count, 1,471, takes in one spare flip-flop that ends a chain at its scan output, which the script counts as in use).
+
+.. list-table:: Static drop of the derivative at the sign-off workload's power, typical corner (``make compact-ir-pitch``)
+   :header-rows: 1
+
+   * - Strap pitch, each net
+     - Feed points, ``VDD`` and ``VSS``
+     - Base, ``VDD``
+     - Base, ``VSS``
+     - Second, ``VDD``
+     - Second, ``VSS``
+   * - 150 um
+     - 147, 147
+     - 1.87 mV (0.156%)
+     - 1.22 mV (0.102%)
+     - 1.80 mV (0.150%)
+     - 1.16 mV (0.097%)
+   * - 300 um
+     - 84, 63
+     - 1.87 mV (0.156%)
+     - 2.08 mV (0.173%)
+     - 2.01 mV (0.168%)
+     - 1.90 mV (0.158%)
+   * - 600 um
+     - 42, 21
+     - 2.54 mV (0.212%)
+     - 5.19 mV (0.433%)
+     - 2.86 mV (0.238%)
+     - 4.98 mV (0.415%)
+
+The straps lie as for release 1.2, the lowest ``VDD`` strap half a pitch and the lowest ``VSS`` strap a whole pitch above the core's bottom edge, so at 600 um the core holds a single ``VSS`` strap. Every figure is under a fifth of the 2.5% allowed per rail.
+
+The current density of the grid is under the kit's DC limits everywhere (``make check-current``, ``make compact-current-fast``, ``make compact-current-default``); the worst margins, at the worst net:
+
+.. list-table:: Current density of the derivative's grid, worst margin to the limit
+   :header-rows: 1
+
+   * - Solution
+     - Power
+     - Metal1
+     - Via1 to Via4
+     - TopVia1
+     - TopMetal1
+   * - workload, typical, base
+     - 43.8 mW
+     - 4.9x
+     - 30.8x
+     - 43.1x
+     - 77.1x
+   * - workload, typical, second
+     - 45.1 mW
+     - 3.4x
+     - 36.9x
+     - 51.7x
+     - 73.1x
+   * - workload, fast, base
+     - 55.8 mW
+     - 4.0x
+     - 25.7x
+     - 35.9x
+     - 66.5x
+   * - workload, fast, second
+     - 57.5 mW
+     - 3.0x
+     - 31.8x
+     - 44.5x
+     - 63.2x
+   * - default activity, typical, base
+     - 129.1 mW
+     - 2.0x
+     - 12.8x
+     - 18.0x
+     - 20.9x
+   * - default activity, typical, second
+     - 136.3 mW
+     - 2.2x
+     - 13.1x
+     - 18.4x
+     - 22.9x
+
+The limits hold at 105 C, as for release 1.2. The worst Metal1 is at a cell's supply pin finger.
+
+``make compact-handoff`` builds the derivative's views into ``build/handoff-compact-REV``, in the formats of release 1.2. Their worst slack is not negative in any mode or corner; at the slow corner their setup reads below sign-off by 43.1 ps (base) and 113.8 ps (second) in the functional mode, which leaves the second revision's views +0.022 ns, and every hold within 15.3 ps of sign-off (the open item of the extraction in ``signoff/pending``).
+
 
 Programming
 -----------

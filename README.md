@@ -4,89 +4,92 @@ Marketplace-WCE is the quantized Winograd convolution engine of the front-camera
 It convolves int8 feature maps with pre-transformed kernels: 6x6 tiles from the line buffer become 36 transform bins, which are multiplied by the kernel bins, summed over the input channels, rescaled, inverse transformed and requantized into int8 output tiles.
 The base revision runs 3x3 kernels as F(4x4,3x3). The second revision (`REV=k5`) adds a 5x5 mode, F(2x2,5x5), chosen per pass, in the same outline with the same pins.
 It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, with seven SRAMs, nine product lanes and about 43,000 synthesized cells.
-Release 1.2 adds spare cells, decap and a release field to the routed layouts of release 1.1, and then fixes fault F1 of the commit rule in metal alone, from those spares. Release 1.2.1 corrects the hand-off package and the project's checks of release 1.2 and keeps its layouts byte for byte.
 
-![Routed layout of wce, base revision, release 1.2](doc/images/wce_layout.png)
+Two layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip.
+
+| Release 1.2.2, base revision, 1806 x 1204 um | Release 2.0, base revision, 1620 x 1080 um |
+|---|---|
+| ![Routed layout of wce, release 1.2](doc/images/wce_layout.png) | ![Routed layout of wce, release 2.0](doc/images/wce_layout_2.0.png) |
 
 ## Targets and results
 
-Figures are from the run record *Release 1.2.1* (commit c4b15af, built from a clean clone), whose layouts equal byte for byte (DEF) those of release 1.2 and of the run records *Release 1.2, base-layer step* and *Release 1.2, metal-only step*, and from the records that they name. "base" is the current program's revision and "k5" the revision with the 5x5 mode.
+Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unchanged layouts, *Release 1.2.1* (commit c4b15af, from a clean clone). Release 2.0's are from the run record *Compact derivative closure* (commits c3b4d09 to e324895). "base" is the current program's revision and "k5" the revision with the 5x5 mode.
 
-| Target | Specified | base | k5 | Source |
-|---|---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps | 148.5 MHz, 6.734 ns | +0.235 ns worst on the hand-off parasitics (sign-off +0.306 ns) | +0.264 ns (sign-off +0.364 ns) | hand-off views, `make r12-handoff`; sign-off, slack (tool row, see Status) |
-| Register clock, 600 ps | 50 MHz | met | met | sign-off, slack |
-| Hold at the fast and slow corners, 50 ps | no violation | +0.057 ns | +0.046 ns | sign-off, slack |
-| Scan shift mode, 25 MHz | timed | met, every chain flushed | met, every chain flushed | sign-off, slack; `make check-scan` |
-| Port budgets | tile 2.7 ns, load 3.4 ns, result 3.0 ns, register 10 ns | met | met | sign-off, slack and clocks |
-| Tile latency | at most 40 cycles | 34 cycles | 34 cycles, 3x3 and 5x5 | bench, `latency_cycles` |
-| Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 on the 5x5 workload) | bench, `macs_per_cycle` |
-| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 43,208 synthesized | 44,023 synthesized | sign-off, size |
-| Outline, same for both | 1806 x 1204 um, 3:2, long edge south | 1806 x 1204 um | same, pins identical | sign-off, frozen; `make check-r12-pins` |
-| Outline, pins and start cells against releases 1.1 and 1.0 | unchanged | unchanged, no release 1.1 cell moved | unchanged | sign-off, frozen; `make check-r12-pins` |
-| Base layers of the metal-only step | those of the base-layer step | identical, 0 cells added, removed, moved or resized, 15 nets rerouted | identical, 0 cells, 16 nets | sign-off, frozen (`base_layers`) and goals |
-| Pins | stream ports south in the line buffer's order, register port west | 235 south in order, 111 west | same | `make check-final`, *Pins* |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | `make check-final`, sign-off routing |
-| Static IR drop | within 2.5% per rail | 0.108% worst rail | 0.110% worst rail | sign-off, ir |
-| Full scan | throughout | 7,014 flip-flops on 16 chains: 6,944 in use, 70 spare | 7,014: 6,945 in use, 69 spare | `make check-scan` |
-| DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
-| F1 and G1 tests (commit behind a held burst) | fail on 1.1, pass on 1.2 | the F1 cases and the chain case fail on 1.1 and on the base-layer step and pass; the limit case passes as the interface states it | same | bench `passes`; sign-off fault `release_1_1_commit_order` |
-| Release 1.1 guards (E1, E2) | caught by the release 1.2 bench | caught (reset and regport runs) | caught | sign-off faults `release_1_0_reset_bound`, `release_1_0_load_unit` |
-| Spare cells | about 2% of the cells, every cell within about 150 um of a whole group | 994 (2.30%), farthest cell 147.9 um | 980 (2.22%), 147.3 um | `eco/spare_plan.py`, run record *Release 1.2, base-layer step* |
-| Hand-off views against sign-off | within 20 ps at each corner and mode | not met: hold within 1.2 ps, setup 71 ps low in func at slow, the rest within 19 ps | not met: hold within 2.0 ps, setup 100 ps low in func at slow, the rest within 20.1 ps | `make r12-handoff`; sign-off's extraction leaves out capacitance (tool row, see Status) |
-| Supply grid current density | under the technology LEF's DC limits (105 C) | worst Metal1 0.203 mA/um of 1 (4.9x), vias 42x; at the fast corner 0.261 mA/um (3.8x), vias 36x | 0.247 mA/um (4.1x), vias 40x; fast 0.302 mA/um (3.3x), vias 33x | `make check-current` in `make signoff`; `make current-fast`, run record *Current density at the fast corner* |
-| Power on the workload (typical) | (not specified) | 44.6 mW | 45.8 mW | sign-off, power |
+| Target | Specified | 1.2.2 base | 1.2.2 k5 | 2.0 base | 2.0 k5 | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps | 148.5 MHz, 6.734 ns | +0.306 ns (views +0.235) | +0.364 ns (views +0.264) | +0.439 ns (views +0.396) | +0.136 ns (views +0.022) | sign-off, slack; hand-off views (see Status) |
+| Register clock, 600 ps | 50 MHz | met | met | met | met | sign-off, slack |
+| Hold at the fast and slow corners, 50 ps | no violation | +0.057 ns | +0.046 ns | +0.087 ns | +0.113 ns | sign-off, slack |
+| Scan shift mode, 25 MHz | timed, every chain flushed | met, 16 chains flushed | met | met, 16 chains flushed | met | sign-off, slack; `make check-scan` |
+| Port budgets | tile 2.7, load 3.4, result 3.0, register 10 ns | met | met | met | met | sign-off, slack and clocks |
+| Tile latency | at most 40 cycles | 34 | 34, 3x3 and 5x5 | 34 | 34 | bench, `latency_cycles` |
+| Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | bench, `macs_per_cycle` |
+| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 43,208 synthesized | 44,023 | 43,202 | 43,947 | sign-off, size |
+| Outline, same for both revisions | 1806 x 1204 um (2.0: at most 1,900,000 um2), 3:2, long edge south | 1806 x 1204 um | same, pins identical | 1620 x 1080 um, 1,749,600 um2 | same, pins identical | sign-off, goals; `make check-r12-pins`, `make check-compact-pins` |
+| Utilization, starting and final standard-cell share | 51% start (2.0: set by the outline) | 52.1% start | 52.4% start | 72.1% start, 79.1% final | 72.7% start, 79.6% final | `make compact-check-floorplan`, `make check-final` |
+| Ports and pin order | release 1.2's | unchanged since 1.0 | unchanged | release 1.2's, by frozen | release 1.2's | sign-off, frozen |
+| Pins | streams south in the line buffer's order, register port west | 235 south in order, 111 west | same | same | same | `make check-final` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | as required | `make check-final`, sign-off routing |
+| Clock slew at the register pins (typical) | under 150 ps | 80 ps | 141.8 ps (a spare flip-flop) | 72 ps | 72 ps | `make check-final`, sign-off clocks |
+| Static IR drop | within 2.5% per rail | 0.108% | 0.110% | 0.156% | 0.150% | sign-off, ir |
+| Full scan | throughout | 7,014 flip-flops, 70 spare | 7,014, 69 spare | 7,005, 61 spare | 7,006, 61 spare | `make check-scan` |
+| Reset checks | outputs defined after reset | pass | pass | pass | pass | `make check-reset` |
+| DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
+| F1 fault and release 1.1's guards | caught | caught | caught | caught | caught | sign-off, faults |
+| Commit rule's limits (H1, H2) | outcome stated and tested | 9 cases pass | pass | pass | pass | bench `passes` |
+| Spare cells | about 2%, every cell within about 150 um of a whole group | 994 (2.30%), 147.9 um | 980 (2.22%), 147.3 um | 854 (1.98%), 148.1 um | 854 (1.94%), 147.6 um | spare plan reports |
+| Current density | under the kit's DC limits (105 C) | worst Metal1 4.9x under (fast 3.8x) | 4.1x (fast 3.3x) | 4.9x (fast 4.0x) | 3.4x (fast 3.0x) | `make check-current`, `make current-fast`, `make compact-current-fast` |
+| Hand-off views against sign-off | within 20 ps | not met: setup 71 ps low (func, slow) | not met: 100 ps | not met: 43 ps | not met: 114 ps | hand-off summary; open item (see Status) |
+| Power on the workload (typical) | (not specified) | 44.6 mW | 45.8 mW | 43.8 mW | 45.1 mW | sign-off, power |
 
 ## Status
 
-Release 1.2.1 of both revisions is **signed off**, with one item open in a row of the project's own in `signoff/pending`, whose reason starts with `tool:`. From a clean clone of commit c4b15af, `make -j 2 signoff` rebuilt releases 1.0 and 1.1 and both steps of release 1.2 of each revision, every layout byte for byte (DEF) as release 1.2's, gave SIGNOFF PASS for both metal-only layouts with the two restored release 1.1 guards among the faults, proved both netlists equal to the patched RTL, passed the project's checks of scan, reset, clock trees, layers and current density, and found the outline and pins of the two release 1.2 layouts, and of each with its 1.1 and 1.0 layouts, identical. `signoff run signoff/wce_r12b.toml --release` then gave SIGNOFF PASS for `wce-r12b-base` and `wce-r12b-k5`, and `make r12-handoff`, `make current-default` and `make power-groups` passed for both (run record *Release 1.2.1*).
+**Release 2.0** of both revisions is **signed off**: `signoff run signoff/wce_compact.toml` gave SIGNOFF PASS for `wce-compact-base` and `wce-compact-k5`, with the ports and pin order of release 1.2 frozen and the F1 fault and both release 1.1 guards caught, and the project's checks of scan, reset, clock trees, layers, pins, floorplan and current density passed (run record *Compact derivative closure*). The outline, 1620 x 1080 um, was chosen from three trial outlines (run record *Compact outline trials*) after a review of the floorplan by reading (*Design review*, items C1 to C9).
 
-The open item: sign-off's extraction reads the routed wires alone, and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold. Its worst setup slack at the slow corner therefore reads about 36 ps (base) and 48 ps (k5) high, and up to 71 and 100 ps with the whole difference of the two extractions (run record *Hand-off parasitics against sign-off's*). The hand-off views' timing on the router's extraction, which the flow repaired against, is the stated figure, +0.235 ns (base) and +0.264 ns (k5), and `make r12-handoff` fails if any view's worst slack is negative. So the views do not agree with sign-off within 20 ps in the functional mode at the slow corner, and miss it by 0.1 ps in k5's shift mode there, which release 1.2.1 set out to reach.
+**Release 1.2.2** of both revisions is **signed off**: `signoff run signoff/wce_r12b.toml --release` gave SIGNOFF PASS for both metal-only layouts of release 1.2 with the release 1.2.2 bench (run record *Release 1.2.2*). It changes no layout. It states the two limits of the commit rule that the engine keeps, with nine new bench cases (*Design review*, items H1 and H2), keys the extraction's open item by the check that stands in (H3), corrects the current-density check and adds its fast-corner margins (run record *Current density at the fast corner*), and gives three open-item figures their runs (run record *Figures behind the open items*).
 
-**Release 1.2.1** is commit c4b15af. No layer of any layout changed, and `ID` still reads 0x11. What changed from release 1.2 (*Interface*, section Commit; *Design review*, item G1; *Integration notes*, sections Power and Views):
+One item stays open, in a row of the project's own in `signoff/pending` (`handoff-timing`), whose reason starts with `tool:`. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of either release; the views miss the 20 ps correlation target in setup at the slow corner.
 
-- The commit rule behind a held burst is stated once, in the interface's Commit section, as the engine keeps it: the wait carries along a chain of bursts sent without gaps behind the held one while each touches the new pass's half or slots, and ends at the first burst that touches neither or at a gap at the source. The table of cases gives the outcome only, and the bench notes follow it.
-- The bench's `passes` run has the chain case (fails on release 1.1 and on the base-layer step, passes on 1.2) and the limit case (the new pass starts 5 cycles before the kernel burst's header, whose payload then waits until the pass ends), in `eco/release-1.2.1.patch`, which holds bench changes only.
-- Release 1.2's sign-off plants release 1.1's two guards again (`release_1_0_load_unit`, `release_1_0_reset_bound`); the release 1.2 bench catches both.
-- `make check-current` judges every segment and via of `VDD` and `VSS` against the technology LEF's DC limits on sign-off's currents, in `make signoff`; `make current-default` does the same at the timer's default activity.
-- `make ir-pitch` runs sign-off's IR check with the chip's straps at another pitch, and `make power-groups` splits the workload's power by group. The integration notes give release 1.2's figures throughout, with the drop at 150, 300 and 600 um and the power by group.
-- The hand-off summary fails on any negative slack of the views. The design review's row names are unique (the release 1.2 rows are P1 and P2).
-
-Release 1.2 is commit 5d5daf9, made in two ECO steps, so `rtl/`, `tb/` and the flow's stage scripts stay those of release 1.0. `eco/release-1.1.patch`, `eco/release-1.2a.patch` (base-layer step), `eco/release-1.2b.patch` (metal-only step) and `eco/release-1.2.1.patch` (bench) hold the RTL and bench changes, which `make` applies to copies. Its changes from release 1.1 are in *Interface*, sections Commit and Release 1.1, *Specification*, sections Spare cells and Decap, and *Design review*, items F1, P1 and P2.
-Release 1.1 (commit e8ccd88) is rebuilt by `make eco-layout` and signed off as it was by `make signoff-1.1`, and release 1.0 (commit a646416) by `make finish` and `make signoff-1.0`. Both are rebuilt byte for byte as the steps' start.
-
-Closed: function (bench, 100% of lines and 99.4% (base) and 99.5% (k5) of branches, 86.7% of mutants and 90% of control mutants, gate simulation), logic (equivalence, RTL match, structure, crossings, frozen with base layers), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, current density, DRC with the extra rules and LVS, the goals (throughput, latency, outline, both steps' sizes), the F1 fault and the release 1.1 guards, and the project's checks of scan, reset, clock trees, layers, pins and current density.
+Closed in both releases: function (bench, 100% of lines, 99.4% and 99.5% of branches, 86.7% of mutants, 90% of control mutants, gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, current density, DRC with the extra rules and LVS, the goals, the F1 fault and the release 1.1 guards, and the project's checks.
 
 Open and noted:
 
-- Sign-off's extraction leaves out capacitance (above): the views read functional setup at the slow corner 71 ps (base) and 100 ps (k5) below sign-off, every other figure within 20.1 ps. How the rest of the difference (8.1 pF, coupling to the grid and line ends) divides between the two extractions, and how much of a Liberty pin capacitance is the pin's own metal, were not settled.
-- Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 127 ps at the slow corner (*Integration notes*, Views).
-- The commit rule holds only for a source that sends its bursts without gaps behind a held burst. A commit also waits for a held burst that does not touch the new pass, until that burst's final beat and the next header. In the limit case of the bench's `passes` run (seed 4) the new pass started 20 cycles after the running pass ended and 8 cycles after the held burst's final beat (run record *Release 1.2.1*). A source that stalls inside a held burst holds every commit back. In the limit case the margin is small: the new pass starts 5 cycles before the header of the burst that it no longer waits for.
-- 9 (base) and 10 (k5) spare flip-flops hang on leaf buffers of the SRAM clock branch and lead the mean register clock arrival by up to 1.16 ns (base) and 1.63 ns (k5) at the slow corner (`make check-final`, run record *Figures behind the open items*). A metal fix that takes one must be timed with that lead. In k5 a spare flip-flop's clock pin has the worst register slew, 141.8 ps at the typical corner against sign-off's 150 ps.
-- The current density is judged on sign-off's workload (worst Metal1 at 25% of its limit in k5), on the same workload at the fast corner with the max RC extraction (30%, 58.5 mW), and, as a figure only, at the timer's default activity (Metal1 at up to 48%). At the default activity the router's timer reads 123.4 mW (base) and OpenSTA 147.7 mW; the check takes the higher, and the cause was not found. Via limits are read per cut, as the kit's process specification gives them; read per um2 of cut, as the LEF format defines the unit, Via1 would be over its limit at the default activity. The kit's limits hold at 105 C and are not derated for a hotter die.
-- Hold at the fast corner fell by about 50 ps from release 1.1 (+0.057 and +0.046 ns), on the new scan links of the spare flip-flops, which the ECO repairs to zero margin.
-- The unloaded tie cell of each release bit has no wire, so the metal change of bit 0 in the base revision found its pin shut in by neighbouring wires and moved one of them. A stub on each unloaded tie pin would leave later metal changes of the field to the touched nets alone.
+- Hand-off views against sign-off (above): 71 ps (1.2.2 base), 100 ps (1.2.2 k5), 43 ps (2.0 base) and 114 ps (2.0 k5) low in functional setup at the slow corner, and up to 35 ps in shift setup there; every other figure within 20 ps. Release 2.0's second revision keeps only +0.022 ns on its views, since its timing was not repaired against the router's extraction.
+- Release 2.0's second revision meets the clock with +0.136 ns at sign-off, on the 5x5 input transform's adder tree, against +0.364 ns in release 1.2; the smaller outline lengthens its wires.
+- The commit rule's limits: a burst that touches neither the new pass's half nor its slots ends the wait only with two or more payload beats, and a gap at the source only with three cycles or more of `load_valid` low (*Interface*, section Commit). The kernel gap has no margin: with a full queue at the held burst's final beat a header could be taken a cycle sooner. Held bursts with gaps inside them, an X2 of kernels and other seeds were not tried. A source that stalls inside a held burst holds every commit back.
+- In release 1.2.2, 9 (base) and 10 (k5) spare flip-flops hang on leaf buffers of the SRAM clock branch and lead the mean register clock arrival by up to 1.16 ns and 1.63 ns at the slow corner (run record *Figures behind the open items*); a metal fix that takes one must be timed with that lead. Release 2.0 puts every spare flip-flop on the register tree, but the tree builder hangs an isolated one on a far leaf, up to 246 um away in the base revision.
+- The unloaded tie cell of each release bit has no wire in release 1.2.2. Release 2.0 gives each a routed stub to a diode beside the read-path pin (2.0 to 37.5 um of wire).
+- Release 2.0's decap holds 0.22 nF (base) against release 1.2's 1.16 nF, since the smaller outline leaves fewer free sites.
+- The congestion at the channel mouths between the g0 and g1 SRAM rows and east of the scale SRAM was left as it routed in release 2.0 (run record *Compact outline trials*).
+- Current density at the timer's default activity: OpenSTA reads 147.7 mW (1.2.2 base) and 129.1 mW (2.0 base) against the router's 123.4 and 105.6 mW; the check takes the higher, and the cause was not found. Via limits are read per cut, as the kit's process specification gives them. The kit's limits hold at 105 C and are not derated for a hotter die. The default-activity solution leaves the SRAM read-data cones without activity.
+- Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 177 ps at the slow corner (*Integration notes*, Views).
+- Hold at the fast corner fell by about 50 ps from release 1.1 to 1.2 (+0.057 and +0.046 ns), on the spare flip-flops' scan links.
 - Kernel loads are slower since release 1.1 (1.32 cycles a beat during a pass), because the next kernel's first words wait for the previous kernel's writes.
-- The reset sweep saw kernel losses up to 3 cycles after the final beat against the derived bound of 6, so the kernel half of the reset-bound guard can only fail below 4 cycles; the guard is caught by the scale bursts (losses up to 9 against a planted bound of 5).
-- The ECO's endpoint comparison rests on random patterns for about 3,400 endpoints of each revision, and the new flag's data cone on sampled rows; the equivalence proofs of the whole netlists cover both.
-- The bench's runs do not repeat between the simulator and Verilator for one seed, because the tile and load sources and the result sink draw from one generator at the same clock edge, in an order that the language leaves to the simulator; each simulator repeats its own runs (run record *Hand-off timing models and the bench across simulators*). A generator for each source would change every run's stimulus, and was not made.
-- M1.b was not seen with decap on this design's layouts, where no routed Metal1 comes within 0.26 um of a free site; the cause was shown on added Via1 landings (*Specification*, Decap).
-- The drop took 860 cells at its first synthesis against the requirements' estimate of about 2,500, because the 5x5 input transform reuses the 3x3 adders, so the second revision places at 52.4% instead of near 55% (run record *First synthesis of the second revision*). Nothing was padded.
+- The reset sweep saw kernel losses up to 3 cycles after the final beat against the derived bound of 6, so the kernel half of the reset-bound guard can only fail below 4 cycles; the guard is caught by the scale bursts.
+- The ECO's endpoint comparison of release 1.1 rests on random patterns for about 3,400 endpoints of each revision; the equivalence proofs of the whole netlists cover both.
+- The bench's runs do not repeat between the simulator and Verilator for one seed (run record *Hand-off timing models and the bench across simulators*); each simulator repeats its own runs.
+- M1.b was not seen with decap on this design's layouts.
+- The drop took 860 cells at its first synthesis against the requirements' estimate of about 2,500, so the second revision places at 52.4% instead of near 55% in release 1.2. Nothing was padded.
 - Six mutants survive in each revision; `tb/README.rst` gives each with the reason no legal test sees it.
 - Metal density is not checked at block level, and metal fill is left to the chip.
-- The IR figures were run for straps every 150, 300 and 600 um per net at one placement of the straps each; at 600 um the core has a single `VSS` strap (0.333% on `VSS`). A chip with its straps elsewhere must run `make ir-pitch` with its own points.
+- The IR figures at 300 and 600 um strap pitch are for one placement of the straps each; a chip with its straps elsewhere must run `make ir-pitch` or `make compact-ir-pitch` with its own points.
+
+Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are rebuilt by `make` byte for byte. `rtl/`, `tb/` and the flow's stage scripts are those of release 1.0. `eco/release-1.1.patch`, `eco/release-1.2a.patch`, `eco/release-1.2b.patch`, `eco/release-1.2.1.patch` and `eco/release-1.2.2.patch` hold the RTL and bench changes of the releases after it, and `compact/release-2.0.patch` the derivative's release field; `make` applies them to copies. Release 1.2.1 is commit c4b15af and release 1.2.2 is commit b5fd40a.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): the model tests, then for both revisions side by side the function checks of sign-off (lock, design, bench, coverage, mutants), lock, design and bench on the patched copies of releases 1.1 and 1.2, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off check |
+| `make test` | the project's test, as CI runs it (`.ci/run`): the model tests, then for both revisions side by side the function checks of sign-off (lock, design, bench, coverage, mutants), lock, design and bench on the patched copies of releases 1.1 and 1.2, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off check, each for release 1.0's flow and for the compact derivative's |
 | `make synth REV=base` | synthesis of one revision, with the cell count by unit in `build/synth-REV/counts.txt` |
 | `make finish REV=base` | release 1.0: floorplan, placement, clock tree, routing, the routed timing ECO, fill and GDS in `build/pnr-REV` |
 | `make eco-layout REV=base` | release 1.1: the patched copy in `build/eco/src-REV`, its synthesis, and the ECO on the release 1.0 layout in `build/eco/pnr-REV` |
 | `make r12-layout-a REV=base` | the base-layer step of release 1.2 on the release 1.1 layout, in `build/r12/pnr-a-REV` |
 | `make r12-layout-b REV=base` | the metal-only step on the base-layer layout, in `build/r12/pnr-b-REV` (release 1.2) |
-| `make -j 2 signoff` | release 1.2 of both revisions from the RTL to GDS, then `signoff run signoff/wce_r12b.toml`, the equivalence check and the project's own checks (scan shift, reset, clock trees and layers, current density of the supply grid) on each, then `make check-r12-pins` |
+| `make -j 2 signoff` | release 1.2 of both revisions from the RTL to GDS, then `signoff run signoff/wce_r12b.toml`, the equivalence check and the project's own checks (scan shift, reset, clock trees and layers, current density of the supply grid) on each, then `make check-r12-pins`; then the same for release 2.0 with `signoff/wce_compact.toml`, and `make check-compact-pins` |
+| `make compact-finish REV=base` | release 2.0: the patched copy in `build/compact/src-REV`, its synthesis, and the layout from the floorplan to GDS in `build/compact/pnr-REV` |
+| `make compact-trials` | the three outline trials of both revisions through global routing, with the floorplan check, in `build/compact/trial-NAME-REV` |
+| `make compact-handoff REV=base`, `make compact-ir-pitch PITCH=300 REV=base`, `make compact-power-groups REV=base`, `make compact-current-fast REV=base`, `make compact-current-default REV=base`, `make compact-pin-order`, `make compact-picture` | for release 2.0, what the commands below do for release 1.2 |
 | `make -j 2 signoff-r12a` | the same for the base-layer step, with `signoff/wce_r12a.toml` |
 | `make -j 2 signoff-1.1`, `make -j 2 signoff-1.0` | the same for releases 1.1 and 1.0 |
 | `make r12-handoff REV=base` | GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode, with timing and IR reports, from the release 1.2 layout, in `build/handoff-r12-b-REV` (`make eco-handoff` and `make handoff` for releases 1.1 and 1.0; `HANDOFF_LIBERTY=kit` rebuilds their views as released) |
@@ -107,10 +110,10 @@ Synthesis, placement and routing, simulation and the equivalence check run on th
 
 In `doc/`:
 
-- *Marketplace-WCE specification*: the arithmetic, latency, units, memories, floorplan with the spare cells and decap, clocking and the 5x5 mode
+- *Marketplace-WCE specification*: the arithmetic, latency, units, memories, floorplan with the spare cells and decap, the compact derivative's floorplan, clocking and the 5x5 mode
 - *Interface*: ports, registers, formats, resets, the outcome where requests meet on one resource, and how earlier releases differ
-- *Integration notes*: outline, pins, power, clocks, scan, revisions and releases, the hand-off views and what is left to the chip
-- *Pins*: every pin by edge, order, layer and position (generated)
+- *Integration notes*: outline, pins, power, clocks, scan, revisions and releases, the compact derivative, the hand-off views and what is left to the chip
+- *Pins* and *Pins of the compact derivative*: every pin by edge, order, layer and position (generated)
 - *Design review*: faults found in the plan and in later changes, their fixes and the tests that cover them
 
 Elsewhere: the table of runs and a record of each run that decided something in `runs/`, the testbench and its runs in `tb/`, the model's cases in `tests/cases/`, and the gate-level checks in `checks/`.
