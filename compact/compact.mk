@@ -92,9 +92,10 @@ compact-feed-points:
 
 # what CI runs of the derivative: through global placement with the floorplan and scan check, the
 # placed netlist against the patched RTL, and sign-off's early check
+# The flow comes first, as a prerequisite, so that the patched copy exists before the recipe names
+# its files.
 .PHONY: test-compact
-test-compact:
-	$(MAKE) compact-ci-flow
+test-compact: compact-ci-flow
 	$(MAKE) $(COMPACT_RTL_FLAGS) EQUIV_NETLIST=$(COMPACT_PNR)/3_2_global.v EQUIV_NAME=compact-$(REV)-3_2_global equiv
 	$(SIGNOFF) run signoff/wce_compact.toml -D rev=$(REV) --early $(COMPACT_PNR)/3_2_global.def \
 	  --out build/signoff/compact-$(REV)/early -j $(THREADS)
