@@ -232,5 +232,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um, 72.1%, 72.7%
+   * - `Release 2.0 <25-release-2.0.rst>`_
+     - 91b90b8
+     - clean clone: releases 1.0 to 1.2 rebuilt byte for byte (DEF), the derivative as closed, SIGNOFF PASS for release 1.2.2 and release 2.0 of both revisions, also under ``--release``, hand-off views of both
+     - +0.306, +0.364 (1.2.2); +0.439, +0.136 (2.0)
+     - 0
+     - +0.057, +0.046 (1.2.2); +0.087, +0.113 (2.0)
+     - 0
+     - 0
+     - 1806 x 1204 um (1.2.2), 1620 x 1080 um (2.0)
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

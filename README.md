@@ -13,7 +13,7 @@ Two layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose la
 
 ## Targets and results
 
-Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unchanged layouts, *Release 1.2.1* (commit c4b15af, from a clean clone). Release 2.0's are from the run record *Compact derivative closure* (commits c3b4d09 to e324895). "base" is the current program's revision and "k5" the revision with the 5x5 mode.
+Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unchanged layouts, *Release 1.2.1* (commit c4b15af, from a clean clone). Release 2.0's are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*). "base" is the current program's revision and "k5" the revision with the 5x5 mode.
 
 | Target | Specified | 1.2.2 base | 1.2.2 k5 | 2.0 base | 2.0 k5 | Source |
 |---|---|---|---|---|---|---|
@@ -48,6 +48,8 @@ Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unc
 
 **Release 1.2.2** of both revisions is **signed off**: `signoff run signoff/wce_r12b.toml --release` gave SIGNOFF PASS for both metal-only layouts of release 1.2 with the release 1.2.2 bench (run record *Release 1.2.2*). It changes no layout. It states the two limits of the commit rule that the engine keeps, with nine new bench cases (*Design review*, items H1 and H2), keys the extraction's open item by the check that stands in (H3), corrects the current-density check and adds its fast-corner margins (run record *Current density at the fast corner*), and gives three open-item figures their runs (run record *Figures behind the open items*).
 
+Both releases were built and signed off from a fresh clone of commit 91b90b8 with an empty build folder (run record *Release 2.0*). `make -j 2 signoff` rebuilt releases 1.0, 1.1 and 1.2, every layout byte for byte (DEF) as released, and the derivative as closed, and gave SIGNOFF PASS for release 1.2.2 and release 2.0 of both revisions with the project's checks passing. `signoff run --release` then gave SIGNOFF PASS for `wce-r12b-base`, `wce-r12b-k5`, `wce-compact-base` and `wce-compact-k5`, and `make r12-handoff` and `make compact-handoff` passed for both revisions. **Release 2.0 and release 1.2.2 are released at commit 91b90b8.** The commits after it change the documents and, in commit 0779512, the order of CI's steps for the derivative, which failed on a fresh clone at 91b90b8 and which `make signoff` does not read; CI passed at 0779512.
+
 One item stays open, in a row of the project's own in `signoff/pending` (`handoff-timing`), whose reason starts with `tool:`. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of either release; the views miss the 20 ps correlation target in setup at the slow corner.
 
 Closed in both releases: function (bench, 100% of lines, 99.4% and 99.5% of branches, 86.7% of mutants, 90% of control mutants, gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, current density, DRC with the extra rules and LVS, the goals, the F1 fault and the release 1.1 guards, and the project's checks.
@@ -74,7 +76,7 @@ Open and noted:
 - Metal density is not checked at block level, and metal fill is left to the chip.
 - The IR figures at 300 and 600 um strap pitch are for one placement of the straps each; a chip with its straps elsewhere must run `make ir-pitch` or `make compact-ir-pitch` with its own points.
 
-Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are rebuilt by `make` byte for byte. `rtl/`, `tb/` and the flow's stage scripts are those of release 1.0. `eco/release-1.1.patch`, `eco/release-1.2a.patch`, `eco/release-1.2b.patch`, `eco/release-1.2.1.patch` and `eco/release-1.2.2.patch` hold the RTL and bench changes of the releases after it, and `compact/release-2.0.patch` the derivative's release field; `make` applies them to copies. Release 1.2.1 is commit c4b15af and release 1.2.2 is commit b5fd40a.
+Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are rebuilt by `make` byte for byte. `rtl/`, `tb/` and the flow's stage scripts are those of release 1.0. `eco/release-1.1.patch`, `eco/release-1.2a.patch`, `eco/release-1.2b.patch`, `eco/release-1.2.1.patch` and `eco/release-1.2.2.patch` hold the RTL and bench changes of the releases after it, and `compact/release-2.0.patch` the derivative's release field; `make` applies them to copies. Release 1.2.1 is commit c4b15af. Release 1.2.2 was signed off at commit b5fd40a and released with release 2.0 at commit 91b90b8.
 
 ## Using the repository
 
@@ -101,7 +103,7 @@ Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are
 | `make ir-pitch PITCH=300 REV=base` | sign-off's IR check alone on the release 1.2 layout, with the chip's straps every `PITCH` um per net, the feed points and configuration in `build/ir-pitch/PITCH-REV` and the run in `build/signoff/ir-PITCH-REV` |
 | `make power-groups REV=base` | the sign-off workload's power by group (clock network, registers, logic, SRAMs, leakage) and the share of register clock pins behind a clock gate, from the release 1.2 sign-off run's instance table, in `build/power-groups/REV.tsv` |
 
-`make test` took 6 minutes for both revisions from a fresh clone with an empty HOME (`.ci/run` at commit a101038). `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
+`make test` took 15 minutes for both revisions from a fresh clone with an empty HOME (`.ci/run` at commit 0779512, 2 threads a revision beside a release build; 15 passed, 0 failed). `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the installed OpenROAD flow platform in `$FLOW_HOME`, Verilator, KLayout, OpenROAD, OpenSTA, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
 Synthesis, placement and routing, simulation and the equivalence check run on the tools named in `tools/`, whose notes give their versions and the step that each runs.
