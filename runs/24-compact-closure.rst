@@ -27,6 +27,10 @@ The one change after it was the spare cells, the decap and the release field's s
    sign-off hold (fast)            +0.108 ns            +0.087 ns             +0.113 ns
    standard cells, final           -                    79.1% of the core outside the SRAMs, 79.6% (k5)
 
+.. image:: ../doc/images/compact_closure_layout.png
+
+The routed layouts, base revision: trial c without the hooks on the left, release 2.0 on the right.
+
 .. image:: ../doc/images/compact_closure_congestion.png
 
 Congestion at global routing, trial c on the left and release 2.0 on the right, base above and the second revision below. The spare groups add no hot spot of their own. The second revision's channel mouths and the strip east of the scale SRAM carry more, as in the trials.
