@@ -84,10 +84,14 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(call stamp,pdn)
 # A stage sources its hook, when one is named, and the stage's stamp reads the hook and the files
 # that the hook reads in turn.
 PLACE_HOOK ?=
+CTS_HOOK ?=
 ROUTE_HOOK ?=
+ECO_HOOK ?=
 FINISH_HOOK ?=
 PLACE_HOOK_FILES ?=
+CTS_HOOK_FILES ?=
 ROUTE_HOOK_FILES ?=
+ECO_HOOK_FILES ?=
 FINISH_HOOK_FILES ?=
 $(eval $(call content_stamp,place,$(SETUP) flow/place.tcl flow/scan.tcl $(PLACE_HOOK) $(PLACE_HOOK_FILES)))
 $(PNR_DIR)/3_2_global.odb: $(PNR_DIR)/2_pdn.odb $(call stamp,place)
@@ -96,7 +100,7 @@ $(PNR_DIR)/3_2_global.odb: $(PNR_DIR)/2_pdn.odb $(call stamp,place)
 $(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_global.odb $(call stamp,place)
 	$(call RUN,flow/place.tcl,3_3_place,PLACE_STEP=detail)
 
-$(eval $(call content_stamp,cts,$(SETUP) flow/cts.tcl))
+$(eval $(call content_stamp,cts,$(SETUP) flow/cts.tcl $(CTS_HOOK) $(CTS_HOOK_FILES)))
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_3_place.odb $(call stamp,cts)
 	$(call RUN,flow/cts.tcl,4_cts)
 
@@ -107,7 +111,7 @@ $(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/4_cts.odb $(call stamp,route)
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_global_route.odb $(call stamp,route)
 	$(call RUN,flow/route.tcl,5_2_route,ROUTE_STEP=detail)
 
-$(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl))
+$(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl $(ECO_HOOK) $(ECO_HOOK_FILES)))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco)
 	$(call RUN,flow/eco.tcl,5_3_eco)
 
@@ -407,3 +411,4 @@ picture: $(PNR_DIR)/6_final.odb
 include eco/eco.mk
 include eco/release-1.2.mk
 include compact/compact.mk
+include r21/r21.mk

@@ -35,8 +35,15 @@ proc add_clock_buffer {name master_name x y input} {
 # register tree
 # the kit's fanout limit of 8 binds clock nets too
 # a bound on the cluster span or the buffer distance made the tree deep, 2.8 ns instead of 1.1 ns
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
+  set tree_buffers $::env(CTS_BUFFERS)
+}
+set tree_options {}
+if {[info exists ::env(CTS_OPTIONS)]} {
+  set tree_options $::env(CTS_OPTIONS)
+}
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $tree_buffers -sink_clustering_size 8 {*}$tree_options
 
 # register tree root delay
 # The SRAM branch cannot be much shorter than the 1.4 mm from the root pin to the far SRAMs, so the
@@ -113,6 +120,10 @@ global_connect
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
 
 # timing behind the tree, with the port budgets now counted from the registers' mean arrival
 set ::clock_tree_built 1

@@ -36,6 +36,15 @@ proc read_corner_spef {nominal} {
   }
 }
 
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
 proc eco_round {round} {
   global block results_dir rcx_rules
   extract_parasitics -ext_model_file $rcx_rules
@@ -53,8 +62,8 @@ proc eco_round {round} {
 
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -hold -hold_margin 0.05
-  repair_timing -setup -setup_margin 0.1
+  repair_timing -hold -hold_margin $::eco_hold_margin
+  repair_timing -setup -setup_margin $::eco_setup_margin
   detailed_placement
 
   # nets of the new cells lose their wires and are routed again
@@ -96,6 +105,10 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[eco_round $round] == 0} {
     break
   }
+}
+
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+  source $::env(ECO_HOOK)
 }
 
 check_antennas -report_file $results_dir/reports/5_3_eco_antennas.rpt
