@@ -2,7 +2,7 @@ Interface
 =========
 
 The engine ``wce`` has four stream and register interfaces, two clock domains and the scan ports.
-This document describes release 1.2 and its compact derivative, release 2.0, which differ only in ``ID``. How releases 1.1 and 1.0 differ is given at the end, in `Release 1.1`_ and `Release 1.0`_.
+This document describes release 1.2, its compact derivative release 2.0 and the derivative's low-power release 2.1, which differ only in ``ID``. How releases 1.1 and 1.0 differ is given at the end, in `Release 1.1`_ and `Release 1.0`_.
 Every stream port is a valid/ready handshake. A beat is transferred at a rising edge of ``core_clk`` at which both valid and ready are high.
 A source keeps valid high and its data stable until the beat is transferred.
 
@@ -433,9 +433,12 @@ Release values of ``ID``
    * - 2.0, compact derivative
      - 0x20
      - new, in a smaller outline (base-layer release 2), metal release 0
+   * - 2.1, compact derivative with register enables
+     - 0x30
+     - new, with register enables (base-layer release 3), metal release 0
 
-The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, and one on those of 2.0 reads 0x21. A release with new base layers steps ``[15:12]``.
-Release 2.0 has the function, ports and register map of release 1.2, and is told apart from it by ``ID`` alone.
+The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, one on those of 2.0 reads 0x21, and one on those of 2.1 reads 0x31. A release with new base layers steps ``[15:12]``.
+Releases 2.0 and 2.1 have the function, ports and register map of release 1.2, and are told apart from it and from each other by ``ID`` alone.
 
 Release 1.1
 -----------

@@ -472,6 +472,111 @@ What release 1.2 added by a base-layer ECO is designed into the derivative's own
 The figures are those of the final layouts (run record *Compact derivative closure*). The tree builder clusters a spare flip-flop with the registers around it, and the leaf buffer of an isolated one can stand far from it, up to 246 um in the base revision, so a fix that uses such a flip-flop must be timed with its own leaf.
 The decap holds 0.22 nF (base) and 0.20 nF (second) between the supplies at the typical corner, by the values of the two cells in section Decap, where release 1.2 held 1.16 nF in the larger outline's fill.
 
+Release 2.1 register enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0, in both revisions, with enables on the data registers that release 2.0 clocks in every cycle, so that the workload's power at the typical corner falls from 43.82 mW (base) and 45.10 mW (second revision) to at most 40 mW.
+Its outline, pins, function and register map are those of release 2.0, and ``ID[15:8]`` reads 0x30 (*Interface*, Release values of ``ID``).
+In the layout of release 2.0, 1,439 flip-flops in use are clocked straight from the tree and draw 10.3 mW, and an idle flip-flop clocked in every cycle draws about 6.5 uW.
+
+Each register of the table below loads at an edge only when its enable is high in the cycle before that edge, and holds otherwise.
+Its value is not read in any cycle in which the condition of the last column is low, so no register, port or SRAM access then depends on it.
+Each enable is the condition under which the register's reader takes it one cycle later, in most cases the valid bit of the stage in front of the register. A register therefore loads at exactly the edges before the cycles in which it is read, and a held value is never read where release 2.0 would have read a new one.
+Names are those of each unit's RTL, and the flip-flop counts are those of synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flip-flops
+     - Enable
+     - Value not read in cycles without
+   * - ``u_mac_array.g_lane[*].u_lane.product_q``
+     - 144
+     - ``stage_valid[3]``
+     - ``stage_valid[4]`` (``op_valid``)
+   * - ``u_mac_array.weight_q``
+     - 72
+     - ``stage_valid[2]``
+     - ``stage_valid[3]``
+   * - ``u_in_xform.half_q``
+     - 81
+     - ``quant_valid``
+     - ``round_valid``
+   * - ``u_load.port_data``
+     - 64
+     - ``load_valid`` and ``load_ready``
+     - ``port_valid`` and ``port_ready``
+   * - ``u_out_xform.channel_input``
+     - 100
+     - ``issue_valid``
+     - ``stage_valid[0]``
+   * - ``u_out_xform.product_low``, ``product_high``
+     - 264
+     - ``stage_valid[0]``
+     - ``stage_valid[1]``
+   * - ``u_out_xform.product``
+     - 164
+     - ``stage_valid[1]``
+     - ``stage_valid[2]``
+   * - ``u_rescale.product_low``, ``product_high``
+     - 112
+     - ``pair_valid``
+     - ``stage_valid[0]``
+   * - ``u_rescale.product``
+     - 52
+     - ``stage_valid[0]``
+     - ``stage_valid[1]``
+   * - ``u_rescale.scaled_bin0``, ``scaled_bin1``
+     - 32
+     - ``stage_valid[1]``
+     - ``scaled_valid``
+   * - ``u_rescale.scale_now``
+     - 32
+     - ``bin_tag[2]`` or ``bin_tag[3]``
+     - ``pair_valid``
+   * - ``u_wmem.pin_addr[j]``, each SRAM ``j``
+     - 6 x 8
+     - ``read_next[j]`` or ``write_take[j]``
+     - ``pin_enable[j]``
+   * - ``u_smem.pin_addr``
+     - 8
+     - ``sm_rd_en`` or ``write_take``
+     - ``pin_enable``
+
+``scale_now`` is the exception. It takes a bin word's lower half at the edge at which ``bin_tag[2]`` is high and the upper half, from ``scale_next``, at the next edge, for which ``bin_tag`` gains a fourth bit. At every other edge release 2.0 reloads the ``scale_next`` that it already holds, so its value equals release 2.0's in every cycle.
+The two SRAM address registers take the enable of the SRAM's own ``pin_enable``, so an SRAM's address pins keep the last address between accesses.
+The resets, the scan ports, the register interface and the cycle timing of every port are those of release 2.0. ``u_load.port_data`` keeps its reset.
+
+A held register also holds the logic that it feeds until the next load. Between steps the nine lane multipliers and the product inputs of the accumulator adders are still. Between bursts the load port's data no longer follows ``load_data``, and the header decode and the queue's write data behind it are still. Between drains the rescale's stage-two adders and saturation, the output transform's row transform and its channel-scale multipliers, stage-two adders and requantization are still.
+
+The lane products share one ``wce_clock_gate`` in ``wce_mac_array`` (``u_product_gate``), because the lanes are kept as separate levels in synthesis and an enable inside the lane would give each lane gates of its own. The other enables are inferred as clock gates by synthesis, which spreads the registers of one enable over several gates by the gate's drive, about six flip-flops each.
+The idle units get no gate of their own at unit level. In the load port the handshake registers (``port_valid``, ``port_ready``, ``load_ready``, the queue count) are read in every cycle, so only the data is gated. In the rescale and the output transform every stage's enable is already low between drains, and a gate for the whole unit would clock every stage for the whole drain and add a second gate on each stage's clock path.
+The stage registers of the product array's group pipeline (``stage_group``, ``stage_first``, ``stage_last``), the SRAM strobes and the rescale's ``read_addr`` stay on the free clock. The strobes are read in every cycle, and the others would each need a gate of their own for at most eight flip-flops.
+
+The enable of ``u_load.port_data`` comes from the ``load_valid`` input, so that port also has a path to a clock gate's enable, inside the port budget of 3.4 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis, base and second revision
+     - Release 2.0
+     - Release 2.1
+   * - Cells
+     - 43,209 and 43,954
+     - 43,212 and 44,319
+   * - Flip-flops
+     - 6,944 and 6,945
+     - 6,945 and 6,946
+   * - Clock gates
+     - 295
+     - 475
+   * - Flip-flops without a clock gate, both clocks
+     - 1,470
+     - 301
+
+At 6.5 uW for an idle flip-flop and the workload's share of valid cycles (59% in the product array, 7.4% in the output transform, 33% in the rescale, 21% for ``load_valid``), the enables save about 5.6 mW of flip-flop clock power, less about 0.4 mW for the 180 new gates, each of which draws about 2.2 uW at a low enable share, as the gates of release 2.0 do at the typical corner.
+
 Clocks and resets
 -----------------
 
@@ -509,7 +614,7 @@ What each reset alone does, and its minimum length, are in *Interface*, section 
 The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both high, both clocks at 25 MHz).
 In test mode the reset synchronizers are bypassed from the reset ports and every clock gate is enabled by ``scan_en``.
 All flip-flops are on 16 chains, each in one clock domain, at most 500 flip-flops a chain, so no lockup latch is needed. Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``cfg_clk``, and the chains are stitched by location after a first global placement.
-Clock gates are sg13g2_slgcp_1 cells with a test enable, instantiated through ``wce_clock_gate`` where the RTL gates a whole unit (drain bank, accumulators, ``V`` register, tile register) and inferred by synthesis elsewhere.
+Clock gates are sg13g2_slgcp_1 cells with a test enable, instantiated through ``wce_clock_gate`` where the RTL gates a whole unit (drain bank, accumulators, ``V`` register, tile register, and from release 2.1 the lane products) and inferred by synthesis elsewhere.
 The core tree starts at the south pin. The SRAM clock pins have a branch of their own: a tap beside the root feeds one driver in the route column for each weight column and the leaf of the scale SRAM, and every SRAM has a leaf buffer beside its clock pin.
 The register tree starts behind four buffers at the root, so the SRAM clock pins lead the register sinks by about 1 ns at the slow corner, because the SRAM inputs need 0.85 to 1.08 ns of hold there and the read path gains the same margin. Hold buffers cover what the lead leaves.
 The slew at every SRAM clock pin is held to 150 ps at every corner, the limit that sign-off applies to register clock pins.
