@@ -331,7 +331,8 @@ check-reset: $(PNR_DIR)/6_final.v
 # the RTL to GDS, both ECO steps of release 1.2 on them, the sign-off command and the project's own
 # checks on the metal-only layout, then the check that the two release 1.2 layouts, and each with its
 # 1.1 and 1.0 layouts, have the same outline and pins; then the derivative from the RTL to GDS, its
-# sign-off and checks, and the same pins in both revisions
+# sign-off and checks, and the same pins in both revisions; then release 2.1 of the derivative the
+# same way, its pins also against release 2.0's
 .PHONY: signoff signoff-rev signoff-1.1 signoff-1.1-rev signoff-1.0 signoff-1.0-rev check-pins check-eco-pins
 
 # make -j 2 signoff runs the two revisions side by side
@@ -342,6 +343,8 @@ signoff:
 	$(MAKE) check-r12-pins || status=1; \
 	$(MAKE) -k $(addprefix signoff-compact-rev-,$(REVS)) || status=1; \
 	$(MAKE) check-compact-pins || status=1; \
+	$(MAKE) -k $(addprefix signoff-r21-rev-,$(REVS)) || status=1; \
+	$(MAKE) check-r21-pins || status=1; \
 	exit $$status
 
 signoff-rev-%:

@@ -1,0 +1,106 @@
+# spare flip-flops on near leaves
+# The tree builder hangs an isolated spare flip-flop on whatever leaf has room, up to 320 um away.
+# Such a flop moves to the nearest leaf of the free register tree with room, and where none is
+# near, to a leaf buffer of its own beside it, fed from a near leaf's parent net with room.
+set spare_reach 60.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc net_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc manhattan {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# leaves of the free register tree, and the nets above them
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_core_clk$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {![llength $leaves]} {
+  error "spares: no leaf of the free register tree"
+}
+
+set moved 0
+set added 0
+set spare_far {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set place [inst_centre $inst]
+  set driver [net_driver [$clock_pin getNet]]
+  if {$driver ne "" && [manhattan $place [inst_centre $driver]] <= $spare_reach} {
+    continue
+  }
+
+  set best ""
+  foreach leaf $leaves {
+    set output [[$leaf findITerm X] getNet]
+    set gap [manhattan $place [inst_centre $leaf]]
+    if {$gap <= $spare_reach && [net_sinks $output] < 8 && ($best eq "" || $gap < [lindex $best 0])} {
+      set best [list $gap $output]
+    }
+  }
+  if {$best ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    incr moved
+    continue
+  }
+
+  set best ""
+  foreach leaf $leaves {
+    set parent [[$leaf findITerm A] getNet]
+    set gap [manhattan $place [inst_centre $leaf]]
+    if {[net_sinks $parent] < 8 && ($best eq "" || $gap < [lindex $best 0])} {
+      set best [list $gap $parent]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > 3 * $spare_reach} {
+    lappend spare_far [$inst getName]
+    continue
+  }
+  set name spare_clock_leaf_[incr added]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set location [$inst getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm X] connect $output
+  $clock_pin disconnect
+  $clock_pin connect $output
+}
+if {[llength $spare_far]} {
+  error "spares: no leaf within reach of [join $spare_far {, }]"
+}
+puts "spares: $moved flip-flops moved to a near leaf, $added on a leaf buffer of their own"
+global_connect
+detailed_placement
