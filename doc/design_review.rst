@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C).
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). The records of release 2.0 were reviewed from its run records and its builds (items J).
 Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
 No requirement was eased by any fix.
 
@@ -224,3 +224,8 @@ No requirement was eased by any fix.
      - minor
      - The figures are corrected from the LEF and the floorplan logs.
      - specification, Compact derivative
+   * - J2
+     - Release 2.0's second revision fell from +0.519 ns at global routing in the outline trial to +0.158 ns there, +0.136 ns at sign-off and +0.022 ns on its views, and the records gave the smaller outline as the cause, left the trial's second revision out of the closure table and did not break down the views' 113.8 ps.
+     - serious
+     - The cause was measured: the repair of the global-routing stage moved 1,186 cells of the input transform's region by more than 5 um (the trial 106), and the worst path runs 921 um from cell to cell against 454 um, with no spare cell on it. The views' gap is split by part of the extraction, the via enclosures and the cells' Metal1 being 63 of the second revision's 113 ps and all of the base revision's 43 ps. The README and the closure record are corrected and the table has the trial's column.
+     - run record *Second revision's margin in the compact derivative*

@@ -17,15 +17,17 @@ The one change after it was the spare cells, the decap and the release field's s
 
 .. code-block:: text
 
-                                   trial c, base        release 2.0, base     release 2.0, k5
-   utilization, placed netlist     71.1%                72.1%                 72.7%
-   after placement and repair      73.7%                74.8%                 74.9%
-   congested gcell edges, tracks   178 / 689            193 / 766             329 / 998
-   global route setup, hold        +0.446, +0.100 ns    +0.423, +0.100 ns     +0.158, +0.100 ns
-   router violations               0                    0                     0
-   sign-off setup (slow)           +0.551 ns            +0.439 ns             +0.136 ns
-   sign-off hold (fast)            +0.108 ns            +0.087 ns             +0.113 ns
-   standard cells, final           -                    79.1% of the core outside the SRAMs, 79.6% (k5)
+                                   trial c, base       trial c, k5         release 2.0, base   release 2.0, k5
+   utilization, placed netlist     71.1%               71.7%               72.1%               72.7%
+   after placement and repair      73.7%               74.6%               74.8%               74.9%
+   congested gcell edges, tracks   178 / 689           192 / 772           193 / 766           329 / 998
+   global route setup, hold        +0.446, +0.100 ns   +0.519, +0.100 ns   +0.423, +0.100 ns   +0.158, +0.100 ns
+   router violations               0                   0                   0                   0
+   sign-off setup (slow)           +0.551 ns           -                   +0.439 ns           +0.136 ns
+   sign-off hold (fast)            +0.108 ns           -                   +0.087 ns           +0.113 ns
+   standard cells, final           -                   -                   79.1% of the core outside the SRAMs, 79.6% (k5)
+
+The second revision's trial was taken through detailed routing and fill but not signed off (run record *Compact outline trials*). Timed as sign-off times it, its final layout reads +0.421 ns, on an SRAM read path, and +0.729 ns on the input transform (run record *Second revision's margin in the compact derivative*).
 
 .. image:: ../doc/images/compact_closure_layout.png
 
@@ -44,7 +46,7 @@ The worst setup paths at the slow corner in sign-off:
    k5    0.1358  u_in_xform.row_q[4][38] -> u_in_xform.x_q[1][6][14]
    k5    0.2124  u_in_xform.row_q[4][37] -> u_in_xform.x_q[2][3][13]
 
-The second revision's worst path is the 5x5 input transform's adder tree, which has no counterpart in the base revision, and which the smaller outline lengthens: in release 1.2 that revision met the clock with +0.364 ns.
+The second revision's worst path is the 5x5 input transform's adder tree, which has no counterpart in the base revision. The smaller outline is not what shortened its margin, since the trial of the same outline kept +0.519 ns on it at global routing. The margin was lost in the repair of the global-routing stage, which moved the tree's cells apart so that the path runs 921 um from cell to cell against 454 um in the trial, and no spare cell stands on the path (run record *Second revision's margin in the compact derivative*).
 
 Violations by class
 -------------------
@@ -114,4 +116,4 @@ Every other view is within 20 ps of sign-off. The second revision's functional s
 Not checked
 -----------
 
-The derivative's timing was not repaired against the router's extraction, which the views use, so the second revision's views keep 22 ps at the slow corner. The congestion at the channel mouths and east of the scale SRAM was left as it routed. Metal density is not checked at block level.
+The flow's routed repair rounds read the router's extraction, which the views use, but could not bring the second revision's adder tree to their 0.1 ns margin, so its views keep 22 ps at the slow corner. The congestion at the channel mouths and east of the scale SRAM was left as it routed. Metal density is not checked at block level.

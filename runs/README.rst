@@ -241,5 +241,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um (1.2.2), 1620 x 1080 um (2.0)
+   * - `Second revision's margin in the compact derivative <27-compact-k5-margin.rst>`_
+     - 50df250 and c3b4d09 (the layouts), probes on the release 2.0 build
+     - probes of trial c and release 2.0: the second revision's margin lost in the repair at global routing, which pulled the adder tree apart, not to the outline or to spare cells on the path; the views' 113.8 ps (k5) and 43.1 ps (base) below sign-off split by part of the extraction
+     - +0.539 (trial c, k5), +0.128 (2.0, k5), global route; +0.136, +0.022 (views)
+     -
+     -
+     -
+     -
+     - 1620 x 1080 um
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

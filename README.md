@@ -56,8 +56,8 @@ Closed in both releases: function (bench, 100% of lines, 99.4% and 99.5% of bran
 
 Open and noted:
 
-- Hand-off views against sign-off (above): 71 ps (1.2.2 base), 100 ps (1.2.2 k5), 43 ps (2.0 base) and 114 ps (2.0 k5) low in functional setup at the slow corner, and up to 35 ps in shift setup there; every other figure within 20 ps. Release 2.0's second revision keeps only +0.022 ns on its views, since its timing was not repaired against the router's extraction.
-- Release 2.0's second revision meets the clock with +0.136 ns at sign-off, on the 5x5 input transform's adder tree, against +0.364 ns in release 1.2; the smaller outline lengthens its wires.
+- Hand-off views against sign-off (above): 71 ps (1.2.2 base), 100 ps (1.2.2 k5), 43 ps (2.0 base) and 114 ps (2.0 k5) low in functional setup at the slow corner, and up to 35 ps in shift setup there; every other figure within 20 ps. Release 2.0's second revision keeps only +0.022 ns on its views, since the flow's routed repair on the router's extraction could not lift its adder tree to the repair's 0.1 ns margin. Of its 114 ps, 63 ps are the via enclosures and the cells' Metal1 that sign-off leaves out.
+- Release 2.0's second revision meets the clock with +0.136 ns at sign-off, on the 5x5 input transform's adder tree, against +0.364 ns in release 1.2. The outline is not the cause: the outline trial of the same size kept +0.519 ns at global routing, and the margin was lost in the repair of the global-routing stage, which pulled the tree's cells apart (run record *Second revision's margin in the compact derivative*).
 - The commit rule's limits: a burst that touches neither the new pass's half nor its slots ends the wait only with two or more payload beats, and a gap at the source only with three cycles or more of `load_valid` low (*Interface*, section Commit). The kernel gap has no margin: with a full queue at the held burst's final beat a header could be taken a cycle sooner. Held bursts with gaps inside them, an X2 of kernels and other seeds were not tried. A source that stalls inside a held burst holds every commit back.
 - In release 1.2.2, 9 (base) and 10 (k5) spare flip-flops hang on leaf buffers of the SRAM clock branch and lead the mean register clock arrival by up to 1.16 ns and 1.63 ns at the slow corner (run record *Figures behind the open items*); a metal fix that takes one must be timed with that lead. Release 2.0 puts every spare flip-flop on the register tree, but the tree builder hangs an isolated one on a far leaf, up to 246 um away in the base revision.
 - The unloaded tie cell of each release bit has no wire in release 1.2.2. Release 2.0 gives each a routed stub to a diode beside the read-path pin (2.0 to 37.5 um of wire).
