@@ -229,3 +229,8 @@ No requirement was eased by any fix.
      - serious
      - The cause was measured: the repair of the global-routing stage moved 1,186 cells of the input transform's region by more than 5 um (the trial 106), and the worst path runs 921 um from cell to cell against 454 um, with no spare cell on it. The views' gap is split by part of the extraction, the via enclosures and the cells' Metal1 being 63 of the second revision's 113 ps and all of the base revision's 43 ps. The README and the closure record are corrected and the table has the trial's column.
      - run record *Second revision's margin in the compact derivative*
+   * - J3
+     - The specification's table of spare cells, decap and stubs, the integration notes' clock table, the drop at three strap pitches, the power by group and the fast and default-activity current density of the derivative appeared in no run record, although the specification cited the closure record for them, and the 72 ps clock slew of the README and the integration notes was shown by no record beside sign-off's 68.6 and 67.9 ps.
+     - moderate
+     - Each figure is given with its command, commit and report lines, and each clock slew with the check that reads it (the final-layout check's worst register clock pin at the typical corner, and sign-off's clock check). The specification, the integration notes and the README cite the new record. The cell movement of 197 um has no report and is listed as unrecorded.
+     - run record *Figures of release 2.0*; ``make compact-power-groups`` repeated on the release build's inputs, the same tables

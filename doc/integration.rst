@@ -345,7 +345,7 @@ Compact derivative
 
 Release 2.0 is the same engine in a smaller outline, for a chip whose slot for it is smaller: 1620 x 1080 um, 19.5% less than the 1806 x 1204 um of releases 1.0 to 1.2, 3:2 with the long edge south (*Specification*, Compact derivative). Its function, register map, ports and pin order are those of release 1.2, and ``ID[15:8]`` reads 0x20.
 Its layout was made afresh, so no cell, wire or pin position of release 1.2 carries over, and a chip must floorplan it as a block of its own. Both revisions of the derivative have the same outline and pins (``make check-compact-pins``).
-The figures below are from the run record *Compact derivative closure*.
+The timing and sign-off figures below are from the run record *Compact derivative closure*, and the clocks, the power by group, the drop at three strap pitches and the current density from the run record *Figures of release 2.0*, which names the command and report of each.
 
 Pins keep their edges, layers and order. The 235 south pins stand from 29.28 um to 1590.72 um at about 6.67 um, and the 111 west pins from 28.98 um to 595.98 um above the bottom edge at about 5.16 um. *Pins of the compact derivative* lists every pin with its position.
 
@@ -375,7 +375,7 @@ The supply pins are the upright TopMetal1 stripes, 2.2 um wide, each net every 7
      - base -0.026 to +0.004; k5 -0.053 to +0.010
      - base 0.389; k5 0.335
 
-Every spare flip-flop is on the register tree, none on the SRAM branch. The worst register clock-pin slew at the typical corner is 72 ps in both revisions, against sign-off's 150 ps.
+Every spare flip-flop is on the register tree, none on the SRAM branch. The worst register clock-pin slew at the typical corner is 72 ps in both revisions on the router's extraction (``make check-final``), under the 150 ps limit. Sign-off's clock check reads 68.6 ps (base) and 67.9 ps (second) on its own extraction.
 
 The workload draws 43.8 mW (base) and 45.1 mW (second) at the typical corner. By group (``make compact-power-groups``), the clock network takes 9.33 mW (21.3%), the registers 23.16 mW (52.8%), the logic 9.59 mW (21.9%) and the SRAMs 1.73 mW (3.9%) in the base revision, and 21.4%, 52.5%, 22.0% and 4.1% of 45.1 mW in the second. 78.1% of the register clock pins are behind a clock gate in both. The 1,470 registers in use that are clocked straight from the tree draw 10.1 mW in both revisions (the base revision's count, 1,471, takes in one spare flip-flop that ends a chain at its scan output, which the script counts as in use).
 

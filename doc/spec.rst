@@ -469,7 +469,7 @@ What release 1.2 added by a base-layer ECO is designed into the derivative's own
      - 7,385 cells, 76,100 um2, 71.8%
      - 2.0 to 37.5 um, 2.7 to 15.0 um
 
-The figures are those of the final layouts (run record *Compact derivative closure*). The tree builder clusters a spare flip-flop with the registers around it, and the leaf buffer of an isolated one can stand far from it, up to 246 um in the base revision, so a fix that uses such a flip-flop must be timed with its own leaf.
+The figures are those of the final layouts, with the reports that give them in the run record *Figures of release 2.0*. The tree builder clusters a spare flip-flop with the registers around it, and the leaf buffer of an isolated one can stand far from it, up to 246 um in the base revision, so a fix that uses such a flip-flop must be timed with its own leaf.
 The decap holds 0.22 nF (base) and 0.20 nF (second) between the supplies at the typical corner, by the values of the two cells in section Decap, where release 1.2 held 1.16 nF in the larger outline's fill.
 
 Clocks and resets

@@ -250,5 +250,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      -
      -
      - 1620 x 1080 um
+   * - `Figures of release 2.0 <28-release-2.0-figures.rst>`_
+     - 91b90b8 (release build), c3b4d09 to 91b90b8 (closure build), the same layouts
+     - the command and report lines behind release 2.0's figures in the specification, the integration notes and the README: spare cells, decap and stubs, clock insertion and the two clock slews, power by group, drop at three strap pitches, current density; one figure without a report
+     - +0.439, +0.136
+     - 0
+     - +0.087, +0.113
+     - 0
+     - 0
+     - 1620 x 1080 um
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

@@ -13,7 +13,7 @@ Two layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose la
 
 ## Targets and results
 
-Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unchanged layouts, *Release 1.2.1* (commit c4b15af, from a clean clone). Release 2.0's are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*). "base" is the current program's revision and "k5" the revision with the 5x5 mode.
+Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unchanged layouts, *Release 1.2.1* (commit c4b15af, from a clean clone). Release 2.0's are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), and the reports behind its clocks, power by group, drop and current density are given in the run record *Figures of release 2.0*. "base" is the current program's revision and "k5" the revision with the 5x5 mode.
 
 | Target | Specified | 1.2.2 base | 1.2.2 k5 | 2.0 base | 2.0 k5 | Source |
 |---|---|---|---|---|---|---|
@@ -30,7 +30,7 @@ Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unc
 | Ports and pin order | release 1.2's | unchanged since 1.0 | unchanged | release 1.2's, by frozen | release 1.2's | sign-off, frozen |
 | Pins | streams south in the line buffer's order, register port west | 235 south in order, 111 west | same | same | same | `make check-final` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | as required | `make check-final`, sign-off routing |
-| Clock slew at the register pins (typical) | under 150 ps | 80 ps | 141.8 ps (a spare flip-flop) | 72 ps | 72 ps | `make check-final`, sign-off clocks |
+| Clock slew at the register pins (typical) | under 150 ps | 80 ps | 141.8 ps (a spare flip-flop) | 72 ps (sign-off 68.6 ps) | 72 ps (sign-off 67.9 ps) | `make check-final`, worst register clock pin on the router's extraction; sign-off, clocks |
 | Static IR drop | within 2.5% per rail | 0.108% | 0.110% | 0.156% | 0.150% | sign-off, ir |
 | Full scan | throughout | 7,014 flip-flops, 70 spare | 7,014, 69 spare | 7,005, 61 spare | 7,006, 61 spare | `make check-scan` |
 | Reset checks | outputs defined after reset | pass | pass | pass | pass | `make check-reset` |
