@@ -36,7 +36,7 @@ The cone is every cell in the fan-in of the worst endpoint that the ``row_q`` re
 Of the 0.411 ns lost at global routing, 0.361 ns is the data path and 0.050 ns the clock (launch 47 ps later, capture 21 ps earlier, 8 ps less reconvergence credit, less 26 ps of setup time).
 No spare cell stands on the path or between its cells, and the groups in the cone's box hold 142 um2 (global route) and 363 um2 (final) against 37,800 and 54,400 um2 of other cells there. No gcell edge was over its adjusted capacity between x 100 and 450 um, y 150 and 500 um in either layout.
 
-Base revision, global route: the worst ``row_q`` to ``x_q`` path reads +0.660 ns in the trial (30 cells, 280 um cell to cell against 230 um direct) and +0.585 ns in release 2.0 (33 cells, 436 um against 276 um), with 14 spare cells of group 9 in its box and none between its cells. Neither is the revision's worst path (+0.446 and +0.423 ns).
+Base revision, global route: the worst ``row_q`` to ``x_q`` path reads +0.660 ns in the trial (30 cells between the flops, 280 um cell to cell against 230 um direct) and +0.585 ns in release 2.0 (33 cells, 436 um against 276 um), with 14 spare cells of group 9 in its box and none between its cells. Neither is the revision's worst path (+0.446 and +0.423 ns).
 
 Where the margin went
 ---------------------
