@@ -13,7 +13,7 @@ Two layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose la
 
 ## Targets and results
 
-Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unchanged layouts, *Release 1.2.1* (commit c4b15af, from a clean clone). Release 2.0's are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*). "base" is the current program's revision and "k5" the revision with the 5x5 mode.
+Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unchanged layouts, *Release 1.2.1* (commit c4b15af, from a clean clone). Release 2.0's are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), and the reports behind its clocks, power by group, drop and current density are given in the run record *Figures of release 2.0*. "base" is the current program's revision and "k5" the revision with the 5x5 mode.
 
 | Target | Specified | 1.2.2 base | 1.2.2 k5 | 2.0 base | 2.0 k5 | Source |
 |---|---|---|---|---|---|---|
@@ -30,7 +30,7 @@ Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unc
 | Ports and pin order | release 1.2's | unchanged since 1.0 | unchanged | release 1.2's, by frozen | release 1.2's | sign-off, frozen |
 | Pins | streams south in the line buffer's order, register port west | 235 south in order, 111 west | same | same | same | `make check-final` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | as required | `make check-final`, sign-off routing |
-| Clock slew at the register pins (typical) | under 150 ps | 80 ps | 141.8 ps (a spare flip-flop) | 72 ps | 72 ps | `make check-final`, sign-off clocks |
+| Clock slew at the register pins (typical) | under 150 ps | 80 ps | 141.8 ps (a spare flip-flop) | 72 ps (sign-off 68.6 ps) | 72 ps (sign-off 67.9 ps) | `make check-final`, worst register clock pin on the router's extraction; sign-off, clocks |
 | Static IR drop | within 2.5% per rail | 0.108% | 0.110% | 0.156% | 0.150% | sign-off, ir |
 | Full scan | throughout | 7,014 flip-flops, 70 spare | 7,014, 69 spare | 7,005, 61 spare | 7,006, 61 spare | `make check-scan` |
 | Reset checks | outputs defined after reset | pass | pass | pass | pass | `make check-reset` |
@@ -56,8 +56,8 @@ Closed in both releases: function (bench, 100% of lines, 99.4% and 99.5% of bran
 
 Open and noted:
 
-- Hand-off views against sign-off (above): 71 ps (1.2.2 base), 100 ps (1.2.2 k5), 43 ps (2.0 base) and 114 ps (2.0 k5) low in functional setup at the slow corner, and up to 35 ps in shift setup there; every other figure within 20 ps. Release 2.0's second revision keeps only +0.022 ns on its views, since its timing was not repaired against the router's extraction.
-- Release 2.0's second revision meets the clock with +0.136 ns at sign-off, on the 5x5 input transform's adder tree, against +0.364 ns in release 1.2; the smaller outline lengthens its wires.
+- Hand-off views against sign-off (above): 71 ps (1.2.2 base), 100 ps (1.2.2 k5), 43 ps (2.0 base) and 114 ps (2.0 k5) low in functional setup at the slow corner, and up to 35 ps in shift setup there; every other figure within 20 ps. Release 2.0's second revision keeps only +0.022 ns on its views, since the flow's routed repair on the router's extraction could not lift its adder tree to the repair's 0.1 ns margin. Of its 114 ps, 63 ps are the via enclosures and the cells' Metal1 that sign-off leaves out.
+- Release 2.0's second revision meets the clock with +0.136 ns at sign-off, on the 5x5 input transform's adder tree, against +0.364 ns in release 1.2. The outline is not the cause: the outline trial of the same size kept +0.519 ns at global routing, and the margin was lost in the repair of the global-routing stage, which pulled the tree's cells apart (run record *Second revision's margin in the compact derivative*).
 - The commit rule's limits: a burst that touches neither the new pass's half nor its slots ends the wait only with two or more payload beats, and a gap at the source only with three cycles or more of `load_valid` low (*Interface*, section Commit). The kernel gap has no margin: with a full queue at the held burst's final beat a header could be taken a cycle sooner. Held bursts with gaps inside them, an X2 of kernels and other seeds were not tried. A source that stalls inside a held burst holds every commit back.
 - In release 1.2.2, 9 (base) and 10 (k5) spare flip-flops hang on leaf buffers of the SRAM clock branch and lead the mean register clock arrival by up to 1.16 ns and 1.63 ns at the slow corner (run record *Figures behind the open items*); a metal fix that takes one must be timed with that lead. Release 2.0 puts every spare flip-flop on the register tree, but the tree builder hangs an isolated one on a far leaf, up to 246 um away in the base revision.
 - The unloaded tie cell of each release bit has no wire in release 1.2.2. Release 2.0 gives each a routed stub to a diode beside the read-path pin (2.0 to 37.5 um of wire).
