@@ -505,7 +505,7 @@ Names are those of each unit's RTL, and the flip-flop counts are those of synthe
      - ``round_valid``
    * - ``u_load.port_data``
      - 64
-     - ``load_valid`` and ``load_ready``
+     - ``load_ready``
      - ``port_valid`` and ``port_ready``
    * - ``u_out_xform.channel_input``
      - 100
@@ -550,11 +550,11 @@ The resets, the scan ports, the register interface and the cycle timing of every
 
 A held register also holds the logic that it feeds until the next load. Between steps the nine lane multipliers and the product inputs of the accumulator adders are still. Between bursts the load port's data no longer follows ``load_data``, and the header decode and the queue's write data behind it are still. Between drains the rescale's stage-two adders and saturation, the output transform's row transform and its channel-scale multipliers, stage-two adders and requantization are still.
 
-The lane products share one ``wce_clock_gate`` in ``wce_mac_array`` (``u_product_gate``), because the lanes are kept as separate levels in synthesis and an enable inside the lane would give each lane gates of its own. The other enables are inferred as clock gates by synthesis, which spreads the registers of one enable over several gates by the gate's drive, about six flip-flops each.
+The lane products share one ``wce_clock_gate`` in ``wce_mac_array`` (``u_product_gate``), because the lanes are kept as separate levels in synthesis and an enable inside the lane would give each lane gates of its own.
+The output transform's three channel stages have a ``wce_clock_gate`` each (``u_input_gate``, ``u_scale_gate`` and ``u_product_gate``), with the tree of the stage's registers behind it. These stages run on one cycle in fourteen, and a gate draws about 4 uW whether open or not, so one gate and a tree that stops with it cost less than a gate for every few registers.
+The other enables are inferred as clock gates by synthesis, which spreads the registers of one enable over several gates by the gate's drive, about six flip-flops each. Their units run on a third or more of the cycles, where a tree behind one gate would cost more than the gates it saves.
 The idle units get no gate of their own at unit level. In the load port the handshake registers (``port_valid``, ``port_ready``, ``load_ready``, the queue count) are read in every cycle, so only the data is gated. In the rescale and the output transform every stage's enable is already low between drains, and a gate for the whole unit would clock every stage for the whole drain and add a second gate on each stage's clock path.
 The stage registers of the product array's group pipeline (``stage_group``, ``stage_first``, ``stage_last``), the SRAM strobes and the rescale's ``read_addr`` stay on the free clock. The strobes are read in every cycle, and the others would each need a gate of their own for at most eight flip-flops.
-
-The enable of ``u_load.port_data`` comes from the ``load_valid`` input, so that port also has a path to a clock gate's enable, inside the port budget of 3.4 ns.
 
 .. list-table::
    :header-rows: 1
@@ -564,18 +564,18 @@ The enable of ``u_load.port_data`` comes from the ``load_valid`` input, so that 
      - Release 2.1
    * - Cells
      - 43,209 and 43,954
-     - 43,212 and 44,319
+     - 43,345 and 44,228
    * - Flip-flops
      - 6,944 and 6,945
      - 6,945 and 6,946
    * - Clock gates
      - 295
-     - 475
+     - 389
    * - Flip-flops without a clock gate, both clocks
      - 1,470
      - 301
 
-At 6.5 uW for an idle flip-flop and the workload's share of valid cycles (59% in the product array, 7.4% in the output transform, 33% in the rescale, 21% for ``load_valid``), the enables save about 5.6 mW of flip-flop clock power, less about 0.4 mW for the 180 new gates, each of which draws about 2.2 uW at a low enable share, as the gates of release 2.0 do at the typical corner.
+At 6.5 uW for an idle flip-flop and the workload's share of valid cycles (59% in the product array, 7.4% in the output transform, 33% in the rescale, 56% for ``load_ready``), the enables save about 5.4 mW of flip-flop clock power, less about 0.4 mW for the 94 new gates, each of which draws about 4 uW with its clock pin.
 
 Clocks and resets
 -----------------
