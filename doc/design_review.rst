@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). The records of release 2.0 were reviewed from its run records and its builds (items J).
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). The records of release 2.0 were reviewed from its run records and its builds (items J). The power plan of release 2.1 was reviewed by reading, from its analysis, the table of measures, the new enables, the RTL patch and the flow's scripts, before its first layout (items W).
 Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
 No requirement was eased by any fix.
 
@@ -234,3 +234,28 @@ No requirement was eased by any fix.
      - moderate
      - Each figure is given with its command, commit and report lines, and each clock slew with the check that reads it (the final-layout check's worst register clock pin at the typical corner, and sign-off's clock check). The specification, the integration notes and the README cite the new record. The cell movement of 197 um has no report and is listed as unrecorded.
      - run record *Figures of release 2.0*; ``make compact-power-groups`` repeated on the release build's inputs, the same tables
+   * - W1
+     - The power recovery after routing stopped at its first power report (two corners loaded, no scene named), and with that mended it changed no cell, because it locked every placed cell first. Without the lock it resized 1,108 cells of release 2.0's base layout, took setup from +0.255 to +0.095 ns below the 0.1 ns margin with nothing to repair it, and saved about 0.1 mW.
+     - serious
+     - The measure is dropped: the saving is a fifth of the 0.5 mW planned and costs the hand-off margin. The flow has no power recovery stage.
+     - run record *Power analysis of release 2.0 and the plan of release 2.1*, table of measures
+   * - W2
+     - Synthesis spreads an inferred enable over gates of about six flip-flops, so the enables gave about 180 new gates, not 18, at about 4.2 uW each (0.75 mW), which the table of measures left out.
+     - moderate
+     - The output transform's three channel stages, clocked on one cycle in fourteen, take one explicit gate each with their tree behind it (389 gates in all), and the table counts the new gates' power.
+     - synthesis of both revisions (389 gates); run record *Release 2.1 closure*, measured saving by measure
+   * - W3
+     - The tree measure counted the net switching of the leaves' loads, which a smaller leaf buffer does not save, and counted the leaves that the enables stop as well: at most 0.49 mW, not 0.9 mW.
+     - moderate
+     - The estimate is 0.3 mW, and the total is restated.
+     - run record *Power analysis of release 2.0 and the plan of release 2.1*
+   * - W4
+     - The enable of the load port's data took the ``load_valid`` input straight into a clock gate, against the interface's rule that every input but ``res_ready`` is registered before any logic, and the gates' clocks arrive up to 0.82 ns before the port registers'.
+     - moderate
+     - The enable is ``load_ready`` alone, a register of the unit, still exact; the saving falls from 0.33 to 0.18 mW.
+     - bench with the enable checks; sign-off's timing
+   * - W5
+     - The planned tree settings were not in release 2.1's settings file, and a ``CTS_BUFFERS`` given on make's command line would not redo the layout.
+     - minor
+     - The leaf drivers' setting is release 2.1's default and part of its settings file, which the floorplan's stamp reads; the flow sets no tree buffers of its own.
+     - ``build/r21/pnr-REV/settings.txt``

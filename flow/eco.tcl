@@ -107,9 +107,5 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
-  source $::env(ECO_HOOK)
-}
-
 check_antennas -report_file $results_dir/reports/5_3_eco_antennas.rpt
 save_design 5_3_eco

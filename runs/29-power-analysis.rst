@@ -91,32 +91,32 @@ The output transform's four product stages change on 5 to 7% of the cycles and a
 Measures of release 2.1
 -----------------------
 
-Each measure is fixed at the cause that the tables show. The savings are estimates for the base revision before the first layout; the record of release 2.1's closure gives the measured saving beside each.
+Each measure is fixed at the cause that the tables show. The savings are estimates for the base revision before the first layout, as corrected by the plan's review (*Design review*, items W1 to W5); the record of release 2.1's closure gives the measured saving beside each.
 
 .. code-block:: text
 
    measure                                                    cause                                      expected saving
-   M1  enables on the free-clocked pipeline stages (RTL):     1,439 flops clocked on every cycle         5.6 mW
+   M1  enables on the free-clocked pipeline stages (RTL):     1,439 flops clocked on every cycle         5.4 mW
        output transform (528 flops, 7.4% of cycles),          hold their value on most of them
        rescale (228, 33%), array products and weights
        (216, 59%), input transform rounding (81, 59%),
-       load port data (64, 21%), SRAM address pins (56)
-   M2  the leaf buffers below those enables stop with them    256 free leaf buffers, 4.1 mW with gates   1.0 mW
+       load port data (64, 56%), SRAM address pins (56)
+   --  cost: 94 new clock gates at about 4 uW each            a gate is clocked whether open or not      -0.4 mW
+   M2  the leaf buffers below those enables stop with them    256 free leaf buffers, 4.1 mW              1.0 mW
    M3  data gating that comes with M1: the stages behind      data pins and nets follow unread values    0.5 mW
        a held register stop toggling (requantize, bank
        inputs, channel-scale multipliers, rescale adders)
-   M4  clock tree for power: leaf buffers no larger than      54 free leaves of buf_8 and buf_16 draw    0.9 mW
-       the cluster needs, each gate the root of its own       2 to 4 times a buf_4 leaf; 13 levels
-       cluster, the fewest levels that meet the clock slew
-       limit of 150 ps at typical
-   M5  cells downsized where slack allows, after routing,     logic and repair buffers 9.5 mW, sized     0.5 mW
-       down to the hand-off margin                            for slack the layout does not need
-   --  cost: repair on the router's extraction to keep the                                              -0.3 mW
-       hand-off views' margin (upsizing on late paths)
-   total                                                                                                 8.2 mW
+   M4  clock tree for power: leaf drivers of buf_2 or buf_4,  54 free leaves of buf_8 and buf_16 draw    0.3 mW
+       each gate the root of its own cluster, the fanout      2 to 4 times a buf_4 leaf's own power
+       limit of 8 and the clock slew limit of 150 ps at
+       typical
+   --  cost: repair on the router's extraction to a margin                                              -0.3 mW
+       of 0.25 ns, to keep the hand-off views' margin
+   total                                                                                                 6.5 mW
 
-That brings the base revision to about 35.6 mW and the second revision to about 36.9 mW, 3 to 4 mW inside the budget, and the budget is still met with M1 alone if every other measure gives half of its estimate.
+That brings the base revision to about 37.3 mW and the second revision to about 38.6 mW, 1.4 to 2.7 mW inside the budget. The budget is still met on the base revision with M1 alone, and on the second revision if the other measures give 60% of their estimate.
+A power recovery after routing (cells sized down where slack allows) was planned and is dropped. Tried on release 2.0's routed base layout it saved about 0.1 mW at the slow corner and took setup 0.16 ns, below the hand-off margin (*Design review*, item W1).
 Hold buffers (0.27 mW) and the SRAMs (1.7 mW) are left as they are: the first is under 1% of the power, and the SRAMs are read on the cycles that the array needs.
 The spare flip-flops (61 of them, 0.40 mW) stay clocked on the register tree, so that a metal fix can use one at once.
 
-The new enables, the cycles in which each register's value is not read, and the gating structure are in the *Specification*, section Release 2.1 register enables. The tree is built by the flow's tree builder from the register tree's delay buffers as before, with each clock gate driving its own leaf clusters, the fanout limit of 8 at every level, and the leaf drivers sized to their cluster.
+The new enables, the cycles in which each register's value is not read, and the gating structure are in the *Specification*, section Release 2.1 register enables. The tree is built by the flow's tree builder from the register tree's four delay buffers as before, with each clock gate driving its own leaf clusters, the fanout limit of 8 at every level, and the leaf drivers chosen from buf_2 and buf_4.
