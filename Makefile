@@ -166,7 +166,7 @@ test-rev-%:
 	$(MAKE) REV=$* test-rev > build/test-$*.log 2>&1 || { tail -n 40 build/test-$*.log; exit 1; }
 	@tail -n 3 build/test-$*.log
 
-TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early test-compact
+TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early test-compact test-r21
 test-rev: $(TEST_STEPS)
 
 test-model:

@@ -1,7 +1,7 @@
 # spare flip-flops on near leaves
 # The tree builder hangs an isolated spare flip-flop on whatever leaf has room, up to 320 um away.
 # Such a flop moves to the nearest leaf of the free register tree with room, and where none is
-# near, to a leaf buffer of its own beside it, fed from a near leaf's parent net with room.
+# near, to a leaf buffer of its own beside it, fed from the nearest net of that tree with room.
 set spare_reach 60.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,11 +34,15 @@ proc manhattan {first second} {
   expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
-# leaves of the free register tree, and the nets above them
+# leaves of the free register tree, and every buffer of it
 set leaves {}
+set tree {}
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_leaf_\d+_core_clk$} [$inst getName]]} {
     lappend leaves $inst
+  }
+  if {[regexp {^clkbuf_.*_core_clk$} [$inst getName]]} {
+    lappend tree $inst
   }
 }
 if {![llength $leaves]} {
@@ -75,14 +79,14 @@ foreach inst [$block getInsts] {
   }
 
   set best ""
-  foreach leaf $leaves {
-    set parent [[$leaf findITerm A] getNet]
-    set gap [manhattan $place [inst_centre $leaf]]
-    if {[net_sinks $parent] < 8 && ($best eq "" || $gap < [lindex $best 0])} {
-      set best [list $gap $parent]
+  foreach buffer $tree {
+    set output [[$buffer findITerm X] getNet]
+    set gap [manhattan $place [inst_centre $buffer]]
+    if {[net_sinks $output] < 8 && ($best eq "" || $gap < [lindex $best 0])} {
+      set best [list $gap $output]
     }
   }
-  if {$best eq "" || [lindex $best 0] > 3 * $spare_reach} {
+  if {$best eq ""} {
     lappend spare_far [$inst getName]
     continue
   }
@@ -99,7 +103,7 @@ foreach inst [$block getInsts] {
   $clock_pin connect $output
 }
 if {[llength $spare_far]} {
-  error "spares: no leaf within reach of [join $spare_far {, }]"
+  error "spares: no net of the free register tree with room for [join $spare_far {, }]"
 }
 puts "spares: $moved flip-flops moved to a near leaf, $added on a leaf buffer of their own"
 global_connect
