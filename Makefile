@@ -413,3 +413,4 @@ include eco/eco.mk
 include eco/release-1.2.mk
 include compact/compact.mk
 include r21/r21.mk
+include r21/timeline.mk

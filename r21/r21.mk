@@ -58,10 +58,11 @@ r21-global-place r21-cts r21-global-route r21-route r21-finish r21-check-floorpl
 	if [ $(R21_PNR_STAMPS) != $(R21_STAMPS) ]; then cp -p $(R21_STAMPS)/synth.sha $(R21_PNR_STAMPS)/synth.sha; fi
 	$(MAKE) $(R21_FLOW_FLAGS) $*
 
-# what CI runs of release 2.1: through global placement with the floorplan and scan check, the
-# placed netlist against the patched RTL, and sign-off's early check
+# what CI runs of release 2.1: through global placement with the floorplan and scan check, the bench
+# with the enable checks, the placed netlist against the patched RTL, and sign-off's early check
 .PHONY: test-r21
 test-r21: r21-ci-flow
+	$(MAKE) r21-enable-checks
 	$(MAKE) $(R21_RTL_FLAGS) EQUIV_NETLIST=$(R21_PNR)/3_2_global.v EQUIV_NAME=r21-$(REV)-3_2_global equiv
 	$(SIGNOFF) run signoff/wce_r21.toml -D rev=$(REV) --early $(R21_PNR)/3_2_global.def \
 	  --out build/signoff/r21-$(REV)/early -j $(THREADS)
@@ -85,6 +86,7 @@ signoff-r21-rev: r21-finish
 	status=0; \
 	$(SIGNOFF) run signoff/wce_r21.toml -D rev=$(REV) --out $(R21_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
 	$(MAKE) r21-equiv || status=1; \
+	$(MAKE) r21-enable-checks || status=1; \
 	for check in check-scan check-reset check-final; do $(MAKE) $(R21_CHECK_FLAGS) $$check || status=1; done; \
 	$(MAKE) $(R21_CHECK_FLAGS) CURRENT_DIR=$(R21_SIGNOFF_OUT)/wce/ir check-current || status=1; \
 	$(MAKE) REV=$(REV) r21-power-analysis || status=1; \
