@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C).
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). Release 2.0 was reviewed from the Commit section against the load and control RTL with every patch applied, and from the cases of release 1.2.2 (item J).
 Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
 No requirement was eased by any fix.
 
@@ -224,3 +224,8 @@ No requirement was eased by any fix.
      - minor
      - The figures are corrected from the LEF and the floorplan logs.
      - specification, Compact derivative
+   * - J1
+     - ``HALF`` 0 and slots 0 to 7 running, X (kernels 0 to 7 of half 0) held off, a commit of ``HALF`` 1 and slots 12 to 19, Y1 (two scale words into slot 12) straight behind X, and Y2 (the new pass's kernels into half 1) after ``load_valid`` has been low for three cycles: Y1's header waits in the queue for X's last kernel writes, so Y1's scale write is still pending in the third cycle after its final beat, Y2's header is taken at the next edge, and the commit waits for all of Y2 and the pass runs on Y2's kernels, where the interface said that three cycles after any burst's final beat end the wait. The release 1.2.2 cases put the gap only straight after the held burst.
+     - serious
+     - No RTL change. The interface gives four cycles as the gap that ends the wait after a burst that the wait has carried along, the longest over the kinds and lengths of that burst, keeps three after the held burst, and states that a gap of one to three cycles after a carried burst may end the wait or carry it along (release 2.1).
+     - bench ``passes`` run: the case above with gaps of 3 and 4 cycles, and the same with Y1 four kernels into half 1, the four-cycle cases checking that Y2 is held off and the pass runs on half 1 with Y1 alone, the three-cycle cases that the pass follows Y1 and runs on one whole order; each seen to fail on a bad input; run record *Commit gap after a carried burst*

@@ -361,8 +361,9 @@ A commit requested during a pass is therefore taken at that pass's end, or once 
 
 Loads queued behind a burst that the running pass holds off reach the engine only after that pass has ended, so a source that sends the next pass's loads there must send them without gaps, with ``load_valid`` high from the cycle after each burst's final beat until the next header is taken.
 The wait for the commit then carries along this chain of bursts while each burst touches the new pass's half or slots.
-It ends at the first burst that touches neither and has at least two payload beats, once that burst's header is decoded, or at a gap at the source in which ``load_valid`` stays low for at least three cycles after a burst's final beat, after a kernel burst and after a scale burst alike.
-A burst that touches neither but has fewer than two payload beats, and a gap of one or two cycles, are carried along as a burst that touches is, so the wait then takes in the bursts behind them too.
+It ends at the first burst that touches neither and has at least two payload beats, once that burst's header is decoded, or at a gap at the source in which ``load_valid`` stays low after a burst's final beat for at least three cycles after the held burst, or for at least four cycles after a burst that the wait has carried along, after kernel and scale bursts alike.
+A burst that touches neither but has fewer than two payload beats and follows the held burst without a gap, and a gap of one or two cycles after the held burst, are carried along as a burst that touches is, so the wait then takes in the bursts behind them too.
+A gap of one to three cycles after a carried burst, and a burst that touches neither with fewer than two payload beats anywhere else in the chain, may end the wait or carry it along, depending on the kinds and lengths of the bursts before them, so a source must not rely on either.
 A burst of the new pass that comes after that point is held off until the new pass ends, as any load into a half or slot in use is, and the new pass runs on the half and slots as they were.
 A source that needs every load of the new pass in place must therefore send them ahead of any burst that touches neither, or write the commit only after they have been taken.
 For a pass of up to 12 output channels the scale slots can alternate between 0 to 11 and 12 to 23, so that the next pass's scales load while the current pass runs.
@@ -387,7 +388,7 @@ Cases on one resource
    * - Write to a pass configuration register while a commit is pending
      - ``reg_ack`` withheld until the commit is taken, then written
    * - Bursts sent without gaps behind a held burst, and a commit waiting on one pass end
-     - the bursts run in arrival order, and the new pass starts after the last burst into its half or slots that comes before the first burst touching neither with two or more payload beats, or before a gap of three cycles or more; a later burst into its half or slots is written after the new pass ends
+     - the bursts run in arrival order, and the new pass starts after the last burst into its half or slots that comes before the first burst touching neither with two or more payload beats, or before a gap of three cycles or more after the held burst or of four cycles or more after a later burst; a later burst into its half or slots is written after the new pass ends
    * - Register access while the core is in reset
      - completes normally, ``COMMIT`` is ignored, ``CORE_RESET`` reads 1
    * - Result back-pressure

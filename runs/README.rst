@@ -241,5 +241,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um (1.2.2), 1620 x 1080 um (2.0)
+   * - `Commit gap after a carried burst <26-commit-gap-after-carried-burst.rst>`_
+     - a94b6d6
+     - bench only: the gap that ends a commit's wait after a carried burst found in simulation and stated, four cases in a bench patch of their own, the bench passing on release 2.0 of both revisions
+     -
+     -
+     -
+     -
+     -
+     - release 2.0, unchanged
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
