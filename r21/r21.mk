@@ -3,7 +3,7 @@
 # and the clock tree, spare groups and repair are set for power and the hand-off's margin.
 R21_DIR = build/r21
 R21_PATCHES = $(COMPACT_PATCHES) $(R21_OWN_PATCHES)
-R21_OWN_PATCHES ?= $(wildcard r21/carried-gap.patch r21/release-2.1.patch r21/enable-checks.patch)
+R21_OWN_PATCHES = r21/carried-gap.patch r21/release-2.1.patch r21/enable-checks.patch
 R21_SRC = $(R21_DIR)/src-$(REV)
 R21_SYNTH_DIR = $(R21_DIR)/synth-$(REV)
 R21_STAMPS = build/stamps/r21-$(REV)

@@ -241,6 +241,15 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1806 x 1204 um (1.2.2), 1620 x 1080 um (2.0)
+   * - `Commit gap after a carried burst <26-commit-gap-after-carried-burst.rst>`_
+     - a94b6d6
+     - bench only: the gap that ends a commit's wait after a carried burst found in simulation and stated, four cases in a bench patch of their own, the bench passing on release 2.0 of both revisions
+     -
+     -
+     -
+     -
+     -
+     - release 2.0, unchanged
    * - `Second revision's margin in the compact derivative <27-compact-k5-margin.rst>`_
      - 50df250 and c3b4d09 (the layouts), probes on the release 2.0 build
      - probes of trial c and release 2.0: the second revision's margin lost in the repair at global routing, which pulled the adder tree apart, not to the outline or to spare cells on the path; the views' 113.8 ps (k5) and 43.1 ps (base) below sign-off split by part of the extraction
