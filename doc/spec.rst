@@ -548,6 +548,8 @@ Names are those of each unit's RTL, and the flip-flop counts are those of synthe
 The two SRAM address registers take the enable of the SRAM's own ``pin_enable``, so an SRAM's address pins keep the last address between accesses.
 The resets, the scan ports, the register interface and the cycle timing of every port are those of release 2.0. ``u_load.port_data`` keeps its reset.
 
+The accumulators and the drain banks take their inputs through an AND with their own gate's enable: each accumulator group loads ``sum & acc_enable[g]`` and each drain bank ``bank_data & bank_load[g]``. A gated register samples its input only at an edge after a cycle in which that enable is high, where the AND passes the sum unchanged, so the registers load exactly what release 2.0 loads. The sums change in most cycles in which the array accumulates, while an accumulator group loads on 15% of the cycles and a drain bank on 2%, and a flip-flop's data pin draws about as much at each change as its clock pin at each edge. Held at zero, the inputs of the 864 accumulator and 864 bank flip-flops change only around their own loads.
+
 A held register also holds the logic that it feeds until the next load. Between steps the nine lane multipliers and the product inputs of the accumulator adders are still. Between bursts the load port's data no longer follows ``load_data``, and the header decode and the queue's write data behind it are still. Between drains the rescale's stage-two adders and saturation, the output transform's row transform and its channel-scale multipliers, stage-two adders and requantization are still.
 
 The lane products share one ``wce_clock_gate`` in ``wce_mac_array`` (``u_product_gate``), because the lanes are kept as separate levels in synthesis and an enable inside the lane would give each lane gates of its own.
@@ -564,7 +566,7 @@ The stage registers of the product array's group pipeline (``stage_group``, ``st
      - Release 2.1
    * - Cells
      - 43,209 and 43,954
-     - 43,345 and 44,228
+     - 45,498 and 46,326, of which about 2,100 come with the data gating of 1,728 register inputs
    * - Flip-flops
      - 6,944 and 6,945
      - 6,945 and 6,946

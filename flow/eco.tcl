@@ -45,6 +45,13 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
+# Hold repair sizes locked cells too. A layout that sets ECO_REROUTE_RESIZED routes the nets of
+# each resized cell again, whose pins have moved.
+set eco_reroute_resized 0
+if {[info exists ::env(ECO_REROUTE_RESIZED)] && $::env(ECO_REROUTE_RESIZED) ne ""} {
+  set eco_reroute_resized $::env(ECO_REROUTE_RESIZED)
+}
+
 proc eco_round {round} {
   global block results_dir rcx_rules
   extract_parasitics -ext_model_file $rcx_rules
@@ -54,7 +61,7 @@ proc eco_round {round} {
   # cells already placed stay where they are, so that only repair cells move
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -73,7 +80,9 @@ proc eco_round {round} {
       if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
       }
-      continue
+      if {!$::eco_reroute_resized || [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
+        continue
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -92,13 +101,13 @@ proc eco_round {round} {
   puts "eco round $round: $added cells added, [dict size $touched] nets rerouted"
   global_route -end_incremental
   global_connect
-  if {$added == 0} {
+  if {[dict size $touched] == 0} {
     return 0
   }
 
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $results_dir/reports/5_3_eco_drc.rpt -verbose 1
-  return $added
+  return [dict size $touched]
 }
 
 for {set round 1} {$round <= 3} {incr round} {

@@ -13,15 +13,16 @@ R21_RTL_FLAGS = SYNTH_DIR=$(R21_SYNTH_DIR) STAMP_DIR=$(R21_STAMPS) \
 # clock tree and repair
 # Leaf drivers are sized to their cluster of at most eight sinks, and the routed repair rounds on the
 # router's extraction keep the hand-off views' setup margin.
-R21_CTS_OPTIONS ?= -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4}
+R21_CTS_OPTIONS ?= -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -max_sink_slew 0.15
 R21_ECO_SETUP_MARGIN ?= 0.25
-R21_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R21_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R21_ECO_SETUP_MARGIN)
+R21_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R21_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R21_ECO_SETUP_MARGIN) \
+  ECO_REROUTE_RESIZED=1
 
 R21_PNR = $(R21_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
 R21_PNR_STAMPS = build/stamps/r21-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
 R21_HOOKS = PLACE_HOOK=r21/place_hook.tcl \
   PLACE_HOOK_FILES="compact/place_hook.tcl compact/spare_plan.py eco/spare_plan.py" \
-  CTS_HOOK=r21/cts_hook.tcl ROUTE_HOOK=compact/route_hook.tcl \
+  CTS_HOOK=r21/cts_hook.tcl ROUTE_HOOK=r21/route_hook.tcl ROUTE_HOOK_FILES=compact/route_hook.tcl \
   FINISH_HOOK=compact/finish_hook.tcl FINISH_HOOK_FILES="eco/decap.tcl compact/spare_plan.py eco/spare_plan.py"
 R21_FLOW_FLAGS = PNR_DIR=$(R21_PNR) SYNTH_DIR=$(R21_SYNTH_DIR) STAMP_DIR=$(R21_PNR_STAMPS) \
   RTL_FILES="$(sort $(wildcard $(R21_SRC)/rtl/*.sv))" \
