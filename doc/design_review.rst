@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). Release 2.0 was reviewed from the Commit section against the load and control RTL with every patch applied, from the cases of release 1.2.2, and from its run records and its builds (items J). The power plan of release 2.1 was reviewed by reading, from its analysis, the table of measures, the new enables, the RTL patch and the flow's scripts, before its first layout (items W).
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). Release 2.0 was reviewed from the Commit section against the load and control RTL with every patch applied, from the cases of release 1.2.2, and from its run records and its builds (items J). The power plan of release 2.1 was reviewed by reading, from its analysis, the table of measures, the new enables, the RTL patch and the flow's scripts, before its first layout (items W1 to W5), and its later changes, the data gating of the accumulators and drain banks and the stage hooks for spare flip-flops and port antennas, the same way (item W6).
 Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
 No requirement was eased by any fix.
 
@@ -264,3 +264,8 @@ No requirement was eased by any fix.
      - minor
      - The leaf drivers' setting is release 2.1's default and part of its settings file, which the floorplan's stamp reads; the flow sets no tree buffers of its own.
      - ``build/r21/pnr-REV/settings.txt``
+   * - W6
+     - The hook that moves spare flip-flops to a near leaf took any free-tree leaf with room, some of which drive clock gates or tree buffers, and fed a spare's own leaf buffer from any net of the free tree, up to a trunk net beside the root: ``spare_5_flop0`` (k5) arrived 0.70 ns and ``spare_58_flop0`` (base) 0.91 ns before the registers' mean at the slow corner, and two base spares 0.39 ns after it, so a metal fix using one would lose that much hold or setup.
+     - moderate
+     - A spare keeps or takes only a leaf whose sinks are all flip-flops, and its own leaf buffer is fed only from a net that feeds such leaves, so it is clocked at the registers' level of the tree.
+     - ``make check-final`` on both release 2.1 layouts: the spare flip-flops' arrival against the registers' mean, in the run record *Release 2.1 closure*

@@ -208,6 +208,19 @@ if {$corner ne ""} {
         $corner $mode $clock [llength $leads] [lindex $leads 0 0] [lindex $leads end 0] [lindex $leads end 1]]
     }
 
+    # every spare flip-flop's arrival against the register mean, for a metal fix that takes one
+    set offsets {}
+    dict for {name time} $arrival {
+      if {[string match spare_*_flop* $name]} {
+        lappend offsets [list [expr {$time - $mean}] $name]
+      }
+    }
+    if {[llength $offsets]} {
+      set offsets [lsort -real -index 0 $offsets]
+      note [format "%-16s %-5s %-8s %d spare flip-flops arrive %+.3f to %+.3f ns from the register mean, the earliest %s, the latest %s" \
+        $corner $mode $clock [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [lindex $offsets 0 1] [lindex $offsets end 1]]
+    }
+
     # Register clock pins are reported, not judged, because sign-off holds them to the limit at
     # the typical corner alone. It judges no SRAM clock pin, so these are held to the same limit
     # here, at every corner.

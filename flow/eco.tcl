@@ -37,6 +37,10 @@ proc read_corner_spef {nominal} {
 }
 
 set eco_setup_margin 0.1
+set eco_design_margin 10
+if {[info exists ::env(ECO_DESIGN_MARGIN)] && $::env(ECO_DESIGN_MARGIN) ne ""} {
+  set eco_design_margin $::env(ECO_DESIGN_MARGIN)
+}
 set eco_hold_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set eco_setup_margin $::env(ECO_SETUP_MARGIN)
@@ -45,11 +49,12 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
-# Hold repair sizes locked cells too. A layout that sets ECO_REROUTE_RESIZED routes the nets of
-# each resized cell again, whose pins have moved.
+# Hold repair sizes locked cells too, and the router's rounds can leave a neighbour's pin unreached.
+# A layout that sets ECO_MEND_WIRING routes the nets of each resized cell again, whose pins have
+# moved, and after the rounds every net that the wiring check finds open.
 set eco_reroute_resized 0
-if {[info exists ::env(ECO_REROUTE_RESIZED)] && $::env(ECO_REROUTE_RESIZED) ne ""} {
-  set eco_reroute_resized $::env(ECO_REROUTE_RESIZED)
+if {[info exists ::env(ECO_MEND_WIRING)] && $::env(ECO_MEND_WIRING) ne ""} {
+  set eco_reroute_resized $::env(ECO_MEND_WIRING)
 }
 
 proc eco_round {round} {
@@ -68,7 +73,7 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $::eco_design_margin -cap_margin $::eco_design_margin
   repair_timing -hold -hold_margin $::eco_hold_margin
   repair_timing -setup -setup_margin $::eco_setup_margin
   detailed_placement
@@ -113,6 +118,35 @@ proc eco_round {round} {
 for {set round 1} {$round <= 3} {incr round} {
   if {[eco_round $round] == 0} {
     break
+  }
+}
+
+if {$eco_reroute_resized} {
+  set wiring $results_dir/reports/5_3_eco_wiring.rpt
+  check_wiring -verbose > $wiring
+  set open {}
+  set channel [open $wiring]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Open (\S+) } $line -> name]} {
+      dict set open $name [$block findNet $name]
+    }
+  }
+  close $channel
+  if {[dict size $open]} {
+    global_route -start_incremental
+    dict for {name net} $open {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+      -output_drc $results_dir/reports/5_3_eco_drc.rpt -verbose 1
+  }
+  puts "wiring: [dict size $open] open nets routed again, [join [dict keys $open] {, }]"
+  if {[check_wiring] > 0} {
+    error "wiring: faults remain after routing the open nets again"
   }
 }
 

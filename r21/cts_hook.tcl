@@ -1,7 +1,8 @@
 # spare flip-flops on near leaves
 # The tree builder hangs an isolated spare flip-flop on whatever leaf has room, up to 320 um away.
-# Such a flop moves to the nearest leaf of the free register tree with room, and where none is
-# near, to a leaf buffer of its own beside it, fed from the nearest net of that tree with room.
+# Such a flop moves to the nearest register leaf of the free tree with room, and where none is near,
+# to a leaf buffer of its own beside it, fed from the nearest net with room that feeds register
+# leaves, so that it is clocked at the registers' level of the tree and not a gate's.
 set spare_reach 60.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,19 +35,26 @@ proc manhattan {first second} {
   expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
-# leaves of the free register tree, and every buffer of it
-set leaves {}
-set tree {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_\d+_core_clk$} [$inst getName]]} {
-    lappend leaves $inst
+# register leaves of the free tree, whose sinks are all flip-flops, and the nets that feed them
+proc register_leaf {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
   }
-  if {[regexp {^clkbuf_.*_core_clk$} [$inst getName]]} {
-    lappend tree $inst
+  return 1
+}
+
+set leaves {}
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_core_clk$} [$inst getName]] && [register_leaf $inst]} {
+    lappend leaves $inst
+    dict set feeds [[[$inst findITerm A] getNet] getName] [$inst findITerm A]
   }
 }
 if {![llength $leaves]} {
-  error "spares: no leaf of the free register tree"
+  error "spares: no register leaf of the free register tree"
 }
 
 set moved 0
@@ -59,7 +67,7 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   set place [inst_centre $inst]
   set driver [net_driver [$clock_pin getNet]]
-  if {$driver ne "" && [manhattan $place [inst_centre $driver]] <= $spare_reach} {
+  if {$driver ne "" && [lsearch -exact $leaves $driver] >= 0 && [manhattan $place [inst_centre $driver]] <= $spare_reach} {
     continue
   }
 
@@ -79,11 +87,11 @@ foreach inst [$block getInsts] {
   }
 
   set best ""
-  foreach buffer $tree {
-    set output [[$buffer findITerm X] getNet]
-    set gap [manhattan $place [inst_centre $buffer]]
-    if {[net_sinks $output] < 8 && ($best eq "" || $gap < [lindex $best 0])} {
-      set best [list $gap $output]
+  dict for {name input} $feeds {
+    set feed [$input getNet]
+    set gap [manhattan $place [inst_centre [$input getInst]]]
+    if {[net_sinks $feed] < 8 && ($best eq "" || $gap < [lindex $best 0])} {
+      set best [list $gap $feed]
     }
   }
   if {$best eq ""} {
@@ -103,7 +111,7 @@ foreach inst [$block getInsts] {
   $clock_pin connect $output
 }
 if {[llength $spare_far]} {
-  error "spares: no net of the free register tree with room for [join $spare_far {, }]"
+  error "spares: no net that feeds register leaves has room for [join $spare_far {, }]"
 }
 puts "spares: $moved flip-flops moved to a near leaf, $added on a leaf buffer of their own"
 global_connect
