@@ -115,7 +115,11 @@ proc eco_round {round} {
   return [dict size $touched]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+set eco_rounds 3
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
+  set eco_rounds $::env(ECO_ROUNDS)
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[eco_round $round] == 0} {
     break
   }

@@ -13,12 +13,12 @@ R21_RTL_FLAGS = SYNTH_DIR=$(R21_SYNTH_DIR) STAMP_DIR=$(R21_STAMPS) \
 # clock tree and repair
 # Leaf drivers are sized to their cluster of at most eight sinks, and the routed repair rounds on the
 # router's extraction keep the hand-off views' setup margin. Their capacitance margin is wider than
-# the flow's, because sign-off read a hold buffer's long net at 351 fF where the rounds saw it
-# under 270 fF.
+# the flow's, and they go on until a round changes nothing, up to six, because a hold buffer that the
+# last of three rounds added drove 333 fF where 300 are allowed, with no round after it to repair it.
 R21_CTS_OPTIONS ?= -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -max_sink_slew 0.15
 R21_ECO_SETUP_MARGIN ?= 0.25
 R21_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R21_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R21_ECO_SETUP_MARGIN) \
-  ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30
+  ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6
 
 R21_PNR = $(R21_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
 R21_PNR_STAMPS = build/stamps/r21-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
