@@ -86,10 +86,12 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(call stamp,pdn)
 PLACE_HOOK ?=
 CTS_HOOK ?=
 ROUTE_HOOK ?=
+ECO_HOOK ?=
 FINISH_HOOK ?=
 PLACE_HOOK_FILES ?=
 CTS_HOOK_FILES ?=
 ROUTE_HOOK_FILES ?=
+ECO_HOOK_FILES ?=
 FINISH_HOOK_FILES ?=
 $(eval $(call content_stamp,place,$(SETUP) flow/place.tcl flow/scan.tcl $(PLACE_HOOK) $(PLACE_HOOK_FILES)))
 $(PNR_DIR)/3_2_global.odb: $(PNR_DIR)/2_pdn.odb $(call stamp,place)
@@ -109,7 +111,7 @@ $(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/4_cts.odb $(call stamp,route)
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_global_route.odb $(call stamp,route)
 	$(call RUN,flow/route.tcl,5_2_route,ROUTE_STEP=detail)
 
-$(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl))
+$(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl $(ECO_HOOK) $(ECO_HOOK_FILES)))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco)
 	$(call RUN,flow/eco.tcl,5_3_eco)
 

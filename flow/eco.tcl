@@ -154,5 +154,9 @@ if {$eco_reroute_resized} {
   }
 }
 
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+  source $::env(ECO_HOOK)
+}
+
 check_antennas -report_file $results_dir/reports/5_3_eco_antennas.rpt
 save_design 5_3_eco
