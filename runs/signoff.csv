@@ -154,3 +154,34 @@ wce-r12b-k5,setup_slack_ns,0.363973
 wce-r12b-k5,synth_cells,44023
 wce-r12b-k5,timed_endpoints,30926
 wce-r12b-k5,wire_length_um,3.44701e+06
+wce-r21-base,bench_latency_cycles,34
+wce-r21-base,bench_macs_per_cycle,36
+wce-r21-base,cell_area_um2,910620
+wce-r21-base,core_area_um2,1.64407e+06
+wce-r21-base,die_area_um2,1.7496e+06
+wce-r21-base,excepted_endpoints,916
+wce-r21-base,exceptions,15
+wce-r21-base,hold_slack_ns,0.108191
+wce-r21-base,max_delays_ns,6.7
+wce-r21-base,period_ns,6.734
+wce-r21-base,power_mw,36.6766
+wce-r21-base,setup_slack_ns,0.653121
+wce-r21-base,synth_cells,45491
+wce-r21-base,timed_endpoints,31097
+wce-r21-base,wire_length_um,3.01631e+06
+wce-r21-k5,bench_kernel5_macs_per_cycle,25
+wce-r21-k5,bench_latency_cycles,34
+wce-r21-k5,bench_macs_per_cycle,36
+wce-r21-k5,cell_area_um2,924941
+wce-r21-k5,core_area_um2,1.64407e+06
+wce-r21-k5,die_area_um2,1.7496e+06
+wce-r21-k5,excepted_endpoints,920
+wce-r21-k5,exceptions,15
+wce-r21-k5,hold_slack_ns,0.08495
+wce-r21-k5,max_delays_ns,6.7
+wce-r21-k5,period_ns,6.734
+wce-r21-k5,power_mw,38.2779
+wce-r21-k5,setup_slack_ns,0.07378
+wce-r21-k5,synth_cells,46319
+wce-r21-k5,timed_endpoints,31105
+wce-r21-k5,wire_length_um,3.1789e+06
