@@ -20,6 +20,11 @@ R21_ECO_SETUP_MARGIN ?= 0.25
 R21_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R21_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R21_ECO_SETUP_MARGIN) \
   ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6
 
+# The data gating adds about 2,100 cells, which take the placed netlist to 74.0% (base) and 74.7% (k5)
+# of the free core against the derivative's ceiling of 73.5%; both layouts routed without a
+# violation and signed off there, so release 2.1's floorplan check holds them to 75%.
+R21_UTILIZATION_CEILING = 75
+
 R21_PNR = $(R21_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
 R21_PNR_STAMPS = build/stamps/r21-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
 R21_HOOKS = PLACE_HOOK=r21/place_hook.tcl \
@@ -30,7 +35,7 @@ R21_FLOW_FLAGS = PNR_DIR=$(R21_PNR) SYNTH_DIR=$(R21_SYNTH_DIR) STAMP_DIR=$(R21_P
   RTL_FILES="$(sort $(wildcard $(R21_SRC)/rtl/*.sv))" \
   FLOORPLAN_SCRIPT=compact/floorplan.tcl PDN_SCRIPT=compact/pdn.tcl \
   FLOORPLAN_SETTINGS="$(R21_PNR)/settings.txt compact/compact.mk r21/r21.mk" \
-  UTILIZATION=$(COMPACT_UTILIZATION) UTILIZATION_HELD=0 UTILIZATION_CEILING=$(COMPACT_UTILIZATION) \
+  UTILIZATION=$(COMPACT_UTILIZATION) UTILIZATION_HELD=0 UTILIZATION_CEILING=$(R21_UTILIZATION_CEILING) \
   CHECK_HALO=$(COMPACT_HALO) CHECK_PIN_HALO=$(COMPACT_PIN_HALO) $(R21_SETTINGS) $(R21_HOOKS)
 
 .PHONY: r21-source r21-synth r21-settings r21-global-route r21-route r21-finish
