@@ -384,7 +384,8 @@ def main():
             else:
                 raise Unclassified(f"{name} ({cell}) fits no group")
             _, internal, switching, leak = power[name]
-            if group in ("decap", "fill", "tap", "diode") and internal + switching != 0.0:
+            # an antenna diode's pin tables give it a few pW of internal power on a switching net
+            if group in ("decap", "fill", "tap", "diode") and abs(internal + switching) > 1e-9:
                 raise Unclassified(f"{name} ({cell}) draws dynamic power")
             dynamic[group] += internal + switching
             leakage[group] += leak
@@ -397,9 +398,10 @@ def main():
     rows = [(group, dynamic[group], counts[group]) for group in GROUPS]
     physical = sum(leakage[group] for group in ("decap", "fill", "tap", "diode"))
     rows.append(("leakage, logic and SRAMs", sum(leakage.values()) - physical, None))
-    rows.append(("leakage, decap cells", leakage["decap"], counts["decap"]))
+    rows.append(("leakage, decap cells", leakage["decap"] + dynamic["decap"], counts["decap"]))
     if leakage["fill"] or leakage["tap"] or leakage["diode"]:
-        rows.append(("leakage, fill, tap and diode cells", leakage["fill"] + leakage["tap"] + leakage["diode"],
+        rows.append(("leakage, fill, tap and diode cells",
+                     sum(leakage[group] + dynamic[group] for group in ("fill", "tap", "diode")),
                      counts["fill"] + counts["tap"] + counts["diode"]))
     check = sum(row[1] for row in rows)
     if abs(check - total) > 1e-9 * total:
