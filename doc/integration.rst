@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block ``wce`` is delivered flat, as one hard macro of 1806 x 1204 um (releases 1.0 to 1.2.2) or of 1620 x 1080 um (release 2.0, the compact derivative, in `Compact derivative`_), in IHP SG13G2.
+The block ``wce`` is delivered flat, as one hard macro of 1806 x 1204 um (releases 1.0 to 1.2.2) or of 1620 x 1080 um (releases 2.0 and 2.1, the compact derivative, in `Compact derivative`_ and `Release 2.1`_), in IHP SG13G2.
 It uses Metal1 to Metal5 for signals and TopMetal1 for its supply, and draws nothing on TopMetal2.
 
 Outline and pins
@@ -461,6 +461,75 @@ The limits hold at 105 C, as for release 1.2. The worst Metal1 is at a cell's su
 
 ``make compact-handoff`` builds the derivative's views into ``build/handoff-compact-REV``, in the formats of release 1.2. Their worst slack is not negative in any mode or corner; at the slow corner their setup reads below sign-off by 43.1 ps (base) and 113.8 ps (second) in the functional mode, which leaves the second revision's views +0.022 ns, and every hold within 15.3 ps of sign-off (the open item of the extraction in ``signoff/pending``).
 
+
+Release 2.1
+-----------
+
+Release 2.1 is the compact derivative laid out again for the workload's power: the same function, outline, pins and register map as release 2.0, with clock enables on the data registers that release 2.0 clocks in every cycle and the inputs of the accumulators and drain banks held at zero while they do not load (*Specification*, Release 2.1 register enables). ``ID[15:8]`` reads 0x30. Both revisions have release 2.0's outline and pins, and the same as each other (``make check-r21-pins``), so a chip floorplanned with release 2.0 takes release 2.1 unchanged. Its layout is new, so its timing views, parasitics and power must be taken afresh.
+The figures below are from the run record *Release 2.1 closure*.
+
+The workload draws 36.7 mW (base) and 38.3 mW (second) at the typical corner, against 43.8 and 45.1 mW in release 2.0 (``make r21-power-groups``):
+
+.. list-table:: Workload power by group, typical corner, release 2.0 against release 2.1
+   :header-rows: 1
+
+   * - Group
+     - 2.0 base
+     - 2.1 base
+     - 2.0 second
+     - 2.1 second
+   * - Clock network (buffers and gates)
+     - 9.33 mW
+     - 8.70 mW
+     - 9.64 mW
+     - 8.94 mW
+   * - Registers
+     - 23.16 mW
+     - 16.55 mW
+     - 23.69 mW
+     - 16.70 mW
+   * - Logic
+     - 9.59 mW
+     - 9.70 mW
+     - 9.91 mW
+     - 10.78 mW
+   * - SRAMs
+     - 1.73 mW
+     - 1.71 mW
+     - 1.84 mW
+     - 1.84 mW
+   * - Total
+     - 43.82 mW
+     - 36.68 mW
+     - 45.10 mW
+     - 38.28 mW
+
+94.8% of the register clock pins are behind a clock gate, against 78.1% in release 2.0. The 302 registers in use that are still clocked straight from the tree draw 1.70 mW, and the spare flip-flops 0.40 mW.
+
+.. list-table:: Clocks of release 2.1, ``make check-final``, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` insertion, min, mean, max (ns)
+     - Register clock-pin slew, worst
+     - Spare flip-flops against the register mean (ns)
+   * - slow
+     - base 1.964, 2.042, 2.269; second 1.827, 1.960, 2.102
+     - base 139 ps; second 117 ps
+     - base -0.046 to +0.178; second -0.060 to +0.121
+   * - typical
+     - base 1.246, 1.306, 1.435; second 1.165, 1.249, 1.347
+     - base 95 ps; second 73 ps
+     - base -0.032 to +0.098; second -0.049 to +0.085
+   * - fast
+     - base 0.837, 0.884, 0.958; second 0.790, 0.850, 0.919
+     - base 70 ps; second 47 ps
+     - base -0.027 to +0.054; second -0.040 to +0.069
+
+Sign-off's clock check reads 93.3 ps (base) and 69.5 ps (second) as the worst register clock pin at the typical corner, against its limit of 150 ps. Every spare flip-flop hangs on a leaf that drives only flip-flops, within 60 um, or on a leaf buffer of its own beside it, so a metal fix that takes one sees the registers' clock within 0.18 ns.
+The clock gates' own clock pins see up to 267 ps at the slow corner in the base revision, where a gate drives the tree behind it.
+
+The hand-off views read functional setup at the slow corner +0.562 ns (base) and +0.016 ns (second), the latter below the 0.100 ns that the release aims at (``signoff/pending``, ``handoff-margin``); hold is not negative in any mode or corner.
 
 Programming
 -----------

@@ -268,5 +268,23 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um
+   * - `Power analysis of release 2.0 and the plan of release 2.1 <29-power-analysis.rst>`_
+     - d3ed854 (analysis), 1423e05 (the plan as reviewed)
+     - release 2.0's workload power by group, tree level and register group; the table of measures with the saving expected of each, corrected by the plan's review
+     -
+     -
+     -
+     -
+     -
+     - release 2.0, unchanged
+   * - `Release 2.1 closure <30-release-2.1-closure.rst>`_
+     - f76d013 (layouts), 819b916 (record)
+     - the power recovery in release 2.0's outline: six layouts from the first to SIGNOFF PASS for both revisions, 36.68 and 38.28 mW, the saving of each measure against the plan, the second revision's views at +0.016 ns
+     - +0.653, +0.074
+     - 0
+     - +0.108, +0.085
+     - 0
+     - 0
+     - 1620 x 1080 um, 74.0%, 74.7%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
