@@ -529,6 +529,84 @@ The workload draws 36.7 mW (base) and 38.3 mW (second) at the typical corner, ag
 Sign-off's clock check reads 93.3 ps (base) and 69.5 ps (second) as the worst register clock pin at the typical corner, against its limit of 150 ps. Every spare flip-flop hangs on a leaf that drives only flip-flops, within 60 um, or on a leaf buffer of its own beside it, so a metal fix that takes one sees the registers' clock within 0.18 ns.
 The clock gates' own clock pins see up to 267 ps at the slow corner in the base revision, where a gate drives the tree behind it.
 
+.. list-table:: Static drop of release 2.1 at the sign-off workload's power, typical corner (``make r21-ir-pitch``)
+   :header-rows: 1
+
+   * - Strap pitch, each net
+     - Feed points, ``VDD`` and ``VSS``
+     - Base, ``VDD``
+     - Base, ``VSS``
+     - Second, ``VDD``
+     - Second, ``VSS``
+   * - 150 um
+     - 147, 147
+     - 1.01 mV (0.084%)
+     - 1.16 mV (0.097%)
+     - 1.72 mV (0.143%)
+     - 1.18 mV (0.098%)
+   * - 300 um
+     - 84, 63
+     - 1.22 mV (0.102%)
+     - 1.65 mV (0.138%)
+     - 2.02 mV (0.168%)
+     - 2.15 mV (0.179%)
+   * - 600 um
+     - 42, 21
+     - 2.01 mV (0.168%)
+     - 4.44 mV (0.370%)
+     - 3.10 mV (0.258%)
+     - 5.07 mV (0.423%)
+
+The straps lie as for release 2.0. Every figure is under a fifth of the 2.5% allowed per rail.
+
+.. list-table:: Current density of release 2.1's grid, worst margin to the limit (``make check-current``, ``make r21-current-fast``, ``make r21-current-default``)
+   :header-rows: 1
+
+   * - Solution
+     - Power
+     - Metal1
+     - Via1 to Via4
+     - TopVia1
+     - TopMetal1
+   * - workload, typical, base
+     - 36.7 mW
+     - 4.2x
+     - 32.8x
+     - 45.9x
+     - 75.6x
+   * - workload, typical, second
+     - 38.3 mW
+     - 3.3x
+     - 23.3x
+     - 32.6x
+     - 63.6x
+   * - workload, fast, base
+     - 47.0 mW
+     - 3.5x
+     - 27.7x
+     - 38.7x
+     - 65.4x
+   * - workload, fast, second
+     - 49.2 mW
+     - 2.8x
+     - 19.5x
+     - 27.3x
+     - 54.7x
+   * - default activity, typical, base
+     - 103.5 mW
+     - 1.7x
+     - 10.9x
+     - 15.3x
+     - 26.4x
+   * - default activity, typical, second
+     - 97.2 mW
+     - 1.7x
+     - 11.9x
+     - 16.7x
+     - 28.4x
+
+The second revision's worst Metal1 margin at the fast corner, 2.8x, is below release 2.0's 3.0x although its power is lower; the cause was not analysed. Every figure is under the kit's limits at 105 C.
+
 The hand-off views read functional setup at the slow corner +0.562 ns (base) and +0.016 ns (second), the latter below the 0.100 ns that the release aims at (``signoff/pending``, ``handoff-margin``); hold is not negative in any mode or corner.
 
 Programming
