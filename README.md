@@ -38,7 +38,7 @@ Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unc
 | F1 fault and release 1.1's guards | caught | caught | caught | caught | caught | caught | caught | sign-off, faults |
 | Commit rule's limits (H1, H2) | outcome stated and tested | 9 cases pass | pass | pass | pass | 13 cases pass (J1 added) | pass | bench `passes` |
 | Spare cells | about 2%, every cell within about 150 um of a whole group | 994 (2.30%), 147.9 um | 980 (2.22%), 147.3 um | 854 (1.98%), 148.1 um | 854 (1.94%), 147.6 um | 854 (1.88%), 148.7 um | 868 (1.87%), 149.3 um | spare plan reports |
-| Current density | under the kit's DC limits (105 C) | worst Metal1 4.9x under (fast 3.8x) | 4.1x (fast 3.3x) | 4.9x (fast 4.0x) | 3.4x (fast 3.0x) | CURBASE | CURK5 | `make check-current`, `make current-fast`, `make compact-current-fast` |
+| Current density | under the kit's DC limits (105 C) | worst Metal1 4.9x under (fast 3.8x) | 4.1x (fast 3.3x) | 4.9x (fast 4.0x) | 3.4x (fast 3.0x) | 4.2x (fast 3.5x) | 3.3x (fast 2.8x) | `make check-current`, `make current-fast`, `make compact-current-fast`, `make r21-current-fast` |
 | Hand-off views against sign-off | within 20 ps | not met: setup 71 ps low (func, slow) | not met: 100 ps | not met: 43 ps | not met: 114 ps | not met: 91 ps | not met: 58 ps | hand-off summary; open item (see Status) |
 | Power on the workload (typical) | at most 40 mW (release 2.1) | 44.6 mW | 45.8 mW | 43.8 mW | 45.1 mW | **36.68 mW** | **38.28 mW** | sign-off, power |
 
