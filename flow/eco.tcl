@@ -49,9 +49,8 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
-# Hold repair sizes locked cells too, and the router's rounds can leave a neighbour's pin unreached.
-# A layout that sets ECO_MEND_WIRING routes the nets of each resized cell again, whose pins have
-# moved, and after the rounds every net that the wiring check finds open.
+# Hold repair sizes locked cells too. A layout that sets ECO_MEND_WIRING routes the nets of each
+# resized cell again, whose pins have moved.
 set eco_reroute_resized 0
 if {[info exists ::env(ECO_MEND_WIRING)] && $::env(ECO_MEND_WIRING) ne ""} {
   set eco_reroute_resized $::env(ECO_MEND_WIRING)
@@ -122,35 +121,6 @@ if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[eco_round $round] == 0} {
     break
-  }
-}
-
-if {$eco_reroute_resized} {
-  set wiring $results_dir/reports/5_3_eco_wiring.rpt
-  check_wiring -verbose > $wiring
-  set open {}
-  set channel [open $wiring]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^Open (\S+) } $line -> name]} {
-      dict set open $name [$block findNet $name]
-    }
-  }
-  close $channel
-  if {[dict size $open]} {
-    global_route -start_incremental
-    dict for {name net} $open {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-      -output_drc $results_dir/reports/5_3_eco_drc.rpt -verbose 1
-  }
-  puts "wiring: [dict size $open] open nets routed again, [join [dict keys $open] {, }]"
-  if {[check_wiring] > 0} {
-    error "wiring: faults remain after routing the open nets again"
   }
 }
 

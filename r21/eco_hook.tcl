@@ -1,3 +1,9 @@
+# open nets after the rounds
+# The router's rounds can leave a neighbour's pin unreached (three scan links of the load unit's
+# write data in one layout), so every net that the wiring check finds open is routed again.
+source $::env(OPEN_NETS_SCRIPT)
+route_open_nets $results_dir/reports/5_3_eco_wiring.rpt
+
 # drivers sized up at the last drive and clock slew misses
 # The routed repair's rounds left a few long nets over their driver's capacitance limit at the slow
 # corner (a hold buffer at 320 fF and a repair buffer at 303 fF, where 300 are allowed) and a few
@@ -137,7 +143,5 @@ puts "mend: [llength $sized] drivers sized up, [dict size $touched] nets routed 
 foreach line $sized {
   puts "mend: $line"
 }
-if {[check_wiring] > 0} {
-  error "mend: wiring faults after routing again"
-}
+route_open_nets $results_dir/reports/5_3_mend_wiring.rpt
 file delete $results_dir/5_3_mend.spef

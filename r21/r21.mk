@@ -30,6 +30,7 @@ R21_PNR_STAMPS = build/stamps/r21-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
 R21_HOOKS = PLACE_HOOK=r21/place_hook.tcl \
   PLACE_HOOK_FILES="compact/place_hook.tcl compact/spare_plan.py eco/spare_plan.py" \
   CTS_HOOK=r21/cts_hook.tcl ROUTE_HOOK=r21/route_hook.tcl ROUTE_HOOK_FILES=compact/route_hook.tcl ECO_HOOK=r21/eco_hook.tcl \
+  ECO_HOOK_FILES=tools/open_nets.tcl OPEN_NETS_SCRIPT=tools/open_nets.tcl \
   FINISH_HOOK=compact/finish_hook.tcl FINISH_HOOK_FILES="eco/decap.tcl compact/spare_plan.py eco/spare_plan.py"
 R21_FLOW_FLAGS = PNR_DIR=$(R21_PNR) SYNTH_DIR=$(R21_SYNTH_DIR) STAMP_DIR=$(R21_PNR_STAMPS) \
   RTL_FILES="$(sort $(wildcard $(R21_SRC)/rtl/*.sv))" \
