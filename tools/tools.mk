@@ -8,6 +8,9 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 # maps a small cone onto a given set of cells, for metal-only ECOs on spare cells
 SPARE_MAP ?= $(SYNTH) tools/spare_map.tcl
+# the tree builder's aim for the slew at register clock pins, an option of laypnr's own, which
+# release 2.1 gives its tree
+TREE_SLEW_OPTIONS ?= -max_sink_slew 0.15
 
 # synthesis
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
