@@ -15,7 +15,7 @@ R21_RTL_FLAGS = SYNTH_DIR=$(R21_SYNTH_DIR) STAMP_DIR=$(R21_STAMPS) \
 # router's extraction keep the hand-off views' setup margin. Their capacitance margin is wider than
 # the flow's, and they go on until a round changes nothing, up to six, because a hold buffer that the
 # last of three rounds added drove 333 fF where 300 are allowed, with no round after it to repair it.
-R21_CTS_OPTIONS ?= -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -max_sink_slew 0.15
+R21_CTS_OPTIONS ?= -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $(TREE_SLEW_OPTIONS)
 R21_ECO_SETUP_MARGIN ?= 0.25
 R21_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R21_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R21_ECO_SETUP_MARGIN) \
   ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6
