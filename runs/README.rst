@@ -286,5 +286,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um, 74.0%, 74.7%
+   * - `Release 2.1 <31-release-2.1.rst>`_
+     - e4948d8
+     - clean clone: releases 1.0 to 2.0 rebuilt byte for byte (DEF) and release 2.1 as closed, SIGNOFF PASS for releases 1.2.2, 2.0 and 2.1 of both revisions, release 2.1 also under ``--release``, hand-off views of release 2.1
+     - +0.653, +0.074
+     - 0
+     - +0.108, +0.085
+     - 0
+     - 0
+     - 1620 x 1080 um
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

@@ -56,6 +56,8 @@ Power on the sign-off workload at the typical corner by group (`make power-group
 
 **Release 2.1** of both revisions is **signed off**: `signoff run signoff/wce_r21.toml` gave SIGNOFF PASS for `wce-r21-base` and `wce-r21-k5`, under the locked limits (40 mW on the workload, release 2.0's outline), with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing: equivalence of the final netlists with the patched RTL, the bench with the checks that no held register is read, scan, reset, clock trees, layers, pins and current density (run record *Release 2.1 closure*). The power was analysed before any change (run record *Power analysis of release 2.0 and the plan of release 2.1*), and the plan was reviewed by reading before its first layout (*Design review*, items W1 to W5; its later changes, item W6). The review of release 2.0 is closed in items J1 to J3: the commit gap after a carried burst is stated as the RTL keeps it, four cycles, with four new bench cases (run record *Commit gap after a carried burst*); the second revision's margin in release 2.0 was lost in the repair at global routing, not to the outline or the spare cells (run record *Second revision's margin in the compact derivative*); and release 2.0's figures have their run record (*Figures of release 2.0*).
 
+Release 2.1 was built and signed off from a fresh clone of commit e4948d8 with an empty build folder (run record *Release 2.1*). `make -j 2 signoff` rebuilt releases 1.0 to 2.0, every layout byte for byte (DEF) as released, and release 2.1 as closed, and gave SIGNOFF PASS for releases 1.2.2, 2.0 and 2.1 of both revisions with the project's checks passing. `signoff run signoff/wce_r21.toml --release` then gave SIGNOFF PASS for `wce-r21-base` and `wce-r21-k5`, and `make r21-handoff` passed for both revisions. **Release 2.1 is released at commit e4948d8.** The commits after it change documents and move two features of the router that the layout's scripts named into `tools/`, with both release 2.1 layouts rebuilt byte for byte; CI passed at 7c1b0f5.
+
 **Release 2.0** of both revisions is **signed off**: `signoff run signoff/wce_compact.toml` gave SIGNOFF PASS for `wce-compact-base` and `wce-compact-k5`, with the ports and pin order of release 1.2 frozen and the F1 fault and both release 1.1 guards caught, and the project's checks of scan, reset, clock trees, layers, pins, floorplan and current density passed (run record *Compact derivative closure*). The outline, 1620 x 1080 um, was chosen from three trial outlines (run record *Compact outline trials*) after a review of the floorplan by reading (*Design review*, items C1 to C9).
 
 **Release 1.2.2** of both revisions is **signed off**: `signoff run signoff/wce_r12b.toml --release` gave SIGNOFF PASS for both metal-only layouts of release 1.2 with the release 1.2.2 bench (run record *Release 1.2.2*). It changes no layout. It states the two limits of the commit rule that the engine keeps, with nine new bench cases (*Design review*, items H1 and H2), keys the extraction's open item by the check that stands in (H3), corrects the current-density check and adds its fast-corner margins (run record *Current density at the fast corner*), and gives three open-item figures their runs (run record *Figures behind the open items*).
@@ -124,7 +126,7 @@ Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are
 | `make ir-pitch PITCH=300 REV=base` | sign-off's IR check alone on the release 1.2 layout, with the chip's straps every `PITCH` um per net, the feed points and configuration in `build/ir-pitch/PITCH-REV` and the run in `build/signoff/ir-PITCH-REV` |
 | `make power-groups REV=base` | the sign-off workload's power by group (clock network, registers, logic, SRAMs, leakage) and the share of register clock pins behind a clock gate, from the release 1.2 sign-off run's instance table, in `build/power-groups/REV.tsv` |
 
-`make test` took 15 minutes for both revisions from a fresh clone with an empty HOME (`.ci/run` at commit 0779512, 2 threads a revision beside a release build; 15 passed, 0 failed). `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
+`make test` took 21 minutes for both revisions from a fresh clone with an empty HOME (`.ci/run` at commit 7c1b0f5, 2 threads a revision beside a release build; 17 passed, 0 failed). `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the installed OpenROAD flow platform in `$FLOW_HOME`, Verilator, KLayout, OpenROAD, OpenSTA, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
 Synthesis, placement and routing, simulation and the equivalence check run on the tools named in `tools/`, whose notes give their versions and the step that each runs.
