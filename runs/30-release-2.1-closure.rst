@@ -2,7 +2,7 @@ Release 2.1 closure
 ===================
 
 Release 2.1 is the compact derivative of both revisions laid out again for the workload's power, in release 2.0's outline with its pins, from the plan of the run record *Power analysis of release 2.0 and the plan of release 2.1*.
-The layouts below were made by ``make REV=REV r21-finish`` at 7 cores a revision, both side by side, and the final ones signed off by ``signoff run signoff/wce_r21.toml -D rev=REV --record`` (commit f76d013 for the layouts, the record in commit 819b916).
+The layouts below were made by ``make REV=REV r21-finish`` at 7 cores a revision, both side by side, and the final ones signed off by ``signoff run signoff/wce_r21.toml -D rev=REV --record`` (commit f76d013 for the layouts, the record in commit 819b916). The same layouts came out byte for byte at commits 5381b9f and 412b0ad in this build and in the release's clean clone of e4948d8 (run record *Release 2.1*).
 
 .. image:: ../doc/images/wce_layout_2.1.png
 
