@@ -173,7 +173,7 @@ The sign-off workload's power at the typical corner splits as below (``make powe
      - 100
 
 78.0% (base) and 78.1% (second) of the register clock pins are behind a clock gate. The spare flip-flops are not gated.
-The 1,470 registers in use that are clocked straight from the tree (1,470 in the second revision too), mostly the product and channel registers of the lanes, rescale and output transform and the load port, draw 10.1 mW in both revisions. That is 6.9 uW each against 2.4 uW for a gated register, so gating them is where a later power recovery would start (``make power-groups``, run record *Figures behind the open items*).
+The 1,470 registers in use that are clocked straight from the tree (1,470 in the second revision too), mostly the product and channel registers of the lanes, rescale and output transform and the load port, draw 10.1 mW in both revisions. That is 6.9 uW each against 2.4 uW for a gated register, and release 2.1 gates all but 302 of them (``make power-groups``, run record *Figures behind the open items*, and `Release 2.1`_).
 
 ``make check-current`` places every resistor of the solver's current file on the routed layout and compares it with the technology LEF's ``DCCURRENTDENSITY AVERAGE``, in mA per um of width on metal and mA per cut on vias, as the kit's process specification states them.
 A stretch of wire, block pin or a cell's or SRAM's supply pin is judged at its narrowest width along it, and a resistor of no length at the narrowest shape that holds its point.
