@@ -23,7 +23,21 @@ The share of its cycles in which each control signal is high, from the gate-leve
    u_out_xform.stage_valid                    7.4%     output transform issuing
    res_valid                                  3.7%     result beats
 
-So the array computes for about 60% of the cycles, the load port is busy for a fifth of them, and the output transform for one cycle in fourteen. The joint timeline (cycles in which the engine loads, computes, drains or idles, counted together) is given by ``make r21-timeline`` in the record of release 2.1's closure.
+So the array computes for about 60% of the cycles, the load port is busy for a fifth of them, and the output transform for one cycle in fourteen.
+The workload's timeline, from ``make REV=REV r21-timeline TIMELINE_SRC=build/compact/src-REV`` (the RTL simulation of the same test, cycles out of reset; loading is a beat taken at the load port, computing a valid stage of the product array, draining a busy drain bank or a valid stage of the rescale or output transform). Release 2.1's RTL gives the same counts:
+
+.. code-block:: text
+
+                               base            k5
+   cycles out of reset         2121            4116
+   idle                         437  20.6%      749  18.2%
+   loading only                 377  17.8%      754  18.3%
+   computing only               147   6.9%      333   8.1%
+   draining only                 24   1.1%       47   1.1%
+   computing and draining      1136  53.6%     2233  54.3%
+   any other combination          0               0
+
+Loads never overlap computing in this test, because the workload loads its kernels and scales before each pass.
 
 Power by group
 --------------
