@@ -37,7 +37,7 @@ The workload's timeline, from ``make REV=REV r21-timeline TIMELINE_SRC=build/com
    computing and draining      1136  53.6%     2233  54.3%
    any other combination          0               0
 
-Loads never overlap computing in this test, because the workload loads its kernels and scales before each pass.
+No load overlaps computing or draining in this test.
 
 Power by group
 --------------
