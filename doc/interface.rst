@@ -437,9 +437,12 @@ Release values of ``ID``
    * - 2.1, compact derivative with register enables
      - 0x30
      - new, with register enables (base-layer release 3), metal release 0
+   * - 2.2, compact derivative at 165 MHz
+     - 0x40
+     - new, laid out for 165 MHz (base-layer release 4), metal release 0
 
-The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, one on those of 2.0 reads 0x21, and one on those of 2.1 reads 0x31. A release with new base layers steps ``[15:12]``.
-Releases 2.0 and 2.1 have the function, ports and register map of release 1.2, and are told apart from it and from each other by ``ID`` alone.
+The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, one on those of 2.0 reads 0x21, one on those of 2.1 reads 0x31, and one on those of 2.2 reads 0x41. A release with new base layers steps ``[15:12]``.
+Releases 2.0, 2.1 and 2.2 have the function, ports and register map of release 1.2, and are told apart from it and from each other by ``ID`` alone.
 
 Release 1.1
 -----------

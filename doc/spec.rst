@@ -579,6 +579,36 @@ The stage registers of the product array's group pipeline (``stage_group``, ``st
 
 At 6.5 uW for an idle flip-flop and the workload's share of valid cycles (59% in the product array, 7.4% in the output transform, 33% in the rescale, 56% for ``load_ready``), the enables save about 5.4 mW of flip-flop clock power, less about 0.4 mW for the 94 new gates, each of which draws about 4 uW with its clock pin.
 
+Release 2.2 at 165 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is release 2.1, in both revisions, closed at 165 MHz (6.06 ns), for a camera whose pipeline clock is 164.34 MHz (1080p60 line timing, 2,200 clocks a line and 45 blanking lines).
+The same layout is also signed off at 148.5 MHz under release 2.1's limits, so one layout serves both grades.
+It keeps release 2.0's outline and pins, release 2.1's RTL with ``ID[15:8]`` at 0x40, and every stage, enable and cycle of release 2.1, so the tile latency stays 34 cycles and the array does 36 multiply-accumulates a cycle.
+
+The constraints are those of release 2.1 with the functional ``core_clk`` at 6.06 ns (6.734 ns for the slower grade, by ``CORE_PERIOD``), the crossings and the resets bounded at 6.0 ns, and a transition limit of 0.25 ns on every pin of both clock trees at every corner.
+The port budgets are release 2.1's, in ns.
+
+The layout differs from release 2.1's where the paths of release 2.1 at 6.06 ns show a cause (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*):
+
+- synthesis, placement, the tree and every repair time against the 165 MHz constraints;
+- the synthesized buffers are removed before the floorplan check, and placement's repair buffers the placed wires;
+- the capture registers of each SRAM's read data and their clock gate are placed in a region beside the SRAM's data pins;
+- the core reset is built as one tree after global placement, which later repairs leave as it is;
+- the cells of the transforms and the load unit are held near their places through the repair at global routing;
+- the routed repair ends with setup and hold timed and repaired on the final database;
+- the SRAM clock pins keep their lead of about 1 ns on the register tree, as in release 2.1.
+
+Utilization ceiling
+^^^^^^^^^^^^^^^^^^^
+
+The floorplan check holds the placed netlist's share of the free core (outside the SRAMs and their keep-outs) to a ceiling that routing sets.
+The densest layout of the derivative that routed without a violation fills 88.4% of the rows at the end of the routed repair (release 2.1, second revision), and the repair at global routing had already moved 1,186 cells of the input transform's region there (run record *Second revision's margin in the compact derivative*), so denser rows would cost timing before they cost routing.
+From the floorplan check to the end of the routed repair, the tree, the timing and hold repairs, the spare cells and legalization added 13.5 to 14.2 points in the four layouts of releases 2.0 and 2.1 (mean 13.9).
+The ceiling is therefore 88.4% less 13.9 points, 74.5%, and it holds for release 2.2.
+Release 2.2 removes synthesis's buffers before the check, so the buffers that placement's repair puts back count in its growth instead: its first layout's growth is measured against the same bound, and its rows must stay within 88.4% at the end of the routed repair.
+Release 2.0 placed at 72.1% and 72.7% (2.4 and 1.8 points of headroom), and release 2.1 at 74.0% and 74.7% (0.5 points and -0.2 points: the second revision is at the routing limit, and a base-layer fix that adds cells to it does not fit).
+
 Clocks and resets
 -----------------
 
