@@ -22,7 +22,7 @@ SYNTH_SDC ?= constraints/wce_func.sdc
 synth: $(SYNTH_DIR)/wce.v
 
 $(eval $(call content_stamp,synth,tools/synth.tcl tools/gate_test_enable.py tools/counts.tcl $(RTL_FILES) \
-  $(SYNTH_SDC) constraints/wce_common.sdc))
+  $(SYNTH_SDC) $(dir $(SYNTH_SDC))wce_common.sdc))
 $(SYNTH_DIR)/wce.v: $(call stamp,synth)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl wce $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) $(RTL_OPTIONS) \
