@@ -196,17 +196,21 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 include flow/handoff.mk
 
 # measures of the final layout: clock trees and clock-pin slews (ps) for each corner and mode, one
-# session each, then size, layers and pins
+# session each, the transition at every pin of the clock trees against the constraints' clock
+# transition limit, then size, layers and pins
 CHECK_DIR = build/checks-final-$(REV)
 CHECK_INPUT = $(PNR_DIR)/6_final.odb
+CHECK_CONSTRAINTS ?= constraints
 FORBIDDEN_LAYER ?= TopMetal2
-export CHECK_DIR CHECK_INPUT FORBIDDEN_LAYER
+export CHECK_DIR CHECK_INPUT CHECK_CONSTRAINTS FORBIDDEN_LAYER
 
 .PHONY: check-final
 check-final:
 	mkdir -p $(CHECK_DIR)
 	printf '%-16s %-5s %-8s %-17s  %-5s  %-13s  %9s  %9s  %9s  %s\n' corner mode clock "insertion ns" skew "SRAM - mean" \
 	  "reg slew" "gate slew" "SRAM slew" "port registers: stream, count, lowest and highest against the mean" > $(CHECK_DIR)/summary.txt
+	printf '%-16s %-5s %-22s %6s %9s %9s %6s  %s\n' corner mode "clock tree pins" count "worst ps" "limit ps" over \
+	  "worst pin (clock)" > $(CHECK_DIR)/transition.txt
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in func shift; do \
@@ -215,7 +219,7 @@ check-final:
 	  done; \
 	done; \
 	CORNER= MODE= $(PNR) flow/check_final.tcl > $(CHECK_DIR)/layout.log 2>&1 || { tail -n 5 $(CHECK_DIR)/layout.log; status=1; }; \
-	cat $(CHECK_DIR)/summary.txt; \
+	cat $(CHECK_DIR)/summary.txt $(CHECK_DIR)/transition.txt; \
 	exit $$status
 
 # current density of the supply grid, from the solver's currents of a sign-off run's IR check and the

@@ -81,7 +81,36 @@ proc finish {} {
 # clock trees by corner and mode
 if {$corner ne ""} {
   set ::clock_tree_built 1
-  read_sdc $flow_dir/../constraints/wce_$mode.sdc
+
+  # The clock transition limit is taken by clock from each set_max_transition -clock_path that
+  # the timer runs, so that a limit in a file that the constraints source is seen too.
+  set clock_transition {}
+  proc record_clock_transition {command operation} {
+    set words [lrange $command 1 end]
+    if {"-clock_path" ni $words} {
+      return
+    }
+    set values [lsearch -all -inline -not -regexp $words {^-(clock_path|data_path|rise|fall)$}]
+    lassign $values limit clocks
+    if {[llength $values] != 2 || ![string is double -strict $limit] || ![llength $clocks]} {
+      error "clock transition limit not understood: $command"
+    }
+    foreach clock $clocks {
+      set name [get_name $clock]
+      if {[sta::object_type $clock] ne "Clock"} {
+        error "clock transition limit on $name, which is not a clock"
+      }
+      set value $limit
+      if {[dict exists $::clock_transition $name]} {
+        set value [expr {min($value, [dict get $::clock_transition $name])}]
+      }
+      dict set ::clock_transition $name $value
+    }
+  }
+  set constraints [file normalize $::env(CHECK_CONSTRAINTS)]
+  trace add execution set_max_transition enter record_clock_transition
+  read_sdc $constraints/wce_$mode.sdc
+  trace remove execution set_max_transition enter record_clock_transition
   set_propagated_clock [all_clocks]
 
   # the routed block's own extraction at this corner, as the hand-off SPEF is made
@@ -229,6 +258,125 @@ if {$corner ne ""} {
         [expr {1000 * $sram_slew}] [expr {1000 * $clock_slew_limit}]]
     }
   }
+
+  # every pin of each clock's tree, from its port through buffers and clock gates to the register
+  # and SRAM clock pins
+  set kind_of {}
+  set clocks_of {}
+  set objects {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach source [get_property $clock sources] {
+      set loads [list $source port]
+      while {[llength $loads]} {
+        set loads [lassign $loads pin kind]
+        set pin_name [get_full_name $pin]
+        if {[dict exists $clocks_of $pin_name] && $name in [dict get $clocks_of $pin_name]} {
+          continue
+        }
+        dict set kind_of $pin_name $kind
+        dict lappend clocks_of $pin_name $name
+        dict set objects $pin_name $pin
+        if {$kind eq "port"} {
+          set fanout [get_nets -of_objects $source]
+        } elseif {$kind in {gate_clock buffer_input}} {
+          set output_kind [dict get {gate_clock gate_output buffer_input buffer_output} $kind]
+          foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            lappend loads $output $output_kind
+          }
+          continue
+        } elseif {$kind in {gate_output buffer_output}} {
+          set fanout [get_nets -of_objects $pin]
+        } else {
+          continue
+        }
+        foreach net $fanout {
+          foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set ref [get_property $cell ref_name]
+            set library_cell [get_lib_cells -of_objects $cell]
+            if {[string match sg13g2_*lgcp_* $ref]} {
+              if {[get_property $load lib_pin_name] ne "CLK"} {
+                fail "$corner $mode: $name reaches [get_full_name $load], not the clock pin of its clock gate"
+                continue
+              }
+              lappend loads $load gate_clock
+            } elseif {[get_property $load is_register_clock]} {
+              lappend loads $load [expr {[string match RM_IHPSG13_* $ref] ? "sram" : "register"}]
+            } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+              lappend loads $load buffer_input
+            } else {
+              fail "$corner $mode: $name reaches [get_full_name $load] of a $ref, neither a buffer, a clock gate nor a register"
+            }
+          }
+        }
+      }
+    }
+  }
+
+  # worst transition by kind of pin, in ps, judged against the limit of each pin's clock
+  set kinds {
+    port "clock ports"
+    gate_clock "clock gate clock pins"
+    gate_output "clock gate outputs"
+    buffer_input "tree buffer inputs"
+    buffer_output "tree buffer outputs"
+    register "register clock pins"
+    sram "SRAM clock pins"
+  }
+  if {![dict size $clock_transition]} {
+    puts "$corner $mode: the constraints set no clock transition limit, so the tree's pins are reported alone"
+  }
+
+  # the tightest limit of the clocks through a pin, or none
+  proc pin_transition_limit {pin_name} {
+    set limits {}
+    foreach clock [dict get $::clocks_of $pin_name] {
+      if {[dict exists $::clock_transition $clock]} {
+        lappend limits [dict get $::clock_transition $clock]
+      }
+    }
+    expr {[llength $limits] ? [tcl::mathfunc::min {*}$limits] : ""}
+  }
+
+  set table [open $check_dir/transition.txt a]
+  dict for {kind label} $kinds {
+    set count 0
+    set worst -1.0
+    set worst_pin ""
+    set over {}
+    dict for {pin_name pin_kind} $kind_of {
+      if {$pin_kind ne $kind} {
+        continue
+      }
+      incr count
+      set transition [get_property [dict get $objects $pin_name] slew_max]
+      if {$transition > $worst} {
+        set worst $transition
+        set worst_pin $pin_name
+      }
+      set limit [pin_transition_limit $pin_name]
+      if {$limit ne "" && $transition > $limit} {
+        lappend over [list $transition $pin_name $limit]
+      }
+    }
+    if {!$count} {
+      set row [format "%-16s %-5s %-22s %6d %9s %9s %6s" $corner $mode $label 0 - - -]
+    } else {
+      set limit [pin_transition_limit $worst_pin]
+      set row [format "%-16s %-5s %-22s %6d %9.0f %9s %6s  %s (%s)" $corner $mode $label $count [expr {1000 * $worst}] \
+        [expr {$limit eq "" ? "-" : round(1000 * $limit)}] [expr {[dict size $clock_transition] ? [llength $over] : "-"}] \
+        $worst_pin [join [dict get $clocks_of $worst_pin] ,]]
+    }
+    puts $row
+    puts $table $row
+    if {[llength $over]} {
+      lassign [lindex [lsort -real -decreasing -index 0 $over] 0] transition pin_name limit
+      fail [format "%s %s: %d %s above the clock transition limit, the worst %.0f ps at %s, %.0f ps allowed" \
+        $corner $mode [llength $over] $label [expr {1000 * $transition}] $pin_name [expr {1000 * $limit}]]
+    }
+  }
+  close $table
   finish
   exit
 }
