@@ -295,7 +295,7 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um
-   * - `Clock transition at every pin of the clock tree <32-clock-transition.rst>`_
+   * - `Clock transition at every pin of the clock tree <34-clock-transition.rst>`_
      - a15a8f0, on the layouts of release 2.1 and 2.0
      - the final-layout check measures every pin of the clock trees and fails above the constraints' clock transition limit; release 2.1 fails a limit of 0.25 ns at a leaf net of the base revision (267 ps at a clock gate) and at the SRAM branch's feed in the second (312 ps); hold cells of release 2.1
      - +0.653, +0.074
