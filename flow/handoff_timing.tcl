@@ -57,7 +57,7 @@ set rc [dict get $rc_corners $corner]
 puts $channel "wce, $mode mode, $corner with $rc RC"
 puts $channel "views: wce.v, wce_$corner.spef, wce_$mode.sdc with wce_corner $corner"
 puts $channel "liberty: $cell_liberty and the kit's SRAMs at $sram_corner"
-puts $channel "project: the same figures on 6_final.odb with constraints/wce_$mode.sdc and the sign-off helper"
+puts $channel "project: the same figures on 6_final.odb with [expr {[info exists ::env(HANDOFF_CONSTRAINTS)] ? $::env(HANDOFF_CONSTRAINTS) : "constraints"}]/wce_$mode.sdc and the sign-off helper"
 puts $channel [format "bounds on the difference: inputs within %.0f ps, outputs and path groups from -%.0f to +%.0f ps" \
   $tolerance [expr {$spread + $tolerance}] $tolerance]
 puts $channel ""

@@ -18,10 +18,32 @@ if {$step eq "global"} {
   # nets that the routes take round an SRAM can be far longer than placement foresaw, and the
   # sign-off's slow corner has 12 % more wire capacitance than these estimates
   estimate_parasitics -global_routing
+  set held {}
+  if {[info exists ::env(ROUTE_HOLD_CELLS)] && $::env(ROUTE_HOLD_CELLS)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set held [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+  }
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup
   repair_timing -hold -hold_margin 0.1
+
+  # With ROUTE_HOLD_CELLS, the cells that the repair kept as they were stay where they are while
+  # the new and resized ones are legalized, so that the repair does not pull a cone apart.
+  set locked {}
+  dict for {name master} $held {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
   check_placement -verbose
   save_design 5_1_global_route

@@ -59,3 +59,120 @@ r22-analysis:
 	python3 flow/endpoint_classes.py --router $(R22_ANALYSIS)/router-$(REV).tsv \
 	  --signoff $(R22_ANALYSIS)/signoff-$(REV).tsv --nowire $(R22_ANALYSIS)/nowire-$(REV).tsv \
 	  --out $(R22_ANALYSIS)/classes-$(REV).tsv
+
+# clock tree, placement and repair
+# Release 2.1's tree, now bounded by the constraints' transition limit on every clock pin. The
+# repair at global routing moves only the cells that it adds or resizes, and the routed repair on
+# the router's extraction keeps the views' margin, as in release 2.1.
+R22_CTS_OPTIONS ?= $(R21_CTS_OPTIONS)
+R22_ECO_SETUP_MARGIN ?= 0.25
+R22_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R22_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R22_ECO_SETUP_MARGIN) \
+  ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1
+
+# derived in the specification, section Release 2.2, from the densest rows that routed clean
+R22_UTILIZATION_CEILING = 74.5
+
+R22_PNR = $(R22_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
+R22_PNR_STAMPS = build/stamps/r22-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
+R22_HOOKS = PLACE_HOOK=r22/place_hook.tcl \
+  PLACE_HOOK_FILES="r21/place_hook.tcl compact/place_hook.tcl compact/spare_plan.py eco/spare_plan.py" \
+  CTS_HOOK=r22/cts_hook.tcl CTS_HOOK_FILES=r21/cts_hook.tcl ROUTE_HOOK=r21/route_hook.tcl ROUTE_HOOK_FILES=compact/route_hook.tcl ECO_HOOK=r21/eco_hook.tcl \
+  ECO_HOOK_FILES=tools/open_nets.tcl OPEN_NETS_SCRIPT=tools/open_nets.tcl \
+  FINISH_HOOK=compact/finish_hook.tcl FINISH_HOOK_FILES="eco/decap.tcl compact/spare_plan.py eco/spare_plan.py"
+R22_FLOW_FLAGS = PNR_DIR=$(R22_PNR) SYNTH_DIR=$(R22_SYNTH_DIR) STAMP_DIR=$(R22_PNR_STAMPS) \
+  RTL_FILES="$(sort $(wildcard $(R22_SRC)/rtl/*.sv))" SDC=$(R22_SDC) SDC_FILES="$(R22_SDC_FILES)" SYNTH_SDC=$(R22_SDC) \
+  FLOORPLAN_SCRIPT=compact/floorplan.tcl PDN_SCRIPT=compact/pdn.tcl \
+  FLOORPLAN_SETTINGS="$(R22_PNR)/settings.txt compact/compact.mk r22/r22.mk" \
+  UTILIZATION=$(COMPACT_UTILIZATION) UTILIZATION_HELD=0 UTILIZATION_CEILING=$(R22_UTILIZATION_CEILING) \
+  CHECK_HALO=$(COMPACT_HALO) CHECK_PIN_HALO=$(COMPACT_PIN_HALO) $(R22_SETTINGS) $(R22_HOOKS)
+
+.PHONY: r22-settings r22-global-place r22-cts r22-global-route r22-route r22-finish r22-check-floorplan r22-ci-flow
+
+r22-settings:
+	mkdir -p $(R22_PNR)
+	printf '%s\n' $(R22_SETTINGS) > $(R22_PNR)/settings.txt.new
+	if cmp -s $(R22_PNR)/settings.txt.new $(R22_PNR)/settings.txt; then rm $(R22_PNR)/settings.txt.new; \
+	  else mv $(R22_PNR)/settings.txt.new $(R22_PNR)/settings.txt; fi
+
+r22-global-place r22-place r22-cts r22-global-route r22-route r22-eco r22-finish r22-check-floorplan r22-check-place r22-ci-flow: r22-%: r22-synth r22-settings
+	mkdir -p $(R22_PNR_STAMPS)
+	if [ $(R22_PNR_STAMPS) != $(R22_STAMPS) ]; then cp -p $(R22_STAMPS)/synth.sha $(R22_PNR_STAMPS)/synth.sha; fi
+	$(MAKE) $(R22_FLOW_FLAGS) $*
+
+# what CI runs of release 2.2: through global placement with the floorplan and scan check, the bench
+# with the enable checks, the placed netlist against the patched RTL, and sign-off's early check
+.PHONY: test-r22 r22-enable-checks
+test-r22: r22-ci-flow
+	$(MAKE) r22-enable-checks
+	$(MAKE) $(R22_RTL_FLAGS) EQUIV_NETLIST=$(R22_PNR)/3_2_global.v EQUIV_NAME=r22-$(REV)-3_2_global equiv
+	$(SIGNOFF) run signoff/wce_r22.toml -D rev=$(REV) --early $(R22_PNR)/3_2_global.def \
+	  --out build/signoff/r22-$(REV)/early -j $(THREADS)
+
+r22-enable-checks: $(R22_SRC)/patched
+	python3 tools/bench_sim.py $(R22_SRC)/designs/wce-$(REV).json --simulator "$(SIM)" \
+	  --extra $(R22_SRC)/tb/wce_enable_checks.sv --jobs $(THREADS) --out build/enable-checks/r22-$(REV)
+
+# sign-off of release 2.2 at both grades: the sign-off command and the project's own checks on its
+# final layout
+R22_SIGNOFF_OUT = build/signoff/r22-$(REV)
+R22_CHECK_FLAGS = PNR_DIR=$(R22_PNR) CHECK_DIR=build/checks-final-r22-$(REV) CHECK_CONSTRAINTS=constraints/r22 \
+  GATE_CHECK_DIR=build/checks-r22-$(REV) STAMP_DIR=$(R22_STAMPS) HANDOFF_DIR=build/handoff-r22-$(REV) \
+  HANDOFF_CONSTRAINTS=constraints/r22 SDC=$(R22_SDC)
+.PHONY: signoff-r22 signoff-r22-rev r22-equiv check-r22-pins
+
+signoff-r22:
+	status=0; \
+	$(MAKE) -k $(addprefix signoff-r22-rev-,$(REVS)) || status=1; \
+	$(MAKE) check-r22-pins || status=1; \
+	exit $$status
+
+signoff-r22-rev-%:
+	$(MAKE) REV=$* signoff-r22-rev
+
+signoff-r22-rev: r22-finish
+	status=0; \
+	$(SIGNOFF) run signoff/wce_r22.toml -D rev=$(REV) --out $(R22_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/wce_r22_148.toml -D rev=$(REV) --out $(R22_SIGNOFF_OUT)/wce-148 -j $(THREADS) || status=1; \
+	$(MAKE) r22-equiv || status=1; \
+	$(MAKE) r22-enable-checks || status=1; \
+	for check in check-scan check-reset check-final; do $(MAKE) $(R22_CHECK_FLAGS) $$check || status=1; done; \
+	$(MAKE) $(R22_CHECK_FLAGS) CURRENT_DIR=$(R22_SIGNOFF_OUT)/wce/ir check-current || status=1; \
+	exit $$status
+
+r22-equiv: r22-synth
+	$(MAKE) $(R22_RTL_FLAGS) EQUIV_NETLIST=$(R22_PNR)/6_final.v EQUIV_NAME=r22-$(REV)-6_final equiv
+
+# the two revisions have the same outline and pins, and each has release 2.0's
+check-r22-pins:
+	$(MAKE) check-pins PINS_REFERENCE=$(R22_DIR)/pnr-base/6_final.def PINS_OTHER=$(R22_DIR)/pnr-k5/6_final.def
+	for rev in $(REVS); do \
+	  $(MAKE) check-pins PINS_REFERENCE=$(COMPACT_DIR)/pnr-$$rev/6_final.def PINS_OTHER=$(R22_DIR)/pnr-$$rev/6_final.def || exit 1; \
+	done
+
+# hand-off views of release 2.2 at each grade, from its final layout as it stands
+.PHONY: r22-handoff r22-handoff-148 r22-power-groups r22-picture
+r22-handoff:
+	$(MAKE) $(R22_CHECK_FLAGS) FEED_POINTS=signoff/wce_compact.power.toml HANDOFF_WIDTH=$(word 1,$(COMPACT_DIE)) \
+	  HANDOFF_HEIGHT=$(word 2,$(COMPACT_DIE)) \
+	  HANDOFF_SIGNOFF=$(or $(HANDOFF_SIGNOFF),$(wildcard $(R22_SIGNOFF_OUT)/wce/report.json)) -j $(HANDOFF_JOBS) handoff-views
+	cat build/handoff-r22-$(REV)/handoff-summary.txt
+
+r22-handoff-148:
+	CORE_PERIOD=6.734 $(MAKE) $(R22_CHECK_FLAGS) HANDOFF_DIR=build/handoff-r22-148-$(REV) \
+	  FEED_POINTS=signoff/wce_compact.power.toml HANDOFF_WIDTH=$(word 1,$(COMPACT_DIE)) \
+	  HANDOFF_HEIGHT=$(word 2,$(COMPACT_DIE)) \
+	  HANDOFF_SIGNOFF=$(or $(HANDOFF_SIGNOFF),$(wildcard $(R22_SIGNOFF_OUT)/wce-148/report.json)) -j $(HANDOFF_JOBS) handoff-views
+	cat build/handoff-r22-148-$(REV)/handoff-summary.txt
+
+r22-power-groups:
+	mkdir -p build/power-groups
+	for grade in wce wce-148; do \
+	  python3 flow/power_groups.py --netlist $(R22_PNR)/6_final.v --power $(R22_SIGNOFF_OUT)/$$grade/power/instances.tsv \
+	    --design $(R22_SRC)/designs/wce-$(REV).json --liberty $(POWER_LIBS) --out build/power-groups/r22-$$grade-$(REV).tsv \
+	    || exit 1; \
+	done
+
+r22-picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R22_DIR)/pnr-base/6_final.def $(VIEWER) flow/image.tcl \
+	  > $(R22_DIR)/pnr-base/logs/6_final_image.log 2>&1
+	convert $(R22_DIR)/pnr-base/6_final.png -resize 672x -strip -colors 96 doc/images/wce_layout_2.2.png

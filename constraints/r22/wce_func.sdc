@@ -1,9 +1,6 @@
 # clocks
 # the 165 MHz grade, unless CORE_PERIOD names the 148.5 MHz grade's 6.734 ns
-set core_period 6.06
-if {[info exists ::env(CORE_PERIOD)]} {
-  set core_period $::env(CORE_PERIOD)
-}
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 6.06}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks core_clk]

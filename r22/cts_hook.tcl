@@ -1,0 +1,130 @@
+set block [ord::get_db_block]
+
+proc center_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc new_buffer {name master input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return [list $inst $output]
+}
+
+# sinks split into up to eight groups by halving the longer side at the median, three times
+proc split_sinks {sinks} {
+  set groups [list $sinks]
+  for {set round 0} {$round < 3} {incr round} {
+    set next {}
+    foreach group $groups {
+      if {[llength $group] <= 8} {
+        lappend next $group
+        continue
+      }
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      set index [expr {
+        [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $index $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend next [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set groups $next
+  }
+  return $groups
+}
+
+# each buffer drives at most eight loads, placed at the middle of its sinks
+proc build_reset_tree {prefix sinks net} {
+  if {[llength $sinks] <= 8} {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $net
+    }
+    return
+  }
+  set index 0
+  foreach group [split_sinks $sinks] {
+    set master [expr {[llength $group] > 64 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    lassign [new_buffer ${prefix}_$index $master $net] inst output
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    build_reset_tree ${prefix}_$index $group $output
+    incr index
+  }
+}
+
+# reset trees
+# Placement's repair strings the core reset through buffers in series, 34 of them (5.5 ns) in
+# release 2.1, where a tree of eight-way fanout needs five levels. The buffers behind each
+# synchronizer's output are taken out and a tree is built in their place, which the later repairs
+# find nothing to mend on.
+proc reset_loads {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lassign [reset_loads [[$inst findITerm X] getNet]] more inner
+      lappend loads {*}$more
+      lappend buffers $inst {*}$inner
+    } else {
+      lappend loads $iterm
+    }
+  }
+  list $loads $buffers
+}
+
+foreach sync {u_core_reset_sync u_cfg_reset_sync} {
+  set root ""
+  set most 0
+  foreach inst [$block getInsts] {
+    if {![string match $sync.* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      lassign [reset_loads [$iterm getNet]] loads buffers
+      if {[llength $loads] > $most} {
+        set most [llength $loads]
+        set root [$iterm getNet]
+        set driver $iterm
+        set tree_loads $loads
+        set tree_buffers $buffers
+      }
+    }
+  }
+  if {$root eq ""} {
+    error "no reset net of $sync"
+  }
+  if {$most < 64} {
+    puts "reset net of $sync: $most loads, left to the repair"
+    continue
+  }
+  set sinks {}
+  foreach iterm $tree_loads {
+    lassign [center_of $iterm] x y
+    lappend sinks [list $iterm $x $y]
+    $iterm disconnect
+  }
+  set outputs [lmap inst $tree_buffers {[$inst findITerm X] getNet}]
+  foreach inst $tree_buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $outputs {
+    odb::dbNet_destroy $net
+  }
+  lassign [new_buffer ${sync}_tree sg13g2_buf_16 $root] inst top
+  lassign [center_of $driver] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  build_reset_tree ${sync}_tree $sinks $top
+  puts "reset tree of $sync: [llength $sinks] loads, [llength $tree_buffers] buffers of the repair taken out"
+}
+
+# spare flip-flops on register leaves and the slow leaves, as in release 2.1
+source [file join [file dirname [info script]] .. r21 cts_hook.tcl]
