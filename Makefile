@@ -111,9 +111,16 @@ $(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/4_cts.odb $(call stamp,route)
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_global_route.odb $(call stamp,route)
 	$(call RUN,flow/route.tcl,5_2_route,ROUTE_STEP=detail)
 
-$(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl $(ECO_HOOK) $(ECO_HOOK_FILES)))
+# A layout that sets ECO_FINAL_REPAIR=1 ends the stage with a session of its own that repairs and
+# times the routed block with the hand-off views' Liberty and extraction (flow/eco_final.tcl). It is
+# off by default, and then the stage and its stamp are those of releases 1.0 to 2.1.
+ECO_FINAL_REPAIR ?=
+ECO_FINAL = $(filter 1,$(ECO_FINAL_REPAIR))
+$(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl $(ECO_HOOK) $(ECO_HOOK_FILES) \
+  $(if $(ECO_FINAL),flow/eco_final.tcl flow/extract.tcl)))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco)
 	$(call RUN,flow/eco.tcl,5_3_eco)
+	$(if $(ECO_FINAL),$(call RUN,flow/eco_final.tcl,5_3_eco_final))
 
 $(eval $(call content_stamp,finish,$(SETUP) flow/finish.tcl $(FINISH_HOOK) $(FINISH_HOOK_FILES)))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb $(call stamp,finish)

@@ -1,0 +1,255 @@
+set flow_dir [file normalize [file dirname [info script]]]
+set results_dir [file normalize $::env(PNR_DIR)]
+source $flow_dir/extract.tcl
+set_thread_count $::env(THREADS)
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# libraries of the hand-off views
+# The stages before this one time the cells with the kit's Liberty, on which the worst paths of
+# release 2.1's second revision read 0.13 to 0.29 ns slower than on the flow platform's Liberty that
+# sign-off and the hand-off views read. This stage reads the platform's, so that it repairs and
+# reports what the views will show. The SRAMs are the kit's, as in the views.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach sram $srams {
+  read_lef $platform_dir/lef/$sram.lef
+}
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$corner.lib
+  foreach sram $srams {
+    read_liberty -corner $corner $sram_lib_dir/${sram}_[string map {m40C m55C} $corner].lib
+  }
+}
+
+# the database of the routed rounds stays beside the result
+foreach extension {odb def v} {
+  file rename -force $results_dir/5_3_eco.$extension $results_dir/5_3_eco_rounds.$extension
+}
+read_db $results_dir/5_3_eco_rounds.odb
+set block [ord::get_db_block]
+
+# settings of the routed stages
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer share} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $share
+}
+if {[setting OPEN_NETS_SCRIPT ""] ne ""} {
+  source $::env(OPEN_NETS_SCRIPT)
+}
+
+# parasitics as the hand-off views extract them
+proc read_parasitics {} {
+  global results_dir corners extract_scales
+  set scales {}
+  foreach corner $corners {
+    dict set scales $corner [dict get $extract_scales $corner]
+  }
+  set files [write_corner_spefs $results_dir/5_3_eco_final $scales]
+  read_corner_spefs $results_dir/5_3_eco_final $corners
+  foreach file $files {
+    file delete $file
+  }
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick as they are read, so they are read after the wires.
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+proc worst {side args} {
+  set slacks [lmap end [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
+    get_property $end slack
+  }]
+  if {![llength $slacks]} {
+    return ""
+  }
+  tcl::mathfunc::min {*}$slacks
+}
+
+if {[worst max] eq "" || [worst min] eq ""} {
+  error "the constraints of $::env(SDC) time no setup or no hold check"
+}
+
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
+# cell, placement and pins of every signal net
+proc connections {} {
+  set result {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+
+# repair rounds
+# Each repair runs only where its own margin or limit is missed. Hold repair otherwise pads ends that
+# meet hold narrowly, and design repair buffers nets inside its margin, and the wires of such cells
+# couple to paths that had slack: in release 2.1's second revision the first routed round took
+# 0.68 ns from the load unit's handshake path so. A net is routed again when its pins, or a cell or
+# place on it, changed.
+set setup_margin [setting ECO_FINAL_SETUP_MARGIN 0.1]
+set hold_margin [setting ECO_FINAL_HOLD_MARGIN 0.05]
+set rounds [setting ECO_FINAL_ROUNDS 3]
+set round_lines {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set setup [worst max]
+  set hold [worst min]
+  set limits [limit_violations]
+  set state [format "setup %+.3f ns, hold %+.3f ns, %d pins over their slew or capacitance limit" $setup $hold $limits]
+  if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
+    lappend round_lines "round $round: $state, nothing to repair"
+    break
+  }
+
+  # placed cells stay where they are, so that only new cells move
+  set before [connections]
+  set count [llength [$block getInsts]]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  global_route -start_incremental
+  if {$limits > 0} {
+    repair_design
+  }
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched 0
+  dict for {name pins} [connections] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  global_route -end_incremental
+  global_connect
+  set line [format "round %d: %s; %+d cells, %d nets routed again" $round $state \
+    [expr {[llength [$block getInsts]] - $count}] $touched]
+  puts $line
+  lappend round_lines $line
+  if {$touched == 0} {
+    break
+  }
+
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $results_dir/reports/5_3_eco_final_drc.rpt -verbose 1
+  if {[info commands route_open_nets] ne ""} {
+    route_open_nets $results_dir/reports/5_3_eco_final_wiring.rpt
+  }
+  read_parasitics
+}
+
+check_placement -verbose
+check_antennas -report_file $results_dir/reports/5_3_eco_final_antennas.rpt
+write_db $results_dir/5_3_eco.odb
+write_def $results_dir/5_3_eco.def
+write_verilog $results_dir/5_3_eco.v
+
+# timing of the result in both modes at both corners, on the extraction after the last routing
+set report $results_dir/reports/5_3_eco_final.rpt
+set channel [open $report w]
+puts $channel "wce, 5_3_eco.odb after the final repair"
+puts $channel "liberty: the flow platform's for the cells, the kit's for the SRAMs"
+puts $channel [format "parasitics: the router's extraction with the LEF's via resistance, capacitance %s (slow) and %s (fast) times nominal" \
+  [dict get $extract_scales slow_1p08V_125C] [dict get $extract_scales fast_1p32V_m40C]]
+puts $channel [format "margins: setup %.3f ns, hold %.3f ns" $setup_margin $hold_margin]
+puts $channel [join $round_lines \n]
+puts $channel ""
+close $channel
+
+set modes [list func $::env(SDC) shift [setting SHIFT_SDC [file join [file dirname $::env(SDC)] wce_shift.sdc]]]
+dict for {mode constraints} $modes {
+  if {$mode ne "func"} {
+    set_mode $mode
+    read_sdc $constraints
+    set_propagated_clock [all_clocks]
+  }
+
+  # worst slack of each path group, and of the paths into outputs, which the hand-off views time
+  # without the clock credit of the reference register
+  set channel [open $report a]
+  puts $channel "worst slack by path group, $mode mode, ns"
+  puts $channel [format "%-14s %-16s %8s %8s" group corner setup hold]
+  set groups {}
+  foreach group [sta::path_group_names] {
+    set name [string map {" " _} $group]
+    if {$name ni {unconstrained gated_clock}} {
+      dict set groups $name [list -path_group [list $group]]
+    }
+  }
+  dict set groups outputs [list -to [all_outputs]]
+  dict for {group selection} $groups {
+    foreach corner $corners {
+      set row [format "%-14s %-16s" $group $corner]
+      foreach side {max min} {
+        set slack [worst $side -scenes $corner {*}$selection]
+        if {$slack eq ""} {
+          append row [format " %8s" -]
+        } else {
+          append row [format " %8.3f" $slack]
+        }
+      }
+      puts $channel $row
+    }
+  }
+  foreach corner $corners {
+    set line [format "final %-5s %-16s setup %+.3f ns, hold %+.3f ns" $mode $corner [worst max -scenes $corner] \
+      [worst min -scenes $corner]]
+    puts $channel $line
+    puts $line
+  }
+  puts $channel ""
+  close $channel
+
+  foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format end -digits 3 >> $report
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 3 >> $report
+  }
+  report_checks -path_delay max -scenes slow_1p08V_125C -format full_clock_expanded -digits 3 >> $report
+  report_checks -path_delay min -scenes fast_1p32V_m40C -format full_clock_expanded -digits 3 >> $report
+  if {$mode eq "func"} {
+    report_check_types -max_slew -max_capacitance -violators >> $report
+  }
+}
