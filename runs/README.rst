@@ -295,5 +295,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um
+   * - `Final repair stage <32-final-repair-stage.rst>`_
+     - f76d013 (the layout of release 2.1 k5), cdb7728 (the stage); probes and a copy of its routed repair
+     - the handshake path of release 2.1 k5 lost 0.683 ns to coupling in the first routed round, the last stage left it as it was, and the routed stages time with the kit's Liberty; a final repair stage for release 2.2, off by default, tried on the copy
+     - +0.016 (views), +0.052 (views, with the stage); sign-off +0.074, +0.189
+     - 0
+     - +0.085 (sign-off, both)
+     -
+     - 0
+     - 1620 x 1080 um, 32 cells added by the stage
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
