@@ -70,7 +70,7 @@ Closed in all three releases: function (bench, 100% of lines, 99.4% and 99.5% of
 
 Open and noted:
 
-- Release 2.1's second revision keeps +0.074 ns of setup at sign-off and +0.016 ns on its hand-off views at the slow corner, against the +0.100 ns that the release aims at for the views (`signoff/pending`, `handoff-margin`). The worst paths are the load unit's `port_ready` to `load_ready` and the 5x5 input transform's adder tree, which the routed repair on the router's extraction reports it cannot lift to its 0.25 ns aim. The base revision's views read +0.562 ns.
+- Release 2.1's second revision keeps +0.074 ns of setup at sign-off and +0.016 ns on its hand-off views at the slow corner, against the +0.100 ns that the release aims at for the views (`signoff/pending`, `handoff-margin`). The worst paths are the load unit's `port_ready` to `load_ready` and the 5x5 input transform's adder tree. The load unit's path lost 0.68 ns in the first round of the routed repair, when the wires of that round's new buffers were routed beside three of its nets, and nothing after that round, the last stage included, changed it. The routed repair times the block with the kit's Liberty, on which both paths fail (-0.117 and -0.224 ns), and made no setup move in any of its rounds (run record *Final repair stage*). The base revision's views read +0.562 ns.
 - Release 2.1's data gating and its last routed stage came after the plan's review and were reviewed by reading on their own (*Design review*, item W6). The power's saving by measure is read from the group tables of the two releases, not from layouts of one measure at a time (run record *Release 2.1 closure*).
 - Release 2.1's placed netlist fills 74.0% (base) and 74.7% (k5) of the free core, above the 73.5% ceiling of release 2.0's floorplan; its floorplan check holds release 2.1 to 75%, where both layouts routed clean.
 - The interface's commit rule after a carried burst: a gap of one to three cycles may end the wait or not (*Interface*, section Commit); only the cases of the run record *Commit gap after a carried burst* were tried, in one simulator for the sweep.
