@@ -106,6 +106,73 @@ proc connections {} {
   return $result
 }
 
+# clock drivers
+# The tree builder aims at the register clock pins alone. With ECO_FINAL_CLOCK_SLEW set, every pin of
+# the clock trees (tree buffers, clock gates' clock pins, registers, SRAMs) above it at the slow
+# corner has its driver sized up one step, so that the constraints' clock transition limit holds
+# at every pin.
+proc larger_cell {master} {
+  if {![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> stem size]} {
+    return ""
+  }
+  set next [expr {2 * $size}]
+  if {[[ord::get_db] findMaster $stem$next] eq "NULL"} {
+    return ""
+  }
+  return $stem$next
+}
+
+proc slow_clock_drivers {target} {
+  set drivers {}
+  set seen {}
+  set nets {}
+  foreach port {core_clk cfg_clk} {
+    lappend nets [[$::block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set terminal [[$iterm getMTerm] getName]
+        set pin [get_pins -quiet [$inst getName]/$terminal]
+        if {[llength $pin] != 1} {
+          incr ::clock_pins_unfound
+        } elseif {$driver ne "" && [get_property $pin slew_max] > $target} {
+          dict set drivers [$driver getName] 1
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+            ([string match sg13g2_*lgcp_* $master] && $terminal eq "CLK")} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $drivers]
+}
+set clock_pins_unfound 0
+
+set clock_slew [setting ECO_FINAL_CLOCK_SLEW ""]
+
 # repair rounds
 # Each repair runs only where its own margin or limit is missed. Hold repair otherwise pads ends that
 # meet hold narrowly, and design repair buffers nets inside its margin, and the wires of such cells
@@ -120,8 +187,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set setup [worst max]
   set hold [worst min]
   set limits [limit_violations]
-  set state [format "setup %+.3f ns, hold %+.3f ns, %d pins over their slew or capacitance limit" $setup $hold $limits]
-  if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
+  set clock_drivers [expr {$clock_slew eq "" ? {} : [slow_clock_drivers $clock_slew]}]
+  if {$clock_pins_unfound} {
+    error "$clock_pins_unfound clock tree pins not found by the timer"
+  }
+  set state [format "setup %+.3f ns, hold %+.3f ns, %d pins over their slew or capacitance limit, %d clock drivers slow" \
+    $setup $hold $limits [llength $clock_drivers]]
+  if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0 && ![llength $clock_drivers]} {
     lappend round_lines "round $round: $state, nothing to repair"
     break
   }
@@ -138,6 +210,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   global_route -start_incremental
+  foreach name $clock_drivers {
+    set inst [$block findInst $name]
+    set larger [larger_cell [[$inst getMaster] getName]]
+    if {$larger eq "" || [$inst isDoNotTouch]} {
+      puts "clock driver $name cannot be sized up"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    $inst setPlacementStatus PLACED
+  }
   if {$limits > 0} {
     repair_design
   }

@@ -15,7 +15,7 @@ R22_RTL_FLAGS = SYNTH_DIR=$(R22_SYNTH_DIR) STAMP_DIR=$(R22_STAMPS) SYNTH_SDC=$(R
 # patched copy, its design files naming the copy's sources, one for each grade
 r22-source: $(R22_SRC)/patched
 
-$(eval $(call content_stamp,r22-source,$(R22_PATCHES) $(wildcard rtl/*.sv tb/*.sv) designs/wce-$(REV).json))
+$(eval $(call content_stamp,r22-source,$(R22_PATCHES) $(wildcard rtl/*.sv tb/*.sv) designs/wce-$(REV).json r22/r22.mk))
 $(R22_SRC)/patched: $(call stamp,r22-source)
 	rm -rf $(R22_SRC)
 	mkdir -p $(R22_SRC)
@@ -30,8 +30,9 @@ $(R22_SRC)/patched: $(call stamp,r22-source)
 	done
 	touch $@
 
+# synthesis and layout time the 165 MHz grade whatever CORE_PERIOD the caller holds
 r22-synth: r22-source
-	$(MAKE) $(R22_RTL_FLAGS) synth
+	env -u CORE_PERIOD $(MAKE) $(R22_RTL_FLAGS) synth
 
 # release 2.1's layouts timed at 6.06 ns, on the router's extraction of their hand-off views, on
 # sign-off's and without parasitics, with the failing endpoints by class
@@ -67,7 +68,7 @@ r22-analysis:
 R22_CTS_OPTIONS ?= $(R21_CTS_OPTIONS)
 R22_ECO_SETUP_MARGIN ?= 0.25
 R22_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R22_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R22_ECO_SETUP_MARGIN) \
-  ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1
+  ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1 ECO_FINAL_REPAIR=1 ECO_FINAL_CLOCK_SLEW=0.23
 
 # derived in the specification, section Release 2.2, from the densest rows that routed clean
 R22_UTILIZATION_CEILING = 74.5
@@ -97,7 +98,7 @@ r22-settings:
 r22-global-place r22-place r22-cts r22-global-route r22-route r22-eco r22-finish r22-check-floorplan r22-check-place r22-ci-flow: r22-%: r22-synth r22-settings
 	mkdir -p $(R22_PNR_STAMPS)
 	if [ $(R22_PNR_STAMPS) != $(R22_STAMPS) ]; then cp -p $(R22_STAMPS)/synth.sha $(R22_PNR_STAMPS)/synth.sha; fi
-	$(MAKE) $(R22_FLOW_FLAGS) $*
+	env -u CORE_PERIOD $(MAKE) $(R22_FLOW_FLAGS) $*
 
 # what CI runs of release 2.2: through global placement with the floorplan and scan check, the bench
 # with the enable checks, the placed netlist against the patched RTL, and sign-off's early check
