@@ -400,6 +400,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area)}]
 note [format "die %.1f x %.1f um, core %.1f x %.1f um, %d SRAMs, standard cells %.0f um2, utilization %.1f %%" \
   [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [llength $macros] [expr {$cell_area / $dbu / $dbu}] $utilization]
+if {[info exists ::env(CHECK_SHARE_CEILING)] && $::env(CHECK_SHARE_CEILING) ne "" && $utilization > $::env(CHECK_SHARE_CEILING)} {
+  fail [format "utilization %.1f %% above the %s %% that routed clean" $utilization $::env(CHECK_SHARE_CEILING)]
+}
 
 # layers: nothing of the block on the chip's own layer and no signal above Metal5
 set forbidden $::env(FORBIDDEN_LAYER)

@@ -70,8 +70,10 @@ R22_ECO_SETUP_MARGIN ?= 0.25
 R22_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R22_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R22_ECO_SETUP_MARGIN) \
   ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1 ECO_FINAL_REPAIR=1 ECO_FINAL_CLOCK_SLEW=0.23
 
-# derived in the specification, section Release 2.2, from the densest rows that routed clean
-R22_UTILIZATION_CEILING = 74.5
+# derived in the specification, section Release 2.2, from the densest layout that routed clean and
+# the most that the tree and the repairs added to a layout of the derivative
+R22_UTILIZATION_CEILING = 74.7
+R22_SHARE_CEILING = 82.2
 
 R22_PNR = $(R22_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
 R22_PNR_STAMPS = build/stamps/r22-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
@@ -117,6 +119,7 @@ r22-enable-checks: $(R22_SRC)/patched
 # final layout
 R22_SIGNOFF_OUT = build/signoff/r22-$(REV)
 R22_CHECK_FLAGS = PNR_DIR=$(R22_PNR) CHECK_DIR=build/checks-final-r22-$(REV) CHECK_CONSTRAINTS=constraints/r22 \
+  CHECK_SHARE_CEILING=$(R22_SHARE_CEILING) \
   GATE_CHECK_DIR=build/checks-r22-$(REV) STAMP_DIR=$(R22_STAMPS) HANDOFF_DIR=build/handoff-r22-$(REV) \
   HANDOFF_CONSTRAINTS=constraints/r22 SDC=$(R22_SDC)
 .PHONY: signoff-r22 signoff-r22-rev r22-equiv check-r22-pins
