@@ -27,8 +27,7 @@ puts "[llength $buffers] synthesized buffers removed"
 # SRAM read capture
 # The registers that take each SRAM's read data stand in a band beside its data pins, so that the
 # read, which takes 5.3 to 5.6 ns at the slow corner, ends on a short wire.
-set band 20.0
-set halo $::env(COMPACT_HALO)
+set band 15.0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set flops {}
@@ -68,11 +67,26 @@ foreach macro [$block getInsts] {
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
   set x_low [expr {max([[$block getCoreArea] xMin], [tcl::mathfunc::min {*}$pin_x] - round(20.0 * $dbu))}]
   set x_high [expr {min([[$block getCoreArea] xMax], [tcl::mathfunc::max {*}$pin_x] + round(20.0 * $dbu))}]
-  if {[tcl::mathfunc::min {*}$pin_y] < $middle} {
-    set y_high [expr {[$box yMin] - round($halo * $dbu)}]
+  # the band starts where the pin edge's keep-out ends
+  set pins_below [expr {[tcl::mathfunc::min {*}$pin_y] < $middle}]
+  set edge [expr {$pins_below ? [$box yMin] : [$box yMax]}]
+  foreach blockage [$block getBlockages] {
+    set keep_out [$blockage getBBox]
+    if {[$keep_out xMax] <= [$box xMin] || [$keep_out xMin] >= [$box xMax]} continue
+    if {$pins_below && [$keep_out yMax] == [$box yMin]} {
+      set edge [expr {min($edge, [$keep_out yMin])}]
+    } elseif {!$pins_below && [$keep_out yMin] == [$box yMax]} {
+      set edge [expr {max($edge, [$keep_out yMax])}]
+    }
+  }
+  if {$edge == ($pins_below ? [$box yMin] : [$box yMax])} {
+    error "no pin-edge keep-out found at [$macro getName]"
+  }
+  if {$pins_below} {
+    set y_high $edge
     set y_low [expr {$y_high - round($band * $dbu)}]
   } else {
-    set y_low [expr {[$box yMax] + round($halo * $dbu)}]
+    set y_low $edge
     set y_high [expr {$y_low + round($band * $dbu)}]
   }
   set name [string map {. _ / _} [$macro getName]]_capture
