@@ -263,6 +263,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   read_parasitics
 }
 
+# a round that ends with nothing to route may still have left a net of its repair without wires
+if {[info commands route_open_nets] ne ""} {
+  route_open_nets $results_dir/reports/5_3_eco_final_wiring.rpt
+}
 check_placement -verbose
 check_antennas -report_file $results_dir/reports/5_3_eco_final_antennas.rpt
 write_db $results_dir/5_3_eco.odb

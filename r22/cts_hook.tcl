@@ -5,22 +5,28 @@ proc center_of {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The repairs rebuild buffers that a script put in, unless they are dont_touch, so the tree's
+# buffers and nets are, sized here for their loads.
 proc new_buffer {name master input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_out]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
+  $inst setDoNotTouch 1
+  $output setDoNotTouch 1
   return [list $inst $output]
 }
 
-# sinks split into up to eight groups by halving the longer side at the median, three times
+# sinks split into up to eight groups of at most an eighth of them, or eight, by halving the longer
+# side at the median
 proc split_sinks {sinks} {
+  set size [expr {max(8, ([llength $sinks] + 7) / 8)}]
   set groups [list $sinks]
   for {set round 0} {$round < 3} {incr round} {
     set next {}
     foreach group $groups {
-      if {[llength $group] <= 8} {
+      if {[llength $group] <= $size} {
         lappend next $group
         continue
       }
@@ -62,8 +68,7 @@ proc build_reset_tree {prefix sinks net} {
 # reset trees
 # Placement's repair strings the core reset through buffers in series, 34 of them (5.5 ns) in
 # release 2.1, where a tree of eight-way fanout needs five levels. The buffers behind each
-# synchronizer's output are taken out and a tree is built in their place, which the later repairs
-# find nothing to mend on.
+# synchronizer's output are taken out and a tree is built in their place.
 proc reset_loads {net} {
   set loads {}
   set buffers {}
@@ -119,6 +124,7 @@ foreach sync {u_core_reset_sync u_cfg_reset_sync} {
     odb::dbNet_destroy $net
   }
   lassign [new_buffer ${sync}_tree sg13g2_buf_16 $root] inst top
+  $root setDoNotTouch 1
   lassign [center_of $driver] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -126,5 +132,5 @@ foreach sync {u_core_reset_sync u_cfg_reset_sync} {
   puts "reset tree of $sync: [llength $sinks] loads, [llength $tree_buffers] buffers of the repair taken out"
 }
 
-# spare flip-flops on register leaves and the slow leaves, as in release 2.1
-source [file join [file dirname [info script]] .. r21 cts_hook.tcl]
+# spare flip-flops on register leaves
+source [file join [file dirname [info script]] cts_spares.tcl]
