@@ -269,3 +269,28 @@ No requirement was eased by any fix.
      - moderate
      - A spare keeps or takes only a leaf whose sinks are all flip-flops, and its own leaf buffer is fed only from a net that feeds such leaves, so it is clocked at the registers' level of the tree.
      - ``make check-final`` on both release 2.1 layouts: the spare flip-flops' arrival against the registers' mean, in the run record *Release 2.1 closure*
+   * - L1
+     - The power workload is idle a fifth of the time (k5 18.2%) and never loads while it computes, where the engine is built to load the next pass's half while it computes on the other, so the 40 mW holds only on that workload; about 8 mW is drawn in every cycle.
+     - serious
+     - A sustained workload in a bench patch of its own: back-to-back passes, the next pass's kernels and scales loading during the current pass, no idle cycle. Its timeline and its power at the typical corner are given for releases 2.0, 2.1 and 2.2 beside the sign-off workload's, with the static drop and the current density on its activity. The locked power goals stay on the sign-off workload.
+     - run record *Sustained workload*
+   * - L2
+     - The second revision's views read +0.016 ns on ``u_load.port_ready`` to ``u_load.load_ready``, a path that the routed repair's last report did not name, and nothing timed the layout after the repair's last stage; the README said that the repair could not lift the path.
+     - serious
+     - Traced: the path lost 0.683 ns in the first routed round to the coupling of that round's new wires and was unchanged from round 5 on, the last stage included; the routed stages time with the kit's Liberty, on which other paths read worst. The README and the open row are corrected. Release 2.2's flow ends with a final stage that repairs and times the routed block on the views' Liberty and extraction after every stage that moves, sizes or routes a cell.
+     - run record *Final repair stage*: the stage's report equal to the views within 4 ps on register paths, and the path before and after each round
+   * - L3
+     - Release 2.1's floorplan check ceiling was raised from 73.5% to 75% to fit the result, so the check could not fail on the release it was set for, and the second revision kept 0.3 points of headroom that no document stated.
+     - serious
+     - The ceiling is derived in the specification (Release 2.2, Utilization ceiling) from the densest final share that routed clean and the largest growth of the derivative's layouts, 74.7%, before release 2.2's first layout, and kept; the integration notes state each release's headroom. Release 2.2's final-layout check also fails above the densest share that routed clean.
+     - the floorplan check failing on release 2.1's second revision at a ceiling of 74.5% (74.7% placed), recorded in the run record *Release 2.1 at 165 MHz, and the measures of release 2.2*
+   * - L4
+     - The clock gates' clock pins rose from 169 to 267 ps at the slow corner from release 2.0 to 2.1, and no check judged them or the gates' outputs; sign-off judges register clock pins at the typical corner alone.
+     - moderate
+     - Release 2.2's constraints set a transition limit of 0.25 ns on every clock pin of both trees, the final-layout check measures every pin of the trees at each corner by kind and fails above the limit, and the final repair stage sizes up the driver of any tree pin above 0.23 ns.
+     - ``make check-final``: release 2.1's tables by pin kind and corner, and the check failing on release 2.1 under the 0.25 ns limit (run record *Clock transition at every pin of the clock tree*)
+   * - L5
+     - The README gave 95% of control mutants for release 2.1 with no run behind it.
+     - moderate
+     - Sign-off's mutant check was run on release 2.1 of both revisions.
+     - run record *Mutants of release 2.1*: 19 of 20 control mutants and 26 of 30 in all, in each revision

@@ -60,6 +60,15 @@ r22-analysis:
 	python3 flow/endpoint_classes.py --router $(R22_ANALYSIS)/router-$(REV).tsv \
 	  --signoff $(R22_ANALYSIS)/signoff-$(REV).tsv --nowire $(R22_ANALYSIS)/nowire-$(REV).tsv \
 	  --out $(R22_ANALYSIS)/classes-$(REV).tsv
+	PNR_DIR=$(R21_PNR) HANDOFF_DIR=$(R22_ANALYSIS)/work-paths-$(REV) CORNER=slow_1p08V_125C THREADS=1 \
+	  TIMING_NETLIST=build/handoff-r21-$(REV)/wce.v TIMING_SPEF=build/handoff-r21-$(REV)/wce_slow_1p08V_125C.spef \
+	  TIMING_SDC=$(R22_SDC) ENDPOINTS="$$(awk -F'\t' 'NR > 1 {print $$11}' $(R22_ANALYSIS)/classes-$(REV).tsv)" \
+	  $(OPENROAD) -no_init -exit flow/endpoint_paths.tcl > $(R22_ANALYSIS)/paths-$(REV).txt 2>&1 \
+	  || { tail -n 20 $(R22_ANALYSIS)/paths-$(REV).txt; exit 1; }
+	# release 2.1's RTL synthesized against the 165 MHz constraints
+	env -u CORE_PERIOD $(MAKE) SYNTH_DIR=$(R22_ANALYSIS)/synth-$(REV) STAMP_DIR=$(R22_ANALYSIS)/stamps-$(REV) \
+	  SYNTH_SDC=$(R22_SDC) RTL_FILES="$(sort $(wildcard $(R21_SRC)/rtl/*.sv))" synth
+	grep FLOW-040 $(R22_ANALYSIS)/synth-$(REV)/synth.log
 
 # clock tree, placement and repair
 # Release 2.1's tree, now bounded by the constraints' transition limit on every clock pin. The
