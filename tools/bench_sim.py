@@ -33,6 +33,8 @@ def main():
     parser.add_argument("design", type=Path, help="design file of a patched copy, naming the copy's sources")
     parser.add_argument("--extra", type=Path, action="append", default=[], help="bench file added after the design's")
     parser.add_argument("--run", action="append", default=[], help="only the runs whose plusargs hold this word")
+    parser.add_argument("--plusargs", action="append", default=[],
+                        help="plusargs of a run to make instead of the design file's runs")
     parser.add_argument("--show", default="", help="lines of a run to print, of which a run that passes must print one")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--simulator", default=os.environ.get("SIM", "poppy"))
@@ -64,7 +66,7 @@ def main():
     (args.out / "files.f").write_text("\n".join(files) + "\n")
 
     period = design["clocks"][0]["period_ns"]
-    runs = [plusargs for plusargs in bench["plusargs"] if all(word in plusargs for word in args.run)]
+    runs = args.plusargs or [plusargs for plusargs in bench["plusargs"] if all(word in plusargs for word in args.run)]
     if not runs:
         print(f"bench: no run of {args.design} holds {' '.join(args.run)}")
         print("FAIL")
