@@ -416,3 +416,4 @@ include eco/release-1.2.mk
 include compact/compact.mk
 include r21/r21.mk
 include r21/timeline.mk
+include r22/sustained.mk
