@@ -295,5 +295,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um
+   * - `Sustained workload <32-sustained-workload.rst>`_
+     - 9125ee0 (bench patch), 30d7e21 (targets), on the layouts of releases 2.0 and 2.1
+     - sign-off's power and IR checks only: eight back-to-back passes with the next pass's loads during the current one, 0.4% of the steady passes' cycles idle against the workload's 20.6% (base), 61.83 and 62.32 mW (release 2.0), 54.93 and 55.76 mW (release 2.1) at the typical corner, drop and current density at the typical and fast corners
+     -
+     -
+     -
+     -
+     -
+     - 1620 x 1080 um, unchanged
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
