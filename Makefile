@@ -428,3 +428,4 @@ include compact/compact.mk
 include r21/r21.mk
 include r21/timeline.mk
 include r22/r22.mk
+include r22/sustained.mk
