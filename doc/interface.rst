@@ -2,7 +2,7 @@ Interface
 =========
 
 The engine ``wce`` has four stream and register interfaces, two clock domains and the scan ports.
-This document describes release 1.2, its compact derivative release 2.0 and the derivative's low-power release 2.1, which differ only in ``ID``. How releases 1.1 and 1.0 differ is given at the end, in `Release 1.1`_ and `Release 1.0`_.
+This document describes release 1.2, its compact derivative release 2.0, the derivative's low-power release 2.1 and its release 2.2 for a 165 MHz clock as well as 148.5 MHz, which differ only in ``ID`` and the clock they are signed off for. How releases 1.1 and 1.0 differ is given at the end, in `Release 1.1`_ and `Release 1.0`_.
 Every stream port is a valid/ready handshake. A beat is transferred at a rising edge of ``core_clk`` at which both valid and ready are high.
 A source keeps valid high and its data stable until the beat is transferred.
 
@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 148.5 MHz
+     - core clock, 148.5 MHz (release 2.2: 165 MHz or 148.5 MHz)
    * - ``core_rst_n``
      - in
      - 1

@@ -6,7 +6,7 @@ It convolves int8 feature maps with pre-transformed kernels, in the base revisio
 A 6x6 input tile of one input channel is transformed into 36 bins, each bin is multiplied by the matching bin of the transformed kernel, and the products are summed over the input channels.
 After the last input channel the 36 sums are rescaled, inverse transformed and requantized into one 4x4 int8 output tile of one output channel.
 
-The block is one flat level, ``wce``, in IHP SG13G2, with ``core_clk`` at 148.5 MHz (6.734 ns) and ``cfg_clk`` at 50 MHz.
+The block is one flat level, ``wce``, in IHP SG13G2, with ``core_clk`` at 148.5 MHz (6.734 ns), or at 165 MHz (6.06 ns) from release 2.2, and ``cfg_clk`` at 50 MHz.
 Its planned size, corrected to the first synthesis, is about 43,000 cells and seven SRAMs in the base revision and about 46,500 cells with the 5x5 mode. Cell counts are estimates.
 Ports, registers, formats and the rules for requests that meet on one resource are in the interface document, *Interface*.
 
@@ -602,12 +602,12 @@ The layout differs from release 2.1's where the paths of release 2.1 at 6.06 ns 
 Utilization ceiling
 ^^^^^^^^^^^^^^^^^^^
 
-The floorplan check holds the placed netlist's share of the free core (outside the SRAMs and their keep-outs) to a ceiling that routing sets.
-The densest layout of the derivative that routed without a violation fills 88.4% of the rows at the end of the routed repair (release 2.1, second revision), and the repair at global routing had already moved 1,186 cells of the input transform's region there (run record *Second revision's margin in the compact derivative*), so denser rows would cost timing before they cost routing.
-From the floorplan check to the end of the routed repair, the tree, the timing and hold repairs, the spare cells and legalization added 13.5 to 14.2 points in the four layouts of releases 2.0 and 2.1 (mean 13.9).
-The ceiling is therefore 88.4% less 13.9 points, 74.5%, and it holds for release 2.2.
-Release 2.2 removes synthesis's buffers before the check, so the buffers that placement's repair puts back count in its growth instead: its first layout's growth is measured against the same bound, and its rows must stay within 88.4% at the end of the routed repair.
-Release 2.0 placed at 72.1% and 72.7% (2.4 and 1.8 points of headroom), and release 2.1 at 74.0% and 74.7% (0.5 points and -0.2 points: the second revision is at the routing limit, and a base-layer fix that adds cells to it does not fit).
+The floorplan check holds the placed netlist's share of the core outside the SRAMs (keep-outs included) to a ceiling that routing sets, and the final-layout check gives the same share for the routed block.
+The densest layout of the derivative that routed without a violation has a final share of 82.2% (release 2.1, second revision), and the repair at global routing had already moved 1,186 cells of the input transform's region there (run record *Second revision's margin in the compact derivative*), so denser rows would cost timing before they cost routing.
+From the floorplan check to the final layout, the tree, the timing and hold repairs, the spare cells and legalization added 7.0 and 6.9 points in release 2.0 and 6.9 and 7.5 points in release 2.1.
+A layout at 165 MHz repairs more than one at 148.5 MHz, so the ceiling takes the largest of these: 82.2% less 7.5 points, 74.7%. It holds for release 2.2, and the final-layout check of release 2.2 fails above 82.2%.
+Release 2.0 placed at 72.1% and 72.7% (2.6 and 2.0 points of headroom), and release 2.1 at 74.0% and 74.7% (0.7 points, and none in the second revision, so a base-layer fix that adds cells to it does not fit).
+Release 2.2 removes synthesis's buffers before the check, so the buffers that placement's repair puts back count in its growth, which its final share bounds.
 
 Clocks and resets
 -----------------
@@ -622,7 +622,7 @@ Clocks and resets
      - Domain
    * - ``core_clk``
      - ``core_clk``
-     - 6.734 ns, 40 ns in shift
+     - 6.734 ns (6.06 ns in the 165 MHz grade of release 2.2), 40 ns in shift
      - 200 ps, 50 ps
      - everything but the register file
    * - ``cfg_clk``

@@ -109,10 +109,9 @@ The last group is the risk: if a class stays below +0.100 ns after the first lay
 Utilization
 -----------
 
-Release 2.1's routed layouts fill 87.5% (base) and 88.4% (k5) of the rows at the end of the routed repair, after 13.5 and 13.7 points of growth from the floorplan check's utilization (74.0% and 74.7%); release 2.0's grew 14.2 and 13.9 points to 86.3% and 86.6%.
-The ceiling is derived in the specification, section Release 2.2, from that growth and the densest fill that routed clean: 74.5%.
-Synthesis against the 165 MHz constraints adds 0.1 (base) and 0.45 points (k5), so release 2.1's RTL would start at about 74.1% and 75.1%; the second revision has to give back about 0.6 points at their cause, which R9 does: synthesis's buffers are sized for its own wire estimate, and placement's repair buffers the placed wires again.
-
+Release 2.1's final layouts hold 80.9% (base) and 82.2% (k5) of the core outside the SRAMs in standard cells, after 6.9 and 7.5 points of growth from the floorplan check's 74.0% and 74.7%; release 2.0's grew 7.0 and 6.9 points to 79.1% and 79.6%.
+The ceiling is derived in the specification, section Release 2.2, from that growth and the densest share that routed clean: 74.7%.
+Synthesis against the 165 MHz constraints adds 7,324 um2 of cells in the second revision, 0.65 points, so release 2.1's RTL would start at about 75.35% there; R9 has to give back at least 0.65 points. (The first version of this record gave 0.45 points, a share of the area with the SRAMs, and a ceiling of 74.5% from the detailed placer's row fill, a different measure; the plan's review found both, item R3 of the design review.)
 Not run
 -------
 
