@@ -13,8 +13,7 @@ proc new_buffer {name master input} {
   set output [odb::dbNet_create $block ${name}_out]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
-  $inst setDoNotTouch 1
-  $output setDoNotTouch 1
+  lappend ::reset_tree $inst $output
   return [list $inst $output]
 }
 
@@ -123,12 +122,15 @@ foreach sync {u_core_reset_sync u_cfg_reset_sync} {
   foreach net $outputs {
     odb::dbNet_destroy $net
   }
+  set ::reset_tree [list $root]
   lassign [new_buffer ${sync}_tree sg13g2_buf_16 $root] inst top
-  $root setDoNotTouch 1
   lassign [center_of $driver] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   build_reset_tree ${sync}_tree $sinks $top
+  foreach object $::reset_tree {
+    $object setDoNotTouch 1
+  }
   puts "reset tree of $sync: [llength $sinks] loads, [llength $tree_buffers] buffers of the repair taken out"
 }
 
