@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). Release 2.0 was reviewed from the Commit section against the load and control RTL with every patch applied, from the cases of release 1.2.2, and from its run records and its builds (items J). The power plan of release 2.1 was reviewed by reading, from its analysis, the table of measures, the new enables, the RTL patch and the flow's scripts, before its first layout (items W1 to W5), and its later changes, the data gating of the accumulators and drain banks and the stage hooks for spare flip-flops and port antennas, the same way (item W6).
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). Release 2.0 was reviewed from the Commit section against the load and control RTL with every patch applied, from the cases of release 1.2.2, and from its run records and its builds (items J). The power plan of release 2.1 was reviewed by reading, from its analysis, the table of measures, the new enables, the RTL patch and the flow's scripts, before its first layout (items W1 to W5), and its later changes, the data gating of the accumulators and drain banks and the stage hooks for spare flip-flops and port antennas, the same way (item W6). Release 2.1 was reviewed from its patches, the specification's table of enables, the hooks, the routed repair, the final-layout check and its run records (items L1 to L5), and the plan of release 2.2 from its analysis, the table of measures, the constraints, the sign-off configurations and the flow's scripts, before its first layout (items Q1 to Q9).
 Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
 No requirement was eased by any fix.
 
@@ -294,3 +294,48 @@ No requirement was eased by any fix.
      - moderate
      - Sign-off's mutant check was run on release 2.1 of both revisions.
      - run record *Mutants of release 2.1*: 19 of 20 control mutants and 26 of 30 in all, in each revision
+   * - Q1
+     - The 0.25 ns clock transition limit of release 2.2's constraints is judged by nothing: on release 2.1's base revision a clock gate's clock pin reads 264 ps at the slow corner, and the timer's slew check, which sign-off's electrical check runs, reports no violator even with the clock-path limit at 0.05 ns; the tree builder aims at register pins alone, and the last stage sized only drivers of register clock pins.
+     - serious
+     - The final-layout check measures every pin of both trees at each corner and fails above the constraints' limit (item L4), and the final repair stage sizes up the driver of any tree pin above 0.23 ns. Sign-off's check of the limit is listed as open in ``signoff/pending`` with a reason that starts with 'tool:'.
+     - ``make check-final`` failing on release 2.1 under the limit; release 2.2's table by pin kind (run record *Release 2.2 closure*)
+   * - Q2
+     - The plan's expected gains did not add up to +0.100 ns on the views: at the tree stage of release 2.1 (6.734 ns less 0.674) the worst endpoints of the input transform, the load port, the output transform, the MAC array, the result port and the tile input already read -0.279 to -0.025 ns, so holding the cones together could not close them alone; and the fallback of pipelining the column adders adds a cycle, which the locked bench's latency check (34 exactly) fails.
+     - serious
+     - The first layout with every measure is the trial that gives the per-class table; the fallback must keep every cycle of release 2.1 (the locked bench holds the latency at 34), so a cone that stays short is mended without moving a stage.
+     - run record *Release 2.2 layouts*, the per-class table of each layout
+   * - Q3
+     - One capture clock gate served both SRAMs of a weight group, 400 to 1,000 um apart, so a band at each SRAM's pins could hold the gate for one half only.
+     - moderate
+     - One gate for each SRAM with the group's enable (``wce_wmem``, release 2.2 patch), cycle for cycle as release 2.1, placed in its SRAM's band.
+     - bench and the enable checks on release 2.2; equivalence of the final netlists with the patched RTL
+   * - Q4
+     - The stamps did not follow release 2.2's constraints: synthesis stamped ``constraints/wce_common.sdc`` where release 2.2 sources its own, an exported ``CORE_PERIOD`` changed the synthesis clock with no stamp changing, and the source stamp did not read the make include that edits the design files.
+     - moderate
+     - The synthesis stamp reads the common file beside the given constraints, synthesis and layout run with ``CORE_PERIOD`` unset, and the source stamp reads ``r22/r22.mk``.
+     - ``make -n`` after an edit of each file
+   * - Q5
+     - The utilization ceiling mixed measures (the detailed placer's row fill against the floorplan check's share), took synthesis's growth as a share of the area with the SRAMs (0.45 for 0.65 points), and averaged the growth wrongly, so the second revision would have started above its ceiling.
+     - moderate
+     - The ceiling is restated in the floorplan check's own measure, 82.2% less the largest growth 7.5 points, 74.7%, and the final-layout check of release 2.2 fails above 82.2%.
+     - specification, Release 2.2, Utilization ceiling; the floorplan check on release 2.2 (74.4% in the second revision)
+   * - Q6
+     - "The synthesized buffers removed before the floorplan check" could be read as every buffer of the database the check reads, which would take the port buffers, the scan buffers and the buffer of ``test_mode`` with them (2,806 buffers in a trial).
+     - moderate
+     - The buffers are removed by name after the first global placement and before the chains are stitched and the ports buffered, those on a net of a port kept, and dont_touch cells stay.
+     - the floorplan check's census of release 2.2 (1,227 and 1,394 buffers removed); sign-off's port buffer item
+   * - Q7
+     - A reset tree frozen after placement gets no repair after routing, so a long net of it could break sign-off's slew or capacitance limit.
+     - moderate
+     - The tree is dont_touch (the repairs rebuilt it into a chain otherwise), with buffers sized for their groups, and sign-off's electrical check judges its nets as any other.
+     - sign-off's electrical check on release 2.2
+   * - Q8
+     - ``make r22-analysis`` did not repeat the synthesis at 165 MHz, the path reports or the SRAM pins' figures of the analysis record.
+     - moderate
+     - The target repeats all of them.
+     - ``make r22-analysis REV=k5``
+   * - Q9
+     - The interface and the specification still gave ``core_clk`` as 148.5 MHz and did not name release 2.2.
+     - minor
+     - Both name the 165 MHz grade.
+     - *Interface*, Ports; specification, Clocks and resets
