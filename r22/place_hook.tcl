@@ -94,18 +94,8 @@ foreach macro [$block getInsts] {
   odb::dbBox_create $region $x_low $y_low $x_high $y_high
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
-  # the clock gate of the registers joins them
   dict for {flop inst} $flops {
     $group addInst $inst
-    set clock [[$inst findITerm CLK] getNet]
-    foreach iterm [$clock getITerms] {
-      set gate [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp_* [[$gate getMaster] getName]] &&
-          ![dict exists $flops gate:[$gate getName]]} {
-        dict set flops gate:[$gate getName] $gate
-        $group addInst $gate
-      }
-    }
   }
   puts [format "%s: %d capture registers in %.1f x %.1f um at (%.1f, %.1f)" [$macro getName] [dict size $flops] \
     [expr {($x_high - $x_low) / double($dbu)}] [expr {($y_high - $y_low) / double($dbu)}] \

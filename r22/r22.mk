@@ -71,13 +71,14 @@ r22-analysis:
 	grep FLOW-040 $(R22_ANALYSIS)/synth-$(REV)/synth.log
 
 # clock tree, placement and repair
-# Release 2.1's tree, now bounded by the constraints' transition limit on every clock pin. The
+# Release 2.1's tree with its skew bounded: unbounded, the tree builder spent 0.336 ns of skew, and
+# clocked the input transform's X register 0.224 ns before the row register that feeds it. The
 # repair at global routing moves only the cells that it adds or resizes, and the routed repair on
 # the router's extraction keeps the views' margin, as in release 2.1.
-R22_CTS_OPTIONS ?= $(R21_CTS_OPTIONS)
+R22_CTS_OPTIONS ?= $(R21_CTS_OPTIONS) -max_skew 0.2
 R22_ECO_SETUP_MARGIN ?= 0.25
 R22_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R22_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R22_ECO_SETUP_MARGIN) \
-  ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1 ECO_FINAL_REPAIR=1 ECO_FINAL_CLOCK_SLEW=0.23
+  ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1 ECO_FINAL_REPAIR=1
 
 # derived in the specification, section Release 2.2, from the densest layout that routed clean and
 # the most that the tree and the repairs added to a layout of the derivative
