@@ -53,7 +53,9 @@ proc build_reset_tree {prefix sinks net} {
   }
   set index 0
   foreach group [split_sinks $sinks] {
-    set master [expr {[llength $group] > 64 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    # the upper levels drive long wires, and weak drivers there let neighbours' switching flip
+    # the reset
+    set master [expr {[llength $group] > 64 ? "sg13g2_buf_16" : ([llength $group] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_4")}]
     lassign [new_buffer ${prefix}_$index $master $net] inst output
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
@@ -136,3 +138,78 @@ foreach sync {u_core_reset_sync u_cfg_reset_sync} {
 
 # spare flip-flops on register leaves
 source [file join [file dirname [info script]] cts_spares.tcl]
+
+# clock drivers
+# The tree builder aims at the register clock pins alone, and a spare flip-flop's own leaf buffer
+# adds a load far down a feed net. Every pin of the clock trees above 0.2 ns at the slow corner, by
+# the placement's estimate, has its driver sized up, up to three times, so that the constraints'
+# 0.25 ns limit holds after routing.
+proc slow_clock_drivers {target} {
+  set block [ord::get_db_block]
+  set drivers {}
+  set seen {}
+  set nets {}
+  foreach port {core_clk cfg_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set terminal [[$iterm getMTerm] getName]
+        set pin [get_pins -quiet [$inst getName]/$terminal]
+        if {[llength $pin] != 1} {
+          error "clock pin [$inst getName]/$terminal not found by the timer"
+        }
+        if {$driver ne "" && [get_property $pin slew_max] > $target} {
+          dict set drivers [$driver getName] $driver
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+            ([string match sg13g2_*lgcp_* $master] && $terminal eq "CLK")} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $drivers]
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set sized {}
+  set stuck {}
+  foreach inst [slow_clock_drivers 0.2] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> stem size] && $size < 16 && ![$inst isDoNotTouch]} {
+      $inst swapMaster [[ord::get_db] findMaster $stem[expr {2 * $size}]]
+      lappend sized [$inst getName]
+    } else {
+      lappend stuck "[$inst getName] ($master)"
+    }
+  }
+  puts "clock drivers, pass $pass: [llength $sized] sized up, [llength $stuck] at their largest or fixed ([join $stuck {, }])"
+  if {![llength $sized]} {
+    break
+  }
+}
+detailed_placement
