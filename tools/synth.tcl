@@ -66,7 +66,12 @@ foreach cell [get_cells *] {
   }
 }
 
-synthesize -stages $out/stages
+# SYNTH_EFFORT takes gatesyn's effort level (low, medium, high, max); unset, its default
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 write_hints $out/hints
 write_register_record -flat $out/registers.tsv
 
