@@ -175,7 +175,7 @@ test-rev-%:
 	$(MAKE) REV=$* test-rev > build/test-$*.log 2>&1 || { tail -n 40 build/test-$*.log; exit 1; }
 	@tail -n 3 build/test-$*.log
 
-TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early test-compact test-r21
+TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early test-compact test-r22
 test-rev: $(TEST_STEPS)
 
 test-model:
@@ -342,8 +342,8 @@ check-reset: $(PNR_DIR)/6_final.v
 # the RTL to GDS, both ECO steps of release 1.2 on them, the sign-off command and the project's own
 # checks on the metal-only layout, then the check that the two release 1.2 layouts, and each with its
 # 1.1 and 1.0 layouts, have the same outline and pins; then the derivative from the RTL to GDS, its
-# sign-off and checks, and the same pins in both revisions; then release 2.1 of the derivative the
-# same way, its pins also against release 2.0's
+# sign-off and checks, and the same pins in both revisions; then releases 2.1 and 2.2 of the
+# derivative the same way, their pins also against release 2.0's, release 2.2 at both grades
 .PHONY: signoff signoff-rev signoff-1.1 signoff-1.1-rev signoff-1.0 signoff-1.0-rev check-pins check-eco-pins
 
 # make -j 2 signoff runs the two revisions side by side
@@ -356,6 +356,8 @@ signoff:
 	$(MAKE) check-compact-pins || status=1; \
 	$(MAKE) -k $(addprefix signoff-r21-rev-,$(REVS)) || status=1; \
 	$(MAKE) check-r21-pins || status=1; \
+	$(MAKE) -k $(addprefix signoff-r22-rev-,$(REVS)) || status=1; \
+	$(MAKE) check-r22-pins || status=1; \
 	exit $$status
 
 signoff-rev-%:

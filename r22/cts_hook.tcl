@@ -141,9 +141,10 @@ source [file join [file dirname [info script]] cts_spares.tcl]
 
 # clock drivers
 # The tree builder aims at the register clock pins alone, and a spare flip-flop's own leaf buffer
-# adds a load far down a feed net. Every pin of the clock trees above 0.2 ns at the slow corner, by
-# the placement's estimate, has its driver sized up, up to three times, so that the constraints'
-# 0.25 ns limit holds after routing.
+# adds a load far down a feed net. Every pin of the clock trees above 0.16 ns at the slow corner,
+# by the placement's estimate, has its driver sized up, up to three times, so that the
+# constraints' 0.25 ns limit holds after routing, where the same nets read about half as slow
+# again.
 proc slow_clock_drivers {target} {
   set block [ord::get_db_block]
   set drivers {}
@@ -198,7 +199,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   set sized {}
   set stuck {}
-  foreach inst [slow_clock_drivers 0.2] {
+  foreach inst [slow_clock_drivers 0.16] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> stem size] && $size < 16 && ![$inst isDoNotTouch]} {
       $inst swapMaster [[ord::get_db] findMaster $stem[expr {2 * $size}]]
@@ -212,4 +213,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+
+# tree evened out again
+# After the spares' leaves and the sizing, the gated branches of release 2.2's first layouts
+# arrived up to 0.31 ns apart at the slow corner (the input transform's X register before the row
+# registers that feed it), so the standing trees are evened out once more, judged by the worst
+# slack.
+source $::env(CLOCK_TREE_SCRIPT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+even_clock_trees 0.15
 detailed_placement

@@ -3,9 +3,8 @@
 # leaf buffer of its own fed from the nearest net with room that feeds register leaves. Release
 # 2.2's tree fills more of those nets, so a spare that finds neither takes the nearest register
 # leaf with room, which keeps it at the registers' level of the tree.
-# In release 2.1 the spares' own leaf buffers stood beside the spares, and the feed nets that
-# reached them ran 123 to 433 um to a clock gate and other leaves (267 to 269 ps at the slow
-# corner, against the 0.25 ns limit).
+# The feed nets that reach the spares' own leaf buffers can run 100 to 400 um, so the tree stage
+# sizes their drivers afterwards.
 set spare_reach 60.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -116,12 +115,9 @@ foreach inst [$block getInsts] {
     lappend distant [format "%s %.0f um" [$inst getName] [lindex $best 0]]
     continue
   }
-  # The spare's own leaf buffer stands beside the feed's driver and carries the long wire itself,
-  # so that the feed net, which also drives register leaves and clock gates, stays short.
   set name spare_clock_leaf_[incr added]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set feed_driver [net_driver [lindex $best 1]]
-  set location [expr {$feed_driver ne "" ? [$feed_driver getLocation] : [$inst getLocation]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set location [$inst getLocation]
   $buffer setLocation [lindex $location 0] [lindex $location 1]
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_out]

@@ -89,7 +89,7 @@ R22_PNR = $(R22_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
 R22_PNR_STAMPS = build/stamps/r22-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
 R22_HOOKS = PLACE_HOOK=r22/place_hook.tcl \
   PLACE_HOOK_FILES="r21/place_hook.tcl compact/place_hook.tcl compact/spare_plan.py eco/spare_plan.py" \
-  CTS_HOOK=r22/cts_hook.tcl CTS_HOOK_FILES=r22/cts_spares.tcl ROUTE_HOOK=r21/route_hook.tcl ROUTE_HOOK_FILES=compact/route_hook.tcl ECO_HOOK=r21/eco_hook.tcl \
+  CTS_HOOK=r22/cts_hook.tcl CTS_HOOK_FILES="r22/cts_spares.tcl tools/clock_tree_repair.tcl" CLOCK_TREE_SCRIPT=tools/clock_tree_repair.tcl ROUTE_HOOK=r21/route_hook.tcl ROUTE_HOOK_FILES=compact/route_hook.tcl ECO_HOOK=r21/eco_hook.tcl \
   ECO_HOOK_FILES=tools/open_nets.tcl OPEN_NETS_SCRIPT=tools/open_nets.tcl \
   FINISH_HOOK=compact/finish_hook.tcl FINISH_HOOK_FILES="eco/decap.tcl compact/spare_plan.py eco/spare_plan.py"
 R22_FLOW_FLAGS = PNR_DIR=$(R22_PNR) SYNTH_DIR=$(R22_SYNTH_DIR) STAMP_DIR=$(R22_PNR_STAMPS) \
