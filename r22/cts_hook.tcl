@@ -225,4 +225,67 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 even_clock_trees 0.15
+
+# early gated branches
+# A gate of the RTL's own (wce_clock_gate) sits high in the tree above a subtree of hundreds of
+# registers, and its branch still reached the input transform's X register 0.23 ns before the row
+# registers that feed it, at the slow corner. A gate whose registers arrive on average more than
+# 0.1 ns before all registers' mean gets buffers at its clock pin, about one for each 0.12 ns.
+proc gate_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_sdf* $master]} {
+          lappend found [$inst getName]/CLK
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  set times [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set register_pins [lmap pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  get_full_name $pin
+}]
+set mean [mean_arrival $register_pins]
+set delayed {}
+foreach gate [$block getInsts] {
+  if {![string match *u_cell [$gate getName]] || ![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+  set pins [gate_registers $gate]
+  if {[llength $pins] < 8} continue
+  set early [expr {$mean - [mean_arrival $pins]}]
+  if {$early <= 0.1} continue
+  set count [expr {min(3, int(round($early / 0.12)))}]
+  set clock [$gate findITerm CLK]
+  for {set index 0} {$index < $count} {incr index} {
+    set name [string map {. _ / _ [ _ ] _} [$gate getName]]_delay_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    set feed [$clock getNet]
+    $clock disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $clock connect $net
+  }
+  lappend delayed [format "%s %.3f ns early, %d buffers" [$gate getName] $early $count]
+}
+puts "early gated branches: [join $delayed {; }]"
 detailed_placement

@@ -190,3 +190,16 @@ r22-picture:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R22_DIR)/pnr-base/6_final.def $(VIEWER) flow/image.tcl \
 	  > $(R22_DIR)/pnr-base/logs/6_final_image.log 2>&1
 	convert $(R22_DIR)/pnr-base/6_final.png -resize 672x -strip -colors 96 doc/images/wce_layout_2.2.png
+
+# static IR drop with the chip's straps at another pitch (um), at the 165 MHz grade's power
+R22_IR_PITCH_DIR = build/ir-pitch/r22-$(PITCH)-$(REV)
+.PHONY: r22-ir-pitch
+r22-ir-pitch:
+	mkdir -p $(R22_IR_PITCH_DIR)
+	$(MAKE) feed-points FEED_PITCH=$(PITCH) FEED_INPUT=$(R22_PNR)/6_final.odb \
+	  FEED_POINTS=$(R22_IR_PITCH_DIR)/feed_points.toml CHECK_DIR=$(R22_IR_PITCH_DIR)
+	sed 's#"signoff/wce_compact.power.toml"#"$(R22_IR_PITCH_DIR)/feed_points.toml"#' signoff/wce_r22.toml \
+	  > $(R22_IR_PITCH_DIR)/wce_r22.toml
+	grep -q '"$(R22_IR_PITCH_DIR)/feed_points.toml"' $(R22_IR_PITCH_DIR)/wce_r22.toml
+	$(SIGNOFF) run $(R22_IR_PITCH_DIR)/wce_r22.toml -D rev=$(REV) --only ir \
+	  --out build/signoff/ir-r22-$(PITCH)-$(REV) -j $(THREADS)

@@ -1,15 +1,20 @@
 # the sustained workload on a release's layouts, with sign-off's power and IR checks on it
 # RELEASE names the release's folder in build/, its source target and its sign-off configuration
 # (compact for release 2.0), and LAYOUT_BUILD the build folder that holds its layouts and views.
+# SUSTAINED_GRADE=148 takes release 2.2's 148.5 MHz configuration, whose bench runs at 6.734 ns;
+# release 2.2's own runs at 6.06 ns.
 RELEASE ?= r21
 LAYOUT_BUILD ?= build
+SUSTAINED_GRADE ?=
+SUSTAINED_SUFFIX = $(if $(SUSTAINED_GRADE),-$(SUSTAINED_GRADE))
+SUSTAINED_PERIOD ?= $(if $(filter r22,$(RELEASE)),$(if $(SUSTAINED_GRADE),,6.06))
 SUSTAINED_PATCH = r22/sustained-workload.patch
-SUSTAINED_RUN = +test=sustained +seed=13 +verilator+error+limit+1000
-SUSTAINED_DIR = build/sustained/$(RELEASE)-$(REV)
+SUSTAINED_RUN = +test=sustained +seed=13$(if $(SUSTAINED_PERIOD), +period_ns=$(SUSTAINED_PERIOD)) +verilator+error+limit+1000
+SUSTAINED_DIR = build/sustained/$(RELEASE)$(SUSTAINED_SUFFIX)-$(REV)
 SUSTAINED_SRC = $(SUSTAINED_DIR)/src
 SUSTAINED_LAYOUT = $(LAYOUT_BUILD)/$(RELEASE)/pnr-$(REV)
-SUSTAINED_HANDOFF = $(LAYOUT_BUILD)/handoff-$(RELEASE)-$(REV)
-SUSTAINED_SIGNOFF_OUT = build/signoff/sustained-$(RELEASE)-$(REV)
+SUSTAINED_HANDOFF = $(LAYOUT_BUILD)/handoff-$(RELEASE)$(SUSTAINED_SUFFIX)-$(REV)
+SUSTAINED_SIGNOFF_OUT = build/signoff/sustained-$(RELEASE)$(SUSTAINED_SUFFIX)-$(REV)
 
 .PHONY: sustained-source sustained-timeline sustained-config sustained-power sustained-current-fast
 
@@ -31,8 +36,8 @@ sustained-timeline: sustained-source
 # as the power check's workload over its window of steady passes
 # It is written into build/ and never committed.
 sustained-config: sustained-source
-	sed -e 's#^design = .*#design = "$(SUSTAINED_SRC)/designs/wce-$(REV).json"#' -e '/^design = /!s#"build/#"$(LAYOUT_BUILD)/#g' \
-	  signoff/wce_$(RELEASE).toml > $(SUSTAINED_DIR)/wce.toml
+	sed -e 's#^design = .*#design = "$(SUSTAINED_SRC)/designs/wce-$(REV)$(SUSTAINED_SUFFIX).json"#' -e '/^design = /!s#"build/#"$(LAYOUT_BUILD)/#g' \
+	  signoff/wce_$(RELEASE)$(if $(SUSTAINED_GRADE),_$(SUSTAINED_GRADE)).toml > $(SUSTAINED_DIR)/wce.toml
 	printf '\n[power]\nworkload = "%s"\nfrom_ns = "sustained_from_ns"\nto_ns = "sustained_to_ns"\n' "$(SUSTAINED_RUN)" \
 	  >> $(SUSTAINED_DIR)/wce.toml
 	grep -q '^design = "$(SUSTAINED_SRC)/' $(SUSTAINED_DIR)/wce.toml
