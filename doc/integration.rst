@@ -609,6 +609,57 @@ The second revision's worst Metal1 margin at the fast corner, 2.8x, is below rel
 
 The hand-off views read functional setup at the slow corner +0.562 ns (base) and +0.016 ns (second), the latter below the 0.100 ns that the release aims at (``signoff/pending``, ``handoff-margin``); hold is not negative in any mode or corner.
 
+Two workloads are given for power. The sign-off workload (``+test=workload``) loads the kernels and scales of one pass of 8 input and 8 output channels and five tiles, then computes it (a 3x3 and then a 5x5 pass in the second revision). It is idle for a fifth of its cycles and never loads while it computes, and the budget of 40 mW holds on it: 36.68 mW (base) and 38.28 mW (second), against 43.82 and 45.10 mW in release 2.0.
+The sustained workload (``+test=sustained``, bench patch ``r22/sustained-workload.patch``) runs eight such passes back to back on alternating halves and slots, the next pass's kernels, scales and commit sent while the current pass runs. Over its steady passes it is idle for 0.4% of the cycles, at pass switches only, and 98% of its loading cycles overlap computing. On it release 2.1 draws 54.93 mW (base) and 55.76 mW (second), and release 2.0 draws 61.83 and 62.32 mW (run record *Sustained workload*, ``make sustained-power RELEASE=r21 REV=base``). A chip that keeps the engine busy must therefore budget about 56 mW for release 2.1 at 148.5 MHz. On that activity the static drop stays within 0.2% (0.120% and 0.195%), and the grid's least current-density margin is 3.7x and 2.5x at the typical corner and 3.2x and 2.2x at the fast corner, on Metal1 at a cell's supply pin.
+
+The placed netlist of release 2.1 fills 74.0% (base) and 74.7% (second) of the core outside the SRAMs, against the ceiling of 74.7% that routing sets (*Specification*, Release 2.2, Utilization ceiling): 0.7 points of headroom in the base revision, about 7,900 um2, and none in the second, so a base-layer fix that adds cells to the second revision does not fit.
+
+``make check-final`` measures the transition at every pin of both clock trees on the router's extraction at each corner (run record *Clock transition at every pin of the clock tree*). Release 2.1's constraints set no clock transition limit, so its figures are reported alone. Under release 2.2's 0.25 ns it would fail in the base revision on one leaf net, whose driver feeds a clock gate and five spare flip-flops' leaves (266 to 269 ps at the slow corner), and in the second on the SRAM branch's feed to the column drivers (312 ps slow, 256 ps typical).
+
+.. list-table:: Worst clock-tree transition of release 2.1, functional mode, ps (``make check-final``)
+   :header-rows: 1
+
+   * - Pins
+     - Count, base and second
+     - Slow, base and second
+     - Typical, base and second
+     - Fast, base and second
+   * - Clock ports
+     - 2, 2
+     - 108, 146
+     - 68, 90
+     - 44, 57
+   * - Clock gate clock pins
+     - 389, 389
+     - 267, 149
+     - 163, 91
+     - 100, 62
+   * - Clock gate outputs
+     - 389, 389
+     - 218, 199
+     - 139, 128
+     - 90, 83
+   * - Tree buffer inputs
+     - 1,882, 1,910
+     - 269, 312
+     - 183, 256
+     - 155, 223
+   * - Tree buffer outputs
+     - 1,882, 1,910
+     - 266, 186
+     - 161, 112
+     - 97, 71
+   * - Register clock pins
+     - 7,006, 7,008
+     - 139, 117
+     - 95, 73
+     - 70, 47
+   * - SRAM clock pins
+     - 7, 7
+     - 46, 56
+     - 31, 39
+     - 22, 28
+
 Programming
 -----------
 
