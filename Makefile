@@ -114,13 +114,19 @@ $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_global_route.odb $(call stamp,route)
 # A layout that sets ECO_FINAL_REPAIR=1 ends the stage with a session of its own that repairs and
 # times the routed block with the hand-off views' Liberty and extraction (flow/eco_final.tcl). It is
 # off by default, and then the stage and its stamp are those of releases 1.0 to 2.1.
+# With ECO_SLEW_CHECK=1 as well, OpenSTA names the drivers of the pins over their slew limit before
+# it, which the final stage sizes up (flow/slew_drivers.tcl).
 ECO_FINAL_REPAIR ?=
 ECO_FINAL = $(filter 1,$(ECO_FINAL_REPAIR))
+ECO_SLEW_CHECK ?=
+ECO_SLEW = $(and $(ECO_FINAL),$(filter 1,$(ECO_SLEW_CHECK)))
 $(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl $(ECO_HOOK) $(ECO_HOOK_FILES) \
-  $(if $(ECO_FINAL),flow/eco_final.tcl flow/extract.tcl)))
+  $(if $(ECO_FINAL),flow/eco_final.tcl flow/extract.tcl) $(if $(ECO_SLEW),flow/slew_drivers.tcl)))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco)
 	$(call RUN,flow/eco.tcl,5_3_eco)
-	$(if $(ECO_FINAL),$(call RUN,flow/eco_final.tcl,5_3_eco_final))
+	$(if $(ECO_SLEW),mkdir -p $(LOG_DIR) && $(OPENROAD) -no_init -exit flow/slew_drivers.tcl > $(LOG_DIR)/5_3_slew.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/5_3_slew.log; exit 1; })
+	$(if $(ECO_FINAL),$(call RUN,flow/eco_final.tcl,5_3_eco_final,$(if $(ECO_SLEW),ECO_FINAL_SLEW_DRIVERS=$(PNR_DIR)/reports/5_3_slew_drivers.txt)))
 
 $(eval $(call content_stamp,finish,$(SETUP) flow/finish.tcl $(FINISH_HOOK) $(FINISH_HOOK_FILES)))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb $(call stamp,finish)

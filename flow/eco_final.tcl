@@ -173,6 +173,54 @@ set clock_pins_unfound 0
 
 set clock_slew [setting ECO_FINAL_CLOCK_SLEW ""]
 
+# SRAM inputs
+# On one net of the second revision's layout (a buf_2 driving five mask pins of an SRAM through
+# 0.19 pF) sign-off's extraction read a 0.98 ns edge where this stage read one under the SRAM's
+# 0.595 ns limit. With ECO_FINAL_MACRO_SLEW set, the driver of every SRAM input above it at the
+# slow corner takes the next size.
+proc slow_macro_drivers {target} {
+  set drivers {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        incr ::clock_pins_unfound
+        continue
+      }
+      if {[get_property $pin slew_max] <= $target} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set drivers [[$other getInst] getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+set macro_slew [setting ECO_FINAL_MACRO_SLEW ""]
+
+# drivers that OpenSTA found over a slew limit before this stage (flow/slew_drivers.tcl)
+set slew_drivers {}
+if {[setting ECO_FINAL_SLEW_DRIVERS ""] ne ""} {
+  set channel [open $::env(ECO_FINAL_SLEW_DRIVERS)]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name eq ""} continue
+    if {[$block findInst $name] eq "NULL"} {
+      error "slew driver $name is not in the database"
+    }
+    lappend slew_drivers $name
+  }
+  close $channel
+}
+
 # repair rounds
 # Each repair runs only where its own margin or limit is missed. Hold repair otherwise pads ends that
 # meet hold narrowly, and design repair buffers nets inside its margin, and the wires of such cells
@@ -188,10 +236,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set hold [worst min]
   set limits [limit_violations]
   set clock_drivers [expr {$clock_slew eq "" ? {} : [slow_clock_drivers $clock_slew]}]
+  if {$macro_slew ne ""} {
+    lappend clock_drivers {*}[slow_macro_drivers $macro_slew]
+  }
+  if {$round == 1} {
+    lappend clock_drivers {*}$slew_drivers
+  }
+  set clock_drivers [lsort -unique $clock_drivers]
   if {$clock_pins_unfound} {
     error "$clock_pins_unfound clock tree pins not found by the timer"
   }
-  set state [format "setup %+.3f ns, hold %+.3f ns, %d pins over their slew or capacitance limit, %d clock drivers slow" \
+  set state [format "setup %+.3f ns, hold %+.3f ns, %d pins over their slew or capacitance limit, %d drivers to size up" \
     $setup $hold $limits [llength $clock_drivers]]
   if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0 && ![llength $clock_drivers]} {
     lappend round_lines "round $round: $state, nothing to repair"
