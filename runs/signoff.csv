@@ -185,3 +185,65 @@ wce-r21-k5,setup_slack_ns,0.07378
 wce-r21-k5,synth_cells,46319
 wce-r21-k5,timed_endpoints,31105
 wce-r21-k5,wire_length_um,3.1789e+06
+wce-r22-148-base,bench_latency_cycles,34
+wce-r22-148-base,bench_macs_per_cycle,36
+wce-r22-148-base,cell_area_um2,911689
+wce-r22-148-base,core_area_um2,1.64407e+06
+wce-r22-148-base,die_area_um2,1.7496e+06
+wce-r22-148-base,excepted_endpoints,916
+wce-r22-148-base,exceptions,15
+wce-r22-148-base,hold_slack_ns,0.102249
+wce-r22-148-base,max_delays_ns,6
+wce-r22-148-base,period_ns,6.734
+wce-r22-148-base,power_mw,36.1059
+wce-r22-148-base,setup_slack_ns,0.977017
+wce-r22-148-base,synth_cells,45787
+wce-r22-148-base,timed_endpoints,31103
+wce-r22-148-base,wire_length_um,3.03966e+06
+wce-r22-148-k5,bench_kernel5_macs_per_cycle,25
+wce-r22-148-k5,bench_latency_cycles,34
+wce-r22-148-k5,bench_macs_per_cycle,36
+wce-r22-148-k5,cell_area_um2,923346
+wce-r22-148-k5,core_area_um2,1.64407e+06
+wce-r22-148-k5,die_area_um2,1.7496e+06
+wce-r22-148-k5,excepted_endpoints,920
+wce-r22-148-k5,exceptions,15
+wce-r22-148-k5,hold_slack_ns,0.084268
+wce-r22-148-k5,max_delays_ns,6
+wce-r22-148-k5,period_ns,6.734
+wce-r22-148-k5,power_mw,37.4691
+wce-r22-148-k5,setup_slack_ns,0.533666
+wce-r22-148-k5,synth_cells,47029
+wce-r22-148-k5,timed_endpoints,31111
+wce-r22-148-k5,wire_length_um,3.30015e+06
+wce-r22-base,bench_latency_cycles,34
+wce-r22-base,bench_macs_per_cycle,36
+wce-r22-base,cell_area_um2,911689
+wce-r22-base,core_area_um2,1.64407e+06
+wce-r22-base,die_area_um2,1.7496e+06
+wce-r22-base,excepted_endpoints,916
+wce-r22-base,exceptions,15
+wce-r22-base,hold_slack_ns,0.102249
+wce-r22-base,max_delays_ns,6
+wce-r22-base,period_ns,6.06
+wce-r22-base,power_mw,39.6134
+wce-r22-base,setup_slack_ns,0.303017
+wce-r22-base,synth_cells,45787
+wce-r22-base,timed_endpoints,31103
+wce-r22-base,wire_length_um,3.03966e+06
+wce-r22-k5,bench_kernel5_macs_per_cycle,25
+wce-r22-k5,bench_latency_cycles,34
+wce-r22-k5,bench_macs_per_cycle,36
+wce-r22-k5,cell_area_um2,923346
+wce-r22-k5,core_area_um2,1.64407e+06
+wce-r22-k5,die_area_um2,1.7496e+06
+wce-r22-k5,excepted_endpoints,920
+wce-r22-k5,exceptions,15
+wce-r22-k5,hold_slack_ns,0.084268
+wce-r22-k5,max_delays_ns,6
+wce-r22-k5,period_ns,6.06
+wce-r22-k5,power_mw,41.215
+wce-r22-k5,setup_slack_ns,-0.140334
+wce-r22-k5,synth_cells,47029
+wce-r22-k5,timed_endpoints,31111
+wce-r22-k5,wire_length_um,3.30015e+06

@@ -3,56 +3,62 @@
 Marketplace-WCE is the quantized Winograd convolution engine of the front-camera SoC.
 It convolves int8 feature maps with pre-transformed kernels: 6x6 tiles from the line buffer become 36 transform bins, which are multiplied by the kernel bins, summed over the input channels, rescaled, inverse transformed and requantized into int8 output tiles.
 The base revision runs 3x3 kernels as F(4x4,3x3). The second revision (`REV=k5`) adds a 5x5 mode, F(2x2,5x5), chosen per pass, in the same outline with the same pins.
-It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, with seven SRAMs, nine product lanes and about 43,000 synthesized cells.
+It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, and from release 2.2 at 165 MHz as well, with seven SRAMs, nine product lanes and about 43,000 synthesized cells.
 
-Three layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets.
+Four layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets. Release 2.2 is release 2.1's function laid out again in the same outline with the same pins for a camera whose pipeline clock is 164.34 MHz: one layout of each revision serves both grades. The base revision meets 165 MHz, and the second revision is signed off at 148.5 MHz and misses 165 MHz by 0.14 ns (see Status).
 
-| Release 1.2.2, base revision, 1806 x 1204 um | Release 2.0, base revision, 1620 x 1080 um | Release 2.1, base revision, 1620 x 1080 um |
-|---|---|---|
-| ![Routed layout of wce, release 1.2](doc/images/wce_layout.png) | ![Routed layout of wce, release 2.0](doc/images/wce_layout_2.0.png) | ![Routed layout of wce, release 2.1](doc/images/wce_layout_2.1.png) |
+| Release 1.2.2, base revision, 1806 x 1204 um | Release 2.0, base revision, 1620 x 1080 um | Release 2.1, base revision, 1620 x 1080 um | Release 2.2, base revision, 1620 x 1080 um |
+|---|---|---|---|
+| ![Routed layout of wce, release 1.2](doc/images/wce_layout.png) | ![Routed layout of wce, release 2.0](doc/images/wce_layout_2.0.png) | ![Routed layout of wce, release 2.1](doc/images/wce_layout_2.1.png) | ![Routed layout of wce, release 2.2](doc/images/wce_layout_2.2.png) |
 
 ## Targets and results
 
-Release 1.2.2's figures are from the run record *Release 1.2.2* and, for its unchanged layouts, *Release 1.2.1* (commit c4b15af, from a clean clone). Release 2.0's are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), and the reports behind its clocks, power by group, drop and current density are given in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916). "base" is the current program's revision and "k5" the revision with the 5x5 mode.
+Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run record *Release 2.2 closure* (layouts of commit f1650a3, built in the main build folder, not yet from a clean clone). "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
 
-| Target | Specified | 1.2.2 base | 1.2.2 k5 | 2.0 base | 2.0 k5 | 2.1 base | 2.1 k5 | Source |
-|---|---|---|---|---|---| --- | --- |---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps | 148.5 MHz, 6.734 ns | +0.306 ns (views +0.235) | +0.364 ns (views +0.264) | +0.439 ns (views +0.396) | +0.136 ns (views +0.022) | +0.653 ns (views +0.562) | +0.074 ns (views +0.016, below the +0.100 aimed at) | sign-off, slack; hand-off views (see Status) |
-| Register clock, 600 ps | 50 MHz | met | met | met | met | met | met | sign-off, slack |
-| Hold at the fast and slow corners, 50 ps | no violation | +0.057 ns | +0.046 ns | +0.087 ns | +0.113 ns | +0.108 ns | +0.085 ns | sign-off, slack |
-| Scan shift mode, 25 MHz | timed, every chain flushed | met, 16 chains flushed | met | met, 16 chains flushed | met | met, 16 chains flushed | met | sign-off, slack; `make check-scan` |
-| Port budgets | tile 2.7, load 3.4, result 3.0, register 10 ns | met | met | met | met | met | met | sign-off, slack and clocks |
-| Tile latency | at most 40 cycles | 34 | 34, 3x3 and 5x5 | 34 | 34 | 34 | 34 | bench, `latency_cycles` |
-| Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | bench, `macs_per_cycle` |
-| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 43,208 synthesized | 44,023 | 43,202 | 43,947 | 45,491 | 46,319 | sign-off, size |
-| Outline, same for both revisions | 1806 x 1204 um (2.0: at most 1,900,000 um2), 3:2, long edge south | 1806 x 1204 um | same, pins identical | 1620 x 1080 um, 1,749,600 um2 | same, pins identical | 1620 x 1080 um, release 2.0's | same, pins identical | sign-off, goals; `make check-r12-pins`, `make check-compact-pins` |
-| Utilization, starting and final standard-cell share | 51% start (2.0: set by the outline) | 52.1% start | 52.4% start | 72.1% start, 79.1% final | 72.7% start, 79.6% final | 74.0% start, 80.9% final | 74.7% start, 82.2% final | `make compact-check-floorplan`, `make check-final` |
-| Ports and pin order | release 1.2's | unchanged since 1.0 | unchanged | release 1.2's, by frozen | release 1.2's | release 2.0's, by frozen | release 2.0's | sign-off, frozen |
-| Pins | streams south in the line buffer's order, register port west | 235 south in order, 111 west | same | same | same | same | same | `make check-final` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | as required | as required | as required | `make check-final`, sign-off routing |
-| Clock slew at the register pins (typical) | under 150 ps | 80 ps | 141.8 ps (a spare flip-flop) | 72 ps (sign-off 68.6 ps) | 72 ps (sign-off 67.9 ps) | 95 ps (sign-off 93.3 ps) | 73 ps (sign-off 69.5 ps) | `make check-final`, worst register clock pin on the router's extraction; sign-off, clocks |
-| Static IR drop | within 2.5% per rail | 0.108% | 0.110% | 0.156% | 0.150% | 0.097% | 0.143% | sign-off, ir |
-| Full scan | throughout | 7,014 flip-flops, 70 spare | 7,014, 69 spare | 7,005, 61 spare | 7,006, 61 spare | 7,006 flip-flops, 61 spare | 7,008, 62 spare | `make check-scan` |
-| Reset checks | outputs defined after reset | pass | pass | pass | pass | pass | pass | `make check-reset` |
-| DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
-| F1 fault and release 1.1's guards | caught | caught | caught | caught | caught | caught | caught | sign-off, faults |
-| Commit rule's limits (H1, H2) | outcome stated and tested | 9 cases pass | pass | pass | pass | 13 cases pass (J1 added) | pass | bench `passes` |
-| Spare cells | about 2%, every cell within about 150 um of a whole group | 994 (2.30%), 147.9 um | 980 (2.22%), 147.3 um | 854 (1.98%), 148.1 um | 854 (1.94%), 147.6 um | 854 (1.88%), 148.7 um | 868 (1.87%), 149.3 um | spare plan reports |
-| Current density | under the kit's DC limits (105 C) | worst Metal1 4.9x under (fast 3.8x) | 4.1x (fast 3.3x) | 4.9x (fast 4.0x) | 3.4x (fast 3.0x) | 4.2x (fast 3.5x) | 3.3x (fast 2.8x) | `make check-current`, `make current-fast`, `make compact-current-fast`, `make r21-current-fast` |
-| Hand-off views against sign-off | within 20 ps | not met: setup 71 ps low (func, slow) | not met: 100 ps | not met: 43 ps | not met: 114 ps | not met: 91 ps | not met: 58 ps | hand-off summary; open item (see Status) |
-| Power on the workload (typical) | at most 40 mW (release 2.1) | 44.6 mW | 45.8 mW | 43.8 mW | 45.1 mW | **36.68 mW** | **38.28 mW** | sign-off, power |
+| Target | Specified | 2.0 base | 2.0 k5 | 2.1 base | 2.1 k5 | 2.2 base, 165 MHz | 2.2 k5, 165 MHz | 2.2 base, 148.5 MHz | 2.2 k5, 148.5 MHz | Source |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps, with +0.100 ns aimed at on the views | 148.5 MHz, 6.734 ns; release 2.2 also 165 MHz, 6.06 ns | +0.439 ns (views +0.396) | +0.136 ns (views +0.022) | +0.653 ns (views +0.562) | +0.074 ns (views +0.016) | +0.303 ns (views +0.237) | **-0.140 ns (views -0.218), not met** | +0.977 ns (views +0.911) | +0.534 ns (views +0.456) | sign-off, slack; hand-off summary |
+| Register clock, 600 ps | 50 MHz | met | met | met | met | met | met | met | met | sign-off, slack |
+| Hold at the fast and slow corners, 50 ps | no violation | +0.087 ns | +0.113 ns | +0.108 ns | +0.085 ns | +0.102 ns (views +0.064) | +0.084 ns (views +0.085) | +0.102 ns (views +0.064) | +0.084 ns (views +0.080) | sign-off, slack; hand-off summary |
+| Scan shift mode, 25 MHz | timed, every chain flushed | met, 16 chains flushed | met | met, 16 chains | met | met, 16 chains flushed | met | met | met | sign-off, slack; `make check-scan` |
+| Port budgets | tile 2.7, load 3.4, result 3.0, register 10 ns | met | met | met | met | met | met | met | met | sign-off, slack and clocks |
+| Tile latency | at most 40 cycles | 34 | 34 | 34 | 34 | 34 | 34 | 34 | 34 | bench, `latency_cycles` |
+| Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | bench, `macs_per_cycle` |
+| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 43,202 synthesized | 43,947 | 45,491 | 46,319 | 45,787 | 47,029 | same layout | same layout | sign-off, size |
+| Outline, same for both revisions | at most 1,900,000 um2, 3:2, long edge south | 1620 x 1080 um | same, pins identical | release 2.0's | same, pins identical | release 2.0's | same, pins identical | same layout | same layout | sign-off, goals and frozen; `make check-compact-pins`, `make check-r22-pins` |
+| Utilization, starting and final standard-cell share | the ceiling that routing sets (release 2.2: 74.7% and 82.2%) | 72.1%, 79.1% | 72.7%, 79.6% | 74.0%, 80.9% | 74.7%, 82.2% | 73.1%, 81.0% | 74.4%, 82.0% | same layout | same layout | floorplan check, `make check-final` |
+| Ports, pin order and pins | release 1.2's: streams south in the line buffer's order, register port west | by frozen, 235 south, 111 west | same | release 2.0's, by frozen | same | release 2.0's, by frozen | same | same layout | same layout | sign-off, frozen; `make check-final` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | as required | as required | as required | same layout | same layout | `make check-final`, sign-off routing |
+| Clock slew at the register pins (typical) | under 150 ps | 68.6 ps | 67.9 ps | 93.3 ps | 69.5 ps | 96.5 ps | 104.7 ps | same layout | same layout | sign-off, clocks |
+| Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | not judged | not judged | not judged (would fail: 269 ps) | not judged (312 ps) | 249 ps | 220 ps | same layout | same layout | `make check-final` (sign-off does not judge the limit, `signoff/pending`) |
+| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | - | - | 2.034 ns, 0.309 ns | 1.954 ns, 0.275 ns | 2.010 ns, 0.307 ns | 1.963 ns, 0.311 ns (more than 2.1's) | same layout | same layout | sign-off, clocks |
+| Static IR drop, sign-off workload | within 2.5% per rail | 0.156% | 0.150% | 0.097% | 0.143% | 0.204% | 0.215% | 0.184% | 0.193% | sign-off, ir |
+| Full scan | throughout | 7,005 flip-flops, 61 spare | 7,006, 61 spare | 7,006 flip-flops, 61 spare | 7,008, 62 spare | 7,006 flip-flops on 16 chains | 7,008 on 16 chains | same layout | same layout | `make check-scan` |
+| Reset checks | outputs defined after reset | pass | pass | pass | pass | pass | pass | same layout | same layout | `make check-reset` |
+| DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
+| F1 fault and release 1.1's guards | caught | caught | caught | caught | caught | caught | caught | caught | caught | sign-off, faults |
+| Spare cells | about 2%, every cell within about 150 um of a whole group | 854 (1.98%), 148.1 um | 854 (1.94%), 147.6 um | 854 (1.88%), 148.7 um | 868 (1.87%), 149.3 um | 854 (1.87%), 147.7 um | 868 (1.85%), 147.0 um | same layout | same layout | spare plan reports |
+| Current density, sign-off workload, typical | under the kit's DC limits (105 C) | worst Metal1 4.9x under (fast 4.0x) | 3.4x (fast 3.0x) | 4.2x (fast 3.5x) | 3.3x (fast 2.8x) | 3.8x | 3.1x | - | - | `make check-current` |
+| Hand-off views against sign-off | within 20 ps | not met: setup 43 ps low (func, slow) | not met: 114 ps | not met: 91 ps | not met: 58 ps | not met: setup 66 ps, hold 114 ps low (slow) | views fail setup | not met: setup 66 ps | not met: setup 78 ps | hand-off summary; open item (see Status) |
+| Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | 43.8 mW | 45.1 mW | **36.68 mW** | **38.28 mW** | **39.61 mW** | **41.22 mW** | **36.11 mW** | **37.47 mW** | sign-off, power |
+| Power on the sustained workload (typical) | stated | 61.83 mW | 62.32 mW | 54.93 mW | 55.76 mW | 60.20 mW | 60.99 mW | SUS148BASE | SUS148K5 | sign-off, power with the sustained run (`make sustained-power`) |
 
-Power on the sign-off workload at the typical corner by group (`make power-groups`, `make compact-power-groups`, `make r21-power-groups`; a buffer's switching power is that of the net it drives):
+Power on the sign-off workload at the typical corner by group (`make compact-power-groups`, `make r21-power-groups`, `make r22-power-groups`; a buffer's switching power is that of the net it drives):
 
-| Group | 1.2.2 base | 1.2.2 k5 | 2.0 base | 2.0 k5 | 2.1 base | 2.1 k5 |
-|---|---|---|---|---|---|---|
-| Clock network, buffers and gates | 10.00 mW | 9.94 mW | 9.33 mW | 9.64 mW | 8.70 mW | 8.94 mW |
-| Registers | 23.49 mW | 23.80 mW | 23.16 mW | 23.69 mW | 16.55 mW | 16.70 mW |
-| Logic | 9.33 mW | 10.18 mW | 9.59 mW | 9.91 mW | 9.70 mW | 10.78 mW |
-| SRAMs | 1.71 mW | 1.84 mW | 1.73 mW | 1.84 mW | 1.71 mW | 1.84 mW |
-| Total | 44.6 mW | 45.8 mW | 43.8 mW | 45.1 mW | 36.7 mW | 38.3 mW |
+| Group | 2.0 base | 2.0 k5 | 2.1 base | 2.1 k5 | 2.2 base, 165 | 2.2 k5, 165 | 2.2 base, 148.5 | 2.2 k5, 148.5 |
+|---|---|---|---|---|---|---|---|---|
+| Clock network, buffers and gates | 9.33 mW | 9.64 mW | 8.70 mW | 8.94 mW | 8.77 mW | 8.97 mW | 7.95 mW | 8.14 mW |
+| Registers | 23.16 mW | 23.69 mW | 16.55 mW | 16.70 mW | 18.21 mW | 18.49 mW | 16.54 mW | 16.75 mW |
+| Logic | 9.59 mW | 9.91 mW | 9.70 mW | 10.78 mW | 10.77 mW | 11.77 mW | 9.90 mW | 10.74 mW |
+| SRAMs | 1.73 mW | 1.84 mW | 1.71 mW | 1.84 mW | 1.84 mW | 1.97 mW | 1.70 mW | 1.82 mW |
+| Total | 43.8 mW | 45.1 mW | 36.7 mW | 38.3 mW | 39.6 mW | 41.2 mW | 36.1 mW | 37.5 mW |
+
+The sign-off workload loads one pass's kernels and scales and then computes it, idle for a fifth of its cycles. The sustained workload runs eight passes back to back, the next pass's loads and commit overlapping the current pass, idle for 0.4% of its cycles (run record *Sustained workload*); a chip that keeps the engine busy budgets its figure.
 
 ## Status
+
+**Release 2.2** is **signed off for the base revision at both grades and for the second revision at 148.5 MHz**; the second revision's 165 MHz grade is **not met**. `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base`, and `signoff run signoff/wce_r22_148.toml` gave SIGNOFF PASS for `wce-r22-148-base` and `wce-r22-148-k5`, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. `wce-r22-k5` misses setup at the slow corner by 0.140 ns on four endpoints of the 5x5 input transform, and its hand-off views by 0.218 ns; it is listed in `signoff/pending` (`wce_r22-k5:slack`), with a best period of 6.20 ns (161 MHz) at sign-off. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.456 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed. Release 2.2 has not yet been rebuilt from a clean clone with `make signoff` nor run under `--release`; its figures come from the main build.
+
 
 **Release 2.1** of both revisions is **signed off**: `signoff run signoff/wce_r21.toml` gave SIGNOFF PASS for `wce-r21-base` and `wce-r21-k5`, under the locked limits (40 mW on the workload, release 2.0's outline), with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing: equivalence of the final netlists with the patched RTL, the bench with the checks that no held register is read, scan, reset, clock trees, layers, pins and current density (run record *Release 2.1 closure*). The power was analysed before any change (run record *Power analysis of release 2.0 and the plan of release 2.1*), and the plan was reviewed by reading before its first layout (*Design review*, items W1 to W5; its later changes, item W6). The review of release 2.0 is closed in items J1 to J3: the commit gap after a carried burst is stated as the RTL keeps it, four cycles, with four new bench cases (run record *Commit gap after a carried burst*); the second revision's margin in release 2.0 was lost in the repair at global routing, not to the outline or the spare cells (run record *Second revision's margin in the compact derivative*); and release 2.0's figures have their run record (*Figures of release 2.0*).
 
@@ -64,15 +70,19 @@ Release 2.1 was built and signed off from a fresh clone of commit e4948d8 with a
 
 Both releases were built and signed off from a fresh clone of commit 91b90b8 with an empty build folder (run record *Release 2.0*). `make -j 2 signoff` rebuilt releases 1.0, 1.1 and 1.2, every layout byte for byte (DEF) as released, and the derivative as closed, and gave SIGNOFF PASS for release 1.2.2 and release 2.0 of both revisions with the project's checks passing. `signoff run --release` then gave SIGNOFF PASS for `wce-r12b-base`, `wce-r12b-k5`, `wce-compact-base` and `wce-compact-k5`, and `make r12-handoff` and `make compact-handoff` passed for both revisions. **Release 2.0 and release 1.2.2 are released at commit 91b90b8.** The commits after it change the documents and, in commit 0779512, the order of CI's steps for the derivative, which failed on a fresh clone at 91b90b8 and which `make signoff` does not read; CI passed at 0779512.
 
-Two items stay open, in rows of the project's own in `signoff/pending`: `handoff-margin`, release 2.1's second revision's views below the +0.100 ns aimed at (see below), and `handoff-timing`, whose reason starts with `tool:`. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of either release; the views miss the 20 ps correlation target in setup at the slow corner.
+Three items stay open, in rows of `signoff/pending`: `wce_r22-k5:slack`, release 2.2's second revision at 165 MHz (above); `handoff-timing`, whose reason starts with `tool:`, and `clock-transition`, whose reason starts with `tool:` too. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of releases 1.2.2 to 2.1 and of release 2.2 but for the second revision at 165 MHz; the views miss the 20 ps correlation target in setup at the slow corner, and in release 2.2's base revision in hold as well (114 ps lower than sign-off at the slow corner, 38 ps at the fast corner, where the views keep +0.064 ns). Sign-off's electrical check does not judge the constraints' clock transition limit, and the final-layout check stands in for it.
 
-Closed in all three releases: function (bench, 100% of lines, 99.4% and 99.5% of branches, 86.7% of mutants, 90% of control mutants (95% in release 2.1), gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, current density, DRC with the extra rules and LVS, the goals, the F1 fault and the release 1.1 guards, and the project's checks.
+Closed in releases 1.2.2 to 2.1, and in release 2.2 but for the second revision's 165 MHz timing: function (bench, 100% of lines, 99.4% and 99.5% of branches, 86.7% of mutants, 90% of control mutants (95% in release 2.1), gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, current density, DRC with the extra rules and LVS, the goals, the F1 fault and the release 1.1 guards, and the project's checks.
 
 Open and noted:
 
-- Release 2.1's second revision keeps +0.074 ns of setup at sign-off and +0.016 ns on its hand-off views at the slow corner, against the +0.100 ns that the release aims at for the views (`signoff/pending`, `handoff-margin`). The worst paths are the load unit's `port_ready` to `load_ready` and the 5x5 input transform's adder tree. The load unit's path lost 0.68 ns in the first round of the routed repair, when the wires of that round's new buffers were routed beside three of its nets, and nothing after that round, the last stage included, changed it. The routed repair times the block with the kit's Liberty, on which both paths fail (-0.117 and -0.224 ns), and made no setup move in any of its rounds (run record *Final repair stage*). The base revision's views read +0.562 ns.
+- Release 2.2's second revision misses 165 MHz: -0.140 ns at sign-off and -0.218 ns on its views, on the input transform's requantizer into `v_q` and the 5x5 column adders into `x_q`, whose carry chains of 20 to 28 one-drive cells see their capture registers clocked 0.23 to 0.31 ns before their launch registers by the gated branches of the tree, and a `v_q` register about 1 mm from its logic (run record *Release 2.2 layouts*). The layout's results moved by 0.1 to 0.3 ns between layouts of one flow that differ in a few cells. No RTL stage was added, since the locked bench holds the latency at 34 cycles.
+- Release 2.2's second revision's tree has 0.311 ns of skew at the slow corner against release 2.1's 0.275 ns, and a mean insertion of 1.963 ns against 1.954 ns; the base revision's is below release 2.1's in both (2.010 and 0.307 ns against 2.034 and 0.309 ns).
+- The router's timer read a 0.19 ns edge on a weakly driven SRAM mask net where OpenSTA reads 0.97 ns, so release 2.2's flow has OpenSTA name such drivers before its final stage (`tools/README.rst`). Other nets of that kind are seen only where OpenSTA reads them over their limit.
+- Release 2.2's views at 165 MHz in the base revision keep +0.237 ns of setup and +0.064 ns of hold at the fast corner; at 148.5 MHz the second revision keeps +0.456 ns and +0.080 ns.
+- Release 2.1's second revision keeps +0.074 ns of setup at sign-off and +0.016 ns on its hand-off views at the slow corner. The load unit's path lost 0.68 ns in the first round of the routed repair, when the wires of that round's new buffers were routed beside three of its nets, and nothing after that round, the last stage included, changed it; the routed repair times the block with the kit's Liberty, on which both of its worst paths fail (run record *Final repair stage*). Release 2.2 at 148.5 MHz replaces it.
 - Release 2.1's data gating and its last routed stage came after the plan's review and were reviewed by reading on their own (*Design review*, item W6). The power's saving by measure is read from the group tables of the two releases, not from layouts of one measure at a time (run record *Release 2.1 closure*).
-- Release 2.1's placed netlist fills 74.0% (base) and 74.7% (k5) of the free core, above the 73.5% ceiling of release 2.0's floorplan; its floorplan check holds release 2.1 to 75%, where both layouts routed clean.
+- Release 2.1's placed netlist fills 74.0% (base) and 74.7% (k5) of the free core. Its floorplan check holds it to 75%, raised after its layouts; the ceiling derived from routability is 74.7% (*Specification*, Release 2.2, Utilization ceiling), which leaves release 2.1's second revision no headroom for a base-layer fix.
 - The interface's commit rule after a carried burst: a gap of one to three cycles may end the wait or not (*Interface*, section Commit); only the cases of the run record *Commit gap after a carried burst* were tried, in one simulator for the sweep.
 
 - Hand-off views against sign-off (above): 71 ps (1.2.2 base), 100 ps (1.2.2 k5), 43 ps (2.0 base) and 114 ps (2.0 k5) low in functional setup at the slow corner, and up to 35 ps in shift setup there; every other figure within 20 ps. Release 2.0's second revision keeps only +0.022 ns on its views, since the flow's routed repair on the router's extraction could not lift its adder tree to the repair's 0.1 ns margin. Of its 114 ps, 63 ps are the via enclosures and the cells' Metal1 that sign-off leaves out.
@@ -101,15 +111,20 @@ Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are
 
 | Command | What it does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): the model tests, then for both revisions side by side the function checks of sign-off (lock, design, bench, coverage, mutants), lock, design and bench on the patched copies of releases 1.1 and 1.2, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off check, each for release 1.0's flow, the compact derivative's and release 2.1's, with release 2.1's enable checks |
+| `make test` | the project's test, as CI runs it (`.ci/run`): the model tests, then for both revisions side by side the function checks of sign-off (lock, design, bench, coverage, mutants), lock, design and bench on the patched copies of releases 1.1 and 1.2, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off check, each for release 1.0's flow, the compact derivative's and release 2.2's, with release 2.2's enable checks |
 | `make synth REV=base` | synthesis of one revision, with the cell count by unit in `build/synth-REV/counts.txt` |
 | `make finish REV=base` | release 1.0: floorplan, placement, clock tree, routing, the routed timing ECO, fill and GDS in `build/pnr-REV` |
 | `make eco-layout REV=base` | release 1.1: the patched copy in `build/eco/src-REV`, its synthesis, and the ECO on the release 1.0 layout in `build/eco/pnr-REV` |
 | `make r12-layout-a REV=base` | the base-layer step of release 1.2 on the release 1.1 layout, in `build/r12/pnr-a-REV` |
 | `make r12-layout-b REV=base` | the metal-only step on the base-layer layout, in `build/r12/pnr-b-REV` (release 1.2) |
-| `make -j 2 signoff` | release 1.2 of both revisions from the RTL to GDS, then `signoff run signoff/wce_r12b.toml`, the equivalence check and the project's own checks (scan shift, reset, clock trees and layers, current density of the supply grid) on each, then `make check-r12-pins`; then the same for release 2.0 with `signoff/wce_compact.toml`, and `make check-compact-pins`; then the same for release 2.1 with `signoff/wce_r21.toml`, the enable checks and the power analysis, and `make check-r21-pins` |
+| `make -j 2 signoff` | release 1.2 of both revisions from the RTL to GDS, then `signoff run signoff/wce_r12b.toml`, the equivalence check and the project's own checks (scan shift, reset, clock trees and layers, current density of the supply grid) on each, then `make check-r12-pins`; then the same for release 2.0 with `signoff/wce_compact.toml`, and `make check-compact-pins`; then the same for release 2.1 with `signoff/wce_r21.toml`, the enable checks and the power analysis, and `make check-r21-pins`; then release 2.2 with `signoff/wce_r22.toml` and `signoff/wce_r22_148.toml` and its checks, and `make check-r22-pins` |
 | `make compact-finish REV=base` | release 2.0: the patched copy in `build/compact/src-REV`, its synthesis, and the layout from the floorplan to GDS in `build/compact/pnr-REV` |
 | `make r21-finish REV=base` | release 2.1: the patched copy in `build/r21/src-REV` (release 2.0's chain, the commit-gap cases, the enables and data gating, the enable checks), its synthesis, and the layout from the floorplan to GDS in `build/r21/pnr-REV` |
+| `make r22-finish REV=base` | release 2.2: the patched copy in `build/r22/src-REV` (release 2.1's chain, the ID field, one capture gate for each SRAM), its synthesis against the 165 MHz constraints, and the layout from the floorplan to GDS in `build/r22/pnr-REV` |
+| `make r22-analysis REV=base` | release 2.1's layout timed at 6.06 ns on the router's extraction, sign-off's and none, with the misses by class, the worst paths and the synthesis at 165 MHz, in `build/analysis-r22` |
+| `make r22-handoff REV=base`, `make r22-handoff-148 REV=base` | release 2.2's views at 165 MHz and at 148.5 MHz, in `build/handoff-r22-REV` and `build/handoff-r22-148-REV` |
+| `make r22-ir-pitch PITCH=300 REV=base`, `make r22-power-groups REV=base`, `make r22-picture`, `make check-r22-pins`, `make r22-enable-checks REV=base` | for release 2.2, what the commands of release 2.1 below do |
+| `make sustained-power RELEASE=r22 REV=base`, `SUSTAINED_GRADE=148`, `make sustained-timeline`, `make sustained-current-fast` | the sustained workload's power, drop and current density with sign-off's power and IR checks, its timeline and its fast-corner current density, for `RELEASE` compact (2.0), r21 or r22 |
 | `make r21-enable-checks REV=base`, `make r21-timeline REV=base` | every bench run with the checks that no held register of release 2.1 is read; the workload's cycles by loading, computing and draining (`TIMELINE_SRC=build/compact/src-REV` for release 2.0) |
 | `make r21-power-analysis REV=base`, `make compact-power-analysis REV=base` | the workload's power by group, clock tree level, unit and register group, from a sign-off run of release 2.1 or 2.0, in `build/power-analysis` |
 | `make r21-handoff REV=base`, `make r21-ir-pitch PITCH=300 REV=base`, `make r21-power-groups REV=base`, `make r21-current-fast REV=base`, `make r21-current-default REV=base`, `make r21-picture`, `make check-r21-pins` | for release 2.1, what the commands below do for release 1.2 |
