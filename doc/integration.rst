@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block ``wce`` is delivered flat, as one hard macro of 1806 x 1204 um (releases 1.0 to 1.2.2) or of 1620 x 1080 um (releases 2.0 and 2.1, the compact derivative, in `Compact derivative`_ and `Release 2.1`_), in IHP SG13G2.
+The block ``wce`` is delivered flat, as one hard macro of 1806 x 1204 um (releases 1.0 to 1.2.2) or of 1620 x 1080 um (releases 2.0 to 2.2, the compact derivative, in `Compact derivative`_, `Release 2.1`_ and `Release 2.2`_), in IHP SG13G2.
 It uses Metal1 to Metal5 for signals and TopMetal1 for its supply, and draws nothing on TopMetal2.
 
 Outline and pins
@@ -659,6 +659,118 @@ The placed netlist of release 2.1 fills 74.0% (base) and 74.7% (second) of the c
      - 46, 56
      - 31, 39
      - 22, 28
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function laid out again in release 2.0's outline with its pins, for a camera whose pipeline clock is 164.34 MHz (*Specification*, Release 2.2 at 165 MHz). ``ID[15:8]`` reads 0x40. Both revisions have release 2.0's outline and pins, and the same as each other (``make check-r22-pins``), so a chip floorplanned with release 2.0 or 2.1 takes it unchanged; its views must be taken afresh.
+One layout of each revision serves both grades, and its views are written for each grade (``make r22-handoff`` for 165 MHz, ``make r22-handoff-148`` for 148.5 MHz), with constraints of their own.
+
+.. list-table:: Which release serves which grade
+   :header-rows: 1
+
+   * - Grade
+     - Base revision
+     - Second revision
+   * - 148.5 MHz
+     - release 2.2 (release 2.1 before it)
+     - release 2.2 (release 2.1 before it)
+   * - 165 MHz
+     - release 2.2
+     - none: release 2.2 misses it by 0.140 ns at sign-off and 0.218 ns on its views, and runs at up to 161 MHz by sign-off (``signoff/pending``)
+
+The figures below are from the run record *Release 2.2 closure*.
+
+.. list-table:: Power of release 2.2 at the typical corner, on the two workloads
+   :header-rows: 1
+
+   * - Workload and grade
+     - Base
+     - Second
+   * - sign-off workload, 165 MHz (at most 44.4 mW)
+     - 39.61 mW
+     - 41.22 mW
+   * - sign-off workload, 148.5 MHz (at most 40 mW)
+     - 36.11 mW
+     - 37.47 mW
+   * - sustained workload, 165 MHz
+     - 60.20 mW
+     - 60.99 mW
+   * - sustained workload, 148.5 MHz
+     - 54.11 mW
+     - 54.91 mW
+
+A chip that keeps the engine busy budgets the sustained figure: about 61 mW at 165 MHz and 55 mW at 148.5 MHz.
+
+.. list-table:: Static drop of release 2.2 at the 165 MHz grade's sign-off workload, worst per rail (``make r22-ir-pitch``)
+   :header-rows: 1
+
+   * - Strap pitch, each net
+     - Base, ``VDD``
+     - Base, ``VSS``
+     - Second, ``VDD``
+     - Second, ``VSS``
+   * - 150 um
+     - 0.204%
+     - 0.101%
+     - 0.158%
+     - 0.215%
+   * - 300 um
+     - 0.208%
+     - 0.163%
+     - K5IR300VDD
+     - K5IR300VSS
+   * - 600 um
+     - 0.248%
+     - 0.425%
+     - K5IR600VDD
+     - K5IR600VSS
+
+On the sustained workload the drop at 150 um is 0.219% and 0.233% at 165 MHz, and 0.197% and 0.211% at 148.5 MHz. Every figure is under a fifth of the 2.5% allowed per rail.
+
+.. list-table:: Current density of release 2.2's grid on the sustained workload at 165 MHz, worst Metal1 margin to the limit (``make sustained-power``, ``make sustained-current-fast``)
+   :header-rows: 1
+
+   * - Corner
+     - Base
+     - Second
+   * - typical
+     - 3.6x
+     - 2.9x
+   * - fast (1.32 V), 77.3 and 78.5 mW
+     - 3.1x
+     - 2.4x
+
+On the sign-off workload at 165 MHz the worst Metal1 margin at the typical corner is 3.8x and 3.1x, and on the sustained workload at 148.5 MHz 4.0x and 3.2x. Every figure is under the kit's limits at 105 C.
+
+The tree at the slow corner, from ``make check-final`` on the router's extraction (sign-off's clock check in brackets):
+
+.. list-table:: Clock tree of release 2.2 at the slow corner, functional mode
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Second
+   * - ``core_clk`` insertion to the registers, earliest, mean and latest
+     - 1.898, 2.018, 2.213 ns (mean 2.010)
+     - 1.846, 1.969, 2.153 ns (mean 1.963)
+   * - skew
+     - 0.315 ns (0.307)
+     - 0.307 ns (0.311)
+   * - SRAM clock pins against the registers' mean
+     - -1.669 to -1.193 ns
+     - -1.630 to -1.143 ns
+   * - worst transition: clock gate clock pins, tree buffer inputs, register clock pins, SRAM clock pins
+     - 164, 249, 159, 51 ps
+     - 208, 220, 169, 55 ps
+   * - register clock pin slew at the typical corner (sign-off, at most 150 ps)
+     - 96.5 ps
+     - 104.7 ps
+
+Every pin of both trees stays within the constraints' 0.25 ns at every corner, which sign-off does not judge (``signoff/pending``, ``clock-transition``) and the final-layout check does. The SRAMs lead the registers by 1.1 to 1.7 ns at the slow corner, as the SRAM inputs' hold and the read paths need; a chip that clocks the block must keep the block's own tree.
+The placed netlist fills 73.1% (base) and 74.4% (second) of the core outside the SRAMs against the ceiling of 74.7%, leaving 1.6 and 0.3 points (about 18,000 and 3,400 um2) for a base-layer fix, and the final layouts 81.0% and 82.0% against the 82.2% that routed clean.
+
+The hand-off views read, in functional setup at the slow corner, +0.237 ns (base, 165 MHz), +0.911 ns (base, 148.5 MHz) and +0.456 ns (second, 148.5 MHz), 66 to 78 ps below sign-off, and hold at the fast corner +0.064 and +0.080 ns; hold is not negative in any mode or corner. The second revision's views at 165 MHz read -0.218 ns.
 
 Programming
 -----------

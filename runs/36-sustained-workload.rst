@@ -183,3 +183,17 @@ Not run
 Sign-off ran its power and IR checks alone with this configuration. Its bench, gate simulation, coverage and mutant checks never see the run, since it is in no design file, and its goal of 40 mW was not judged on it.
 Release 1.2.2 was not run. Release 2.2 has no layout yet, so its targets were not tried.
 The default-activity current check and the drop at other strap pitches were not repeated on the sustained run.
+
+Release 2.2
+-----------
+
+The same runs on release 2.2's layouts (run record *Release 2.2 closure*), at 165 MHz with ``make sustained-power RELEASE=r22 REV=...`` (the bench at 6.06 ns) and at 148.5 MHz with ``SUSTAINED_GRADE=148`` (6.734 ns), and the fast corner with ``make sustained-current-fast RELEASE=r22``:
+
+.. code-block:: text
+
+                                   base      k5
+   sustained, 165 MHz, typical     60.20 mW  60.99 mW   drop 0.219% / 0.233%   Metal1 3.6x / 2.9x
+   sustained, 148.5 MHz, typical   54.11 mW  54.91 mW   drop 0.197% / 0.211%   Metal1 4.0x / 3.2x
+   sustained, 165 MHz, fast        77.32 mW  78.48 mW                          Metal1 3.1x / 2.4x
+
+Release 2.2 draws about 1% less than release 2.1 on the sustained workload at 148.5 MHz.

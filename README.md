@@ -41,7 +41,7 @@ Release 2.0's figures are from the run record *Compact derivative closure* (comm
 | Current density, sign-off workload, typical | under the kit's DC limits (105 C) | worst Metal1 4.9x under (fast 4.0x) | 3.4x (fast 3.0x) | 4.2x (fast 3.5x) | 3.3x (fast 2.8x) | 3.8x | 3.1x | - | - | `make check-current` |
 | Hand-off views against sign-off | within 20 ps | not met: setup 43 ps low (func, slow) | not met: 114 ps | not met: 91 ps | not met: 58 ps | not met: setup 66 ps, hold 114 ps low (slow) | views fail setup | not met: setup 66 ps | not met: setup 78 ps | hand-off summary; open item (see Status) |
 | Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | 43.8 mW | 45.1 mW | **36.68 mW** | **38.28 mW** | **39.61 mW** | **41.22 mW** | **36.11 mW** | **37.47 mW** | sign-off, power |
-| Power on the sustained workload (typical) | stated | 61.83 mW | 62.32 mW | 54.93 mW | 55.76 mW | 60.20 mW | 60.99 mW | SUS148BASE | SUS148K5 | sign-off, power with the sustained run (`make sustained-power`) |
+| Power on the sustained workload (typical) | stated | 61.83 mW | 62.32 mW | 54.93 mW | 55.76 mW | 60.20 mW | 60.99 mW | 54.11 mW | 54.91 mW | sign-off, power with the sustained run (`make sustained-power`) |
 
 Power on the sign-off workload at the typical corner by group (`make compact-power-groups`, `make r21-power-groups`, `make r22-power-groups`; a buffer's switching power is that of the net it drives):
 
@@ -57,7 +57,7 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 ## Status
 
-**Release 2.2** is **signed off for the base revision at both grades and for the second revision at 148.5 MHz**; the second revision's 165 MHz grade is **not met**. `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base`, and `signoff run signoff/wce_r22_148.toml` gave SIGNOFF PASS for `wce-r22-148-base` and `wce-r22-148-k5`, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. `wce-r22-k5` misses setup at the slow corner by 0.140 ns on four endpoints of the 5x5 input transform, and its hand-off views by 0.218 ns; it is listed in `signoff/pending` (`wce_r22-k5:slack`), with a best period of 6.20 ns (161 MHz) at sign-off. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.456 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed. Release 2.2 has not yet been rebuilt from a clean clone with `make signoff` nor run under `--release`; its figures come from the main build.
+**Release 2.2** is **signed off for the base revision at both grades and for the second revision at 148.5 MHz**; the second revision's 165 MHz grade is **not met**. `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base`, and `signoff run signoff/wce_r22_148.toml` gave SIGNOFF PASS for `wce-r22-148-base` and `wce-r22-148-k5`, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. `wce-r22-k5` misses setup at the slow corner by 0.140 ns on four endpoints of the 5x5 input transform, and its hand-off views by 0.218 ns; it is listed in `signoff/pending` (`wce-r22-k5:slack`), with a best period of 6.20 ns (161 MHz) at sign-off. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.456 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed. Release 2.2 has not yet been rebuilt from a clean clone with `make signoff` nor run under `--release`; its figures come from the main build.
 
 
 **Release 2.1** of both revisions is **signed off**: `signoff run signoff/wce_r21.toml` gave SIGNOFF PASS for `wce-r21-base` and `wce-r21-k5`, under the locked limits (40 mW on the workload, release 2.0's outline), with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing: equivalence of the final netlists with the patched RTL, the bench with the checks that no held register is read, scan, reset, clock trees, layers, pins and current density (run record *Release 2.1 closure*). The power was analysed before any change (run record *Power analysis of release 2.0 and the plan of release 2.1*), and the plan was reviewed by reading before its first layout (*Design review*, items W1 to W5; its later changes, item W6). The review of release 2.0 is closed in items J1 to J3: the commit gap after a carried burst is stated as the RTL keeps it, four cycles, with four new bench cases (run record *Commit gap after a carried burst*); the second revision's margin in release 2.0 was lost in the repair at global routing, not to the outline or the spare cells (run record *Second revision's margin in the compact derivative*); and release 2.0's figures have their run record (*Figures of release 2.0*).
@@ -70,7 +70,7 @@ Release 2.1 was built and signed off from a fresh clone of commit e4948d8 with a
 
 Both releases were built and signed off from a fresh clone of commit 91b90b8 with an empty build folder (run record *Release 2.0*). `make -j 2 signoff` rebuilt releases 1.0, 1.1 and 1.2, every layout byte for byte (DEF) as released, and the derivative as closed, and gave SIGNOFF PASS for release 1.2.2 and release 2.0 of both revisions with the project's checks passing. `signoff run --release` then gave SIGNOFF PASS for `wce-r12b-base`, `wce-r12b-k5`, `wce-compact-base` and `wce-compact-k5`, and `make r12-handoff` and `make compact-handoff` passed for both revisions. **Release 2.0 and release 1.2.2 are released at commit 91b90b8.** The commits after it change the documents and, in commit 0779512, the order of CI's steps for the derivative, which failed on a fresh clone at 91b90b8 and which `make signoff` does not read; CI passed at 0779512.
 
-Three items stay open, in rows of `signoff/pending`: `wce_r22-k5:slack`, release 2.2's second revision at 165 MHz (above); `handoff-timing`, whose reason starts with `tool:`, and `clock-transition`, whose reason starts with `tool:` too. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of releases 1.2.2 to 2.1 and of release 2.2 but for the second revision at 165 MHz; the views miss the 20 ps correlation target in setup at the slow corner, and in release 2.2's base revision in hold as well (114 ps lower than sign-off at the slow corner, 38 ps at the fast corner, where the views keep +0.064 ns). Sign-off's electrical check does not judge the constraints' clock transition limit, and the final-layout check stands in for it.
+Three items stay open, in rows of `signoff/pending`: `wce-r22-k5:slack`, release 2.2's second revision at 165 MHz (above); `handoff-timing`, whose reason starts with `tool:`, and `clock-transition`, whose reason starts with `tool:` too. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of releases 1.2.2 to 2.1 and of release 2.2 but for the second revision at 165 MHz; the views miss the 20 ps correlation target in setup at the slow corner, and in release 2.2's base revision in hold as well (114 ps lower than sign-off at the slow corner, 38 ps at the fast corner, where the views keep +0.064 ns). Sign-off's electrical check does not judge the constraints' clock transition limit, and the final-layout check stands in for it.
 
 Closed in releases 1.2.2 to 2.1, and in release 2.2 but for the second revision's 165 MHz timing: function (bench, 100% of lines, 99.4% and 99.5% of branches, 86.7% of mutants, 90% of control mutants (95% in release 2.1), gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, current density, DRC with the extra rules and LVS, the goals, the F1 fault and the release 1.1 guards, and the project's checks.
 
