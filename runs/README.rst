@@ -322,5 +322,41 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      -
      -
      - 1620 x 1080 um, unchanged
+   * - `Release 2.1 at 165 MHz, and the measures of release 2.2 <32-165mhz-analysis.rst>`_
+     - d8d3bd9, on the layouts of release 2.1
+     - timing at 6.06 ns on three extractions by endpoint class, the clock tree's share, synthesis at 165 MHz, the table of measures and the utilization ceiling
+     - -0.021, -0.600 (sign-off); -0.112, -0.658 (router's extraction)
+     - 1 and 135 endpoints (sign-off)
+     - +0.108, +0.085
+     -
+     - 0
+     - 1620 x 1080 um
+   * - `Mutants of release 2.1 <33-release-2.1-mutants.rst>`_
+     - d8d3bd9, release 2.1's RTL and bench
+     - sign-off's mutant check alone: 26 of 30 and 19 of 20 control mutants caught in each revision
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Release 2.2 layouts <37-release-2.2-layouts.rst>`_
+     - aa9653b, bb252f3, 0d181e8, 04c87ec, b02da56
+     - five layouts of both revisions at 165 MHz to GDS, judged by the final repair stage's report; the fourth kept
+     - base -0.001, -0.089, -4.023, +0.237, -0.100; k5 failed, -3.070, -0.084, -0.218, -0.069 (views' timing)
+     -
+     - +0.097 and +0.085 (fourth)
+     - 0
+     - 0
+     - 1620 x 1080 um
+   * - `Release 2.2 closure <38-release-2.2-closure.rst>`_
+     - f1650a3
+     - SIGNOFF PASS for wce-r22-base, wce-r22-148-base and wce-r22-148-k5; wce-r22-k5 fails setup by 0.140 ns (open); the project's checks and hand-off views
+     - +0.303, -0.140 (165 MHz); +0.977, +0.534 (148.5 MHz)
+     - 0, 4 endpoints by 0.188 ns
+     - +0.102, +0.084
+     - 0
+     - 0
+     - 1620 x 1080 um, 81.0% and 82.0% of the core outside the SRAMs
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
