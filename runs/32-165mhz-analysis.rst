@@ -112,6 +112,14 @@ Utilization
 Release 2.1's final layouts hold 80.9% (base) and 82.2% (k5) of the core outside the SRAMs in standard cells, after 6.9 and 7.5 points of growth from the floorplan check's 74.0% and 74.7%; release 2.0's grew 7.0 and 6.9 points to 79.1% and 79.6%.
 The ceiling is derived in the specification, section Release 2.2, from that growth and the densest share that routed clean: 74.7%.
 Synthesis against the 165 MHz constraints adds 7,324 um2 of cells in the second revision, 0.65 points, so release 2.1's RTL would start at about 75.35% there; R9 has to give back at least 0.65 points. (The first version of this record gave 0.45 points, a share of the area with the SRAMs, and a ceiling of 74.5% from the detailed placer's row fill, a different measure; the plan's review found both, item R3 of the design review.)
+The floorplan check was seen to fail on a netlist above its ceiling: on release 2.1's second revision (``3_1_scan``, 74.7% placed) with the ceiling of this record's first version, 74.5%, ``$(PNR) flow/check_floorplan.tcl`` with ``CHECK_DB=3_1_scan CHECK_UTILIZATION=1 UTILIZATION_CEILING=74.5`` ended with
+
+.. code-block:: text
+
+   utilization 74.7 %, cells 840904 um2 over 1125793 um2 of core outside the SRAMs
+   FAIL utilization 74.7 % above the routable ceiling of 74.5 %
+   Error: check_floorplan.tcl, 432 1 faults against the floorplan and scan targets
+
 Not run
 -------
 
