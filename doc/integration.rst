@@ -718,13 +718,13 @@ A chip that keeps the engine busy budgets the sustained figure: about 61 mW at 1
    * - 300 um
      - 0.208%
      - 0.163%
-     - K5IR300VDD
-     - K5IR300VSS
+     - 0.182%
+     - 0.224%
    * - 600 um
      - 0.248%
      - 0.425%
-     - K5IR600VDD
-     - K5IR600VSS
+     - 0.228%
+     - 0.432%
 
 On the sustained workload the drop at 150 um is 0.219% and 0.233% at 165 MHz, and 0.197% and 0.211% at 148.5 MHz. Every figure is under a fifth of the 2.5% allowed per rail.
 
