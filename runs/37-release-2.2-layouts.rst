@@ -35,6 +35,8 @@ Findings
 - The fifth layout's rule for early gates found no gate of the core clock above 0.1 ns early on average, and put buffers on the register file's ``cfg_clk`` gates, which it compared with the core clock's mean. It was taken out.
 - The results of one flow move by 0.1 to 0.3 ns between layouts that differ in a few cells, as the fourth and fifth show.
 
+After the closure, one more pair of layouts of the kept flow let the tree repair spend up to 0.15 ns of skew where data paths gain (``repair_clock_tree -useful_skew``, a trial folder). It reported that it found nothing to gain by skew on purpose, and both DEFs came out byte for byte as the kept layouts, so the option was not kept.
+
 Decision
 --------
 

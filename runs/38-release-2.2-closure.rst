@@ -2,7 +2,7 @@ Release 2.2 closure
 ===================
 
 The kept layouts are those of the fourth layout's flow (run record *Release 2.2 layouts*), rebuilt at commit f1650a3 with two more steps of the final repair stage: OpenSTA names the drivers of pins over their slew limit (``flow/slew_drivers.tcl``), and the final stage sizes them and any clock driver above the 0.25 ns transition limit.
-In the base revision neither step found anything, and its DEF is byte for byte that of the fourth layout (sha256 46d98d1f...). In the second revision OpenSTA named five buffers driving twelve SRAM mask pins (0.76 to 0.98 ns against the SRAMs' 0.595 ns at the slow corner, which sign-off's electrical check had failed on), and the stage sized them and the driver of one spare flip-flop's leaf (254 ps), with its setup unchanged (DEF 8eac3a51... before, rebuilt after).
+In the base revision neither step found anything, and its DEF is byte for byte that of the fourth layout (sha256 46d98d1f...). In the second revision OpenSTA named five buffers driving twelve SRAM mask pins (0.76 to 0.98 ns against the SRAMs' 0.595 ns at the slow corner, which sign-off's electrical check had failed on), and the stage sized them and the driver of one spare flip-flop's leaf (254 ps), with its setup unchanged (DEF 8eac3a51... before, a070c6e8... after).
 Both were built by ``make r22-finish`` at 7 threads in the main build folder, signed off by ``signoff run`` with ``--record`` at 3 threads each, four runs side by side, and checked by the project's targets.
 
 Sign-off
