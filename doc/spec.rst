@@ -597,7 +597,7 @@ The layout differs from release 2.1's where the paths of release 2.1 at 6.06 ns 
 - the core reset is built as one tree after global placement, which later repairs leave as it is;
 - the cells of the transforms and the load unit are held near their places through the repair at global routing;
 - the routed repair ends with setup and hold timed and repaired on the final database, where OpenSTA first names the drivers of pins over their slew limit and the stage sizes them and any clock driver above the transition limit;
-- the SRAM clock pins keep their lead of about 1 ns on the register tree, as in release 2.1.
+- the SRAM clock pins keep their lead on the register tree, as in release 2.1 (1.1 to 1.7 ns at the slow corner, from the registers' mean).
 
 The capture registers of each weight SRAM (48) and of the scale SRAM (64) stand in a band 15 um deep that starts where the SRAM's pin-edge keep-out ends and runs 20 um past its data pins at each end. Each weight SRAM has a capture gate of its own, with its group's enable, in place of one gate for the two SRAMs of a group, so that every capture register is clocked as in release 2.1.
 Each reset synchronizer's output drives a tree of its own: a buf_16 beside the synchronizer, then up to three levels that split the loads into up to eight groups each by halving the longer side at the median, with buf_16 above 64 loads, buf_8 above 8 and buf_4 at the leaves (1,278 loads of ``core_rst_n``, 89 of ``cfg_rst_n``). Its buffers and nets are dont_touch, because the repairs otherwise rebuild a tree that a script put in, and did so into a chain of 26 buffers.
