@@ -70,4 +70,12 @@ Every other mode and corner of the three passing sets is positive (the summaries
 Not run
 -------
 
-Release 2.2 was not rebuilt from a clean clone and was not run under ``--release``. The sustained workload's figures, the drop at other strap pitches and the fast-corner current density are in the run record *Sustained workload* and the integration notes.
+Under ``--release``, on the same layouts at commit 01ce083 (only documents changed after f1650a3):
+
+.. code-block:: text
+
+   signoff run signoff/wce_r22.toml -D rev=base --release       SIGNOFF PASS wce-r22-base: 32 passed; not applicable: rebuilt, levels
+   signoff run signoff/wce_r22_148.toml -D rev=base --release   SIGNOFF PASS wce-r22-148-base: 32 passed; not applicable: rebuilt, levels
+   signoff run signoff/wce_r22_148.toml -D rev=k5 --release     SIGNOFF PASS wce-r22-148-k5: 32 passed; not applicable: rebuilt, levels
+
+Release 2.2 was not rebuilt from a clean clone within this run. The sustained workload's figures, the drop at other strap pitches and the fast-corner current density are in the run record *Sustained workload* and the integration notes.
