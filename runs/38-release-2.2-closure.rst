@@ -65,7 +65,58 @@ Hand-off views
              func fast        2.395    2.391     +4.3      0.080    0.084     -4.3
    k5 165    func slow       -0.218   (the summary fails on the negative slack, as it must)
 
-Every other mode and corner of the three passing sets is positive (the summaries in ``build/handoff-r22-*``). The second revision at 148.5 MHz keeps +0.456 ns, which closes release 2.1's open margin row at that grade.
+Every other mode and corner of the three passing sets is positive (the summaries in ``build/handoff-r22-*``).
+
+Every mode and corner of the views, worst slack against sign-off's (``handoff-summary.txt``):
+
+base, 165 MHz:
+
+.. code-block:: text
+
+                              setup  signoff    diff       hold  signoff    diff    verdict
+     func  slow_1p08V_125C    0.237    0.303   -66.0 *     0.221    0.335  -114.3 *  pass
+     func  typ_1p20V_25C      1.321    1.356   -34.6 *     0.121    0.202   -81.3 *  pass
+     func  fast_1p32V_m40C    1.740    1.823   -83.3 *     0.064    0.102   -38.2 *  pass
+     shift slow_1p08V_125C    3.284    3.297   -12.7       0.221    0.335  -114.4 *  pass
+     shift typ_1p20V_25C      4.335    4.345   -10.4       0.121    0.202   -81.2 *  pass
+     shift fast_1p32V_m40C    4.917    4.922    -4.8       0.064    0.102   -38.2 *  pass
+
+base, 148.5 MHz:
+
+.. code-block:: text
+
+                              setup  signoff    diff       hold  signoff    diff    verdict
+     func  slow_1p08V_125C    0.911    0.977   -66.0 *     0.221    0.335  -114.3 *  pass
+     func  typ_1p20V_25C      1.995    2.030   -34.6 *     0.121    0.202   -81.3 *  pass
+     func  fast_1p32V_m40C    2.414    2.497   -83.3 *     0.064    0.102   -38.2 *  pass
+     shift slow_1p08V_125C    3.284    3.297   -12.7       0.221    0.335  -114.4 *  pass
+     shift typ_1p20V_25C      4.335    4.345   -10.4       0.121    0.202   -81.2 *  pass
+     shift fast_1p32V_m40C    4.917    4.922    -4.8       0.064    0.102   -38.2 *  pass
+
+second revision, 148.5 MHz:
+
+.. code-block:: text
+
+                              setup  signoff    diff       hold  signoff    diff    verdict
+     func  slow_1p08V_125C    0.456    0.534   -77.7 *     0.299    0.301    -2.1    pass
+     func  typ_1p20V_25C      1.914    1.907    +7.2       0.171    0.172    -0.8    pass
+     func  fast_1p32V_m40C    2.395    2.391    +4.3       0.080    0.084    -4.3    pass
+     shift slow_1p08V_125C    2.760    2.785   -24.8 *     0.299    0.301    -2.1    pass
+     shift typ_1p20V_25C      4.040    4.054   -13.8       0.171    0.172    -0.8    pass
+     shift fast_1p32V_m40C    4.745    4.753    -7.8       0.080    0.084    -4.3    pass
+
+Second revision, 165 MHz, the core clock's path group in each timing report (the summary is not written, since the functional setup at the slow corner is negative):
+
+.. code-block:: text
+
+     func  slow_1p08V_125C  core_clk setup  -0.218 (project -0.218), hold  0.299 (project 0.298)
+     func  typ_1p20V_25C    core_clk setup   1.240 (project 1.241), hold  0.171 (project 0.170)
+     func  fast_1p32V_m40C  core_clk setup   1.721 (project 1.722), hold  0.085 (project 0.085)
+     shift slow_1p08V_125C  core_clk setup  27.260 (project 27.355), hold  0.299 (project 0.298)
+     shift typ_1p20V_25C    core_clk setup  28.310 (project 28.327), hold  0.171 (project 0.170)
+     shift fast_1p32V_m40C  core_clk setup  28.843 (project 28.843), hold  0.085 (project 0.085)
+
+The second revision at 148.5 MHz keeps +0.456 ns, which closes release 2.1's open margin row at that grade.
 
 Not run
 -------
