@@ -129,4 +129,15 @@ Under ``--release``, on the same layouts at commit 01ce083 (only documents chang
    signoff run signoff/wce_r22_148.toml -D rev=base --release   SIGNOFF PASS wce-r22-148-base: 32 passed; not applicable: rebuilt, levels
    signoff run signoff/wce_r22_148.toml -D rev=k5 --release     SIGNOFF PASS wce-r22-148-k5: 32 passed; not applicable: rebuilt, levels
 
-Release 2.2 was not rebuilt from a clean clone within this run. The sustained workload's figures, the drop at other strap pitches and the fast-corner current density are in the run record *Sustained workload* and the integration notes.
+Release 2.2 was not rebuilt from a clean clone within this run. A clean clone of commit 01ce083 with an empty build folder and an empty HOME started ``make -j 2 signoff`` (7 threads a revision) at 22:26; by 23:54 it had rebuilt every layout of releases 1.0 to 2.1 byte for byte (DEF) as released, with the flow's changes of release 2.2 in place, and given SIGNOFF PASS for releases 1.2.2 and 2.0 of both revisions:
+
+.. code-block:: text
+
+   pnr-base b336aedff2443975   pnr-k5 a6326570d62ba245   (release 1.0)
+   eco/pnr-base c2427928f8ac174a   eco/pnr-k5 ceca3b81a6b73fa9   (release 1.1)
+   r12/pnr-b-base 3f9401c4ac21ce3f   r12/pnr-b-k5 5b566955d01c96ae   (release 1.2)
+   compact/pnr-base 9625f74fed689bcf   compact/pnr-k5 871745e789744c3f   (release 2.0)
+   r21/pnr-base 6e0a07cc41649be5   r21/pnr-k5 436b9f5986cb1ef0   (release 2.1)
+   SIGNOFF PASS wce-r12b-base, wce-r12b-k5, wce-compact-base, wce-compact-k5: 31 passed
+
+Release 2.1's sign-off and release 2.2's layouts and sign-off were still running in that clone when these results were committed, so release 2.2 is not yet shown to rebuild from a clean clone. The sustained workload's figures, the drop at other strap pitches and the fast-corner current density are in the run record *Sustained workload* and the integration notes.
