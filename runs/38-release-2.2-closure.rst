@@ -139,5 +139,6 @@ Release 2.2 was not rebuilt from a clean clone within this run. A clean clone of
    compact/pnr-base 9625f74fed689bcf   compact/pnr-k5 871745e789744c3f   (release 2.0)
    r21/pnr-base 6e0a07cc41649be5   r21/pnr-k5 436b9f5986cb1ef0   (release 2.1)
    SIGNOFF PASS wce-r12b-base, wce-r12b-k5, wce-compact-base, wce-compact-k5: 31 passed
+   SIGNOFF PASS wce-r21-base, wce-r21-k5: 31 passed (by 00:16)
 
-Release 2.1's sign-off and release 2.2's layouts and sign-off were still running in that clone when these results were committed, so release 2.2 is not yet shown to rebuild from a clean clone. The sustained workload's figures, the drop at other strap pitches and the fast-corner current density are in the run record *Sustained workload* and the integration notes.
+Release 2.2's layouts and sign-off were still running in that clone when these results were committed, so release 2.2 is not yet shown to rebuild from a clean clone. The sustained workload's figures, the drop at other strap pitches and the fast-corner current density are in the run record *Sustained workload* and the integration notes.

@@ -57,7 +57,7 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 ## Status
 
-**Release 2.2** is **signed off for the base revision at both grades and for the second revision at 148.5 MHz**; the second revision's 165 MHz grade is **not met**. `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base`, and `signoff run signoff/wce_r22_148.toml` gave SIGNOFF PASS for `wce-r22-148-base` and `wce-r22-148-k5`, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. `wce-r22-k5` misses setup at the slow corner by 0.140 ns on four endpoints of the 5x5 input transform, and its hand-off views by 0.218 ns; it is listed in `signoff/pending` (`wce-r22-k5:slack`), with a best period of 6.20 ns (161 MHz) at sign-off. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.456 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed. `signoff run --release` then gave SIGNOFF PASS for `wce-r22-base`, `wce-r22-148-base` and `wce-r22-148-k5` (32 passed each, record included). Release 2.2 has not yet been rebuilt from a clean clone with `make signoff`; its figures come from the main build. A clean clone of 01ce083 rebuilt releases 1.0 to 2.1 byte for byte (DEF) with release 2.2's flow changes in place and gave SIGNOFF PASS for releases 1.2.2 and 2.0 of both revisions, and was still running release 2.1's sign-off and release 2.2 when these results were committed (run record *Release 2.2 closure*).
+**Release 2.2** is **signed off for the base revision at both grades and for the second revision at 148.5 MHz**; the second revision's 165 MHz grade is **not met**. `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base`, and `signoff run signoff/wce_r22_148.toml` gave SIGNOFF PASS for `wce-r22-148-base` and `wce-r22-148-k5`, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. `wce-r22-k5` misses setup at the slow corner by 0.140 ns on four endpoints of the 5x5 input transform, and its hand-off views by 0.218 ns; it is listed in `signoff/pending` (`wce-r22-k5:slack`), with a best period of 6.20 ns (161 MHz) at sign-off. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.456 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed. `signoff run --release` then gave SIGNOFF PASS for `wce-r22-base`, `wce-r22-148-base` and `wce-r22-148-k5` (32 passed each, record included). Release 2.2 has not yet been rebuilt from a clean clone with `make signoff`; its figures come from the main build. A clean clone of 01ce083 rebuilt releases 1.0 to 2.1 byte for byte (DEF) with release 2.2's flow changes in place and gave SIGNOFF PASS for releases 1.2.2, 2.0 and 2.1 of both revisions, and was still running release 2.2 when these results were committed (run record *Release 2.2 closure*).
 
 
 **Release 2.1** of both revisions is **signed off**: `signoff run signoff/wce_r21.toml` gave SIGNOFF PASS for `wce-r21-base` and `wce-r21-k5`, under the locked limits (40 mW on the workload, release 2.0's outline), with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing: equivalence of the final netlists with the patched RTL, the bench with the checks that no held register is read, scan, reset, clock trees, layers, pins and current density (run record *Release 2.1 closure*). The power was analysed before any change (run record *Power analysis of release 2.0 and the plan of release 2.1*), and the plan was reviewed by reading before its first layout (*Design review*, items W1 to W5; its later changes, item W6). The review of release 2.0 is closed in items J1 to J3: the commit gap after a carried burst is stated as the RTL keeps it, four cycles, with four new bench cases (run record *Commit gap after a carried burst*); the second revision's margin in release 2.0 was lost in the repair at global routing, not to the outline or the spare cells (run record *Second revision's margin in the compact derivative*); and release 2.0's figures have their run record (*Figures of release 2.0*).
