@@ -221,6 +221,71 @@ if {[setting ECO_FINAL_SLEW_DRIVERS ""] ne ""} {
   close $channel
 }
 
+# late capture clocks
+# In release 2.2's second revision the last endpoints under the setup margin are registers whose
+# data comes through carry chains of one-drive cells, or one long wire, while the paths that they
+# launch keep 0.7 to 4.9 ns and their inputs 0.14 ns of hold or more at the fast corner. With
+# ECO_FINAL_USEFUL_SKEW set (the most delay to add, in ns), each register whose data pin misses the
+# margin takes buffers ahead of its clock pin, one at a time, until its clock arrives late enough at
+# the slow corner for its slack to reach the margin and ECO_FINAL_USEFUL_SKEW_AIM more, as far as
+# the paths that it launches keep the margin. Other sinks of its leaf keep their clock. The buffers
+# are asked for at the register, but the rows there are full, and the repairs' legalizer puts them
+# where it finds room. The rounds below time them on the new wires, repair hold and slew, and add
+# buffers again where a register still misses; each buffer is a tree buffer to the clock checks.
+proc late_capture_clocks {aim margin limit} {
+  set slow slow_1p08V_125C
+  set buffer_master sg13g2_buf_1
+  set most_buffers 4
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -scenes $slow -group_path_count 100000 \
+      -unique_paths_to_endpoint -slack_max $margin] {
+    lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  }
+  set microns [$::block getDbUnitsPerMicron]
+  set delayed 0
+  set buffers 0
+  set skipped 0
+  set lines {}
+  foreach row $ends {
+    lassign $row end slack
+    set name [file dirname $end]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [file tail $end] ne "D" || [$inst findITerm CLK] eq "NULL" ||
+        [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      lappend lines [format "  %s %+.3f: not a register data pin that may move its clock" $end $slack]
+      incr skipped
+      continue
+    }
+    set clock [get_pins $name/CLK]
+    set launched [worst max -scenes $slow -from $clock]
+    set need [expr {$aim - $slack}]
+    set room [expr {$launched eq "" ? $limit : $launched - $margin}]
+    set delay [expr {min($need, $limit, $room)}]
+    if {$delay < 0.01} {
+      lappend lines [format "  %s %+.3f: its own paths keep %s ns" $end $slack $launched]
+      incr skipped
+      continue
+    }
+    set start [get_property $clock arrival_max_rise]
+    lassign [$inst getLocation] x y
+    set added 0
+    while {$added < $most_buffers && [get_property $clock arrival_max_rise] < $start + $delay} {
+      insert_buffer -buffer_cell $buffer_master -load_pins $clock \
+        -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+        -buffer_name late_clock_${buffers}
+      incr added
+      incr buffers
+    }
+    set late [expr {[get_property $clock arrival_max_rise] - $start}]
+    lappend lines [format "  %s %+.3f: %d buffers, clock %.3f ns later, its own paths kept %s ns" \
+      $end $slack $added $late $launched]
+    incr delayed
+  }
+  return [concat [list [format "late capture clocks: %d registers under %.3f ns, %d delayed by %d buffers, %d left" \
+    [llength $ends] $margin $delayed $buffers $skipped]] $lines]
+}
+set useful_skew [setting ECO_FINAL_USEFUL_SKEW ""]
+
 # repair rounds
 # Each repair runs only where its own margin or limit is missed. Hold repair otherwise pads ends that
 # meet hold narrowly, and design repair buffers nets inside its margin, and the wires of such cells
@@ -230,6 +295,7 @@ if {[setting ECO_FINAL_SLEW_DRIVERS ""] ne ""} {
 set setup_margin [setting ECO_FINAL_SETUP_MARGIN 0.1]
 set hold_margin [setting ECO_FINAL_HOLD_MARGIN 0.05]
 set rounds [setting ECO_FINAL_ROUNDS 3]
+set skew_aim [expr {$setup_margin + [setting ECO_FINAL_USEFUL_SKEW_AIM 0.03]}]
 set round_lines {}
 for {set round 1} {$round <= $rounds} {incr round} {
   set setup [worst max]
@@ -265,6 +331,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   global_route -start_incremental
+  # late capture clocks in all but the last two rounds, which repair what they leave
+  if {$useful_skew ne "" && $round < $rounds - 1 && $setup < $setup_margin} {
+    set skew_lines [late_capture_clocks $skew_aim $setup_margin $useful_skew]
+    puts [join $skew_lines \n]
+    lappend round_lines {*}$skew_lines
+  }
   foreach name $clock_drivers {
     set inst [$block findInst $name]
     set larger [larger_cell [[$inst getMaster] getName]]

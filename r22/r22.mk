@@ -77,8 +77,12 @@ r22-analysis:
 # the router's extraction keeps the views' margin, as in release 2.1.
 R22_CTS_OPTIONS ?= $(R21_CTS_OPTIONS) -max_skew 0.2
 R22_ECO_SETUP_MARGIN ?= 0.25
+# The final stage makes capture clocks late where a register's data misses the views' margin and
+# the paths that it launches have room, up to 0.4 ns, in its first four of six rounds (run record
+# Late capture clocks in the second revision).
 R22_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R22_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R22_ECO_SETUP_MARGIN) \
-  ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1 ECO_FINAL_REPAIR=1 ECO_SLEW_CHECK=1 ECO_FINAL_CLOCK_SLEW=0.25
+  ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1 ECO_FINAL_REPAIR=1 ECO_SLEW_CHECK=1 ECO_FINAL_CLOCK_SLEW=0.25 \
+  ECO_FINAL_USEFUL_SKEW=0.4 ECO_FINAL_ROUNDS=6
 
 # derived in the specification, section Release 2.2, from the densest layout that routed clean and
 # the most that the tree and the repairs added to a layout of the derivative
