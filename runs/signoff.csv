@@ -203,19 +203,19 @@ wce-r22-148-base,wire_length_um,3.03966e+06
 wce-r22-148-k5,bench_kernel5_macs_per_cycle,25
 wce-r22-148-k5,bench_latency_cycles,34
 wce-r22-148-k5,bench_macs_per_cycle,36
-wce-r22-148-k5,cell_area_um2,923346
+wce-r22-148-k5,cell_area_um2,924078
 wce-r22-148-k5,core_area_um2,1.64407e+06
 wce-r22-148-k5,die_area_um2,1.7496e+06
 wce-r22-148-k5,excepted_endpoints,920
 wce-r22-148-k5,exceptions,15
-wce-r22-148-k5,hold_slack_ns,0.084268
+wce-r22-148-k5,hold_slack_ns,0.04883
 wce-r22-148-k5,max_delays_ns,6
 wce-r22-148-k5,period_ns,6.734
-wce-r22-148-k5,power_mw,37.4691
-wce-r22-148-k5,setup_slack_ns,0.533666
+wce-r22-148-k5,power_mw,37.8427
+wce-r22-148-k5,setup_slack_ns,0.839569
 wce-r22-148-k5,synth_cells,47029
 wce-r22-148-k5,timed_endpoints,31111
-wce-r22-148-k5,wire_length_um,3.30015e+06
+wce-r22-148-k5,wire_length_um,3.32189e+06
 wce-r22-base,bench_latency_cycles,34
 wce-r22-base,bench_macs_per_cycle,36
 wce-r22-base,cell_area_um2,911689
@@ -234,16 +234,16 @@ wce-r22-base,wire_length_um,3.03966e+06
 wce-r22-k5,bench_kernel5_macs_per_cycle,25
 wce-r22-k5,bench_latency_cycles,34
 wce-r22-k5,bench_macs_per_cycle,36
-wce-r22-k5,cell_area_um2,923346
+wce-r22-k5,cell_area_um2,924078
 wce-r22-k5,core_area_um2,1.64407e+06
 wce-r22-k5,die_area_um2,1.7496e+06
 wce-r22-k5,excepted_endpoints,920
 wce-r22-k5,exceptions,15
-wce-r22-k5,hold_slack_ns,0.084268
+wce-r22-k5,hold_slack_ns,0.04883
 wce-r22-k5,max_delays_ns,6
 wce-r22-k5,period_ns,6.06
-wce-r22-k5,power_mw,41.215
-wce-r22-k5,setup_slack_ns,-0.140334
+wce-r22-k5,power_mw,41.625
+wce-r22-k5,setup_slack_ns,0.165569
 wce-r22-k5,synth_cells,47029
 wce-r22-k5,timed_endpoints,31111
-wce-r22-k5,wire_length_um,3.30015e+06
+wce-r22-k5,wire_length_um,3.32189e+06
