@@ -677,9 +677,9 @@ One layout of each revision serves both grades, and its views are written for ea
      - release 2.2 (release 2.1 before it)
    * - 165 MHz
      - release 2.2
-     - none: release 2.2 misses it by 0.140 ns at sign-off and 0.218 ns on its views, and runs at up to 161 MHz by sign-off (``signoff/pending``)
+     - release 2.2
 
-The figures below are from the run record *Release 2.2 closure*.
+The figures below are from the run record *Release 2.2 closure* for the base revision and *Late capture clocks in the second revision* for the second, whose final stage makes the clocks of 34 registers late (*Specification*, Release 2.2 at 165 MHz).
 
 .. list-table:: Power of release 2.2 at the typical corner, on the two workloads
    :header-rows: 1
@@ -689,18 +689,18 @@ The figures below are from the run record *Release 2.2 closure*.
      - Second
    * - sign-off workload, 165 MHz (at most 44.4 mW)
      - 39.61 mW
-     - 41.22 mW
+     - 41.63 mW
    * - sign-off workload, 148.5 MHz (at most 40 mW)
      - 36.11 mW
-     - 37.47 mW
+     - 37.84 mW
    * - sustained workload, 165 MHz
      - 60.20 mW
-     - 60.99 mW
+     - 61.62 mW
    * - sustained workload, 148.5 MHz
      - 54.11 mW
-     - 54.91 mW
+     - 55.47 mW
 
-A chip that keeps the engine busy budgets the sustained figure: about 61 mW at 165 MHz and 55 mW at 148.5 MHz.
+A chip that keeps the engine busy budgets the sustained figure: about 62 mW at 165 MHz and 56 mW at 148.5 MHz.
 
 .. list-table:: Static drop of release 2.2 at the 165 MHz grade's sign-off workload, worst per rail (``make r22-ir-pitch``)
    :header-rows: 1
@@ -713,18 +713,18 @@ A chip that keeps the engine busy budgets the sustained figure: about 61 mW at 1
    * - 150 um
      - 0.204%
      - 0.101%
-     - 0.158%
+     - 0.159%
      - 0.215%
    * - 300 um
      - 0.208%
      - 0.163%
-     - 0.182%
+     - 0.183%
      - 0.224%
    * - 600 um
      - 0.248%
      - 0.425%
-     - 0.228%
-     - 0.432%
+     - 0.229%
+     - 0.441%
 
 On the sustained workload the drop at 150 um is 0.219% and 0.233% at 165 MHz, and 0.197% and 0.211% at 148.5 MHz. Every figure is under a fifth of the 2.5% allowed per rail.
 
@@ -737,7 +737,7 @@ On the sustained workload the drop at 150 um is 0.219% and 0.233% at 165 MHz, an
    * - typical
      - 3.6x
      - 2.9x
-   * - fast (1.32 V), 77.3 and 78.5 mW
+   * - fast (1.32 V), 77.3 and 79.3 mW
      - 3.1x
      - 2.4x
 
@@ -753,24 +753,25 @@ The tree at the slow corner, from ``make check-final`` on the router's extractio
      - Second
    * - ``core_clk`` insertion to the registers, earliest, mean and latest
      - 1.898, 2.018, 2.213 ns (mean 2.010)
-     - 1.846, 1.969, 2.153 ns (mean 1.963)
+     - 1.846, 1.974, 2.832 ns (mean 1.968); without the 34 registers whose clocks are made late, 1.815 to 2.221 ns on the router's extraction
    * - skew
      - 0.315 ns (0.307)
-     - 0.307 ns (0.311)
+     - 0.986 ns (0.981), with the late registers; 0.406 ns without them
    * - SRAM clock pins against the registers' mean
      - -1.669 to -1.193 ns
-     - -1.630 to -1.143 ns
+     - -1.635 to -1.148 ns
    * - worst transition: clock gate clock pins, tree buffer inputs, register clock pins, SRAM clock pins
      - 164, 249, 159, 51 ps
-     - 208, 220, 169, 55 ps
+     - 208, 243, 242, 55 ps
    * - register clock pin slew at the typical corner (sign-off, at most 150 ps)
      - 96.5 ps
-     - 104.7 ps
+     - 149.3 ps
 
 Every pin of both trees stays within the constraints' 0.25 ns at every corner, which sign-off does not judge (``signoff/pending``, ``clock-transition``) and the final-layout check does. The SRAMs lead the registers by 1.1 to 1.7 ns at the slow corner, as the SRAM inputs' hold and the read paths need; a chip that clocks the block must keep the block's own tree.
-The placed netlist fills 73.1% (base) and 74.4% (second) of the core outside the SRAMs against the ceiling of 74.7%, leaving 1.6 and 0.3 points (about 18,000 and 3,400 um2) for a base-layer fix, and the final layouts 81.0% and 82.0% against the 82.2% that routed clean.
+The placed netlist fills 73.1% (base) and 74.4% (second) of the core outside the SRAMs against the ceiling of 74.7%, leaving 1.6 and 0.3 points (about 18,000 and 3,400 um2) for a base-layer fix, and the final layouts 81.0% and 82.1% against the 82.2% that routed clean.
 
-The hand-off views read, in functional setup at the slow corner, +0.237 ns (base, 165 MHz), +0.911 ns (base, 148.5 MHz) and +0.456 ns (second, 148.5 MHz), 66 to 78 ps below sign-off, and hold at the fast corner +0.064 and +0.080 ns; hold is not negative in any mode or corner. The second revision's views at 165 MHz read -0.218 ns.
+The hand-off views read, in functional setup at the slow corner, +0.237 ns (base, 165 MHz), +0.911 ns (base, 148.5 MHz), +0.104 ns (second, 165 MHz) and +0.778 ns (second, 148.5 MHz), 62 to 66 ps below sign-off, and hold at the fast corner +0.064 and +0.053 ns; hold is not negative in any mode or corner.
+In the second revision 34 registers of the input transform and of three multiplier lanes take their clock 0.12 to 0.41 ns after their leaf, through 53 buffers that the repairs placed where the rows had room, up to 860 um of clock wire from the leaf (run record *Late capture clocks in the second revision*). The views carry them; a chip's own timing of the block must keep its tree.
 
 Programming
 -----------

@@ -358,5 +358,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um, 81.0% and 82.0% of the core outside the SRAMs
+   * - `Late capture clocks in the second revision <39-late-capture-clocks.rst>`_
+     - e0ef02a, fb801c2
+     - nine runs of the second revision's final stage on one routed database; the ninth kept, signed off at both grades
+     - views -0.218 to +0.104 (kept); sign-off +0.166 (165 MHz), +0.840 (148.5 MHz)
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 1620 x 1080 um, 82.1% of the core outside the SRAMs
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

@@ -5,7 +5,7 @@ It convolves int8 feature maps with pre-transformed kernels: 6x6 tiles from the 
 The base revision runs 3x3 kernels as F(4x4,3x3). The second revision (`REV=k5`) adds a 5x5 mode, F(2x2,5x5), chosen per pass, in the same outline with the same pins.
 It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, and from release 2.2 at 165 MHz as well, with seven SRAMs, nine product lanes and about 43,000 synthesized cells.
 
-Four layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets. Release 2.2 is release 2.1's function laid out again in the same outline with the same pins for a camera whose pipeline clock is 164.34 MHz: one layout of each revision serves both grades. The base revision meets 165 MHz, and the second revision is signed off at 148.5 MHz and misses 165 MHz by 0.14 ns (see Status).
+Four layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets. Release 2.2 is release 2.1's function laid out again in the same outline with the same pins for a camera whose pipeline clock is 164.34 MHz: one layout of each revision serves both grades. Both revisions are signed off at both grades; in the second revision, 34 registers at the ends of the 5x5 input transform's longest paths take their clocks late on purpose (see Status).
 
 | Release 1.2.2, base revision, 1806 x 1204 um | Release 2.0, base revision, 1620 x 1080 um | Release 2.1, base revision, 1620 x 1080 um | Release 2.2, base revision, 1620 x 1080 um |
 |---|---|---|---|
@@ -13,51 +13,51 @@ Four layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose l
 
 ## Targets and results
 
-Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run record *Release 2.2 closure* (layouts of commit f1650a3, built in the main build folder, not yet from a clean clone). "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
+Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run records *Release 2.2 closure* (base revision, layout of commit f1650a3) and *Late capture clocks in the second revision* (second revision, layout of commit e0ef02a, sign-off record in commit fb801c2), built in the main build folder. "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
 
 | Target | Specified | 2.0 base | 2.0 k5 | 2.1 base | 2.1 k5 | 2.2 base, 165 MHz | 2.2 k5, 165 MHz | 2.2 base, 148.5 MHz | 2.2 k5, 148.5 MHz | Source |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps, with +0.100 ns aimed at on the views | 148.5 MHz, 6.734 ns; release 2.2 also 165 MHz, 6.06 ns | +0.439 ns (views +0.396) | +0.136 ns (views +0.022) | +0.653 ns (views +0.562) | +0.074 ns (views +0.016) | +0.303 ns (views +0.237) | **-0.140 ns (views -0.218), not met** | +0.977 ns (views +0.911) | +0.534 ns (views +0.456) | sign-off, slack; hand-off summary |
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps, with +0.100 ns aimed at on the views | 148.5 MHz, 6.734 ns; release 2.2 also 165 MHz, 6.06 ns | +0.439 ns (views +0.396) | +0.136 ns (views +0.022) | +0.653 ns (views +0.562) | +0.074 ns (views +0.016) | +0.303 ns (views +0.237) | +0.166 ns (views +0.104) | +0.977 ns (views +0.911) | +0.840 ns (views +0.778) | sign-off, slack; hand-off summary |
 | Register clock, 600 ps | 50 MHz | met | met | met | met | met | met | met | met | sign-off, slack |
-| Hold at the fast and slow corners, 50 ps | no violation | +0.087 ns | +0.113 ns | +0.108 ns | +0.085 ns | +0.102 ns (views +0.064) | +0.084 ns (views +0.085) | +0.102 ns (views +0.064) | +0.084 ns (views +0.080) | sign-off, slack; hand-off summary |
+| Hold at the fast and slow corners, 50 ps | no violation | +0.087 ns | +0.113 ns | +0.108 ns | +0.085 ns | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | sign-off, slack; hand-off summary |
 | Scan shift mode, 25 MHz | timed, every chain flushed | met, 16 chains flushed | met | met, 16 chains | met | met, 16 chains flushed | met | met | met | sign-off, slack; `make check-scan` |
 | Port budgets | tile 2.7, load 3.4, result 3.0, register 10 ns | met | met | met | met | met | met | met | met | sign-off, slack and clocks |
 | Tile latency | at most 40 cycles | 34 | 34 | 34 | 34 | 34 | 34 | 34 | 34 | bench, `latency_cycles` |
 | Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | bench, `macs_per_cycle` |
 | Size | about 43,000 cells, about 46,500 with the 5x5 mode | 43,202 synthesized | 43,947 | 45,491 | 46,319 | 45,787 | 47,029 | same layout | same layout | sign-off, size |
 | Outline, same for both revisions | at most 1,900,000 um2, 3:2, long edge south | 1620 x 1080 um | same, pins identical | release 2.0's | same, pins identical | release 2.0's | same, pins identical | same layout | same layout | sign-off, goals and frozen; `make check-compact-pins`, `make check-r22-pins` |
-| Utilization, starting and final standard-cell share | the ceiling that routing sets (release 2.2: 74.7% and 82.2%) | 72.1%, 79.1% | 72.7%, 79.6% | 74.0%, 80.9% | 74.7%, 82.2% | 73.1%, 81.0% | 74.4%, 82.0% | same layout | same layout | floorplan check, `make check-final` |
+| Utilization, starting and final standard-cell share | the ceiling that routing sets (release 2.2: 74.7% and 82.2%) | 72.1%, 79.1% | 72.7%, 79.6% | 74.0%, 80.9% | 74.7%, 82.2% | 73.1%, 81.0% | 74.4%, 82.1% | same layout | same layout | floorplan check, `make check-final` |
 | Ports, pin order and pins | release 1.2's: streams south in the line buffer's order, register port west | by frozen, 235 south, 111 west | same | release 2.0's, by frozen | same | release 2.0's, by frozen | same | same layout | same layout | sign-off, frozen; `make check-final` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | as required | as required | as required | same layout | same layout | `make check-final`, sign-off routing |
-| Clock slew at the register pins (typical) | under 150 ps | 68.6 ps | 67.9 ps | 93.3 ps | 69.5 ps | 96.5 ps | 104.7 ps | same layout | same layout | sign-off, clocks |
-| Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | not judged | not judged | not judged (would fail: 269 ps) | not judged (312 ps) | 249 ps | 220 ps | same layout | same layout | `make check-final` (sign-off does not judge the limit, `signoff/pending`) |
-| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | - | - | 2.034 ns, 0.309 ns | 1.954 ns, 0.275 ns | 2.010 ns, 0.307 ns | 1.963 ns, 0.311 ns (more than 2.1's) | same layout | same layout | sign-off, clocks |
-| Static IR drop, sign-off workload | within 2.5% per rail | 0.156% | 0.150% | 0.097% | 0.143% | 0.204% | 0.215% | 0.184% | 0.193% | sign-off, ir |
+| Clock slew at the register pins (typical) | under 150 ps | 68.6 ps | 67.9 ps | 93.3 ps | 69.5 ps | 96.5 ps | 149.3 ps | same layout | same layout | sign-off, clocks |
+| Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | not judged | not judged | not judged (would fail: 269 ps) | not judged (312 ps) | 249 ps | 243 ps | same layout | same layout | `make check-final` (sign-off does not judge the limit, `signoff/pending`) |
+| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | - | - | 2.034 ns, 0.309 ns | 1.954 ns, 0.275 ns | 2.010 ns, 0.307 ns | 1.968 ns, 0.981 ns with 34 registers late on purpose; 0.406 ns without them (more than 2.1's) | same layout | same layout | sign-off, clocks |
+| Static IR drop, sign-off workload | within 2.5% per rail | 0.156% | 0.150% | 0.097% | 0.143% | 0.204% | 0.214% | 0.184% | 0.194% | sign-off, ir |
 | Full scan | throughout | 7,005 flip-flops, 61 spare | 7,006, 61 spare | 7,006 flip-flops, 61 spare | 7,008, 62 spare | 7,006 flip-flops on 16 chains | 7,008 on 16 chains | same layout | same layout | `make check-scan` |
 | Reset checks | outputs defined after reset | pass | pass | pass | pass | pass | pass | same layout | same layout | `make check-reset` |
 | DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
 | F1 fault and release 1.1's guards | caught | caught | caught | caught | caught | caught | caught | caught | caught | sign-off, faults |
 | Spare cells | about 2%, every cell within about 150 um of a whole group | 854 (1.98%), 148.1 um | 854 (1.94%), 147.6 um | 854 (1.88%), 148.7 um | 868 (1.87%), 149.3 um | 854 (1.87%), 147.7 um | 868 (1.85%), 147.0 um | same layout | same layout | spare plan reports |
 | Current density, sign-off workload, typical | under the kit's DC limits (105 C) | worst Metal1 4.9x under (fast 4.0x) | 3.4x (fast 3.0x) | 4.2x (fast 3.5x) | 3.3x (fast 2.8x) | 3.8x | 3.1x | - | - | `make check-current` |
-| Hand-off views against sign-off | within 20 ps | not met: setup 43 ps low (func, slow) | not met: 114 ps | not met: 91 ps | not met: 58 ps | not met: setup 66 ps, hold 114 ps low (slow) | views fail setup | not met: setup 66 ps | not met: setup 78 ps | hand-off summary; open item (see Status) |
-| Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | 43.8 mW | 45.1 mW | **36.68 mW** | **38.28 mW** | **39.61 mW** | **41.22 mW** | **36.11 mW** | **37.47 mW** | sign-off, power |
-| Power on the sustained workload (typical) | stated | 61.83 mW | 62.32 mW | 54.93 mW | 55.76 mW | 60.20 mW | 60.99 mW | 54.11 mW | 54.91 mW | sign-off, power with the sustained run (`make sustained-power`) |
+| Hand-off views against sign-off | within 20 ps | not met: setup 43 ps low (func, slow) | not met: 114 ps | not met: 91 ps | not met: 58 ps | not met: setup 66 ps, hold 114 ps low (slow) | not met: setup 62 ps | not met: setup 66 ps | not met: setup 62 ps | hand-off summary; open item (see Status) |
+| Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | 43.8 mW | 45.1 mW | **36.68 mW** | **38.28 mW** | **39.61 mW** | **41.63 mW** | **36.11 mW** | **37.84 mW** | sign-off, power |
+| Power on the sustained workload (typical) | stated | 61.83 mW | 62.32 mW | 54.93 mW | 55.76 mW | 60.20 mW | 61.62 mW | 54.11 mW | 55.47 mW | sign-off, power with the sustained run (`make sustained-power`) |
 
 Power on the sign-off workload at the typical corner by group (`make compact-power-groups`, `make r21-power-groups`, `make r22-power-groups`; a buffer's switching power is that of the net it drives):
 
 | Group | 2.0 base | 2.0 k5 | 2.1 base | 2.1 k5 | 2.2 base, 165 | 2.2 k5, 165 | 2.2 base, 148.5 | 2.2 k5, 148.5 |
 |---|---|---|---|---|---|---|---|---|
-| Clock network, buffers and gates | 9.33 mW | 9.64 mW | 8.70 mW | 8.94 mW | 8.77 mW | 8.97 mW | 7.95 mW | 8.14 mW |
-| Registers | 23.16 mW | 23.69 mW | 16.55 mW | 16.70 mW | 18.21 mW | 18.49 mW | 16.54 mW | 16.75 mW |
-| Logic | 9.59 mW | 9.91 mW | 9.70 mW | 10.78 mW | 10.77 mW | 11.77 mW | 9.90 mW | 10.74 mW |
+| Clock network, buffers and gates | 9.33 mW | 9.64 mW | 8.70 mW | 8.94 mW | 8.77 mW | 9.31 mW | 7.95 mW | 8.45 mW |
+| Registers | 23.16 mW | 23.69 mW | 16.55 mW | 16.70 mW | 18.21 mW | 18.50 mW | 16.54 mW | 16.76 mW |
+| Logic | 9.59 mW | 9.91 mW | 9.70 mW | 10.78 mW | 10.77 mW | 11.82 mW | 9.90 mW | 10.79 mW |
 | SRAMs | 1.73 mW | 1.84 mW | 1.71 mW | 1.84 mW | 1.84 mW | 1.97 mW | 1.70 mW | 1.82 mW |
-| Total | 43.8 mW | 45.1 mW | 36.7 mW | 38.3 mW | 39.6 mW | 41.2 mW | 36.1 mW | 37.5 mW |
+| Total | 43.8 mW | 45.1 mW | 36.7 mW | 38.3 mW | 39.6 mW | 41.6 mW | 36.1 mW | 37.8 mW |
 
 The sign-off workload loads one pass's kernels and scales and then computes it, idle for a fifth of its cycles. The sustained workload runs eight passes back to back, the next pass's loads and commit overlapping the current pass, idle for 0.4% of its cycles (run record *Sustained workload*); a chip that keeps the engine busy budgets its figure.
 
 ## Status
 
-**Release 2.2** is **signed off for the base revision at both grades and for the second revision at 148.5 MHz**; the second revision's 165 MHz grade is **not met**. `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base`, and `signoff run signoff/wce_r22_148.toml` gave SIGNOFF PASS for `wce-r22-148-base` and `wce-r22-148-k5`, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. `wce-r22-k5` misses setup at the slow corner by 0.140 ns on four endpoints of the 5x5 input transform, and its hand-off views by 0.218 ns; it is listed in `signoff/pending` (`wce-r22-k5:slack`), with a best period of 6.20 ns (161 MHz) at sign-off. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.456 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed. `signoff run --release` then gave SIGNOFF PASS for `wce-r22-base`, `wce-r22-148-base` and `wce-r22-148-k5` (32 passed each, record included). Release 2.2 has not yet been rebuilt from a clean clone with `make signoff`; its figures come from the main build. A clean clone of 01ce083 rebuilt releases 1.0 to 2.1 byte for byte (DEF) with release 2.2's flow changes in place and gave SIGNOFF PASS for releases 1.2.2, 2.0 and 2.1 of both revisions, and was still running release 2.2 when these results were committed (run record *Release 2.2 closure*).
+**Release 2.2** of both revisions is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed. Release 2.2 is not yet released from a clean clone with these layouts (see the run record *Release 2.2* when it lands).
 
 
 **Release 2.1** of both revisions is **signed off**: `signoff run signoff/wce_r21.toml` gave SIGNOFF PASS for `wce-r21-base` and `wce-r21-k5`, under the locked limits (40 mW on the workload, release 2.0's outline), with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing: equivalence of the final netlists with the patched RTL, the bench with the checks that no held register is read, scan, reset, clock trees, layers, pins and current density (run record *Release 2.1 closure*). The power was analysed before any change (run record *Power analysis of release 2.0 and the plan of release 2.1*), and the plan was reviewed by reading before its first layout (*Design review*, items W1 to W5; its later changes, item W6). The review of release 2.0 is closed in items J1 to J3: the commit gap after a carried burst is stated as the RTL keeps it, four cycles, with four new bench cases (run record *Commit gap after a carried burst*); the second revision's margin in release 2.0 was lost in the repair at global routing, not to the outline or the spare cells (run record *Second revision's margin in the compact derivative*); and release 2.0's figures have their run record (*Figures of release 2.0*).
@@ -70,16 +70,16 @@ Release 2.1 was built and signed off from a fresh clone of commit e4948d8 with a
 
 Both releases were built and signed off from a fresh clone of commit 91b90b8 with an empty build folder (run record *Release 2.0*). `make -j 2 signoff` rebuilt releases 1.0, 1.1 and 1.2, every layout byte for byte (DEF) as released, and the derivative as closed, and gave SIGNOFF PASS for release 1.2.2 and release 2.0 of both revisions with the project's checks passing. `signoff run --release` then gave SIGNOFF PASS for `wce-r12b-base`, `wce-r12b-k5`, `wce-compact-base` and `wce-compact-k5`, and `make r12-handoff` and `make compact-handoff` passed for both revisions. **Release 2.0 and release 1.2.2 are released at commit 91b90b8.** The commits after it change the documents and, in commit 0779512, the order of CI's steps for the derivative, which failed on a fresh clone at 91b90b8 and which `make signoff` does not read; CI passed at 0779512.
 
-Three items stay open, in rows of `signoff/pending`: `wce-r22-k5:slack`, release 2.2's second revision at 165 MHz (above); `handoff-timing`, whose reason starts with `tool:`, and `clock-transition`, whose reason starts with `tool:` too. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of releases 1.2.2 to 2.1 and of release 2.2 but for the second revision at 165 MHz; the views miss the 20 ps correlation target in setup at the slow corner, and in release 2.2's base revision in hold as well (114 ps lower than sign-off at the slow corner, 38 ps at the fast corner, where the views keep +0.064 ns). Sign-off's electrical check does not judge the constraints' clock transition limit, and the final-layout check stands in for it.
+Two items stay open, in rows of `signoff/pending`: `handoff-timing` and `clock-transition`, whose reasons start with `tool:`; both were tried again for release 2.2's release. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of releases 1.2.2 to 2.2; the views miss the 20 ps correlation target in setup at the slow corner, and in release 2.2's base revision in hold as well (114 ps lower than sign-off at the slow corner, 38 ps at the fast corner, where the views keep +0.064 ns). Sign-off's electrical check does not judge the constraints' clock transition limit (tried again on release 2.2's base revision with the limit at 0.05 ns: no violator), and the final-layout check stands in for it.
 
-Closed in releases 1.2.2 to 2.1, and in release 2.2 but for the second revision's 165 MHz timing: function (bench, 100% of lines, 99.4% and 99.5% of branches, 86.7% of mutants, 90% of control mutants (95% in release 2.1), gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, current density, DRC with the extra rules and LVS, the goals, the F1 fault and the release 1.1 guards, and the project's checks.
+Closed in releases 1.2.2 to 2.2: function (bench, 100% of lines, 99.4% and 99.5% of branches, 86.7% of mutants, 90% of control mutants (95% in release 2.1), gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, current density, DRC with the extra rules and LVS, the goals, the F1 fault and the release 1.1 guards, and the project's checks.
 
 Open and noted:
 
-- Release 2.2's second revision misses 165 MHz: -0.140 ns at sign-off and -0.218 ns on its views, on the input transform's requantizer into `v_q` and the 5x5 column adders into `x_q`, whose carry chains of 20 to 28 one-drive cells see their capture registers clocked 0.23 to 0.31 ns before their launch registers by the gated branches of the tree, and a `v_q` register about 1 mm from its logic (run record *Release 2.2 layouts*). The layout's results moved by 0.1 to 0.3 ns between layouts of one flow that differ in a few cells. No RTL stage was added, since the locked bench holds the latency at 34 cycles.
-- Release 2.2's second revision's tree has 0.311 ns of skew at the slow corner against release 2.1's 0.275 ns, and a mean insertion of 1.963 ns against 1.954 ns; the base revision's is below release 2.1's in both (2.010 and 0.307 ns against 2.034 and 0.309 ns).
+- Release 2.2's second revision meets 165 MHz only with 34 registers clocked 0.12 to 0.41 ns late on purpose, through 53 buffers that the repairs placed where the rows had room, up to 427 um apart; the clock of a late register runs 334 um from its leaf on average and 860 um at most, against 70 um direct (run record *Late capture clocks in the second revision*). The clock transition limit and sign-off's register clock slew hold with 7 ps and 0.7 ps to spare (243 of 250 ps at the slow corner, 149.3 of 150 ps typical), utilization is 82.1% against the 82.2% bound, and hold at the fast corner fell from +0.084 to +0.049 ns on the late registers' own inputs. The stage's settings were chosen from nine runs on one layout; three diverged (to -0.27 and -4.7 ns). No RTL stage was added, since the locked bench holds the latency at 34 cycles.
+- Release 2.2's second revision's tree has 0.981 ns of skew at sign-off's slow corner with the late registers, and 0.406 ns without them on the router's extraction, against release 2.1's 0.275 ns; its mean insertion is 1.968 ns against 1.954 ns. The base revision's is below release 2.1's in both (2.010 and 0.307 ns against 2.034 and 0.309 ns).
 - The router's timer read a 0.19 ns edge on a weakly driven SRAM mask net where OpenSTA reads 0.97 ns, so release 2.2's flow has OpenSTA name such drivers before its final stage (`tools/README.rst`). Other nets of that kind are seen only where OpenSTA reads them over their limit.
-- Release 2.2's views at 165 MHz in the base revision keep +0.237 ns of setup and +0.064 ns of hold at the fast corner; at 148.5 MHz the second revision keeps +0.456 ns and +0.080 ns.
+- Release 2.2's views at 165 MHz keep +0.237 ns (base) and +0.104 ns (second) of setup and +0.064 and +0.053 ns of hold at the fast corner; at 148.5 MHz the second revision keeps +0.778 ns and +0.053 ns.
 - Release 2.1's second revision keeps +0.074 ns of setup at sign-off and +0.016 ns on its hand-off views at the slow corner. The load unit's path lost 0.68 ns in the first round of the routed repair, when the wires of that round's new buffers were routed beside three of its nets, and nothing after that round, the last stage included, changed it; the routed repair times the block with the kit's Liberty, on which both of its worst paths fail (run record *Final repair stage*). Release 2.2 at 148.5 MHz replaces it.
 - Release 2.1's data gating and its last routed stage came after the plan's review and were reviewed by reading on their own (*Design review*, item W6). The power's saving by measure is read from the group tables of the two releases, not from layouts of one measure at a time (run record *Release 2.1 closure*).
 - Release 2.1's placed netlist fills 74.0% (base) and 74.7% (k5) of the free core. Its floorplan check holds it to 75%, raised after its layouts; the ceiling derived from routability is 74.7% (*Specification*, Release 2.2, Utilization ceiling), which leaves release 2.1's second revision no headroom for a base-layer fix.
