@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). Release 2.0 was reviewed from the Commit section against the load and control RTL with every patch applied, from the cases of release 1.2.2, and from its run records and its builds (items J). The power plan of release 2.1 was reviewed by reading, from its analysis, the table of measures, the new enables, the RTL patch and the flow's scripts, before its first layout (items W1 to W5), and its later changes, the data gating of the accumulators and drain banks and the stage hooks for spare flip-flops and port antennas, the same way (item W6). Release 2.1 was reviewed from its patches, the specification's table of enables, the hooks, the routed repair, the final-layout check and its run records (items L1 to L5), and the plan of release 2.2 from its analysis, the table of measures, the constraints, the sign-off configurations and the flow's scripts, before its first layout (items Q1 to Q9).
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again the same way later. The 5x5 drop was reviewed from the requirements, the plan and the specification of the base revision as built (items K), and the registered SRAM inputs and the SRAM clock branch from the specification and the change itself (items M). Release 1.0 was reviewed from the interface, the specification, the testbench and the base revision's RTL (items E), and its two faults were fixed in release 1.1 by an ECO on the routed release 1.0 layouts. Release 1.1 was reviewed the same way with its patch applied (item F), whose fault was fixed in release 1.2 in metal alone, after the base-layer step that added the spare cells (items P). Release 1.2 was reviewed from its patches, the interface, the specification and the run records of both steps (item G), and release 1.2.1 from its changes, the Commit section against the load and control RTL, and its run records (items H). The compact derivative's floorplan was reviewed by reading, from the specification, its scripts and the LEFs, before its first recorded trial layout (items C). Release 2.0 was reviewed from the Commit section against the load and control RTL with every patch applied, from the cases of release 1.2.2, and from its run records and its builds (items J). The power plan of release 2.1 was reviewed by reading, from its analysis, the table of measures, the new enables, the RTL patch and the flow's scripts, before its first layout (items W1 to W5), and its later changes, the data gating of the accumulators and drain banks and the stage hooks for spare flip-flops and port antennas, the same way (item W6). Release 2.1 was reviewed from its patches, the specification's table of enables, the hooks, the routed repair, the final-layout check and its run records (items L1 to L5), and the plan of release 2.2 from its analysis, the table of measures, the constraints, the sign-off configurations and the flow's scripts, before its first layout (items Q1 to Q9); the late capture clocks of release 2.2's final stage were reviewed after the second revision's layout was signed off, from the stage's script, the layout, its sign-off reports and views and the run record *Late capture clocks in the second revision* (items S1 to S5).
 Each row is a failing case that was shown against the plan, with the change made and the test or run that covers it.
 No requirement was eased by any fix.
 
@@ -287,7 +287,7 @@ No requirement was eased by any fix.
    * - L4
      - The clock gates' clock pins rose from 169 to 267 ps at the slow corner from release 2.0 to 2.1, and no check judged them or the gates' outputs; sign-off judges register clock pins at the typical corner alone.
      - moderate
-     - Release 2.2's constraints set a transition limit of 0.25 ns on every clock pin of both trees, the final-layout check measures every pin of the trees at each corner by kind and fails above the limit, and the final repair stage sizes up the driver of any tree pin above 0.23 ns.
+     - Release 2.2's constraints set a transition limit of 0.25 ns on every clock pin of both trees, the final-layout check measures every pin of the trees at each corner by kind and fails above the limit, the tree stage sizes up the driver of any tree pin above 0.16 ns by the placement's estimate, and the final repair stage any above 0.25 ns.
      - ``make check-final``: release 2.1's tables by pin kind and corner, and the check failing on release 2.1 under the 0.25 ns limit (run record *Clock transition at every pin of the clock tree*)
    * - L5
      - The README gave 95% of control mutants for release 2.1 with no run behind it.
@@ -297,7 +297,7 @@ No requirement was eased by any fix.
    * - Q1
      - The 0.25 ns clock transition limit of release 2.2's constraints is judged by nothing: on release 2.1's base revision a clock gate's clock pin reads 264 ps at the slow corner, and the timer's slew check, which sign-off's electrical check runs, reports no violator even with the clock-path limit at 0.05 ns; the tree builder aims at register pins alone, and the last stage sized only drivers of register clock pins.
      - serious
-     - The final-layout check measures every pin of both trees at each corner and fails above the constraints' limit (item L4), and the final repair stage sizes up the driver of any tree pin above 0.23 ns. Sign-off's check of the limit is listed as open in ``signoff/pending`` with a reason that starts with 'tool:'.
+     - The final-layout check measures every pin of both trees at each corner and fails above the constraints' limit (item L4), the tree stage sizes up the driver of any tree pin above 0.16 ns by the placement's estimate, and the final repair stage any above 0.25 ns. Sign-off's check of the limit is listed as open in ``signoff/pending`` with a reason that starts with 'tool:'.
      - ``make check-final`` failing on release 2.1 under the limit; release 2.2's table by pin kind (run record *Release 2.2 closure*)
    * - Q2
      - The plan's expected gains did not add up to +0.100 ns on the views: at the tree stage of release 2.1 (6.734 ns less 0.674) the worst endpoints of the input transform, the load port, the output transform, the MAC array, the result port and the tile input already read -0.279 to -0.025 ns, so holding the cones together could not close them alone; and the fallback of pipelining the column adders adds a cycle, which the locked bench's latency check (34 exactly) fails.
@@ -339,3 +339,28 @@ No requirement was eased by any fix.
      - minor
      - Both name the 165 MHz grade.
      - *Interface*, Ports; specification, Clocks and resets
+   * - S1
+     - The integration notes gave the late registers' clocks as 0.12 to 0.41 ns after their leaf, the stage's estimate before routing; at sign-off's slow corner they arrive 0.12 to 0.77 ns after the other registers of their leaf (``u_in_xform.x_q[0][8][14]`` 0.770 ns, five more above 0.41 ns).
+     - minor
+     - The integration notes, the specification and the README give the routed figures, and the estimate only beside it.
+     - the figures recomputed from sign-off's database and extraction, and the final-layout check's latest register (2.832 ns against 2.221 ns without the late ones)
+   * - S2
+     - The stage's limit (``ECO_FINAL_USEFUL_SKEW``, 0.4 ns) holds for one round's estimate before routing, not for a register's total: each buffer is judged with the register's new nets unwired and the buffer at the register, the legalizer then moves it up to 427 um, a register can be delayed again in a later round (``product_q[14]`` of lane 1, in rounds 1 and 2), and the loop stops on the buffer that passes the aim (``half_q[8][3]`` needed 0.047 ns and got 0.117 ns). The room that the register's own paths keep is judged on the same estimate, so on another layout a register could be pushed past its own margin after routing; here they keep at least +0.51 ns at sign-off.
+     - moderate
+     - Open in release 2.2, whose layout is signed off with the stage as it is. A fix bounds the total delay of each register from its leaf across rounds and checks the room again on the routed extraction.
+     - none yet: a register whose own paths keep 0.05 ns must get no buffer, and one already 0.35 ns late no more
+   * - S3
+     - The stage picks any register data pin under the margin: one whose worst path is bounded by ``set_max_delay -ignore_clock_latency`` (the ``cfg_clk`` crossings), a synchronizer's first stage, an SRAM capture register or a port register would take up to four buffers with no gain, or lose resolution time, or move a port register against sign-off's port skew limit. Two buffers put on ``u_ctrl.cfg_cin[7]`` in a scratch session moved its clock 0.21 ns and its slack from +2.785 to +2.762 ns. No such register was under the margin in release 2.2.
+     - moderate
+     - Open in release 2.2. A fix skips such endpoints and stops a register when its slack stops rising.
+     - none yet: the ``cfg_cin[7]`` case must be skipped
+   * - S4
+     - The stage does not look at hold when it picks a delay, and leaves the rounds after it to repair the hold that it takes from the register's data and scan inputs; in one trial that repair diverged (-0.271 ns setup, -0.107 ns hold), and in the kept run round 2 opened at -0.141 ns of hold. The script's comment gave the inputs' 0.14 ns of hold as if it were checked.
+     - moderate
+     - Open in release 2.2: the kept layout's hold is +0.049 ns at sign-off's fast corner (scan input of ``half_q[4][2]``) and +0.070 ns at the late registers' data pins. A fix bounds each delay by the fast-corner hold at the register's data and scan inputs less the hold margin.
+     - none yet: a register with 0.10 ns of hold at its scan input must get at most 0.05 ns
+   * - S5
+     - The README gave the second revision's skew without the late registers as 0.406 ns under sign-off's clock check; that figure is the router's extraction, and sign-off's sinks read 0.415 ns (1.836 to 2.251 ns).
+     - minor
+     - The README and the integration notes give both with their sources.
+     - the figures recomputed from sign-off's database and extraction

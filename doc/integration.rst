@@ -756,7 +756,7 @@ The tree at the slow corner, from ``make check-final`` on the router's extractio
      - 1.846, 1.974, 2.832 ns (mean 1.968); without the 34 registers whose clocks are made late, 1.815 to 2.221 ns on the router's extraction
    * - skew
      - 0.315 ns (0.307)
-     - 0.986 ns (0.981), with the late registers; 0.406 ns without them
+     - 0.986 ns (0.981), with the late registers; 0.406 ns (0.415) without them
    * - SRAM clock pins against the registers' mean
      - -1.669 to -1.193 ns
      - -1.635 to -1.148 ns
@@ -771,7 +771,7 @@ Every pin of both trees stays within the constraints' 0.25 ns at every corner, w
 The placed netlist fills 73.1% (base) and 74.4% (second) of the core outside the SRAMs against the ceiling of 74.7%, leaving 1.6 and 0.3 points (about 18,000 and 3,400 um2) for a base-layer fix, and the final layouts 81.0% and 82.1% against the 82.2% that routed clean.
 
 The hand-off views read, in functional setup at the slow corner, +0.237 ns (base, 165 MHz), +0.911 ns (base, 148.5 MHz), +0.104 ns (second, 165 MHz) and +0.778 ns (second, 148.5 MHz), 62 to 66 ps below sign-off, and hold at the fast corner +0.064 and +0.053 ns; hold is not negative in any mode or corner.
-In the second revision 34 registers of the input transform and of three multiplier lanes take their clock 0.12 to 0.41 ns after their leaf, through 53 buffers that the repairs placed where the rows had room, up to 860 um of clock wire from the leaf (run record *Late capture clocks in the second revision*). The views carry them; a chip's own timing of the block must keep its tree.
+In the second revision 34 registers of the input transform and of three multiplier lanes take their clock 0.12 to 0.77 ns after the other registers of their leaf at sign-off's slow corner, through 53 buffers that the repairs placed where the rows had room, up to 860 um of clock wire from the leaf (run record *Late capture clocks in the second revision*). The views carry them; a chip's own timing of the block must keep its tree.
 
 Programming
 -----------

@@ -597,7 +597,7 @@ The layout differs from release 2.1's where the paths of release 2.1 at 6.06 ns 
 - the core reset is built as one tree after global placement, which later repairs leave as it is;
 - the cells of the transforms and the load unit are held near their places through the repair at global routing;
 - the routed repair ends with setup and hold timed and repaired on the final database, where OpenSTA first names the drivers of pins over their slew limit and the stage sizes them and any clock driver above the transition limit;
-- in the final stage, a register whose data misses the views' setup margin while the paths that it launches have room takes buffers ahead of its clock pin alone, up to 0.4 ns, so that its clock arrives later (run record *Late capture clocks in the second revision*): none in the base revision, 34 registers of the input transform and three multiplier lanes with 53 buffers in the second, 0.12 to 0.41 ns later before routing;
+- in the final stage, a register whose data misses the views' setup margin while the paths that it launches have room takes buffers ahead of its clock pin alone, so that its clock arrives later, up to 0.4 ns a round by the stage's estimate before routing (run record *Late capture clocks in the second revision*): none in the base revision, 34 registers of the input transform and three multiplier lanes with 53 buffers in the second, which after routing arrive 0.12 to 0.77 ns after the other registers of their leaf at sign-off's slow corner;
 - the SRAM clock pins keep their lead on the register tree, as in release 2.1 (1.1 to 1.7 ns at the slow corner, from the registers' mean).
 
 The capture registers of each weight SRAM (48) and of the scale SRAM (64) stand in a band 15 um deep that starts where the SRAM's pin-edge keep-out ends and runs 20 um past its data pins at each end. Each weight SRAM has a capture gate of its own, with its group's enable, in place of one gate for the two SRAMs of a group, so that every capture register is clocked as in release 2.1.

@@ -77,6 +77,7 @@ Kept layout (run 9)
 Round 1 gave 32 registers 50 buffers (``v_q[1][4]`` four, for 0.411 ns before routing).
 The layout has 53 late clock buffers (42 ``sg13g2_buf_1``, 11 sized to ``sg13g2_buf_2`` by the clock slew step) ahead of 34 registers.
 The repairs' legalizer placed them where the rows had room: a segment between two of them, or between one and its register or leaf, is up to 427 um long (mean 131 um), and the clock of a delayed register runs 334 um from its leaf buffer on average (860 um at most) against 70 um direct.
+After routing, at sign-off's slow corner, each late register's clock arrives 0.12 to 0.77 ns after the mean of the other registers of its leaf (``u_in_xform.x_q[0][8][14]``, three buffers, 0.770 ns; six registers above 0.41 ns), since the buffers' wires add to the estimate.
 DEF sha256 3bddda5cb7732cb4... (the trial folder's and the main build's are the same).
 
 Worst paths, sign-off, slow corner, functional mode (before: the layout of run record *Release 2.2 closure*):
@@ -124,6 +125,8 @@ Project checks on the kept layout, main build:
 
 Weaknesses
 ----------
+
+- The stage's script was reviewed after this layout was signed off (*Design review*, items S1 to S5): its 0.4 ns limit holds for one round's estimate and not for a register's total, it would pick registers where a later clock gains nothing (a crossing bounded by a maximum delay, a synchronizer, a port register), and it leaves hold to the later rounds. None of these failed on this layout; they are open, with their tests not yet written.
 
 - The late clocks reach their registers over long detours (334 um on average), placed by the repairs' legalizer where rows had room; on-chip variation on these unshared segments is what sign-off's 5% derate covers, and nothing more.
 - The clock transition limit and sign-off's register clock slew are met with 7 ps and 0.7 ps to spare.

@@ -31,7 +31,7 @@ Release 2.0's figures are from the run record *Compact derivative closure* (comm
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | as required | as required | as required | same layout | same layout | `make check-final`, sign-off routing |
 | Clock slew at the register pins (typical) | under 150 ps | 68.6 ps | 67.9 ps | 93.3 ps | 69.5 ps | 96.5 ps | 149.3 ps | same layout | same layout | sign-off, clocks |
 | Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | not judged | not judged | not judged (would fail: 269 ps) | not judged (312 ps) | 249 ps | 243 ps | same layout | same layout | `make check-final` (sign-off does not judge the limit, `signoff/pending`) |
-| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | - | - | 2.034 ns, 0.309 ns | 1.954 ns, 0.275 ns | 2.010 ns, 0.307 ns | 1.968 ns, 0.981 ns with 34 registers late on purpose; 0.406 ns without them (more than 2.1's) | same layout | same layout | sign-off, clocks |
+| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | - | - | 2.034 ns, 0.309 ns | 1.954 ns, 0.275 ns | 2.010 ns, 0.307 ns | 1.968 ns, 0.981 ns with 34 registers late on purpose; 0.415 ns without them (more than 2.1's) | same layout | same layout | sign-off, clocks |
 | Static IR drop, sign-off workload | within 2.5% per rail | 0.156% | 0.150% | 0.097% | 0.143% | 0.204% | 0.214% | 0.184% | 0.194% | sign-off, ir |
 | Full scan | throughout | 7,005 flip-flops, 61 spare | 7,006, 61 spare | 7,006 flip-flops, 61 spare | 7,008, 62 spare | 7,006 flip-flops on 16 chains | 7,008 on 16 chains | same layout | same layout | `make check-scan` |
 | Reset checks | outputs defined after reset | pass | pass | pass | pass | pass | pass | same layout | same layout | `make check-reset` |
@@ -76,8 +76,8 @@ Closed in releases 1.2.2 to 2.2: function (bench, 100% of lines, 99.4% and 99.5%
 
 Open and noted:
 
-- Release 2.2's second revision meets 165 MHz only with 34 registers clocked 0.12 to 0.41 ns late on purpose, through 53 buffers that the repairs placed where the rows had room, up to 427 um apart; the clock of a late register runs 334 um from its leaf on average and 860 um at most, against 70 um direct (run record *Late capture clocks in the second revision*). The clock transition limit and sign-off's register clock slew hold with 7 ps and 0.7 ps to spare (243 of 250 ps at the slow corner, 149.3 of 150 ps typical), utilization is 82.1% against the 82.2% bound, and hold at the fast corner fell from +0.084 to +0.049 ns on the late registers' own inputs. The stage's settings were chosen from nine runs on one layout; three diverged (to -0.27 and -4.7 ns). No RTL stage was added, since the locked bench holds the latency at 34 cycles.
-- Release 2.2's second revision's tree has 0.981 ns of skew at sign-off's slow corner with the late registers, and 0.406 ns without them on the router's extraction, against release 2.1's 0.275 ns; its mean insertion is 1.968 ns against 1.954 ns. The base revision's is below release 2.1's in both (2.010 and 0.307 ns against 2.034 and 0.309 ns).
+- Release 2.2's second revision meets 165 MHz only with 34 registers clocked late on purpose, 0.12 to 0.77 ns after the other registers of their leaf at sign-off's slow corner (0.12 to 0.41 ns by the final stage's estimate before routing), through 53 buffers that the repairs placed where the rows had room, up to 427 um apart; the clock of a late register runs 334 um from its leaf on average and 860 um at most, against 70 um direct (run record *Late capture clocks in the second revision*). The clock transition limit and sign-off's register clock slew hold with 7 ps and 0.7 ps to spare (243 of 250 ps at the slow corner, 149.3 of 150 ps typical), utilization is 82.1% against the 82.2% bound, and hold at the fast corner fell from +0.084 to +0.049 ns on the late registers' own inputs. The stage's settings were chosen from nine runs on one layout; three diverged (to -0.27 and -4.7 ns). No RTL stage was added, since the locked bench holds the latency at 34 cycles.
+- Release 2.2's second revision's tree has 0.981 ns of skew at sign-off's slow corner with the late registers, and 0.415 ns without them (1.836 to 2.251 ns), against release 2.1's 0.275 ns; its mean insertion is 1.968 ns against 1.954 ns. The base revision's is below release 2.1's in both (2.010 and 0.307 ns against 2.034 and 0.309 ns).
 - The router's timer read a 0.19 ns edge on a weakly driven SRAM mask net where OpenSTA reads 0.97 ns, so release 2.2's flow has OpenSTA name such drivers before its final stage (`tools/README.rst`). Other nets of that kind are seen only where OpenSTA reads them over their limit.
 - Release 2.2's views at 165 MHz keep +0.237 ns (base) and +0.104 ns (second) of setup and +0.064 and +0.053 ns of hold at the fast corner; at 148.5 MHz the second revision keeps +0.778 ns and +0.053 ns.
 - Release 2.1's second revision keeps +0.074 ns of setup at sign-off and +0.016 ns on its hand-off views at the slow corner. The load unit's path lost 0.68 ns in the first round of the routed repair, when the wires of that round's new buffers were routed beside three of its nets, and nothing after that round, the last stage included, changed it; the routed repair times the block with the kit's Liberty, on which both of its worst paths fail (run record *Final repair stage*). Release 2.2 at 148.5 MHz replaces it.
