@@ -367,5 +367,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um, 82.1% of the core outside the SRAMs
+   * - `Release 2.2 <40-release-2.2.rst>`_
+     - 01ce083, fb801c2, 1017912
+     - releases 1.0 to 2.2 from a fresh clone with an empty build folder, sign-off under the release bars and the hand-off views
+     - +0.303, +0.166 (165 MHz); +0.977, +0.840 (148.5 MHz)
+     - 0
+     - +0.102, +0.049
+     - 0
+     - 0
+     - 1620 x 1080 um
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

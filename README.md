@@ -13,7 +13,7 @@ Four layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose l
 
 ## Targets and results
 
-Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run records *Release 2.2 closure* (base revision, layout of commit f1650a3) and *Late capture clocks in the second revision* (second revision, layout of commit e0ef02a, sign-off record in commit fb801c2), built in the main build folder. "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
+Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run records *Release 2.2 closure* (base revision, layout of commit f1650a3) and *Late capture clocks in the second revision* (second revision, layout of commit e0ef02a, sign-off record in commit fb801c2), built in the main build folder, which the release build from a fresh clone repeated to the last digit (run record *Release 2.2*). "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
 
 | Target | Specified | 2.0 base | 2.0 k5 | 2.1 base | 2.1 k5 | 2.2 base, 165 MHz | 2.2 k5, 165 MHz | 2.2 base, 148.5 MHz | 2.2 k5, 148.5 MHz | Source |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -57,7 +57,9 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 ## Status
 
-**Release 2.2** of both revisions is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed. Release 2.2 is not yet released from a clean clone with these layouts (see the run record *Release 2.2* when it lands).
+**Release 2.2** of both revisions is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed.
+
+Release 2.2 was built and signed off in a fresh clone with an empty build folder (run record *Release 2.2*). `make -j 2 signoff`, started at commit 01ce083 and cut short by a restart of the machine during release 2.1's last checks, rebuilt releases 1.0 to 2.1, every layout byte for byte (DEF) as released, and gave SIGNOFF PASS for releases 1.2.2, 2.0 and 2.1 of both revisions; `make -j 2 signoff-r22` at commit fb801c2 rebuilt release 2.2 as closed and gave SIGNOFF PASS for all four designs with the project's checks passing, and release 2.1's remaining checks of the second revision and its pins were run afterwards on the same build. `signoff run --release` then gave SIGNOFF PASS for `wce-r22-base`, `wce-r22-k5`, `wce-r22-148-base` and `wce-r22-148-k5` (32 passed each). **Release 2.2 is released at commit 1017912.** `make REV=REV r22-handoff` and `r22-handoff-148` passed for both revisions in the same clone, with views equal to the main build's. The commits after it change documents and CI's install of pytest; CI passed at a69a0bc.
 
 
 **Release 2.1** of both revisions is **signed off**: `signoff run signoff/wce_r21.toml` gave SIGNOFF PASS for `wce-r21-base` and `wce-r21-k5`, under the locked limits (40 mW on the workload, release 2.0's outline), with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing: equivalence of the final netlists with the patched RTL, the bench with the checks that no held register is read, scan, reset, clock trees, layers, pins and current density (run record *Release 2.1 closure*). The power was analysed before any change (run record *Power analysis of release 2.0 and the plan of release 2.1*), and the plan was reviewed by reading before its first layout (*Design review*, items W1 to W5; its later changes, item W6). The review of release 2.0 is closed in items J1 to J3: the commit gap after a carried burst is stated as the RTL keeps it, four cycles, with four new bench cases (run record *Commit gap after a carried burst*); the second revision's margin in release 2.0 was lost in the repair at global routing, not to the outline or the spare cells (run record *Second revision's margin in the compact derivative*); and release 2.0's figures have their run record (*Figures of release 2.0*).
@@ -141,7 +143,7 @@ Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are
 | `make ir-pitch PITCH=300 REV=base` | sign-off's IR check alone on the release 1.2 layout, with the chip's straps every `PITCH` um per net, the feed points and configuration in `build/ir-pitch/PITCH-REV` and the run in `build/signoff/ir-PITCH-REV` |
 | `make power-groups REV=base` | the sign-off workload's power by group (clock network, registers, logic, SRAMs, leakage) and the share of register clock pins behind a clock gate, from the release 1.2 sign-off run's instance table, in `build/power-groups/REV.tsv` |
 
-`make test` took 14 minutes for both revisions from a fresh clone with an empty HOME (`.ci/run` at commit 28b45f7, 2 threads a revision; 17 passed, 0 failed), with release 2.2's flow in place of release 2.1's. `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
+`make test` took 11.5 minutes for both revisions from a fresh clone with an empty HOME and only the system's PATH (`.ci/run` at commit a69a0bc, 2 threads a revision, beside the release runs; 17 passed, 0 failed), with release 2.2's flow in place of release 2.1's. `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the installed OpenROAD flow platform in `$FLOW_HOME`, Verilator, KLayout, OpenROAD, OpenSTA, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
 Synthesis, placement and routing, simulation and the equivalence check run on the tools named in `tools/`, whose notes give their versions and the step that each runs.
