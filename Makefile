@@ -430,6 +430,14 @@ picture: $(PNR_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/6_final.def $(VIEWER) flow/image.tcl > $(PNR_DIR)/6_final_image.log 2>&1
 	convert $(PNR_DIR)/6_final.png -resize 720x -strip -colors 96 doc/images/wce_layout_1.0.png
 
+# the picture of release 2.2's second revision, whose layout differs from the base revision's in its
+# final stage (make r22-picture draws the base revision)
+.PHONY: r22-picture-k5
+r22-picture-k5:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/r22/pnr-k5/6_final.def $(VIEWER) flow/image.tcl \
+	  > build/r22/pnr-k5/logs/6_final_image.log 2>&1
+	convert build/r22/pnr-k5/6_final.png -resize 672x -strip -colors 96 doc/images/wce_layout_2.2_k5.png
+
 include eco/eco.mk
 include eco/release-1.2.mk
 include compact/compact.mk

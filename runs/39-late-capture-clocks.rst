@@ -80,6 +80,11 @@ The repairs' legalizer placed them where the rows had room: a segment between tw
 After routing, at sign-off's slow corner, each late register's clock arrives 0.12 to 0.77 ns after the mean of the other registers of its leaf (``u_in_xform.x_q[0][8][14]``, three buffers, 0.770 ns; six registers above 0.41 ns), since the buffers' wires add to the estimate.
 DEF sha256 3bddda5cb7732cb4... (the trial folder's and the main build's are the same).
 
+.. image:: ../doc/images/wce_layout_2.2_k5.png
+   :alt: Routed layout of the second revision of release 2.2
+
+The kept layout of the second revision (``make r22-picture-k5``); at this scale it looks as the layout of the run record *Release 2.2 closure*.
+
 Worst paths, sign-off, slow corner, functional mode (before: the layout of run record *Release 2.2 closure*):
 
 .. code-block:: text
