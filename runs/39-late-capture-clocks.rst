@@ -83,7 +83,7 @@ DEF sha256 3bddda5cb7732cb4... (the trial folder's and the main build's are the 
 .. image:: ../doc/images/wce_layout_2.2_k5.png
    :alt: Routed layout of the second revision of release 2.2
 
-The kept layout of the second revision (``make r22-picture-k5``); at this scale it looks as the layout of the run record *Release 2.2 closure*.
+The kept layout of the second revision (``make r22-picture-k5``).
 
 Worst paths, sign-off, slow corner, functional mode (before: the layout of run record *Release 2.2 closure*):
 
