@@ -224,7 +224,7 @@ if {[setting ECO_FINAL_SLEW_DRIVERS ""] ne ""} {
 # late capture clocks
 # In release 2.2's second revision the last endpoints under the setup margin are registers whose
 # data comes through carry chains of one-drive cells, or one long wire, while the paths that they
-# launch keep 0.7 to 4.9 ns and their inputs 0.14 ns of hold or more at the fast corner. With
+# launch keep 0.7 to 4.9 ns. With
 # ECO_FINAL_USEFUL_SKEW set (the most delay to add, in ns), each register whose data pin misses the
 # margin takes buffers ahead of its clock pin, one at a time, until its clock arrives late enough at
 # the slow corner for its slack to reach the margin and ECO_FINAL_USEFUL_SKEW_AIM more, as far as
@@ -232,6 +232,8 @@ if {[setting ECO_FINAL_SLEW_DRIVERS ""] ne ""} {
 # are asked for at the register, but the rows there are full, and the repairs' legalizer puts them
 # where it finds room. The rounds below time them on the new wires, repair hold and slew, and add
 # buffers again where a register still misses; each buffer is a tree buffer to the clock checks.
+# The limit holds for one round's estimate, not for a register's total, and hold is left to the
+# rounds' repair (Design review, items S2 to S4).
 proc late_capture_clocks {aim margin limit} {
   set slow slow_1p08V_125C
   set buffer_master sg13g2_buf_1
