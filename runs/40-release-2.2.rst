@@ -73,19 +73,35 @@ The four runs took 16 to 19 minutes each, from 03:33 to 04:11.
 Hand-off
 --------
 
-``make REV=REV r22-handoff`` and ``make REV=REV r22-handoff-148`` passed for both revisions: GDS, LEF, Liberty and SPEF at three corners, the netlist and the SDC of each mode. Every view equals the main build's byte for byte but the GDS, which has the same records and differs only in the dates of its library and structure records (272 of 7,524,651 records). No view's worst slack is negative in any mode or corner:
+``make REV=REV r22-handoff`` and ``make REV=REV r22-handoff-148`` passed for both revisions: GDS, LEF, Liberty and SPEF at three corners, the netlist and the SDC of each mode. Every view equals the main build's byte for byte but the GDS, which has the same records and differs only in the dates of its library and structure records (272 of 7,524,651 records). No view's worst slack is negative in any mode or corner (worst setup and hold of the views, of sign-off on the same layout, and the difference in ps, by mode and corner):
 
 .. code-block:: text
 
-                                  setup  signoff    diff       hold  signoff    diff    verdict
-   base 165    func  slow         0.237    0.303   -66.0 *     0.221    0.335  -114.3 *  pass
-   base 165    func  fast         1.740    1.823   -83.3 *     0.064    0.102   -38.2 *  pass
-   k5 165      func  slow         0.104    0.166   -61.6 *     0.172    0.177    -4.9    pass
-   k5 165      func  fast         1.718    1.710    +7.5       0.053    0.049    +4.2    pass
-   base 148.5  func  slow         0.911    0.977   -66.0 *     0.221    0.335  -114.3 *  pass
-   base 148.5  func  fast         2.414    2.497   -83.3 *     0.064    0.102   -38.2 *  pass
-   k5 148.5    func  slow         0.778    0.840   -61.6 *     0.172    0.177    -4.9    pass
-   k5 148.5    func  fast         2.392    2.384    +7.5       0.053    0.049    +4.2    pass
+                                      setup  signoff    diff       hold  signoff    diff    verdict
+   base 165    func  slow_1p08V_125C    0.237    0.303   -66.0 *     0.221    0.335  -114.3 *  pass
+   base 165    func  typ_1p20V_25C      1.321    1.356   -34.6 *     0.121    0.202   -81.3 *  pass
+   base 165    func  fast_1p32V_m40C    1.740    1.823   -83.3 *     0.064    0.102   -38.2 *  pass
+   base 165    shift slow_1p08V_125C    3.284    3.297   -12.7       0.221    0.335  -114.4 *  pass
+   base 165    shift typ_1p20V_25C      4.335    4.345   -10.4       0.121    0.202   -81.2 *  pass
+   base 165    shift fast_1p32V_m40C    4.917    4.922    -4.8       0.064    0.102   -38.2 *  pass
+   k5 165      func  slow_1p08V_125C    0.104    0.166   -61.6 *     0.172    0.177    -4.9    pass
+   k5 165      func  typ_1p20V_25C      1.234    1.221   +12.6       0.100    0.094    +6.4    pass
+   k5 165      func  fast_1p32V_m40C    1.718    1.710    +7.5       0.053    0.049    +4.2    pass
+   k5 165      shift slow_1p08V_125C    2.760    2.785   -24.8 *     0.172    0.177    -4.9    pass
+   k5 165      shift typ_1p20V_25C      4.040    4.054   -13.8       0.100    0.094    +6.4    pass
+   k5 165      shift fast_1p32V_m40C    4.745    4.753    -7.8       0.053    0.049    +4.2    pass
+   base 148.5  func  slow_1p08V_125C    0.911    0.977   -66.0 *     0.221    0.335  -114.3 *  pass
+   base 148.5  func  typ_1p20V_25C      1.995    2.030   -34.6 *     0.121    0.202   -81.3 *  pass
+   base 148.5  func  fast_1p32V_m40C    2.414    2.497   -83.3 *     0.064    0.102   -38.2 *  pass
+   base 148.5  shift slow_1p08V_125C    3.284    3.297   -12.7       0.221    0.335  -114.4 *  pass
+   base 148.5  shift typ_1p20V_25C      4.335    4.345   -10.4       0.121    0.202   -81.2 *  pass
+   base 148.5  shift fast_1p32V_m40C    4.917    4.922    -4.8       0.064    0.102   -38.2 *  pass
+   k5 148.5    func  slow_1p08V_125C    0.778    0.840   -61.6 *     0.172    0.177    -4.9    pass
+   k5 148.5    func  typ_1p20V_25C      1.908    1.895   +12.6       0.100    0.094    +6.4    pass
+   k5 148.5    func  fast_1p32V_m40C    2.392    2.384    +7.5       0.053    0.049    +4.2    pass
+   k5 148.5    shift slow_1p08V_125C    2.760    2.785   -24.8 *     0.172    0.177    -4.9    pass
+   k5 148.5    shift typ_1p20V_25C      4.040    4.054   -13.8       0.100    0.094    +6.4    pass
+   k5 148.5    shift fast_1p32V_m40C    4.745    4.753    -7.8       0.053    0.049    +4.2    pass
    * beyond the 20 ps correlation target
 
 Both revisions' views keep at least +0.100 ns of functional setup at the slow corner at both grades. The differences from sign-off beyond 20 ps stand in ``signoff/pending`` as ``handoff-timing``.
