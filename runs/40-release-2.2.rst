@@ -73,7 +73,7 @@ The four runs took 16 to 19 minutes each, from 03:33 to 04:11.
 Hand-off
 --------
 
-``make REV=REV r22-handoff`` and ``make REV=REV r22-handoff-148`` passed for both revisions: GDS, LEF, Liberty and SPEF at three corners, the netlist and the SDC of each mode. Every view equals the main build's byte for byte but the GDS, which has the same records and differs only in the dates of its library and structure records (272 of 7,524,651 records). No view's worst slack is negative in any mode or corner (worst setup and hold of the views, of sign-off on the same layout, and the difference in ps, by mode and corner):
+``make REV=REV r22-handoff`` and ``make REV=REV r22-handoff-148`` passed for both revisions: GDS, LEF, Liberty and SPEF at three corners, the netlist and the SDC of each mode. Every view equals the main build's byte for byte but the GDS, which in each of the four has the same records and differs only in the dates of its library record and of 271 to 274 structure records (of 6,854,517 records in the base revision and 7,524,651 in the second). No view's worst slack is negative in any mode or corner (worst setup and hold of the views, of sign-off on the same layout, and the difference in ps, by mode and corner):
 
 .. code-block:: text
 
