@@ -104,7 +104,7 @@ Hand-off
    k5 148.5    shift fast_1p32V_m40C    4.745    4.753    -7.8       0.053    0.049    +4.2    pass
    * beyond the 20 ps correlation target
 
-Both revisions' views keep at least +0.100 ns of functional setup at the slow corner at both grades. The differences from sign-off beyond 20 ps stand in ``signoff/pending`` as ``handoff-timing``.
+Both revisions' views keep at least +0.100 ns of functional setup at the slow corner at both grades. Each timing view is written in a session with its one corner loaded. The second revision's fast model at 165 MHz, written again in a scratch session from the functional constraints with no driving cell on the two clock ports, was byte for byte the view, so the models count no clock port drive into their arcs. The differences from sign-off beyond 20 ps stand in ``signoff/pending`` as ``handoff-timing``.
 
 After the release
 -----------------
