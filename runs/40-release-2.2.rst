@@ -109,4 +109,4 @@ Both revisions' views keep at least +0.100 ns of functional setup at the slow co
 After the release
 -----------------
 
-The commits after 1017912 change documents (*Design review*, items S1 to S5, with the late clocks' routed range corrected), CI's install of pytest, which failed where the system Python refuses pip, and the note above the final stage's late capture clocks (commit 2a23a6d), after which both release 2.2 layouts were rebuilt in the main build with the same DEF and netlist. CI (``.ci/run``, fresh clone of a69a0bc, empty HOME, only the system's PATH, 2 threads a revision beside the release runs) passed: 17 passed, 0 failed, in 687 seconds.
+The commits after 1017912 change documents (*Design review*, items S1 to S5, with the late clocks' routed range corrected), CI's install of pytest, which failed where the system Python refuses pip, and the note above the final stage's late capture clocks (commit 2a23a6d), after which both release 2.2 layouts were rebuilt in the main build with the same DEF and netlist. CI (``.ci/run``, fresh clone of a69a0bc, empty HOME, only the system's PATH, 2 threads a revision beside the release runs) passed: 17 passed, 0 failed, in 687 seconds. It passed again at cbb1af7, after the later document and script-note commits: 17 passed, 0 failed, in 607 seconds.
