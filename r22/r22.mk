@@ -1,10 +1,14 @@
 # release 2.2, the compact derivative of release 2.1 closed at 165 MHz, one layout for both grades
-R22_DIR = build/r22
+# a later release runs this flow on its own patched copy, in folders of its own name (R22_TAG)
+R22_TAG = r22
+R22_DIR = build/$(R22_TAG)
 R22_PATCHES = $(R21_PATCHES) $(R22_OWN_PATCHES)
 R22_OWN_PATCHES = r22/release-2.2.patch
+R22_TOML = signoff/wce_r22.toml
+R22_TOML_148 = signoff/wce_r22_148.toml
 R22_SRC = $(R22_DIR)/src-$(REV)
 R22_SYNTH_DIR = $(R22_DIR)/synth-$(REV)
-R22_STAMPS = build/stamps/r22-$(REV)
+R22_STAMPS = build/stamps/$(R22_TAG)-$(REV)
 R22_SDC = constraints/r22/wce_func.sdc
 R22_SDC_FILES = $(wildcard constraints/r22/*.sdc)
 R22_RTL_FLAGS = SYNTH_DIR=$(R22_SYNTH_DIR) STAMP_DIR=$(R22_STAMPS) SYNTH_SDC=$(R22_SDC) \
@@ -15,8 +19,8 @@ R22_RTL_FLAGS = SYNTH_DIR=$(R22_SYNTH_DIR) STAMP_DIR=$(R22_STAMPS) SYNTH_SDC=$(R
 # patched copy, its design files naming the copy's sources, one for each grade
 r22-source: $(R22_SRC)/patched
 
-$(eval $(call content_stamp,r22-source,$(R22_PATCHES) $(wildcard rtl/*.sv tb/*.sv) designs/wce-$(REV).json r22/r22.mk))
-$(R22_SRC)/patched: $(call stamp,r22-source)
+$(eval $(call content_stamp,$(R22_TAG)-source,$(R22_PATCHES) $(wildcard rtl/*.sv tb/*.sv) designs/wce-$(REV).json r22/r22.mk))
+$(R22_SRC)/patched: $(call stamp,$(R22_TAG)-source)
 	rm -rf $(R22_SRC)
 	mkdir -p $(R22_SRC)
 	cp -r rtl tb designs $(R22_SRC)/
@@ -90,7 +94,7 @@ R22_UTILIZATION_CEILING = 74.7
 R22_SHARE_CEILING = 82.2
 
 R22_PNR = $(R22_DIR)/$(if $(TRIAL),trial-$(TRIAL)-,pnr-)$(REV)
-R22_PNR_STAMPS = build/stamps/r22-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
+R22_PNR_STAMPS = build/stamps/$(R22_TAG)-$(if $(TRIAL),trial-$(TRIAL)-)$(REV)
 R22_HOOKS = PLACE_HOOK=r22/place_hook.tcl \
   PLACE_HOOK_FILES="r21/place_hook.tcl compact/place_hook.tcl compact/spare_plan.py eco/spare_plan.py" \
   CTS_HOOK=r22/cts_hook.tcl CTS_HOOK_FILES="r22/cts_spares.tcl tools/clock_tree_repair.tcl" CLOCK_TREE_SCRIPT=tools/clock_tree_repair.tcl ROUTE_HOOK=r21/route_hook.tcl ROUTE_HOOK_FILES=compact/route_hook.tcl ECO_HOOK=r21/eco_hook.tcl \
@@ -121,20 +125,20 @@ r22-global-place r22-place r22-cts r22-global-route r22-route r22-eco r22-finish
 .PHONY: test-r22 r22-enable-checks
 test-r22: r22-ci-flow
 	$(MAKE) r22-enable-checks
-	$(MAKE) $(R22_RTL_FLAGS) EQUIV_NETLIST=$(R22_PNR)/3_2_global.v EQUIV_NAME=r22-$(REV)-3_2_global equiv
-	$(SIGNOFF) run signoff/wce_r22.toml -D rev=$(REV) --early $(R22_PNR)/3_2_global.def \
-	  --out build/signoff/r22-$(REV)/early -j $(THREADS)
+	$(MAKE) $(R22_RTL_FLAGS) EQUIV_NETLIST=$(R22_PNR)/3_2_global.v EQUIV_NAME=$(R22_TAG)-$(REV)-3_2_global equiv
+	$(SIGNOFF) run $(R22_TOML) -D rev=$(REV) --early $(R22_PNR)/3_2_global.def \
+	  --out $(R22_SIGNOFF_OUT)/early -j $(THREADS)
 
 r22-enable-checks: $(R22_SRC)/patched
 	python3 tools/bench_sim.py $(R22_SRC)/designs/wce-$(REV).json --simulator "$(SIM)" \
-	  --extra $(R22_SRC)/tb/wce_enable_checks.sv --jobs $(THREADS) --out build/enable-checks/r22-$(REV)
+	  --extra $(R22_SRC)/tb/wce_enable_checks.sv --jobs $(THREADS) --out build/enable-checks/$(R22_TAG)-$(REV)
 
 # sign-off of release 2.2 at both grades: the sign-off command and the project's own checks on its
 # final layout
-R22_SIGNOFF_OUT = build/signoff/r22-$(REV)
-R22_CHECK_FLAGS = PNR_DIR=$(R22_PNR) CHECK_DIR=build/checks-final-r22-$(REV) CHECK_CONSTRAINTS=constraints/r22 \
+R22_SIGNOFF_OUT = build/signoff/$(R22_TAG)-$(REV)
+R22_CHECK_FLAGS = PNR_DIR=$(R22_PNR) CHECK_DIR=build/checks-final-$(R22_TAG)-$(REV) CHECK_CONSTRAINTS=constraints/r22 \
   CHECK_SHARE_CEILING=$(R22_SHARE_CEILING) \
-  GATE_CHECK_DIR=build/checks-r22-$(REV) STAMP_DIR=$(R22_STAMPS) HANDOFF_DIR=build/handoff-r22-$(REV) \
+  GATE_CHECK_DIR=build/checks-$(R22_TAG)-$(REV) STAMP_DIR=$(R22_STAMPS) HANDOFF_DIR=build/handoff-$(R22_TAG)-$(REV) \
   HANDOFF_CONSTRAINTS=constraints/r22 SDC=$(R22_SDC)
 .PHONY: signoff-r22 signoff-r22-rev r22-equiv check-r22-pins
 
@@ -149,8 +153,8 @@ signoff-r22-rev-%:
 
 signoff-r22-rev: r22-finish
 	status=0; \
-	$(SIGNOFF) run signoff/wce_r22.toml -D rev=$(REV) --out $(R22_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/wce_r22_148.toml -D rev=$(REV) --out $(R22_SIGNOFF_OUT)/wce-148 -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(R22_TOML) -D rev=$(REV) --out $(R22_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(R22_TOML_148) -D rev=$(REV) --out $(R22_SIGNOFF_OUT)/wce-148 -j $(THREADS) || status=1; \
 	$(MAKE) r22-equiv || status=1; \
 	$(MAKE) r22-enable-checks || status=1; \
 	for check in check-scan check-reset check-final; do $(MAKE) $(R22_CHECK_FLAGS) $$check || status=1; done; \
@@ -158,7 +162,7 @@ signoff-r22-rev: r22-finish
 	exit $$status
 
 r22-equiv: r22-synth
-	$(MAKE) $(R22_RTL_FLAGS) EQUIV_NETLIST=$(R22_PNR)/6_final.v EQUIV_NAME=r22-$(REV)-6_final equiv
+	$(MAKE) $(R22_RTL_FLAGS) EQUIV_NETLIST=$(R22_PNR)/6_final.v EQUIV_NAME=$(R22_TAG)-$(REV)-6_final equiv
 
 # the two revisions have the same outline and pins, and each has release 2.0's
 check-r22-pins:
@@ -173,20 +177,20 @@ r22-handoff:
 	$(MAKE) $(R22_CHECK_FLAGS) FEED_POINTS=signoff/wce_compact.power.toml HANDOFF_WIDTH=$(word 1,$(COMPACT_DIE)) \
 	  HANDOFF_HEIGHT=$(word 2,$(COMPACT_DIE)) \
 	  HANDOFF_SIGNOFF=$(or $(HANDOFF_SIGNOFF),$(wildcard $(R22_SIGNOFF_OUT)/wce/report.json)) -j $(HANDOFF_JOBS) handoff-views
-	cat build/handoff-r22-$(REV)/handoff-summary.txt
+	cat build/handoff-$(R22_TAG)-$(REV)/handoff-summary.txt
 
 r22-handoff-148:
-	CORE_PERIOD=6.734 $(MAKE) $(R22_CHECK_FLAGS) HANDOFF_DIR=build/handoff-r22-148-$(REV) \
+	CORE_PERIOD=6.734 $(MAKE) $(R22_CHECK_FLAGS) HANDOFF_DIR=build/handoff-$(R22_TAG)-148-$(REV) \
 	  FEED_POINTS=signoff/wce_compact.power.toml HANDOFF_WIDTH=$(word 1,$(COMPACT_DIE)) \
 	  HANDOFF_HEIGHT=$(word 2,$(COMPACT_DIE)) \
 	  HANDOFF_SIGNOFF=$(or $(HANDOFF_SIGNOFF),$(wildcard $(R22_SIGNOFF_OUT)/wce-148/report.json)) -j $(HANDOFF_JOBS) handoff-views
-	cat build/handoff-r22-148-$(REV)/handoff-summary.txt
+	cat build/handoff-$(R22_TAG)-148-$(REV)/handoff-summary.txt
 
 r22-power-groups:
 	mkdir -p build/power-groups
 	for grade in wce wce-148; do \
 	  python3 flow/power_groups.py --netlist $(R22_PNR)/6_final.v --power $(R22_SIGNOFF_OUT)/$$grade/power/instances.tsv \
-	    --design $(R22_SRC)/designs/wce-$(REV).json --liberty $(POWER_LIBS) --out build/power-groups/r22-$$grade-$(REV).tsv \
+	    --design $(R22_SRC)/designs/wce-$(REV).json --liberty $(POWER_LIBS) --out build/power-groups/$(R22_TAG)-$$grade-$(REV).tsv \
 	    || exit 1; \
 	done
 
@@ -196,14 +200,14 @@ r22-picture:
 	convert $(R22_DIR)/pnr-base/6_final.png -resize 672x -strip -colors 96 doc/images/wce_layout_2.2.png
 
 # static IR drop with the chip's straps at another pitch (um), at the 165 MHz grade's power
-R22_IR_PITCH_DIR = build/ir-pitch/r22-$(PITCH)-$(REV)
+R22_IR_PITCH_DIR = build/ir-pitch/$(R22_TAG)-$(PITCH)-$(REV)
 .PHONY: r22-ir-pitch
 r22-ir-pitch:
 	mkdir -p $(R22_IR_PITCH_DIR)
 	$(MAKE) feed-points FEED_PITCH=$(PITCH) FEED_INPUT=$(R22_PNR)/6_final.odb \
 	  FEED_POINTS=$(R22_IR_PITCH_DIR)/feed_points.toml CHECK_DIR=$(R22_IR_PITCH_DIR)
-	sed 's#"signoff/wce_compact.power.toml"#"$(R22_IR_PITCH_DIR)/feed_points.toml"#' signoff/wce_r22.toml \
-	  > $(R22_IR_PITCH_DIR)/wce_r22.toml
-	grep -q '"$(R22_IR_PITCH_DIR)/feed_points.toml"' $(R22_IR_PITCH_DIR)/wce_r22.toml
-	$(SIGNOFF) run $(R22_IR_PITCH_DIR)/wce_r22.toml -D rev=$(REV) --only ir \
-	  --out build/signoff/ir-r22-$(PITCH)-$(REV) -j $(THREADS)
+	sed 's#"signoff/wce_compact.power.toml"#"$(R22_IR_PITCH_DIR)/feed_points.toml"#' $(R22_TOML) \
+	  > $(R22_IR_PITCH_DIR)/$(notdir $(R22_TOML))
+	grep -q '"$(R22_IR_PITCH_DIR)/feed_points.toml"' $(R22_IR_PITCH_DIR)/$(notdir $(R22_TOML))
+	$(SIGNOFF) run $(R22_IR_PITCH_DIR)/$(notdir $(R22_TOML)) -D rev=$(REV) --only ir \
+	  --out build/signoff/ir-$(R22_TAG)-$(PITCH)-$(REV) -j $(THREADS)
