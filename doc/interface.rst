@@ -309,6 +309,8 @@ An access is acknowledged within four ``cfg_clk`` cycles, except a write to a pa
      - RW
      - ``[4*q +: 4]`` of ``BIN_SHIFTn`` is the requantizer shift of bin ``8n + q``; fields of bins 36 to 39 read 0
 
+Bits outside the fields read 0 and ignore writes.
+
 ``STATUS`` fields:
 
 .. list-table::
