@@ -350,7 +350,7 @@ Commit
 ------
 
 A ``COMMIT`` write checks the shadow configuration. It is refused, with ``CONFIG_ERROR`` set, unless ``CIN`` is 1 to 128, ``COUT`` is 1 to 24, ``CIN * COUT`` is at most 128, ``SCALE_BASE + COUT`` is at most 24 and ``TILES`` is 1 or more.
-It is ignored while ``COMMIT_PENDING`` or ``CORE_RESET`` is set. Otherwise it raises ``COMMIT_PENDING``.
+It is ignored while ``COMMIT_PENDING`` or ``CORE_RESET`` is set, and an ignored ``COMMIT`` leaves ``CONFIG_ERROR`` as it was. Otherwise it raises ``COMMIT_PENDING``.
 
 The core takes a pending commit when no pass is running and none of these holds:
 
