@@ -401,14 +401,14 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock. In test mode both synchronizers are bypassed.
 
-``core_rst_n`` alone ends any pass, empties every pipeline and the result FIFO, drops any open load burst, and clears the status bits that the core keeps.
+``core_rst_n`` alone ends any pass, empties every pipeline and the result FIFO, drops any open load burst, and clears the status bits that the core keeps. ``CONFIG_ERROR`` is kept in ``cfg_clk``, so ``core_rst_n`` leaves it.
 ``tile_ready``, ``load_ready`` and ``res_valid`` are low from the assertion until two ``core_clk`` cycles after the release.
 The register side sees ``CORE_RESET``, drops a pending commit and ignores ``COMMIT`` until the core is out of reset. After the release the core takes no commit until it has seen the request low, so a request from before the reset is never taken.
 Kernel and scale memories keep their contents, except for the last words of a burst whose final beat was taken shortly before ``core_rst_n`` falls, and a word being written in the cycle in which ``core_rst_n`` falls, which may hold any value.
 The words of a kernel burst whose final beat was taken fewer than 6 ``core_clk`` cycles before ``core_rst_n`` falls, and of a scale burst whose final beat was taken fewer than 10 cycles before, may be partly written.
 Words of a burst that ended earlier are written.
 
-``cfg_rst_n`` alone ends the register access in progress, lowers ``reg_ack``, and clears the commit request. The shadow configuration holds.
+``cfg_rst_n`` alone ends the register access in progress, lowers ``reg_ack``, and clears the commit request and ``CONFIG_ERROR``. The shadow configuration holds.
 ``reg_ack`` stays low from the assertion, and no request is taken before the third ``cfg_clk`` edge after the release.
 A commit that the core was taking as the reset arrived is either taken whole, with the shadow values from before the reset, or not taken. A running pass continues.
 
