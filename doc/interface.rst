@@ -339,7 +339,7 @@ Bits outside the fields read 0 and ignore writes.
      - the last ``COMMIT`` was refused because the shadow configuration was out of range
    * - 8
      - ``ACTIVE_HALF``
-     - kernel half of the running or last pass
+     - kernel half of the running or last pass, 0 after a core reset until a pass starts
 
 Other addresses read 0 and ignore writes, and are acknowledged as usual.
 Status bits reach ``cfg_clk`` through two-stage synchronizers, so they lag the core by up to three ``cfg_clk`` cycles.
