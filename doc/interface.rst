@@ -404,9 +404,10 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 ``core_rst_n`` alone ends any pass, empties every pipeline and the result FIFO, drops any open load burst, and clears the status bits that the core keeps. ``CONFIG_ERROR`` is kept in ``cfg_clk``, so ``core_rst_n`` leaves it.
 ``tile_ready``, ``load_ready`` and ``res_valid`` are low from the assertion until two ``core_clk`` cycles after the release.
 The register side sees ``CORE_RESET``, drops a pending commit and ignores ``COMMIT`` until the core is out of reset. After the release the core takes no commit until it has seen the request low, so a request from before the reset is never taken.
-Kernel and scale memories keep their contents, except for the last words of a burst whose final beat was taken shortly before ``core_rst_n`` falls, and a word being written in the cycle in which ``core_rst_n`` falls, which may hold any value.
+Kernel and scale memories keep their contents, except for the last words of a burst taken shortly before ``core_rst_n`` falls, and a word being written in the cycle in which ``core_rst_n`` falls, which may hold any value.
 The words of a kernel burst whose final beat was taken fewer than 6 ``core_clk`` cycles before ``core_rst_n`` falls, and of a scale burst whose final beat was taken fewer than 10 cycles before, may be partly written.
 Words of a burst that ended earlier are written.
+Of a burst that is still open when ``core_rst_n`` falls, every kernel whose last byte was taken 6 or more cycles before is written, and so is every scale word taken 10 or more cycles before. Its later kernels and words may be partly written.
 
 ``cfg_rst_n`` alone ends the register access in progress, lowers ``reg_ack``, and clears the commit request and ``CONFIG_ERROR``. The shadow configuration holds.
 ``reg_ack`` stays low from the assertion, and no request is taken before the third ``cfg_clk`` edge after the release.

@@ -213,6 +213,7 @@ A word issued in cycle ``c`` is at the SRAM pins from edge ``c+1`` and is writte
 * Scales. A drain reads the scale SRAM at its grant, on every other cycle of its bin reads and at its channel word, and the next grant can read in the cycle after, so free cycles come every other cycle with one run of three reads between drains. Three beats are queued only when the first two cycles of such a run come just before ``t+1`` and the third at ``t+1``. The buffered word and the three beats then need the free cycles ``t+2``, ``t+4``, ``t+6`` and ``t+8``, and the last word is written at edge ``t+10``. With fewer beats queued it is written earlier.
 
 The bounds are therefore 6 cycles for a kernel burst and 10 for a scale burst. The bench's reset sweep found words lost up to 3 and 9 cycles after the final beat.
+The same bounds hold for every kernel and scale word of a burst that is still open at the reset, counted from the beat that completes it, because the beats behind that beat do not delay its words.
 
 Floorplan
 ---------
