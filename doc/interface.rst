@@ -410,6 +410,7 @@ Words of a burst that ended earlier are written.
 Of a burst that is still open when ``core_rst_n`` falls, every kernel whose last byte was taken 6 or more cycles before is written, and so is every scale word taken 10 or more cycles before. Its later kernels and words may be partly written.
 
 ``cfg_rst_n`` alone ends the register access in progress, lowers ``reg_ack``, and clears the commit request and ``CONFIG_ERROR``. The shadow configuration holds.
+A pass configuration write that ``cfg_rst_n`` ends may or may not be written, and is never written in part.
 ``reg_ack`` stays low from the assertion, and no request is taken before the third ``cfg_clk`` edge after the release.
 A commit that the core was taking as the reset arrived is either taken whole, with the shadow values from before the reset, or not taken. A running pass continues.
 
