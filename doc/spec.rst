@@ -92,7 +92,7 @@ Throughput and latency
 With ``CIN`` of six or more and ``res_ready`` high the engine issues one kernel step every ``36 / LANES`` cycles. With 9 lanes it takes three tile beats in every four cycles, and ``tile_ready`` is low in the cycle after each step's last beat.
 ``macs_per_cycle`` is 144 times the number of kernel steps, over the cycles from the first step's issue to ``36 / LANES`` cycles after the last step's issue. It is exactly 36 in that case (48 with 12 lanes).
 
-The latency from the edge at which a ``tile_last`` beat is taken to the edge at which the first beat of its output tile is offered is 34 cycles with ``res_ready`` high, for every ``CIN``:
+The latency from the edge at which a ``tile_last`` beat is taken to the edge at which the first beat of its output tile is offered is 34 cycles with ``res_ready`` high from the first beat of its output channel on, for every ``CIN``:
 
 .. list-table::
    :header-rows: 1
