@@ -364,6 +364,7 @@ A commit requested during a pass is therefore taken at that pass's end, or once 
 Loads queued behind a burst that the running pass holds off reach the engine only after that pass has ended, so a source that sends the next pass's loads there must send them without gaps, with ``load_valid`` high from the cycle after each burst's final beat until the next header is taken.
 The wait for the commit then carries along this chain of bursts while each burst touches the new pass's half or slots.
 It ends at the first burst that touches neither and has at least two payload beats, once that burst's header is decoded, or at a gap at the source in which ``load_valid`` stays low after a burst's final beat for at least three cycles after the held burst, or for at least four cycles after a burst that the wait has carried along, after kernel and scale bursts alike.
+Gaps inside a burst end no wait.
 A burst that touches neither but has fewer than two payload beats and follows the held burst without a gap, and a gap of one or two cycles after the held burst, are carried along as a burst that touches is, so the wait then takes in the bursts behind them too.
 A gap of one to three cycles after a carried burst, and a burst that touches neither with fewer than two payload beats anywhere else in the chain, may end the wait or carry it along, depending on the kinds and lengths of the bursts before them, so a source must not rely on either.
 A burst of the new pass that comes after that point is held off until the new pass ends, as any load into a half or slot in use is, and the new pass runs on the half and slots as they were.
