@@ -215,6 +215,15 @@ A word issued in cycle ``c`` is at the SRAM pins from edge ``c+1`` and is writte
 The bounds are therefore 6 cycles for a kernel burst and 10 for a scale burst. The bench's reset sweep found words lost up to 3 and 9 cycles after the final beat.
 The same bounds hold for every kernel and scale word of a burst that is still open at the reset, counted from the beat that completes it, because the beats behind that beat do not delay its words.
 
+The bound on ``load_ready`` at the start of a burst, given in *Interface*, section Load stream, follows from the same queue and the scale SRAM's read pattern.
+A header leaves the queue only once the word buffers have passed every word of the previous burst to the SRAM pins, so that the burst fields that the commit check reads cover every pending write. The buffers' flags are registered, so the header leaves in the cycle after the last buffer is freed.
+``load_ready`` keeps the port register and the queue to three beats, so once they are full it stays low for as long as no beat leaves the queue.
+
+* Scales. A scale beat enters the word buffer when the buffer is empty or its word is taken at the SRAM pins, which happens in every cycle without a read. The scale SRAM is read for at most three cycles in a row, so inside a burst no beat waits more than three cycles. The last word of a burst enters the buffer in cycle ``c``, the pins take it by ``c+4``, and the header behind it leaves the queue in the cycle after, so no beat leaves from ``c+1`` to ``c+4``.
+* Kernels. The sixth word of the last kernel is issued in the cycle after its beat leaves the queue and waits at most one cycle for its SRAM, and its buffer is freed in the cycle after that, so no beat leaves the queue for up to three cycles.
+
+The bound is therefore four cycles, and the header itself may spend them at the port while the queue is full.
+
 Floorplan
 ---------
 
