@@ -142,7 +142,7 @@ No requirement was eased by any fix.
    * - E2
      - A kernel burst with ``HALF`` 1, ``FIRST`` 20 and six payload beats: the sixth beat completes words 6 and 7, which overwrite bins 0 to 11 of kernel 21. With ``FIRST`` 127 the words were dropped and ``LOAD_ERROR`` set, where the interface says the bytes are ignored.
      - serious
-     - A kernel's six words are held in the write buffers until the kernel is whole and then written together; a partial kernel at the end of a burst is dropped without ``LOAD_ERROR``. Made as a functional ECO on the routed release 1.0 layouts of both revisions (release 1.1). Kernel loads take 1.32 cycles a beat during a pass instead of 1.00.
+     - A kernel's six words are held in the write buffers until the kernel is whole and then written together; a partial kernel at the end of a burst is dropped without ``LOAD_ERROR``. Made as a functional ECO on the routed release 1.0 layouts of both revisions (release 1.1). Kernel loads take up to 1.33 cycles a payload beat during a full-rate pass instead of 1.00, first to last payload beat of a 128-kernel burst.
      - bench ``regport`` run: bursts of one to four kernels with one to four beats of padding, the last whole kernel at 126 or 127, ``LOAD_ERROR`` read after each, and a pass on kernel 127 after each; it fails on release 1.0 (sign-off fault ``release_1_0_load_unit``); ECO and sign-off in run record *ECO of release 1.1*
    * - F1
      - ``HALF`` 0, ``SCALE_BASE`` 0, ``COUT`` 8 running, burst X of scales into slot 3 and burst Y of kernels into half 1 sent back to back, and a commit of ``HALF`` 1, ``SCALE_BASE`` 12, ``COUT`` 8: X's payload is held off, so Y's header never reaches the port before the pass ends, and the commit is taken with half 1 unloaded. Every result of the pass is wrong, and no status bit shows it.

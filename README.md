@@ -97,7 +97,7 @@ Open and noted:
 - Current density at the timer's default activity: OpenSTA reads 147.7 mW (1.2.2 base) and 129.1 mW (2.0 base) against the router's 123.4 and 105.6 mW; the check takes the higher, and the cause was not found. Via limits are read per cut, as the kit's process specification gives them. The kit's limits hold at 105 C and are not derated for a hotter die. The default-activity solution leaves the SRAM read-data cones without activity.
 - Outputs on the hand-off constraints get no credit for the clock path that a port register shares with the reference register, up to 177 ps at the slow corner (*Integration notes*, Views).
 - Hold at the fast corner fell by about 50 ps from release 1.1 to 1.2 (+0.057 and +0.046 ns), on the spare flip-flops' scan links.
-- Kernel loads are slower since release 1.1 (1.32 cycles a beat during a pass), because the next kernel's first words wait for the previous kernel's writes.
+- Kernel loads are slower since release 1.1 (up to 1.33 cycles a payload beat, first to last payload beat of a 128-kernel burst during a full-rate pass), because the next kernel's first words wait for the previous kernel's writes.
 - The reset sweep saw kernel losses up to 3 cycles after the final beat against the derived bound of 6, so the kernel half of the reset-bound guard can only fail below 4 cycles; the guard is caught by the scale bursts.
 - The ECO's endpoint comparison of release 1.1 rests on random patterns for about 3,400 endpoints of each revision; the equivalence proofs of the whole netlists cover both.
 - The bench's runs do not repeat between the simulator and Verilator for one seed (run record *Hand-off timing models and the bench across simulators*); each simulator repeats its own runs.
