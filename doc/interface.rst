@@ -258,6 +258,7 @@ Kernel ``k`` of a pass is ``co * CIN + ci`` in the pass's half. Output channel `
 A burst may be written at any time, including during a pass, into a half or slots that the running pass does not use.
 Payload beats that would write the half, or a slot, in use by the running pass are held off (``load_ready`` low) until that pass ends; the header is taken.
 A pass ends when the last result beat of its last output tile has been taken.
+``load_ready`` rises two cycles after the edge at which that beat is taken, and the first held-off payload beat is taken at the edge after.
 ``load_ready`` is also low while the core is in reset, and may fall while a word waits for its memory to be free of reads: for up to two cycles at the start of each kernel in a kernel burst, while the previous kernel's words are written, and for up to three cycles in a scale burst, since each drain reads the scale memory in its last two cycles and the next drain can read it in the cycle after.
 At the start of a burst, its header included, ``load_ready`` may also stay low for up to four cycles while the previous burst's last words are written.
 It is low in the cycle after every beat that could be a header, so that no payload beat is taken before the burst's target is known. A burst therefore costs one idle cycle after its header, and while no burst is open ``load_ready`` is high in at most every other cycle.
