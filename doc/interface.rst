@@ -360,7 +360,7 @@ The core takes a pending commit when no pass is running and none of these holds:
 * A header has been taken and its burst's target is not yet decoded.
 * A burst whose payload the ended pass held off is open or still has words to write, and the header after it has not yet been taken.
 
-It then copies the shadow configuration and starts the pass at once. ``COMMIT_PENDING`` falls a few ``cfg_clk`` cycles later.
+It then copies the shadow configuration and starts the pass at once. ``COMMIT_PENDING`` falls at the fifth or sixth ``cfg_clk`` edge after that, because the handshake crosses the clock domains three more times, and at the eighth at the latest where synchronizers resolve late.
 A commit requested during a pass is therefore taken at that pass's end, or once the bursts above have ended.
 
 Loads queued behind a burst that the running pass holds off reach the engine only after that pass has ended, so a source that sends the next pass's loads there must send them without gaps, with ``load_valid`` high from the cycle after each burst's final beat until the next header is taken.
