@@ -195,7 +195,8 @@ Beat 0 carries rows 0 and 1 and beat 1 rows 2 and 3. ``res_last`` is high on bea
      - row ``2j + q``, column ``c`` of beat ``j``
 
 With ``res_ready`` high from the first beat of its output channel on, the first beat of an output tile is offered exactly 34 cycles after the edge at which its ``tile_last`` beat was taken, and the second in the next cycle.
-When ``res_ready`` is low the result FIFO (four beats: two output tiles in the 3x3 mode, four in the 5x5 mode) fills, then the drain bank holds, then the accumulators, then ``tile_ready`` falls. No tile is lost, repeated or reordered.
+When ``res_ready`` is low the result FIFO (four beats: two output tiles in the 3x3 mode, four in the 5x5 mode) fills, then the drain bank holds, then ``tile_ready`` falls at the first beat of the next output channel.
+The engine therefore takes output channels with ``res_ready`` low until it holds three whose results have not been taken in the 3x3 mode, or five in the 5x5 mode, and never takes part of one. No tile is lost, repeated or reordered.
 
 In the 5x5 mode of the second revision an output tile is 2x2 and leaves in one beat, with ``res_last`` high. Value ``(r, c)`` is at ``[8*(2*r + c) +: 8]`` and bits 63 to 32 are zero.
 
