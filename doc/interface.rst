@@ -359,17 +359,20 @@ The core takes a pending commit when no pass is running and none of these holds:
 
 * A load burst into the new pass's half or into one of its scale slots is open (header taken, final beat not yet taken) or still has words to write.
 * A header has been taken and its burst's target is not yet decoded.
-* A burst whose payload the ended pass held off is open or still has words to write, and the header after it has not yet been taken.
+* The wait behind a burst whose payload the ended pass held off, described below, has not ended.
 
 It then copies the shadow configuration and starts the pass at once. ``COMMIT_PENDING`` falls at the fifth or sixth ``cfg_clk`` edge after that, because the handshake crosses the clock domains three more times, and at the eighth at the latest where synchronizers resolve late.
 A commit requested during a pass is therefore taken at that pass's end, or once the bursts above have ended.
 
 Loads queued behind a burst that the running pass holds off reach the engine only after that pass has ended, so a source that sends the next pass's loads there must send them without gaps, with ``load_valid`` high from the cycle after each burst's final beat until the next header is taken.
-The wait for the commit then carries along this chain of bursts while each burst touches the new pass's half or slots.
-It ends at the first burst that touches neither and has at least two payload beats, once that burst's header is decoded, or at a gap at the source in which ``load_valid`` stays low after a burst's final beat for at least three cycles after the held burst, or for at least four cycles after a burst that the wait has carried along, after kernel and scale bursts alike.
-Gaps inside a burst end no wait.
-A burst that touches neither but has fewer than two payload beats and follows the held burst without a gap, and a gap of one or two cycles after the held burst, are carried along as a burst that touches is, so the wait then takes in the bursts behind them too.
-A gap of one to three cycles after a carried burst, and a burst that touches neither with fewer than two payload beats anywhere else in the chain, may end the wait or carry it along, depending on the kinds and lengths of the bursts before them, so a source must not rely on either.
+The wait for the commit then carries along this chain of bursts, kernel and scale bursts alike, and ends at the first of these:
+
+* the first payload beat that is not the final beat of a burst that touches neither the new pass's half nor its slots, so a burst with at least two payload beats;
+* a gap at the source in which ``load_valid`` stays low after a burst's final beat for at least three cycles.
+
+Gaps inside a burst end no wait, and a gap of one or two cycles after a final beat is carried along.
+A burst that touches neither but has fewer than two payload beats is carried along as a burst that touches is, so the wait then takes in the bursts behind it too.
+After a carried burst into the new pass's half or slots whose last words are still to be written when the next header is taken, a gap of three cycles may end the wait or carry it along, since the commit also waits for those words, so a source must not rely on either there. A gap of four cycles or more ends it.
 A burst of the new pass that comes after that point is held off until the new pass ends, as any load into a half or slot in use is, and the new pass runs on the half and slots as they were.
 A source that needs every load of the new pass in place must therefore send them ahead of any burst that touches neither, or write the commit only after they have been taken.
 For a pass of up to 12 output channels the scale slots can alternate between 0 to 11 and 12 to 23, so that the next pass's scales load while the current pass runs.
@@ -394,11 +397,11 @@ Cases on one resource
    * - Write to a pass configuration register while a commit is pending
      - ``reg_ack`` withheld until the commit is taken, then written
    * - Bursts sent without gaps behind a held burst, and a commit waiting on one pass end
-     - the bursts run in arrival order, and the new pass starts after the last burst into its half or slots that comes before the first burst touching neither with two or more payload beats, or before a gap of three cycles or more after the held burst or of four cycles or more after a later burst; a later burst into its half or slots is written after the new pass ends
+     - the bursts run in arrival order, and the new pass starts after the last burst into its half or slots that comes before the first burst touching neither with two or more payload beats, or before a gap of three cycles or more after a final beat (four after a carried burst whose last words are still to be written); a later burst into its half or slots is written after the new pass ends
    * - Register access while the core is in reset
      - completes normally, ``COMMIT`` is ignored, ``CORE_RESET`` reads 1
    * - Result back-pressure
-     - FIFO, then drain bank, then accumulators, then ``tile_ready`` hold; nothing is lost
+     - FIFO, then drain bank, then ``tile_ready`` hold; nothing is lost
 
 Resets
 ------
@@ -448,14 +451,26 @@ Release values of ``ID``
    * - 2.2, compact derivative at 165 MHz
      - 0x40
      - new, laid out for 165 MHz (base-layer release 4), metal release 0
+   * - 2.3, release 2.2 with the faults below mended
+     - 0x50
+     - new (base-layer release 5), metal release 0
 
-The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, one on those of 2.0 reads 0x21, one on those of 2.1 reads 0x31, and one on those of 2.2 reads 0x41. A release with new base layers steps ``[15:12]``.
-Releases 2.0, 2.1 and 2.2 have the function, ports and register map of release 1.2, and are told apart from it and from each other by ``ID`` alone.
+The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, one on those of 2.0 reads 0x21, one on those of 2.1 reads 0x31, one on those of 2.2 reads 0x41, and one on those of 2.3 reads 0x51. A release with new base layers steps ``[15:12]``.
+Releases 2.0, 2.1 and 2.2 have the function, ports and register map of release 1.2, and are told apart from it and from each other by ``ID`` alone. Release 2.3 has the ports and register map of release 2.2 and differs from it as follows.
+
+Release 2.2
+-----------
+
+Releases 1.2 to 2.2 differ from this description in three points. Their RTL is the same in the three places, and the bench cases that show the faults were run on release 2.2 alone.
+
+* A request raised in the first three ``cfg_clk`` cycles after ``cfg_rst_n`` alone was released saw the register side's copies of the core's state still at their reset values: a ``COMMIT`` was acknowledged and ignored, since ``CORE_RESET`` read 1, and ``STATUS`` read 0x0000_0004 whatever the core was doing.
+* After a result stall with ``CIN`` of 1 to 4, a new output channel was taken while a finished channel still waited for the drain bank, so each later channel waited in the pipeline, and the latency stayed at up to 51 cycles while the source kept up.
+* The commit wait behind a held burst ended once that burst's beats and writes had left the load path, not at a gap at the source. A held kernel burst with padding beats, a gap of one or two cycles after it, or a short burst with a late payload beat behind it could let the commit be taken as the next header arrived, and the new pass then ran on the old contents of its half or slots.
 
 Release 1.1
 -----------
 
-Release 1.1 differs from this description in two points.
+Release 1.1 differs from this description in the first two points of release 2.2 and in two more.
 
 * ``ID[15:8]`` reads 0.
 * A commit did not wait for the header behind a burst that the ended pass had held off. With the loads of the next pass queued behind such a burst, the next pass could start on the old contents of its half or slots, and the loads were written after it ended.
@@ -463,7 +478,7 @@ Release 1.1 differs from this description in two points.
 Release 1.0
 -----------
 
-Release 1.0 differs from this description in the two points of release 1.1 and in two more.
+Release 1.0 differs from this description in the points of release 1.1 and in two more.
 
 * Kernel words were written as soon as they were assembled. Payload beats past the last whole kernel of a burst therefore wrote the words that they completed into kernel ``FIRST + K`` of the burst's half, for a burst of ``K`` whole kernels, and with ``FIRST + K`` at 128 dropped them and set ``LOAD_ERROR``.
 * Its Resets section gave five cycles as the bound for both memories. A scale burst that overlaps a drain can be written up to 10 cycles after its final beat, so a core reset 5 to 9 cycles after that beat could lose its last words.

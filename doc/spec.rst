@@ -81,7 +81,9 @@ Below that, and after a gap in the tile stream, the first beat of output channel
 Channel ``n+1`` then reaches the drain bank at least 18 cycles after channel ``n``, and no channel waits in the pipeline after its last beat, which the latency limit needs.
 Spacing the first beats alone is not enough: a gap inside channel ``n`` moves its last beat, and with it the drain, without moving the next channel's first beat.
 
-A drain starts only when the result FIFO has room for every output tile in flight, so a stalled result port holds the drain bank, then the accumulators, then ``tile_ready``.
+A drain starts only when the result FIFO has room for every output tile in flight.
+The first beat of an output channel is taken only when the drain bank will be free for that channel as its last step ends, and, while an earlier channel still waits for its drain, only when the result FIFO has room for that earlier channel.
+A stalled result port therefore holds the drain bank, then ``tile_ready``, and no channel waits in the accumulators, so the latency is 34 cycles again for the first output channel taken once ``res_ready`` stays high.
 A pass is configured with its tile count and ends with the last result beat of its last output tile.
 
 Configuration is written into a shadow set in ``cfg_clk`` and committed through a four-phase level handshake, described in `Clocks and resets`_.
