@@ -181,14 +181,18 @@ test-rev-%:
 	$(MAKE) REV=$* test-rev > build/test-$*.log 2>&1 || { tail -n 40 build/test-$*.log; exit 1; }
 	@tail -n 3 build/test-$*.log
 
-TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early test-compact test-r22
+TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early test-compact test-r23
 test-rev: $(TEST_STEPS)
 
 test-model:
 	python3 -m pytest -q model
 
-test-function:
-	$(SIGNOFF) run signoff/wce.toml $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
+# sign-off's function checks with coverage and mutants on the release that ships, and the bench of
+# release 1.0
+test-function: r23-source
+	$(SIGNOFF) run signoff/wce_r23.toml -D rev=$(REV) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/r23-$(REV)/function -j $(THREADS)
+	$(SIGNOFF) run signoff/wce.toml $(SIGNOFF_FLAGS) --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 test-eco-function: eco-source
 	$(SIGNOFF) run signoff/wce_eco.toml $(ECO_SIGNOFF_FLAGS) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)/function -j $(THREADS)
@@ -364,6 +368,7 @@ signoff:
 	$(MAKE) check-r21-pins || status=1; \
 	$(MAKE) -k $(addprefix signoff-r22-rev-,$(REVS)) || status=1; \
 	$(MAKE) check-r22-pins || status=1; \
+	$(MAKE) signoff-r23 || status=1; \
 	exit $$status
 
 signoff-rev-%:
@@ -445,3 +450,4 @@ include r21/r21.mk
 include r21/timeline.mk
 include r22/r22.mk
 include r22/sustained.mk
+include r23/r23.mk

@@ -86,7 +86,7 @@ R22_ECO_SETUP_MARGIN ?= 0.25
 # Late capture clocks in the second revision).
 R22_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R22_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R22_ECO_SETUP_MARGIN) \
   ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1 ECO_FINAL_REPAIR=1 ECO_SLEW_CHECK=1 ECO_FINAL_CLOCK_SLEW=0.25 \
-  ECO_FINAL_USEFUL_SKEW=0.4 ECO_FINAL_ROUNDS=6
+  ECO_FINAL_USEFUL_SKEW=0.4 ECO_FINAL_ROUNDS=6 $(R22_MORE_SETTINGS)
 
 # derived in the specification, section Release 2.2, from the densest layout that routed clean and
 # the most that the tree and the repairs added to a layout of the derivative

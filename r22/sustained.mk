@@ -7,7 +7,7 @@ RELEASE ?= r21
 LAYOUT_BUILD ?= build
 SUSTAINED_GRADE ?=
 SUSTAINED_SUFFIX = $(if $(SUSTAINED_GRADE),-$(SUSTAINED_GRADE))
-SUSTAINED_PERIOD ?= $(if $(filter r22,$(RELEASE)),$(if $(SUSTAINED_GRADE),,6.06))
+SUSTAINED_PERIOD ?= $(if $(filter r22 r23,$(RELEASE)),$(if $(SUSTAINED_GRADE),,6.06))
 SUSTAINED_PATCH = r22/sustained-workload.patch
 SUSTAINED_RUN = +test=sustained +seed=13$(if $(SUSTAINED_PERIOD), +period_ns=$(SUSTAINED_PERIOD)) +verilator+error+limit+1000
 SUSTAINED_DIR = build/sustained/$(RELEASE)$(SUSTAINED_SUFFIX)-$(REV)

@@ -1,0 +1,35 @@
+# release 2.3: release 2.2's flow, settings and constraints on the mended RTL, one layout for both
+# grades in release 2.0's outline with its pins
+R23_OWN_PATCHES = r22/release-2.2.patch r23/bench-2.3.patch r23/release-2.3.patch
+# The final stage's late capture clocks are bounded: no port register or synchronizer stage, the hold
+# slack of the data pin, and the limit over all rounds (run record Release 2.3).
+R23_MORE_SETTINGS = ECO_FINAL_USEFUL_SKEW_BOUNDS=1 ECO_FINAL_USEFUL_SKEW_FREE=20
+R23_FLAGS = R22_TAG=r23 R22_OWN_PATCHES="$(R23_OWN_PATCHES)" R22_TOML=signoff/wce_r23.toml \
+  R22_TOML_148=signoff/wce_r23_148.toml R22_MORE_SETTINGS="$(R23_MORE_SETTINGS)"
+
+R23_TARGETS = source synth settings global-place place cts global-route route eco finish check-floorplan \
+  check-place ci-flow enable-checks equiv handoff handoff-148 power-groups ir-pitch
+.PHONY: $(addprefix r23-,$(R23_TARGETS)) signoff-r23 signoff-r23-rev check-r23-pins test-r23 r23-picture
+
+$(addprefix r23-,$(R23_TARGETS)): r23-%:
+	$(MAKE) $(R23_FLAGS) r22-$*
+
+signoff-r23:
+	$(MAKE) $(R23_FLAGS) signoff-r22
+
+signoff-r23-rev:
+	$(MAKE) $(R23_FLAGS) signoff-r22-rev
+
+check-r23-pins:
+	$(MAKE) $(R23_FLAGS) check-r22-pins
+
+# what CI runs of release 2.3 besides its function checks (test-function): release 2.2's CI steps
+test-r23:
+	$(MAKE) $(R23_FLAGS) test-r22
+
+r23-picture:
+	for rev in $(REVS); do \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/r23/pnr-$$rev/6_final.def $(VIEWER) flow/image.tcl \
+	    > build/r23/pnr-$$rev/logs/6_final_image.log 2>&1 || exit 1; \
+	  convert build/r23/pnr-$$rev/6_final.png -resize 672x -strip -colors 96 doc/images/wce_layout_2.3_$$rev.png || exit 1; \
+	done

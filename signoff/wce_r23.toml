@@ -1,0 +1,42 @@
+include = ["signoff/wce_r22.limits.toml", "signoff/wce_compact.power.toml", "signoff/wce_r23.common.toml"]
+name = "wce-r23-$rev"
+design = "build/r23/src-$rev/designs/wce-$rev.json"
+
+[vars]
+rev = "base"
+layout = "build/r23/pnr-$rev"
+
+[files]
+synth = "build/r23/synth-$rev/wce.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/r22/wce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/r22/wce_shift.sdc"]
+
+# release 2.0's outline, pins, pin order and ports, of the same revision
+[frozen]
+start = "build/compact/pnr-$rev/6_final.def"
+keep = ["outline", "pins", "pin_order", "ports"]
+# the F1 tests against the load unit without its release 1.2 fix
+[[fault]]
+name = "release_1_1_commit_order"
+build = '''for copy in build/r23/src-*; do awk '/^diff --git a\/rtl\/wce_regs.sv/{exit} {print}' eco/release-1.2b.patch | patch -R -p1 -s --no-backup-if-mismatch -d $copy || exit 1; done'''
+fails = "bench"
+
+# the release 1.1 guards: the load unit without the whole-kernel release (the release 1.1 patch's RTL
+# hunks taken back, the F1 fix kept), and the reset bounds of release 1.0
+[[fault]]
+name = "release_1_0_load_unit"
+build = '''for copy in build/r23/src-*; do awk '/^diff --git a\/tb\//{exit} {print}' eco/release-1.1.patch | patch -R -p1 -s --no-backup-if-mismatch -d $copy || exit 1; done'''
+fails = "bench"
+
+[[fault]]
+name = "release_1_0_reset_bound"
+build = "sed -i -e 's/KERNEL_BOUND = 6;/KERNEL_BOUND = 5;/' -e 's/SCALE_BOUND = 10;/SCALE_BOUND = 5;/' build/r23/src-*/tb/wce_tb.sv"
+fails = "bench"
