@@ -234,7 +234,62 @@ if {[setting ECO_FINAL_SLEW_DRIVERS ""] ne ""} {
 # buffers again where a register still misses; each buffer is a tree buffer to the clock checks.
 # The limit holds for one round's estimate, not for a register's total, and hold is left to the
 # rounds' repair (Design review, items S2 to S4).
+# Logic cells near a point whose every output keeps a wide setup margin, unlocked so that the
+# legalizer can shift them to make room for a new cell there; spare cells, clock cells and cells
+# on tight paths stay where they are.
+proc free_neighbours {x y new_cell} {
+  set radius [expr {[setting ECO_FINAL_USEFUL_SKEW_FREE 0] * [$::block getDbUnitsPerMicron]}]
+  set wide [setting ECO_FINAL_USEFUL_SKEW_FREE_SLACK 1.0]
+  set freed {}
+  if {$radius <= 0} {
+    return $freed
+  }
+  foreach cell [$::block getInsts] {
+    if {$cell eq $new_cell || [$cell getPlacementStatus] ne "LOCKED" || [[$cell getMaster] isBlock] ||
+        [$cell isDoNotTouch] || [string match spare_* [$cell getName]]} {
+      continue
+    }
+    lassign [$cell getLocation] cell_x cell_y
+    if {abs($cell_x - $x) + abs($cell_y - $y) > $radius} {
+      continue
+    }
+    set keep 1
+    foreach term [$cell getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set keep 1
+        break
+      }
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set keep 0
+      if {$net eq "NULL"} {
+        set keep 1
+        break
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$cell getName]]/[[$term getMTerm] getName]]
+      set slack [expr {[llength $pin] == 1 ? [get_property $pin slack_max] : ""}]
+      if {$slack eq "" || $slack < $wide} {
+        set keep 1
+        break
+      }
+    }
+    if {!$keep} {
+      $cell setPlacementStatus PLACED
+      lappend freed $cell
+    }
+  }
+  return $freed
+}
+
 proc late_capture_clocks {aim margin limit} {
+  global late_spent late_buffers
+  set bounded [expr {[setting ECO_FINAL_USEFUL_SKEW_BOUNDS 0] == 1}]
+  set hold_margin [setting ECO_FINAL_HOLD_MARGIN 0.05]
+  set reach [setting ECO_FINAL_USEFUL_SKEW_REACH 150]
+  set wire_cap [setting ECO_FINAL_USEFUL_SKEW_WIRE_CAP 1.45e-4]
+  set outputs [all_outputs]
   set slow slow_1p08V_125C
   set buffer_master sg13g2_buf_1
   set most_buffers 4
@@ -259,34 +314,109 @@ proc late_capture_clocks {aim margin limit} {
       continue
     }
     set clock [get_pins $name/CLK]
+
+    # bounded: no port register, crossing or synchronizer stage, whose lateness the port or the
+    # crossing takes, no more lateness than the hold slack of the data and scan inputs leaves, and
+    # the limit over all rounds
+    set spent 0.0
+    set hold_room $limit
+    if {$bounded} {
+      set data_path [lindex [find_timing_paths -path_delay max -to [get_pins $name/D]] 0]
+      set crossing [expr {[get_full_name [get_property $data_path startpoint_clock]] ne
+        [get_full_name [get_property $data_path endpoint_clock]]}]
+      if {$crossing || [string match *sync* $name] ||
+          [llength [find_timing_paths -path_delay max -from $clock -to $outputs]]} {
+        lappend lines [format "  %s %+.3f: a port register, crossing or synchronizer stage" $end $slack]
+        incr skipped
+        continue
+      }
+      if {[dict exists $late_spent $name]} {
+        set spent [dict get $late_spent $name]
+      }
+      foreach input {D SCD} {
+        if {[$inst findITerm $input] eq "NULL"} {
+          continue
+        }
+        set hold [worst min -to [get_pins $name/$input]]
+        if {$hold ne ""} {
+          set hold_room [expr {min($hold_room, $hold - $hold_margin)}]
+        }
+      }
+    }
     set launched [worst max -scenes $slow -from $clock]
     set need [expr {$aim - $slack}]
     set room [expr {$launched eq "" ? $limit : $launched - $margin}]
-    set delay [expr {min($need, $limit, $room)}]
+    set delay [expr {min($need, $limit - $spent, $room, $hold_room)}]
     if {$delay < 0.01} {
-      lappend lines [format "  %s %+.3f: its own paths keep %s ns" $end $slack $launched]
+      lappend lines [format "  %s %+.3f: its own paths keep %s ns, its hold %.3f ns, %.3f ns spent" \
+        $end $slack $launched $hold_room $spent]
       incr skipped
       continue
     }
     set start [get_property $clock arrival_max_rise]
     lassign [$inst getLocation] x y
     set added 0
+    set far ""
     while {$added < $most_buffers && [get_property $clock arrival_max_rise] < $start + $delay} {
       insert_buffer -buffer_cell $buffer_master -load_pins $clock \
         -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
         -buffer_name late_clock_${buffers}
+
+      # bounded: the buffer is legalized at once and its new wire to the register timed as a load
+      # of the platform's clock wire, since the timer sees no wire on a net that has not been
+      # routed; where the rows near the register are full it is taken out again
+      if {$bounded} {
+        set branch [[$inst findITerm CLK] getNet]
+        set buffer [[$branch getFirstOutput] getInst]
+        set freed [free_neighbours $x $y $buffer]
+        detailed_placement
+        foreach cell $freed {
+          $cell setPlacementStatus LOCKED
+        }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $microns}]
+        set_load [expr {$distance * $wire_cap}] [get_nets [$branch getName]]
+        if {$distance > $reach} {
+          set leaf [[$buffer findITerm A] getNet]
+          set pin [$inst findITerm CLK]
+          $pin disconnect
+          $pin connect $leaf
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $branch
+          set far [format ", the next %.0f um away" $distance]
+          break
+        }
+      }
       incr added
       incr buffers
     }
+    if {$added == 0} {
+      lappend lines [format "  %s %+.3f: no free site within %.0f um%s" $end $slack $reach $far]
+      incr skipped
+      continue
+    }
     set late [expr {[get_property $clock arrival_max_rise] - $start}]
-    lappend lines [format "  %s %+.3f: %d buffers, clock %.3f ns later, its own paths kept %s ns" \
-      $end $slack $added $late $launched]
+    dict set late_spent $name [expr {$spent + $late}]
+    if {$bounded} {
+      set branch [[$inst findITerm CLK] getNet]
+      for {set n 0} {$n < $added} {incr n} {
+        set buffer [[$branch getFirstOutput] getInst]
+        $buffer setPlacementStatus LOCKED
+        lappend late_buffers $buffer
+        set branch [[$buffer findITerm A] getNet]
+      }
+    }
+    lappend lines [format "  %s %+.3f: %d buffers, clock %.3f ns later, its own paths kept %s ns%s" \
+      $end $slack $added $late $launched $far]
     incr delayed
   }
   return [concat [list [format "late capture clocks: %d registers under %.3f ns, %d delayed by %d buffers, %d left" \
     [llength $ends] $margin $delayed $buffers $skipped]] $lines]
 }
 set useful_skew [setting ECO_FINAL_USEFUL_SKEW ""]
+set late_spent [dict create]
+set late_buffers {}
+set bounded [expr {[setting ECO_FINAL_USEFUL_SKEW_BOUNDS 0] == 1}]
 
 # repair rounds
 # Each repair runs only where its own margin or limit is missed. Hold repair otherwise pads ends that
@@ -346,7 +476,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
       puts "clock driver $name cannot be sized up"
       continue
     }
+    set master [$inst getMaster]
     $inst swapMaster [[ord::get_db] findMaster $larger]
+
+    # bounded: a driver is not sized up where its own input would then miss the limit, as behind a
+    # clock gate of one size, whose edge and delay would grow for the whole branch
+    set input [get_pins -quiet [string map {[ \\[ ] \\]} $name]/A]
+    if {$bounded && $clock_slew ne "" && [llength $input] == 1 && [get_property $input slew_max] > $clock_slew} {
+      $inst swapMaster $master
+      puts [format "clock driver %s left as it is: sized up, its input would take %.3f ns" $name [get_property $input slew_max]]
+      continue
+    }
     $inst setPlacementStatus PLACED
   }
   if {$limits > 0} {
@@ -359,9 +499,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_timing -setup -setup_margin $setup_margin
   }
   detailed_placement
-  foreach inst $locked {
+  foreach inst [concat $locked $late_buffers] {
     $inst setPlacementStatus PLACED
   }
+  set late_buffers {}
 
   set touched 0
   dict for {name pins} [connections] {
@@ -392,9 +533,64 @@ for {set round 1} {$round <= $rounds} {incr round} {
   read_parasitics
 }
 
-# a round that ends with nothing to route may still have left a net of its repair without wires
+# bounded: the timer gives a constant no edge, so the tied test pins of the SRAMs, which the
+# repairs may have left on one long net from a small driver, are judged by length here; the driver
+# of such a net gets one drive step for each 100 um that the net spans
+if {$bounded} {
+  set sized {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver ""
+    set macro 0
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[[[$term getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+    if {!$macro || $driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/[[$driver getMTerm] getName]]
+    set slack [expr {[llength $pin] == 1 ? [get_property $pin slack_max] : ""}]
+    if {[string is double -strict $slack] && $slack < 1e6} {
+      continue
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+    set master [[$inst getMaster] getName]
+    while {[regexp {_(\d+)$} $master -> size] && $size * 100 < $span} {
+      set larger [larger_cell $master]
+      if {$larger eq ""} {
+        break
+      }
+      set master $larger
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      lappend sized [format "%s to %s (%.0f um)" [$inst getName] $master $span]
+    }
+  }
+  if {[llength $sized]} {
+    detailed_placement
+    puts "untimed drivers into the SRAMs sized up: [join $sized {, }]"
+  }
+}
+
+# a round that ends with nothing to route may still have left a net of its repair without wires,
+# and the report below times the wires as they end
 if {[info commands route_open_nets] ne ""} {
   route_open_nets $results_dir/reports/5_3_eco_final_wiring.rpt
+  read_parasitics
 }
 check_placement -verbose
 check_antennas -report_file $results_dir/reports/5_3_eco_final_antennas.rpt
