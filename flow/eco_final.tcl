@@ -592,6 +592,65 @@ if {[info commands route_open_nets] ne ""} {
   route_open_nets $results_dir/reports/5_3_eco_final_wiring.rpt
   read_parasitics
 }
+
+# bounded: the nets routed last can leave a clock pin over the limit, where a late clock's buffer
+# drives a long wire; such buffers are sized up once more and their nets routed again. Other clock
+# drivers were judged in the rounds.
+if {$bounded && $clock_slew ne ""} {
+  set last_drivers {}
+  foreach name [slow_clock_drivers $clock_slew] {
+    if {![string match late_clock* $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set larger [larger_cell [[$inst getMaster] getName]]
+    if {$larger eq "" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    set input [get_pins -quiet [string map {[ \\[ ] \\]} $name]/A]
+    if {[llength $input] == 1 && [get_property $input slew_max] > $clock_slew} {
+      $inst swapMaster $master
+      continue
+    }
+    lappend last_drivers $name
+  }
+  if {[llength $last_drivers]} {
+    set line "last clock drivers sized up: [join $last_drivers {, }]"
+    puts $line
+    lappend round_lines $line
+    set before [connections]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $last_drivers [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend late_buffers $inst
+      }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $late_buffers {
+      $inst setPlacementStatus PLACED
+    }
+    set late_buffers {}
+    dict for {name pins} [connections] {
+      if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+      }
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+      -output_drc $results_dir/reports/5_3_eco_final_drc.rpt -verbose 1
+    if {[info commands route_open_nets] ne ""} {
+      route_open_nets $results_dir/reports/5_3_eco_final_wiring.rpt
+    }
+    read_parasitics
+  }
+}
 check_placement -verbose
 check_antennas -report_file $results_dir/reports/5_3_eco_final_antennas.rpt
 write_db $results_dir/5_3_eco.odb
