@@ -155,6 +155,13 @@ signoff-r22-rev: r22-finish
 	status=0; \
 	$(SIGNOFF) run $(R22_TOML) -D rev=$(REV) --out $(R22_SIGNOFF_OUT)/wce -j $(THREADS) || status=1; \
 	$(SIGNOFF) run $(R22_TOML_148) -D rev=$(REV) --out $(R22_SIGNOFF_OUT)/wce-148 -j $(THREADS) || status=1; \
+	$(MAKE) r22-checks || status=1; \
+	exit $$status
+
+# the project's own checks on the final layout, after its sign-off run at 165 MHz
+.PHONY: r22-checks
+r22-checks:
+	status=0; \
 	$(MAKE) r22-equiv || status=1; \
 	$(MAKE) r22-enable-checks || status=1; \
 	for check in check-scan check-reset check-final; do $(MAKE) $(R22_CHECK_FLAGS) $$check || status=1; done; \

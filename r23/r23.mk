@@ -13,7 +13,7 @@ R23_FLAGS = R22_TAG=r23 R22_OWN_PATCHES="$(R23_OWN_PATCHES)" R22_TOML=signoff/wc
   R22_TOML_148=signoff/wce_r23_148.toml R22_MORE_SETTINGS="$(R23_MORE_SETTINGS)"
 
 R23_TARGETS = source synth settings global-place place cts global-route route eco finish check-floorplan \
-  check-place ci-flow enable-checks equiv handoff handoff-148 power-groups ir-pitch
+  check-place ci-flow enable-checks equiv checks handoff handoff-148 power-groups ir-pitch
 .PHONY: $(addprefix r23-,$(R23_TARGETS)) signoff-r23 signoff-r23-rev check-r23-pins test-r23 r23-picture
 
 $(addprefix r23-,$(R23_TARGETS)): r23-%:
