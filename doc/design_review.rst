@@ -347,18 +347,18 @@ No requirement was eased by any fix.
    * - S2
      - The stage's limit (``ECO_FINAL_USEFUL_SKEW``, 0.4 ns) holds for one round's estimate before routing, not for a register's total: each buffer is judged with the register's new nets unwired and the buffer at the register, the legalizer then moves it up to 427 um, a register can be delayed again in a later round (``product_q[14]`` of lane 1, in rounds 1 and 2), and the loop stops on the buffer that passes the aim (``half_q[8][3]`` needed 0.047 ns and got 0.117 ns). The room that the register's own paths keep is judged on the same estimate, so on another layout a register could be pushed past its own margin after routing; here they keep at least +0.51 ns at sign-off.
      - moderate
-     - Open in release 2.2, whose layout is signed off with the stage as it is. A fix bounds the total delay of each register from its leaf across rounds and checks the room again on the routed extraction.
-     - none yet: a register whose own paths keep 0.05 ns must get no buffer, and one already 0.35 ns late no more
+     - Release 2.2's layouts keep the stage as it is. Release 2.3's bounded stage (``ECO_FINAL_USEFUL_SKEW_BOUNDS``) keeps each register's total within the limit over all rounds, legalizes each buffer at once, times its new wire as a load and takes it out beyond 150 um; the room is still judged before routing.
+     - the final stage's log of release 2.3's second revision: ``u_load.wm_wr_data[183]`` given no more in round 3 with 0.407 ns spent; 24 registers without a site within 150 um left alone (run record *Release 2.3*). No test of the flow script itself
    * - S3
      - The stage picks any register data pin under the margin: one whose worst path is bounded by ``set_max_delay -ignore_clock_latency`` (the ``cfg_clk`` crossings), a synchronizer's first stage, an SRAM capture register or a port register would take up to four buffers with no gain, or lose resolution time, or move a port register against sign-off's port skew limit. Two buffers put on ``u_ctrl.cfg_cin[7]`` in a scratch session moved its clock 0.21 ns and its slack from +2.785 to +2.762 ns. No such register was under the margin in release 2.2.
      - moderate
-     - Open in release 2.2. A fix skips such endpoints and stops a register when its slack stops rising.
-     - none yet: the ``cfg_cin[7]`` case must be skipped
+     - Release 2.3's bounded stage skips port registers (a path from the clock pin to an output), crossings (the worst path into the data pin starts in another clock) and synchronizer stages. It does not stop a register whose slack stops rising.
+     - the final stage's log of release 2.3's second revision: ``u_tile_in.tile_ready``, a port register, skipped in every round; no crossing was under the margin, so the ``cfg_cin[7]`` case was not met on these layouts
    * - S4
      - The stage does not look at hold when it picks a delay, and leaves the rounds after it to repair the hold that it takes from the register's data and scan inputs; in one trial that repair diverged (-0.271 ns setup, -0.107 ns hold), and in the kept run round 2 opened at -0.141 ns of hold. The script's comment gave the inputs' 0.14 ns of hold as if it were checked.
      - moderate
-     - Open in release 2.2: the kept layout's hold is +0.049 ns at sign-off's fast corner (scan input of ``half_q[4][2]``) and +0.070 ns at the late registers' data pins. A fix bounds each delay by the fast-corner hold at the register's data and scan inputs less the hold margin.
-     - none yet: a register with 0.10 ns of hold at its scan input must get at most 0.05 ns
+     - Release 2.2's kept layout holds +0.049 ns at sign-off's fast corner (scan input of ``half_q[4][2]``) and +0.070 ns at the late registers' data pins, with the stage as it is. Release 2.3's bounded stage bounds each delay by the hold at the register's data and scan inputs less the hold margin.
+     - release 2.3's bounded stage bounds each delay by the hold at the data and scan inputs less the hold margin (the log gives it for each register skipped); a layout's scan inputs still lost 0.233 ns of hold where a later legalization moved the buffers, which the stage now prevents by holding accepted buffers in place (run record *Release 2.3*)
    * - S5
      - The README gave the second revision's skew without the late registers as 0.406 ns under sign-off's clock check; that figure is the router's extraction, and sign-off's sinks read 0.415 ns (1.836 to 2.251 ns).
      - minor
