@@ -773,6 +773,29 @@ The placed netlist fills 73.1% (base) and 74.4% (second) of the core outside the
 The hand-off views read, in functional setup at the slow corner, +0.237 ns (base, 165 MHz), +0.911 ns (base, 148.5 MHz), +0.104 ns (second, 165 MHz) and +0.778 ns (second, 148.5 MHz), 62 to 66 ps below sign-off, and hold at the fast corner +0.064 and +0.053 ns; hold is not negative in any mode or corner.
 In the second revision 34 registers of the input transform and of three multiplier lanes take their clock 0.12 to 0.77 ns after the other registers of their leaf at sign-off's slow corner, through 53 buffers that the repairs placed where the rows had room, up to 860 um of clock wire from the leaf (run record *Late capture clocks in the second revision*). The views carry them; a chip's own timing of the block must keep its tree.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with three faults of its RTL mended (*Interface*, Release 2.2), laid out again in release 2.0's outline with its pins, and ``ID[15:8]`` reads 0x50.
+Both revisions have release 2.0's outline and pins, and the same as each other (``make check-r23-pins``), so a chip floorplanned with releases 2.0 to 2.2 takes it unchanged; its views must be taken afresh (``make r23-handoff`` and ``make r23-handoff-148``).
+A chip sees three changes at the ports: a ``COMMIT`` or ``STATUS`` read right after ``cfg_rst_n`` alone is served, the tile latency is 34 cycles again once ``res_ready`` stays high after a stall, and the commit wait behind a held burst ends only where *Interface*, Commit says.
+With ``res_ready`` low the engine takes one output channel fewer than release 2.2 before ``tile_ready`` falls (three in the 3x3 mode, five in the 5x5 mode), since no channel waits in the accumulators.
+
+.. list-table:: Which release serves which grade
+   :header-rows: 1
+
+   * - Grade
+     - Base revision
+     - Second revision
+   * - 148.5 MHz
+     - release 2.3
+     - release 2.2 (release 2.3 misses sign-off's register clock slew at one pin)
+   * - 165 MHz
+     - release 2.2 (release 2.3 misses the clock)
+     - release 2.2 (release 2.3 misses sign-off's register clock slew at one pin)
+
+A chip that takes release 2.2 for a grade has the faults of *Interface*, Release 2.2. Release 2.3's views have not been written, so its power, drop and views by grade are those of the run record *Release 2.3* alone.
+
 Programming
 -----------
 

@@ -376,5 +376,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um
+   * - `Release 2.3 <41-release-2.3.rst>`_
+     - a696d2f
+     - three RTL faults of release 2.2 mended with their bench cases, both revisions laid out again with a bounded final stage, signed off at both grades
+     - about -0.6 (base, 165 MHz); sign-off met for the other three
+     - -
+     - met
+     - 0
+     - see record
+     - 1620 x 1080 um, 82.2% and 83.3%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.
