@@ -30,7 +30,7 @@ Bench
 
 * latency in every run but ``vectors``, judged at exactly 34 cycles for each output tile whose channel's first beat was taken with ``res_ready`` high up to the tile's first beat, and stall cases with ``CIN`` 1 to 4 in both modes (``latency`` and ``backpressure``);
 * a ``COMMIT`` and a ``STATUS`` read raised in the first ``cfg_clk`` cycle after ``cfg_rst_n`` alone, with the core idle, running, with a commit pending, and over the commit handshake (``reset``);
-* 23 chains behind a held burst, the issue's cases A and B among them (``passes``).
+* 23 chains behind a held burst: held kernel bursts with 32, 20 or no bytes of padding followed by gaps of 0 to 2 cycles or a one-word burst, a late payload beat behind an unpadded held burst, and held scale bursts of 1 to 10 words with a gap inside the short burst behind them (``passes``).
 
 On release 2.2 with the new cases, in both revisions and both simulators, ``latency``, ``backpressure``, ``passes``, ``regport`` and ``reset`` fail: latency 51, 47, 43 and 39 cycles after a stall for ``CIN`` 1 to 4, ``STATUS`` 0x00000004 and the ``COMMIT`` dropped after a register reset, and 16 of the 23 chains taken early. With the mends every run passes in both simulators, every measured tile is at 34 cycles, and ``macs_per_cycle`` is 36 (25 in the 5x5 mode). Each new check was also seen to fail on a deliberately wrong expected value in a scratch copy of the bench (eleven trials). Every run prints the worst latency that it measured, which sign-off's ``bench_max_latency_cycles`` gathers over all runs, and the configurations add a goal of at most 40 on it.
 
