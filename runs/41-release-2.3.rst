@@ -80,13 +80,13 @@ Sign-off
 
 .. code-block:: text
 
-   design             state when this record was written (14:40)
-   wce-r23-base       15 checks ended, failed: none
-   wce-r23-k5         20 checks ended, failed: none
-   wce-r23-148-base   26 checks ended, failed: none
-   wce-r23-148-k5     25 checks ended, failed: clocks
+   design             state when this record was written (14:51)
+   wce-r23-base       28 checks ended, failed: slack
+   wce-r23-k5         26 checks ended, failed: clocks
+   wce-r23-148-base   27 checks ended, failed: none
+   wce-r23-148-k5     28 checks ended, failed: clocks
 
-The 165 MHz run of the base revision had not reached its timing checks; the failing check of the second revision's 148.5 MHz run is ``clocks``, register clock slew at the typical corner, 176.48 ps at ``u_load.wm_wr_data[205]$_DFFE_PP_/CLK``, 1 of 7,019 pins over 150 ps, in both modes; the clock tree is the same at both grades, and the 165 MHz run had not reached that check. Setup and hold (``slack``, 36 items) passed in both runs of the second revision and at 148.5 MHz in the base revision.
+The base revision's 165 MHz run fails ``slack``: setup at the slow corner -0.494 ns, 8 of 14,770 endpoints, from ``u_mac_array.weight_q[6][1]`` to ``u_mac_array.g_lane[6].u_lane.product_q[14]``; every other check of that run that had ended passed, DRC and gate simulation among them. The failing check of the second revision's 148.5 MHz run is ``clocks``, register clock slew at the typical corner, 176.48 ps at ``u_load.wm_wr_data[205]$_DFFE_PP_/CLK``, 1 of 7,019 pins over 150 ps, in both modes; the 165 MHz run of the second revision fails it at the same pin. Setup and hold (``slack``, 36 items) passed in both runs of the second revision and at 148.5 MHz in the base revision.
 
 The project's checks on both kept layouts: the final netlists EQUIVALENT to release 2.3's RTL (``make r23-equiv``), the enable checks of every bench run passed (``make r23-enable-checks``), scan shift flushed 16 chains and the reset check passed. The final-layout check failed on both:
 

@@ -379,7 +379,7 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
    * - `Release 2.3 <41-release-2.3.rst>`_
      - a696d2f
      - three RTL faults of release 2.2 mended with their bench cases, both revisions laid out again with a bounded final stage, signed off at both grades
-     - about -0.6 (base, 165 MHz); sign-off met for the other three
+     - -0.494 (base, 165 MHz); met for the other three
      - -
      - met
      - 0
