@@ -106,6 +106,7 @@ Not done or not met
 
 - The base revision misses 165 MHz (pending row ``wce-r23-base:slack``) and the second revision sign-off's register clock slew at one pin at both grades (``wce-r23-k5:clocks``, ``wce-r23-148-k5:clocks``). Release 2.2's layouts remain the released ones for those grades, with its faults.
 - The final-layout check fails on both layouts (clock transition, utilization), as above.
+- The mutants check fails in all four runs: 25 of 30 caught against the bar of 26, control mutants passed. Survivors: ``u_ctrl.cfg_clamp_lo`` never reset and an SRAM clock pin inverted (reasons in ``tb/README.rst``), ``u_mac_array``'s ``move_group`` term stuck at 0 and ``move_group == g`` stuck at 1, and ``stream_slot_q >= next_scale_base`` stuck at 0 in ``u_load.stream_waited``, new with the commit-wait mend: no bench chain ends the wait with a burst into slots below the waiting pass's first slot. They have no new test yet; the rows ``wce-r23-*:mutants`` of ``signoff/pending`` hold them open, so that CI's function checks end open rather than failed.
 - Not run for release 2.3: the hand-off views (``make r23-handoff``, ``r23-handoff-148``), current density (``check-current``, which reads the sign-off run's IR folder), the power by group, the sustained workload, the pin comparison between the revisions (``make check-r23-pins``; sign-off's frozen check compared each with release 2.0's), and a rebuild of release 2.2's layouts after the final stage's script changed (its new steps are off under release 2.2's settings).
 - CI's time with release 2.3's function checks (coverage and mutants on the patched copy of both revisions) was not measured in this session.
 - The trials searched one routed database of each revision; every change was made for a cause read in the previous trial, but the kept stage has been run on these two layouts only.
