@@ -788,7 +788,7 @@ With ``res_ready`` low the engine takes one output channel fewer than release 2.
      - Base revision
      - Second revision
    * - 148.5 MHz
-     - release 2.3
+     - release 2.2 (release 2.3 meets timing and power; its sign-off is open on the mutants and the fault builds)
      - release 2.2 (release 2.3 misses sign-off's register clock slew at one pin)
    * - 165 MHz
      - release 2.2 (release 2.3 misses the clock)

@@ -104,6 +104,7 @@ Register clock slew at the typical corner (final-layout check): 107 ps (base) an
 Not done or not met
 -------------------
 
+- Verdicts: SIGNOFF FAIL in all four runs before the pending rows were added: wce-r23-base (28 passed; mutants, slack, faults), wce-r23-148-base (29 passed; mutants, faults; setup +0.180 ns, hold +0.056 ns, 37.02 mW), wce-r23-148-k5 (28 passed; mutants, clocks, faults; setup +0.782 ns, hold +0.033 ns, 38.63 mW); the 165 MHz run of the second revision had not ended. The fault builds take back hunks of the release 1.1 and 1.2 patches, which no longer apply to release 2.3's load unit and top level; fault patches for release 2.3 are not written (rows ``wce-r23-*:faults``).
 - The base revision misses 165 MHz (pending row ``wce-r23-base:slack``) and the second revision sign-off's register clock slew at one pin at both grades (``wce-r23-k5:clocks``, ``wce-r23-148-k5:clocks``). Release 2.2's layouts remain the released ones for those grades, with its faults.
 - The final-layout check fails on both layouts (clock transition, utilization), as above.
 - The mutants check fails in all four runs: 25 of 30 caught against the bar of 26, control mutants passed. Survivors: ``u_ctrl.cfg_clamp_lo`` never reset and an SRAM clock pin inverted (reasons in ``tb/README.rst``), ``u_mac_array``'s ``move_group`` term stuck at 0 and ``move_group == g`` stuck at 1, and ``stream_slot_q >= next_scale_base`` stuck at 0 in ``u_load.stream_waited``, new with the commit-wait mend: no bench chain ends the wait with a burst into slots below the waiting pass's first slot. They have no new test yet; the rows ``wce-r23-*:mutants`` of ``signoff/pending`` hold them open, so that CI's function checks end open rather than failed.

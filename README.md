@@ -57,7 +57,7 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 ## Status
 
-**Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst could end before the source's gap and start the next pass on old kernels. Each mend is at its cause (run record *Release 2.3*), and the bench cases that show the faults fail on release 2.2 and pass on release 2.3 in both revisions and both simulators. Latency is now judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's RTL. Both revisions were laid out again with release 2.2's flow; the final repair stage's late capture clocks are now bounded (*Design review*, S2 to S4), and the base revision is placed at a lower density. At sign-off (run record *Release 2.3*, commit of this record's layouts a696d2f): sign-off's runs of both configurations of each revision were started at commit a696d2f's layouts with `--record`. In them the second revision meets setup and hold at both grades and fails one check at both, sign-off's register clock slew: one pin of 7,019 at 176.5 ps against 150 ps at the typical corner (`u_load.wm_wr_data[205]`; pending row `wce-r23-k5:clocks`). The base revision meets 148.5 MHz, with every check passed that had finished (lock to clocks, IR, power, LVS, bench and coverage among them), and misses 165 MHz: setup -0.494 ns at sign-off, 8 of 14,770 endpoints, from `u_mac_array.weight_q[6][1]` to lane 6's `product_q[14]` (pending row `wce-r23-base:slack`). DRC, gate simulation and the goals passed in all four runs. The mutants check fails in all four, 25 of 30 caught against 26 (pending rows `wce-r23-*:mutants`): besides the known survivors, the commit wait's slot compare (`stream_slot_q >= next_scale_base` stuck at 0) has no bench case that catches it yet. The faults and the record had not ended when this was written. The project's checks: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass on both layouts; the final-layout check fails on both, on the clock transition limit (305 ps at a late clock's buffer in the second revision, 757 ps behind a clock gate of the multiplier lanes in the base revision, against 250) and on the utilization bound (83.3% and 82.2% against 82.2%). **Release 2.2 (commit 1017912) remains the release for every grade that release 2.3 does not close**; its faults are those of *Interface*, Release 2.2.
+**Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst could end before the source's gap and start the next pass on old kernels. Each mend is at its cause (run record *Release 2.3*), and the bench cases that show the faults fail on release 2.2 and pass on release 2.3 in both revisions and both simulators. Latency is now judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's RTL. Both revisions were laid out again with release 2.2's flow; the final repair stage's late capture clocks are now bounded (*Design review*, S2 to S4), and the base revision is placed at a lower density. At sign-off (run record *Release 2.3*, commit of this record's layouts a696d2f): sign-off's runs of both configurations of each revision were started at commit a696d2f's layouts with `--record`. In them the second revision meets setup and hold at both grades and fails one check at both, sign-off's register clock slew: one pin of 7,019 at 176.5 ps against 150 ps at the typical corner (`u_load.wm_wr_data[205]`; pending row `wce-r23-k5:clocks`). The base revision's 148.5 MHz run passed 29 checks, timing and power among them (setup +0.180 ns, hold +0.056 ns, 37.02 mW), and it misses 165 MHz: setup -0.494 ns at sign-off, 8 of 14,770 endpoints, from `u_mac_array.weight_q[6][1]` to lane 6's `product_q[14]` (pending row `wce-r23-base:slack`). DRC, gate simulation and the goals passed in all four runs. The mutants check fails in all four, 25 of 30 caught against 26 (pending rows `wce-r23-*:mutants`): besides the known survivors, the commit wait's slot compare (`stream_slot_q >= next_scale_base` stuck at 0) has no bench case that catches it yet. The faults check fails in all of them, since the builds of the F1 fault and of the release 1.0 load-unit guard take back hunks of earlier patches that no longer apply to release 2.3's load unit (pending rows `wce-r23-*:faults`). So every release 2.3 run ended SIGNOFF FAIL before those rows were added, and none is signed off. The project's checks: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass on both layouts; the final-layout check fails on both, on the clock transition limit (305 ps at a late clock's buffer in the second revision, 757 ps behind a clock gate of the multiplier lanes in the base revision, against 250) and on the utilization bound (83.3% and 82.2% against 82.2%). **Release 2.2 (commit 1017912) remains the release for every grade that release 2.3 does not close**; its faults are those of *Interface*, Release 2.2.
 
  is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed.
 
