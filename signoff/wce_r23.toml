@@ -23,17 +23,19 @@ sdc = ["constraints/r22/wce_shift.sdc"]
 [frozen]
 start = "build/compact/pnr-$rev/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports"]
-# the F1 tests against the load unit without its release 1.2 fix
+# the F1 tests against the load unit without its release 1.2 fix: the next header counts as unknown
+# only while it is at the port or in the queue, as in release 1.1
 [[fault]]
 name = "release_1_1_commit_order"
-build = '''for copy in build/r23/src-*; do awk '/^diff --git a\/rtl\/wce_regs.sv/{exit} {print}' eco/release-1.2b.patch | patch -R -p1 -s --no-backup-if-mismatch -d $copy || exit 1; done'''
+build = '''for copy in build/r23/src-*; do f=$copy/rtl/wce_load.sv; grep -q '^  assign burst_unknown = port_header | header_queued | header_waiting;$' $f && sed -i 's/^  assign burst_unknown = port_header | header_queued | header_waiting;$/  assign burst_unknown = port_header | header_queued;/' $f || exit 1; done'''
 fails = "bench"
 
-# the release 1.1 guards: the load unit without the whole-kernel release (the release 1.1 patch's RTL
-# hunks taken back, the F1 fix kept), and the reset bounds of release 1.0
+# the release 1.1 guards: the load unit without the whole-kernel release (the release 1.1 patch's
+# load-unit hunks taken back and the top level's port name with them, the F1 fix kept), and the reset
+# bounds of release 1.0
 [[fault]]
 name = "release_1_0_load_unit"
-build = '''for copy in build/r23/src-*; do awk '/^diff --git a\/tb\//{exit} {print}' eco/release-1.1.patch | patch -R -p1 -s --no-backup-if-mismatch -d $copy || exit 1; done'''
+build = '''for copy in build/r23/src-*; do awk '/^diff --git a\/rtl\/wce_load.sv/{p=1} /^diff --git a\/tb\//{exit} p' eco/release-1.1.patch | patch -R -p1 -s --no-backup-if-mismatch -d $copy || exit 1; f=$copy/rtl/wce.sv; grep -q '^    \.wm_wr_request   (wm_wr_valid),$' $f && sed -i 's/^    \.wm_wr_request   (wm_wr_valid),$/    .wm_wr_valid     (wm_wr_valid),/' $f || exit 1; done'''
 fails = "bench"
 
 [[fault]]
