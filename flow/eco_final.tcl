@@ -413,10 +413,114 @@ proc late_capture_clocks {aim margin limit} {
   return [concat [list [format "late capture clocks: %d registers under %.3f ns, %d delayed by %d buffers, %d left" \
     [llength $ends] $margin $delayed $buffers $skipped]] $lines]
 }
+
+# register clock pins
+# A tree buffer that drives a long wire to a register far from the other sinks of its leaf leaves a
+# slow edge at that register, which sizing the driver hardly mends, since the wire's resistance
+# sets it. With ECO_FINAL_REGISTER_CLOCK_SLEW set, each register clock pin above it at the slow
+# corner takes a buffer of its own, where its data and scan inputs keep the hold room for the
+# buffer's delay and its own paths the setup room. The buffer is legalized at once, beside the
+# register (within ECO_FINAL_REGISTER_CLOCK_REACH um) or else where neither part of the wire from
+# the leaf is longer than 0.6 of the wire as routed, and is taken out otherwise. In release 2.3's
+# second revision such a register lies in the channel between two SRAM rows, with its leaf on the
+# far side of the lower SRAM and the channel full.
+proc slow_register_pins {target} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    set clock_term [$inst findITerm CLK]
+    if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL" || [[$inst getMaster] isBlock] ||
+        [$inst isDoNotTouch] || [string match *lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+    if {[llength $clock] != 1} {
+      incr ::clock_pins_unfound
+    } elseif {[get_property $clock slew_max] > $target} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc clock_pin_buffers {names} {
+  set hold_margin [setting ECO_FINAL_HOLD_MARGIN 0.05]
+  set setup_margin [setting ECO_FINAL_SETUP_MARGIN 0.1]
+  set reach [setting ECO_FINAL_REGISTER_CLOCK_REACH 20]
+  set delay 0.15
+  set microns [$::block getDbUnitsPerMicron]
+  set lines {}
+  set slews [lmap name $names {get_property [get_pins [string map {[ \\[ ] \\]} $name]/CLK] slew_max}]
+  foreach name $names slew $slews {
+    set inst [$::block findInst $name]
+    set clock_term [$inst findITerm CLK]
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set clock [get_pins $pattern/CLK]
+    set room 1e6
+    foreach input {D SCD} {
+      if {[$inst findITerm $input] ne "NULL"} {
+        set hold [worst min -to [get_pins $pattern/$input]]
+        if {$hold ne ""} {
+          set room [expr {min($room, $hold - $hold_margin)}]
+        }
+      }
+    }
+    set launched [worst max -from $clock]
+    if {$room < $delay || ($launched ne "" && $launched - $setup_margin < $delay)} {
+      lappend lines [format "  %s/CLK %.3f ns: its hold keeps %.3f ns, its own paths %s ns" $name $slew $room $launched]
+      continue
+    }
+    # beside the register, or else halfway along the wire from the leaf, where the buffer still
+    # splits the wire into two shorter ones
+    lassign [$inst getLocation] x y
+    lassign [[[[$clock_term getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+    set span [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $microns}]
+    set wire [[$clock_term getNet] getWire]
+    set length [expr {$wire eq "NULL" ? $span : max($span, double([odb::dbWire_getLength $wire]) / $microns)}]
+    set placed ""
+    foreach {aim_x aim_y} [list $x $y [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] {
+      incr ::clock_pin_count
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock -buffer_name clock_pin_$::clock_pin_count \
+        -location [list [expr {double($aim_x) / $microns}] [expr {double($aim_y) / $microns}]]
+      set branch [$clock_term getNet]
+      set buffer [[$branch getFirstOutput] getInst]
+      set freed [free_neighbours $aim_x $aim_y $buffer]
+      detailed_placement
+      foreach cell $freed {
+        $cell setPlacementStatus LOCKED
+      }
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $microns}]
+      set feed [expr {double(abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)) / $microns}]
+      if {$distance <= $reach || max($distance, $feed) <= 0.6 * $length} {
+        set placed $buffer
+        break
+      }
+      set leaf [[$buffer findITerm A] getNet]
+      $clock_term disconnect
+      $clock_term connect $leaf
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $branch
+    }
+    if {$placed eq ""} {
+      lappend lines [format "  %s/CLK %.3f ns: no free site within %.0f um or on the way from its leaf, %.0f um of wire" \
+        $name $slew $reach $length]
+      continue
+    }
+    $placed setPlacementStatus LOCKED
+    lappend ::late_buffers $placed
+    lappend lines [format "  %s/CLK %.3f ns: buffer %s %.0f um away, %.0f um from its leaf, %.0f um of wire" \
+      $name $slew [$placed getName] $distance $feed $length]
+  }
+  return [concat [list [format "register clock pins over their limit: %d" [llength $names]]] $lines]
+}
+set register_clock_slew [setting ECO_FINAL_REGISTER_CLOCK_SLEW ""]
+set clock_pin_count 0
+
 set useful_skew [setting ECO_FINAL_USEFUL_SKEW ""]
 set late_spent [dict create]
 set late_buffers {}
 set bounded [expr {[setting ECO_FINAL_USEFUL_SKEW_BOUNDS 0] == 1}]
+set clock_move [setting ECO_FINAL_CLOCK_MOVE 10]
 
 # repair rounds
 # Each repair runs only where its own margin or limit is missed. Hold repair otherwise pads ends that
@@ -441,12 +545,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     lappend clock_drivers {*}$slew_drivers
   }
   set clock_drivers [lsort -unique $clock_drivers]
+  set slow_registers [expr {$bounded && $register_clock_slew ne "" ? [slow_register_pins $register_clock_slew] : {}}]
   if {$clock_pins_unfound} {
     error "$clock_pins_unfound clock tree pins not found by the timer"
   }
   set state [format "setup %+.3f ns, hold %+.3f ns, %d pins over their slew or capacitance limit, %d drivers to size up" \
     $setup $hold $limits [llength $clock_drivers]]
-  if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0 && ![llength $clock_drivers]} {
+  if {$bounded && $register_clock_slew ne ""} {
+    append state [format ", %d register clock pins over %.3f ns" [llength $slow_registers] $register_clock_slew]
+  }
+  if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0 && ![llength $clock_drivers] &&
+      ![llength $slow_registers]} {
     lappend round_lines "round $round: $state, nothing to repair"
     break
   }
@@ -487,7 +596,39 @@ for {set round 1} {$round <= $rounds} {incr round} {
       puts [format "clock driver %s left as it is: sized up, its input would take %.3f ns" $name [get_property $input slew_max]]
       continue
     }
+
+    # bounded: the larger driver is legalized at once among neighbours that keep a wide margin. In
+    # release 2.3's base revision the legalizer otherwise put a branch root of the multiplier lanes
+    # 630 um from its clock gate and its leaves, which gave the gate a 0.75 ns edge, so a driver that
+    # would move further than ECO_FINAL_CLOCK_MOVE um keeps its size and place.
+    if {$bounded} {
+      lassign [$inst getLocation] x y
+      set freed [free_neighbours $x $y $inst]
+      set places [lmap cell $freed {$cell getLocation}]
+      $inst setPlacementStatus PLACED
+      detailed_placement
+      lassign [$inst getLocation] new_x new_y
+      set moved [expr {double(abs($new_x - $x) + abs($new_y - $y)) / [$block getDbUnitsPerMicron]}]
+      if {$moved > $clock_move} {
+        $inst swapMaster $master
+        $inst setLocation $x $y
+        foreach cell $freed place $places {
+          $cell setLocation {*}$place
+        }
+        puts [format "clock driver %s left as it is: sized up, it would move %.0f um" $name $moved]
+      }
+      $inst setPlacementStatus LOCKED
+      foreach cell $freed {
+        $cell setPlacementStatus LOCKED
+      }
+      continue
+    }
     $inst setPlacementStatus PLACED
+  }
+  if {[llength $slow_registers] && $round < $rounds} {
+    set pin_lines [clock_pin_buffers $slow_registers]
+    puts [join $pin_lines \n]
+    lappend round_lines {*}$pin_lines
   }
   if {$limits > 0} {
     repair_design
@@ -616,10 +757,13 @@ if {$bounded && $clock_slew ne ""} {
     }
     lappend last_drivers $name
   }
-  if {[llength $last_drivers]} {
-    set line "last clock drivers sized up: [join $last_drivers {, }]"
-    puts $line
-    lappend round_lines $line
+  set last_registers [expr {$register_clock_slew eq "" ? {} : [slow_register_pins $register_clock_slew]}]
+  if {[llength $last_drivers] || [llength $last_registers]} {
+    if {[llength $last_drivers]} {
+      set line "last clock drivers sized up: [join $last_drivers {, }]"
+      puts $line
+      lappend round_lines $line
+    }
     set before [connections]
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $last_drivers [$inst getName]] < 0} {
@@ -628,6 +772,11 @@ if {$bounded && $clock_slew ne ""} {
       }
     }
     global_route -start_incremental
+    if {[llength $last_registers]} {
+      set pin_lines [clock_pin_buffers $last_registers]
+      puts [join $pin_lines \n]
+      lappend round_lines {*}$pin_lines
+    }
     detailed_placement
     foreach inst $late_buffers {
       $inst setPlacementStatus PLACED

@@ -4,10 +4,12 @@ R23_OWN_PATCHES = r22/release-2.2.patch r23/bench-2.3.patch r23/release-2.3.patc
 # The final stage's late capture clocks are bounded (run record Release 2.3): no port register,
 # crossing or synchronizer stage, no more than the hold of the data and scan inputs allows, the
 # limit over all rounds, and a buffer only where it finds a site near the register, with neighbours
-# that keep a wide margin moved aside. The base revision is placed at a lower density, which left
-# room near the output transform's logic, and takes no late clocks, which found no site near its
-# worst registers.
-R23_MORE_SETTINGS = ECO_FINAL_USEFUL_SKEW_BOUNDS=1 ECO_FINAL_USEFUL_SKEW_FREE=20 \
+# that keep a wide margin moved aside. A register clock pin over 0.185 ns at the slow corner, which
+# reads about 145 ps at the typical corner where sign-off allows 150 ps, takes a buffer of its own,
+# and a clock driver that sizing would move more than 10 um keeps its size. The base revision is
+# placed at a lower density, which left room near the output transform's logic, and takes no late
+# clocks, which found no site near its worst registers.
+R23_MORE_SETTINGS = ECO_FINAL_USEFUL_SKEW_BOUNDS=1 ECO_FINAL_USEFUL_SKEW_FREE=20 ECO_FINAL_REGISTER_CLOCK_SLEW=0.185 \
   $(if $(filter base,$(REV)),PLACE_DENSITY=0.80 ECO_FINAL_USEFUL_SKEW=)
 R23_FLAGS = R22_TAG=r23 R22_OWN_PATCHES="$(R23_OWN_PATCHES)" R22_TOML=signoff/wce_r23.toml \
   R22_TOML_148=signoff/wce_r23_148.toml R22_MORE_SETTINGS="$(R23_MORE_SETTINGS)"
