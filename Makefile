@@ -170,7 +170,8 @@ SIGNOFF_OUT = build/signoff/$(REV)
 SIGNOFF_FLAGS := -D rev=$(REV) -D layout=$(PNR_DIR)
 REVS := base k5
 
-.PHONY: test test-model test-rev test-function test-r12-function test-equiv test-early
+.PHONY: test test-model test-rev test-function test-r12-function test-equiv test-early test-releases test-releases-rev \
+  test-function-r10
 
 test: test-model
 	$(MAKE) -j 2 $(addprefix test-rev-,$(REVS))
@@ -181,17 +182,32 @@ test-rev-%:
 	$(MAKE) REV=$* test-rev > build/test-$*.log 2>&1 || { tail -n 40 build/test-$*.log; exit 1; }
 	@tail -n 3 build/test-$*.log
 
-TEST_STEPS := test-function test-eco-function test-r12-function ci-flow test-equiv test-early test-compact test-r23
+TEST_STEPS := test-function test-r23
 test-rev: $(TEST_STEPS)
+
+# the same checks of the releases before the one that ships, outside CI: release 1.0's bench, flow
+# through global placement, equivalence and early check, the benches of releases 1.1 and 1.2, and the
+# compact derivative's flow; make signoff judges each of them in full
+RELEASE_TEST_STEPS := test-function-r10 test-eco-function test-r12-function ci-flow test-equiv test-early test-compact
+test-releases:
+	$(MAKE) -j 2 $(addprefix test-releases-rev-,$(REVS))
+
+test-releases-rev-%:
+	@mkdir -p build
+	$(MAKE) REV=$* test-releases-rev > build/test-releases-$*.log 2>&1 || { tail -n 40 build/test-releases-$*.log; exit 1; }
+	@tail -n 3 build/test-releases-$*.log
+
+test-releases-rev: $(RELEASE_TEST_STEPS)
 
 test-model:
 	python3 -m pytest -q model
 
-# sign-off's function checks with coverage and mutants on the release that ships, and the bench of
-# release 1.0
+# sign-off's function checks with coverage and mutants on the release that ships
 test-function: r23-source
 	$(SIGNOFF) run signoff/wce_r23.toml -D rev=$(REV) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/r23-$(REV)/function -j $(THREADS)
+
+test-function-r10:
 	$(SIGNOFF) run signoff/wce.toml $(SIGNOFF_FLAGS) --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 test-eco-function: eco-source

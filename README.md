@@ -118,7 +118,8 @@ Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are
 
 | Command | What it does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): the model tests, then for both revisions side by side the function checks of sign-off (lock, design, bench, coverage, mutants) on release 2.3's patched copy, lock, design and bench on release 1.0's RTL and the patched copies of releases 1.1 and 1.2, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off check, each for release 1.0's flow, the compact derivative's and release 2.3's, with release 2.3's enable checks |
+| `make test` | the project's test, as CI runs it (`.ci/run`): the model tests, then for both revisions side by side the function checks of sign-off (lock, design, bench, coverage, mutants) on release 2.3's patched copy, and release 2.3's synthesis through global placement with the floorplan and scan check, the equivalence of the placed netlist with the RTL, the early sign-off check and the enable checks |
+| `make test-releases` | the same checks of the releases before release 2.3, outside CI: lock, design and bench on release 1.0's RTL and the patched copies of releases 1.1 and 1.2, and synthesis through global placement, equivalence and the early check for release 1.0's flow and the compact derivative's |
 | `make synth REV=base` | synthesis of one revision, with the cell count by unit in `build/synth-REV/counts.txt` |
 | `make finish REV=base` | release 1.0: floorplan, placement, clock tree, routing, the routed timing ECO, fill and GDS in `build/pnr-REV` |
 | `make eco-layout REV=base` | release 1.1: the patched copy in `build/eco/src-REV`, its synthesis, and the ECO on the release 1.0 layout in `build/eco/pnr-REV` |
