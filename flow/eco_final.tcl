@@ -283,6 +283,67 @@ proc free_neighbours {x y new_cell} {
   return $freed
 }
 
+# weak drivers
+# The rounds' repairs add buffers but leave the cells that were there at their size. With
+# ECO_FINAL_WEAK_DRIVER_DELAY set, a cell of drive 1 or 2 on a path under the setup margin whose own
+# delay at the slow corner is longer than that takes the drive of 4. It is legalized at once among
+# neighbours that keep a wide margin, and keeps its master, place and orientation where it would
+# move further than ECO_FINAL_CLOCK_MOVE um. In release 2.3's base revision a one-drive inverter
+# took 0.87 ns on 181 fF of the load unit's write data to an SRAM.
+proc weak_drivers {limit margin} {
+  set names {}
+  foreach end [find_timing_paths -path_delay max -scenes slow_1p08V_125C -group_path_count 1000 \
+      -unique_paths_to_endpoint -slack_max $margin] {
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && $arrival - $previous > $limit} {
+        dict set names [get_full_name [get_property $pin instance]] [format "%.3f" [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+  }
+  set lines {}
+  dict for {name delay} $names {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![regexp {^(sg13g2_\w+)_[12]$} [$master getName] -> stem] || [[ord::get_db] findMaster ${stem}_4] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_4]
+    set freed [free_neighbours $x $y $inst]
+    set places [lmap cell $freed {list [$cell getOrient] [$cell getLocation]}]
+    $inst setPlacementStatus PLACED
+    detailed_placement
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {double(abs($new_x - $x) + abs($new_y - $y)) / [$::block getDbUnitsPerMicron]}]
+    if {$moved > [setting ECO_FINAL_CLOCK_MOVE 10]} {
+      $inst swapMaster $master
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      foreach cell $freed place $places {
+        $cell setOrient [lindex $place 0]
+        $cell setLocation {*}[lindex $place 1]
+      }
+      lappend lines [format "  %s %s %s ns: left as it is, it would move %.0f um" $name [$master getName] $delay $moved]
+    } else {
+      lappend lines [format "  %s %s %s ns: to %s_4, moved %.0f um" $name [$master getName] $delay $stem $moved]
+    }
+    $inst setPlacementStatus LOCKED
+    foreach cell $freed {
+      $cell setPlacementStatus LOCKED
+    }
+  }
+  return [concat [list [format "weak drivers on paths under %.3f ns: %d" $margin [llength $lines]]] $lines]
+}
+set weak_driver_delay [setting ECO_FINAL_WEAK_DRIVER_DELAY ""]
+
 proc late_capture_clocks {aim margin limit} {
   global late_spent late_buffers
   set bounded [expr {[setting ECO_FINAL_USEFUL_SKEW_BOUNDS 0] == 1}]
@@ -624,6 +685,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
       continue
     }
     $inst setPlacementStatus PLACED
+  }
+  if {$bounded && $weak_driver_delay ne "" && $setup < $setup_margin} {
+    set weak_lines [weak_drivers $weak_driver_delay $setup_margin]
+    puts [join $weak_lines \n]
+    lappend round_lines {*}$weak_lines
   }
   if {[llength $slow_registers] && $round < $rounds} {
     set pin_lines [clock_pin_buffers $slow_registers]

@@ -7,10 +7,10 @@ R23_OWN_PATCHES = r22/release-2.2.patch r23/bench-2.3.patch r23/release-2.3.patc
 # that keep a wide margin moved aside. A register clock pin over 0.185 ns at the slow corner, which
 # reads about 145 ps at the typical corner where sign-off allows 150 ps, takes a buffer of its own,
 # and a clock driver that sizing would move more than 10 um keeps its size. The base revision is
-# placed at a lower density, which left room near the output transform's logic, and takes no late
-# clocks, which found no site near its worst registers.
+# placed at a lower density, which left room near the output transform's logic, and a cell of drive
+# 1 or 2 whose own delay on a path under the margin exceeds 0.5 ns takes the drive of 4 in place.
 R23_MORE_SETTINGS = ECO_FINAL_USEFUL_SKEW_BOUNDS=1 ECO_FINAL_USEFUL_SKEW_FREE=20 ECO_FINAL_REGISTER_CLOCK_SLEW=0.185 \
-  $(if $(filter base,$(REV)),PLACE_DENSITY=0.80 ECO_FINAL_USEFUL_SKEW=)
+  $(if $(filter base,$(REV)),PLACE_DENSITY=0.80 ECO_FINAL_WEAK_DRIVER_DELAY=0.5)
 R23_FLAGS = R22_TAG=r23 R22_OWN_PATCHES="$(R23_OWN_PATCHES)" R22_TOML=signoff/wce_r23.toml \
   R22_TOML_148=signoff/wce_r23_148.toml R22_MORE_SETTINGS="$(R23_MORE_SETTINGS)"
 
