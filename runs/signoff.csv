@@ -249,47 +249,63 @@ wce-r22-k5,timed_endpoints,31111
 wce-r22-k5,wire_length_um,3.32189e+06
 wce-r23-148-base,bench_latency_cycles,34
 wce-r23-148-base,bench_macs_per_cycle,36
-wce-r23-148-base,cell_area_um2,925632
+wce-r23-148-base,cell_area_um2,925761
 wce-r23-148-base,core_area_um2,1.64407e+06
 wce-r23-148-base,die_area_um2,1.7496e+06
 wce-r23-148-base,excepted_endpoints,916
 wce-r23-148-base,exceptions,15
-wce-r23-148-base,hold_slack_ns,0.055635
+wce-r23-148-base,hold_slack_ns,0.061229
 wce-r23-148-base,max_delays_ns,6
 wce-r23-148-base,period_ns,6.734
-wce-r23-148-base,power_mw,37.0226
-wce-r23-148-base,setup_slack_ns,0.179946
+wce-r23-148-base,power_mw,36.9843
+wce-r23-148-base,setup_slack_ns,0.861731
 wce-r23-148-base,synth_cells,45910
 wce-r23-148-base,timed_endpoints,31142
-wce-r23-148-base,wire_length_um,3.39471e+06
+wce-r23-148-base,wire_length_um,3.39597e+06
 wce-r23-148-k5,bench_kernel5_macs_per_cycle,25
 wce-r23-148-k5,bench_latency_cycles,34
 wce-r23-148-k5,bench_macs_per_cycle,36
-wce-r23-148-k5,cell_area_um2,937334
+wce-r23-148-k5,cell_area_um2,937212
 wce-r23-148-k5,core_area_um2,1.64407e+06
 wce-r23-148-k5,die_area_um2,1.7496e+06
 wce-r23-148-k5,excepted_endpoints,920
 wce-r23-148-k5,exceptions,15
-wce-r23-148-k5,hold_slack_ns,0.032589
+wce-r23-148-k5,hold_slack_ns,0.035713
 wce-r23-148-k5,max_delays_ns,6
 wce-r23-148-k5,period_ns,6.734
-wce-r23-148-k5,power_mw,38.6326
-wce-r23-148-k5,setup_slack_ns,0.781839
+wce-r23-148-k5,power_mw,38.6248
+wce-r23-148-k5,setup_slack_ns,0.73246
 wce-r23-148-k5,synth_cells,47133
 wce-r23-148-k5,timed_endpoints,31150
-wce-r23-148-k5,wire_length_um,3.35603e+06
+wce-r23-148-k5,wire_length_um,3.35256e+06
 wce-r23-base,bench_latency_cycles,34
 wce-r23-base,bench_macs_per_cycle,36
-wce-r23-base,cell_area_um2,925632
+wce-r23-base,cell_area_um2,925761
 wce-r23-base,core_area_um2,1.64407e+06
 wce-r23-base,die_area_um2,1.7496e+06
 wce-r23-base,excepted_endpoints,916
 wce-r23-base,exceptions,15
-wce-r23-base,hold_slack_ns,0.055635
+wce-r23-base,hold_slack_ns,0.061229
 wce-r23-base,max_delays_ns,6
 wce-r23-base,period_ns,6.06
-wce-r23-base,power_mw,40.5955
-wce-r23-base,setup_slack_ns,-0.494055
+wce-r23-base,power_mw,40.5535
+wce-r23-base,setup_slack_ns,0.187729
 wce-r23-base,synth_cells,45910
 wce-r23-base,timed_endpoints,31142
-wce-r23-base,wire_length_um,3.39471e+06
+wce-r23-base,wire_length_um,3.39597e+06
+wce-r23-k5,bench_kernel5_macs_per_cycle,25
+wce-r23-k5,bench_latency_cycles,34
+wce-r23-k5,bench_macs_per_cycle,36
+wce-r23-k5,cell_area_um2,937212
+wce-r23-k5,core_area_um2,1.64407e+06
+wce-r23-k5,die_area_um2,1.7496e+06
+wce-r23-k5,excepted_endpoints,920
+wce-r23-k5,exceptions,15
+wce-r23-k5,hold_slack_ns,0.035713
+wce-r23-k5,max_delays_ns,6
+wce-r23-k5,period_ns,6.06
+wce-r23-k5,power_mw,42.486
+wce-r23-k5,setup_slack_ns,0.058459
+wce-r23-k5,synth_cells,47133
+wce-r23-k5,timed_endpoints,31150
+wce-r23-k5,wire_length_um,3.35256e+06
