@@ -385,5 +385,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - see record
      - 1620 x 1080 um, 82.2% and 83.3%
+   * - `Release 2.3 closure <42-release-2.3-closure.rst>`_
+     - 9fb52bc, 467600d
+     - fault builds for release 2.3, bench cases for the surviving mutants, the final stage's clock drivers held in place, buffers for far register clock pins and drive for weak drivers; SIGNOFF PASS for all four designs
+     - +0.188 (base), +0.058 (k5) at 165 MHz; +0.862, +0.732 at 148.5 MHz
+     - 0
+     - +0.061, +0.036
+     - 0
+     - 0
+     - 1620 x 1080 um, 82.2% and 83.2%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

@@ -5,7 +5,7 @@ It convolves int8 feature maps with pre-transformed kernels: 6x6 tiles from the 
 The base revision runs 3x3 kernels as F(4x4,3x3). The second revision (`REV=k5`) adds a 5x5 mode, F(2x2,5x5), chosen per pass, in the same outline with the same pins.
 It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, and from release 2.2 at 165 MHz as well, with seven SRAMs, nine product lanes and about 43,000 synthesized cells.
 
-Five layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets. Release 2.2 is release 2.1's function laid out again in the same outline with the same pins for a camera whose pipeline clock is 164.34 MHz: one layout of each revision serves both grades. Both revisions are signed off at both grades; in the second revision, 34 registers at the ends of the 5x5 input transform's longest paths take their clocks late on purpose (see Status). Release 2.3 is release 2.2 with three faults of its RTL mended (a `COMMIT` lost right after a register reset, the tile latency after a result stall, and the end of the commit wait behind a held burst; *Interface*, Release 2.2), laid out again in the same outline with the same pins; its status by grade is given below.
+Five layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets. Release 2.2 is release 2.1's function laid out again in the same outline with the same pins for a camera whose pipeline clock is 164.34 MHz: one layout of each revision serves both grades. Both revisions are signed off at both grades; in the second revision, 34 registers at the ends of the 5x5 input transform's longest paths take their clocks late on purpose (see Status). Release 2.3 is release 2.2 with three faults of its RTL mended (a `COMMIT` lost right after a register reset, the tile latency after a result stall, and the end of the commit wait behind a held burst; *Interface*, Release 2.2), laid out again in the same outline with the same pins and signed off at both grades; it is not yet released (see Status).
 
 | Release 1.2.2, base revision, 1806 x 1204 um | Release 2.1, base revision, 1620 x 1080 um | Release 2.2, base revision, 1620 x 1080 um | Release 2.3, second revision, 1620 x 1080 um |
 |---|---|---|---|
@@ -13,34 +13,34 @@ Five layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose l
 
 ## Targets and results
 
-Release 2.3's figures are from the run record *Release 2.3* (layouts made from the files of commit a696d2f, sign-off runs with `--record`); release 2.0's and 2.1's columns have left this table for their run records. Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run records *Release 2.2 closure* (base revision, layout of commit f1650a3) and *Late capture clocks in the second revision* (second revision, layout of commit e0ef02a, sign-off record in commit fb801c2), built in the main build folder, which the release build from a fresh clone repeated to the last digit (run record *Release 2.2*). "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
+Release 2.3's figures are from the run record *Release 2.3 closure* (layouts made from the files of commit 9fb52bc, sign-off runs with `--record` on the bench of commit 467600d, record in commit fa98d21); release 2.0's and 2.1's columns have left this table for their run records. Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run records *Release 2.2 closure* (base revision, layout of commit f1650a3) and *Late capture clocks in the second revision* (second revision, layout of commit e0ef02a, sign-off record in commit fb801c2), built in the main build folder, which the release build from a fresh clone repeated to the last digit (run record *Release 2.2*). "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
 
 | Target | Specified | 2.2 base, 165 MHz | 2.2 k5, 165 MHz | 2.2 base, 148.5 MHz | 2.2 k5, 148.5 MHz | 2.3 base, 165 MHz | 2.3 k5, 165 MHz | 2.3 base, 148.5 MHz | 2.3 k5, 148.5 MHz | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps, with +0.100 ns aimed at on the views | 148.5 MHz, 6.734 ns; release 2.2 also 165 MHz, 6.06 ns | +0.303 ns (views +0.237) | +0.166 ns (views +0.104) | +0.977 ns (views +0.911) | +0.840 ns (views +0.778) | **not met**: -0.494 ns at sign-off (final stage -0.594 ns) | met at sign-off (final stage +0.082 ns) | met at sign-off (final stage +0.080 ns) | met at sign-off | sign-off, slack; hand-off summary |
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps, with +0.100 ns aimed at on the views | 148.5 MHz, 6.734 ns; release 2.2 also 165 MHz, 6.06 ns | +0.303 ns (views +0.237) | +0.166 ns (views +0.104) | +0.977 ns (views +0.911) | +0.840 ns (views +0.778) | +0.188 ns (final stage +0.110) | +0.058 ns (final stage -0.014) | +0.862 ns | +0.732 ns | sign-off, slack; hand-off summary |
 | Register clock, 600 ps | 50 MHz | met | met | met | met | met | met | met | met | sign-off, slack |
-| Hold at the fast and slow corners, 50 ps | no violation | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | met at sign-off (final stage +0.052 ns) | met at sign-off (final stage +0.035 ns, shift) | met at sign-off | met at sign-off | sign-off, slack; hand-off summary |
+| Hold at the fast and slow corners, 50 ps | no violation | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.061 ns (final stage +0.060, shift) | +0.036 ns (final stage +0.038, shift) | +0.061 ns | +0.036 ns | sign-off, slack; hand-off summary |
 | Scan shift mode, 25 MHz | timed, every chain flushed | met, 16 chains flushed | met | met | met | met, 16 chains flushed | met, 16 chains flushed | same layout | same layout | sign-off, slack; `make check-scan` |
 | Port budgets | tile 2.7, load 3.4, result 3.0, register 10 ns | met | met | met | met | met | met | met | met | sign-off, slack and clocks |
 | Tile latency | at most 40 cycles | 34 | 34 | 34 | 34 | 34, every run, stalls included | 34 | 34 | 34 | bench, `latency_cycles` |
 | Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | bench, `macs_per_cycle` |
-| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 45,787 | 47,029 | same layout | same layout | 45,917 synthesized | 47,140 | same layout | same layout | sign-off, size |
-| Outline, same for both revisions | at most 1,900,000 um2, 3:2, long edge south | release 2.0's | same, pins identical | same layout | same layout | release 2.0's, by frozen | same | same layout | same layout | sign-off, goals and frozen; `make check-compact-pins`, `make check-r22-pins` |
-| Utilization, starting and final standard-cell share | the ceiling that routing sets (release 2.2: 74.7% and 82.2%) | 73.1%, 81.0% | 74.4%, 82.1% | same layout | same layout | **not met**: 82.2% final, just above the bound | **not met**: 83.3% final | same layout | same layout | floorplan check, `make check-final` |
+| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 45,787 | 47,029 | same layout | same layout | 45,910 synthesized | 47,133 | same layout | same layout | sign-off, size |
+| Outline, same for both revisions | at most 1,900,000 um2, 3:2, long edge south | release 2.0's | same, pins identical | same layout | same layout | release 2.0's, by frozen | same, pins identical | same layout | same layout | sign-off, goals and frozen; `make check-compact-pins`, `make check-r22-pins` |
+| Utilization, starting and final standard-cell share | the ceiling that routing sets (release 2.2: 74.7% and 82.2%) | 73.1%, 81.0% | 74.4%, 82.1% | same layout | same layout | **not met**: 82.2% final, just above the bound | **not met**: 83.2% final | same layout | same layout | floorplan check, `make check-final` |
 | Ports, pin order and pins | release 1.2's: streams south in the line buffer's order, register port west | release 2.0's, by frozen | same | same layout | same layout | release 2.0's, by frozen | same | same layout | same layout | sign-off, frozen; `make check-final` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | same layout | same layout | as required | as required | same layout | same layout | `make check-final`, sign-off routing |
-| Clock slew at the register pins (typical) | under 150 ps | 96.5 ps | 149.3 ps | same layout | same layout | 107 ps (final-layout check) | **not met**: 176.5 ps at one pin (sign-off) | met | **not met**: same pin | sign-off, clocks |
-| Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | 249 ps | 243 ps | same layout | same layout | **not met**: 757 ps behind a clock gate of the multiplier lanes | **not met**: 305 ps at a late clock's buffer | same layout | same layout | `make check-final` (sign-off does not judge the limit, `signoff/pending`) |
-| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | 2.010 ns, 0.307 ns | 1.968 ns, 0.981 ns with 34 registers late on purpose; 0.415 ns without them (more than 2.1's) | same layout | same layout | 1.902 ns, 1.031 ns (final-layout check) | 1.940 ns, 0.857 ns (final-layout check) | same layout | same layout | sign-off, clocks |
-| Static IR drop, sign-off workload | within 2.5% per rail | 0.204% | 0.214% | 0.184% | 0.194% | see run record | see run record | met | see run record | sign-off, ir |
+| Clock slew at the register pins (typical) | under 150 ps | 96.5 ps | 149.3 ps | same layout | same layout | 106.2 ps | 113.5 ps | same layout | same layout | sign-off, clocks |
+| Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | 249 ps | 243 ps | same layout | same layout | **not met**: 268 ps at one root branch | **not met**: 295 ps at a late clock's buffer | same layout | same layout | `make check-final` (sign-off does not judge the limit, `signoff/pending`) |
+| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | 2.010 ns, 0.307 ns | 1.968 ns, 0.981 ns with 34 registers late on purpose; 0.415 ns without them (more than 2.1's) | same layout | same layout | 1.902 ns, 0.680 ns (final-layout check) | 1.941 ns, 0.855 ns (final-layout check) | same layout | same layout | sign-off, clocks |
+| Static IR drop, sign-off workload | within 2.5% per rail | 0.204% | 0.214% | 0.184% | 0.194% | 0.117% | 0.147% | 0.106% | 0.133% | sign-off, ir |
 | Full scan | throughout | 7,006 flip-flops on 16 chains | 7,008 on 16 chains | same layout | same layout | 16 chains flushed | 16 chains flushed | same layout | same layout | `make check-scan` |
 | Reset checks | outputs defined after reset | pass | pass | same layout | same layout | pass | pass | same layout | same layout | `make check-reset` |
-| DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | LVS clean, antennas 0; DRC see run record | LVS clean, antennas 0; DRC see run record | LVS clean, antennas 0 | LVS clean, antennas 0 | sign-off, drc, lvs, antenna |
-| F1 fault and release 1.1's guards | caught | caught | caught | caught | caught | see run record | see run record | see run record | see run record | sign-off, faults |
+| DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
+| F1 fault and release 1.1's guards | caught | caught | caught | caught | caught | caught | caught | caught | caught | sign-off, faults |
 | Spare cells | about 2%, every cell within about 150 um of a whole group | 854 (1.87%), 147.7 um | 868 (1.85%), 147.0 um | same layout | same layout | 882 (1.92%) | 896 (1.90%) | same layout | same layout | spare plan reports |
-| Current density, sign-off workload, typical | under the kit's DC limits (105 C) | 3.8x | 3.1x | - | - | not run | not run | - | - | `make check-current` |
+| Current density, sign-off workload, typical | under the kit's DC limits (105 C) | 3.8x | 3.1x | - | - | 2.7x | 3.2x | - | - | `make check-current` |
 | Hand-off views against sign-off | within 20 ps | not met: setup 66 ps, hold 114 ps low (slow) | not met: setup 62 ps | not met: setup 66 ps | not met: setup 62 ps | not written | not written | not written | not written | hand-off summary; open item (see Status) |
-| Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | **39.61 mW** | **41.63 mW** | **36.11 mW** | **37.84 mW** | see run record | see run record | met (at most 40 mW) | met (at most 40 mW) | sign-off, power |
+| Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | **39.61 mW** | **41.63 mW** | **36.11 mW** | **37.84 mW** | **40.55 mW** | **42.49 mW** | **36.98 mW** | **38.62 mW** | sign-off, power |
 | Power on the sustained workload (typical) | stated | 60.20 mW | 61.62 mW | 54.11 mW | 55.47 mW | not run | not run | not run | not run | sign-off, power with the sustained run (`make sustained-power`) |
 
 Power on the sign-off workload at the typical corner by group (`make compact-power-groups`, `make r21-power-groups`, `make r22-power-groups`; a buffer's switching power is that of the net it drives):
@@ -57,7 +57,7 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 ## Status
 
-**Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst could end before the source's gap and start the next pass on old kernels. Each mend is at its cause (run record *Release 2.3*), and the bench cases that show the faults fail on release 2.2 and pass on release 2.3 in both revisions and both simulators. Latency is now judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's RTL. Both revisions were laid out again with release 2.2's flow; the final repair stage's late capture clocks are now bounded (*Design review*, S2 to S4), and the base revision is placed at a lower density. At sign-off (run record *Release 2.3*, commit of this record's layouts a696d2f): sign-off's runs of both configurations of each revision were started at commit a696d2f's layouts with `--record`. In them the second revision meets setup and hold at both grades and fails one check at both, sign-off's register clock slew: one pin of 7,019 at 176.5 ps against 150 ps at the typical corner (`u_load.wm_wr_data[205]`; pending row `wce-r23-k5:clocks`). The base revision's 148.5 MHz run passed 29 checks, timing and power among them (setup +0.180 ns, hold +0.056 ns, 37.02 mW), and it misses 165 MHz: setup -0.494 ns at sign-off, 8 of 14,770 endpoints, from `u_mac_array.weight_q[6][1]` to lane 6's `product_q[14]` (pending row `wce-r23-base:slack`). DRC, gate simulation and the goals passed in all four runs. The mutants check fails in all four, 25 of 30 caught against 26 (pending rows `wce-r23-*:mutants`): besides the known survivors, the commit wait's slot compare (`stream_slot_q >= next_scale_base` stuck at 0) has no bench case that catches it yet. The faults check fails in all of them, since the builds of the F1 fault and of the release 1.0 load-unit guard take back hunks of earlier patches that no longer apply to release 2.3's load unit (pending rows `wce-r23-*:faults`). So every release 2.3 run ended SIGNOFF FAIL before those rows were added, and none is signed off. The project's checks: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass on both layouts; the final-layout check fails on both, on the clock transition limit (305 ps at a late clock's buffer in the second revision, 757 ps behind a clock gate of the multiplier lanes in the base revision, against 250) and on the utilization bound (83.3% and 82.2% against 82.2%). **Release 2.2 (commit 1017912) remains the release for every grade that release 2.3 does not close**; its faults are those of *Interface*, Release 2.2.
+**Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst could end before the source's gap and start the next pass on old kernels. Each mend is at its cause (run record *Release 2.3*), and the bench cases that show the faults fail on release 2.2 and pass on release 2.3 in both revisions and both simulators. Latency is judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's patched copy. The bench also has cases for the mutants that had survived on release 2.3 and gives the reason for the two that no input can show; one control mutant of the 148.5 MHz draw still survives it (run record *Release 2.3 closure*). Both revisions were laid out again with release 2.2's flow. The final repair stage's late capture clocks are bounded (*Design review*, S2 to S4), a clock driver that sizing would move more than 10 um keeps its size, a register clock pin over 0.185 ns at the slow corner takes a buffer of its own, and in the base revision, placed at a lower density, a weak driver on a path under the margin takes drive 4 in place. At sign-off (run record *Release 2.3 closure*; layouts made from the files of commit 9fb52bc, runs with `--record` on the bench of commit 467600d) release 2.3 is **signed off at both grades**: `signoff run signoff/wce_r23.toml` gave SIGNOFF PASS for `wce-r23-base` and `wce-r23-k5` at 165 MHz (setup +0.188 ns and +0.058 ns, hold +0.061 ns and +0.036 ns, 40.55 mW and 42.49 mW), and `signoff run signoff/wce_r23_148.toml` for `wce-r23-148-base` and `wce-r23-148-k5` at 148.5 MHz (setup +0.862 ns and +0.732 ns, 36.98 mW and 38.62 mW), 31 checks passed in each, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and 26 of 30 mutants caught (18 or 19 of the 20 control mutants). The project's checks on both layouts: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass, the outline and all 348 pins equal release 2.0's in each revision, and every segment and via of the supply grid is within the kit's DC current limits on the sign-off workload (worst margin 2.7x and 3.2x). The final-layout check fails on both (pending row `r23-final-layout`): one pin of each is over the constraints' clock transition limit of 0.25 ns at the slow corner (268 ps on a branch of `core_clk`'s root in the base revision, 295 ps at a late capture clock's buffer in the second), and the final utilization is above the 82.2% bound (82.2% and 83.2%), though both layouts route clean. Not done for release 2.3: the hand-off views, the power by group and the sustained workload, a rebuild from a clean clone and `signoff run --release`. **Release 2.2 (commit 1017912) remains the released layout** until release 2.3 is built from a clean clone and released.
 
  is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed.
 
@@ -80,9 +80,9 @@ Closed in releases 1.2.2 to 2.2: function (bench, 100% of lines, 99.4% and 99.5%
 
 Open and noted:
 
-- Release 2.3: the base revision misses 165 MHz (-0.494 ns at sign-off on the multiplier lanes, behind a clock gate of one size whose branch takes a 752 ps edge), and the second revision misses sign-off's 150 ps register clock slew at one pin at both grades; both layouts miss the final-layout check's clock transition limit and utilization bound, and their views, current density, power by group and sustained power were not taken (run record *Release 2.3*). Release 2.2 serves those grades, with its faults.
-- Release 2.3's mutants: 25 of 30 caught, one under the bar, in all four sign-off runs; survivors 20 (`u_load.stream_waited`, new), 26 and 27 (`u_mac_array.move_group` and `pending_q`), 97 and 101/102 (control, passed) have no new test or reason yet (`signoff/pending`).
-- Release 2.3's final stage was tried on one routed database of each revision; the second revision's converged only once neighbours with margin could be moved aside, and the base revision's diverged whenever late clocks were used.
+- Release 2.3: both layouts miss the final-layout check's clock transition limit at one pin (268 ps and 295 ps against 250 ps at the slow corner) and its utilization bound (82.2% and 83.2% against 82.2%) (`signoff/pending`, `r23-final-layout`); their hand-off views, power by group and sustained workload were not run, and release 2.3 was not rebuilt from a clean clone or run with `--release`.
+- Release 2.3's mutants: 26 of 30 caught in all four sign-off runs. The survivors `cfg_clamp_lo` and the SRAM clock pin have reasons, and the two move-logic mutants of `u_mac_array` a reason argued by hand over the tile admission, not by a tool; the control mutant of the queue entry's header flag survives the bench in the 148.5 MHz runs, where no case catches it (`tb/README.rst`).
+- Release 2.3's final stage was tried on one routed database of each revision. Its weak-driver sizing serves the base revision alone; on the second revision it was tried only together with holding each late-clock buffer at once, and that trial diverged (-1.45 ns in its second round). A clock driver whose revert restores its place keeps the orientation that the legalizer gave it; the final placement check judges the result.
 - Release 2.2's second revision meets 165 MHz only with 34 registers clocked late on purpose, 0.12 to 0.77 ns after the other registers of their leaf at sign-off's slow corner (0.12 to 0.41 ns by the final stage's estimate before routing), through 53 buffers that the repairs placed where the rows had room, up to 427 um apart; the clock of a late register runs 334 um from its leaf on average and 860 um at most, against 70 um direct (run record *Late capture clocks in the second revision*). The clock transition limit and sign-off's register clock slew hold with 7 ps and 0.7 ps to spare (243 of 250 ps at the slow corner, 149.3 of 150 ps typical), utilization is 82.1% against the 82.2% bound, and hold at the fast corner fell from +0.084 to +0.049 ns on the late registers' own inputs. The stage's settings were chosen from nine runs on one layout; three diverged (to -0.27 and -4.7 ns). No RTL stage was added, since the locked bench holds the latency at 34 cycles.
 - Release 2.2's second revision's tree has 0.981 ns of skew at sign-off's slow corner with the late registers, and 0.415 ns without them (1.836 to 2.251 ns), against release 2.1's 0.275 ns; its mean insertion is 1.968 ns against 1.954 ns. The base revision's is below release 2.1's in both (2.010 and 0.307 ns against 2.034 and 0.309 ns).
 - The router's timer read a 0.19 ns edge on a weakly driven SRAM mask net where OpenSTA reads 0.97 ns, so release 2.2's flow has OpenSTA name such drivers before its final stage (`tools/README.rst`). Other nets of that kind are seen only where OpenSTA reads them over their limit.
@@ -90,7 +90,7 @@ Open and noted:
 - Release 2.1's second revision keeps +0.074 ns of setup at sign-off and +0.016 ns on its hand-off views at the slow corner. The load unit's path lost 0.68 ns in the first round of the routed repair, when the wires of that round's new buffers were routed beside three of its nets, and nothing after that round, the last stage included, changed it; the routed repair times the block with the kit's Liberty, on which both of its worst paths fail (run record *Final repair stage*). Release 2.2 at 148.5 MHz replaces it.
 - Release 2.1's data gating and its last routed stage came after the plan's review and were reviewed by reading on their own (*Design review*, item W6). The power's saving by measure is read from the group tables of the two releases, not from layouts of one measure at a time (run record *Release 2.1 closure*).
 - Release 2.1's placed netlist fills 74.0% (base) and 74.7% (k5) of the free core. Its floorplan check holds it to 75%, raised after its layouts; the ceiling derived from routability is 74.7% (*Specification*, Release 2.2, Utilization ceiling), which leaves release 2.1's second revision no headroom for a base-layer fix.
-- The interface's commit rule after a carried burst into the new pass's half or slots whose last words are still to be written: a gap of three cycles may end the wait or not (*Interface*, section Commit). Release 2.3's bench tries 23 chains behind a held burst and the earlier carried-gap cases; a scratch sweep of 235 chains per revision gave no wrong outcome, in one simulator and two seeds.
+- The interface's commit rule after a carried burst into the new pass's half or slots whose last words are still to be written: a gap of three cycles may end the wait or not (*Interface*, section Commit). Release 2.3's bench tries 29 chains behind a held burst and the earlier carried-gap cases; a scratch sweep of 235 chains per revision gave no wrong outcome, in one simulator and two seeds.
 
 - Hand-off views against sign-off (above): 71 ps (1.2.2 base), 100 ps (1.2.2 k5), 43 ps (2.0 base) and 114 ps (2.0 k5) low in functional setup at the slow corner, and up to 35 ps in shift setup there; every other figure within 20 ps. Release 2.0's second revision keeps only +0.022 ns on its views, since the flow's routed repair on the router's extraction could not lift its adder tree to the repair's 0.1 ns margin. Of its 114 ps, 63 ps are the via enclosures and the cells' Metal1 that sign-off leaves out.
 - Release 2.0's second revision meets the clock with +0.136 ns at sign-off, on the 5x5 input transform's adder tree, against +0.364 ns in release 1.2. The outline is not the cause: the outline trial of the same size kept +0.519 ns at global routing, and the margin was lost in the repair of the global-routing stage, which pulled the tree's cells apart (run record *Second revision's margin in the compact derivative*).
@@ -151,7 +151,7 @@ Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are
 | `make ir-pitch PITCH=300 REV=base` | sign-off's IR check alone on the release 1.2 layout, with the chip's straps every `PITCH` um per net, the feed points and configuration in `build/ir-pitch/PITCH-REV` and the run in `build/signoff/ir-PITCH-REV` |
 | `make power-groups REV=base` | the sign-off workload's power by group (clock network, registers, logic, SRAMs, leakage) and the share of register clock pins behind a clock gate, from the release 1.2 sign-off run's instance table, in `build/power-groups/REV.tsv` |
 
-`make test` took 11.5 minutes for both revisions from a fresh clone with an empty HOME and only the system's PATH (`.ci/run` at commit a69a0bc, 2 threads a revision, beside the release runs; 17 passed, 0 failed), with release 2.2's flow and release 1.0's function checks. Since release 2.3 its function checks with coverage and mutants run on release 2.3's patched copy, and its time was not measured in this session. `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
+`make test` took 15.7 minutes for both revisions from a fresh clone with an empty HOME and only the system's PATH (`.ci/run` at commit 25c5fec, 7 threads a revision, beside other runs on the machine; 5 passed, 0 failed), of which sign-off's function checks on release 2.3's patched copy took about 11 minutes a revision, mutants 648 to 652 s of it. The held chains added to the bench after that commit lengthen one of its twelve runs by about 6% of simulated time; CI's time with them was not measured. `make test-releases` runs the older releases' checks, which CI also ran up to commit 5437906, where it took 20.6 minutes. `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the installed OpenROAD flow platform in `$FLOW_HOME`, Verilator, KLayout, OpenROAD, OpenSTA, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
 Synthesis, placement and routing, simulation and the equivalence check run on the tools named in `tools/`, whose notes give their versions and the step that each runs.
