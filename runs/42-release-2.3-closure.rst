@@ -122,4 +122,4 @@ Not done or not met
 - The reason for the two move-logic survivors is a hand argument over the RTL, not a proof by a tool.
 - The weak-driver sizing was tried on the second revision only together with holding each late-clock buffer at once; that trial diverged, and neither change is used there.
 - Not run for release 2.3: the hand-off views, the power by group, the sustained workload, a rebuild from a clean clone, ``signoff run --release``, and a rebuild of release 2.2's layouts after the final stage's script changed (the new steps are off under release 2.2's settings, which was read from the script, not rebuilt).
-- CI's time was measured once at commit 25c5fec (15.7 minutes from a fresh clone, beside other runs), before the last bench cases.
+- CI's time (``make test`` from a fresh clone, 7 threads a revision): 15.7 minutes at commit 25c5fec beside other runs, and 13.6 minutes at commit 1f7ab3c alone on the machine, 5 passed, 0 failed. CI's own machine was not timed.
