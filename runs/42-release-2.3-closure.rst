@@ -121,5 +121,5 @@ Not done or not met
 - A control mutant (the queue entry's ``entry_header`` condition inverted) survives the bench in the 148.5 MHz runs, where no case catches it; ``tb/README.rst`` lists it without a reason.
 - The reason for the two move-logic survivors is a hand argument over the RTL, not a proof by a tool.
 - The weak-driver sizing was tried on the second revision only together with holding each late-clock buffer at once; that trial diverged, and neither change is used there.
-- Not run for release 2.3: the hand-off views, the power by group, the sustained workload, a rebuild from a clean clone, ``signoff run --release``, and a rebuild of release 2.2's layouts after the final stage's script changed (the new steps are off under release 2.2's settings, which was read from the script, not rebuilt).
+- Not run for release 2.3: the hand-off views, the power by group, the sustained workload, a rebuild from a clean clone, and ``signoff run --release``. Release 2.2's layouts were rebuilt by ``make r22-finish`` at commit 0d16de1, with the final stage's script as it now stands, byte for byte (DEF 46d98d1f8a606590 and 3bddda5cb7732cb4).
 - CI's time (``make test`` from a fresh clone, 7 threads a revision): 15.7 minutes at commit 25c5fec beside other runs, and 13.6 minutes at commit 1f7ab3c alone on the machine, 5 passed, 0 failed. CI's own machine was not timed.
