@@ -262,6 +262,7 @@ A pass ends when the last result beat of its last output tile has been taken.
 ``load_ready`` rises two cycles after the edge at which that beat is taken, and the first held-off payload beat is taken at the edge after.
 ``load_ready`` is also low while the core is in reset, and may fall while a word waits for its memory to be free of reads: for up to two cycles at the start of each kernel in a kernel burst, while the previous kernel's words are written, and for up to three cycles in a scale burst, since each drain reads the scale memory in its last two cycles and the next drain can read it in the cycle after.
 At the start of a burst, its header included, ``load_ready`` may also stay low for up to four cycles while the previous burst's last words are written.
+After the end of a commit wait, the payload of a burst whose header came after that end waits at the source until the commit has been taken (*Commit*).
 It is low in the cycle after every beat that could be a header, so that no payload beat is taken before the burst's target is known. A burst therefore costs one idle cycle after its header, and while no burst is open ``load_ready`` is high in at most every other cycle.
 
 Register port
@@ -358,7 +359,7 @@ It is ignored while ``COMMIT_PENDING`` or ``CORE_RESET`` is set, and an ignored 
 The core takes a pending commit when no pass is running and none of these holds:
 
 * A load burst into the new pass's half or into one of its scale slots is open (header taken, final beat not yet taken) or still has words to write.
-* A header has been taken and its burst's target is not yet decoded.
+* A header has been taken and its burst's target is not yet decoded, unless the header came after the end of the wait below.
 * The wait behind a burst whose payload the ended pass held off, described below, has not ended.
 
 It then copies the shadow configuration and starts the pass at once. ``COMMIT_PENDING`` falls at the fifth or sixth ``cfg_clk`` edge after that, because the handshake crosses the clock domains three more times, and at the eighth at the latest where synchronizers resolve late.
@@ -372,8 +373,10 @@ The wait for the commit then carries along this chain of bursts, kernel and scal
 
 Gaps inside a burst end no wait, and a gap of one or two cycles after a final beat is carried along.
 A burst that touches neither but has fewer than two payload beats is carried along as a burst that touches is, so the wait then takes in the bursts behind it too.
-After a carried burst into the new pass's half or slots whose last words are still to be written when the next header is taken, a gap of three cycles may end the wait or carry it along, since the commit also waits for those words, so a source must not rely on either there. A gap of four cycles or more ends it.
+The wait ends at that beat or gap whatever the engine still holds of the bursts before it, and no gap of three cycles or more is left free.
+The commit is then taken once the words of those earlier bursts that go into the new pass's half or slots are written, and before any burst whose header the source sends after that point.
 A burst of the new pass that comes after that point is held off until the new pass ends, as any load into a half or slot in use is, and the new pass runs on the half and slots as they were.
+Its header is taken, and its first payload beat is taken only once the new pass has started, so a burst into neither that comes there may wait at the source for the commit as well.
 A source that needs every load of the new pass in place must therefore send them ahead of any burst that touches neither, or write the commit only after they have been taken.
 For a pass of up to 12 output channels the scale slots can alternate between 0 to 11 and 12 to 23, so that the next pass's scales load while the current pass runs.
 A pass of more than 12 output channels must be ordered as: pass end, scale load, commit.
@@ -397,7 +400,7 @@ Cases on one resource
    * - Write to a pass configuration register while a commit is pending
      - ``reg_ack`` withheld until the commit is taken, then written
    * - Bursts sent without gaps behind a held burst, and a commit waiting on one pass end
-     - the bursts run in arrival order, and the new pass starts after the last burst into its half or slots that comes before the first burst touching neither with two or more payload beats, or before a gap of three cycles or more after a final beat (four after a carried burst whose last words are still to be written); a later burst into its half or slots is written after the new pass ends
+     - the bursts run in arrival order, and the new pass starts after the last burst into its half or slots that comes before the first burst touching neither with two or more payload beats, or before a gap of three cycles or more after a final beat; a later burst into its half or slots is written after the new pass ends
    * - Register access while the core is in reset
      - completes normally, ``COMMIT`` is ignored, ``CORE_RESET`` reads 1
    * - Result back-pressure

@@ -27,7 +27,7 @@ keep = ["outline", "pins", "pin_order", "ports"]
 # only while it is at the port or in the queue, as in release 1.1
 [[fault]]
 name = "release_1_1_commit_order"
-build = '''for copy in build/r23/src-*; do f=$copy/rtl/wce_load.sv; grep -q '^  assign burst_unknown = port_header | header_queued | header_waiting;$' $f && sed -i 's/^  assign burst_unknown = port_header | header_queued | header_waiting;$/  assign burst_unknown = port_header | header_queued;/' $f || exit 1; done'''
+build = '''for copy in build/r23/src-*; do f=$copy/rtl/wce_load.sv; grep -q '^  assign burst_unknown = (port_header \& ~fence) | header_queued | header_waiting;$' $f && sed -i 's/^  assign burst_unknown = (port_header \& ~fence) | header_queued | header_waiting;$/  assign burst_unknown = (port_header \& ~fence) | header_queued;/' $f || exit 1; done'''
 fails = "bench"
 
 # the release 1.1 guards: the load unit without the whole-kernel release (the release 1.1 patch's
