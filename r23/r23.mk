@@ -1,6 +1,6 @@
 # release 2.3: release 2.2's flow, settings and constraints on the mended RTL, one layout for both
 # grades in release 2.0's outline with its pins
-R23_OWN_PATCHES = r22/release-2.2.patch r23/bench-2.3.patch r23/release-2.3.patch r23/bench-2.3b.patch r23/commit-gap.patch
+R23_OWN_PATCHES = r22/release-2.2.patch r23/bench-2.3.patch r23/release-2.3.patch r23/bench-2.3b.patch r23/bench-2.3c.patch r23/commit-gap.patch
 # The final stage's late capture clocks are bounded (run record Release 2.3): no port register,
 # crossing or synchronizer stage, no more than the hold of the data and scan inputs allows, the
 # limit over all rounds, and a buffer only where it finds a site near the register, with neighbours

@@ -42,3 +42,10 @@ fails = "bench"
 name = "release_1_0_reset_bound"
 build = "sed -i -e 's/KERNEL_BOUND = 6;/KERNEL_BOUND = 5;/' -e 's/SCALE_BOUND = 10;/SCALE_BOUND = 5;/' build/r23/src-*/tb/wce_tb.sv"
 fails = "bench"
+
+# release 2.3 without its commit-gap mend: the wait runs past a three-cycle gap at the source while
+# a header waits in the load queue behind the held burst's last words
+[[fault]]
+name = "release_2_3_commit_gap"
+build = "for copy in build/r23/src-*; do patch -R -p1 -s --no-backup-if-mismatch -d $copy < r23/commit-gap.patch || exit 1; done"
+fails = "bench"
