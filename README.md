@@ -59,7 +59,7 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 **Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst could end before the source's gap and start the next pass on old kernels. Each mend is at its cause (run record *Release 2.3*), and the bench cases that show the faults fail on release 2.2 and pass on release 2.3 in both revisions and both simulators. Latency is judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's patched copy. The bench also has cases for the mutants that had survived on release 2.3 and gives the reason for the two that no input can show; one control mutant of the 148.5 MHz draw still survives it (run record *Release 2.3 closure*). Both revisions were laid out again with release 2.2's flow. The final repair stage's late capture clocks are bounded (*Design review*, S2 to S4), a clock driver that sizing would move more than 10 um keeps its size, a register clock pin over 0.185 ns at the slow corner takes a buffer of its own, and in the base revision, placed at a lower density, a weak driver on a path under the margin takes drive 4 in place. At sign-off (run record *Release 2.3 closure*; layouts made from the files of commit 9fb52bc, runs with `--record` on the bench of commit 467600d) release 2.3 is **signed off at both grades**: `signoff run signoff/wce_r23.toml` gave SIGNOFF PASS for `wce-r23-base` and `wce-r23-k5` at 165 MHz (setup +0.188 ns and +0.058 ns, hold +0.061 ns and +0.036 ns, 40.55 mW and 42.49 mW), and `signoff run signoff/wce_r23_148.toml` for `wce-r23-148-base` and `wce-r23-148-k5` at 148.5 MHz (setup +0.862 ns and +0.732 ns, 36.98 mW and 38.62 mW), 31 checks passed in each, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and 26 of 30 mutants caught (18 or 19 of the 20 control mutants). The project's checks on both layouts: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass, the outline and all 348 pins equal release 2.0's in each revision, and every segment and via of the supply grid is within the kit's DC current limits on the sign-off workload (worst margin 2.7x and 3.2x). The final-layout check fails on both (pending row `r23-final-layout`): one pin of each is over the constraints' clock transition limit of 0.25 ns at the slow corner (268 ps on a branch of `core_clk`'s root in the base revision, 295 ps at a late capture clock's buffer in the second), and the final utilization is above the 82.2% bound (82.2% and 83.2%), though both layouts route clean. Not done for release 2.3: the hand-off views, the power by group and the sustained workload, a rebuild from a clean clone and `signoff run --release`. **Release 2.2 (commit 1017912) remains the released layout** until release 2.3 is built from a clean clone and released.
 
- is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed.
+**Release 2.2** of both revisions is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed.
 
 Release 2.2 was built and signed off in a fresh clone with an empty build folder (run record *Release 2.2*). `make -j 2 signoff`, started at commit 01ce083 and cut short by a restart of the machine during release 2.1's last checks, rebuilt releases 1.0 to 2.1, every layout byte for byte (DEF) as released, and gave SIGNOFF PASS for releases 1.2.2, 2.0 and 2.1 of both revisions; `make -j 2 signoff-r22` at commit fb801c2 rebuilt release 2.2 as closed and gave SIGNOFF PASS for all four designs with the project's checks passing, and release 2.1's remaining checks of the second revision and its pins were run afterwards on the same build. `signoff run --release` then gave SIGNOFF PASS for `wce-r22-base`, `wce-r22-k5`, `wce-r22-148-base` and `wce-r22-148-k5` (32 passed each). **Release 2.2 is released at commit 1017912.** `make REV=REV r22-handoff` and `r22-handoff-148` passed for both revisions in the same clone, with views equal to the main build's. The commits after it change documents, CI's install of pytest and a note in the final stage's script, after which both release 2.2 layouts were rebuilt byte for byte in the main build (commit 2a23a6d, and again at commit 0d16de1 after release 2.3's changes to the final stage's script); CI passed at a69a0bc and again at cbb1af7 (17 passed, 0 failed, 607 s).
 
