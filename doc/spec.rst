@@ -219,6 +219,7 @@ The same bounds hold for every kernel and scale word of a burst that is still op
 
 The bound on ``load_ready`` at the start of a burst, given in *Interface*, section Load stream, follows from the same queue and the scale SRAM's read pattern.
 A header leaves the queue only once the word buffers have passed every word of the previous burst to the SRAM pins, so that the burst fields that the commit check reads cover every pending write. The buffers' flags are registered, so the header leaves in the cycle after the last buffer is freed.
+Where the wait for a commit behind a held burst ends (*Interface*, Commit) while that commit waits, the load unit sets a fence until the commit is taken. A header taken behind the fence is marked in the queue, counts as decoded for the commit check and stays in the queue, and ``load_ready`` stays low for its payload, so the commit waits only for the bursts ahead of the fence, whatever of them the queue and the word buffers still hold, and a burst of the new pass behind it is then held off by that pass.
 ``load_ready`` keeps the port register and the queue to three beats, so once they are full it stays low for as long as no beat leaves the queue.
 
 * Scales. A scale beat enters the word buffer when the buffer is empty or its word is taken at the SRAM pins, which happens in every cycle without a read. The scale SRAM is read for at most three cycles in a row, so inside a burst no beat waits more than three cycles. The last word of a burst enters the buffer in cycle ``c``, the pins take it by ``c+4``, and the header behind it leaves the queue in the cycle after, so no beat leaves from ``c+1`` to ``c+4``.

@@ -235,8 +235,8 @@ if {[setting ECO_FINAL_SLEW_DRIVERS ""] ne ""} {
 # The limit holds for one round's estimate, not for a register's total, and hold is left to the
 # rounds' repair (Design review, items S2 to S4).
 # Logic cells near a point whose every output keeps a wide setup margin, unlocked so that the
-# legalizer can shift them to make room for a new cell there; spare cells, clock cells and cells
-# on tight paths stay where they are.
+# legalizer can shift them to make room for a new cell there; spare cells, clock cells, late clock
+# buffers and cells on tight paths stay where they are.
 proc free_neighbours {x y new_cell} {
   set radius [expr {[setting ECO_FINAL_USEFUL_SKEW_FREE 0] * [$::block getDbUnitsPerMicron]}]
   set wide [setting ECO_FINAL_USEFUL_SKEW_FREE_SLACK 1.0]
@@ -246,7 +246,7 @@ proc free_neighbours {x y new_cell} {
   }
   foreach cell [$::block getInsts] {
     if {$cell eq $new_cell || [$cell getPlacementStatus] ne "LOCKED" || [[$cell getMaster] isBlock] ||
-        [$cell isDoNotTouch] || [string match spare_* [$cell getName]]} {
+        [$cell isDoNotTouch] || [string match spare_* [$cell getName]] || [string match late_clock* [$cell getName]]} {
       continue
     }
     lassign [$cell getLocation] cell_x cell_y
@@ -343,6 +343,132 @@ proc weak_drivers {limit margin} {
   return [concat [list [format "weak drivers on paths under %.3f ns: %d" $margin [llength $lines]]] $lines]
 }
 set weak_driver_delay [setting ECO_FINAL_WEAK_DRIVER_DELAY ""]
+
+# clock drivers that sizing cannot mend
+# With ECO_FINAL_CLOCK_DRIVER_BUFFER=1, a clock driver over the limit that has no larger size, as a
+# clock gate, or whose larger size would move it, takes a buf_16 beside it that drives its loads.
+# It is legalized at once and taken out again where it would land further than
+# ECO_FINAL_CLOCK_DRIVER_REACH um away, which is short beside the wire that it drives. In release
+# 2.3's second revision a clock gate of the load unit, of one size, drove its tree's root through a
+# long wire with a 0.75 ns edge at the slow corner, and the nearest free site was 19 um away.
+proc clock_driver_buffer {name} {
+  if {[string match clock_driver_* $name]} {
+    return "clock driver $name takes no buffer: it is one"
+  }
+  set inst [$::block findInst $name]
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      set output $term
+    }
+  }
+  if {$output eq "" || [[$output getNet] isDoNotTouch]} {
+    return "clock driver $name takes no buffer: no output net that may change"
+  }
+  set net [$output getNet]
+  set loads {}
+  set load_term ""
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      set load_term $term
+      lappend loads [get_pins [string map {[ \\[ ] \\]} [[$term getInst] getName]]/[[$term getMTerm] getName]]
+    }
+  }
+  if {![llength $loads] || [llength [$net getBTerms]]} {
+    return "clock driver $name takes no buffer: its net reaches a port or has no load"
+  }
+  set microns [$::block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  incr ::clock_pin_count
+  set buffer_name clock_driver_$::clock_pin_count
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name $buffer_name \
+    -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+  set buffer [[[$load_term getNet] getFirstOutput] getInst]
+  set freed [free_neighbours $x $y $buffer]
+  detailed_placement
+  foreach cell $freed {
+    $cell setPlacementStatus LOCKED
+  }
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set moved [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $microns}]
+  if {$moved > [setting ECO_FINAL_CLOCK_DRIVER_REACH 40]} {
+    set branch [$load_term getNet]
+    foreach term [$branch getITerms] {
+      if {[$term getInst] ne $buffer} {
+        $term disconnect
+        $term connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+    return [format "clock driver %s takes no buffer: it would land %.0f um away" $name $moved]
+  }
+  $buffer setPlacementStatus LOCKED
+  lappend ::late_buffers $buffer
+  return [format "clock driver %s: buffer %s %.0f um away drives its %d loads" $name [$buffer getName] $moved [llength $loads]]
+}
+
+# A tree buffer that sizing would move and whose loads lie far from it goes to them instead: the
+# tree builder put the root of a gated branch of the load unit beside its gate, 330 um from its six
+# registers at the SRAMs, and the buffer under it drove 943 um of wire with a 0.32 ns edge. It is
+# legalized at once and put back where it lands further than ECO_FINAL_CLOCK_DRIVER_REACH um from
+# the middle of its loads.
+proc clock_driver_move {name} {
+  set inst [$::block findInst $name]
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      set output $term
+    }
+  }
+  if {$output eq "" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set xs {}
+  set ys {}
+  foreach term [[$output getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [[$term getInst] getLocation] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+  }
+  if {![llength $xs]} {
+    return ""
+  }
+  set microns [$::block getDbUnitsPerMicron]
+  set aim_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set aim_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] x y
+  set far [expr {double(abs($aim_x - $x) + abs($aim_y - $y)) / $microns}]
+  if {$far < 100} {
+    return ""
+  }
+  set reach [setting ECO_FINAL_CLOCK_DRIVER_REACH 40]
+  $inst setLocation $aim_x $aim_y
+  $inst setPlacementStatus PLACED
+  set freed [free_neighbours $aim_x $aim_y $inst]
+  set places [lmap cell $freed {$cell getLocation}]
+  detailed_placement
+  lassign [$inst getLocation] new_x new_y
+  set off [expr {double(abs($new_x - $aim_x) + abs($new_y - $aim_y)) / $microns}]
+  if {$off > $reach} {
+    $inst setLocation $x $y
+    foreach cell $freed place $places {
+      $cell setLocation {*}$place
+    }
+    set line [format "clock driver %s stays: %.0f um from its loads, the nearest site there %.0f um off" $name $far $off]
+  } else {
+    set line [format "clock driver %s moved %.0f um to its loads" $name $far]
+  }
+  $inst setPlacementStatus LOCKED
+  foreach cell $freed {
+    $cell setPlacementStatus LOCKED
+  }
+  return $line
+}
+set clock_driver_moves [expr {[setting ECO_FINAL_CLOCK_DRIVER_MOVE 0] == 1}]
+set clock_driver_buffers [expr {[setting ECO_FINAL_CLOCK_DRIVER_BUFFER 0] == 1}]
 
 proc late_capture_clocks {aim margin limit} {
   global late_spent late_buffers
@@ -447,6 +573,10 @@ proc late_capture_clocks {aim margin limit} {
           set far [format ", the next %.0f um away" $distance]
           break
         }
+
+        # held before the next one is legalized, which in release 2.3's second revision moved the
+        # first buffer of a register 274 um and left a 295 ps clock edge
+        $buffer setPlacementStatus LOCKED
       }
       incr added
       incr buffers
@@ -480,7 +610,9 @@ proc late_capture_clocks {aim margin limit} {
 # slow edge at that register, which sizing the driver hardly mends, since the wire's resistance
 # sets it. With ECO_FINAL_REGISTER_CLOCK_SLEW set, each register clock pin above it at the slow
 # corner takes a buffer of its own, where its data and scan inputs keep the hold room for the
-# buffer's delay and its own paths the setup room. The buffer is legalized at once, beside the
+# buffer's delay and its own paths the setup room. The buffer's delay is taken as 0.15 ns for setup;
+# hold, timed at the fast corner, may take ECO_FINAL_REGISTER_CLOCK_HOLD_DELAY instead, where a
+# buf_4 beside its register takes about a third of that. The buffer is legalized at once, beside the
 # register (within ECO_FINAL_REGISTER_CLOCK_REACH um) or else where neither part of the wire from
 # the leaf is longer than 0.6 of the wire as routed, and is taken out otherwise. In release 2.3's
 # second revision such a register lies in the channel between two SRAM rows, with its leaf on the
@@ -508,6 +640,7 @@ proc clock_pin_buffers {names} {
   set setup_margin [setting ECO_FINAL_SETUP_MARGIN 0.1]
   set reach [setting ECO_FINAL_REGISTER_CLOCK_REACH 20]
   set delay 0.15
+  set hold_delay [setting ECO_FINAL_REGISTER_CLOCK_HOLD_DELAY $delay]
   set microns [$::block getDbUnitsPerMicron]
   set lines {}
   set slews [lmap name $names {get_property [get_pins [string map {[ \\[ ] \\]} $name]/CLK] slew_max}]
@@ -526,7 +659,7 @@ proc clock_pin_buffers {names} {
       }
     }
     set launched [worst max -from $clock]
-    if {$room < $delay || ($launched ne "" && $launched - $setup_margin < $delay)} {
+    if {$room < $hold_delay || ($launched ne "" && $launched - $setup_margin < $delay)} {
       lappend lines [format "  %s/CLK %.3f ns: its hold keeps %.3f ns, its own paths %s ns" $name $slew $room $launched]
       continue
     }
@@ -599,6 +732,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set hold [worst min]
   set limits [limit_violations]
   set clock_drivers [expr {$clock_slew eq "" ? {} : [slow_clock_drivers $clock_slew]}]
+  set tree_drivers $clock_drivers
   if {$macro_slew ne ""} {
     lappend clock_drivers {*}[slow_macro_drivers $macro_slew]
   }
@@ -644,6 +778,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set larger [larger_cell [[$inst getMaster] getName]]
     if {$larger eq "" || [$inst isDoNotTouch]} {
       puts "clock driver $name cannot be sized up"
+      if {$bounded && $clock_driver_buffers && ![$inst isDoNotTouch] && $name in $tree_drivers} {
+        set line [clock_driver_buffer $name]
+        puts $line
+        lappend round_lines $line
+      }
       continue
     }
     set master [$inst getMaster]
@@ -677,6 +816,20 @@ for {set round 1} {$round <= $rounds} {incr round} {
           $cell setLocation {*}$place
         }
         puts [format "clock driver %s left as it is: sized up, it would move %.0f um" $name $moved]
+        set line ""
+        if {$clock_driver_moves && $name in $tree_drivers} {
+          set line [clock_driver_move $name]
+          if {$line ne ""} {
+            puts $line
+            lappend round_lines $line
+          }
+        }
+        if {$clock_driver_buffers && $name in $tree_drivers && ![string match "* moved *" $line]} {
+          $inst setPlacementStatus LOCKED
+          set line [clock_driver_buffer $name]
+          puts $line
+          lappend round_lines $line
+        }
       }
       $inst setPlacementStatus LOCKED
       foreach cell $freed {

@@ -9,8 +9,19 @@ R23_OWN_PATCHES = r22/release-2.2.patch r23/bench-2.3.patch r23/release-2.3.patc
 # and a clock driver that sizing would move more than 10 um keeps its size. The base revision is
 # placed at a lower density, which left room near the output transform's logic, and a cell of drive
 # 1 or 2 whose own delay on a path under the margin exceeds 0.5 ns takes the drive of 4 in place.
+# The second revision is placed at 0.88, where its global route was least congested (run record
+# Release 2.3, commit gap): at 0.80 to 0.86 the load unit's and the input transform's regions ran
+# over and the routed repair failed to legalize or diverged. Its rows by the SRAMs are then full, so
+# the final stage mends the clock drivers that sizing cannot: a clock gate, or a tree buffer that a
+# larger size would move, takes a buf_16 within 200 um that drives its loads, a tree buffer far from
+# its loads is first tried among them, a size-up may move a driver 20 um, a register's own clock
+# buffer may stand 50 um away and takes 0.06 ns of its hold, its delay at the fast corner, and the
+# drivers are judged against 0.24 ns, since the final-layout check read up to 9 ps above the stage.
 R23_MORE_SETTINGS = ECO_FINAL_USEFUL_SKEW_BOUNDS=1 ECO_FINAL_USEFUL_SKEW_FREE=20 ECO_FINAL_REGISTER_CLOCK_SLEW=0.185 \
-  $(if $(filter base,$(REV)),PLACE_DENSITY=0.80 ECO_FINAL_WEAK_DRIVER_DELAY=0.5)
+  $(if $(filter base,$(REV)),PLACE_DENSITY=0.80 ECO_FINAL_WEAK_DRIVER_DELAY=0.5) \
+  $(if $(filter k5,$(REV)),PLACE_DENSITY=0.88 ECO_FINAL_CLOCK_SLEW=0.24 ECO_FINAL_CLOCK_MOVE=20 \
+    ECO_FINAL_CLOCK_DRIVER_BUFFER=1 ECO_FINAL_CLOCK_DRIVER_MOVE=1 ECO_FINAL_CLOCK_DRIVER_REACH=200 \
+    ECO_FINAL_REGISTER_CLOCK_HOLD_DELAY=0.06 ECO_FINAL_REGISTER_CLOCK_REACH=50)
 R23_FLAGS = R22_TAG=r23 R22_OWN_PATCHES="$(R23_OWN_PATCHES)" R22_TOML=signoff/wce_r23.toml \
   R22_TOML_148=signoff/wce_r23_148.toml R22_MORE_SETTINGS="$(R23_MORE_SETTINGS)"
 
