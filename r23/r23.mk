@@ -22,8 +22,9 @@ R23_MORE_SETTINGS = ECO_FINAL_USEFUL_SKEW_BOUNDS=1 ECO_FINAL_USEFUL_SKEW_FREE=20
   $(if $(filter k5,$(REV)),PLACE_DENSITY=0.88 ECO_FINAL_CLOCK_SLEW=0.24 ECO_FINAL_CLOCK_MOVE=20 \
     ECO_FINAL_CLOCK_DRIVER_BUFFER=1 ECO_FINAL_CLOCK_DRIVER_MOVE=1 ECO_FINAL_CLOCK_DRIVER_REACH=200 \
     ECO_FINAL_REGISTER_CLOCK_HOLD_DELAY=0.06 ECO_FINAL_REGISTER_CLOCK_REACH=50)
+# the settings go down unexpanded, so that each revision's make expands them with its own REV
 R23_FLAGS = R22_TAG=r23 R22_OWN_PATCHES="$(R23_OWN_PATCHES)" R22_TOML=signoff/wce_r23.toml \
-  R22_TOML_148=signoff/wce_r23_148.toml R22_MORE_SETTINGS="$(R23_MORE_SETTINGS)"
+  R22_TOML_148=signoff/wce_r23_148.toml R22_MORE_SETTINGS='$$(R23_MORE_SETTINGS)'
 
 R23_TARGETS = source synth settings global-place place cts global-route route eco finish check-floorplan \
   check-place ci-flow enable-checks equiv checks handoff handoff-148 power-groups ir-pitch
