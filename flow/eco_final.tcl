@@ -895,7 +895,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
 # bounded: the timer gives a constant no edge, so the tied test pins of the SRAMs, which the
 # repairs may have left on one long net from a small driver, are judged by length here; the driver
-# of such a net gets one drive step for each 100 um that the net spans
+# of such a net gets one drive step for each 100 um that the net spans. With
+# ECO_FINAL_UNTIMED_WIRE=1 the routed length counts where it is longer: in release 2.3's second
+# revision a buf_4 drove 1,019 um of wire over a span of 388 um to four SRAM test pins, 0.62 ns at
+# the slow corner against their 0.595 ns.
+set untimed_by_wire [expr {[setting ECO_FINAL_UNTIMED_WIRE 0] == 1}]
 if {$bounded} {
   set sized {}
   foreach net [$block getNets] {
@@ -927,6 +931,10 @@ if {$bounded} {
     }
     set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+    set wire [$net getWire]
+    if {$untimed_by_wire && $wire ne "NULL"} {
+      set span [expr {max($span, double([odb::dbWire_getLength $wire]) / [$block getDbUnitsPerMicron])}]
+    }
     set master [[$inst getMaster] getName]
     while {[regexp {_(\d+)$} $master -> size] && $size * 100 < $span} {
       set larger [larger_cell $master]

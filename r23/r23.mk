@@ -17,11 +17,13 @@ R23_OWN_PATCHES = r22/release-2.2.patch r23/bench-2.3.patch r23/release-2.3.patc
 # its loads is first tried among them, a size-up may move a driver 20 um, a register's own clock
 # buffer may stand 50 um away and takes 0.06 ns of its hold, its delay at the fast corner, and the
 # drivers are judged against 0.24 ns, since the final-layout check read up to 9 ps above the stage.
+# A constant's driver into the SRAMs' test pins is sized by its routed wire where that is longer
+# than the net's span, which the congestion there made 2.6 times as long.
 R23_MORE_SETTINGS = ECO_FINAL_USEFUL_SKEW_BOUNDS=1 ECO_FINAL_USEFUL_SKEW_FREE=20 ECO_FINAL_REGISTER_CLOCK_SLEW=0.185 \
   $(if $(filter base,$(REV)),PLACE_DENSITY=0.80 ECO_FINAL_WEAK_DRIVER_DELAY=0.5) \
   $(if $(filter k5,$(REV)),PLACE_DENSITY=0.88 ECO_FINAL_CLOCK_SLEW=0.24 ECO_FINAL_CLOCK_MOVE=20 \
     ECO_FINAL_CLOCK_DRIVER_BUFFER=1 ECO_FINAL_CLOCK_DRIVER_MOVE=1 ECO_FINAL_CLOCK_DRIVER_REACH=200 \
-    ECO_FINAL_REGISTER_CLOCK_HOLD_DELAY=0.06 ECO_FINAL_REGISTER_CLOCK_REACH=50)
+    ECO_FINAL_REGISTER_CLOCK_HOLD_DELAY=0.06 ECO_FINAL_REGISTER_CLOCK_REACH=50 ECO_FINAL_UNTIMED_WIRE=1)
 # the settings go down unexpanded, so that each revision's make expands them with its own REV
 R23_FLAGS = R22_TAG=r23 R22_OWN_PATCHES="$(R23_OWN_PATCHES)" R22_TOML=signoff/wce_r23.toml \
   R22_TOML_148=signoff/wce_r23_148.toml R22_MORE_SETTINGS='$$(R23_MORE_SETTINGS)'
