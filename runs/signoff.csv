@@ -261,7 +261,7 @@ wce-r23-148-base,power_mw,36.9843
 wce-r23-148-base,setup_slack_ns,0.861731
 wce-r23-148-base,synth_cells,45910
 wce-r23-148-base,timed_endpoints,31142
-wce-r23-148-base,wire_length_um,3.39597e+06
+wce-r23-148-base,wire_length_um,3.12699e+06
 wce-r23-148-k5,bench_kernel5_macs_per_cycle,25
 wce-r23-148-k5,bench_latency_cycles,34
 wce-r23-148-k5,bench_macs_per_cycle,36
@@ -292,7 +292,7 @@ wce-r23-base,power_mw,40.5535
 wce-r23-base,setup_slack_ns,0.187729
 wce-r23-base,synth_cells,45910
 wce-r23-base,timed_endpoints,31142
-wce-r23-base,wire_length_um,3.39597e+06
+wce-r23-base,wire_length_um,3.12699e+06
 wce-r23-k5,bench_kernel5_macs_per_cycle,25
 wce-r23-k5,bench_latency_cycles,34
 wce-r23-k5,bench_macs_per_cycle,36
