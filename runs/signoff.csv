@@ -265,19 +265,19 @@ wce-r23-148-base,wire_length_um,3.12699e+06
 wce-r23-148-k5,bench_kernel5_macs_per_cycle,25
 wce-r23-148-k5,bench_latency_cycles,34
 wce-r23-148-k5,bench_macs_per_cycle,36
-wce-r23-148-k5,cell_area_um2,937212
+wce-r23-148-k5,cell_area_um2,919747
 wce-r23-148-k5,core_area_um2,1.64407e+06
 wce-r23-148-k5,die_area_um2,1.7496e+06
 wce-r23-148-k5,excepted_endpoints,920
 wce-r23-148-k5,exceptions,15
-wce-r23-148-k5,hold_slack_ns,0.035713
+wce-r23-148-k5,hold_slack_ns,0.070926
 wce-r23-148-k5,max_delays_ns,6
 wce-r23-148-k5,period_ns,6.734
-wce-r23-148-k5,power_mw,38.6248
-wce-r23-148-k5,setup_slack_ns,0.73246
-wce-r23-148-k5,synth_cells,47133
-wce-r23-148-k5,timed_endpoints,31150
-wce-r23-148-k5,wire_length_um,3.35256e+06
+wce-r23-148-k5,power_mw,37.2427
+wce-r23-148-k5,setup_slack_ns,0.860705
+wce-r23-148-k5,synth_cells,47176
+wce-r23-148-k5,timed_endpoints,31171
+wce-r23-148-k5,wire_length_um,3.16953e+06
 wce-r23-base,bench_latency_cycles,34
 wce-r23-base,bench_macs_per_cycle,36
 wce-r23-base,cell_area_um2,925761
@@ -296,16 +296,16 @@ wce-r23-base,wire_length_um,3.12699e+06
 wce-r23-k5,bench_kernel5_macs_per_cycle,25
 wce-r23-k5,bench_latency_cycles,34
 wce-r23-k5,bench_macs_per_cycle,36
-wce-r23-k5,cell_area_um2,937212
+wce-r23-k5,cell_area_um2,919747
 wce-r23-k5,core_area_um2,1.64407e+06
 wce-r23-k5,die_area_um2,1.7496e+06
 wce-r23-k5,excepted_endpoints,920
 wce-r23-k5,exceptions,15
-wce-r23-k5,hold_slack_ns,0.035713
+wce-r23-k5,hold_slack_ns,0.070926
 wce-r23-k5,max_delays_ns,6
 wce-r23-k5,period_ns,6.06
-wce-r23-k5,power_mw,42.486
-wce-r23-k5,setup_slack_ns,0.058459
-wce-r23-k5,synth_cells,47133
-wce-r23-k5,timed_endpoints,31150
-wce-r23-k5,wire_length_um,3.35256e+06
+wce-r23-k5,power_mw,40.9743
+wce-r23-k5,setup_slack_ns,0.186706
+wce-r23-k5,synth_cells,47176
+wce-r23-k5,timed_endpoints,31171
+wce-r23-k5,wire_length_um,3.16953e+06
