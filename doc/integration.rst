@@ -778,7 +778,7 @@ Release 2.3
 
 Release 2.3 is release 2.2 with three faults of its RTL mended (*Interface*, Release 2.2), laid out again in release 2.0's outline with its pins, and ``ID[15:8]`` reads 0x50.
 Both revisions have release 2.0's outline and pins, and the same as each other (``make check-r23-pins``), so a chip floorplanned with releases 2.0 to 2.2 takes it unchanged; its views must be taken afresh (``make r23-handoff`` and ``make r23-handoff-148``).
-A chip sees three changes at the ports: a ``COMMIT`` or ``STATUS`` read right after ``cfg_rst_n`` alone is served, the tile latency is 34 cycles again once ``res_ready`` stays high after a stall, and the commit wait behind a held burst ends only where *Interface*, Commit says.
+A chip sees three changes at the ports: a ``COMMIT`` or ``STATUS`` read right after ``cfg_rst_n`` alone is served, the tile latency is 34 cycles again once ``res_ready`` stays high after a stall, and the commit wait behind a held burst ends only where *Interface*, Commit says, at the source's gap or beat whatever the engine still holds, with the payload of a burst sent after that point waiting at the source until the commit is taken.
 With ``res_ready`` low the engine takes one output channel fewer than release 2.2 before ``tile_ready`` falls (three in the 3x3 mode, five in the 5x5 mode), since no channel waits in the accumulators.
 
 .. list-table:: Which release serves which grade
@@ -788,13 +788,13 @@ With ``res_ready`` low the engine takes one output channel fewer than release 2.
      - Base revision
      - Second revision
    * - 148.5 MHz
-     - release 2.2 (release 2.3 meets timing and power; its sign-off is open on the mutants and the fault builds)
-     - release 2.2 (release 2.3 misses sign-off's register clock slew at one pin)
+     - release 2.2 (release 2.3 passes sign-off, not released)
+     - release 2.2 (release 2.3 passes sign-off, not released)
    * - 165 MHz
-     - release 2.2 (release 2.3 misses the clock)
-     - release 2.2 (release 2.3 misses sign-off's register clock slew at one pin)
+     - release 2.2 (release 2.3 passes sign-off, not released)
+     - release 2.2 (release 2.3 passes sign-off, not released)
 
-A chip that takes release 2.2 for a grade has the faults of *Interface*, Release 2.2. Release 2.3's views have not been written, so its power, drop and views by grade are those of the run record *Release 2.3* alone.
+Release 2.3's part of ``make signoff`` passes in both revisions at both grades from a clean checkout (run record *Release 2.3, commit gap and clock trees*), but the whole ``make signoff``, its runs under the release bars and its views have not been made at one commit, so release 2.2 serves each grade until release 2.3 is released. A chip that takes release 2.2 has the faults of *Interface*, Release 2.2. Release 2.3's power and drop by grade are those of that run record alone.
 
 Programming
 -----------

@@ -394,5 +394,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um, 82.2% and 83.2%
+   * - `Release 2.3, commit gap and clock trees <43-release-2.3-commit-gap.rst>`_
+     - 9633225, e61b17e, 1e096c0
+     - the commit wait ordered where it ends, with its bench cases and fault build; both revisions laid out again, the second at 0.88 with its clock drivers mended in the final stage; SIGNOFF PASS for all four designs
+     - +0.176 (base), +0.187 (k5) at 165 MHz; +0.850, +0.861 at 148.5 MHz
+     - 0
+     - +0.067, +0.071
+     - 0
+     - 0
+     - 1620 x 1080 um, 81.5% and 81.7%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

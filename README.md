@@ -5,7 +5,7 @@ It convolves int8 feature maps with pre-transformed kernels: 6x6 tiles from the 
 The base revision runs 3x3 kernels as F(4x4,3x3). The second revision (`REV=k5`) adds a 5x5 mode, F(2x2,5x5), chosen per pass, in the same outline with the same pins.
 It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, and from release 2.2 at 165 MHz as well, with seven SRAMs, nine product lanes and about 43,000 synthesized cells.
 
-Five layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets. Release 2.2 is release 2.1's function laid out again in the same outline with the same pins for a camera whose pipeline clock is 164.34 MHz: one layout of each revision serves both grades. Both revisions are signed off at both grades; in the second revision, 34 registers at the ends of the 5x5 input transform's longest paths take their clocks late on purpose (see Status). Release 2.3 is release 2.2 with three faults of its RTL mended (a `COMMIT` lost right after a register reset, the tile latency after a result stall, and the end of the commit wait behind a held burst; *Interface*, Release 2.2), laid out again in the same outline with the same pins and signed off at both grades; it is not yet released (see Status).
+Five layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets. Release 2.2 is release 2.1's function laid out again in the same outline with the same pins for a camera whose pipeline clock is 164.34 MHz: one layout of each revision serves both grades. Both revisions are signed off at both grades; in the second revision, 34 registers at the ends of the 5x5 input transform's longest paths take their clocks late on purpose (see Status). Release 2.3 is release 2.2 with three faults of its RTL mended (a `COMMIT` lost right after a register reset, the tile latency after a result stall, and the end of the commit wait behind a held burst; *Interface*, Release 2.2), laid out again in the same outline with the same pins, and its part of `make signoff` passes at both grades; it is not yet released (see Status).
 
 | Release 1.2.2, base revision, 1806 x 1204 um | Release 2.1, base revision, 1620 x 1080 um | Release 2.2, base revision, 1620 x 1080 um | Release 2.3, second revision, 1620 x 1080 um |
 |---|---|---|---|
@@ -13,34 +13,34 @@ Five layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose l
 
 ## Targets and results
 
-Release 2.3's figures are from the run record *Release 2.3 closure* (layouts made from the files of commit 9fb52bc, sign-off runs with `--record` on the bench of commit 467600d, record in commit fa98d21); release 2.0's and 2.1's columns have left this table for their run records. Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run records *Release 2.2 closure* (base revision, layout of commit f1650a3) and *Late capture clocks in the second revision* (second revision, layout of commit e0ef02a, sign-off record in commit fb801c2), built in the main build folder, which the release build from a fresh clone repeated to the last digit (run record *Release 2.2*). "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
+Release 2.3's figures are from the run record *Release 2.3, commit gap and clock trees* (layouts made from the files of commit 9633225 and rebuilt byte for byte in a fresh clone, sign-off figures recorded in commits e61b17e and 1e096c0); release 2.0's and 2.1's columns have left this table for their run records. Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run records *Release 2.2 closure* (base revision, layout of commit f1650a3) and *Late capture clocks in the second revision* (second revision, layout of commit e0ef02a, sign-off record in commit fb801c2), built in the main build folder, which the release build from a fresh clone repeated to the last digit (run record *Release 2.2*). "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
 
 | Target | Specified | 2.2 base, 165 MHz | 2.2 k5, 165 MHz | 2.2 base, 148.5 MHz | 2.2 k5, 148.5 MHz | 2.3 base, 165 MHz | 2.3 k5, 165 MHz | 2.3 base, 148.5 MHz | 2.3 k5, 148.5 MHz | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps, with +0.100 ns aimed at on the views | 148.5 MHz, 6.734 ns; release 2.2 also 165 MHz, 6.06 ns | +0.303 ns (views +0.237) | +0.166 ns (views +0.104) | +0.977 ns (views +0.911) | +0.840 ns (views +0.778) | +0.188 ns (final stage +0.110) | +0.058 ns (final stage -0.014) | +0.862 ns | +0.732 ns | sign-off, slack; hand-off summary |
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps, with +0.100 ns aimed at on the views | 148.5 MHz, 6.734 ns; release 2.2 also 165 MHz, 6.06 ns | +0.303 ns (views +0.237) | +0.166 ns (views +0.104) | +0.977 ns (views +0.911) | +0.840 ns (views +0.778) | +0.176 ns (final stage +0.106) | +0.187 ns (final stage +0.118) | +0.850 ns | +0.861 ns | sign-off, slack; hand-off summary |
 | Register clock, 600 ps | 50 MHz | met | met | met | met | met | met | met | met | sign-off, slack |
-| Hold at the fast and slow corners, 50 ps | no violation | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.061 ns (final stage +0.060, shift) | +0.036 ns (final stage +0.038, shift) | +0.061 ns | +0.036 ns | sign-off, slack; hand-off summary |
+| Hold at the fast and slow corners, 50 ps | no violation | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.067 ns (final stage +0.066, shift) | +0.071 ns (final stage +0.066) | +0.067 ns | +0.071 ns | sign-off, slack; hand-off summary |
 | Scan shift mode, 25 MHz | timed, every chain flushed | met, 16 chains flushed | met | met | met | met, 16 chains flushed | met, 16 chains flushed | same layout | same layout | sign-off, slack; `make check-scan` |
 | Port budgets | tile 2.7, load 3.4, result 3.0, register 10 ns | met | met | met | met | met | met | met | met | sign-off, slack and clocks |
 | Tile latency | at most 40 cycles | 34 | 34 | 34 | 34 | 34, every run, stalls included | 34 | 34 | 34 | bench, `latency_cycles` |
 | Throughput | 36 multiply-accumulates a cycle with 9 lanes | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | 36 | 36 (25 in 5x5) | bench, `macs_per_cycle` |
-| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 45,787 | 47,029 | same layout | same layout | 45,910 synthesized | 47,133 | same layout | same layout | sign-off, size |
+| Size | about 43,000 cells, about 46,500 with the 5x5 mode | 45,787 | 47,029 | same layout | same layout | 45,831 synthesized | 47,176 | same layout | same layout | sign-off, size |
 | Outline, same for both revisions | at most 1,900,000 um2, 3:2, long edge south | release 2.0's | same, pins identical | same layout | same layout | release 2.0's, by frozen | same, pins identical | same layout | same layout | sign-off, goals and frozen; `make check-compact-pins`, `make check-r22-pins` |
-| Utilization, starting and final standard-cell share | the ceiling that routing sets (release 2.2: 74.7% and 82.2%) | 73.1%, 81.0% | 74.4%, 82.1% | same layout | same layout | **not met**: 82.2% final, just above the bound | **not met**: 83.2% final | same layout | same layout | floorplan check, `make check-final` |
+| Utilization, starting and final standard-cell share | the ceiling that routing sets (release 2.2: 74.7% and 82.2%) | 73.1%, 81.0% | 74.4%, 82.1% | same layout | same layout | 73.4%, 81.5% | 74.6%, 81.7% | same layout | same layout | floorplan check, `make check-final` |
 | Ports, pin order and pins | release 1.2's: streams south in the line buffer's order, register port west | release 2.0's, by frozen | same | same layout | same layout | release 2.0's, by frozen | same | same layout | same layout | sign-off, frozen; `make check-final` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | same layout | same layout | as required | as required | same layout | same layout | `make check-final`, sign-off routing |
-| Clock slew at the register pins (typical) | under 150 ps | 96.5 ps | 149.3 ps | same layout | same layout | 106.2 ps | 113.5 ps | same layout | same layout | sign-off, clocks |
-| Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | 249 ps | 243 ps | same layout | same layout | **not met**: 268 ps at one root branch | **not met**: 295 ps at a late clock's buffer | same layout | same layout | `make check-final` (sign-off does not judge the limit, `signoff/pending`) |
-| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | 2.010 ns, 0.307 ns | 1.968 ns, 0.981 ns with 34 registers late on purpose; 0.415 ns without them (more than 2.1's) | same layout | same layout | 1.902 ns, 0.680 ns (final-layout check) | 1.941 ns, 0.855 ns (final-layout check) | same layout | same layout | sign-off, clocks |
-| Static IR drop, sign-off workload | within 2.5% per rail | 0.204% | 0.214% | 0.184% | 0.194% | 0.117% | 0.147% | 0.106% | 0.133% | sign-off, ir |
+| Clock slew at the register pins (typical) | under 150 ps | 96.5 ps | 149.3 ps | same layout | same layout | 114.8 ps | 103.5 ps | same layout | same layout | sign-off, clocks |
+| Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | 249 ps | 243 ps | same layout | same layout | 233 ps | 221 ps | same layout | same layout | `make check-final` (sign-off does not judge the limit, `signoff/pending`) |
+| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | 2.010 ns, 0.307 ns | 1.968 ns, 0.981 ns with 34 registers late on purpose; 0.415 ns without them (more than 2.1's) | same layout | same layout | 1.919 ns, 0.596 ns (final-layout check) | 1.924 ns, 0.909 ns (final-layout check) | same layout | same layout | sign-off, clocks |
+| Static IR drop, sign-off workload | within 2.5% per rail | 0.204% | 0.214% | 0.184% | 0.194% | 0.217% | 0.114% | 0.198% | 0.102% | sign-off, ir |
 | Full scan | throughout | 7,006 flip-flops on 16 chains | 7,008 on 16 chains | same layout | same layout | 16 chains flushed | 16 chains flushed | same layout | same layout | `make check-scan` |
 | Reset checks | outputs defined after reset | pass | pass | same layout | same layout | pass | pass | same layout | same layout | `make check-reset` |
 | DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
-| F1 fault and release 1.1's guards | caught | caught | caught | caught | caught | caught | caught | caught | caught | sign-off, faults |
-| Spare cells | about 2%, every cell within about 150 um of a whole group | 854 (1.87%), 147.7 um | 868 (1.85%), 147.0 um | same layout | same layout | 882 (1.92%) | 896 (1.90%) | same layout | same layout | spare plan reports |
-| Current density, sign-off workload, typical | under the kit's DC limits (105 C) | 3.8x | 3.1x | - | - | 2.7x | 3.2x | - | - | `make check-current` |
+| F1 fault and release 1.1's guards | caught | caught | caught | caught | caught | caught, and the commit-gap build | caught, and the commit-gap build | caught, and the commit-gap build | caught, and the commit-gap build | sign-off, faults |
+| Spare cells | about 2%, every cell within about 150 um of a whole group | 854 (1.87%), 147.7 um | 868 (1.85%), 147.0 um | same layout | same layout | 896 (1.96%), 147.9 um | 868 (1.84%), 147.9 um | same layout | same layout | spare plan reports |
+| Current density, sign-off workload, typical | under the kit's DC limits (105 C) | 3.8x | 3.1x | - | - | 3.0x | 3.7x | - | - | `make check-current` |
 | Hand-off views against sign-off | within 20 ps | not met: setup 66 ps, hold 114 ps low (slow) | not met: setup 62 ps | not met: setup 66 ps | not met: setup 62 ps | not written | not written | not written | not written | hand-off summary; open item (see Status) |
-| Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | **39.61 mW** | **41.63 mW** | **36.11 mW** | **37.84 mW** | **40.55 mW** | **42.49 mW** | **36.98 mW** | **38.62 mW** | sign-off, power |
+| Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | **39.61 mW** | **41.63 mW** | **36.11 mW** | **37.84 mW** | **40.33 mW** | **40.97 mW** | **36.75 mW** | **37.24 mW** | sign-off, power |
 | Power on the sustained workload (typical) | stated | 60.20 mW | 61.62 mW | 54.11 mW | 55.47 mW | not run | not run | not run | not run | sign-off, power with the sustained run (`make sustained-power`) |
 
 Power on the sign-off workload at the typical corner by group (`make compact-power-groups`, `make r21-power-groups`, `make r22-power-groups`; a buffer's switching power is that of the net it drives):
@@ -57,7 +57,7 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 ## Status
 
-**Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst could end before the source's gap and start the next pass on old kernels. Each mend is at its cause (run record *Release 2.3*), and the bench cases that show the faults fail on release 2.2 and pass on release 2.3 in both revisions and both simulators. Latency is judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's patched copy. The bench also has cases for the mutants that had survived on release 2.3 and gives the reason for the two that no input can show; one control mutant of the 148.5 MHz draw still survives it (run record *Release 2.3 closure*). Both revisions were laid out again with release 2.2's flow. The final repair stage's late capture clocks are bounded (*Design review*, S2 to S4), a clock driver that sizing would move more than 10 um keeps its size, a register clock pin over 0.185 ns at the slow corner takes a buffer of its own, and in the base revision, placed at a lower density, a weak driver on a path under the margin takes drive 4 in place. At sign-off (run record *Release 2.3 closure*; layouts made from the files of commit 9fb52bc, runs with `--record` on the bench of commit 467600d) release 2.3 is **signed off at both grades**: `signoff run signoff/wce_r23.toml` gave SIGNOFF PASS for `wce-r23-base` and `wce-r23-k5` at 165 MHz (setup +0.188 ns and +0.058 ns, hold +0.061 ns and +0.036 ns, 40.55 mW and 42.49 mW), and `signoff run signoff/wce_r23_148.toml` for `wce-r23-148-base` and `wce-r23-148-k5` at 148.5 MHz (setup +0.862 ns and +0.732 ns, 36.98 mW and 38.62 mW), 31 checks passed in each, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and 26 of 30 mutants caught (18 or 19 of the 20 control mutants). The project's checks on both layouts: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass, the outline and all 348 pins equal release 2.0's in each revision, and every segment and via of the supply grid is within the kit's DC current limits on the sign-off workload (worst margin 2.7x and 3.2x). The final-layout check fails on both (pending row `r23-final-layout`): one pin of each is over the constraints' clock transition limit of 0.25 ns at the slow corner (268 ps on a branch of `core_clk`'s root in the base revision, 295 ps at a late capture clock's buffer in the second), and the final utilization is above the 82.2% bound (82.2% and 83.2%), though both layouts route clean. Not done for release 2.3: the hand-off views, the power by group and the sustained workload, a rebuild from a clean clone and `signoff run --release`. **Release 2.2 (commit 1017912) remains the released layout** until release 2.3 is built from a clean clone and released.
+**Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst did not end where the source's gap or a burst into neither half nor slots ends it, so that the next pass could start on old kernels or on words sent after the gap. Each mend is at its cause (run records *Release 2.3* and *Release 2.3, commit gap and clock trees*): the load unit now orders the commit where the wait ends, whatever it still holds of the bursts before that point, and keeps the payload of a later burst at the source until the commit is taken. The bench cases that show the faults fail without the mends and pass with them in both revisions, and a fault build that takes the commit-gap mend back is caught by sign-off. Latency is judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's patched copy. Both revisions were laid out again with release 2.2's flow and release 2.3's final stage, which bounds the late capture clocks (*Design review*, S2 to S4), gives far register clock pins buffers of their own and, in the second revision, mends the clock drivers that sizing cannot and sizes the drivers of the SRAMs' tied test pins by their routed wire; the base revision is placed at 0.80 and the second at 0.88. At sign-off (run record *Release 2.3, commit gap and clock trees*) release 2.3's part of `make signoff` passes from a clean checkout: in a fresh clone with an empty build folder and an empty HOME, `make REV=base signoff-r23-rev` at commit e61b17e, and at commit 1e096c0, which adds the second revision's recorded figures, the same target's two sign-off runs of the second revision side by side, `make REV=k5 r23-checks` and `make check-r23-pins`, gave SIGNOFF PASS for `wce-r23-base` and `wce-r23-k5` at 165 MHz (setup +0.176 ns and +0.187 ns, hold +0.067 ns and +0.071 ns, 40.33 mW and 40.97 mW) and for `wce-r23-148-base` and `wce-r23-148-k5` at 148.5 MHz (setup +0.850 ns and +0.861 ns, 36.75 mW and 37.24 mW), 31 checks passed in each, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault, both release 1.1 guards and the commit-gap build caught, and 26 of 30 mutants caught (19 of the 20 control mutants). The clone first rebuilt release 2.0's layouts, byte for byte as released, which the frozen check reads; releases 1.0 to 2.2 were not signed off again, so the whole `make signoff` that the requirements name has not been run at one commit. The project's checks on both layouts: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass, the outline and all 348 pins equal release 2.0's in each revision, every pin of the clock trees is within the constraints' 0.25 ns at each corner (233 ps and 221 ps at the slow corner), the final utilization is 81.5% and 81.7% against the 82.2% bound, and every segment and via of the supply grid is within the kit's DC current limits on the sign-off workload (worst margin 3.0x and 3.7x). Not done for release 2.3: the rest of `make signoff`, `signoff run --release`, the hand-off views, the power by group and the sustained workload. **Release 2.2 (commit 1017912) remains the released layout** until release 2.3 is released.
 
 **Release 2.2** of both revisions is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed.
 
@@ -80,9 +80,9 @@ Closed in releases 1.2.2 to 2.2: function (bench, 100% of lines, 99.4% and 99.5%
 
 Open and noted:
 
-- Release 2.3: both layouts miss the final-layout check's clock transition limit at one pin (268 ps and 295 ps against 250 ps at the slow corner) and its utilization bound (82.2% and 83.2% against 82.2%) (`signoff/pending`, `r23-final-layout`); their hand-off views, power by group and sustained workload were not run, and release 2.3 was not rebuilt from a clean clone or run with `--release`.
-- Release 2.3's mutants: 26 of 30 caught in all four sign-off runs. The survivors `cfg_clamp_lo` and the SRAM clock pin have reasons, and the two move-logic mutants of `u_mac_array` a reason argued by hand over the tile admission, not by a tool; the control mutant of the queue entry's header flag survives the bench in the 148.5 MHz runs, where no case catches it (`tb/README.rst`).
-- Release 2.3's final stage was tried on one routed database of each revision. Its weak-driver sizing serves the base revision alone; on the second revision it was tried only together with holding each late-clock buffer at once, and that trial diverged (-1.45 ns in its second round). A clock driver whose revert restores its place keeps the orientation that the legalizer gave it; the final placement check judges the result.
+- Release 2.3: the hand-off views, the power by group and the sustained workload were not run on its layouts.
+- Release 2.3's mutants: 26 of 30 caught in all four sign-off runs, which draw the same mutants. The survivors `cfg_clamp_lo` and the SRAM clock pin have reasons, the two move-logic mutants of `u_mac_array` a reason argued by hand over the tile admission, not by a tool, and the control mutant `port_ready` never reset its reason (`tb/README.rst`).
+- Release 2.3's final-stage settings were chosen by trials on one routed database of each revision, and the second revision's placement density among four by the congestion at global routing (run record *Release 2.3, commit gap and clock trees*). Two of the second revision's settings, a tree buffer tried among its far loads and a register clock buffer's hold taken at the fast corner, changed nothing where they were compared, and stay because the layout was made with them. The base revision's weak-driver sizing was not tried on the second revision's new layout. A clock driver whose revert restores its place keeps the orientation that the legalizer gave it; the final placement check judges the result. In the second revision the rows beside the SRAMs are full, and the final stage's repairs found sites 150 to 600 um from where they were asked for.
 - Release 2.2's second revision meets 165 MHz only with 34 registers clocked late on purpose, 0.12 to 0.77 ns after the other registers of their leaf at sign-off's slow corner (0.12 to 0.41 ns by the final stage's estimate before routing), through 53 buffers that the repairs placed where the rows had room, up to 427 um apart; the clock of a late register runs 334 um from its leaf on average and 860 um at most, against 70 um direct (run record *Late capture clocks in the second revision*). The clock transition limit and sign-off's register clock slew hold with 7 ps and 0.7 ps to spare (243 of 250 ps at the slow corner, 149.3 of 150 ps typical), utilization is 82.1% against the 82.2% bound, and hold at the fast corner fell from +0.084 to +0.049 ns on the late registers' own inputs. The stage's settings were chosen from nine runs on one layout; three diverged (to -0.27 and -4.7 ns). No RTL stage was added, since the locked bench holds the latency at 34 cycles.
 - Release 2.2's second revision's tree has 0.981 ns of skew at sign-off's slow corner with the late registers, and 0.415 ns without them (1.836 to 2.251 ns), against release 2.1's 0.275 ns; its mean insertion is 1.968 ns against 1.954 ns. The base revision's is below release 2.1's in both (2.010 and 0.307 ns against 2.034 and 0.309 ns).
 - The router's timer read a 0.19 ns edge on a weakly driven SRAM mask net where OpenSTA reads 0.97 ns, so release 2.2's flow has OpenSTA name such drivers before its final stage (`tools/README.rst`). Other nets of that kind are seen only where OpenSTA reads them over their limit.
@@ -90,11 +90,10 @@ Open and noted:
 - Release 2.1's second revision keeps +0.074 ns of setup at sign-off and +0.016 ns on its hand-off views at the slow corner. The load unit's path lost 0.68 ns in the first round of the routed repair, when the wires of that round's new buffers were routed beside three of its nets, and nothing after that round, the last stage included, changed it; the routed repair times the block with the kit's Liberty, on which both of its worst paths fail (run record *Final repair stage*). Release 2.2 at 148.5 MHz replaces it.
 - Release 2.1's data gating and its last routed stage came after the plan's review and were reviewed by reading on their own (*Design review*, item W6). The power's saving by measure is read from the group tables of the two releases, not from layouts of one measure at a time (run record *Release 2.1 closure*).
 - Release 2.1's placed netlist fills 74.0% (base) and 74.7% (k5) of the free core. Its floorplan check holds it to 75%, raised after its layouts; the ceiling derived from routability is 74.7% (*Specification*, Release 2.2, Utilization ceiling), which leaves release 2.1's second revision no headroom for a base-layer fix.
-- The interface's commit rule after a carried burst into the new pass's half or slots whose last words are still to be written: a gap of three cycles may end the wait or not (*Interface*, section Commit). Release 2.3's bench tries 29 chains behind a held burst and the earlier carried-gap cases; a scratch sweep of 235 chains per revision gave no wrong outcome, in one simulator and two seeds.
 
 - Hand-off views against sign-off (above): 71 ps (1.2.2 base), 100 ps (1.2.2 k5), 43 ps (2.0 base) and 114 ps (2.0 k5) low in functional setup at the slow corner, and up to 35 ps in shift setup there; every other figure within 20 ps. Release 2.0's second revision keeps only +0.022 ns on its views, since the flow's routed repair on the router's extraction could not lift its adder tree to the repair's 0.1 ns margin. Of its 114 ps, 63 ps are the via enclosures and the cells' Metal1 that sign-off leaves out.
 - Release 2.0's second revision meets the clock with +0.136 ns at sign-off, on the 5x5 input transform's adder tree, against +0.364 ns in release 1.2. The outline is not the cause: the outline trial of the same size kept +0.519 ns at global routing, and the margin was lost in the repair of the global-routing stage, which pulled the tree's cells apart (run record *Second revision's margin in the compact derivative*).
-- The commit rule's limits: a burst that touches neither the new pass's half nor its slots ends the wait only with two or more payload beats, and a gap at the source only with three cycles or more of `load_valid` low (*Interface*, section Commit). In release 2.3 the wait ends at the source's gap or at such a burst's first payload beat that is not its final one, whatever the engine still holds of the bursts before it; a burst of two payload beats into neither, followed at once by a burst into the new pass's half, lets the commit be taken at the edge at which that next header is taken, with no cycle to spare. A source that stalls inside a held burst holds every commit back.
+- The commit rule's limits: a burst that touches neither the new pass's half nor its slots ends the wait only with two or more payload beats, and a gap at the source only with three cycles or more of `load_valid` low (*Interface*, section Commit). From release 2.3 the wait ends there whatever the engine still holds of the bursts before it, and the payload of a burst whose header comes after that point waits at the source until the commit is taken, which a burst into neither half nor slots there also does. A source that stalls inside a held burst holds every commit back.
 - In release 1.2.2, 9 (base) and 10 (k5) spare flip-flops hang on leaf buffers of the SRAM clock branch and lead the mean register clock arrival by up to 1.16 ns and 1.63 ns at the slow corner (run record *Figures behind the open items*); a metal fix that takes one must be timed with that lead. Release 2.0 puts every spare flip-flop on the register tree, but the tree builder hangs an isolated one on a far leaf, up to 246 um away in the base revision.
 - The unloaded tie cell of each release bit has no wire in release 1.2.2. Release 2.0 gives each a routed stub to a diode beside the read-path pin (2.0 to 37.5 um of wire).
 - Release 2.0's decap holds 0.22 nF (base) against release 1.2's 1.16 nF, since the smaller outline leaves fewer free sites.
