@@ -376,7 +376,7 @@ A burst that touches neither but has fewer than two payload beats is carried alo
 The wait ends at that beat or gap whatever the engine still holds of the bursts before it, and no gap of three cycles or more is left free.
 The commit is then taken once the words of those earlier bursts that go into the new pass's half or slots are written, and before any burst whose header the source sends after that point.
 A burst of the new pass that comes after that point is held off until the new pass ends, as any load into a half or slot in use is, and the new pass runs on the half and slots as they were.
-Its header is taken, and its first payload beat is taken only once the new pass has started, so a burst into neither that comes there may wait at the source for the commit as well.
+Any burst whose header comes after that point has its header taken but none of its payload beats before the new pass has started, so a burst into neither that comes there may also wait at the source for the commit.
 A source that needs every load of the new pass in place must therefore send them ahead of any burst that touches neither, or write the commit only after they have been taken.
 For a pass of up to 12 output channels the scale slots can alternate between 0 to 11 and 12 to 23, so that the next pass's scales load while the current pass runs.
 A pass of more than 12 output channels must be ordered as: pass end, scale load, commit.
