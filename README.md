@@ -150,7 +150,7 @@ Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are
 | `make ir-pitch PITCH=300 REV=base` | sign-off's IR check alone on the release 1.2 layout, with the chip's straps every `PITCH` um per net, the feed points and configuration in `build/ir-pitch/PITCH-REV` and the run in `build/signoff/ir-PITCH-REV` |
 | `make power-groups REV=base` | the sign-off workload's power by group (clock network, registers, logic, SRAMs, leakage) and the share of register clock pins behind a clock gate, from the release 1.2 sign-off run's instance table, in `build/power-groups/REV.tsv` |
 
-`make test` took 13.6 minutes for both revisions from a fresh clone with an empty HOME and only the system's PATH (`.ci/run` at commit 1f7ab3c, 7 threads a revision, alone on the machine; 5 passed, 0 failed), and 15.7 minutes at commit 25c5fec beside other runs, of which sign-off's function checks on release 2.3's patched copy took about 11 minutes a revision, mutants 648 to 652 s of it. `make test-releases` runs the older releases' checks, which CI also ran up to commit 5437906, where it took 20.6 minutes. `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
+`make test` took 12.0 minutes for both revisions from a fresh clone with an empty HOME and only the system's PATH (`.ci/run` at commit 4c0214a, 7 threads a revision, alone on the machine; 5 passed, 0 failed), and 15.7 minutes at commit 25c5fec beside other runs, of which sign-off's function checks on release 2.3's patched copy took about 11 minutes a revision, mutants 648 to 652 s of it. `make test-releases` runs the older releases' checks, which CI also ran up to commit 5437906, where it took 20.6 minutes. `REV` is `base` unless given. `build/` may be a link to a kept folder. Stages are redone when the content of their inputs changes.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the installed OpenROAD flow platform in `$FLOW_HOME`, Verilator, KLayout, OpenROAD, OpenSTA, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
 Synthesis, placement and routing, simulation and the equivalence check run on the tools named in `tools/`, whose notes give their versions and the step that each runs.
