@@ -118,4 +118,5 @@ Release 2.3's part of ``make signoff`` was run in a fresh clone with an empty bu
 
 The figures equal the main build's. In both revisions the final netlists are EQUIVALENT to the RTL, the enable checks, scan shift and reset pass, the final-layout check passes (every clock-tree pin within 0.25 ns at each corner, the worst 233 ps and 221 ps at the slow corner, 81.5 % and 81.7 % utilization against 82.2 %), every segment and via of the grid is within its limit (worst margin 3.0x and 3.7x), and the outline and pins equal each other's and release 2.0's. CI's flow steps for release 2.3 (``make REV=REV test-r23``) passed in the main build for both revisions, and ``.ci/run`` in a fresh clone of commit 4c0214a with an empty HOME and the system's PATH gave 5 passed, 0 failed in 12.0 minutes.
 
-Not run: the rest of ``make signoff`` (releases 1.0 to 2.2) in the clone, ``signoff run --release``, the hand-off views, the power by group and the sustained workload for release 2.3. The final stage's script changed since release 2.2's layouts were last rebuilt (commit 0d16de1); each change acts only under settings that release 2.2 does not set, or keeps its former value by default, but release 2.2's layouts were not rebuilt to show it.
+Not run: the rest of ``make signoff`` (releases 1.0 to 2.2) in the clone, ``signoff run --release``, the hand-off views, the power by group and the sustained workload for release 2.3.
+The final stage's script changed after release 2.2's layouts were last rebuilt (commit 0d16de1); each change acts only under settings that release 2.2 does not set, or keeps its former value by default. Both release 2.2 layouts were rebuilt from their routed rounds in the main build at commit f461231 with the same DEF as released (46d98d1f8a606590 and 3bddda5cb7732cb4).

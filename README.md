@@ -61,7 +61,7 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 **Release 2.2** of both revisions is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed.
 
-Release 2.2 was built and signed off in a fresh clone with an empty build folder (run record *Release 2.2*). `make -j 2 signoff`, started at commit 01ce083 and cut short by a restart of the machine during release 2.1's last checks, rebuilt releases 1.0 to 2.1, every layout byte for byte (DEF) as released, and gave SIGNOFF PASS for releases 1.2.2, 2.0 and 2.1 of both revisions; `make -j 2 signoff-r22` at commit fb801c2 rebuilt release 2.2 as closed and gave SIGNOFF PASS for all four designs with the project's checks passing, and release 2.1's remaining checks of the second revision and its pins were run afterwards on the same build. `signoff run --release` then gave SIGNOFF PASS for `wce-r22-base`, `wce-r22-k5`, `wce-r22-148-base` and `wce-r22-148-k5` (32 passed each). **Release 2.2 is released at commit 1017912.** `make REV=REV r22-handoff` and `r22-handoff-148` passed for both revisions in the same clone, with views equal to the main build's. The commits after it change documents, CI's install of pytest and a note in the final stage's script, after which both release 2.2 layouts were rebuilt byte for byte in the main build (commit 2a23a6d, and again at commit 0d16de1 after release 2.3's changes to the final stage's script); CI passed at a69a0bc and again at cbb1af7 (17 passed, 0 failed, 607 s).
+Release 2.2 was built and signed off in a fresh clone with an empty build folder (run record *Release 2.2*). `make -j 2 signoff`, started at commit 01ce083 and cut short by a restart of the machine during release 2.1's last checks, rebuilt releases 1.0 to 2.1, every layout byte for byte (DEF) as released, and gave SIGNOFF PASS for releases 1.2.2, 2.0 and 2.1 of both revisions; `make -j 2 signoff-r22` at commit fb801c2 rebuilt release 2.2 as closed and gave SIGNOFF PASS for all four designs with the project's checks passing, and release 2.1's remaining checks of the second revision and its pins were run afterwards on the same build. `signoff run --release` then gave SIGNOFF PASS for `wce-r22-base`, `wce-r22-k5`, `wce-r22-148-base` and `wce-r22-148-k5` (32 passed each). **Release 2.2 is released at commit 1017912.** `make REV=REV r22-handoff` and `r22-handoff-148` passed for both revisions in the same clone, with views equal to the main build's. The commits after it change documents, CI's install of pytest and a note in the final stage's script, after which both release 2.2 layouts were rebuilt byte for byte in the main build (commit 2a23a6d, and again at commits 0d16de1 and f461231 after release 2.3's changes to the final stage's script); CI passed at a69a0bc and again at cbb1af7 (17 passed, 0 failed, 607 s).
 
 
 **Release 2.1** of both revisions is **signed off**: `signoff run signoff/wce_r21.toml` gave SIGNOFF PASS for `wce-r21-base` and `wce-r21-k5`, under the locked limits (40 mW on the workload, release 2.0's outline), with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing: equivalence of the final netlists with the patched RTL, the bench with the checks that no held register is read, scan, reset, clock trees, layers, pins and current density (run record *Release 2.1 closure*). The power was analysed before any change (run record *Power analysis of release 2.0 and the plan of release 2.1*), and the plan was reviewed by reading before its first layout (*Design review*, items W1 to W5; its later changes, item W6). The review of release 2.0 is closed in items J1 to J3: the commit gap after a carried burst is stated as the RTL keeps it, four cycles, with four new bench cases (run record *Commit gap after a carried burst*); the second revision's margin in release 2.0 was lost in the repair at global routing, not to the outline or the spare cells (run record *Second revision's margin in the compact derivative*); and release 2.0's figures have their run record (*Figures of release 2.0*).
