@@ -230,28 +230,40 @@ include flow/handoff.mk
 
 # measures of the final layout: clock trees and clock-pin slews (ps) for each corner and mode, one
 # session each, the transition at every pin of the clock trees against the constraints' clock
-# transition limit, then size, layers and pins
+# transition limit, then size, layers and pins. With CHECK_SIGNOFF naming a sign-off run of this
+# layout, the clock trees are measured and judged on that run's extraction too.
 CHECK_DIR = build/checks-final-$(REV)
 CHECK_INPUT = $(PNR_DIR)/6_final.odb
 CHECK_CONSTRAINTS ?= constraints
 FORBIDDEN_LAYER ?= TopMetal2
+CHECK_SIGNOFF ?=
 export CHECK_DIR CHECK_INPUT CHECK_CONSTRAINTS FORBIDDEN_LAYER
 
 .PHONY: check-final
 check-final:
 	mkdir -p $(CHECK_DIR)
-	printf '%-16s %-5s %-8s %-17s  %-5s  %-13s  %9s  %9s  %9s  %s\n' corner mode clock "insertion ns" skew "SRAM - mean" \
-	  "reg slew" "gate slew" "SRAM slew" "port registers: stream, count, lowest and highest against the mean" > $(CHECK_DIR)/summary.txt
-	printf '%-16s %-5s %-22s %6s %9s %9s %6s  %s\n' corner mode "clock tree pins" count "worst ps" "limit ps" over \
+	printf '%-16s %-5s %-8s %-8s %-17s  %-5s  %-13s  %9s  %9s  %9s  %s\n' corner mode extract clock "insertion ns" skew \
+	  "SRAM - mean" "reg slew" "gate slew" "SRAM slew" "port registers: stream, count, lowest and highest against the mean" \
+	  > $(CHECK_DIR)/summary.txt
+	printf '%-16s %-5s %-8s %-22s %6s %9s %9s %6s  %s\n' corner mode extract "clock tree pins" count "worst ps" "limit ps" over \
 	  "worst pin (clock)" > $(CHECK_DIR)/transition.txt
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in func shift; do \
-	    CORNER=$$corner MODE=$$mode $(PNR) flow/check_final.tcl > $(CHECK_DIR)/$${corner}_$$mode.log 2>&1 \
+	    CHECK_SPEF= CORNER=$$corner MODE=$$mode $(PNR) flow/check_final.tcl > $(CHECK_DIR)/$${corner}_$$mode.log 2>&1 \
 	      || { tail -n 5 $(CHECK_DIR)/$${corner}_$$mode.log; status=1; }; \
 	  done; \
 	done; \
-	CORNER= MODE= $(PNR) flow/check_final.tcl > $(CHECK_DIR)/layout.log 2>&1 || { tail -n 5 $(CHECK_DIR)/layout.log; status=1; }; \
+	if [ -n "$(CHECK_SIGNOFF)" ]; then \
+	  python3 flow/signoff_input.py $(CHECK_SIGNOFF)/report.json $(PNR_DIR)/6_final.def || status=1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    for mode in func shift; do \
+	      CHECK_SPEF=$(CHECK_SIGNOFF)/parasitics/$$corner.spef CORNER=$$corner MODE=$$mode $(PNR) flow/check_final.tcl \
+	        > $(CHECK_DIR)/$${corner}_$${mode}_signoff.log 2>&1 || { tail -n 5 $(CHECK_DIR)/$${corner}_$${mode}_signoff.log; status=1; }; \
+	    done; \
+	  done; \
+	fi; \
+	CHECK_SPEF= CORNER= MODE= $(PNR) flow/check_final.tcl > $(CHECK_DIR)/layout.log 2>&1 || { tail -n 5 $(CHECK_DIR)/layout.log; status=1; }; \
 	cat $(CHECK_DIR)/summary.txt $(CHECK_DIR)/transition.txt; \
 	exit $$status
 

@@ -15,11 +15,24 @@ read_lef $lef_dir/sg13g2_stdcell.lef
 foreach sram $srams {
   read_lef $lef_dir/$sram.lef
 }
+# With CHECK_SPEF set, the clock trees are timed on that SPEF, a sign-off run's extraction of this
+# corner, with the flow platform's Liberty that sign-off reads; otherwise on the routed block's own
+# extraction with the kit's Liberty.
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set extraction [expr {$spef eq "" ? "router" : "signoff"}]
 if {$corner ne ""} {
   set sram_corner [string map {m40C m55C} $corner]
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-  foreach sram $srams {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  if {$spef eq ""} {
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+    foreach sram $srams {
+      read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+    }
+  } else {
+    set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+    read_liberty $platform_lib/sg13g2_stdcell_$corner.lib
+    foreach sram $srams {
+      read_liberty $platform_lib/${sram}_$sram_corner.lib
+    }
   }
 }
 if {[file extension $layout] eq ".def"} {
@@ -113,12 +126,23 @@ if {$corner ne ""} {
   trace remove execution set_max_transition enter record_clock_transition
   set_propagated_clock [all_clocks]
 
-  # the routed block's own extraction at this corner, as the hand-off SPEF is made
-  source $flow_dir/extract.tcl
-  set stem $check_dir/parasitics_$mode
-  write_corner_spefs $stem [list $corner [dict get $extract_scales $corner]]
-  read_corner_spefs $stem [list $corner]
-  file delete ${stem}_$corner.spef
+  # the routed block's own extraction at this corner, as the hand-off SPEF is made, or sign-off's
+  if {$spef eq ""} {
+    source $flow_dir/extract.tcl
+    set stem $check_dir/parasitics_$mode
+    write_corner_spefs $stem [list $corner [dict get $extract_scales $corner]]
+    read_corner_spefs $stem [list $corner]
+    file delete ${stem}_$corner.spef
+  } else {
+    if {![file isfile $spef] || [file size $spef] == 0} {
+      error "no sign-off extraction at $spef"
+    }
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    if {$divider ne "/"} {
+      error "$spef divides names with '$divider', which this session does not read"
+    }
+    read_spef $spef
+  }
 
   # sign-off holds port registers to the larger of 2 % of the period and 300 ps about the mean
   set streams {
@@ -139,7 +163,7 @@ if {$corner ne ""} {
   }
   set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
   if {[$block findInst sram_clock_tap] eq "NULL"} {
-    fail "$corner $mode: no sram_clock_tap, so no spare flip-flop can be traced to the SRAM branch"
+    fail "$corner $mode $extraction: no sram_clock_tap, so no spare flip-flop can be traced to the SRAM branch"
   }
   set clock_slew_limit 0.150
 
@@ -173,14 +197,14 @@ if {$corner ne ""} {
       }
     }
     if {![dict size $arrival]} {
-      fail "$corner $mode: $clock reaches no register"
+      fail "$corner $mode $extraction: $clock reaches no register"
       continue
     }
     set times [dict values $arrival]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set first [tcl::mathfunc::min {*}$times]
     set last [tcl::mathfunc::max {*}$times]
-    set row [format "%-16s %-5s %-8s %5.3f %5.3f %5.3f  %5.3f" $corner $mode $clock $first $mean $last [expr {$last - $first}]]
+    set row [format "%-16s %-5s %-8s %-8s %5.3f %5.3f %5.3f  %5.3f" $corner $mode $extraction $clock $first $mean $last [expr {$last - $first}]]
     if {[llength $sram_arrival]} {
       append row [format "  %+6.3f %+6.3f" [expr {[tcl::mathfunc::min {*}$sram_arrival] - $mean}] [expr {[tcl::mathfunc::max {*}$sram_arrival] - $mean}]]
     } else {
@@ -212,14 +236,14 @@ if {$corner ne ""} {
         }
       }
       if {![llength $offsets]} {
-        fail "$corner $mode: $stream reaches no $clock register"
+        fail "$corner $mode $extraction: $stream reaches no $clock register"
         continue
       }
       set low [tcl::mathfunc::min {*}$offsets]
       set high [tcl::mathfunc::max {*}$offsets]
       append row [format "  %s %d %+6.3f %+6.3f" $stream [llength $offsets] $low $high]
       if {max(-$low, $high) > $tolerance} {
-        fail [format "%s %s: %s registers lie %.3f ns from the %s mean, %.3f ns allowed" $corner $mode $stream [expr {max(-$low, $high)}] $clock $tolerance]
+        fail [format "%s %s %s: %s registers lie %.3f ns from the %s mean, %.3f ns allowed" $corner $mode $extraction $stream [expr {max(-$low, $high)}] $clock $tolerance]
       }
     }
     note $row
@@ -233,8 +257,8 @@ if {$corner ne ""} {
     }
     if {[llength $leads]} {
       set leads [lsort -real -index 0 $leads]
-      note [format "%-16s %-5s %-8s %d spare flip-flops on the SRAM branch lead the register mean by %.3f to %.3f ns, the most %s" \
-        $corner $mode $clock [llength $leads] [lindex $leads 0 0] [lindex $leads end 0] [lindex $leads end 1]]
+      note [format "%-16s %-5s %-8s %-8s %d spare flip-flops on the SRAM branch lead the register mean by %.3f to %.3f ns, the most %s" \
+        $corner $mode $extraction $clock [llength $leads] [lindex $leads 0 0] [lindex $leads end 0] [lindex $leads end 1]]
     }
 
     # every spare flip-flop's arrival against the register mean, for a metal fix that takes one
@@ -246,15 +270,15 @@ if {$corner ne ""} {
     }
     if {[llength $offsets]} {
       set offsets [lsort -real -index 0 $offsets]
-      note [format "%-16s %-5s %-8s %d spare flip-flops arrive %+.3f to %+.3f ns from the register mean, the earliest %s, the latest %s" \
-        $corner $mode $clock [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [lindex $offsets 0 1] [lindex $offsets end 1]]
+      note [format "%-16s %-5s %-8s %-8s %d spare flip-flops arrive %+.3f to %+.3f ns from the register mean, the earliest %s, the latest %s" \
+        $corner $mode $extraction $clock [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [lindex $offsets 0 1] [lindex $offsets end 1]]
     }
 
     # Register clock pins are reported, not judged, because sign-off holds them to the limit at
     # the typical corner alone. It judges no SRAM clock pin, so these are held to the same limit
     # here, at every corner.
     if {$sram_slew > $clock_slew_limit} {
-      fail [format "%s %s: %s slew at an SRAM clock pin %.0f ps, %.0f ps allowed" $corner $mode $clock \
+      fail [format "%s %s %s: %s slew at an SRAM clock pin %.0f ps, %.0f ps allowed" $corner $mode $extraction $clock \
         [expr {1000 * $sram_slew}] [expr {1000 * $clock_slew_limit}]]
     }
   }
@@ -297,7 +321,7 @@ if {$corner ne ""} {
             set library_cell [get_lib_cells -of_objects $cell]
             if {[string match sg13g2_*lgcp_* $ref]} {
               if {[get_property $load lib_pin_name] ne "CLK"} {
-                fail "$corner $mode: $name reaches [get_full_name $load], not the clock pin of its clock gate"
+                fail "$corner $mode $extraction: $name reaches [get_full_name $load], not the clock pin of its clock gate"
                 continue
               }
               lappend loads $load gate_clock
@@ -306,7 +330,7 @@ if {$corner ne ""} {
             } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
               lappend loads $load buffer_input
             } else {
-              fail "$corner $mode: $name reaches [get_full_name $load] of a $ref, neither a buffer, a clock gate nor a register"
+              fail "$corner $mode $extraction: $name reaches [get_full_name $load] of a $ref, neither a buffer, a clock gate nor a register"
             }
           }
         }
@@ -325,7 +349,7 @@ if {$corner ne ""} {
     sram "SRAM clock pins"
   }
   if {![dict size $clock_transition]} {
-    puts "$corner $mode: the constraints set no clock transition limit, so the tree's pins are reported alone"
+    puts "$corner $mode $extraction: the constraints set no clock transition limit, so the tree's pins are reported alone"
   }
 
   # the tightest limit of the clocks through a pin, or none
@@ -361,10 +385,10 @@ if {$corner ne ""} {
       }
     }
     if {!$count} {
-      set row [format "%-16s %-5s %-22s %6d %9s %9s %6s" $corner $mode $label 0 - - -]
+      set row [format "%-16s %-5s %-8s %-22s %6d %9s %9s %6s" $corner $mode $extraction $label 0 - - -]
     } else {
       set limit [pin_transition_limit $worst_pin]
-      set row [format "%-16s %-5s %-22s %6d %9.0f %9s %6s  %s (%s)" $corner $mode $label $count [expr {1000 * $worst}] \
+      set row [format "%-16s %-5s %-8s %-22s %6d %9.1f %9s %6s  %s (%s)" $corner $mode $extraction $label $count [expr {1000 * $worst}] \
         [expr {$limit eq "" ? "-" : round(1000 * $limit)}] [expr {[dict size $clock_transition] ? [llength $over] : "-"}] \
         $worst_pin [join [dict get $clocks_of $worst_pin] ,]]
     }
@@ -372,8 +396,8 @@ if {$corner ne ""} {
     puts $table $row
     if {[llength $over]} {
       lassign [lindex [lsort -real -decreasing -index 0 $over] 0] transition pin_name limit
-      fail [format "%s %s: %d %s above the clock transition limit, the worst %.0f ps at %s, %.0f ps allowed" \
-        $corner $mode [llength $over] $label [expr {1000 * $transition}] $pin_name [expr {1000 * $limit}]]
+      fail [format "%s %s %s: %d %s above the clock transition limit, the worst %.1f ps at %s, %.0f ps allowed" \
+        $corner $mode $extraction [llength $over] $label [expr {1000 * $transition}] $pin_name [expr {1000 * $limit}]]
     }
   }
   close $table

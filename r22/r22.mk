@@ -137,7 +137,7 @@ r22-enable-checks: $(R22_SRC)/patched
 # final layout
 R22_SIGNOFF_OUT = build/signoff/$(R22_TAG)-$(REV)
 R22_CHECK_FLAGS = PNR_DIR=$(R22_PNR) CHECK_DIR=build/checks-final-$(R22_TAG)-$(REV) CHECK_CONSTRAINTS=constraints/r22 \
-  CHECK_SHARE_CEILING=$(R22_SHARE_CEILING) \
+  CHECK_SHARE_CEILING=$(R22_SHARE_CEILING) CHECK_SIGNOFF=$(R22_SIGNOFF_OUT)/wce \
   GATE_CHECK_DIR=build/checks-$(R22_TAG)-$(REV) STAMP_DIR=$(R22_STAMPS) HANDOFF_DIR=build/handoff-$(R22_TAG)-$(REV) \
   HANDOFF_CONSTRAINTS=constraints/r22 SDC=$(R22_SDC)
 .PHONY: signoff-r22 signoff-r22-rev r22-equiv check-r22-pins
