@@ -120,13 +120,19 @@ ECO_FINAL_REPAIR ?=
 ECO_FINAL = $(filter 1,$(ECO_FINAL_REPAIR))
 ECO_SLEW_CHECK ?=
 ECO_SLEW = $(and $(ECO_FINAL),$(filter 1,$(ECO_SLEW_CHECK)))
+# With ECO_CLOCK_TRANSITION set (ns), a last session sizes up the drivers of clock tree pins above it
+# on the router's extraction and routes their nets again (flow/eco_clock_transition.tcl).
+ECO_CLOCK_TRANSITION ?=
+export ECO_CLOCK_TRANSITION
 $(eval $(call content_stamp,eco,$(SETUP) flow/eco.tcl $(ECO_HOOK) $(ECO_HOOK_FILES) \
-  $(if $(ECO_FINAL),flow/eco_final.tcl flow/extract.tcl) $(if $(ECO_SLEW),flow/slew_drivers.tcl)))
+  $(if $(ECO_FINAL),flow/eco_final.tcl flow/extract.tcl) $(if $(ECO_SLEW),flow/slew_drivers.tcl) \
+  $(if $(ECO_CLOCK_TRANSITION),flow/eco_clock_transition.tcl $(if $(ECO_FINAL),,flow/extract.tcl))))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco)
 	$(call RUN,flow/eco.tcl,5_3_eco)
 	$(if $(ECO_SLEW),mkdir -p $(LOG_DIR) && $(OPENROAD) -no_init -exit flow/slew_drivers.tcl > $(LOG_DIR)/5_3_slew.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/5_3_slew.log; exit 1; })
 	$(if $(ECO_FINAL),$(call RUN,flow/eco_final.tcl,5_3_eco_final,$(if $(ECO_SLEW),ECO_FINAL_SLEW_DRIVERS=$(PNR_DIR)/reports/5_3_slew_drivers.txt)))
+	$(if $(ECO_CLOCK_TRANSITION),$(call RUN,flow/eco_clock_transition.tcl,5_3_eco_clock_transition))
 
 $(eval $(call content_stamp,finish,$(SETUP) flow/finish.tcl $(FINISH_HOOK) $(FINISH_HOOK_FILES)))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb $(call stamp,finish)

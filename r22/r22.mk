@@ -86,7 +86,11 @@ R22_ECO_SETUP_MARGIN ?= 0.25
 # Late capture clocks in the second revision).
 R22_SETTINGS = $(COMPACT_SETTINGS) CTS_OPTIONS="$(R22_CTS_OPTIONS)" ECO_SETUP_MARGIN=$(R22_ECO_SETUP_MARGIN) \
   ECO_MEND_WIRING=1 ECO_DESIGN_MARGIN=30 ECO_ROUNDS=6 ROUTE_HOLD_CELLS=1 ECO_FINAL_REPAIR=1 ECO_SLEW_CHECK=1 ECO_FINAL_CLOCK_SLEW=0.25 \
-  ECO_FINAL_USEFUL_SKEW=0.4 ECO_FINAL_ROUNDS=6 $(R22_MORE_SETTINGS)
+  ECO_FINAL_USEFUL_SKEW=0.4 ECO_FINAL_ROUNDS=6 $(R22_MORE_SETTINGS) $(R22_CLOCK_TRANSITION)
+# Release 2.2's base revision: sign-off's extraction read 0.2503 ns at a spare leaf buffer's input
+# where the final stage read 0.248 ns on the router's, so its clock drivers are sized to 0.24 ns on
+# the routed layout (run record Release 2.2.1). Later releases on this flow have their own settings.
+R22_CLOCK_TRANSITION = $(if $(filter r22,$(R22_TAG)),$(if $(filter base,$(REV)),ECO_CLOCK_TRANSITION=0.24))
 
 # derived in the specification, section Release 2.2, from the densest layout that routed clean and
 # the most that the tree and the repairs added to a layout of the derivative
