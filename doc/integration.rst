@@ -614,7 +614,7 @@ The sustained workload (``+test=sustained``, bench patch ``r22/sustained-workloa
 
 The placed netlist of release 2.1 fills 74.0% (base) and 74.7% (second) of the core outside the SRAMs, against the ceiling of 74.7% that routing sets (*Specification*, Release 2.2, Utilization ceiling): 0.7 points of headroom in the base revision, about 7,900 um2, and none in the second, so a base-layer fix that adds cells to the second revision does not fit.
 
-``make check-final`` measures the transition at every pin of both clock trees on the router's extraction at each corner (run record *Clock transition at every pin of the clock tree*). Release 2.1's constraints set no clock transition limit, so its figures are reported alone. Under release 2.2's 0.25 ns it would fail in the base revision on one leaf net, whose driver feeds a clock gate and five spare flip-flops' leaves (266 to 269 ps at the slow corner), and in the second on the SRAM branch's feed to the column drivers (312 ps slow, 256 ps typical).
+``make check-final`` measures the transition at every pin of both clock trees on the router's extraction at each corner (run record *Clock transition at every pin of the clock tree*), and for release 2.2 and later on the extraction of the layout's sign-off run as well (run record *Release 2.2.1*). Release 2.1's constraints set no clock transition limit, so its figures are reported alone. Under release 2.2's 0.25 ns it would fail in the base revision on one leaf net, whose driver feeds a clock gate and five spare flip-flops' leaves (266 to 269 ps at the slow corner), and in the second on the SRAM branch's feed to the column drivers (312 ps slow, 256 ps typical).
 
 .. list-table:: Worst clock-tree transition of release 2.1, functional mode, ps (``make check-final``)
    :header-rows: 1
@@ -666,6 +666,8 @@ Release 2.2
 Release 2.2 is release 2.1's function laid out again in release 2.0's outline with its pins, for a camera whose pipeline clock is 164.34 MHz (*Specification*, Release 2.2 at 165 MHz). ``ID[15:8]`` reads 0x40. Both revisions have release 2.0's outline and pins, and the same as each other (``make check-r22-pins``), so a chip floorplanned with release 2.0 or 2.1 takes it unchanged; its views must be taken afresh.
 One layout of each revision serves both grades, and its views are written for each grade (``make r22-handoff`` for 165 MHz, ``make r22-handoff-148`` for 148.5 MHz), with constraints of their own.
 
+Release 2.2.1 replaces the base revision's layout: in release 2.2's, one pin of the clock tree (``spare_clock_leaf_42/A``, a spare flip-flop's leaf buffer) reads 250.3 ps at the slow corner on sign-off's extraction, over the constraints' 0.25 ns. Release 2.2.1's base layout has the driver of that net, ``clkbuf_5_5__f_core_clk``, as a buf_16 in the same place, with two nets routed again, and every pin of its trees within the limit on both extractions (run record *Release 2.2.1*). Its RTL, ``ID[15:8]`` (0x40), outline and pins are release 2.2's, and its second revision is release 2.2's layout; a chip that took release 2.2's base views takes release 2.2.1's.
+
 .. list-table:: Which release serves which grade
    :header-rows: 1
 
@@ -673,13 +675,13 @@ One layout of each revision serves both grades, and its views are written for ea
      - Base revision
      - Second revision
    * - 148.5 MHz
-     - release 2.2 (release 2.1 before it)
+     - release 2.2.1 (release 2.2, and release 2.1 before it)
      - release 2.2 (release 2.1 before it)
    * - 165 MHz
-     - release 2.2
+     - release 2.2.1 (release 2.2 before it)
      - release 2.2
 
-The figures below are from the run record *Release 2.2 closure* for the base revision and *Late capture clocks in the second revision* for the second, whose final stage makes the clocks of 34 registers late (*Specification*, Release 2.2 at 165 MHz).
+The figures below are from the run record *Release 2.2.1* for the base revision (its sustained workload, drop table and current density from release 2.2's layout, run record *Release 2.2 closure*) and *Late capture clocks in the second revision* for the second, whose final stage makes the clocks of 34 registers late (*Specification*, Release 2.2 at 165 MHz).
 
 .. list-table:: Power of release 2.2 at the typical corner, on the two workloads
    :header-rows: 1
@@ -688,10 +690,10 @@ The figures below are from the run record *Release 2.2 closure* for the base rev
      - Base
      - Second
    * - sign-off workload, 165 MHz (at most 44.4 mW)
-     - 39.61 mW
+     - 39.64 mW
      - 41.63 mW
    * - sign-off workload, 148.5 MHz (at most 40 mW)
-     - 36.11 mW
+     - 36.13 mW
      - 37.84 mW
    * - sustained workload, 165 MHz
      - 60.20 mW
@@ -752,25 +754,25 @@ The tree at the slow corner, from ``make check-final`` on the router's extractio
      - Base
      - Second
    * - ``core_clk`` insertion to the registers, earliest, mean and latest
-     - 1.898, 2.018, 2.213 ns (mean 2.010)
+     - 1.898, 2.017, 2.212 ns (mean 2.010)
      - 1.846, 1.974, 2.832 ns (mean 1.968); without the 34 registers whose clocks are made late, 1.815 to 2.221 ns on the router's extraction
    * - skew
-     - 0.315 ns (0.307)
+     - 0.314 ns (0.306)
      - 0.986 ns (0.981), with the late registers; 0.406 ns (0.415) without them
    * - SRAM clock pins against the registers' mean
      - -1.669 to -1.193 ns
      - -1.635 to -1.148 ns
    * - worst transition: clock gate clock pins, tree buffer inputs, register clock pins, SRAM clock pins
-     - 164, 249, 159, 51 ps
-     - 208, 243, 242, 55 ps
+     - 164, 235, 159, 51 ps (sign-off's extraction: 159, 238, 150, 51 ps)
+     - 208, 243, 242, 55 ps (sign-off's extraction: 193, 232, 231, 55 ps)
    * - register clock pin slew at the typical corner (sign-off, at most 150 ps)
      - 96.5 ps
      - 149.3 ps
 
-Every pin of both trees stays within the constraints' 0.25 ns at every corner, which sign-off does not judge (``signoff/pending``, ``clock-transition``) and the final-layout check does. The SRAMs lead the registers by 1.1 to 1.7 ns at the slow corner, as the SRAM inputs' hold and the read paths need; a chip that clocks the block must keep the block's own tree.
+Every pin of both trees stays within the constraints' 0.25 ns at every corner on the router's extraction and on sign-off's, which sign-off does not judge (``signoff/pending``, ``clock-transition``) and the final-layout check does. The SRAMs lead the registers by 1.1 to 1.7 ns at the slow corner, as the SRAM inputs' hold and the read paths need; a chip that clocks the block must keep the block's own tree.
 The placed netlist fills 73.1% (base) and 74.4% (second) of the core outside the SRAMs against the ceiling of 74.7%, leaving 1.6 and 0.3 points (about 18,000 and 3,400 um2) for a base-layer fix, and the final layouts 81.0% and 82.1% against the 82.2% that routed clean.
 
-The hand-off views read, in functional setup at the slow corner, +0.237 ns (base, 165 MHz), +0.911 ns (base, 148.5 MHz), +0.104 ns (second, 165 MHz) and +0.778 ns (second, 148.5 MHz), 62 to 66 ps below sign-off, and hold at the fast corner +0.064 and +0.053 ns; hold is not negative in any mode or corner.
+The hand-off views read, in functional setup at the slow corner, +0.236 ns (base, 165 MHz), +0.910 ns (base, 148.5 MHz), +0.104 ns (second, 165 MHz) and +0.778 ns (second, 148.5 MHz), 62 to 66 ps below sign-off, and hold at the fast corner +0.064 and +0.053 ns; hold is not negative in any mode or corner.
 In the second revision 34 registers of the input transform and of three multiplier lanes take their clock 0.12 to 0.77 ns after the other registers of their leaf at sign-off's slow corner, through 53 buffers that the repairs placed where the rows had room, up to 860 um of clock wire from the leaf (run record *Late capture clocks in the second revision*). The views carry them; a chip's own timing of the block must keep its tree.
 
 Release 2.3
@@ -788,13 +790,13 @@ With ``res_ready`` low the engine takes one output channel fewer than release 2.
      - Base revision
      - Second revision
    * - 148.5 MHz
-     - release 2.2 (release 2.3 passes sign-off, not released)
+     - release 2.2.1 (release 2.3 passes sign-off, not released)
      - release 2.2 (release 2.3 passes sign-off, not released)
    * - 165 MHz
-     - release 2.2 (release 2.3 passes sign-off, not released)
+     - release 2.2.1 (release 2.3 passes sign-off, not released)
      - release 2.2 (release 2.3 passes sign-off, not released)
 
-Release 2.3's part of ``make signoff`` passes in both revisions at both grades from a clean checkout (run record *Release 2.3, commit gap and clock trees*), but the whole ``make signoff``, its runs under the release bars and its views have not been made at one commit, so release 2.2 serves each grade until release 2.3 is released. A chip that takes release 2.2 has the faults of *Interface*, Release 2.2. Release 2.3's power and drop by grade are those of that run record alone.
+Release 2.3's part of ``make signoff`` passes in both revisions at both grades from a clean checkout (run record *Release 2.3, commit gap and clock trees*), but the whole ``make signoff``, its runs under the release bars and its views have not been made at one commit, so release 2.2.1 (base) and release 2.2 (second revision) serve each grade until release 2.3 is released. A chip that takes release 2.2 or 2.2.1 has the faults of *Interface*, Release 2.2. Release 2.3's power and drop by grade are those of that run record alone.
 
 Programming
 -----------

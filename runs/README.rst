@@ -403,5 +403,14 @@ Rows up to placement use placement parasitics; routed rows use the sign-off comm
      - 0
      - 0
      - 1620 x 1080 um, 81.5% and 81.7%
+   * - `Release 2.2.1 <44-release-2.2.1.rst>`_
+     - 828db26, 9fb0095
+     - the final-layout check judges the clock trees on sign-off's extraction too and fails on release 2.2's base layout (250.3 ps); the base revision's clock driver sized in a last session of the eco stage; SIGNOFF PASS for the base revision at both grades from a fresh clone
+     - +0.302 (165 MHz), +0.976 (148.5 MHz)
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 1620 x 1080 um, 81.0%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run of each revision, which the sign-off command compares with every later run.

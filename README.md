@@ -5,7 +5,7 @@ It convolves int8 feature maps with pre-transformed kernels: 6x6 tiles from the 
 The base revision runs 3x3 kernels as F(4x4,3x3). The second revision (`REV=k5`) adds a 5x5 mode, F(2x2,5x5), chosen per pass, in the same outline with the same pins.
 It is one flat block, `wce`, in IHP SG13G2 at 148.5 MHz, and from release 2.2 at 165 MHz as well, with seven SRAMs, nine product lanes and about 43,000 synthesized cells.
 
-Five layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets. Release 2.2 is release 2.1's function laid out again in the same outline with the same pins for a camera whose pipeline clock is 164.34 MHz: one layout of each revision serves both grades. Both revisions are signed off at both grades; in the second revision, 34 registers at the ends of the 5x5 input transform's longest paths take their clocks late on purpose (see Status). Release 2.3 is release 2.2 with three faults of its RTL mended (a `COMMIT` lost right after a register reset, the tile latency after a result stall, and the end of the commit wait behind a held burst; *Interface*, Release 2.2), laid out again in the same outline with the same pins, and its part of `make signoff` passes at both grades; it is not yet released (see Status).
+Five layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose layouts are those of release 1.2 (spare cells, decap and a release field added to release 1.1 by a base-layer ECO, then fault F1 fixed in metal alone). Release 2.0 is a compact derivative of it, the same function laid out afresh in 1620 x 1080 um, 19.5% less area, for a smaller slot in a cost-reduced chip. Release 2.1 is the compact derivative laid out again for power, in release 2.0's outline with its pins: clock enables on the registers that release 2.0 clocked in every cycle and data gating of the accumulators and drain banks take the sign-off workload from 43.8 and 45.1 mW to 36.7 and 38.3 mW at the typical corner, within the 40 mW that the chip budgets. Release 2.2 is release 2.1's function laid out again in the same outline with the same pins for a camera whose pipeline clock is 164.34 MHz: one layout of each revision serves both grades. Release 2.2.1 is release 2.2 with the base revision's layout mended at one clock driver, so that every pin of its clock trees is within the constraints' 0.25 ns on sign-off's extraction as well as the router's; its second revision is release 2.2's. Both revisions are signed off at both grades; in the second revision, 34 registers at the ends of the 5x5 input transform's longest paths take their clocks late on purpose (see Status). Release 2.3 is release 2.2 with three faults of its RTL mended (a `COMMIT` lost right after a register reset, the tile latency after a result stall, and the end of the commit wait behind a held burst; *Interface*, Release 2.2), laid out again in the same outline with the same pins, and its part of `make signoff` passes at both grades; it is not yet released (see Status).
 
 | Release 1.2.2, base revision, 1806 x 1204 um | Release 2.1, base revision, 1620 x 1080 um | Release 2.2, base revision, 1620 x 1080 um | Release 2.3, second revision, 1620 x 1080 um |
 |---|---|---|---|
@@ -13,11 +13,11 @@ Five layouts are released. Release 1.2.2 is the block in 1806 x 1204 um, whose l
 
 ## Targets and results
 
-Release 2.3's figures are from the run record *Release 2.3, commit gap and clock trees* (layouts made from the files of commit 9633225 and rebuilt byte for byte in a fresh clone, sign-off figures recorded in commits e61b17e and 1e096c0); release 2.0's and 2.1's columns have left this table for their run records. Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run records *Release 2.2 closure* (base revision, layout of commit f1650a3) and *Late capture clocks in the second revision* (second revision, layout of commit e0ef02a, sign-off record in commit fb801c2), built in the main build folder, which the release build from a fresh clone repeated to the last digit (run record *Release 2.2*). "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
+Release 2.3's figures are from the run record *Release 2.3, commit gap and clock trees* (layouts made from the files of commit 9633225 and rebuilt byte for byte in a fresh clone, sign-off figures recorded in commits e61b17e and 1e096c0); release 2.0's and 2.1's columns have left this table for their run records. Release 2.0's figures are from the run record *Compact derivative closure* (commits c3b4d09 to e324895), which the release run from a clean clone of 91b90b8 repeated to the last digit (run record *Release 2.0*), with the reports behind its clocks, power by group, drop and current density in the run record *Figures of release 2.0*. Release 2.1's are from the run record *Release 2.1 closure* (layouts of commit f76d013, sign-off record in commit 819b916), its sustained-workload figures from the run record *Sustained workload*. Release 2.2's are from the run records *Release 2.2.1* (base revision, layout of commit 9fb0095 built and signed off in a fresh clone; its views, power by group and sustained workload are release 2.2's layout's, from *Release 2.2 closure*, layout of commit f1650a3, where the table says so) and *Late capture clocks in the second revision* (second revision, layout of commit e0ef02a, sign-off record in commit fb801c2), built in the main build folder, which the release build from a fresh clone repeated to the last digit (run record *Release 2.2*). "base" is the current program's revision and "k5" the revision with the 5x5 mode. Release 1.2.2's figures are in the run records *Release 1.2.2* and *Release 1.2.1*.
 
-| Target | Specified | 2.2 base, 165 MHz | 2.2 k5, 165 MHz | 2.2 base, 148.5 MHz | 2.2 k5, 148.5 MHz | 2.3 base, 165 MHz | 2.3 k5, 165 MHz | 2.3 base, 148.5 MHz | 2.3 k5, 148.5 MHz | Source |
+| Target | Specified | 2.2.1 base, 165 MHz | 2.2 k5, 165 MHz | 2.2.1 base, 148.5 MHz | 2.2 k5, 148.5 MHz | 2.3 base, 165 MHz | 2.3 k5, 165 MHz | 2.3 base, 148.5 MHz | 2.3 k5, 148.5 MHz | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps, with +0.100 ns aimed at on the views | 148.5 MHz, 6.734 ns; release 2.2 also 165 MHz, 6.06 ns | +0.303 ns (views +0.237) | +0.166 ns (views +0.104) | +0.977 ns (views +0.911) | +0.840 ns (views +0.778) | +0.176 ns (final stage +0.106) | +0.187 ns (final stage +0.118) | +0.850 ns | +0.861 ns | sign-off, slack; hand-off summary |
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 200 ps, with +0.100 ns aimed at on the views | 148.5 MHz, 6.734 ns; release 2.2 also 165 MHz, 6.06 ns | +0.302 ns (views +0.236) | +0.166 ns (views +0.104) | +0.976 ns (views +0.910) | +0.840 ns (views +0.778) | +0.176 ns (final stage +0.106) | +0.187 ns (final stage +0.118) | +0.850 ns | +0.861 ns | sign-off, slack; hand-off summary |
 | Register clock, 600 ps | 50 MHz | met | met | met | met | met | met | met | met | sign-off, slack |
 | Hold at the fast and slow corners, 50 ps | no violation | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.102 ns (views +0.064) | +0.049 ns (views +0.053) | +0.067 ns (final stage +0.066, shift) | +0.071 ns (final stage +0.066) | +0.067 ns | +0.071 ns | sign-off, slack; hand-off summary |
 | Scan shift mode, 25 MHz | timed, every chain flushed | met, 16 chains flushed | met | met | met | met, 16 chains flushed | met, 16 chains flushed | same layout | same layout | sign-off, slack; `make check-scan` |
@@ -30,9 +30,9 @@ Release 2.3's figures are from the run record *Release 2.3, commit gap and clock
 | Ports, pin order and pins | release 1.2's: streams south in the line buffer's order, register port west | release 2.0's, by frozen | same | same layout | same layout | release 2.0's, by frozen | same | same layout | same layout | sign-off, frozen; `make check-final` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | same layout | same layout | as required | as required | same layout | same layout | `make check-final`, sign-off routing |
 | Clock slew at the register pins (typical) | under 150 ps | 96.5 ps | 149.3 ps | same layout | same layout | 114.8 ps | 103.5 ps | same layout | same layout | sign-off, clocks |
-| Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | 249 ps | 243 ps | same layout | same layout | 233 ps | 221 ps | same layout | same layout | `make check-final` (sign-off does not judge the limit, `signoff/pending`) |
-| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | 2.010 ns, 0.307 ns | 1.968 ns, 0.981 ns with 34 registers late on purpose; 0.415 ns without them (more than 2.1's) | same layout | same layout | 1.919 ns, 0.596 ns (final-layout check) | 1.924 ns, 0.909 ns (final-layout check) | same layout | same layout | sign-off, clocks |
-| Static IR drop, sign-off workload | within 2.5% per rail | 0.204% | 0.214% | 0.184% | 0.194% | 0.217% | 0.114% | 0.198% | 0.102% | sign-off, ir |
+| Clock transition at every pin of the trees, every corner | at most 0.25 ns (release 2.2) | 238.3 ps on sign-off's extraction, 235.2 ps on the router's | 231.7 ps on sign-off's, 243.1 ps on the router's | same layout | same layout | 233.8 ps on sign-off's, 233.1 ps on the router's | 219.4 ps on sign-off's, 221.5 ps on the router's | same layout | same layout | `make check-final` on both extractions (release 2.3's sign-off extraction from an electrical run of the same layout, run record *Release 2.2.1*) (sign-off does not judge the limit, `signoff/pending`) |
+| Clock tree at the slow corner, mean insertion and skew | less than release 2.1's | 2.010 ns, 0.306 ns | 1.968 ns, 0.981 ns with 34 registers late on purpose; 0.415 ns without them (more than 2.1's) | same layout | same layout | 1.919 ns, 0.596 ns (final-layout check) | 1.924 ns, 0.909 ns (final-layout check) | same layout | same layout | sign-off, clocks |
+| Static IR drop, sign-off workload | within 2.5% per rail | 0.205% | 0.214% | 0.185% | 0.194% | 0.217% | 0.114% | 0.198% | 0.102% | sign-off, ir |
 | Full scan | throughout | 7,006 flip-flops on 16 chains | 7,008 on 16 chains | same layout | same layout | 16 chains flushed | 16 chains flushed | same layout | same layout | `make check-scan` |
 | Reset checks | outputs defined after reset | pass | pass | same layout | same layout | pass | pass | same layout | same layout | `make check-reset` |
 | DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, drc, lvs, antenna |
@@ -40,10 +40,10 @@ Release 2.3's figures are from the run record *Release 2.3, commit gap and clock
 | Spare cells | about 2%, every cell within about 150 um of a whole group | 854 (1.87%), 147.7 um | 868 (1.85%), 147.0 um | same layout | same layout | 896 (1.96%), 147.9 um | 868 (1.84%), 147.9 um | same layout | same layout | spare plan reports |
 | Current density, sign-off workload, typical | under the kit's DC limits (105 C) | 3.8x | 3.1x | - | - | 3.0x | 3.7x | - | - | `make check-current` |
 | Hand-off views against sign-off | within 20 ps | not met: setup 66 ps, hold 114 ps low (slow) | not met: setup 62 ps | not met: setup 66 ps | not met: setup 62 ps | not written | not written | not written | not written | hand-off summary; open item (see Status) |
-| Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | **39.61 mW** | **41.63 mW** | **36.11 mW** | **37.84 mW** | **40.33 mW** | **40.97 mW** | **36.75 mW** | **37.24 mW** | sign-off, power |
-| Power on the sustained workload (typical) | stated | 60.20 mW | 61.62 mW | 54.11 mW | 55.47 mW | not run | not run | not run | not run | sign-off, power with the sustained run (`make sustained-power`) |
+| Power on the sign-off workload (typical) | at most 40 mW (2.1 and 2.2 at 148.5 MHz), 44.4 mW (2.2 at 165 MHz) | **39.64 mW** | **41.63 mW** | **36.13 mW** | **37.84 mW** | **40.33 mW** | **40.97 mW** | **36.75 mW** | **37.24 mW** | sign-off, power |
+| Power on the sustained workload (typical) | stated | 60.20 mW (release 2.2's layout) | 61.62 mW | 54.11 mW (release 2.2's layout) | 55.47 mW | not run | not run | not run | not run | sign-off, power with the sustained run (`make sustained-power`) |
 
-Power on the sign-off workload at the typical corner by group (`make compact-power-groups`, `make r21-power-groups`, `make r22-power-groups`; a buffer's switching power is that of the net it drives):
+Power on the sign-off workload at the typical corner by group (`make compact-power-groups`, `make r21-power-groups`, `make r22-power-groups`; a buffer's switching power is that of the net it drives; the 2.2 columns are release 2.2's layouts, not rerun on release 2.2.1's base layout, whose total differs by 0.03 and 0.02 mW):
 
 | Group | 2.0 base | 2.0 k5 | 2.1 base | 2.1 k5 | 2.2 base, 165 | 2.2 k5, 165 | 2.2 base, 148.5 | 2.2 k5, 148.5 |
 |---|---|---|---|---|---|---|---|---|
@@ -57,7 +57,9 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 ## Status
 
-**Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst did not end where the source's gap or a burst into neither half nor slots ends it, so that the next pass could start on old kernels or on words sent after the gap. Each mend is at its cause (run records *Release 2.3* and *Release 2.3, commit gap and clock trees*): the load unit now orders the commit where the wait ends, whatever it still holds of the bursts before that point, and keeps the payload of a later burst at the source until the commit is taken. The bench cases that show the faults fail without the mends and pass with them in both revisions, and a fault build that takes the commit-gap mend back is caught by sign-off. Latency is judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's patched copy. Both revisions were laid out again with release 2.2's flow and release 2.3's final stage, which bounds the late capture clocks (*Design review*, S2 to S4), gives far register clock pins buffers of their own and, in the second revision, mends the clock drivers that sizing cannot and sizes the drivers of the SRAMs' tied test pins by their routed wire; the base revision is placed at 0.80 and the second at 0.88. At sign-off (run record *Release 2.3, commit gap and clock trees*) release 2.3's part of `make signoff` passes from a clean checkout: in a fresh clone with an empty build folder and an empty HOME, `make REV=base signoff-r23-rev` at commit e61b17e, and at commit 1e096c0, which adds the second revision's recorded figures, the same target's two sign-off runs of the second revision side by side, `make REV=k5 r23-checks` and `make check-r23-pins`, gave SIGNOFF PASS for `wce-r23-base` and `wce-r23-k5` at 165 MHz (setup +0.176 ns and +0.187 ns, hold +0.067 ns and +0.071 ns, 40.33 mW and 40.97 mW) and for `wce-r23-148-base` and `wce-r23-148-k5` at 148.5 MHz (setup +0.850 ns and +0.861 ns, 36.75 mW and 37.24 mW), 31 checks passed in each, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault, both release 1.1 guards and the commit-gap build caught, and 26 of 30 mutants caught (19 of the 20 control mutants). The clone first rebuilt release 2.0's layouts, byte for byte as released, which the frozen check reads; releases 1.0 to 2.2 were not signed off again, so the whole `make signoff` that the requirements name has not been run at one commit. The project's checks on both layouts: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass, the outline and all 348 pins equal release 2.0's in each revision, every pin of the clock trees is within the constraints' 0.25 ns at each corner (233 ps and 221 ps at the slow corner), the final utilization is 81.5% and 81.7% against the 82.2% bound, and every segment and via of the supply grid is within the kit's DC current limits on the sign-off workload (worst margin 3.0x and 3.7x). Not done for release 2.3: the rest of `make signoff`, `signoff run --release`, the hand-off views, the power by group and the sustained workload. **Release 2.2 (commit 1017912) remains the released layout** until release 2.3 is released.
+**Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst did not end where the source's gap or a burst into neither half nor slots ends it, so that the next pass could start on old kernels or on words sent after the gap. Each mend is at its cause (run records *Release 2.3* and *Release 2.3, commit gap and clock trees*): the load unit now orders the commit where the wait ends, whatever it still holds of the bursts before that point, and keeps the payload of a later burst at the source until the commit is taken. The bench cases that show the faults fail without the mends and pass with them in both revisions, and a fault build that takes the commit-gap mend back is caught by sign-off. Latency is judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's patched copy. Both revisions were laid out again with release 2.2's flow and release 2.3's final stage, which bounds the late capture clocks (*Design review*, S2 to S4), gives far register clock pins buffers of their own and, in the second revision, mends the clock drivers that sizing cannot and sizes the drivers of the SRAMs' tied test pins by their routed wire; the base revision is placed at 0.80 and the second at 0.88. At sign-off (run record *Release 2.3, commit gap and clock trees*) release 2.3's part of `make signoff` passes from a clean checkout: in a fresh clone with an empty build folder and an empty HOME, `make REV=base signoff-r23-rev` at commit e61b17e, and at commit 1e096c0, which adds the second revision's recorded figures, the same target's two sign-off runs of the second revision side by side, `make REV=k5 r23-checks` and `make check-r23-pins`, gave SIGNOFF PASS for `wce-r23-base` and `wce-r23-k5` at 165 MHz (setup +0.176 ns and +0.187 ns, hold +0.067 ns and +0.071 ns, 40.33 mW and 40.97 mW) and for `wce-r23-148-base` and `wce-r23-148-k5` at 148.5 MHz (setup +0.850 ns and +0.861 ns, 36.75 mW and 37.24 mW), 31 checks passed in each, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault, both release 1.1 guards and the commit-gap build caught, and 26 of 30 mutants caught (19 of the 20 control mutants). The clone first rebuilt release 2.0's layouts, byte for byte as released, which the frozen check reads; releases 1.0 to 2.2 were not signed off again, so the whole `make signoff` that the requirements name has not been run at one commit. The project's checks on both layouts: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass, the outline and all 348 pins equal release 2.0's in each revision, every pin of the clock trees is within the constraints' 0.25 ns at each corner (233 ps and 221 ps at the slow corner), the final utilization is 81.5% and 81.7% against the 82.2% bound, and every segment and via of the supply grid is within the kit's DC current limits on the sign-off workload (worst margin 3.0x and 3.7x). Not done for release 2.3: the rest of `make signoff`, `signoff run --release`, the hand-off views, the power by group and the sustained workload. **Release 2.2.1's base revision and release 2.2's second revision remain the released layouts** until release 2.3 is released.
+
+**Release 2.2.1** replaces release 2.2's base-revision layout. On release 2.2's base layout sign-off's extraction reads 250.3 ps at `spare_clock_leaf_42/A`, a spare flip-flop's leaf buffer, at the slow corner against the constraints' 0.25 ns clock transition limit, which neither sign-off's electrical check (it does not judge that limit) nor the final-layout check (it measured the router's extraction alone, 249 ps) showed. The final-layout check now measures the clock trees on the layout's sign-off extraction as well and fails on release 2.2's base layout; a last session of the eco stage sizes the net's driver from buf_8 to buf_16 in place and routes its two nets again, and the worst pin of the trees reads 238.3 ps on sign-off's extraction and 235.2 ps on the router's (run record *Release 2.2.1*). In a fresh clone of commit 9fb0095 with an empty build folder and HOME, the two runs of `make REV=base signoff-r22-rev` gave SIGNOFF PASS for `wce-r22-base` (+0.302 ns, hold +0.102 ns, 39.64 mW) and `wce-r22-148-base` (+0.976 ns, 36.13 mW), 32 passed each, with the project's checks and both pin checks passing; `signoff run --release` then gave SIGNOFF PASS for both (32 passed each), and `make REV=base r22-handoff` and `r22-handoff-148` wrote its views in the same clone (setup +0.236 and +0.910 ns at the slow corner, hold +0.064 ns at the fast corner, none negative; 66 ps below sign-off in setup and 114 ps in hold at the slow corner, as release 2.2's). **Release 2.2.1 is released at commit 9fb0095**, the commit that the clone built; the second revision was not signed off again, since its layout is release 2.2's byte for byte. Its RTL, `ID[15:8]` (0x40), outline and pins are release 2.2's, and its second revision is release 2.2's layout, which reads 231.7 ps on sign-off's extraction and 243.1 ps on the router's.
 
 **Release 2.2** of both revisions is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed.
 
@@ -74,11 +76,13 @@ Release 2.1 was built and signed off from a fresh clone of commit e4948d8 with a
 
 Both releases were built and signed off from a fresh clone of commit 91b90b8 with an empty build folder (run record *Release 2.0*). `make -j 2 signoff` rebuilt releases 1.0, 1.1 and 1.2, every layout byte for byte (DEF) as released, and the derivative as closed, and gave SIGNOFF PASS for release 1.2.2 and release 2.0 of both revisions with the project's checks passing. `signoff run --release` then gave SIGNOFF PASS for `wce-r12b-base`, `wce-r12b-k5`, `wce-compact-base` and `wce-compact-k5`, and `make r12-handoff` and `make compact-handoff` passed for both revisions. **Release 2.0 and release 1.2.2 are released at commit 91b90b8.** The commits after it change the documents and, in commit 0779512, the order of CI's steps for the derivative, which failed on a fresh clone at 91b90b8 and which `make signoff` does not read; CI passed at 0779512.
 
-Two items stay open, in rows of `signoff/pending`: `handoff-timing` and `clock-transition`, whose reasons start with `tool:`; both were tried again for release 2.2's release. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of releases 1.2.2 to 2.2; the views miss the 20 ps correlation target in setup at the slow corner, and in release 2.2's base revision in hold as well (114 ps lower than sign-off at the slow corner, 38 ps at the fast corner, where the views keep +0.064 ns). Sign-off's electrical check does not judge the constraints' clock transition limit (tried again on release 2.2's base revision with the limit at 0.05 ns: no violator), and the final-layout check stands in for it.
+Two items stay open, in rows of `signoff/pending`: `handoff-timing` and `clock-transition`, whose reasons start with `tool:`; both were tried again for release 2.2's release. Sign-off's extraction reads the routed wires alone and leaves out the capacitance of via enclosures beyond the wire and of wires over the cells' own Metal1, which Liberty does not hold, so sign-off's setup at the slow corner reads high (run record *Hand-off parasitics against sign-off's*, with a hand calculation from the rules that supports the router's extraction). The hand-off views' timing on the router's extraction is the figure for the chip, and it is not negative in any mode or corner of releases 1.2.2 to 2.2; the views miss the 20 ps correlation target in setup at the slow corner, and in release 2.2's base revision in hold as well (114 ps lower than sign-off at the slow corner, 38 ps at the fast corner, where the views keep +0.064 ns). Sign-off's electrical check does not judge the constraints' clock transition limit (tried again on release 2.2's base revision with the limit at 0.05 ns, and with sign-off 1.6d on release 2.2's base layout, whose one pin reads 250.3 ps on sign-off's extraction: no violator), and the final-layout check stands in for it, on the router's extraction and, for release 2.2 and later, on the extraction of the layout's sign-off run.
 
 Closed in releases 1.2.2 to 2.2: function (bench, 100% of lines, 99.4% and 99.5% of branches, 86.7% of mutants, 90% of control mutants (95% in release 2.1), gate simulation), logic (equivalence, RTL match, structure, crossings, frozen), timing in both modes at all three corners, placement, routing, antennas, the power grid, IR drop, current density, DRC with the extra rules and LVS, the goals, the F1 fault and the release 1.1 guards, and the project's checks.
 
 Open and noted:
+
+- Release 2.2.1's base revision keeps release 2.2's figures where they were not rerun on its layout: the power by group, the sustained workload, the drop at other strap pitches and the current density at the fast corner. Its trim aims at 0.24 ns on the router's extraction, and sign-off's extraction read its worst tree pin 3.1 ps higher (238.3 against 235.2 ps); the final-layout check judges both.
 
 - Release 2.3: the hand-off views, the power by group and the sustained workload were not run on its layouts.
 - Release 2.3's mutants: 26 of 30 caught in all four sign-off runs, which draw the same mutants. The survivors `cfg_clamp_lo` and the SRAM clock pin have reasons, the two move-logic mutants of `u_mac_array` a reason argued by hand over the tile admission, not by a tool, and the control mutant `port_ready` never reset its reason (`tb/README.rst`).
@@ -129,7 +133,7 @@ Releases 1.0 (commit a646416), 1.1 (commit e8ccd88) and 1.2 (commit 5d5daf9) are
 | `make r21-finish REV=base` | release 2.1: the patched copy in `build/r21/src-REV` (release 2.0's chain, the commit-gap cases, the enables and data gating, the enable checks), its synthesis, and the layout from the floorplan to GDS in `build/r21/pnr-REV` |
 | `make r23-finish REV=base` | release 2.3: the patched copy in `build/r23/src-REV` (release 2.2's chain, the new bench cases, the three mends and the ID field), its synthesis and the layout from the floorplan to GDS in `build/r23/pnr-REV`, with release 2.2's flow and release 2.3's settings |
 | `make signoff-r23`, `make r23-checks REV=base`, `make check-r23-pins`, `make r23-picture` | release 2.3's sign-off at both grades with the project's checks, the checks alone after a sign-off run, the pins against release 2.0's and between the revisions, and the layout pictures |
-| `make r22-finish REV=base` | release 2.2: the patched copy in `build/r22/src-REV` (release 2.1's chain, the ID field, one capture gate for each SRAM), its synthesis against the 165 MHz constraints, and the layout from the floorplan to GDS in `build/r22/pnr-REV` |
+| `make r22-finish REV=base` | release 2.2: the patched copy in `build/r22/src-REV` (release 2.1's chain, the ID field, one capture gate for each SRAM), its synthesis against the 165 MHz constraints, and the layout from the floorplan to GDS in `build/r22/pnr-REV`, the base revision's with release 2.2.1's clock transition trim |
 | `make r22-analysis REV=base` | release 2.1's layout timed at 6.06 ns on the router's extraction, sign-off's and none, with the misses by class, the worst paths and the synthesis at 165 MHz, in `build/analysis-r22` |
 | `make r22-handoff REV=base`, `make r22-handoff-148 REV=base` | release 2.2's views at 165 MHz and at 148.5 MHz, in `build/handoff-r22-REV` and `build/handoff-r22-148-REV` |
 | `make r22-ir-pitch PITCH=300 REV=base`, `make r22-power-groups REV=base`, `make r22-picture`, `make check-r22-pins`, `make r22-enable-checks REV=base` | for release 2.2, what the commands of release 2.1 below do |
