@@ -111,6 +111,8 @@ In the same clone ``signoff run signoff/wce_r22.toml -D rev=base --release`` and
 
 Release 2.2.1 is released at commit 9fb0095, with release 2.2's second revision.
 
+``.ci/run`` in a fresh clone of commit 7cdeb3c with an empty HOME and the system's PATH gave 5 passed, 0 failed in 7.8 minutes.
+
 Not run
 -------
 

@@ -59,7 +59,7 @@ The sign-off workload loads one pass's kernels and scales and then computes it, 
 
 **Release 2.3** mends three faults of release 2.2's RTL in both revisions (*Interface*, Release 2.2): a `COMMIT` raised right after a register reset alone was acknowledged and ignored, the tile latency stayed at up to 51 cycles after a result stall with `CIN` of 1 to 4, and the commit wait behind a held burst did not end where the source's gap or a burst into neither half nor slots ends it, so that the next pass could start on old kernels or on words sent after the gap. Each mend is at its cause (run records *Release 2.3* and *Release 2.3, commit gap and clock trees*): the load unit now orders the commit where the wait ends, whatever it still holds of the bursts before that point, and keeps the payload of a later burst at the source until the commit is taken. The bench cases that show the faults fail without the mends and pass with them in both revisions, and a fault build that takes the commit-gap mend back is caught by sign-off. Latency is judged in every run, after stalls too, and sign-off's function checks with coverage and mutants run in CI on release 2.3's patched copy. Both revisions were laid out again with release 2.2's flow and release 2.3's final stage, which bounds the late capture clocks (*Design review*, S2 to S4), gives far register clock pins buffers of their own and, in the second revision, mends the clock drivers that sizing cannot and sizes the drivers of the SRAMs' tied test pins by their routed wire; the base revision is placed at 0.80 and the second at 0.88. At sign-off (run record *Release 2.3, commit gap and clock trees*) release 2.3's part of `make signoff` passes from a clean checkout: in a fresh clone with an empty build folder and an empty HOME, `make REV=base signoff-r23-rev` at commit e61b17e, and at commit 1e096c0, which adds the second revision's recorded figures, the same target's two sign-off runs of the second revision side by side, `make REV=k5 r23-checks` and `make check-r23-pins`, gave SIGNOFF PASS for `wce-r23-base` and `wce-r23-k5` at 165 MHz (setup +0.176 ns and +0.187 ns, hold +0.067 ns and +0.071 ns, 40.33 mW and 40.97 mW) and for `wce-r23-148-base` and `wce-r23-148-k5` at 148.5 MHz (setup +0.850 ns and +0.861 ns, 36.75 mW and 37.24 mW), 31 checks passed in each, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault, both release 1.1 guards and the commit-gap build caught, and 26 of 30 mutants caught (19 of the 20 control mutants). The clone first rebuilt release 2.0's layouts, byte for byte as released, which the frozen check reads; releases 1.0 to 2.2 were not signed off again, so the whole `make signoff` that the requirements name has not been run at one commit. The project's checks on both layouts: the final netlists are EQUIVALENT to release 2.3's RTL, the enable checks, scan shift (16 chains) and reset pass, the outline and all 348 pins equal release 2.0's in each revision, every pin of the clock trees is within the constraints' 0.25 ns at each corner (233 ps and 221 ps at the slow corner), the final utilization is 81.5% and 81.7% against the 82.2% bound, and every segment and via of the supply grid is within the kit's DC current limits on the sign-off workload (worst margin 3.0x and 3.7x). Not done for release 2.3: the rest of `make signoff`, `signoff run --release`, the hand-off views, the power by group and the sustained workload. **Release 2.2.1's base revision and release 2.2's second revision remain the released layouts** until release 2.3 is released.
 
-**Release 2.2.1** replaces release 2.2's base-revision layout. On release 2.2's base layout sign-off's extraction reads 250.3 ps at `spare_clock_leaf_42/A`, a spare flip-flop's leaf buffer, at the slow corner against the constraints' 0.25 ns clock transition limit, which neither sign-off's electrical check (it does not judge that limit) nor the final-layout check (it measured the router's extraction alone, 249 ps) showed. The final-layout check now measures the clock trees on the layout's sign-off extraction as well and fails on release 2.2's base layout; a last session of the eco stage sizes the net's driver from buf_8 to buf_16 in place and routes its two nets again, and the worst pin of the trees reads 238.3 ps on sign-off's extraction and 235.2 ps on the router's (run record *Release 2.2.1*). In a fresh clone of commit 9fb0095 with an empty build folder and HOME, the two runs of `make REV=base signoff-r22-rev` gave SIGNOFF PASS for `wce-r22-base` (+0.302 ns, hold +0.102 ns, 39.64 mW) and `wce-r22-148-base` (+0.976 ns, 36.13 mW), 32 passed each, with the project's checks and both pin checks passing; `signoff run --release` then gave SIGNOFF PASS for both (32 passed each), and `make REV=base r22-handoff` and `r22-handoff-148` wrote its views in the same clone (setup +0.236 and +0.910 ns at the slow corner, hold +0.064 ns at the fast corner, none negative; 66 ps below sign-off in setup and 114 ps in hold at the slow corner, as release 2.2's). **Release 2.2.1 is released at commit 9fb0095**, the commit that the clone built; the second revision was not signed off again, since its layout is release 2.2's byte for byte. Its RTL, `ID[15:8]` (0x40), outline and pins are release 2.2's, and its second revision is release 2.2's layout, which reads 231.7 ps on sign-off's extraction and 243.1 ps on the router's.
+**Release 2.2.1** replaces release 2.2's base-revision layout. On release 2.2's base layout sign-off's extraction reads 250.3 ps at `spare_clock_leaf_42/A`, a spare flip-flop's leaf buffer, at the slow corner against the constraints' 0.25 ns clock transition limit, which neither sign-off's electrical check (it does not judge that limit) nor the final-layout check (it measured the router's extraction alone, 249 ps) showed. The final-layout check now measures the clock trees on the layout's sign-off extraction as well and fails on release 2.2's base layout; a last session of the eco stage sizes the net's driver from buf_8 to buf_16 in place and routes its two nets again, and the worst pin of the trees reads 238.3 ps on sign-off's extraction and 235.2 ps on the router's (run record *Release 2.2.1*). In a fresh clone of commit 9fb0095 with an empty build folder and HOME, the two runs of `make REV=base signoff-r22-rev` gave SIGNOFF PASS for `wce-r22-base` (+0.302 ns, hold +0.102 ns, 39.64 mW) and `wce-r22-148-base` (+0.976 ns, 36.13 mW), 32 passed each, with the project's checks and both pin checks passing; `signoff run --release` then gave SIGNOFF PASS for both (32 passed each), and `make REV=base r22-handoff` and `r22-handoff-148` wrote its views in the same clone (setup +0.236 and +0.910 ns at the slow corner, hold +0.064 ns at the fast corner, none negative; 66 ps below sign-off in setup and 114 ps in hold at the slow corner, as release 2.2's). **Release 2.2.1 is released at commit 9fb0095**, the commit that the clone built, and CI passed at 7cdeb3c (5 passed, 0 failed); the second revision was not signed off again, since its layout is release 2.2's byte for byte. Its RTL, `ID[15:8]` (0x40), outline and pins are release 2.2's, and its second revision is release 2.2's layout, which reads 231.7 ps on sign-off's extraction and 243.1 ps on the router's.
 
 **Release 2.2** of both revisions is **signed off at both grades**: `signoff run signoff/wce_r22.toml` gave SIGNOFF PASS for `wce-r22-base` and `wce-r22-k5` at 165 MHz, and `signoff run signoff/wce_r22_148.toml` for `wce-r22-148-base` and `wce-r22-148-k5` at 148.5 MHz, with release 2.0's outline, pins, pin order and ports frozen, the F1 fault and both release 1.1 guards caught, and the project's checks passing on both layouts: equivalence of the final netlists with the patched RTL, the enable checks, scan, reset, the final-layout check with the clock transition limit and the utilization bound, pins identical to release 2.0's and between the revisions, and current density. Release 2.1 was first timed at 165 MHz and its misses sorted by class before any change (run record *Release 2.1 at 165 MHz, and the measures of release 2.2*); the plan was reviewed before the first layout (*Design review*, items Q1 to Q9), and five layouts were made (run record *Release 2.2 layouts*). The SRAM reads, which bound release 2.1 at 165 MHz, close with their capture registers in bands at the SRAMs' data pins, and the core reset, which reached its far registers through 34 buffers in series, runs as a tree. The second revision still missed 165 MHz by 0.140 ns at sign-off (run record *Release 2.2 closure*) on registers at the ends of the input transform's carry chains and of one long wire, whose own paths had 0.7 to 4.9 ns to spare; the final stage now makes their clocks late, with buffers ahead of their clock pins alone, and the second revision meets 165 MHz with +0.166 ns at sign-off and +0.104 ns on its views (run record *Late capture clocks in the second revision*, nine runs of that stage, three of which diverged). The base revision's layout is unchanged by it. The review of release 2.1 is closed in items L1 to L5: a sustained workload with its power for releases 2.0 to 2.2 (run record *Sustained workload*), the cause of release 2.1's second-revision margin (run record *Final repair stage*), the utilization ceiling derived from routability (*Specification*, Release 2.2, Utilization ceiling), the clock transition at every pin of the trees (run record *Clock transition at every pin of the clock tree*) and the mutants of release 2.1 (run record *Mutants of release 2.1*). At 148.5 MHz the second revision's views keep +0.778 ns, so release 2.2 closes release 2.1's `handoff-margin` row at that grade, and the row is removed.
 
