@@ -454,11 +454,14 @@ Release values of ``ID``
    * - 2.2, compact derivative at 165 MHz
      - 0x40
      - new, laid out for 165 MHz (base-layer release 4), metal release 0
+   * - 2.2.1, release 2.2 with the base revision's layout mended (base revision only)
+     - 0x40
+     - release 2.2's base layers with one clock-tree driver resized (``clkbuf_5_5__f_core_clk``, buf_8 to buf_16 in place), metal release 0
    * - 2.3, release 2.2 with the faults below mended
      - 0x50
      - new (base-layer release 5), metal release 0
 
-The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, one on those of 2.0 reads 0x21, one on those of 2.1 reads 0x31, one on those of 2.2 reads 0x41, and one on those of 2.3 reads 0x51. A release with new base layers steps ``[15:12]``.
+The metal release ``[11:8]`` is set by metal alone, so a later fix made in metal on the base layers of 1.2 reads 0x12, one on those of 2.0 reads 0x21, one on those of 2.1 reads 0x31, one on those of 2.2 reads 0x41, and one on those of 2.3 reads 0x51. A release with new base layers steps ``[15:12]``; release 2.2.1, whose one resized clock driver changes nothing at the ports, reads release 2.2's 0x40, so ``ID`` does not tell the two apart.
 Releases 2.0, 2.1 and 2.2 have the function, ports and register map of release 1.2, and are told apart from it and from each other by ``ID`` alone. Release 2.3 has the ports and register map of release 2.2 and differs from it as follows.
 
 Release 2.2
